@@ -1,0 +1,1102 @@
+==========================
+Chamomile-ERA interface
+==========================
+
+Chamomile-ERA rebuilds packets from the 64-byte cells of four fabric lanes and
+streams them to the egress traffic manager in 512-bit words. Each lane is served
+by one reassembly slice (``era_slice``), and the top level (``era_top``) holds
+the shared queues, the egress port, the per-source counters and the
+configuration decoder. This guide gives what you see at the ports of both
+levels, fully enough to write a testbench from. How the design works inside is
+in *Chamomile-ERA specification*.
+
+Conventions
+===========
+
+There is one clock, ``clk``. Every port of both levels is synchronous to it,
+except ``rst_n`` of ``era_top``. A value is said to be at a port *in cycle c*
+when it is stable there before the rising edge that ends cycle c, which is the
+edge that captures it. Cycle numbers below count such cycles.
+
+Byte counts are six bits wide everywhere (the header ``bytes`` field,
+``egress_bytes`` and the descriptor's head bytes). A value of 1 to 63 is taken
+literally, and 0 means 64.
+
+A packet's length counts whole cells. Every cell but the last counts 64 bytes,
+so a packet of *n* cells whose last cell holds *b* valid bytes has the length
+64 (*n* - 1) + *b*, and a packet of length *L* has (*L* + 63) >> 6 cells.
+Lengths are 14 bits, so a packet holds at most 16,383 bytes.
+
+Formats
+=======
+
+Cell header
+-----------
+
+A cell is four 128-bit words. Bits [63:0] of word 0 of every cell carry the cell
+header. On a packet's first cell, bits [127:64] of word 0 are payload (or the
+command of a configuration packet). Words are numbered 0 to 3 in arrival order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [7:0]
+     - source
+     - 0 to 254 for traffic. 255 marks a configuration packet.
+   * - [10:8]
+     - class
+     - Traffic class. The pair {source, class} is 11 bits, so there are 2,048
+       pairs.
+   * - [11]
+     - first
+     - The cell is the first cell of a packet.
+   * - [12]
+     - last
+     - The cell is the last cell of a packet.
+   * - [18:13]
+     - bytes
+     - Valid bytes of the cell, including the 8-byte header (0 means 64). It is
+       read only on a packet's last cell. Every other cell counts 64.
+   * - [32:19]
+     - length
+     - Packet length in bytes, on the first cell. This is the original length,
+       which the block keeps for trimmed and timed-out packets.
+   * - [33]
+     - trimmed
+     - 0 on the lane. Set by the egress header rewrite.
+   * - [34]
+     - timed_out
+     - 0 on the lane. Set by the egress header rewrite.
+   * - [63:35]
+     - reserved
+     - Carried unchanged to egress.
+
+The block does not check ``length`` against the cells that arrive. The length
+that it reports on egress for a complete packet is the running length of the
+cells it received.
+
+Descriptor
+----------
+
+A slice hands every packet that it closes to the top as a 42-bit descriptor on
+``desc_data``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [7:0]
+     - head
+     - Buffer address of the packet's first cell.
+   * - [21:8]
+     - length
+     - Running length of the packet. For a trimmed or timed-out packet it is
+       the running length at the close, and the top takes the original length
+       from the stored header instead.
+   * - [24:22]
+     - class
+     - Class of the packet.
+   * - [32:25]
+     - source
+     - Source of the packet.
+   * - [38:33]
+     - head bytes
+     - Valid bytes of the head cell (0 means 64). For a packet of more than one
+       cell this is always 0, because the head cell is not the last.
+   * - [39]
+     - single
+     - The head cell is the packet's only cell.
+   * - [40]
+     - trimmed
+     - The packet was trimmed. Only the head cell is kept.
+   * - [41]
+     - timed_out
+     - The packet was closed by the age sweep. Only the head cell is kept.
+
+At most one of single, trimmed and timed_out is set. A packet with trimmed or
+timed_out set has exactly one cell to read, its head. Any other packet has
+(length + 63) >> 6 cells.
+
+Link entry
+----------
+
+The link memory holds one 34-bit entry per buffer address. The entry of cell
+*c* describes the cell that follows *c* in its packet. It is written once, when
+that successor is stored, and it is not visible at any port. It is listed here
+because the collision rules below refer to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [7:0]
+     - next
+     - Buffer address of the next cell.
+   * - [13:8]
+     - next bytes
+     - Valid bytes of the next cell (0 means 64).
+   * - [14]
+     - next last
+     - The next cell is the packet's last.
+   * - [33:15]
+     - unused
+     - Written as 0.
+
+Configuration command and response
+----------------------------------
+
+A configuration packet is a packet of source 255 on any lane. Its first cell
+carries one command in bits [127:64] of word 0. The bit numbers below are those
+of word 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [65:64]
+     - op
+     - 1 read, 2 write. 0 and 3 make no access and are answered with error set.
+   * - [66]
+     - error
+     - 0 in the command. Set in the response when the command was refused.
+   * - [67]
+     - reserved
+     - Echoed in the response.
+   * - [71:68]
+     - target
+     - 0 top registers, 1 to 4 the registers of slice 0 to 3, 5 the counter
+       array. Targets 6 to 15 are answered with error set.
+   * - [79:72]
+     - address
+     - Register number, or the counter row (a source number) for target 5.
+   * - [82:80]
+     - column
+     - Counter column {slice[1:0], kind}, kind 0 for trims and 1 for timeouts.
+       Used only by target 5.
+   * - [95:83]
+     - reserved
+     - Echoed in the response.
+   * - [127:96]
+     - data
+     - Write data. In the response, the read data, or the write data for a
+       write.
+
+A command is refused (error set, no access made) when op is 0 or 3, when the
+target is 6 to 15, or when a slice target has an address above 15. A write to a
+read-only location, and a write to the counter array, is ignored and answered
+without error. A refused command is answered with its data field unchanged.
+
+The response is a one-cell packet on egress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - Content
+   * - word 0 [63:0]
+     - Header with source 255, the class of the request, first 1, last 1,
+       bytes 16, length 16, trimmed 0, timed_out 0 and reserved 0.
+   * - word 0 [127:64]
+     - The command as received, with error set when it was refused, and the
+       read data in [127:96] for a read.
+   * - words 1 to 3
+     - Zero.
+   * - egress_bytes
+     - 16.
+
+Reassembly slice (era_slice)
+============================
+
+Ports
+-----
+
+``era_slice`` has one parameter, ``DESC_DEPTH``, the depth of each of its two
+descriptor queues (16 by default, 8 to 32 accepted). The number of scan chains,
+``SLICE_SCAN_CHAINS``, comes from the package ``era_pkg``. Every input is
+registered inside the slice on its first clock edge, and every output is driven
+by a register, so no handshake closes within one cycle across the slice
+boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - clk
+     - in
+     - 1
+     - Clock.
+   * - rst_n
+     - in
+     - 1
+     - Synchronous reset, active low, from the top's reset pipeline.
+       Registered in the slice.
+   * - lane_valid
+     - in
+     - 1
+     - A lane word is present (south edge).
+   * - lane_first
+     - in
+     - 1
+     - The word is word 0 of a cell.
+   * - lane_data
+     - in
+     - 128
+     - Lane word. Bits [63:0] of word 0 are the cell header.
+   * - lane_credit
+     - out
+     - 1
+     - One cell credit to the link layer for every cycle it is high.
+   * - desc_valid
+     - out
+     - 1
+     - A descriptor is sent this cycle (north edge).
+   * - desc_high
+     - out
+     - 1
+     - 1 for the high-priority queue, 0 for the low one.
+   * - desc_data
+     - out
+     - 42
+     - Descriptor.
+   * - desc_credit_high
+     - in
+     - 1
+     - One high-priority descriptor credit returned for every cycle it is high.
+   * - desc_credit_low
+     - in
+     - 1
+     - One low-priority descriptor credit returned for every cycle it is high.
+   * - rd_valid
+     - in
+     - 1
+     - Cell read request.
+   * - rd_start
+     - in
+     - 1
+     - The request is for the first cell of a packet, at ``rd_head``.
+   * - rd_last
+     - in
+     - 1
+     - The request is the last of its packet. Echoed on ``cell_last``.
+   * - rd_head
+     - in
+     - 8
+     - Head cell address, valid with ``rd_start``.
+   * - cell_valid
+     - out
+     - 1
+     - A cell is returned this cycle.
+   * - cell_last
+     - out
+     - 1
+     - ``rd_last`` of the request.
+   * - cell_data
+     - out
+     - 512
+     - Whole cell, word k in bits [128k+127:128k].
+   * - cfg_valid
+     - in
+     - 1
+     - Register access.
+   * - cfg_write
+     - in
+     - 1
+     - 1 for a write, 0 for a read.
+   * - cfg_addr
+     - in
+     - 4
+     - Register number.
+   * - cfg_wdata
+     - in
+     - 32
+     - Write data.
+   * - cfg_rvalid
+     - out
+     - 1
+     - Answer to every access, reads and writes.
+   * - cfg_rdata
+     - out
+     - 32
+     - Read data, 0 for a write.
+   * - cfg_slice_id
+     - in
+     - 2
+     - Static lane number of the slice, tied at the top.
+   * - sweep_strobe
+     - in
+     - 1
+     - Check one context for age.
+   * - sweep_time
+     - in
+     - 12
+     - Time base in ticks.
+   * - scan_en
+     - in
+     - 1
+     - Scan shift enable, also the test enable of the clock gates.
+   * - scan_in
+     - in
+     - SLICE_SCAN_CHAINS
+     - Scan chain inputs.
+   * - scan_out
+     - out
+     - SLICE_SCAN_CHAINS
+     - Scan chain outputs. Tied to 0 in the RTL and connected when the chains
+       are stitched.
+
+Data outputs (``desc_high``, ``desc_data``, ``cell_last``, ``cell_data`` and
+``cfg_rdata``) are undefined in cycles where their valid is low.
+
+Frame and slots
+---------------
+
+Every slice and the top run a two-bit frame counter ``frame``. It is 0 in the
+first cycle after the slice's internal reset ends and counts up by one every
+cycle. The slot of slice N in a cycle is (frame - N) mod 4, where N is the value
+of ``cfg_slice_id``. ``cfg_slice_id`` must be stable from the start of reset on.
+With rst_n first high at the slice port in cycle r, frame is 0 in cycle
+r + ``SLICE_RESET_DELAY`` (see `Reset of the slice`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Slot
+     - Use of the cell buffer and the link memory
+   * - 0
+     - Write one assembled cell into all four banks at its buffer address, and
+       write the link entry of the context's old tail.
+   * - 1, 2, 3
+     - Read one whole cell and its link entry for a request from the top, or,
+       with no request, read one link entry for the walk that frees a trimmed,
+       timed-out or discarded chain.
+
+A slice therefore stores at most one cell and returns at most three cells every
+four cycles.
+
+Lane protocol and credits
+-------------------------
+
+A cell is four words on cycles with ``lane_valid`` high. The cycles need not be
+consecutive, so idles may fall between the words of a cell. ``lane_first`` is
+high on word 0 only.
+
+After reset the link layer holds no credit. Every cycle with ``lane_credit``
+high gives it one cell credit, and it spends one credit for every word 0 that it
+sends. The link layer must send word 0 of a cell only while it holds a credit.
+The slice never has more than ``CREDIT_MAX`` = 8 credits outstanding (given
+and not yet spent).
+
+The slice returns a credit only while the credits outstanding plus the cells in
+flight are fewer than the free cells, fewer than the free entries of each
+descriptor queue, fewer than the free entries of its walk queue, and fewer than
+``CREDIT_MAX``. With the slice idle and nothing stored, it gives out all eight
+credits, one per cycle, and holds them until cells arrive. Once the link layer
+stops sending and the top has taken every packet, the credits outstanding
+return to eight.
+
+A slice sustains one word per cycle on its lane under any interleaving of
+sources, as long as the top takes its descriptors.
+
+Malformed input
+---------------
+
+Input that breaks the lane protocol is dropped and counted in
+``malformed_cells``. A cell that is dropped this way stores nothing, and its
+credit, if it spent one, is returned like that of any other cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Input
+     - Action
+     - Count
+   * - A valid word without ``lane_first`` while no cell is in progress.
+     - The word is dropped.
+     - 1 per word
+   * - Word 0 of a cell while no credit is outstanding.
+     - The whole cell is dropped.
+     - 1
+   * - Word 0 of a new cell before the cell in progress has four words.
+     - Both cells are dropped. The words that follow are discarded up to the
+       next word with ``lane_first``, which starts a cell normally.
+     - 2
+
+The words discarded after a cut cell are not counted again. A cut cell whose
+new word 0 also had no credit outstanding counts 2, not 3.
+
+Packets and contexts
+--------------------
+
+The slice maps each pair to one of 255 reassembly contexts. The context map row
+is pair[10:3], and its slot within the row is pair[2:0]. A map entry counts only
+while its context is allocated and the context holds the same pair, so the
+slice needs no clearing of its memories after reset. A cell with a valid map
+entry is said to have a *trusted context*.
+
+Every complete cell is handled in the order the cells arrived on the lane. The
+rules below use the free cells and free contexts as they stand when the cell is
+decided. "Below a watermark" means that free cells are fewer than
+``cell_watermark`` or free contexts are fewer than ``context_watermark``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cell
+     - Outcome
+   * - first and last (one-cell packet)
+     - Stored. A descriptor with single set is sent at once. It takes no
+       context and is never trimmed, whatever the watermarks.
+   * - first, not last, not below a watermark
+     - Stored. A context is allocated and the pair's map slot names it. The
+       running length is 64 and the start time is ``sweep_time``.
+   * - first, not last, below a watermark or with no free context
+     - Trimmed at the header. The cell is stored and a descriptor with trimmed
+       set, single clear and length 64 is sent at once. No context is taken,
+       and the pair's map slot is set to "no context" (8'hFF), so the later
+       cells of the packet are orphans.
+   * - later cell, trusted context, not below a watermark
+     - Stored and linked behind the tail. The running length grows by 64, or
+       by ``bytes`` on the last cell. On the last cell the context is closed
+       and its descriptor sent.
+   * - later cell, trusted context, below a watermark
+     - The packet is trimmed. This cell is dropped without being counted. The
+       head cell is kept, the rest of the stored chain is freed by the walk,
+       the context is freed, and a descriptor with trimmed set is sent, whose
+       length is the running length before this cell. Later cells of the
+       packet are orphans.
+   * - later cell, no trusted context
+     - Orphan. Dropped and counted in ``orphan_cells``.
+   * - first cell while the pair's packet is open
+     - The open packet is discarded. All its cells, the head included, are
+       freed by the walk, no descriptor is sent and ``discarded_packets``
+       counts one. The new packet then proceeds as a first cell by the rules
+       above, in the same context. If it is a one-cell packet or is trimmed at
+       the header, the context is freed instead.
+
+Setting ``cell_watermark`` to 0 turns off trimming on free cells. A packet that
+fills the buffer then holds the lane without credits until the sweep times it
+out.
+
+Descriptors and descriptor credits
+----------------------------------
+
+The slice keeps two descriptor queues of ``DESC_DEPTH`` entries. The class of a
+packet selects the queue through ``class_priority``, read at the close. At most
+one descriptor leaves per cycle, with ``desc_high`` naming its queue.
+
+After reset the slice holds ``DESC_CREDITS_TOP`` = 2 credits for each priority.
+It spends one with every descriptor of that priority and sends a descriptor
+only while it holds a credit of its priority. Every cycle with
+``desc_credit_high`` (or ``desc_credit_low``) high returns one credit. The top
+must never return more credits than it has received descriptors, because the
+slice does not check this.
+
+Descriptors of one priority leave in the order their packets closed. The order
+between the two priorities is free. A descriptor leaves only after every cell
+that it names and every link entry of its chain has been written, so the top
+may request its cells as soon as it has it.
+
+Read requests and cell timing
+-----------------------------
+
+The top reads a packet with one request per cell. The first request has
+``rd_start`` set and names the head in ``rd_head``. Every later request reads
+the cell that follows the previous one in the same packet. The last request has
+``rd_last`` set. A trimmed or timed-out packet is read with one request, which
+has both set. Requests of one packet may come back to back or with gaps, but
+requests of two packets must not interleave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Event
+   * - c
+     - ``rd_valid`` is high at the slice port.
+   * - c + 1
+     - The cell and its link entry are read. Slot (c + 1) must not be 0.
+   * - c + 3
+     - ``cell_valid``, ``cell_data`` and ``cell_last`` at the slice port.
+
+The top must assert ``rd_valid`` only in a cycle c for which the slot of cycle
+c + 1 is not 0, and the slice does not check this. Every cell is freed as it is
+read, and its address can be taken by a new cell from the next slot 0 on. The
+slice does not check that a request names a stored cell or that a packet is
+read with the right number of requests.
+
+Configuration registers
+-----------------------
+
+An access with ``cfg_valid`` high in cycle c is answered with ``cfg_rvalid``
+high in cycle c + 2, for reads and writes alike. A write takes effect from cycle
+c + 2. Only one access may be in flight, so the next ``cfg_valid`` must come no
+earlier than the cycle after ``cfg_rvalid``. Bits of a register beyond its width
+are ignored on a write and read as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 12 10 48
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0
+     - cell_watermark
+     - rw [8:0]
+     - 16
+     - Trim while free cells are fewer than this.
+   * - 1
+     - context_watermark
+     - rw [8:0]
+     - 8
+     - Trim while free contexts are fewer than this.
+   * - 2
+     - age_limit
+     - rw [11:0]
+     - 2048
+     - Time-out age in ticks of ``sweep_time``.
+   * - 3
+     - class_priority
+     - rw [7:0]
+     - 8'hF0
+     - Bit c set sends class c to the high-priority queue.
+   * - 4
+     - orphan_cells
+     - ro [31:0]
+     - 0
+     - Orphan cells, wrapping.
+   * - 5
+     - malformed_cells
+     - ro [31:0]
+     - 0
+     - Malformed input as counted above, wrapping.
+   * - 6
+     - discarded_packets
+     - ro [31:0]
+     - 0
+     - Open packets discarded by a new first cell of their pair, wrapping.
+   * - 7
+     - levels
+     - ro
+     - 32'h00FF_0100
+     - [8:0] free cells (0 to 256), [24:16] free contexts (0 to 255).
+   * - 8 to 15
+     - none
+     - ro
+     - 0
+     - Read as 0.
+
+A write to a read-only register is ignored and answered like any write.
+
+Age sweep and time base
+-----------------------
+
+``sweep_time`` is a 12-bit tick count from the top, wrapping at 4096. A context
+records ``sweep_time`` when its packet's first cell is handled. Each cycle with
+``sweep_strobe`` high checks one context, in the order 0, 1, and so on to 254,
+then 0 again, starting from 0 after reset. A strobe on a context that is not
+allocated does nothing. An allocated context whose age, (``sweep_time`` - start)
+mod 4096, is larger than ``age_limit`` is closed like a trim, with timed_out set
+instead of trimmed. The head cell is kept and the rest of its chain is freed by
+the walk.
+
+A close needs one free entry in each descriptor queue beyond those reserved for
+credits outstanding and cells in flight. If there is none, the close is dropped
+and the context is checked again on the next pass. Strobes must be at least 32
+cycles apart. Because the age wraps, one pass (255 strobes) must take fewer
+than 4096 - ``age_limit`` ticks, or an old context can look young.
+
+Scan
+----
+
+In the functional mode ``scan_en`` must be 0. With ``scan_en`` at 1 (shift
+mode, ``clk`` at 100 MHz) every flip-flop of the slice shifts from ``scan_in[k]``
+to ``scan_out[k]`` along chain k. A chain holds at most 250 flip-flops. The
+functional state after shifting is arbitrary, so you must reset the slice before
+functional use.
+
+Reset of the slice
+------------------
+
+Reset of the slice clears every flip-flop: the credit and reservation counts,
+the descriptor queues and credits (back to two per priority), the free lists
+(all 256 cells and 255 contexts free), the sweep pointer, the counters and the
+registers. The SRAMs keep their contents, which are no longer trusted. Packets
+that were open or waiting to be read are lost, and their cells are free. The
+link layer and the top must be reset with the slice.
+
+Let rst_n be low at the slice port in cycle a (after being high) and first
+high again in cycle r. ``SLICE_RESET_DELAY`` is the single register that the
+slice puts on rst_n, so the internal reset is active from cycle a + 1 to cycle
+r.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cycles
+     - Behaviour
+   * - a + 1
+     - Outputs may still carry the last result from before reset.
+   * - a + 2 to r + 1
+     - ``lane_credit``, ``desc_valid``, ``cell_valid`` and ``cfg_rvalid`` are
+       0.
+   * - a to r
+     - Every input transfer is ignored and counted nowhere: lane words,
+       descriptor credits, read requests, register accesses and sweep
+       strobes.
+   * - r + 1
+     - First cycle out of reset. frame is 0. An input transfer in this cycle
+       is handled by the normal rules, and a register access is answered in
+       cycle r + 3. A cell that starts before the first credit is malformed.
+   * - r + ``SLICE_FIRST_CREDIT``
+     - First cycle in which ``lane_credit`` can be high.
+
+Reset does not touch the scan path, so ``scan_en``, ``scan_in`` and
+``scan_out`` behave the same in and out of reset. In the four-state simulation
+``lane_credit``, ``desc_valid``, ``cell_valid`` and ``cfg_rvalid`` must be known
+from cycle a + 2 on, whatever the state before reset.
+
+Assembled block (era_top)
+=========================
+
+Ports
+-----
+
+``era_top`` has the parameter ``DESC_DEPTH``, passed to every slice (16 by
+default). The lane ports connect straight to the lane ports of ``u_slice0`` to
+``u_slice3``, with no register in the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - clk
+     - in
+     - 1
+     - Clock.
+   * - rst_n
+     - in
+     - 1
+     - Reset, active low, asynchronous at the pin and synchronized inside.
+   * - laneN_valid (N = 0 to 3)
+     - in
+     - 1
+     - Lane N word present. Behaves as ``lane_valid`` of slice N.
+   * - laneN_first
+     - in
+     - 1
+     - Word 0 of a cell on lane N.
+   * - laneN_data
+     - in
+     - 128
+     - Lane N word.
+   * - laneN_credit
+     - out
+     - 1
+     - Cell credit to lane N's link layer.
+   * - egress_valid
+     - out
+     - 1
+     - An egress word is offered.
+   * - egress_first
+     - out
+     - 1
+     - The word is the first cell of a packet.
+   * - egress_last
+     - out
+     - 1
+     - The word is the last cell of a packet.
+   * - egress_bytes
+     - out
+     - 6
+     - Valid bytes of the word with ``egress_last`` (0 means 64). 0 on other
+       words.
+   * - egress_data
+     - out
+     - 512
+     - One whole cell, word k in bits [128k+127:128k].
+   * - egress_ready
+     - in
+     - 1
+     - The traffic manager takes the offered word in this cycle.
+   * - scan_en
+     - in
+     - 1
+     - Scan shift enable, also the test enable of the clock gates.
+   * - scan_in
+     - in
+     - BLOCK_SCAN_CHAINS
+     - Scan chain inputs.
+   * - scan_out
+     - out
+     - BLOCK_SCAN_CHAINS
+     - Scan chain outputs.
+
+Lanes
+-----
+
+Each lane behaves exactly as the lane of its slice (`Lane protocol and
+credits`_, `Malformed input`_ and `Packets and contexts`_). Lane N is served by
+``u_sliceN``, whose registers are configuration target N + 1 and whose trims
+and timeouts are counted in columns {N, kind} of the counter array.
+
+Egress protocol
+---------------
+
+Egress uses valid and ready. A word moves in a cycle in which ``egress_valid``
+and ``egress_ready`` are both high. Once ``egress_valid`` is high it stays high,
+with every egress output unchanged, until the word is taken. The block may
+raise ``egress_valid`` whatever ``egress_ready`` does.
+
+Every word carries one whole cell. The words of one packet leave in order and
+without words of another packet between them, although ``egress_valid`` may be
+low between any two words. ``egress_first`` marks a packet's first cell and
+``egress_last`` its last, and a one-word packet has both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Packet
+     - Words
+     - egress_bytes on the last word
+   * - complete, one cell
+     - 1
+     - head bytes of the descriptor
+   * - complete, n cells
+     - n
+     - length of the descriptor, bits [5:0]
+   * - trimmed or timed out
+     - 1 (the head cell)
+     - 0 (64)
+   * - configuration response
+     - 1
+     - 16
+
+Configuration packets are not sent on egress. Their response takes the
+packet's place in the egress order (`Configuration packets`_).
+
+Packets of one slice and one priority leave in the order that the slice closed
+them, so packets of one pair keep their order. The order between packets of
+different slices is free. At every grant the top takes the high queue if it
+holds a packet, and it never interrupts a packet. Because a grant comes several
+cycles before its first word, check priority only while both queues stay
+occupied.
+
+While ``egress_ready`` is high and packets are queued, egress sustains at least
+three cells every four cycles. The top requests a cell from a slice only when
+its egress buffer has room for it, counting the cells already in flight, so
+``egress_ready`` may stay low for any number of cycles without loss. The words
+in flight then wait in the egress buffer, and no word is dropped or repeated.
+
+Egress header rewrite
+---------------------
+
+The top rewrites bits [63:0] of word 0 of a packet's first cell. All other bits
+of that cell, and every later cell, leave as they were stored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Value on egress
+   * - source, class
+     - From the descriptor.
+   * - first
+     - 1.
+   * - last
+     - 1 for a one-cell, trimmed or timed-out packet, else 0.
+   * - bytes
+     - Head bytes of the descriptor.
+   * - length
+     - The descriptor's length, or for a trimmed or timed-out packet the
+       original length from the stored header.
+   * - trimmed, timed_out
+     - From the descriptor.
+   * - reserved
+     - From the stored header.
+
+Configuration packets
+---------------------
+
+A configuration packet travels like any other packet. Its slice queues it by
+``class_priority``, and it can be trimmed, timed out or discarded by the same
+rules, with its trims and timeouts counted in row 255. When the top serves it,
+the top reads all its cells and sends none of them. It executes the command of
+the head cell, which every served configuration packet keeps, and puts the
+response on egress in the packet's place. A write to a slice register takes
+effect before the response is sent, and a write to ``tick_cycles`` takes effect
+from the next tick.
+
+Top registers
+-------------
+
+The top registers are reached only by configuration packets, with target 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 12 10 52
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0
+     - id
+     - ro [31:0]
+     - 32'h4552_4101
+     - Block identifier.
+   * - 1
+     - tick_cycles
+     - rw [15:0]
+     - 256
+     - Cycles per tick of ``sweep_time``. 0 acts as 1.
+   * - 2
+     - sweep_interval
+     - rw [15:0]
+     - 32
+     - Cycles between sweep strobes to each slice. Values below 32 act as 32.
+   * - 3
+     - status
+     - ro
+     - 0
+     - [6:0] high queue level, [14:8] low queue level, [20:16] event FIFO
+       level.
+   * - 4 to 255
+     - none
+     - ro
+     - 0
+     - Read as 0.
+
+A slice target (1 to 4) reaches that slice's registers at the address given,
+which must be 0 to 15.
+
+Counter array
+-------------
+
+The counter array (target 5) holds 256 rows, one per source, of eight 32-bit
+columns. Column {s, kind} of row x counts the descriptors of source x from
+slice s that had trimmed set (kind 0) or timed_out set (kind 1). The counters
+wrap and are read-only. A row reads 0 until its first event after reset.
+One-cell packets are never trimmed, so they never count.
+
+Every counter event passes through an event FIFO of 16 entries. Descriptor
+intake stops only while that FIFO is full, and the sweep strobes pause while it
+holds more than eight entries. No event is lost.
+
+Time base and sweep
+-------------------
+
+``sweep_time`` is 0 after reset and counts up by one every ``tick_cycles``
+cycles, wrapping at 4096. The top strobes each slice once every
+``sweep_interval`` cycles, unless the event FIFO holds more than eight entries.
+Whether the four slices are strobed in the same cycle is free.
+
+Reset of the block
+------------------
+
+The block has one clock domain and one reset, so a reset always resets the
+whole block. ``rst_n`` passes a two-flip-flop synchronizer and a reset pipeline
+of equal depth to every slice and to the top logic, so all of the block enters
+and leaves reset in the same cycle. Reset clears the same state as in each slice
+and, at the top, the descriptor queues, the egress buffer, the event FIFO, the
+row-valid bits of the counter array (so every counter reads 0), the time base,
+and the top registers. Packets inside the block are lost.
+
+Let e be the cycle ending with the first rising edge of ``clk`` that samples
+``rst_n`` low, and f the cycle ending with the first edge that samples it high.
+Because ``rst_n`` is asynchronous, either may fall one cycle later than you
+expect. ``rst_n`` must stay low for at least four cycles. The whole block is in
+reset from cycle e + ``BLOCK_RESET_LATENCY`` to cycle
+f + ``BLOCK_RESET_LATENCY`` - 1, and the rules of `Reset of the slice`_ apply
+with a = e + ``BLOCK_RESET_LATENCY`` - 1 and r = f + ``BLOCK_RESET_LATENCY`` - 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Cycles
+     - Behaviour
+   * - up to e + ``BLOCK_RESET_LATENCY`` - 2
+     - The block works normally.
+   * - e + ``BLOCK_RESET_LATENCY`` - 1 to f + ``BLOCK_RESET_LATENCY`` - 1
+     - Lane words are ignored and counted nowhere.
+   * - e + ``BLOCK_RESET_LATENCY`` + 1 on
+     - ``laneN_credit`` and ``egress_valid`` are 0 until the first credit. A
+       packet on egress is cut short.
+   * - f + ``BLOCK_RESET_LATENCY``
+     - First cycle out of reset. Lane words are accepted from this cycle on.
+   * - f + ``BLOCK_FIRST_CREDIT``
+     - First cycle in which ``laneN_credit`` can be high.
+
+``egress_ready`` is ignored while the block is in reset. ``laneN_credit`` and
+``egress_valid`` must be known from cycle e + ``BLOCK_RESET_LATENCY`` + 1 on in
+the four-state simulation.
+
+The traffic manager must drop a packet whose ``egress_last`` it has not seen
+when the block enters reset. The first word after reset has ``egress_first``
+set. The link layers must drop their credits when the block enters reset.
+
+Scan of the block
+-----------------
+
+The block has ``BLOCK_SCAN_CHAINS`` = ``TOP_SCAN_CHAINS`` + 4
+``SLICE_SCAN_CHAINS`` chains. Bits 0 to ``TOP_SCAN_CHAINS`` - 1 of ``scan_in``
+and ``scan_out`` are the top's own chains. Bit ``TOP_SCAN_CHAINS`` + N
+``SLICE_SCAN_CHAINS`` + k is chain k of ``u_sliceN``. No chain leaves a slice or
+the top, and none holds more than 250 flip-flops. Shift mode, the functional
+value of ``scan_en`` and the need for a reset after shifting are as in the
+slice.
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where it says the order is free, a testbench must accept either
+order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Two cells of one context in the context pipeline
+     - A slice takes a cell every four cycles at most, and a cell's context
+       update is written back before the next cell reads it. Every cell sees
+       the update of the cell before it.
+   * - A sweep close and a cell of the same context
+     - Exactly one of them wins. If the cell's context lookup was made before
+       the sweep's decision, the close is dropped and the context is checked
+       again on the next pass. Otherwise the context is closed as timed out
+       and the cell finds no trusted context (an orphan, or a new packet if it
+       is a first cell). A cell is never linked into a chain that has been
+       closed.
+   * - Cells of up to eight pairs that share a map row
+     - The row is read and written back whole, and the next cell reads it only
+       after the write. Every slot update is kept, whatever the order of the
+       pairs.
+   * - Two first cells of one pair in a row
+     - The second finds the first packet open and discards it
+       (`Packets and contexts`_).
+   * - The write slot and the read slots of a slice
+     - They never share a cycle. A read request whose read would fall in
+       slot 0 is a protocol error of the top.
+   * - A cell freed by a read and the next cell written to that address
+     - The read data has left the memory before the address can be reused at
+       the next slot 0. The returned cell is the old one.
+   * - A link write and the walk of a trimmed, timed-out or discarded chain
+     - The walk reads only entries of closed chains, and a closed chain's
+       entries are all written before its walk reads them. A link write goes
+       only to the tail of an open packet.
+   * - The top reads and reuses the head of a trimmed packet before the walk
+       has read the head's link entry
+     - The walk keeps the head's successor from the top's read of the head,
+       so it frees exactly the payload cells whatever the order.
+   * - The top's read requests and the walk
+     - Requests take the read slot. The walk uses read slots with no request.
+   * - Walks of several closed chains
+     - They wait in the walk queue and run one after the other. Their order is
+       free.
+   * - A descriptor and a credit of the same priority in one cycle
+     - Both count, so the slice's credit count stays the same.
+   * - A sweep close and a lane credit in the same cycle
+     - Both are decided together against the same free queue entries, so a
+       close never takes an entry that a credited cell may need.
+   * - Descriptors from four slices in one cycle
+     - All are taken into the top's staging (two per slice and priority) and
+       enter the top's queues in round-robin order among the slices. The order
+       between slices is free. The order within one slice and priority is
+       kept.
+   * - Two counter events of one source in consecutive cycles
+     - Both are counted. The second update sees the first through a bypass.
+   * - A configuration read of a counter and events of that counter
+     - The order is free for events still in the event FIFO when the read is
+       made. With the lanes idle and the FIFO empty (status [20:16] = 0) the
+       read is exact.
+   * - A slice register read and a count in the same cycle
+     - The order is free for an event in cycle c or c + 1 of a read with
+       ``cfg_valid`` in cycle c. Events up to cycle c - 1 are included and
+       events from cycle c + 2 on are not.
+   * - A register write and cells in the pipeline
+     - A cell decided from cycle c + 2 on sees the new value. A configuration
+       packet's write takes effect at a point between its grant and its
+       response, and its order against other traffic is free.
+   * - ``egress_ready`` low with cells in flight
+     - The cells in flight wait in the egress buffer and no more are requested
+       while it has no room. ``egress_valid`` stays high with the word
+       unchanged. Nothing is lost or repeated.
+   * - A first cell while its pair's packet is open
+     - The open packet is discarded and counted, and the new one proceeds
+       (`Packets and contexts`_).
+   * - A cell in flight when reset is asserted
+     - It is lost, with every other packet inside the block
+       (`Reset of the slice`_, `Reset of the block`_).
+
+Quantities to be confirmed
+==========================
+
+These counts are fixed by the RTL and the first synthesis, and will be filled
+in from them. Until then a testbench should keep them as parameters rather than
+literals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Name
+     - Value
+     - Meaning
+   * - SLICE_RESET_DELAY
+     - 1
+     - Registers on ``rst_n`` inside a slice.
+   * - SLICE_FIRST_CREDIT
+     - to be confirmed
+     - Cycles from rst_n first high at the slice port to the first cycle in
+       which ``lane_credit`` can be high.
+   * - BLOCK_RESET_LATENCY
+     - to be confirmed
+     - Cycles from the first edge that samples ``rst_n`` low (or high) to the
+       first cycle with the whole block in reset (or out of it). It counts the
+       synchronizer, the reset pipeline and the slice's own register.
+   * - BLOCK_FIRST_CREDIT
+     - to be confirmed
+     - Cycles from the first edge that samples ``rst_n`` high to the first
+       cycle in which ``laneN_credit`` can be high.
+   * - SLICE_SCAN_CHAINS
+     - to be confirmed (20)
+     - Scan chains per slice, from the first synthesis.
+   * - TOP_SCAN_CHAINS
+     - to be confirmed (32)
+     - Scan chains of the top, from the first synthesis.
