@@ -624,10 +624,10 @@ mod 4096, is larger than ``age_limit`` is closed like a trim, with timed_out set
 instead of trimmed. The head cell is kept and the rest of its chain is freed by
 the walk.
 
-A close needs one free entry in each descriptor queue beyond those reserved for
-credits outstanding and cells in flight. If there is none, the close is dropped
-and the context is checked again on the next pass. Strobes must be at least 32
-cycles apart. Because the age wraps, one pass (255 strobes) must take fewer
+A check of an allocated context waits until each descriptor queue and the walk
+queue have one free entry beyond those reserved for credits outstanding and
+cells in flight. A strobe that arrives while a check still waits is merged into
+it. Strobes must be at least 32 cycles apart. Because the age wraps, one pass (255 strobes) must take fewer
 than 4096 - ``age_limit`` ticks, or an old context can look young.
 
 Scan
@@ -1022,8 +1022,9 @@ order.
        only to the tail of an open packet.
    * - The top reads and reuses the head of a trimmed packet before the walk
        has read the head's link entry
-     - The walk keeps the head's successor from the top's read of the head,
-       so it frees exactly the payload cells whatever the order.
+     - The walk starts from the head's successor, which the context keeps, and
+       never reads the head's link entry. It frees exactly the payload cells
+       whatever the order.
    * - The top's read requests and the walk
      - Requests take the read slot. The walk uses read slots with no request.
    * - Walks of several closed chains
