@@ -1,0 +1,147 @@
+============================
+Chamomile-ERA design review
+============================
+
+The plan in *Chamomile-ERA specification* was reviewed before design work
+started, from the requirements and the plan alone, by reviewers who had no
+part in it. They worked concrete cases through it, recomputed its budgets and
+reported only faults that they could show with a failing case. Every finding
+below is fixed in the plan, and no requirement was eased. The last column names
+the testbench run (its ``+test=`` name) or the flow run (its record in ``runs/``) that
+covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Packet A then B. The link entry of A is written before B is known, so
+       A's next pointer needs a second write to a memory without a write mask,
+       and the reader follows a stale pointer.
+     - high
+     - The entry at the old tail, holding the successor, its bytes and its
+       last flag, is written once when the successor is stored. The head
+       cell's own fields travel in the descriptor.
+     - workload, reuse
+   * - R2
+     - Four lanes of one-cell packets below the watermark close as trimmed at
+       one event per cycle, against one counter update every two cycles.
+       Intake stalls and egress falls to two cells in four, or counts are lost.
+     - high
+     - One-cell packets are never trimmed or counted. An event FIFO sits in
+       front of the counter array, the sweep is paced to one context per
+       slice every 32 cycles and pauses while the FIFO is over half full, and
+       counter reads take free cycles.
+     - one_cell, trim, sweep
+   * - R3
+     - With valid and ready registered on both sides of the slice boundary, a
+       descriptor is taken three times (its cells freed three times) and
+       another is never taken.
+     - high
+     - No handshake closes within one cycle across the boundary. Descriptors
+       move on credits, and cells move only on requests for which the egress
+       buffer has room.
+     - backpressure, queues_full
+   * - R4
+     - Slice queue at 14 of 16 with two credits out. The sweep closes a
+       context, both credited cells close packets, and the second finds the
+       queue full. A descriptor and its cells are lost.
+     - high
+     - One reservation counter of credits outstanding and cells in flight. A
+       sweep close needs an entry beyond it, decided in the same cycle as the
+       credit.
+     - sweep, queues_full
+   * - R5
+     - Strict priority never serves lane 0's low queue. A trimmed 200-cell
+       packet keeps its payload, and every later packet on lane 0 is cut to
+       its header.
+     - high
+     - The payload chain is walked and freed at the close in read slots
+       without a request. The descriptor names only the head.
+     - trim, queues_full
+   * - R6
+     - Packet A on pair P loses its last cell and stays open. Packet B on P is
+       trimmed at its header, and its payload joins A's chain through the map.
+     - high
+     - A packet trimmed at its header writes "no context" into its pair's map
+       slot, so its payload is orphaned and the sweep times A out.
+     - trim, sweep
+   * - R7
+     - With aligned write slots, four lanes of one-cell packets are capped at
+       0.75 words per cycle each and fail the ingress figure.
+     - high
+     - Slot 0 of ``u_sliceN`` falls at frame N, so the block can send a cell
+       every cycle from different slices.
+     - one_cell, workload
+   * - R8
+     - A channel register above the outer slice gave it one stage more than
+       the inner one. Its last cell and the inner slice's first cell, granted
+       a cycle apart, collide at the merge.
+     - high
+     - Both slices of a side feed the merge register directly, and any spare
+       stage is added on every slice's path.
+     - workload, runs/top_route, runs/flat_timing
+   * - R9
+     - The context row of head, tail, cell count, length, original length and
+       pair takes 63 of 64 bits and leaves no room for a start time.
+     - high
+     - The original length stays in the stored header cell and the cell count
+       is dropped. The row holds head, tail, second cell, running length,
+       start time and pair.
+     - trim, sweep
+   * - R10
+     - One descriptor queue per slice. With the top's low queue full, a low
+       descriptor at its head blocks the high ones behind it and lane 0's
+       credits stop.
+     - high
+     - Two descriptor queues per slice with the class-to-priority map in the
+       slice and credits per priority.
+     - queues_full
+   * - R11
+     - The kit's SRAM models OR new data into the old word. A counter going
+       from 1 to 2 reads 3, and a reused link entry reads wrong after 256
+       cells.
+     - high
+     - Own models of all five macro types, in which a write replaces the word.
+     - reuse, config
+   * - R12
+     - A lane budget of 420 ps at the slice. 380 ps outside and the block's
+       port buffer already reach about 400 ps, leaving less than the 30 ps of
+       cover.
+     - medium
+     - The first lane budget at the slice is 460 ps in and out.
+     - runs/slice_route, runs/rebudget
+
+Checked without finding a fault: the context pipeline's writes at h + 4 against
+the next cell's reads, the map trust rule after reset and on reuse, the link
+read to the next read address, the seven-cycle egress latency with eight buffer
+entries, the slice outline and the block's aspect ratio, the pin counts, the
+north channel, the clock insertion, the IR-drop split and the scan chain
+counts. The egress_ready fan-out was found tight and is answered with a skid
+register. The run records above are made as the flow reaches each stage.
+
+Changes after the review
+========================
+
+Two changes were made while the RTL was written. They have not yet had the
+same review and are covered by the tests named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Covered by
+   * - The context pipeline starts when a cell's fourth word arrives rather
+       than at its header, so that a cell cut short leaves no trace in the
+       context table.
+     - malformed
+   * - The context row keeps the packet's second cell, and the walk of a
+       trimmed or timed-out packet starts there. The walk then never needs the
+       head's link entry, which the top can free and see reused first.
+     - trim, reuse, protocol models
