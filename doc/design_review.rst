@@ -3,12 +3,12 @@ Chamomile-ERA design review
 ============================
 
 The plan in *Chamomile-ERA specification* was reviewed before design work
-started, from the requirements and the plan alone, by reviewers who had no
-part in it. They worked concrete cases through it, recomputed its budgets and
-reported only faults that they could show with a failing case. Every finding
-below is fixed in the plan, and no requirement was eased. The last column names
-the testbench run (its ``+test=`` name) or the flow run (its record in ``runs/``) that
-covers the finding.
+started, from the requirements and the plan alone, by reviewers who had no part
+in it. They worked concrete cases through it, recomputed its budgets and
+reported only faults that they could show with a failing case. The plan carries
+the fix of each finding below, and no requirement was eased. The last column
+names the testbench run (its ``+test=`` name) or the flow run (its record in
+``runs/``) that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +58,7 @@ covers the finding.
      - sweep, queues_full
    * - R5
      - Strict priority never serves lane 0's low queue. A trimmed 200-cell
-       packet keeps its payload, and every later packet on lane 0 is cut to
-       its header.
+       packet keeps its payload, and all later packets on lane 0 are cut to their headers.
      - high
      - The payload chain is walked and freed at the close in read slots
        without a request. The descriptor names only the head.
@@ -84,7 +83,7 @@ covers the finding.
        a cycle apart, collide at the merge.
      - high
      - Both slices of a side feed the merge register directly, and any spare
-       stage is added on every slice's path.
+       stage is added on all slices' paths.
      - workload, runs/top_route, runs/flat_timing
    * - R9
      - The context row of head, tail, cell count, length, original length and
@@ -128,8 +127,8 @@ register. The run records above are made as the flow reaches each stage.
 Changes after the review
 ========================
 
-Two changes were made while the RTL was written. They have not yet had the
-same review and are covered by the tests named.
+Two changes were made while the RTL was written. They have not yet had the same
+review and are covered by the tests named.
 
 .. list-table::
    :header-rows: 1

@@ -5,9 +5,9 @@ Chamomile-ERA integration notes
 Chamomile-ERA (``era_top``) is a hard block of about 870 x 145 um that
 reassembles the four fabric lanes of one 400G egress port group and streams
 packets to the egress traffic manager. A line card's packet processor carries
-16 of them. These notes give what you need to place and connect the block.
-Port behaviour is in *Chamomile-ERA interface*, and the design and its budgets
-are in *Chamomile-ERA specification*.
+16 of them. These notes give what you need to place and connect the block. Port
+behaviour is in *Chamomile-ERA interface*, and the design and its budgets are
+in *Chamomile-ERA specification*.
 
 Placement
 =========
@@ -68,7 +68,7 @@ Reset
 =====
 
 ``rst_n`` is active low and may be asserted and released asynchronously. It is
-synchronized inside the block and reaches every part in the same cycle. Hold it
+synchronized inside the block and reaches all parts in the same cycle. Hold it
 low for at least four cycles of ``clk``. Reset the link layers and the traffic
 manager together with the block: the link layers must drop their credits, and
 the traffic manager must drop a packet whose last word it has not seen. The
@@ -78,8 +78,8 @@ given in *Chamomile-ERA interface*, section "Reset of the block".
 Scan
 ====
 
-The block has ``BLOCK_SCAN_CHAINS`` scan chains (112 in the current package,
-to be set from the first synthesis), each of at most 250 flip-flops. Connect
+The block has ``BLOCK_SCAN_CHAINS`` scan chains (112 in the current package, to
+be set from the first synthesis), each of at most 250 flip-flops. Connect
 ``scan_in`` and ``scan_out`` to the chip's scan controller, and drive
 ``scan_en`` to 1 with ``clk`` at 100 MHz to shift. ``scan_en`` also opens the
 block's clock gates. Reset the block after shifting, before it carries traffic.
@@ -115,7 +115,7 @@ Hand-off views
    * - SDC
      - Constraints of the block for the func and shift modes.
 
-The Makefile builds every view from a clean checkout. The SRAM timing views in
-the kit are typical only, so timing that rests on them is an estimate. Check the
-README's table of targets and measured results for the sign-off state of the
-release you receive.
+The Makefile builds all views from a clean checkout. The SRAM timing views in
+the kit are typical only, so timing that rests on them is an estimate. Check
+the README's table of targets and measured results for the sign-off state of
+the release you receive.

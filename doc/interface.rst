@@ -3,9 +3,9 @@ Chamomile-ERA interface
 ==========================
 
 Chamomile-ERA rebuilds packets from the 64-byte cells of four fabric lanes and
-streams them to the egress traffic manager in 512-bit words. Each lane is served
-by one reassembly slice (``era_slice``), and the top level (``era_top``) holds
-the shared queues, the egress port, the per-source counters and the
+streams them to the egress traffic manager in 512-bit words. Each lane is
+served by one reassembly slice (``era_slice``), and the top level (``era_top``)
+holds the shared queues, the egress port, the per-source counters and the
 configuration decoder. This guide gives what you see at the ports of both
 levels, fully enough to write a testbench from. How the design works inside is
 in *Chamomile-ERA specification*.
@@ -13,7 +13,7 @@ in *Chamomile-ERA specification*.
 Conventions
 ===========
 
-There is one clock, ``clk``. Every port of both levels is synchronous to it,
+There is one clock, ``clk``. All ports of both levels are synchronous to it,
 except ``rst_n`` of ``era_top``. A value is said to be at a port *in cycle c*
 when it is stable there before the rising edge that ends cycle c, which is the
 edge that captures it. Cycle numbers below count such cycles.
@@ -22,10 +22,10 @@ Byte counts are six bits wide everywhere (the header ``bytes`` field,
 ``egress_bytes`` and the descriptor's head bytes). A value of 1 to 63 is taken
 literally, and 0 means 64.
 
-A packet's length counts whole cells. Every cell but the last counts 64 bytes,
-so a packet of *n* cells whose last cell holds *b* valid bytes has the length
-64 (*n* - 1) + *b*, and a packet of length *L* has (*L* + 63) >> 6 cells.
-Lengths are 14 bits, so a packet holds at most 16,383 bytes.
+A packet's length counts whole cells. All cells but the last count 64 bytes, so
+a packet of *n* cells whose last cell holds *b* valid bytes has the length 64
+(*n* - 1) + *b*, and a packet of length *L* has (*L* + 63) >> 6 cells. A packet
+holds at most 16,383 bytes, the largest 14-bit length.
 
 Formats
 =======
@@ -33,7 +33,7 @@ Formats
 Cell header
 -----------
 
-A cell is four 128-bit words. Bits [63:0] of word 0 of every cell carry the cell
+A cell is four 128-bit words. Bits [63:0] of word 0 of each cell carry the cell
 header. On a packet's first cell, bits [127:64] of word 0 are payload (or the
 command of a configuration packet). Words are numbered 0 to 3 in arrival order.
 
@@ -49,8 +49,7 @@ command of a configuration packet). Words are numbered 0 to 3 in arrival order.
      - 0 to 254 for traffic. 255 marks a configuration packet.
    * - [10:8]
      - class
-     - Traffic class. The pair {source, class} is 11 bits, so there are 2,048
-       pairs.
+     - Traffic class. The 11-bit pair {source, class} gives 2,048 pairs.
    * - [11]
      - first
      - The cell is the first cell of a packet.
@@ -60,7 +59,7 @@ command of a configuration packet). Words are numbered 0 to 3 in arrival order.
    * - [18:13]
      - bytes
      - Valid bytes of the cell, including the 8-byte header (0 means 64). It is
-       read only on a packet's last cell. Every other cell counts 64.
+       read only on a packet's last cell. Other cells count 64.
    * - [32:19]
      - length
      - Packet length in bytes, on the first cell. This is the original length,
@@ -82,7 +81,7 @@ cells it received.
 Descriptor
 ----------
 
-A slice hands every packet that it closes to the top as a 42-bit descriptor on
+A slice hands each packet that it closes to the top as a 42-bit descriptor on
 ``desc_data``.
 
 .. list-table::
@@ -226,9 +225,9 @@ Ports
 
 ``era_slice`` has one parameter, ``DESC_DEPTH``, the depth of each of its two
 descriptor queues (16 by default, 8 to 32 accepted). The number of scan chains,
-``SLICE_SCAN_CHAINS``, comes from the package ``era_pkg``. Every input is
-registered inside the slice on its first clock edge, and every output is driven
-by a register, so no handshake closes within one cycle across the slice
+``SLICE_SCAN_CHAINS``, comes from the package ``era_pkg``. All inputs are
+registered inside the slice on their first clock edge, and all outputs are
+driven by registers, so no handshake closes within one cycle across the slice
 boundary.
 
 .. list-table::
@@ -263,7 +262,7 @@ boundary.
    * - lane_credit
      - out
      - 1
-     - One cell credit to the link layer for every cycle it is high.
+     - One cell credit to the link layer per cycle high.
    * - desc_valid
      - out
      - 1
@@ -279,11 +278,11 @@ boundary.
    * - desc_credit_high
      - in
      - 1
-     - One high-priority descriptor credit returned for every cycle it is high.
+     - One high-priority descriptor credit returned per cycle high.
    * - desc_credit_low
      - in
      - 1
-     - One low-priority descriptor credit returned for every cycle it is high.
+     - One low-priority descriptor credit returned per cycle high.
    * - rd_valid
      - in
      - 1
@@ -331,7 +330,7 @@ boundary.
    * - cfg_rvalid
      - out
      - 1
-     - Answer to every access, reads and writes.
+     - Answer to each access, reads and writes.
    * - cfg_rdata
      - out
      - 32
@@ -368,12 +367,12 @@ Data outputs (``desc_high``, ``desc_data``, ``cell_last``, ``cell_data`` and
 Frame and slots
 ---------------
 
-Every slice and the top run a two-bit frame counter ``frame``. It is 0 in the
+The slices and the top run a two-bit frame counter ``frame``. It is 0 in the
 first cycle after the slice's internal reset ends and counts up by one every
-cycle. The slot of slice N in a cycle is (frame - N) mod 4, where N is the value
-of ``cfg_slice_id``. ``cfg_slice_id`` must be stable from the start of reset on.
-With rst_n first high at the slice port in cycle r, frame is 0 in cycle
-r + ``SLICE_RESET_DELAY`` (see `Reset of the slice`_).
+cycle. The slot of slice N in a cycle is (frame - N) mod 4, where N is the
+value of ``cfg_slice_id``. ``cfg_slice_id`` must be stable from the start of
+reset on. With rst_n first high at the slice port in cycle r, frame is 0 in
+cycle r + ``SLICE_RESET_DELAY`` (see `Reset of the slice`_).
 
 .. list-table::
    :header-rows: 1
@@ -395,23 +394,22 @@ four cycles.
 Lane protocol and credits
 -------------------------
 
-A cell is four words on cycles with ``lane_valid`` high. The cycles need not be
-consecutive, so idles may fall between the words of a cell. ``lane_first`` is
-high on word 0 only.
+A cell is four words on cycles with ``lane_valid`` high. Idles may fall between
+the words of a cell. ``lane_first`` is high on word 0 only.
 
-After reset the link layer holds no credit. Every cycle with ``lane_credit``
-high gives it one cell credit, and it spends one credit for every word 0 that it
-sends. The link layer must send word 0 of a cell only while it holds a credit.
-The slice never has more than ``CREDIT_MAX`` = 8 credits outstanding (given
-and not yet spent).
+After reset the link layer holds no credit. Each cycle with ``lane_credit``
+high gives it one cell credit, and each word 0 that it sends spends one. The
+link layer must send word 0 of a cell only while it holds a credit. The slice
+never has more than ``CREDIT_MAX`` = 8 credits outstanding (given and not yet
+spent).
 
 The slice returns a credit only while the credits outstanding plus the cells in
 flight are fewer than the free cells, fewer than the free entries of each
 descriptor queue, fewer than the free entries of its walk queue, and fewer than
 ``CREDIT_MAX``. With the slice idle and nothing stored, it gives out all eight
 credits, one per cycle, and holds them until cells arrive. Once the link layer
-stops sending and the top has taken every packet, the credits outstanding
-return to eight.
+stops sending and the top has taken all packets, the credits outstanding return
+to eight.
 
 A slice sustains one word per cycle on its lane under any interleaving of
 sources, as long as the top takes its descriptors.
@@ -448,13 +446,13 @@ Packets and contexts
 --------------------
 
 The slice maps each pair to one of 255 reassembly contexts. The context map row
-is pair[10:3], and its slot within the row is pair[2:0]. A map entry counts only
-while its context is allocated and the context holds the same pair, so the
+is pair[10:3], and its slot within the row is pair[2:0]. A map entry counts
+only while its context is allocated and the context holds the same pair, so the
 slice needs no clearing of its memories after reset. A cell with a valid map
 entry is said to have a *trusted context*.
 
-Every complete cell is handled in the order the cells arrived on the lane. The
-rules below use the free cells and free contexts as they stand when the cell is
+Complete cells are handled in the order they arrived on the lane. The rules
+below use the free cells and free contexts as they stand when the cell is
 decided. "Below a watermark" means that free cells are fewer than
 ``cell_watermark`` or free contexts are fewer than ``context_watermark``.
 
@@ -506,22 +504,22 @@ packet selects the queue through ``class_priority``, read at the close. At most
 one descriptor leaves per cycle, with ``desc_high`` naming its queue.
 
 After reset the slice holds ``DESC_CREDITS_TOP`` = 2 credits for each priority.
-It spends one with every descriptor of that priority and sends a descriptor
-only while it holds a credit of its priority. Every cycle with
-``desc_credit_high`` (or ``desc_credit_low``) high returns one credit. The top
-must never return more credits than it has received descriptors, because the
-slice does not check this.
+It spends one per descriptor of that priority and sends a descriptor only while
+it holds a credit of its priority. Each cycle with ``desc_credit_high`` (or
+``desc_credit_low``) high returns one credit. The top must never return more
+credits than it has received descriptors, because the slice does not check
+this.
 
 Descriptors of one priority leave in the order their packets closed. The order
-between the two priorities is free. A descriptor leaves only after every cell
-that it names and every link entry of its chain has been written, so the top
-may request its cells as soon as it has it.
+between the two priorities is free. A descriptor leaves only after the cells
+that it names and the link entries of its chain have been written. The top may
+request its cells as soon as it has the descriptor.
 
 Read requests and cell timing
 -----------------------------
 
 The top reads a packet with one request per cell. The first request has
-``rd_start`` set and names the head in ``rd_head``. Every later request reads
+``rd_start`` set and names the head in ``rd_head``. Each later request reads
 the cell that follows the previous one in the same packet. The last request has
 ``rd_last`` set. A trimmed or timed-out packet is read with one request, which
 has both set. Requests of one packet may come back to back or with gaps, but
@@ -541,7 +539,7 @@ requests of two packets must not interleave.
      - ``cell_valid``, ``cell_data`` and ``cell_last`` at the slice port.
 
 The top must assert ``rd_valid`` only in a cycle c for which the slot of cycle
-c + 1 is not 0, and the slice does not check this. Every cell is freed as it is
+c + 1 is not 0, and the slice does not check this. A cell is freed as it is
 read, and its address can be taken by a new cell from the next slot 0 on. The
 slice does not check that a request names a stored cell or that a packet is
 read with the right number of requests.
@@ -550,10 +548,10 @@ Configuration registers
 -----------------------
 
 An access with ``cfg_valid`` high in cycle c is answered with ``cfg_rvalid``
-high in cycle c + 2, for reads and writes alike. A write takes effect from cycle
-c + 2. Only one access may be in flight, so the next ``cfg_valid`` must come no
-earlier than the cycle after ``cfg_rvalid``. Bits of a register beyond its width
-are ignored on a write and read as 0.
+high in cycle c + 2, for reads and writes alike. A write takes effect from
+cycle c + 2. Only one access may be in flight. The next ``cfg_valid`` must come
+no earlier than the cycle after ``cfg_rvalid``. Bits of a register beyond its
+width are ignored on a write and read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -619,40 +617,40 @@ Age sweep and time base
 records ``sweep_time`` when its packet's first cell is handled. Each cycle with
 ``sweep_strobe`` high checks one context, in the order 0, 1, and so on to 254,
 then 0 again, starting from 0 after reset. A strobe on a context that is not
-allocated does nothing. An allocated context whose age, (``sweep_time`` - start)
-mod 4096, is larger than ``age_limit`` is closed like a trim, with timed_out set
-instead of trimmed. The head cell is kept and the rest of its chain is freed by
-the walk.
+allocated does nothing. An allocated context whose age, (``sweep_time`` -
+start) mod 4096, is larger than ``age_limit`` is closed like a trim, with
+timed_out set instead of trimmed. The head cell is kept and the rest of its
+chain is freed by the walk.
 
 A check of an allocated context waits until each descriptor queue and the walk
 queue have one free entry beyond those reserved for credits outstanding and
 cells in flight. A strobe that arrives while a check still waits is merged into
-it. Strobes must be at least 32 cycles apart. Because the age wraps, one pass (255 strobes) must take fewer
-than 4096 - ``age_limit`` ticks, or an old context can look young.
+it. Strobes must be at least 32 cycles apart. Because the age wraps, one pass
+(255 strobes) must take fewer than 4096 - ``age_limit`` ticks, or an old
+context can look young.
 
 Scan
 ----
 
 In the functional mode ``scan_en`` must be 0. With ``scan_en`` at 1 (shift
-mode, ``clk`` at 100 MHz) every flip-flop of the slice shifts from ``scan_in[k]``
-to ``scan_out[k]`` along chain k. A chain holds at most 250 flip-flops. The
-functional state after shifting is arbitrary, so you must reset the slice before
-functional use.
+mode, ``clk`` at 100 MHz) the flip-flops of the slice shift from ``scan_in[k]``
+to ``scan_out[k]`` along chain k. A chain holds at most 250 flip-flops. You
+must reset the slice after shifting, because its functional state is then
+arbitrary.
 
 Reset of the slice
 ------------------
 
-Reset of the slice clears every flip-flop: the credit and reservation counts,
+Reset of the slice clears all flip-flops: the credit and reservation counts,
 the descriptor queues and credits (back to two per priority), the free lists
 (all 256 cells and 255 contexts free), the sweep pointer, the counters and the
 registers. The SRAMs keep their contents, which are no longer trusted. Packets
 that were open or waiting to be read are lost, and their cells are free. The
 link layer and the top must be reset with the slice.
 
-Let rst_n be low at the slice port in cycle a (after being high) and first
-high again in cycle r. ``SLICE_RESET_DELAY`` is the single register that the
-slice puts on rst_n, so the internal reset is active from cycle a + 1 to cycle
-r.
+Let rst_n be low at the slice port in cycle a (after being high) and first high
+again in cycle r. ``SLICE_RESET_DELAY`` is the single register that the slice
+puts on rst_n, so the internal reset is active from cycle a + 1 to cycle r.
 
 .. list-table::
    :header-rows: 1
@@ -666,7 +664,7 @@ r.
      - ``lane_credit``, ``desc_valid``, ``cell_valid`` and ``cfg_rvalid`` are
        0.
    * - a to r
-     - Every input transfer is ignored and counted nowhere: lane words,
+     - Input transfers are ignored and counted nowhere: lane words,
        descriptor credits, read requests, register accesses and sweep
        strobes.
    * - r + 1
@@ -676,10 +674,10 @@ r.
    * - r + ``SLICE_FIRST_CREDIT``
      - First cycle in which ``lane_credit`` can be high.
 
-Reset does not touch the scan path, so ``scan_en``, ``scan_in`` and
-``scan_out`` behave the same in and out of reset. In the four-state simulation
-``lane_credit``, ``desc_valid``, ``cell_valid`` and ``cfg_rvalid`` must be known
-from cycle a + 2 on, whatever the state before reset.
+Reset does not touch the scan path. ``scan_en``, ``scan_in`` and ``scan_out``
+behave the same in and out of reset. In the four-state simulation
+``lane_credit``, ``desc_valid``, ``cell_valid`` and ``cfg_rvalid`` must be
+known from cycle a + 2 on, whatever the state before reset.
 
 Assembled block (era_top)
 =========================
@@ -687,7 +685,7 @@ Assembled block (era_top)
 Ports
 -----
 
-``era_top`` has the parameter ``DESC_DEPTH``, passed to every slice (16 by
+``era_top`` has the parameter ``DESC_DEPTH``, passed to all four slices (16 by
 default). The lane ports connect straight to the lane ports of ``u_slice0`` to
 ``u_slice3``, with no register in the top.
 
@@ -773,11 +771,11 @@ Egress protocol
 ---------------
 
 Egress uses valid and ready. A word moves in a cycle in which ``egress_valid``
-and ``egress_ready`` are both high. Once ``egress_valid`` is high it stays high,
-with every egress output unchanged, until the word is taken. The block may
+and ``egress_ready`` are both high. Once ``egress_valid`` is high it stays
+high, with all egress outputs unchanged, until the word is taken. The block may
 raise ``egress_valid`` whatever ``egress_ready`` does.
 
-Every word carries one whole cell. The words of one packet leave in order and
+Each word carries one whole cell. The words of one packet leave in order and
 without words of another packet between them, although ``egress_valid`` may be
 low between any two words. ``egress_first`` marks a packet's first cell and
 ``egress_last`` its last, and a one-word packet has both.
@@ -802,8 +800,8 @@ low between any two words. ``egress_first`` marks a packet's first cell and
      - 1
      - 16
 
-Configuration packets are not sent on egress. Their response takes the
-packet's place in the egress order (`Configuration packets`_).
+Configuration packets are not sent on egress. Their response takes the packet's
+place in the egress order (`Configuration packets`_).
 
 Packets of one slice and one priority leave in the order that the slice closed
 them, so packets of one pair keep their order. The order between packets of
@@ -822,7 +820,7 @@ Egress header rewrite
 ---------------------
 
 The top rewrites bits [63:0] of word 0 of a packet's first cell. All other bits
-of that cell, and every later cell, leave as they were stored.
+of that cell, and the later cells, leave as they were stored.
 
 .. list-table::
    :header-rows: 1
@@ -853,7 +851,7 @@ A configuration packet travels like any other packet. Its slice queues it by
 ``class_priority``, and it can be trimmed, timed out or discarded by the same
 rules, with its trims and timeouts counted in row 255. When the top serves it,
 the top reads all its cells and sends none of them. It executes the command of
-the head cell, which every served configuration packet keeps, and puts the
+the head cell, which a served configuration packet always keeps, and puts the
 response on egress in the packet's place. A write to a slice register takes
 effect before the response is sent, and a write to ``tick_cycles`` takes effect
 from the next tick.
@@ -909,11 +907,11 @@ The counter array (target 5) holds 256 rows, one per source, of eight 32-bit
 columns. Column {s, kind} of row x counts the descriptors of source x from
 slice s that had trimmed set (kind 0) or timed_out set (kind 1). The counters
 wrap and are read-only. A row reads 0 until its first event after reset.
-One-cell packets are never trimmed, so they never count.
+One-cell packets are not trimmed and do not count.
 
-Every counter event passes through an event FIFO of 16 entries. Descriptor
-intake stops only while that FIFO is full, and the sweep strobes pause while it
-holds more than eight entries. No event is lost.
+Counter events pass through an event FIFO of 16 entries. Descriptor intake
+stops only while that FIFO is full, and the sweep strobes pause while it holds
+more than eight entries. No event is lost.
 
 Time base and sweep
 -------------------
@@ -928,19 +926,19 @@ Reset of the block
 
 The block has one clock domain and one reset, so a reset always resets the
 whole block. ``rst_n`` passes a two-flip-flop synchronizer and a reset pipeline
-of equal depth to every slice and to the top logic, so all of the block enters
-and leaves reset in the same cycle. Reset clears the same state as in each slice
-and, at the top, the descriptor queues, the egress buffer, the event FIFO, the
-row-valid bits of the counter array (so every counter reads 0), the time base,
-and the top registers. Packets inside the block are lost.
+of equal depth to each slice and to the top logic, so all of the block enters
+and leaves reset in the same cycle. Reset clears the same state as in each
+slice and, at the top, the descriptor queues, the egress buffer, the event
+FIFO, the row-valid bits of the counter array (so all counters read 0), the
+time base, and the top registers. Packets inside the block are lost.
 
 Let e be the cycle ending with the first rising edge of ``clk`` that samples
 ``rst_n`` low, and f the cycle ending with the first edge that samples it high.
 Because ``rst_n`` is asynchronous, either may fall one cycle later than you
 expect. ``rst_n`` must stay low for at least four cycles. The whole block is in
-reset from cycle e + ``BLOCK_RESET_LATENCY`` to cycle
-f + ``BLOCK_RESET_LATENCY`` - 1, and the rules of `Reset of the slice`_ apply
-with a = e + ``BLOCK_RESET_LATENCY`` - 1 and r = f + ``BLOCK_RESET_LATENCY`` - 1.
+reset from cycle e + ``BLOCK_RESET_LATENCY`` to cycle f +
+``BLOCK_RESET_LATENCY`` - 1, and the rules of `Reset of the slice`_ apply with
+a = e + ``BLOCK_RESET_LATENCY`` - 1 and r = f + ``BLOCK_RESET_LATENCY`` - 1.
 
 .. list-table::
    :header-rows: 1
@@ -974,8 +972,8 @@ Scan of the block
 The block has ``BLOCK_SCAN_CHAINS`` = ``TOP_SCAN_CHAINS`` + 4
 ``SLICE_SCAN_CHAINS`` chains. Bits 0 to ``TOP_SCAN_CHAINS`` - 1 of ``scan_in``
 and ``scan_out`` are the top's own chains. Bit ``TOP_SCAN_CHAINS`` + N
-``SLICE_SCAN_CHAINS`` + k is chain k of ``u_sliceN``. No chain leaves a slice or
-the top, and none holds more than 250 flip-flops. Shift mode, the functional
+``SLICE_SCAN_CHAINS`` + k is chain k of ``u_sliceN``. No chain leaves a slice
+or the top, and none holds more than 250 flip-flops. Shift mode, the functional
 value of ``scan_en`` and the need for a reset after shifting are as in the
 slice.
 
@@ -994,7 +992,7 @@ order.
      - Outcome
    * - Two cells of one context in the context pipeline
      - A slice takes a cell every four cycles at most, and a cell's context
-       update is written back before the next cell reads it. Every cell sees
+       update is written back before the next cell reads it. Each cell sees
        the update of the cell before it.
    * - A sweep close and a cell of the same context
      - Exactly one of them wins. If the cell's context lookup was made before
@@ -1005,7 +1003,7 @@ order.
        closed.
    * - Cells of up to eight pairs that share a map row
      - The row is read and written back whole, and the next cell reads it only
-       after the write. Every slot update is kept, whatever the order of the
+       after the write. All slot updates are kept, whatever the order of the
        pairs.
    * - Two first cells of one pair in a row
      - The second finds the first packet open and discards it
@@ -1031,7 +1029,7 @@ order.
      - They wait in the walk queue and run one after the other. Their order is
        free.
    * - A descriptor and a credit of the same priority in one cycle
-     - Both count, so the slice's credit count stays the same.
+     - Both count, and the slice's credit count stays the same.
    * - A sweep close and a lane credit in the same cycle
      - Both are decided together against the same free queue entries, so a
        close never takes an entry that a credited cell may need.
@@ -1062,7 +1060,7 @@ order.
      - The open packet is discarded and counted, and the new one proceeds
        (`Packets and contexts`_).
    * - A cell in flight when reset is asserted
-     - It is lost, with every other packet inside the block
+     - It is lost, with all other packets inside the block
        (`Reset of the slice`_, `Reset of the block`_).
 
 Quantities to be confirmed

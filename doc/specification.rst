@@ -3,14 +3,14 @@ Chamomile-ERA specification
 ============================
 
 Chamomile-ERA is the fabric egress cell reassembler of a chassis line card. One
-block serves one 400G egress port group. It takes four fabric lanes of
-106.25 Gb/s, each delivering one 128-bit word per cycle, rebuilds packets from
-their 64-byte cells, trims packets when buffer space runs short, and streams
-the packets to the egress traffic manager in 512-bit words. The block is built
-in ASAP7 at 1.0625 GHz (period 941.176 ps) as four identical hardened
-reassembly slices (``era_slice``, instances ``u_slice0`` to ``u_slice3``) and a
-top level (``era_top``) with the shared logic and SRAMs. It holds about 102,000
-cells and 31 SRAM macros.
+block serves one 400G egress port group. It takes four fabric lanes of 106.25
+Gb/s, each delivering one 128-bit word per cycle, rebuilds packets from their
+64-byte cells, trims packets when buffer space runs short, and streams the
+packets to the egress traffic manager in 512-bit words. The block is built in
+ASAP7 at 1.0625 GHz (period 941.176 ps) as four identical hardened reassembly
+slices (``era_slice``, instances ``u_slice0`` to ``u_slice3``) and a top level
+(``era_top``) with the shared logic and SRAMs. It holds about 102,000 cells and
+31 SRAM macros.
 
 The ports, formats, register maps and protocols are given in *Chamomile-ERA
 interface*. This document describes how the block works, how it is floorplanned
@@ -74,12 +74,12 @@ Each slice owns one lane. It collects the four words of a cell, looks up the
 pair's reassembly context, links the cell behind the context's tail and stores
 it in its cell buffer. When the last cell arrives, when the slice trims the
 packet, or when the age sweep times it out, the slice closes the context and
-pushes a descriptor into one of its two priority queues. Descriptors move to the
-top on credits. The top queues them by priority, picks a packet, and requests
-its cells from the owning slice one at a time. The slice walks the packet's
-link chain, returns one whole cell (512 bits) per request, and frees each cell
-as it leaves. The top rewrites the first cell's header from the descriptor and
-drives the egress port.
+pushes a descriptor into one of its two priority queues. Descriptors move to
+the top on credits. The top queues them by priority, picks a packet, and
+requests its cells from the owning slice one at a time. The slice walks the
+packet's link chain, returns one whole cell (512 bits) per request, and frees
+each cell as it leaves. The top rewrites the first cell's header from the
+descriptor and drives the egress port.
 
 Reassembly slice
 ================
@@ -131,7 +131,7 @@ Each slice holds seven macros.
      - Content
    * - Cell buffer banks 0 to 3
      - fakeram_256x128
-     - Word k of every cell in bank k, so one address holds one whole cell.
+     - Word k of each cell is in bank k. One address holds one whole cell.
    * - Context map
      - fakeram_256x64
      - One row per source (pair[10:3]), eight 8-bit context numbers, one per
@@ -145,35 +145,35 @@ Each slice holds seven macros.
      - One entry per cell: the next cell, its valid bytes and its last flag.
 
 A link entry is written once, in the slot 0 that commits its successor, at the
-address of the context's old tail. The head cell's own bytes travel in the
+address of the context's old tail. The head cell's bytes travel in the
 descriptor. A packet's original length stays in the header of its stored first
 cell, where the top reads it for a trimmed or timed-out packet. The kit's
-behavioural SRAM models OR new data into the old word, so the project has its
-own models of all five macro types in which a write replaces the word.
+behavioural SRAM models OR new data into the old word. The project's models of
+all five macro types replace the word instead.
 
 A map entry is trusted only while its context is allocated in the free-context
 list and the context row's pair matches the cell's pair. The SRAMs therefore
-need no clearing after reset, and a closed context never needs its map entry
-cleared.
+need no clearing after reset, and the map entry of a closed context is left as
+it is.
 
 Frame and slots
 ---------------
 
-A two-bit frame counter in every slice and in the top is 0 in the first cycle
-after reset and counts every cycle. Slot 0 of ``u_sliceN`` falls in the cycle
+A two-bit frame counter in each slice and in the top is 0 in the first cycle
+after reset and counts up each cycle. Slot 0 of ``u_sliceN`` falls in the cycle
 with frame N, so the four slices write in different cycles. In slot 0 a slice
 writes one cell into all four banks and one link entry. In slots 1 to 3 it
-reads one whole cell and its link entry for a request, or one link entry for the
-walk. A slice therefore stores one cell and sends up to three every four
+reads one whole cell and its link entry for a request, or one link entry for
+the walk. A slice therefore stores one cell and sends up to three every four
 cycles, and because the write slots are staggered, the block can send one cell
-in every cycle when consecutive cells come from different slices.
+in each cycle when consecutive cells come from different slices.
 
 Ingress
 -------
 
 The lane word is registered at the slice's south edge. Words 0 to 2 of a cell
-are collected in a 384-bit assembly register. In the cycle in which word 3 is in
-the input register (cycle h below), the cell is complete. It takes a buffer
+are collected in a 384-bit assembly register. In the cycle in which word 3 is
+in the input register (cycle h below), the cell is complete. It takes a buffer
 address from the free-cell list and moves with word 3 into the 512-bit write
 buffer, which writes it at the next slot 0. A new cell can start in any cycle.
 
@@ -215,9 +215,9 @@ cycle h + 4, and no bypass is needed.
 
 The map is a single-port SRAM without a write mask, so the pipeline reads the
 whole row at h + 1 and writes the whole row at h + 4. Eight pairs share a row,
-and because no two cells of a slice are in these cycles at once, every slot
-update is kept. At one cell every four cycles the table is used in cycles h + 2
-and h + 4, and the sweep has the other two cycles of each cell.
+and because no two cells of a slice are in these cycles at once, all slot
+updates are kept. At one cell every four cycles the table is used in cycles
+h + 2 and h + 4, and the sweep has the other two cycles of each cell.
 
 The decision at h + 3 takes one of these paths.
 
@@ -250,19 +250,19 @@ The decision at h + 3 takes one of these paths.
 Trimming
 --------
 
-A packet of more than one cell is trimmed when any of its cells is decided while
-free cells are fewer than ``cell_watermark`` or free contexts are fewer than
-``context_watermark``. The header cell is kept, so the traffic manager still
-sees the packet's header and original length. The payload already stored is
-freed at once by the walk, and later payload cells become orphans. A new packet
-trimmed at its header writes "no context" into its pair's map slot, so that its
-payload cannot join a stale open context of the same pair. A one-cell packet
-loses nothing and is never trimmed or counted as trimmed.
+A packet of more than one cell is trimmed when any of its cells is decided
+while free cells are fewer than ``cell_watermark`` or free contexts are fewer
+than ``context_watermark``. The header cell is kept, so the traffic manager
+still sees the packet's header and original length. The payload already stored
+is freed at once by the walk, and later payload cells become orphans. A new
+packet trimmed at its header writes "no context" into its pair's map slot, so
+that its payload cannot join a stale open context of the same pair. A one-cell
+packet loses nothing and is never trimmed or counted as trimmed.
 
 The context row keeps the address of the packet's second cell. The walk of a
-trimmed or timed-out packet starts there, so it never needs the head's link
-entry. This matters because the top can read the head cell, free it, and see its
-address reused before the walk has run.
+trimmed or timed-out packet starts there and does not need the head's link
+entry. This matters because the top can read the head cell, free it, and see
+its address reused before the walk has run.
 
 Walk
 ----
@@ -278,15 +278,15 @@ Age sweep
 The top sends each slice a sweep strobe at most every 32 cycles and a 12-bit
 time base. The slice records the time base in a context when its packet starts.
 On a strobe, the sweep takes the next context number (0 to 254 in turn). A free
-context is skipped at once. For an allocated one, the sweep waits for a cycle in
-which the table is free, a descriptor slot and a walk entry are spare beyond the
-reservations, and the close would not fall in slot 0. It reads the row,
+context is skipped at once. For an allocated one, the sweep waits for a cycle
+in which the table is free, a descriptor slot and a walk entry are spare beyond
+the reservations, and the close would not fall in slot 0. It reads the row,
 compares the age, (time - start) mod 4096, with ``age_limit`` in the next
 cycle, and closes the context in the cycle after that like a trim, with the
 timed-out flag. A close is abandoned when a cell of the same context lies
 between its decision (h + 3) and its commit, and the context is checked again
-when the pointer comes round. A later cell finds the context free and takes the
-orphan path.
+when the pointer comes round. A cell that follows a close finds the context
+free and takes the orphan path.
 
 Reservation counter
 -------------------
@@ -295,12 +295,13 @@ One counter R holds the credits outstanding plus the cells in flight. A cell is
 in flight from its word 0 until its commit or drop. The slice returns a lane
 credit only while R is smaller than the free cells, the free entries of each
 descriptor queue, the free walk entries and ``CREDIT_MAX`` (8). Any cell can
-close a packet of either priority or start a walk, so every credited cell has a
-cell, a slot in each queue and a walk entry of its own. A sweep check counts in
-R while it runs and starts only with one entry to spare in each, decided in the
-same cycle as the credit, so a close never takes an entry that a credited cell
-needs. Throughput does not depend on ``DESC_DEPTH`` while eight entries cover
-the credit loop of the link layer, which is why 8 to 32 are accepted.
+close a packet of either priority or start a walk, and the rule keeps a cell, a
+slot in each queue and a walk entry for each credited cell. A sweep check
+counts in R while it runs and starts only with one entry to spare in each,
+decided in the same cycle as the credit. A close then cannot take an entry that
+a credited cell needs. Throughput does not depend on ``DESC_DEPTH`` while eight
+entries cover the credit loop of the link layer, which is why 8 to 32 are
+accepted.
 
 Descriptor flow
 ---------------
@@ -310,8 +311,8 @@ priority. It starts with two per priority, which is the top's staging for each
 slice and priority. The top's intake takes descriptors from the staging in
 round-robin order among the slices, writes them into its high and low queues,
 and returns one credit for each. A descriptor is pushed at the commit of its
-last cell, after the cell and its link entry are written, so the top never
-requests a cell that is not yet stored.
+last cell, after the cell and its link entry are written. The top cannot
+request a cell before it is stored.
 
 Top
 ===
@@ -349,7 +350,7 @@ Units
    * - top_sweep
      - Time base and sweep strobes.
    * - top_reset
-     - Reset synchronizer and reset pipelines of equal depth to every slice
+     - Reset synchronizer and reset pipelines of equal depth to each slice
        and to the top logic.
 
 Memories
@@ -384,8 +385,8 @@ cycle is not that slice's slot 0. It holds one credit per egress buffer entry
 and spends one per request, so cells in flight always have room, and
 ``egress_ready`` can stay low for any time without loss.
 
-A grant reaches the egress port seven cycles later for every slice, so words
-come back in request order.
+A grant reaches the egress port seven cycles later for all four slices, and
+words come back in request order.
 
 .. list-table::
    :header-rows: 1
@@ -413,27 +414,27 @@ come back in request order.
      - Word at the egress port.
 
 Both slices of a side feed the merge register directly, so outer and inner
-slices have the same number of stages. The architecture allows eight cycles, and
-if the spare cycle is ever used it must be added on every slice's path alike.
-Eight buffer entries cover the loop from a grant to the release of its entry,
-so the scheduler can keep one request per cycle going while ``egress_ready`` is
-high. ``egress_ready`` feeds a skid register, so it drives only a few enables
-instead of the whole output stage.
+slices have the same number of stages. The architecture allows eight cycles,
+and if the spare cycle is ever used it must be added on all four slices' paths
+alike. Eight buffer entries cover the loop from a grant to the release of its
+entry, so the scheduler can keep one request per cycle going while
+``egress_ready`` is high. ``egress_ready`` feeds a skid register and drives
+only a few enables instead of the whole output stage.
 
 For a trimmed or timed-out packet, the top reads only the head. For a
-configuration packet, it reads every cell, sends none of them, and inserts the
-response word in the packet's place.
+configuration packet, it reads all its cells, sends none of them, and inserts
+the response word in the packet's place.
 
 Counters
 --------
 
-Every descriptor with trimmed or timed_out set from slice s adds one to row
+Each descriptor with trimmed or timed_out set from slice s adds one to row
 source, column {s, kind} of the counter array. Events enter a 16-entry FIFO.
-The array is single-port, so each update is a read and a write two cycles apart,
-with a bypass for back-to-back updates of one source. The array is not cleared
-after reset. Instead, a row-valid bit per source in flip-flops makes a row read
-as zero until its first event. Trims need packets of two cells or more and
-timeouts are paced by the sweep, so events stay below one every two cycles
+The array is single-port, so each update is a read and a write two cycles
+apart, with a bypass for back-to-back updates of one source. The array is not
+cleared after reset. Instead, a row-valid bit per source in flip-flops makes a
+row read as zero until its first event. Trims need packets of two cells or more
+and timeouts are paced by the sweep, so events stay below one every two cycles
 except in bursts, which the FIFO absorbs. Intake waits only while the FIFO is
 full, strobes pause while it holds more than eight entries, and configuration
 reads take the array's free cycles.
@@ -444,14 +445,15 @@ Configuration
 When the scheduler serves a configuration packet, ``top_config`` takes the
 command from bits [127:64] of its head cell's word 0. It reads a top register,
 accesses a slice register over that slice's ``cfg_`` interface (answer two
-cycles later), or reads the counter array, and then places the one-cell response
-in the egress stream. Only one configuration access is in flight at a time.
+cycles later), or reads the counter array, and then places the one-cell
+response in the egress stream. Only one configuration access is in flight at a
+time.
 
 Time base and sweep
 -------------------
 
 ``top_sweep`` counts ``tick_cycles`` cycles per tick of the 12-bit time base
-and strobes every slice once every ``sweep_interval`` cycles (32 at least). A
+and strobes each slice once every ``sweep_interval`` cycles (32 at least). A
 full pass of 255 contexts at 32 cycles per strobe takes 8,160 cycles, which is
 about 32 ticks at the reset value of 256 cycles per tick, far below the 2,048
 ticks of the default age limit.
@@ -466,7 +468,7 @@ buffer entries and the configuration registers.
 All flip-flops use synchronous reset, because no ASAP7 scan flip-flop has an
 asynchronous one. ``rst_n`` is asynchronous at the block pin. It passes a
 two-stage synchronizer wrapper in the top and then reset pipelines of equal
-depth to every slice and to the top logic, so the whole block enters and leaves
+depth to each slice and to the top logic, so the whole block enters and leaves
 reset in the same cycle. Each slice registers its ``rst_n`` once more, and the
 top logic has the same stage. The latency from pin to logic is listed as
 ``BLOCK_RESET_LATENCY`` in *Chamomile-ERA interface*, section "Quantities to be
@@ -478,8 +480,8 @@ reset is given in *Chamomile-ERA interface*, sections "Reset of the slice" and
 "Reset of the block".
 
 There are two modes. In func, ``clk`` runs at 1.0625 GHz and ``scan_en`` is 0.
-In shift, ``clk`` runs at 100 MHz and ``scan_en`` is 1, which also opens every
-clock gate.
+In shift, ``clk`` runs at 100 MHz and ``scan_en`` is 1, which also opens the
+clock gates.
 
 Scan
 ----
@@ -584,8 +586,8 @@ North channel
 -------------
 
 Slices route on M1 to M6 and the top on M1 to M7. M7 is vertical, so the top
-cannot run a horizontal bus over a slice, which is why the north channel exists.
-Each slice has 697 north signals besides the clock.
+cannot run a horizontal bus over a slice, which is why the north channel
+exists. Each slice has 697 north signals besides the clock.
 
 .. list-table::
    :header-rows: 1
@@ -633,11 +635,11 @@ Power
 
 Power straps run on M8 (horizontal) and M9 (vertical) over the whole block.
 Each slice has its own grid, with M1 and M2 rails and M5 and M6 straps, and its
-supply pins on M6. The top joins M9 to the slices' M6 pins through M8 and M7 and
-has the same lower grid in its own areas.
+supply pins on M6. The top joins M9 to the slices' M6 pins through M8 and M7
+and has the same lower grid in its own areas.
 
-The chip feeds each rail at points on the block's M9 straps on a 40 um by
-40 um grid, with the VSS points offset from the VDD points by 20 um in both
+The chip feeds each rail at points on the block's M9 straps on a 40 um by 40 um
+grid, with the VSS points offset from the VDD points by 20 um in both
 directions. No point of the block is then more than 20 x 1.414 = 28 um from a
 feed point of either rail.
 
@@ -683,8 +685,8 @@ Timing budgets
 ==============
 
 A cycle of 941 ps less 28 ps of uncertainty leaves 913 ps. Cells and wires are
-derated by 5%, and the SRAMs by 10% because their views are typical only, so
-every figure that rests on them is an estimate.
+derated by 5%, and the SRAMs by 10% because their views are typical only.
+Figures that rest on them are estimates.
 
 In-slice paths
 --------------
@@ -699,7 +701,7 @@ Clock insertion
 ---------------
 
 The clock insertion delay from the block's ``clk`` pin is at most 595 ps. It is
-shared as about 250 ps of top trunk from the mid-strip pin to every slice's
+shared as about 250 ps of top trunk from the mid-strip pin to each slice's
 ``clk`` pin (about 340 um to the outer slices) and about 250 ps inside the
 slice, which leaves about 95 ps. The top's own registers are balanced to the
 same total. Skew over both levels is at most 100 ps.
@@ -708,7 +710,7 @@ Port budgets
 ------------
 
 The slice has one constraint set, and it must hold in all four placements, so
-the farthest instance sets every budget. Budgets are given as the delay outside
+the farthest instance sets each budget. Budgets are given as the delay outside
 the slice, counted from the mean clock arrival at the slice registers.
 
 .. list-table::
@@ -733,14 +735,14 @@ the slice, counted from the mean clock arrival at the slice registers.
      - 470
      - 443
      - The traffic manager registers behind its buffer.
-   * - Shift mode, every port
+   * - Shift mode, all ports
      - 3,000
      - 7,000
      - 100 MHz.
 
 The slice's budgets are set once more from flat extracted timing of all four
-placements (version 2), and both versions are kept. The second version is to
-be filled in from those runs.
+placements (version 2), and both versions are kept. The second version is to be
+filled in from those runs.
 
 Protocol models
 ===============
@@ -749,13 +751,13 @@ Two Murphi models in ``model/`` check the slice's protocols at the smallest
 sizes at which requests collide. ``make model`` runs them. They are not part of
 CI.
 
-The message model covers the link layer, one slice and the top, exchanging
-lane credits, cells, descriptors, descriptor credits and read requests. A cell
-carries only its pair, packet tag and position. It checks that every cell is
-owned by exactly one of the free list, a context, the walk or a descriptor,
-that the egress cells of a packet are complete, in order and from that packet,
-that packets of one pair keep their order, that no queue or credit count goes
-past its bound, and that the system never deadlocks.
+The message model covers the link layer, one slice and the top, exchanging lane
+credits, cells, descriptors, descriptor credits and read requests. A cell
+carries only its pair, packet tag and position. It checks that each cell has
+one owner at a time (the free list, a context, the walk or a descriptor), that
+the egress cells of a packet are complete, in order and from that packet, that
+packets of one pair keep their order, that no queue or credit count goes past
+its bound, and that the system never deadlocks.
 
 The pipeline model follows the slice cycle by cycle, with the map, table, free
 lists, link memory, walk queue and reservation counter, and only the stalls and
