@@ -934,10 +934,10 @@ time base, and the top registers. Packets inside the block are lost.
 
 Let e be the cycle ending with the first rising edge of ``clk`` that samples
 ``rst_n`` low, and f the cycle ending with the first edge that samples it high.
-Because ``rst_n`` is asynchronous, either may fall one cycle later than you
-expect. ``rst_n`` must stay low for at least four cycles. The whole block is in
-reset from cycle e + ``BLOCK_RESET_LATENCY`` to cycle f +
-``BLOCK_RESET_LATENCY`` - 1, and the rules of `Reset of the slice`_ apply with
+Because ``rst_n`` is asynchronous, a change close to a clock edge may be
+sampled one cycle later. ``rst_n`` must stay low for at least four cycles. The
+whole block is in reset from cycle e + ``BLOCK_RESET_LATENCY`` to cycle
+f + ``BLOCK_RESET_LATENCY`` - 1, and the rules of `Reset of the slice`_ apply with
 a = e + ``BLOCK_RESET_LATENCY`` - 1 and r = f + ``BLOCK_RESET_LATENCY`` - 1.
 
 .. list-table::
