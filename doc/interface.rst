@@ -995,9 +995,9 @@ order.
        update is written back before the next cell reads it. Each cell sees
        the update of the cell before it.
    * - A sweep close and a cell of the same context
-     - Exactly one of them wins. If the cell's context lookup was made before
-       the sweep's decision, the close is dropped and the context is checked
-       again on the next pass. Otherwise the context is closed as timed out
+     - One of them wins. If the cell was decided (its cycle h + 3) at or
+       before the sweep's decision and has not yet committed, the close is
+       abandoned and the context is checked again on the next pass. Otherwise the context is closed as timed out
        and the cell finds no trusted context (an orphan, or a new packet if it
        is a first cell). A cell is never linked into a chain that has been
        closed.
