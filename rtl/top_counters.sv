@@ -1,0 +1,197 @@
+// Per-source trim and timeout counters
+
+module top_counters (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Events from the intake
+  input  logic        event_valid,
+  input  logic [7:0]  event_source,
+  input  logic [2:0]  event_column,
+  output logic        event_full,
+  output logic [4:0]  event_level,
+
+  // Configuration reads
+  input  logic        read_start,
+  input  logic [7:0]  read_row,
+  input  logic [2:0]  read_column,
+  output logic        read_valid,
+  output logic [31:0] read_data
+);
+
+  localparam int EVENTS = 16;
+  localparam int COLUMNS = 8;
+
+  // Event FIFO
+  logic [10:0] event_entry [EVENTS];
+  logic [3:0]  event_write_pointer;
+  logic [3:0]  event_read_pointer;
+  logic        event_pop;
+
+  // Pending configuration read
+  logic        read_pending;
+  logic [7:0]  pending_row;
+  logic [2:0]  pending_column;
+
+  // Pipeline, read in an even cycle and write three cycles later
+  logic        phase;
+  logic        issue_update;
+  logic        issue_read;
+  logic        a_valid;
+  logic        a_update;
+  logic [7:0]  a_row;
+  logic [2:0]  a_column;
+  logic        b_valid;
+  logic        b_update;
+  logic [7:0]  b_row;
+  logic [2:0]  b_column;
+  logic        c_update;
+  logic [7:0]  c_row;
+  logic [7:0]  c_select;
+  logic        bypass;
+
+  logic [255:0] row_data;
+  logic [255:0] row_sum;
+  logic [255:0] array_data;
+  logic [255:0] row_valid;
+  logic         array_enable;
+  logic [7:0]   array_address;
+  logic [10:0]  event_head;
+  logic [7:0]   issue_row;
+  logic [2:0]   issue_column;
+
+  assign event_full = event_level == 5'(EVENTS);
+
+  // Issue an update or, in a free slot, a configuration read
+  assign issue_update = !phase && (event_level != 5'd0);
+  assign issue_read = !phase && !issue_update && read_pending;
+  assign event_pop = issue_update;
+
+  // Queue the events
+  always_ff @(posedge clk) begin
+    if (event_valid) begin
+      event_entry[event_write_pointer] <= {event_column, event_source};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_write_pointer <= 4'd0;
+      event_read_pointer <= 4'd0;
+      event_level <= 5'd0;
+    end else begin
+      if (event_valid) begin
+        event_write_pointer <= event_write_pointer + 4'd1;
+      end
+      if (event_pop) begin
+        event_read_pointer <= event_read_pointer + 4'd1;
+      end
+      event_level <= event_level + {4'd0, event_valid} - {4'd0, event_pop};
+    end
+  end
+
+  // Hold a configuration read until a slot is free
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else if (read_start) begin
+      read_pending <= 1'b1;
+    end else if (issue_read) begin
+      read_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_start) begin
+      pending_row <= read_row;
+      pending_column <= read_column;
+    end
+  end
+
+  // Advance the pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+      a_valid <= 1'b0;
+      b_valid <= 1'b0;
+      c_update <= 1'b0;
+      bypass <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      phase <= !phase;
+      a_valid <= issue_update || issue_read;
+      b_valid <= a_valid;
+      c_update <= b_valid && b_update;
+      bypass <= b_valid && b_update && (issue_update || issue_read) && (b_row == issue_row);
+      read_valid <= b_valid && !b_update;
+    end
+  end
+
+  assign event_head = event_entry[event_read_pointer];
+  assign issue_row = issue_update ? event_head[7:0] : pending_row;
+  assign issue_column = issue_update ? event_head[10:8] : pending_column;
+
+  always_ff @(posedge clk) begin
+    a_update <= issue_update;
+    a_row <= issue_row;
+    a_column <= issue_column;
+    b_update <= a_update;
+    b_row <= a_row;
+    b_column <= a_column;
+    c_row <= b_row;
+    for (int k = 0; k < COLUMNS; k++) begin
+      c_select[k] <= b_column == 3'(k);
+    end
+  end
+
+  // Share the array port between reads and write-backs
+  assign array_enable = issue_update || issue_read || c_update;
+  assign array_address = c_update ? c_row : issue_row;
+
+  era_sram_256x256 u_array (
+    .clk       (clk),
+    .enable    (array_enable),
+    .write     (c_update),
+    .address   (array_address),
+    .write_data(row_sum),
+    .read_data (array_data)
+  );
+
+  // Capture the row. A row written by the update just ahead is taken from
+  // the write data, because the array still holds the old row. The match
+  // is found at issue so that it reaches the 256 selects from a flop.
+
+  always_ff @(posedge clk) begin
+    if (a_valid) begin
+      if (bypass) begin
+        row_data <= row_sum;
+      end else if (row_valid[a_row]) begin
+        row_data <= array_data;
+      end else begin
+        row_data <= '0;
+      end
+    end
+  end
+
+  // Add one to the event's column
+  always_comb begin
+    for (int k = 0; k < COLUMNS; k++) begin
+      row_sum[32*k +: 32] = row_data[32*k +: 32] + {31'd0, c_select[k]};
+    end
+  end
+
+  // Mark rows as they are first written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_valid <= '0;
+    end else if (c_update) begin
+      row_valid[c_row] <= 1'b1;
+    end
+  end
+
+  // Return the read column
+  always_ff @(posedge clk) begin
+    read_data <= row_data[32*b_column +: 32];
+  end
+
+endmodule
