@@ -1,0 +1,16 @@
+# Tool commands for the project's make rules
+
+# Synthesis
+SYNTH_EXE = gatesyn
+SYNTH = $(SYNTH_EXE) tools/synth.tcl
+SYNTH_REFERENCE = $(SYNTH_EXE) ref
+
+# Placement and routing, which takes OpenROAD's commands and variables
+PNR_EXE = /usr/local/bin/laypnr
+PNR = $(PNR_EXE) -exit -no_init
+
+# Equivalence
+EQCHECK = eqcheck
+
+# Simulation
+SIM = poppy
