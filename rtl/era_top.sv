@@ -267,6 +267,7 @@ module era_top
   top_desc_intake u_desc_intake (
     .clk             (clk),
     .rst_n           (top_rst_n),
+    .scan_en         (scan_en),
     .desc_valid      (desc_valid),
     .desc_high       (desc_high),
     .desc_data       (desc_data),

@@ -23,6 +23,8 @@ module top_counters (
   localparam int COLUMNS = 8;
 
   // Event FIFO
+  logic        event_held;
+  logic [10:0] held_event;
   logic [10:0] event_entry [EVENTS];
   logic [3:0]  event_write_pointer;
   logic [3:0]  event_read_pointer;
@@ -60,7 +62,9 @@ module top_counters (
   logic [7:0]   issue_row;
   logic [2:0]   issue_column;
 
-  assign event_full = event_level == 5'(EVENTS);
+  // Register each event before the FIFO to keep the intake arbiters off
+  // the FIFO write. The event in this register counts against the room.
+  assign event_full = (event_level == 5'(EVENTS)) || ((event_level == 5'(EVENTS - 1)) && event_held);
 
   // Issue an update or, in a free slot, a configuration read
   assign issue_update = !phase && (event_level != 5'd0);
@@ -69,8 +73,9 @@ module top_counters (
 
   // Queue the events
   always_ff @(posedge clk) begin
-    if (event_valid) begin
-      event_entry[event_write_pointer] <= {event_column, event_source};
+    held_event <= {event_column, event_source};
+    if (event_held) begin
+      event_entry[event_write_pointer] <= held_event;
     end
   end
 
@@ -79,14 +84,16 @@ module top_counters (
       event_write_pointer <= 4'd0;
       event_read_pointer <= 4'd0;
       event_level <= 5'd0;
+      event_held <= 1'b0;
     end else begin
-      if (event_valid) begin
+      event_held <= event_valid;
+      if (event_held) begin
         event_write_pointer <= event_write_pointer + 4'd1;
       end
       if (event_pop) begin
         event_read_pointer <= event_read_pointer + 4'd1;
       end
-      event_level <= event_level + {4'd0, event_valid} - {4'd0, event_pop};
+      event_level <= event_level + {4'd0, event_held} - {4'd0, event_pop};
     end
   end
 

@@ -5,6 +5,7 @@ module top_desc_intake
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // Slice descriptor ports
   input  logic [3:0]           desc_valid,
@@ -132,13 +133,27 @@ module top_desc_intake
     end
   end
 
-  // Stage descriptors straight from the slice ports
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      for (int p = 0; p < 2; p++) begin
-        if (arrive[s][p]) begin
-          staged[s][p][write_entry[s][p]] <= desc_data[s];
+  // Stage descriptors straight from the slice ports. Each entry has its own
+  // clock gate, so that desc_valid, which arrives late from the far slices,
+  // drives 16 gate enables instead of 672 data selects.
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    for (genvar p = 0; p < 2; p++) begin : g_priority
+      for (genvar e = 0; e < 2; e++) begin : g_entry
+        logic                 entry_clk;
+        logic [DESC_BITS-1:0] entry;
+
+        era_clock_gate u_gate (
+          .clk        (clk),
+          .enable     (arrive[s][p] && (write_entry[s][p] == e[0])),
+          .test_enable(scan_en),
+          .gated_clk  (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          entry <= desc_data[s];
         end
+
+        assign staged[s][p][e] = entry;
       end
     end
   end
