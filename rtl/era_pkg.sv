@@ -65,6 +65,17 @@ package era_pkg;
     logic [7:0] next;
   } link_entry_t;
 
+  // Context table row, 64-bit macro word
+  typedef struct packed {
+    logic [2:0] unused;
+    logic [10:0] pair;
+    logic [11:0] start;
+    logic [13:0] length;
+    logic [7:0] second;
+    logic [7:0] tail;
+    logic [7:0] head;
+  } context_entry_t;
+
   // Configuration command, bits [127:64] of word 0
   localparam logic [1:0] CFG_OP_READ = 2'd1;
   localparam logic [1:0] CFG_OP_WRITE = 2'd2;

@@ -1,0 +1,109 @@
+// Descriptor queue of one priority, with the top's credits
+
+module slice_desc_queue
+  import era_pkg::*;
+#(
+  parameter int DEPTH = 16
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+
+  input  logic        push,
+  input  descriptor_t push_data,
+  input  logic        pop,
+  output descriptor_t head_data,
+  output logic        ready,
+  output logic [5:0]  free,
+
+  input  logic        credit_return
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  descriptor_t             entries [DEPTH];
+  logic [DEPTH-1:0]        entry_clk;
+  logic [POINTER_BITS-1:0] write_ptr;
+  logic [POINTER_BITS-1:0] read_ptr;
+  logic [5:0]              count;
+  logic [5:0]              count_next;
+  logic                    filled;
+  logic                    credit_in;
+  logic [2:0]              credits;
+  logic [2:0]              credits_next;
+  logic                    credited;
+
+  // Write each entry on its own gated clock
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    era_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (push && write_ptr == POINTER_BITS'(i)),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk[i])
+    );
+
+    descriptor_t value;
+
+    always_ff @(posedge entry_clk[i]) begin
+      value <= push_data;
+    end
+
+    assign entries[i] = value;
+  end
+
+  // Advance the pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= 6'd0;
+    end else begin
+      if (push) begin
+        write_ptr <= (write_ptr == POINTER_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == POINTER_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      count <= count_next;
+    end
+  end
+
+  assign count_next = count + 6'(push) - 6'(pop);
+
+  assign head_data = entries[read_ptr];
+  assign free = 6'(DEPTH) - count;
+
+  // Count the top's credits
+  assign credits_next = credits + 3'(credit_in) - 3'(pop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_in <= 1'b0;
+      credits <= 3'(DESC_CREDITS_TOP);
+    end else begin
+      credit_in <= credit_return;
+      credits <= credits_next;
+    end
+  end
+
+  // Flag a sendable head one cycle ahead
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      filled <= 1'b0;
+      credited <= 1'b0;
+    end else begin
+      filled <= (count_next != 6'd0);
+      credited <= (credits_next != 3'd0);
+    end
+  end
+
+  assign ready = filled & credited;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push && count == 6'(DEPTH)));
+      assert (!(pop && !ready));
+    end
+  end
+
+endmodule

@@ -1,0 +1,209 @@
+// Lane input, cell assembly and credit return
+
+module slice_ingress
+  import era_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         write_slot,
+
+  // lane
+  input  logic         lane_valid,
+  input  logic         lane_first,
+  input  logic [127:0] lane_data,
+  output logic         lane_credit,
+
+  // cell allocation
+  input  logic [7:0]   next_cell,
+  input  logic         next_cell_valid,
+
+  // write buffer
+  output logic         cell_write,
+  output logic [7:0]   cell_write_addr,
+  output logic [511:0] cell_write_data,
+
+  // completed cell to the context pipeline
+  output logic         cell_done,
+  output logic [7:0]   cell_addr,
+  output logic [7:0]   cell_source,
+  output logic [2:0]   cell_class,
+  output logic         cell_first,
+  output logic         cell_last,
+  output logic [5:0]   cell_bytes,
+
+  // reservations
+  input  logic [8:0]   free_cells,
+  input  logic [5:0]   desc_free_high,
+  input  logic [5:0]   desc_free_low,
+  input  logic [3:0]   walk_free,
+  input  logic         cell_commit,
+  input  logic         sweep_start,
+  input  logic         sweep_done,
+  output logic         sweep_permit,
+
+  // malformed cells, 0 to 2 per cycle
+  output logic [1:0]   malformed
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    GOOD,
+    DROP
+  } state_t;
+
+  logic         word_valid;
+  logic         word_first;
+  logic [127:0] word_data;
+  state_t       state;
+  logic [1:0]   word_index;
+  logic [383:0] assembly;
+  /* verilator lint_off UNUSEDSIGNAL */
+  cell_header_t header;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]   credits;
+  logic [4:0]   reserved;
+  logic         have_credit;
+  logic         cell_start;
+  logic         consume;
+  logic [1:0]   release_count;
+  logic         credit_grant;
+  logic         store_word;
+  logic         buffer_clk;
+
+  // Register the lane
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= lane_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_first <= lane_first;
+    word_data <= lane_data;
+  end
+
+  // Classify the word
+  assign have_credit = (credits != 4'd0);
+  assign cell_start = word_valid & word_first;
+  assign consume = cell_start & have_credit;
+  assign store_word = word_valid & ~word_first & (state == GOOD);
+  assign cell_done = store_word & (word_index == 2'd3);
+
+  always_comb begin
+    malformed = 2'd0;
+    release_count = 2'd0;
+    if (cell_start) begin
+      if (state == GOOD) begin
+        malformed = 2'd2;
+        release_count = 2'(consume) + 2'd1;
+      end else if (!have_credit) begin
+        malformed = 2'd1;
+      end
+    end else if (word_valid && state == IDLE) begin
+      malformed = 2'd1;
+    end
+  end
+
+  // Track the cell in progress. A header before the current cell is complete
+  // drops both cells, and the new cell's words are swallowed up to the next
+  // header.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= IDLE;
+      word_index <= 2'd0;
+    end else if (cell_start) begin
+      word_index <= 2'd1;
+      if (state != GOOD && have_credit) begin
+        state <= GOOD;
+      end else begin
+        state <= DROP;
+      end
+    end else if (store_word) begin
+      word_index <= word_index + 2'd1;
+      if (word_index == 2'd3) begin
+        state <= IDLE;
+      end
+    end
+  end
+
+  // Assemble words 0 to 2
+  always_ff @(posedge clk) begin
+    if (cell_start) begin
+      assembly[127:0] <= word_data;
+    end
+    if (store_word && word_index == 2'd1) begin
+      assembly[255:128] <= word_data;
+    end
+    if (store_word && word_index == 2'd2) begin
+      assembly[383:256] <= word_data;
+    end
+  end
+
+  assign header = cell_header_t'(assembly[63:0]);
+  assign cell_source = header.source;
+  assign cell_class = header.class_id;
+  assign cell_first = header.first;
+  assign cell_last = header.last;
+  assign cell_bytes = header.bytes;
+  assign cell_addr = next_cell;
+
+  // Hold the whole cell until the next slot 0
+  era_clock_gate u_buffer_gate (
+    .clk        (clk),
+    .enable     (cell_done),
+    .test_enable(scan_en),
+    .gated_clk  (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    cell_write_data <= {word_data, assembly};
+    cell_write_addr <= next_cell;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cell_write <= 1'b0;
+    end else if (cell_done) begin
+      cell_write <= 1'b1;
+    end else if (write_slot) begin
+      cell_write <= 1'b0;
+    end
+  end
+
+  // Return a credit only while every outstanding credit and every cell in
+  // flight has a free cell, a slot in each descriptor queue and a walk entry
+  // of its own. Credits leave one slot of each queue to the sweep, so that a
+  // lane that holds all its credits idle cannot starve the sweep.
+  assign credit_grant = (9'(reserved) < free_cells)
+                      & (6'(reserved) + 6'd1 < desc_free_high)
+                      & (6'(reserved) + 6'd1 < desc_free_low)
+                      & (reserved + 5'd1 < 5'(walk_free))
+                      & (reserved < 5'(CREDIT_MAX));
+  assign sweep_permit = (6'(reserved) < desc_free_high)
+                      & (6'(reserved) < desc_free_low)
+                      & (reserved < 5'(walk_free));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_credit <= 1'b0;
+      credits <= 4'd0;
+      reserved <= 5'd0;
+    end else begin
+      lane_credit <= credit_grant;
+      credits <= credits + 4'(credit_grant) - 4'(consume);
+      reserved <= reserved + 5'(credit_grant) + 5'(sweep_start) - 5'(cell_commit) - 5'(sweep_done) - 5'(release_count);
+    end
+  end
+
+  // Check the reservations
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!cell_done || next_cell_valid);
+      assert (credits <= 4'(CREDIT_MAX));
+    end
+  end
+
+endmodule

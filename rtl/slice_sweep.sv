@@ -1,0 +1,129 @@
+// Age sweep of the context table
+
+module slice_sweep
+  import era_pkg::*;
+(
+  input  logic           clk,
+  input  logic           reset,
+  input  logic [1:0]     slot,
+
+  // top
+  input  logic           sweep_strobe,
+  input  logic [11:0]    sweep_time,
+  output logic [11:0]    now,
+
+  // configuration
+  input  logic [11:0]    age_limit,
+  input  logic [7:0]     class_priority,
+
+  // context table and locks
+  input  logic [255:0]   context_allocated,
+  input  logic           table_free,
+  input  context_entry_t table_data,
+  input  logic           lock_a_valid,
+  input  logic [7:0]     lock_a_context,
+  input  logic           lock_b_valid,
+  input  logic [7:0]     lock_b_context,
+  output logic           sweep_read,
+  output logic [7:0]     sweep_context,
+
+  // reservation
+  input  logic           sweep_permit,
+  output logic           sweep_start,
+  output logic           sweep_done,
+
+  // close
+  output logic           sweep_check,
+  output logic           sweep_close,
+  output logic           sweep_high,
+  output descriptor_t    sweep_desc,
+  output logic           sweep_walk,
+  output logic [15:0]    sweep_walk_entry
+);
+
+  logic           strobe;
+  logic           pending;
+  logic           skip;
+  logic           read_d1;
+  logic           check_d2;
+  logic [11:0]    age;
+  logic           expired;
+  logic           locked_d1;
+  logic           allocated_d1;
+  logic           locked_d2;
+  /* verilator lint_off UNUSEDSIGNAL */
+  context_entry_t entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic           close;
+
+  // Register the top's inputs
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      strobe <= 1'b0;
+    end else begin
+      strobe <= sweep_strobe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    now <= sweep_time;
+  end
+
+  // Read an allocated context when the table is free, a descriptor slot is
+  // spare and the close would not fall in slot 0. Skip a free context at once.
+  assign skip = pending & ~read_d1 & ~check_d2 & ~context_allocated[sweep_context];
+  assign sweep_read = pending & ~read_d1 & ~check_d2 & context_allocated[sweep_context] & table_free & sweep_permit & (slot != 2'd2);
+  assign sweep_start = sweep_read;
+  assign sweep_done = check_d2;
+
+  // A strobe that arrives while a check is pending is merged into it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending <= 1'b0;
+      sweep_context <= 8'd0;
+      read_d1 <= 1'b0;
+      check_d2 <= 1'b0;
+    end else begin
+      read_d1 <= sweep_read;
+      check_d2 <= read_d1;
+      if (skip || check_d2) begin
+        pending <= 1'b0;
+        sweep_context <= (sweep_context == 8'd254) ? 8'd0 : sweep_context + 8'd1;
+      end else if (strobe) begin
+        pending <= 1'b1;
+      end
+    end
+  end
+
+  // Compare the age one cycle after the read
+  assign age = now - table_data.start;
+
+  always_ff @(posedge clk) begin
+    expired <= (age > age_limit);
+    locked_d1 <= lock_b_valid & (lock_b_context == sweep_context);
+    allocated_d1 <= context_allocated[sweep_context];
+    entry <= table_data;
+  end
+
+  // Close unless a cell of the same context is still in the pipeline. An
+  // abandoned close is retried when the pointer comes round again. The
+  // allocation is sampled a cycle early, since only a locked cell changes it.
+  assign locked_d2 = (lock_a_valid & (lock_a_context == sweep_context)) | (lock_b_valid & (lock_b_context == sweep_context));
+  assign close = check_d2 & expired & ~locked_d1 & ~locked_d2 & allocated_d1;
+
+  always_comb begin
+    sweep_desc = '0;
+    sweep_desc.head = entry.head;
+    sweep_desc.length = entry.length;
+    sweep_desc.class_id = entry.pair[2:0];
+    sweep_desc.source = entry.pair[10:3];
+    sweep_desc.timed_out = 1'b1;
+  end
+
+  assign sweep_check = check_d2;
+  assign sweep_close = close;
+  assign sweep_high = class_priority[entry.pair[2:0]];
+  assign sweep_walk = close & (entry.tail != entry.head);
+  assign sweep_walk_entry = {entry.tail, entry.second};
+
+endmodule
