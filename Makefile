@@ -1,0 +1,108 @@
+# Chamomile-ERA build
+
+SHELL = /bin/bash
+.DEFAULT_GOAL = help
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD = build
+THREADS = 6
+
+include tools/tools.mk
+include flow/common/asap7.mk
+
+# Slice sources and parameters
+SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/era_slice.json"))["files"]))')
+DESC_DEPTH ?= 32
+SLICE_SDC = constraints/era_slice.sdc
+SLICE_BUILD = $(BUILD)/slice
+SLICE_NETLIST = $(SLICE_BUILD)/synth/era_slice.v
+
+.PHONY: help
+help:
+	@echo "make slice-synth      synthesize era_slice into $(SLICE_NETLIST)"
+	@echo "make slice-place      floorplan, scan and global placement of era_slice"
+	@echo "make slice-abstract   abstract LEF and timing views of era_slice"
+	@echo "make ci-slice-place   CI: synthesis and placement with the flow's checks"
+	@echo "make ci-slice-eq      CI: equivalence of the placed netlist with the RTL"
+	@echo "make model            protocol models"
+
+# Synthesis
+$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) constraints/era_slice_budget_v1.tcl tools/synth.tcl
+	SYNTH_TOP=era_slice \
+	SYNTH_RTL="$(SLICE_RTL)" \
+	SYNTH_PARAMETERS="DESC_DEPTH=$(DESC_DEPTH)" \
+	SYNTH_SDC=$(SLICE_SDC) \
+	SYNTH_CELL_LIBS="$(ASAP7_SLOW_CELL_LIBS)" \
+	SYNTH_MACRO_LIBS="$(SLICE_MACRO_LIBS)" \
+	SYNTH_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(ASAP7_DONT_USE)" \
+	SYNTH_PORT_BUFFER=BUFx2_ASAP7_75t_R \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(@D)/reports \
+	SYNTH_STAGES=$(@D)/stages \
+	$(SYNTH) 2>&1 | tee $(@D).log; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: slice-synth
+slice-synth: $(SLICE_NETLIST)
+
+# Slice layout
+# The flow takes the netlist as given. A new netlist clears the flow's
+# results, since make is told to take its copy of the netlist as old.
+SLICE_FLOW_HOME = $(SLICE_BUILD)/flow
+SLICE_RESULTS = $(SLICE_FLOW_HOME)/results/asap7/era_slice/base
+SLICE_DEFS = $(SLICE_BUILD)/def
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDF*_L SDF*_SL ICG* DFFHQx4* DFF*_L DFF*_SL
+SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
+	WORK_HOME=$(CURDIR)/$(SLICE_FLOW_HOME) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(SLICE_NETLIST) \
+	-o $(CURDIR)/$(SLICE_RESULTS)/1_2_yosys.v \
+	-o $(CURDIR)/$(SLICE_RESULTS)/1_2_yosys.sdc
+
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(SLICE_SDC)
+	rm -rf $(SLICE_FLOW_HOME) $(SLICE_DEFS)
+	mkdir -p $(@D)
+	cp $(SLICE_NETLIST) $@
+	cp $(SLICE_SDC) $(@D)/1_2_yosys.sdc
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_2_yosys.v $(wildcard flow/slice/*.tcl flow/slice/*.mk flow/common/*)
+	$(SLICE_FLOW) $(CURDIR)/$@
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb
+	$(SLICE_FLOW) $(CURDIR)/$@
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SLICE_FLOW) $(CURDIR)/$@
+
+# Export each stage as DEF
+$(SLICE_DEFS)/%.def: $(SLICE_RESULTS)/%.odb flow/common/write_def.tcl
+	mkdir -p $(@D)
+	DATABASE=$< DEF=$@ $(PNR) flow/common/write_def.tcl
+
+# Draw a stage
+$(SLICE_DEFS)/%.png: $(SLICE_DEFS)/%.def flow/common/picture.tcl
+	LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS)" DEF=$< IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl
+
+# Time a stage at the slow corner
+$(SLICE_BUILD)/timing/%/setup.txt: $(SLICE_RESULTS)/%.odb flow/common/report_timing.tcl $(SLICE_SDC)
+	LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS)" \
+	LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
+	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) REPORTS=$(@D) \
+	$(PNR) flow/common/report_timing.tcl 2>&1 | tee $(@D).log
+
+.PHONY: slice-floorplan slice-place
+slice-floorplan: $(SLICE_DEFS)/2_floorplan.def
+slice-place: $(SLICE_DEFS)/3_place.def
+
+# Protocol models
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+-include flow/top/top.mk

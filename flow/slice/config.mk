@@ -1,0 +1,51 @@
+# Reassembly slice layout settings
+
+SLICE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(SLICE_FLOW_DIR)/../..)
+include $(PROJECT_DIR)/flow/common/asap7.mk
+
+export DESIGN_NAME = era_slice
+export DESIGN_NICKNAME = era_slice
+export PLATFORM = asap7
+
+# Synthesis
+# The netlist comes from the project's own synthesis step.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/slice/synth/era_slice.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/era_slice.sdc
+
+# Libraries and corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_MACRO_LIBS)
+export ADDITIONAL_LEFS = $(SLICE_MACRO_LEFS)
+export ADDITIONAL_LIBS = $(SLICE_MACRO_LIBS)
+
+# Floorplan
+# The core is 52% full of standard cells and macros at the measured area.
+export SLICE_CORE_WIDTH ?= 192.024
+export SLICE_CORE_HEIGHT ?= 110.16
+export SLICE_MARGIN = 1.08
+export DIE_AREA = 0 0 $(shell echo "$(SLICE_CORE_WIDTH) + 2 * $(SLICE_MARGIN)" | bc) $(shell echo "$(SLICE_CORE_HEIGHT) + 2 * $(SLICE_MARGIN)" | bc)
+export CORE_AREA = $(SLICE_MARGIN) $(SLICE_MARGIN) $(shell echo "$(SLICE_CORE_WIDTH) + $(SLICE_MARGIN)" | bc) $(shell echo "$(SLICE_CORE_HEIGHT) + $(SLICE_MARGIN)" | bc)
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(SLICE_FLOW_DIR)/pins.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
+export SKIP_REPORT_METRICS = 1
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 10
