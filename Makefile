@@ -100,6 +100,25 @@ $(SLICE_BUILD)/timing/%/setup.txt: $(SLICE_RESULTS)/%.odb flow/common/report_tim
 slice-floorplan: $(SLICE_DEFS)/2_floorplan.def
 slice-place: $(SLICE_DEFS)/3_place.def
 
+# Abstract and timing views for the top
+# Each corner is written in a session of its own.
+SLICE_ABSTRACT_STAGE ?= 3_place
+SLICE_ABSTRACT = $(SLICE_BUILD)/abstract
+SLICE_VIEW_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS)
+
+$(SLICE_ABSTRACT)/era_slice.lef $(SLICE_ABSTRACT)/era_slice_slow.lib: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb flow/slice/abstract.tcl $(SLICE_SDC)
+	CORNER=slow LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
+	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) ABSTRACT_DIR=$(SLICE_ABSTRACT) \
+	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(SLICE_ABSTRACT)_slow.log; test $${PIPESTATUS[0]} -eq 0
+
+$(SLICE_ABSTRACT)/era_slice_fast.lib: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb flow/slice/abstract.tcl $(SLICE_SDC)
+	CORNER=fast LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(ASAP7_FAST_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
+	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) ABSTRACT_DIR=$(SLICE_ABSTRACT) \
+	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(SLICE_ABSTRACT)_fast.log; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: slice-abstract
+slice-abstract: $(SLICE_ABSTRACT)/era_slice.lef $(SLICE_ABSTRACT)/era_slice_slow.lib $(SLICE_ABSTRACT)/era_slice_fast.lib
+
 # Protocol models
 .PHONY: model
 model:

@@ -1,0 +1,40 @@
+# Slice abstract and timing view, one corner a session
+
+set corner $::env(CORNER)
+set out $::env(ABSTRACT_DIR)
+file mkdir $out
+
+# Read the views of this corner alone
+# With several corners loaded, the fast view would take the slow clock-to-output.
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+read_db $::env(DATABASE)
+
+# Read the constraints without port drivers
+# A driver on clk would be counted into every arc of the view.
+set ::env(PORT_DRIVERS) 0
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the timing view
+write_timing_model -library_name era_slice_$corner -cell_name era_slice $out/era_slice_$corner.lib
+puts "abstract: $out/era_slice_$corner.lib"
+
+# Write the abstract once, from the slow session
+# Every layer up to M6 is blocked over the slice, so that the top routes
+# over it on M7 alone and meets the pins at the edges.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/era_slice.lef
+    puts "abstract: $out/era_slice.lef"
+}
