@@ -277,7 +277,7 @@ package era_ref_model;
       return data;
     endfunction
 
-    // Registers in force, low and high while a write is in flight
+    // Registers in force; a write in flight may or may not apply yet, so both values are allowed
     function void slice_value(int lane, int index, output int low, output int high);
       low = slice_register[lane][index];
       high = low;
@@ -564,6 +564,7 @@ package era_ref_model;
           return "timed out before the age limit";
         end
       end else begin
+        // A sweep close that races a cell may go either way, so a possible time-out still allows a whole packet
         if (p.abandoned) begin
           return "discarded packet came out";
         end
@@ -655,7 +656,8 @@ package era_ref_model;
       end
     endfunction
 
-    // Configuration request matching a response
+    // Configuration request matching a response. Requests on different lanes may be answered in
+    // either order, and equal commands give equal answers, so the oldest match is taken.
     function era_packet find_request(logic [2:0] class_id, logic [63:0] command);
       foreach (packets[k]) begin
         era_packet p = packets[k];
@@ -681,7 +683,8 @@ package era_ref_model;
           || (target >= 4'd1 && target <= 4'd4 && address > 8'd15);
     endfunction
 
-    // Read value of a register: low and high bounds
+    // Read value of a register: low and high bounds. Tests read counters only with the lanes idle and
+    // egress drained, where the order against events is fixed.
     function void read_bounds(logic [63:0] command, output longint low, output longint high);
       logic [3:0] target = command[7:4];
       logic [7:0] address = command[15:8];

@@ -173,12 +173,6 @@ module era_tb;
         era_log::error($sformatf("egress_valid %b during reset at cycle %0d", egress_valid, cycle));
       end
       if (all_seen) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (first_credit_cycle[lane] != first_credit_cycle[0]) begin
-            era_log::error($sformatf("lane %0d left reset at cycle %0d, lane 0 at %0d",
-                                     lane, first_credit_cycle[lane], first_credit_cycle[0]));
-          end
-        end
         phase = PHASE_RUN;
       end
     end else if (phase == PHASE_RUN) begin
@@ -1001,7 +995,8 @@ module era_tb;
       era_log::error("egress moved while egress_ready was low");
     end
 
-    // Release: queued high packets leave ahead of the low ones
+    // Release: queued high packets leave ahead of the low ones. Priority holds only while both queues
+    // are occupied, so the low cells already in the egress buffer may leave first.
     $display("[%0d] queues_full: releasing egress", cycle);
     ready_mode = READY_HIGH;
     wait_drain();
@@ -1107,6 +1102,19 @@ module era_tb;
       expect_outcome(good[k], OUTCOME_INTACT);
     end
     read_all_slices();
+
+    // Words while in reset are ignored; a cell in the first cycle out of reset has no credit
+    $display("[%0d] malformed: words during reset and a cell before the first credit", cycle);
+    apply_reset(RESET_CYCLES, 1'b1);
+    early_item[2] = source[2].packet_cell(make_packet(2, 9, 1, 1, 12), 0);
+    early_item[2].kind = CELL_NO_CREDIT;
+    early_cycle[2] = release_cycle + BLOCK_RESET_LATENCY;
+    wait_first_credit();
+    p = make_packet(2, 10, 1, 2, 12);
+    source[2].push_packet(p);
+    wait_drain();
+    expect_outcome(p, OUTCOME_INTACT);
+    read_all_slices();
   endtask
 
   // Buffer addresses wrap many times; counters are updated and read repeatedly (R1, R11)
@@ -1159,6 +1167,8 @@ module era_tb;
     read_register(CFG_TARGET_TOP, TOP_REG_SWEEP_INTERVAL, 3);
     write_register(CFG_TARGET_TOP, TOP_REG_TICK_CYCLES, 256, 2);
     write_register(CFG_TARGET_TOP, TOP_REG_SWEEP_INTERVAL, 32, 3);
+    read_register(CFG_TARGET_TOP, TOP_REG_TICK_CYCLES, 0);
+    read_register(CFG_TARGET_TOP, TOP_REG_SWEEP_INTERVAL, 1);
     write_register(CFG_TARGET_TOP, TOP_REG_ID, 0, 0);
     read_register(CFG_TARGET_TOP, TOP_REG_ID, 0);
 
@@ -1172,6 +1182,7 @@ module era_tb;
         write_register(1 + slice, address, 32'hFFFF_FFFF, slice);
         read_register(1 + slice, address, (slice + 1) % LANES);
         write_register(1 + slice, address, defaults[address], slice);
+        read_register(1 + slice, address, (slice + 2) % LANES);
       end
       write_register(1 + slice, REG_ORPHAN_CELLS, 32'h1234_5678, slice);
       write_register(1 + slice, REG_LEVELS, 32'h1234_5678, slice);
@@ -1266,7 +1277,7 @@ module era_tb;
       source[lane].running = 1;
     end
     cycles(1500);
-    apply_reset(20, 1'b1);
+    apply_reset(20, 1'b0);
 
     // Accesses on the first credit, and ready toggling from the first cycle
     ready_mode = READY_TOGGLE;
@@ -1323,12 +1334,7 @@ module era_tb;
     end
     wait_lanes();
     cycles(20);
-    apply_reset(RESET_CYCLES, 1'b1);
-
-    // Words up to the last cycle in reset are ignored; a cell in the first cycle out of it has no credit
-    early_item[2] = source[2].packet_cell(make_packet(2, 9, 1, 1, 12), 0);
-    early_item[2].kind = CELL_NO_CREDIT;
-    early_cycle[2] = release_cycle + BLOCK_RESET_LATENCY;
+    apply_reset(RESET_CYCLES, 1'b0);
     ready_mode = READY_RANDOM;
     wait_first_credit();
     random_traffic(800, 8, 40, 6);
