@@ -100,6 +100,9 @@ module slice_context
   logic [5:0]     s3_bytes;
   logic [7:0]     s3_cell;
   logic [7:0]     s3_context;
+  logic           s3_allocated;
+  logic           swept;
+  logic [7:0]     swept_context;
   logic [63:0]    s3_map_row;
   logic [63:0]    table_read;
 
@@ -193,7 +196,22 @@ module slice_context
     s3_bytes <= s2_bytes;
     s3_cell <= s2_cell;
     s3_context <= map_context;
+    s3_allocated <= context_allocated[map_context];
     s3_map_row <= map_row;
+  end
+
+  // Remember the sweep's last close, which the allocation sampled in stage 2
+  // cannot show yet
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      swept <= 1'b0;
+    end else begin
+      swept <= sweep_close;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    swept_context <= sweep_context;
   end
 
   // Read the map row of the source in stage 1, write it back in stage 4
@@ -229,7 +247,7 @@ module slice_context
   always_comb begin
     row = context_entry_t'(table_read);
     pair = {s3_source, s3_class};
-    trusted = (s3_context != NO_CONTEXT) & context_allocated[s3_context] & (row.pair == pair);
+    trusted = (s3_context != NO_CONTEXT) & s3_allocated & ~(swept & (swept_context == s3_context)) & (row.pair == pair);
     single = s3_first & s3_last;
     header_trim = s3_first & ~s3_last & (below_watermark | (~trusted & ~next_context_valid));
     start_new = s3_first & ~s3_last & ~header_trim;

@@ -34,16 +34,29 @@ module slice_free_list (
   logic [8:0]   cell_first;
   logic [8:0]   context_first;
 
-  // Lowest set bit, with a valid flag in bit 8
-  function automatic logic [8:0] lowest_set(input logic [255:0] bits);
-    logic [8:0] result;
-    result = 9'd0;
-    for (int i = 255; i >= 0; i--) begin
+  // Lowest set bit of 16, with a valid flag in bit 4
+  function automatic logic [4:0] lowest_of_16(input logic [15:0] bits);
+    logic [4:0] result;
+    result = 5'd0;
+    for (int i = 15; i >= 0; i--) begin
       if (bits[i]) begin
-        result = {1'b1, 8'(i)};
+        result = {1'b1, 4'(i)};
       end
     end
     return result;
+  endfunction
+
+  // Lowest set bit of 256: search every group of 16 and the groups at once
+  function automatic logic [8:0] lowest_set(input logic [255:0] bits);
+    logic [15:0] group_any;
+    logic [3:0]  group_low [16];
+    logic [4:0]  group;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |bits[16 * g +: 16];
+      group_low[g] = lowest_of_16(bits[16 * g +: 16])[3:0];
+    end
+    group = lowest_of_16(group_any);
+    return {group[4], group[3:0], group_low[group[3:0]]};
   endfunction
 
   // Update the cell bitmap

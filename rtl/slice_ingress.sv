@@ -61,6 +61,7 @@ module slice_ingress
   /* verilator lint_off UNUSEDSIGNAL */
   cell_header_t header;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic         credit_seen;
   logic [3:0]   credits;
   logic [4:0]   reserved;
   logic         have_credit;
@@ -186,14 +187,19 @@ module slice_ingress
                       & (6'(reserved) < desc_free_low)
                       & (reserved < 5'(walk_free));
 
+  // Count a credit as usable one cycle after the link layer has seen it, so
+  // that a header can take only a credit that it was sent on. The reservation
+  // counts from the grant.
   always_ff @(posedge clk) begin
     if (reset) begin
       lane_credit <= 1'b0;
+      credit_seen <= 1'b0;
       credits <= 4'd0;
       reserved <= 5'd0;
     end else begin
       lane_credit <= credit_grant;
-      credits <= credits + 4'(credit_grant) - 4'(consume);
+      credit_seen <= lane_credit;
+      credits <= credits + 4'(credit_seen) - 4'(consume);
       reserved <= reserved + 5'(credit_grant) + 5'(sweep_start) - 5'(cell_commit) - 5'(sweep_done) - 5'(release_count);
     end
   end

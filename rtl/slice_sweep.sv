@@ -46,10 +46,14 @@ module slice_sweep
   logic           skip;
   logic           read_d1;
   logic           check_d2;
-  logic [11:0]    age;
   logic           expired;
+  logic           expired_d2;
   logic           locked_d1;
   logic           allocated_d1;
+  logic           pointer_allocated;
+  logic [11:0]    now_d1;
+  logic [12:0]    oldest_same;
+  logic [12:0]    oldest_wrapped;
   logic           locked_d2;
   /* verilator lint_off UNUSEDSIGNAL */
   context_entry_t entry;
@@ -71,8 +75,15 @@ module slice_sweep
 
   // Read an allocated context when the table is free, a descriptor slot is
   // spare and the close would not fall in slot 0. Skip a free context at once.
-  assign skip = pending & ~read_d1 & ~check_d2 & ~context_allocated[sweep_context];
-  assign sweep_read = pending & ~read_d1 & ~check_d2 & context_allocated[sweep_context] & table_free & sweep_permit & (slot != 2'd2);
+  // The allocation of the pointer's context is sampled a cycle early. A
+  // context freed meanwhile is read and then not closed, and one allocated
+  // meanwhile holds a new packet.
+  always_ff @(posedge clk) begin
+    pointer_allocated <= context_allocated[sweep_context];
+  end
+
+  assign skip = pending & ~read_d1 & ~check_d2 & ~pointer_allocated;
+  assign sweep_read = pending & ~read_d1 & ~check_d2 & pointer_allocated & table_free & sweep_permit & (slot != 2'd2);
   assign sweep_start = sweep_read;
   assign sweep_done = check_d2;
 
@@ -95,11 +106,25 @@ module slice_sweep
     end
   end
 
-  // Compare the age one cycle after the read
-  assign age = now - table_data.start;
+  // Compare the age one cycle after the read. The age (now - start) mod 4096
+  // exceeds the limit when start is at most now - limit - 1, taken in the
+  // same lap as now or, if start is later than now, in the lap before.
+  always_ff @(posedge clk) begin
+    now_d1 <= now;
+    oldest_same <= {1'b0, now} - {1'b0, age_limit} - 13'd1;
+    oldest_wrapped <= {1'b0, now} - {1'b0, age_limit} + 13'd4095;
+  end
+
+  always_comb begin
+    if (table_data.start <= now_d1) begin
+      expired = ~oldest_same[12] & ({1'b0, table_data.start} <= oldest_same);
+    end else begin
+      expired = ({1'b0, table_data.start} <= oldest_wrapped);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    expired <= (age > age_limit);
+    expired_d2 <= expired;
     locked_d1 <= lock_b_valid & (lock_b_context == sweep_context);
     allocated_d1 <= context_allocated[sweep_context];
     entry <= table_data;
@@ -109,7 +134,7 @@ module slice_sweep
   // abandoned close is retried when the pointer comes round again. The
   // allocation is sampled a cycle early, since only a locked cell changes it.
   assign locked_d2 = (lock_a_valid & (lock_a_context == sweep_context)) | (lock_b_valid & (lock_b_context == sweep_context));
-  assign close = check_d2 & expired & ~locked_d1 & ~locked_d2 & allocated_d1;
+  assign close = check_d2 & expired_d2 & ~locked_d1 & ~locked_d2 & allocated_d1;
 
   always_comb begin
     sweep_desc = '0;
