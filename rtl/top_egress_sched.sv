@@ -33,59 +33,160 @@ module top_egress_sched
   localparam int EGRESS_CREDITS = 8;
   localparam int LINE_STAGES = 5;
 
+  // One packet in service or about to start, and one waiting behind it
+  typedef struct packed {
+    logic        valid;
+    logic        first;
+    logic        high;
+    logic        config_packet;
+    logic [1:0]  slice;
+    logic [7:0]  remaining;
+    descriptor_t desc;
+  } packet_t;
+
   logic [1:0]           frame;
   logic [3:0]           credits;
   logic                 config_wait;
 
-  logic                 current_valid;
-  logic [1:0]           current_slice;
-  descriptor_t          current_desc;
-  logic                 current_first;
-  logic                 current_config;
-  logic [7:0]           current_remaining;
+  packet_t              active;
+  packet_t              waiting;
+  packet_t              active_next;
+  packet_t              waiting_next;
+  packet_t              head_packet;
+  packet_t              granted;
 
-  logic [DESC_BITS+1:0] next_entry;
-  descriptor_t          next_desc;
-  logic                 next_one_cell;
-  logic [13:0]          next_length_less_one;
+  logic                 pop_high_take;
+  logic [DESC_BITS+1:0] head_entry;
+  descriptor_t          head_desc;
+  logic                 head_valid;
 
-  logic                 slot_open;
-  logic                 credit_open;
+  logic                 active_open;
+  logic                 waiting_open;
+  logic                 waiting_better;
+  logic                 waiting_filler;
   logic                 hold;
+  logic                 start_ok;
+  logic                 continue_active;
+  logic                 start_active;
+  logic                 start_waiting;
   logic                 grant;
   logic                 grant_last;
   logic                 take_credit;
-  logic                 load;
+  logic                 refill_active;
+  logic                 promote_high;
+  logic                 refill_waiting;
 
   logic [LINE_STAGES-1:0] line_first;
   logic [LINE_STAGES-1:0] line_config;
   logic [DESC_BITS-9:0]   line_info [LINE_STAGES];
 
-  // Pick the next packet, high queue first
-  assign next_entry = head_valid_high ? head_data_high : head_data_low;
-  assign next_desc = next_entry[DESC_BITS-1:0];
-  assign next_one_cell = next_desc.single || next_desc.trimmed || next_desc.timed_out;
-  assign next_length_less_one = next_desc.length - 14'd1;
-
   // Slice N reads in slot frame - N, and slot 0 is its write slot.
   // A grant in cycle g reaches the slice SRAM in g + 2.
-  assign slot_open = frame != (current_slice + 2'd2);
-
-  // A configuration packet takes one credit, for its response
-  assign credit_open = (credits != 4'd0) || (current_config && !current_first);
+  assign active_open = frame != (active.slice + 2'd2);
+  assign waiting_open = frame != (waiting.slice + 2'd2);
 
   // Start no packet while a configuration response is pending
   assign hold = config_wait && !config_done;
+  assign start_ok = !hold && (credits != 4'd0);
 
-  // Grant one cell of the current packet
-  assign grant = current_valid && slot_open && credit_open && !(hold && current_first);
-  assign grant_last = grant && (current_remaining == 8'd0);
-  assign take_credit = grant && (current_first || !current_config);
+  // A waiting high packet goes before an active low one that has not started
+  assign waiting_better = waiting.valid && waiting.high && !active.high;
 
-  // Load the next packet as the last cell is granted
-  assign load = (!current_valid || grant_last) && (head_valid_high || head_valid_low);
-  assign pop_high = load && head_valid_high;
-  assign pop_low = load && !head_valid_high;
+  // Continue the active packet. A configuration packet took its one credit,
+  // for the response, at its first cell.
+  assign continue_active = active.valid && !active.first && active_open && ((credits != 4'd0) || active.config_packet);
+
+  // A waiting one-cell low packet may take the cycle in which an active high
+  // packet cannot start. The high packet then starts exactly when it would
+  // have, because its slice is blocked for one cycle only, and the spare
+  // credit keeps it from waiting for the FIFO.
+  assign waiting_filler = !waiting.config_packet && (waiting.remaining == 8'd0) && (credits >= 4'd2);
+
+  // Start the active packet, or the waiting one when it has priority or the
+  // active packet's slice is in its write slot. The two packets come from
+  // different slices whenever one is blocked and the other is not, so the
+  // order within a slice is kept.
+  assign start_waiting = waiting.valid && active.first && waiting_open && start_ok
+                      && (waiting_better || (!active_open && (waiting.high || !active.high || waiting_filler)));
+  assign start_active = active.valid && active.first && active_open && start_ok && !waiting_better;
+
+  // Grant one cell
+  assign grant = continue_active || start_active || start_waiting;
+  assign granted = start_waiting ? waiting : active;
+  assign grant_last = grant && (granted.remaining == 8'd0);
+  assign take_credit = grant && (granted.first || !granted.config_packet);
+
+  // Pick the queue head, high first
+  assign pop_high_take = head_valid_high;
+  assign head_valid = head_valid_high || head_valid_low;
+  assign head_entry = head_valid_high ? head_data_high : head_data_low;
+  assign head_desc = head_entry[DESC_BITS-1:0];
+
+  always_comb begin
+    head_packet.valid = 1'b1;
+    head_packet.first = 1'b1;
+    head_packet.high = head_valid_high;
+    head_packet.config_packet = head_desc.source == CONFIG_SOURCE;
+    head_packet.slice = head_entry[DESC_BITS+1:DESC_BITS];
+    head_packet.desc = head_desc;
+    if (head_desc.single || head_desc.trimmed || head_desc.timed_out) begin
+      head_packet.remaining = 8'd0;
+    end else begin
+      head_packet.remaining = 8'((head_desc.length - 14'd1) >> 6);
+    end
+  end
+
+  // Advance the two packets after the grant, then refill from the queues
+  always_comb begin
+    active_next = active;
+    waiting_next = waiting;
+
+    if (start_waiting) begin
+      if (grant_last) begin
+        waiting_next.valid = 1'b0;
+      end else begin
+        active_next = waiting;
+        active_next.first = 1'b0;
+        active_next.remaining = waiting.remaining - 8'd1;
+        waiting_next = active;
+      end
+    end else if (grant) begin
+      if (grant_last) begin
+        active_next.valid = 1'b0;
+      end else begin
+        active_next.first = 1'b0;
+        active_next.remaining = active.remaining - 8'd1;
+      end
+    end
+
+    // Take at most one queue head per cycle. A high head goes ahead of a
+    // waiting low packet.
+    promote_high = 1'b0;
+    refill_active = 1'b0;
+    refill_waiting = 1'b0;
+    if (!active_next.valid) begin
+      if (waiting_next.valid && !waiting_next.high && head_valid_high) begin
+        promote_high = 1'b1;
+        active_next = head_packet;
+      end else if (waiting_next.valid) begin
+        active_next = waiting_next;
+        refill_waiting = head_valid;
+        waiting_next = head_packet;
+        waiting_next.valid = head_valid;
+      end else begin
+        refill_active = head_valid;
+        active_next = head_packet;
+        active_next.valid = head_valid;
+      end
+    end else if (!waiting_next.valid) begin
+      refill_waiting = head_valid;
+      waiting_next = head_packet;
+      waiting_next.valid = head_valid;
+    end
+  end
+
+  assign pop_high = (promote_high || refill_active || refill_waiting) && pop_high_take;
+  assign pop_low = (refill_active || refill_waiting) && !pop_high_take;
 
   // Count frame, credits and configuration hold
   always_ff @(posedge clk) begin
@@ -96,7 +197,7 @@ module top_egress_sched
     end else begin
       frame <= frame + 2'd1;
       credits <= credits + {3'd0, credit_return} - {3'd0, take_credit};
-      if (grant && current_config && current_first) begin
+      if (grant && granted.first && granted.config_packet) begin
         config_wait <= 1'b1;
       end else if (config_done) begin
         config_wait <= 1'b0;
@@ -104,29 +205,30 @@ module top_egress_sched
     end
   end
 
-  // Track the current packet
+  // Hold the two packets
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      current_valid <= 1'b0;
-    end else if (load) begin
-      current_valid <= 1'b1;
-    end else if (grant_last) begin
-      current_valid <= 1'b0;
+      active.valid <= 1'b0;
+      waiting.valid <= 1'b0;
+    end else begin
+      active.valid <= active_next.valid;
+      waiting.valid <= waiting_next.valid;
     end
   end
 
-  // Load or advance the current packet
   always_ff @(posedge clk) begin
-    if (load) begin
-      current_slice <= next_entry[DESC_BITS+1:DESC_BITS];
-      current_desc <= next_desc;
-      current_first <= 1'b1;
-      current_config <= next_desc.source == CONFIG_SOURCE;
-      current_remaining <= next_one_cell ? 8'd0 : next_length_less_one[13:6];
-    end else if (grant) begin
-      current_first <= 1'b0;
-      current_remaining <= current_remaining - 8'd1;
-    end
+    active.first <= active_next.first;
+    active.high <= active_next.high;
+    active.config_packet <= active_next.config_packet;
+    active.slice <= active_next.slice;
+    active.remaining <= active_next.remaining;
+    active.desc <= active_next.desc;
+    waiting.first <= waiting_next.first;
+    waiting.high <= waiting_next.high;
+    waiting.config_packet <= waiting_next.config_packet;
+    waiting.slice <= waiting_next.slice;
+    waiting.remaining <= waiting_next.remaining;
+    waiting.desc <= waiting_next.desc;
   end
 
   // Register the request
@@ -135,15 +237,15 @@ module top_egress_sched
       rd_valid <= 4'd0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        rd_valid[s] <= grant && (current_slice == 2'(s));
+        rd_valid[s] <= grant && (granted.slice == 2'(s));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    rd_start <= current_first;
-    rd_last <= current_remaining == 8'd0;
-    rd_head <= current_desc.head;
+    rd_start <= granted.first;
+    rd_last <= granted.remaining == 8'd0;
+    rd_head <= granted.desc.head;
   end
 
   // Carry cell attributes, all but the head, to the egress stage
@@ -152,13 +254,13 @@ module top_egress_sched
       line_first <= '0;
       line_config <= '0;
     end else begin
-      line_first <= {line_first[LINE_STAGES-2:0], grant && current_first};
-      line_config <= {line_config[LINE_STAGES-2:0], grant && current_config};
+      line_first <= {line_first[LINE_STAGES-2:0], grant && granted.first};
+      line_config <= {line_config[LINE_STAGES-2:0], grant && granted.config_packet};
     end
   end
 
   always_ff @(posedge clk) begin
-    line_info[0] <= current_desc[DESC_BITS-1:8];
+    line_info[0] <= granted.desc[DESC_BITS-1:8];
     for (int k = 1; k < LINE_STAGES; k++) begin
       line_info[k] <= line_info[k-1];
     end
