@@ -14,3 +14,6 @@ EQCHECK = eqcheck
 
 # Simulation
 SIM = poppy
+
+# Equivalence of a netlist with its RTL, from the EQ_ variables
+EQUIVALENCE = tools/equivalence.sh
