@@ -119,6 +119,38 @@ $(SLICE_ABSTRACT)/era_slice_fast.lib: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).o
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_ABSTRACT)/era_slice.lef $(SLICE_ABSTRACT)/era_slice_slow.lib $(SLICE_ABSTRACT)/era_slice_fast.lib
 
+# Checks of the placed slice
+SLICE_CHECKS = $(SLICE_BUILD)/checks
+
+$(SLICE_CHECKS)/place.log: $(SLICE_RESULTS)/3_place.odb flow/slice/check_place.tcl $(SLICE_SDC)
+	mkdir -p $(@D)
+	@if grep -E 'SDC-0' $(SLICE_BUILD)/synth.log; then \
+	  echo "check_place: FAIL: synthesis warned of the constraints"; exit 1; \
+	else echo "check_place: pass: synthesis read the constraints without warnings"; fi
+	LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
+	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) \
+	$(PNR) flow/slice/check_place.tcl 2>&1 | tee $@.part; test $${PIPESTATUS[0]} -eq 0
+	mv $@.part $@
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses paths through links, so it works in the real folder.
+SLICE_EQ = $(shell realpath -m $(BUILD))/eq/slice
+
+$(SLICE_BUILD)/eq/era_slice.v: $(SLICE_RESULTS)/3_place.odb flow/common/write_netlist.tcl
+	mkdir -p $(@D)
+	LEFS="$(SLICE_VIEW_LEFS)" DATABASE=$< NETLIST=$@ REMOVE_SCAN_OUTPUTS=1 \
+	$(PNR) flow/common/write_netlist.tcl
+
+.PHONY: ci-slice-place ci-slice-eq
+ci-slice-place: $(SLICE_CHECKS)/place.log $(SLICE_DEFS)/3_place.def
+
+ci-slice-eq: $(SLICE_BUILD)/eq/era_slice.v
+	EQ_DIR=$(SLICE_EQ) EQ_TOP=era_slice EQ_RTL="$(SLICE_RTL)" \
+	EQ_PARAMETERS="DESC_DEPTH=$(DESC_DEPTH)" EQ_REMOVED_PORTS=scan_out EQ_CONSTANTS=scan_en=0 \
+	EQ_LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS)" EQ_NETLIST=$< \
+	EQ_STAGES=$(SLICE_BUILD)/synth/stages EQ_THREADS=$(THREADS) \
+	$(EQUIVALENCE)
+
 # Protocol models
 .PHONY: model
 model:
