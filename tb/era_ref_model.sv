@@ -10,7 +10,9 @@ package era_ref_model;
   localparam int BUFFER_CELLS = 256;
   localparam int CONTEXT_SLOTS = 255;
 
-  // Observation margins
+  // Observation margins. The ports do not show a slice's free cells and contexts at the cycle a cell
+  // is decided, so the model keeps bounds: a trim is allowed once either bound crosses a watermark
+  // and required once both do.
   localparam int READ_AHEAD_CELLS = 16;
   localparam int CELL_MARGIN = 3;
   localparam int CONTEXT_MARGIN = 2;

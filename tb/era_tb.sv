@@ -1205,7 +1205,16 @@ module era_tb;
     config_access(2, CFG_OP_READ, 6, 0, 0, 0, CHECK_EXACT, result);
     config_access(3, CFG_OP_WRITE, 15, 2, 0, 32'hCAFE, CHECK_EXACT, result);
     config_access(0, CFG_OP_READ, 9, 1, 0, 0, CHECK_EXACT, result, 5);
+    config_access(1, CFG_OP_READ, 2, 16, 0, 0, CHECK_EXACT, result, 6);
+    config_access(2, CFG_OP_WRITE, 4, 200, 0, 32'h77, CHECK_EXACT, result, 7);
     read_register(2, REG_CELL_WATERMARK);
+    read_register(4, REG_CELL_WATERMARK);
+
+    // Writes to read-only top addresses are ignored without error
+    write_register(CFG_TARGET_TOP, TOP_REG_STATUS, 32'hFFFF_FFFF, 1);
+    write_register(CFG_TARGET_TOP, 100, 32'h1234, 2);
+    read_register(CFG_TARGET_TOP, TOP_REG_STATUS, 3);
+    read_register(CFG_TARGET_TOP, 100, 0);
 
     // Every class on every lane
     for (int lane = 0; lane < LANES; lane++) begin
