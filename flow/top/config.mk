@@ -1,0 +1,50 @@
+# era_top layout settings
+
+export DESIGN_NAME = era_top
+export PLATFORM = asap7
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+TOP_FLOW_DIR = $(abspath $(dir $(DESIGN_CONFIG)))
+export TOP_ROOT = $(abspath $(TOP_FLOW_DIR)/../..)
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_ROOT)/constraints/era_top.sdc
+
+# Macros: the hardened slice and the top's SRAMs
+TOP_MACROS = fakeram7_256x256 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(TOP_SLICE_LEF)
+export ADDITIONAL_LIBS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(TOP_SLICE_SLOW_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(TOP_SLICE_FAST_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export NORTH_CHANNEL_UM = 30.24
+export SOUTH_BAND_UM = 3.78
+export SLICE_CHANNEL_UM = 10.8
+export MIDDLE_UM = 74.034
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SETUP_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,82 @@
+# era_top rules
+
+TOP_BUILD = $(BUILD)/top
+TOP_RTL ?= $(filter-out rtl/slice_%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/era_top.json"))["files"]))'))
+TOP_SDC = constraints/era_top.sdc
+TOP_NETLIST = $(TOP_BUILD)/synth/era_top.v
+TOP_MACROS = fakeram7_256x256 fakeregfile_64x64
+TOP_MACRO_LIBS = $(foreach macro,$(TOP_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+TOP_MACRO_LEFS = $(foreach macro,$(TOP_MACROS),$(ASAP7_LEF_DIR)/$(macro).lef)
+TOP_THREADS = 4
+
+# Slice views, from the slice's abstract unless given
+TOP_SLICE_LEF ?= $(SLICE_BUILD)/abstract/era_slice.lef
+TOP_SLICE_SLOW_LIB ?= $(SLICE_BUILD)/abstract/era_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(SLICE_BUILD)/abstract/era_slice_fast.lib
+TOP_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
+
+# Synthesis, with the slice as a hardened block
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_SLOW_LIB) tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_TOP=era_top \
+	SYNTH_RTL="$(TOP_RTL)" \
+	SYNTH_PARAMETERS="DESC_DEPTH=$(DESC_DEPTH)" \
+	SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_CELL_LIBS="$(ASAP7_SLOW_CELL_LIBS)" \
+	SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS) $(TOP_SLICE_SLOW_LIB)" \
+	SYNTH_LEFS="$(TOP_LEFS)" \
+	SYNTH_DONT_USE="$(ASAP7_DONT_USE)" \
+	SYNTH_PORT_BUFFER=BUFx2_ASAP7_75t_R \
+	SYNTH_THREADS=$(TOP_THREADS) \
+	SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(@D)/reports \
+	SYNTH_STAGES=$(@D)/stages \
+	$(SYNTH) 2>&1 | tee $(@D).log; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: top-synth
+top-synth: $(TOP_NETLIST)
+
+# Layout through detailed placement
+TOP_FLOW_HOME = $(CURDIR)/$(TOP_BUILD)/flow
+TOP_RESULTS = $(TOP_FLOW_HOME)/results/asap7/era_top/base
+TOP_DEFS = $(TOP_BUILD)/def
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	WORK_HOME=$(TOP_FLOW_HOME) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(TOP_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	TOP_NETLIST=$(CURDIR)/$(TOP_NETLIST) \
+	TOP_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
+	TOP_SLICE_SLOW_LIB=$(abspath $(TOP_SLICE_SLOW_LIB)) \
+	TOP_SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB))
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) $(wildcard flow/top/*.tcl flow/top/*.mk flow/common/*)
+	rm -rf $(TOP_FLOW_HOME) $(TOP_DEFS)
+	$(TOP_FLOW) $@ 2>&1 | tee $(TOP_BUILD)/place.log; test $${PIPESTATUS[0]} -eq 0
+
+# Export each stage as DEF
+$(TOP_DEFS)/%.def: $(TOP_RESULTS)/%.odb flow/common/write_def.tcl
+	mkdir -p $(@D)
+	DATABASE=$< DEF=$@ $(PNR) flow/common/write_def.tcl
+
+.PHONY: top-place
+top-place: $(TOP_DEFS)/3_place.def
+
+# Draw a stage
+$(TOP_DEFS)/%.png: $(TOP_DEFS)/%.def flow/common/picture.tcl
+	LEFS="$(TOP_LEFS)" DEF=$< IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl
+
+# Time a stage at the slow corner
+$(TOP_BUILD)/timing/%/setup.txt: $(TOP_RESULTS)/%.odb flow/common/report_timing.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	LEFS="$(TOP_LEFS)" \
+	LIBS="$(ASAP7_SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_SLICE_SLOW_LIB)" \
+	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(TOP_SDC) REPORTS=$(@D) \
+	$(PNR) flow/common/report_timing.tcl 2>&1 | tee $(@D).log
+
+.PHONY: top-place-timing
+top-place-timing: $(TOP_BUILD)/timing/3_place/setup.txt
+
