@@ -80,3 +80,7 @@ $(TOP_BUILD)/timing/%/setup.txt: $(TOP_RESULTS)/%.odb flow/common/report_timing.
 .PHONY: top-place-timing
 top-place-timing: $(TOP_BUILD)/timing/3_place/setup.txt
 
+# Hold the placed top to its floorplan and scan targets
+.PHONY: top-check
+top-check: $(TOP_RESULTS)/3_place.odb
+	TOP_ODB=$< TOP_CONFIG=flow/top/config.mk $(PNR) scripts/check_top_floorplan.tcl
