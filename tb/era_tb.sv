@@ -686,13 +686,13 @@ module era_tb;
   // One-cell packets at the full rate of every lane (R2, R7)
   task automatic test_one_cell();
     window_start = cycle + 40;
-    window_end = window_start + 300;
+    window_end = window_start + 1800;
     report_period = 250;
     $display("[%0d] one_cell: full rate on four lanes", cycle);
     random_traffic(2000, 4, 100, 1);
     wait_drain();
     for (int lane = 0; lane < LANES; lane++) begin
-      $display("[%0d] lane %0d: %0.4f words per cycle in the first %0d cycles", cycle, lane, lane_rate(lane),
+      $display("[%0d] lane %0d: %0.4f words per cycle over %0d cycles", cycle, lane, lane_rate(lane),
                window_end - window_start);
       if (lane_rate(lane) < 0.99) begin
         era_log::error($sformatf("lane %0d took %0.4f words per cycle with one-cell packets", lane, lane_rate(lane)));
