@@ -17,14 +17,24 @@ SLICE_SDC = constraints/era_slice.sdc
 SLICE_BUILD = $(BUILD)/slice
 SLICE_NETLIST = $(SLICE_BUILD)/synth/era_slice.v
 
+# Continuous integration runs these in order
+CI_TARGETS = ci-slice-place ci-slice-floorplan ci-slice-eq ci-slice-early
+
+.PHONY: test
+test:
+	for target in $(CI_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done
+
 .PHONY: help
 help:
-	@echo "make slice-synth      synthesize era_slice into $(SLICE_NETLIST)"
-	@echo "make slice-place      floorplan, scan and global placement of era_slice"
-	@echo "make slice-abstract   abstract LEF and timing views of era_slice"
-	@echo "make ci-slice-place   CI: synthesis and placement with the flow's checks"
-	@echo "make ci-slice-eq      CI: equivalence of the placed netlist with the RTL"
-	@echo "make model            protocol models"
+	@echo "make slice-synth         synthesize era_slice into $(SLICE_NETLIST)"
+	@echo "make slice-place         floorplan, scan and global placement of era_slice"
+	@echo "make slice-abstract      abstract LEF and timing views of era_slice"
+	@echo "make ci-slice-place      CI: synthesis and placement with the flow's checks"
+	@echo "make ci-slice-floorplan  CI: placed slice against the floorplan and scan targets"
+	@echo "make ci-slice-eq         CI: equivalence of the placed netlist with the RTL"
+	@echo "make ci-slice-early      CI: early sign-off of the placed slice"
+	@echo "make test                every CI target in turn"
+	@echo "make model               protocol models"
 
 # Synthesis
 $(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) constraints/era_slice_budget_v1.tcl tools/synth.tcl
@@ -141,8 +151,15 @@ $(SLICE_BUILD)/eq/era_slice.v: $(SLICE_RESULTS)/3_place.odb flow/common/write_ne
 	LEFS="$(SLICE_VIEW_LEFS)" DATABASE=$< NETLIST=$@ REMOVE_SCAN_OUTPUTS=1 \
 	$(PNR) flow/common/write_netlist.tcl
 
-.PHONY: ci-slice-place ci-slice-eq
+.PHONY: ci-slice-place ci-slice-floorplan ci-slice-eq ci-slice-early
 ci-slice-place: $(SLICE_CHECKS)/place.log $(SLICE_DEFS)/3_place.def
+
+ci-slice-floorplan: $(SLICE_DEFS)/3_place.def scripts/check_floorplan.tcl flow/slice/config.mk
+	LEFS="$(SLICE_VIEW_LEFS)" DEF=$< FLOW_CONFIG=flow/slice/config.mk \
+	openroad -exit -no_init scripts/check_floorplan.tcl
+
+ci-slice-early: $(SLICE_DEFS)/3_place.def
+	signoff run signoff/era_slice.toml --early $<
 
 ci-slice-eq: $(SLICE_BUILD)/eq/era_slice.v
 	EQ_DIR=$(SLICE_EQ) EQ_TOP=era_slice EQ_RTL="$(SLICE_RTL)" \
