@@ -364,14 +364,15 @@ module era_slice
   always_ff @(posedge clk) begin
     if (reset) begin
       desc_valid <= 1'b0;
+      desc_high <= 1'b0;
     end else begin
       desc_valid <= send_high | send_low;
+      desc_high <= send_high;
     end
   end
 
   always_ff @(posedge clk) begin
     if (send_high || send_low) begin
-      desc_high <= send_high;
       desc_data <= send_high ? high_head : low_head;
     end
   end

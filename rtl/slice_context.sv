@@ -280,7 +280,9 @@ module slice_context
     end
   end
 
-  // Build the context row and map row to write back
+  // Build the context row and map row to write back. The row keeps the head's
+  // successor, so that a trim or time-out walks from it and never reads the
+  // head's link entry, which the top may read, free and reuse first.
   always_comb begin
     new_row = '0;
     new_row.pair = pair;

@@ -98,16 +98,18 @@ module slice_reader
   always_ff @(posedge clk) begin
     if (reset) begin
       read_d1 <= 1'b0;
+      last_d1 <= 1'b0;
       cell_valid <= 1'b0;
+      cell_last <= 1'b0;
     end else begin
       read_d1 <= request;
+      last_d1 <= request & request_last;
       cell_valid <= read_d1;
+      cell_last <= last_d1;
     end
   end
 
   always_ff @(posedge clk) begin
-    last_d1 <= request_last;
-    cell_last <= last_d1;
     if (read_d1) begin
       cell_data <= cell_read_data;
     end
