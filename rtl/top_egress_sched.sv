@@ -63,6 +63,7 @@ module top_egress_sched
   logic                 active_open;
   logic                 waiting_open;
   logic                 waiting_better;
+  logic                 active_filler;
   logic                 waiting_filler;
   logic                 hold;
   logic                 start_ok;
@@ -96,10 +97,11 @@ module top_egress_sched
   // for the response, at its first cell.
   assign continue_active = active.valid && !active.first && active_open && ((credits != 4'd0) || active.config_packet);
 
-  // A waiting one-cell low packet may take the cycle in which an active high
-  // packet cannot start. The high packet then starts exactly when it would
-  // have, because its slice is blocked for one cycle only, and the spare
-  // credit keeps it from waiting for the FIFO.
+  // A one-cell low packet may take the cycle in which the high packet cannot
+  // start. The high packet then starts exactly when it would have, because
+  // its slice is blocked for one cycle only, and the spare credit keeps it
+  // from waiting for the FIFO.
+  assign active_filler = !active.config_packet && (active.remaining == 8'd0) && (credits >= 4'd2);
   assign waiting_filler = !waiting.config_packet && (waiting.remaining == 8'd0) && (credits >= 4'd2);
 
   // Start the active packet, or the waiting one when it has priority or the
@@ -108,7 +110,8 @@ module top_egress_sched
   // order within a slice is kept.
   assign start_waiting = waiting.valid && active.first && waiting_open && start_ok
                       && (waiting_better || (!active_open && (waiting.high || !active.high || waiting_filler)));
-  assign start_active = active.valid && active.first && active_open && start_ok && !waiting_better;
+  assign start_active = active.valid && active.first && active_open && start_ok
+                     && (!waiting_better || (!waiting_open && active_filler));
 
   // Grant one cell
   assign grant = continue_active || start_active || start_waiting;
