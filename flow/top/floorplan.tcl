@@ -125,6 +125,8 @@ foreach inst $slices {
 }
 
 # Put egress, clock, reset and scan pins mid-strip on the north edge
+# Each slice's scan pins go to the end of the row nearest that slice, and
+# the top's own scan pins lie beside the egress pins.
 proc bus_bits {block base} {
   set bits {}
   foreach bterm [$block getBTerms] {
@@ -134,9 +136,26 @@ proc bus_bits {block base} {
   }
   return [lmap bit [lsort -integer $bits] {string cat $base "\[$bit\]"}]
 }
-set north [concat [bus_bits $block scan_in] [bus_bits $block egress_data] [bus_bits $block egress_bytes]]
+proc scan_owner {block port} {
+  set net [[$block findBTerm $port] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        return [[$iterm getInst] getName]
+      }
+    }
+  }
+  return top
+}
+foreach owner {u_slice0 u_slice1 top u_slice2 u_slice3} {
+  set scan($owner) {}
+}
+foreach port [concat [bus_bits $block scan_in] [bus_bits $block scan_out]] {
+  lappend scan([scan_owner $block $port]) $port
+}
+set north [concat $scan(u_slice0) $scan(u_slice1) [bus_bits $block egress_data] [bus_bits $block egress_bytes]]
 lappend north egress_last egress_first egress_valid egress_ready clk rst_n scan_en
-lappend north {*}[bus_bits $block scan_out]
+lappend north {*}$scan(top) {*}$scan(u_slice2) {*}$scan(u_slice3)
 set pitch 0.096
 set centre [expr {($middle_x0 + $middle_x1) / 2.0 / $dbu}]
 set x [expr {$centre - ([llength $north] - 1) * $pitch / 2}]

@@ -84,3 +84,24 @@ top-place-timing: $(TOP_BUILD)/timing/3_place/setup.txt
 .PHONY: top-check
 top-check: $(TOP_RESULTS)/3_place.odb
 	TOP_ODB=$< TOP_CONFIG=flow/top/config.mk $(PNR) scripts/check_top_floorplan.tcl
+
+# Continuous integration of the top
+TOP_CHECKS = $(TOP_BUILD)/checks
+
+$(TOP_CHECKS)/place.log: $(TOP_RESULTS)/3_place.odb flow/slice/check_place.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	@if grep -E 'SDC-0' $(TOP_BUILD)/synth.log; then \
+	  echo "check_place: FAIL: synthesis warned of the constraints"; exit 1; \
+	else echo "check_place: pass: synthesis read the constraints without warnings"; fi
+	LEFS="$(TOP_LEFS)" LIBS="$(ASAP7_SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_SLICE_SLOW_LIB)" \
+	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(TOP_SDC) \
+	$(PNR) flow/slice/check_place.tcl 2>&1 | tee $@.part; test $${PIPESTATUS[0]} -eq 0
+	mv $@.part $@
+
+.PHONY: ci-top-place ci-top-floorplan ci-top-early
+ci-top-place: $(TOP_CHECKS)/place.log $(TOP_DEFS)/3_place.def
+
+ci-top-floorplan: top-check
+
+ci-top-early: $(TOP_DEFS)/3_place.def
+	signoff run signoff/era_top.toml --early $<
