@@ -28,6 +28,7 @@ module top_counters (
   logic [10:0] event_entry [EVENTS];
   logic [3:0]  event_write_pointer;
   logic [3:0]  event_read_pointer;
+  logic [10:0] event_head;
   logic        event_pop;
 
   // Pending configuration read
@@ -35,32 +36,30 @@ module top_counters (
   logic [7:0]  pending_row;
   logic [2:0]  pending_column;
 
-  // Pipeline, read in an even cycle and write three cycles later
+  // Pipeline: read in an even cycle (issue), capture the row (a), add one
+  // to the column (b), write the row back (c)
   logic        phase;
   logic        issue_update;
   logic        issue_read;
+  logic [7:0]  issue_row;
+  logic [2:0]  issue_column;
   logic        a_valid;
   logic        a_update;
   logic [7:0]  a_row;
   logic [2:0]  a_column;
-  logic        b_valid;
   logic        b_update;
   logic [7:0]  b_row;
   logic [2:0]  b_column;
+  logic        b_read;
   logic        c_update;
   logic [7:0]  c_row;
-  logic [7:0]  c_select;
   logic        bypass;
 
   logic [255:0] row_data;
-  logic [255:0] row_sum;
   logic [255:0] array_data;
   logic [255:0] row_valid;
   logic         array_enable;
   logic [7:0]   array_address;
-  logic [10:0]  event_head;
-  logic [7:0]   issue_row;
-  logic [2:0]   issue_column;
 
   // Register each event before the FIFO to keep the intake arbiters off
   // the FIFO write. The event in this register counts against the room.
@@ -116,39 +115,35 @@ module top_counters (
   end
 
   // Advance the pipeline
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase <= 1'b0;
-      a_valid <= 1'b0;
-      b_valid <= 1'b0;
-      c_update <= 1'b0;
-      bypass <= 1'b0;
-      read_valid <= 1'b0;
-    end else begin
-      phase <= !phase;
-      a_valid <= issue_update || issue_read;
-      b_valid <= a_valid;
-      c_update <= b_valid && b_update;
-      bypass <= b_valid && b_update && (issue_update || issue_read) && (b_row == issue_row);
-      read_valid <= b_valid && !b_update;
-    end
-  end
-
   assign event_head = event_entry[event_read_pointer];
   assign issue_row = issue_update ? event_head[7:0] : pending_row;
   assign issue_column = issue_update ? event_head[10:8] : pending_column;
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+      a_valid <= 1'b0;
+      b_update <= 1'b0;
+      b_read <= 1'b0;
+      c_update <= 1'b0;
+      bypass <= 1'b0;
+    end else begin
+      phase <= !phase;
+      a_valid <= issue_update || issue_read;
+      b_update <= a_valid && a_update;
+      b_read <= a_valid && !a_update;
+      c_update <= b_update;
+      bypass <= b_update && (issue_update || issue_read) && (b_row == issue_row);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     a_update <= issue_update;
     a_row <= issue_row;
     a_column <= issue_column;
-    b_update <= a_update;
     b_row <= a_row;
     b_column <= a_column;
     c_row <= b_row;
-    for (int k = 0; k < COLUMNS; k++) begin
-      c_select[k] <= b_column == 3'(k);
-    end
   end
 
   // Share the array port between reads and write-backs
@@ -160,30 +155,26 @@ module top_counters (
     .enable    (array_enable),
     .write     (c_update),
     .address   (array_address),
-    .write_data(row_sum),
+    .write_data(row_data),
     .read_data (array_data)
   );
 
-  // Capture the row. A row written by the update just ahead is taken from
-  // the write data, because the array still holds the old row. The match
-  // is found at issue so that it reaches the 256 selects from a flop.
-
+  // Capture the row, add one to the event's column, and hold the sum for
+  // the write-back. An operation that meets the update just ahead on the
+  // same row keeps that update's sum, because the array still holds the
+  // old row. The match is found at issue, so the capture enable comes from
+  // a flop.
   always_ff @(posedge clk) begin
-    if (a_valid) begin
-      if (bypass) begin
-        row_data <= row_sum;
-      end else if (row_valid[a_row]) begin
+    if (a_valid && !bypass) begin
+      if (row_valid[a_row]) begin
         row_data <= array_data;
       end else begin
         row_data <= '0;
       end
-    end
-  end
-
-  // Add one to the event's column
-  always_comb begin
-    for (int k = 0; k < COLUMNS; k++) begin
-      row_sum[32*k +: 32] = row_data[32*k +: 32] + {31'd0, c_select[k]};
+    end else if (b_update) begin
+      for (int k = 0; k < COLUMNS; k++) begin
+        row_data[32*k +: 32] <= row_data[32*k +: 32] + {31'd0, b_column == 3'(k)};
+      end
     end
   end
 
@@ -197,8 +188,7 @@ module top_counters (
   end
 
   // Return the read column
-  always_ff @(posedge clk) begin
-    read_data <= row_data[32*b_column +: 32];
-  end
+  assign read_valid = b_read;
+  assign read_data = row_data[32*b_column +: 32];
 
 endmodule
