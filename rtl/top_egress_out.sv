@@ -154,9 +154,11 @@ module top_egress_out
   assign skid_load = take_head && output_valid && !egress_ready;
   assign credit_return = take_head;
 
+  // Open the output gate in reset too, so that egress_first, egress_last
+  // and egress_bytes are known from reset on
   era_clock_gate u_output_gate (
     .clk        (clk),
-    .enable     (output_load),
+    .enable     (output_load || !rst_n),
     .test_enable(scan_en),
     .gated_clk  (output_clk)
   );
@@ -169,7 +171,17 @@ module top_egress_out
   );
 
   always_ff @(posedge output_clk) begin
-    output_entry <= skid_valid ? skid_entry : head_entry;
+    if (!rst_n) begin
+      output_entry[ENTRY_BITS-1:CELL_BITS] <= '0;
+    end else if (skid_valid) begin
+      output_entry[ENTRY_BITS-1:CELL_BITS] <= skid_entry[ENTRY_BITS-1:CELL_BITS];
+    end else begin
+      output_entry[ENTRY_BITS-1:CELL_BITS] <= head_entry[ENTRY_BITS-1:CELL_BITS];
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    output_entry[CELL_BITS-1:0] <= skid_valid ? skid_entry[CELL_BITS-1:0] : head_entry[CELL_BITS-1:0];
   end
 
   always_ff @(posedge skid_clk) begin
