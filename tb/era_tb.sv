@@ -823,6 +823,33 @@ module era_tb;
     read_slice_state(0);
     read_touched_counters();
 
+    // Walks wait while the top reads slice 0 in every read slot, so the walk queue fills
+    $display("[%0d] trim: discards while every read slot is taken", cycle);
+    write_register(1, REG_CONTEXT_WATERMARK, 0);
+    ready_mode = READY_LOW;
+    later.delete();
+    for (int k = 0; k < 30; k++) begin
+      p = make_packet(0, 170 + k % 20, 4 + k / 20, 4, 20);
+      later.push_back(p);
+      source[0].push_packet(p);
+    end
+    wait_lane(0);
+    cycles(50);
+    ready_mode = READY_HIGH;
+    for (int k = 0; k < 16; k++) begin
+      p = make_packet(0, 210 + k, 3, 8, 0);
+      source[0].push_cells(p, 0, 5);
+      p = make_packet(0, 210 + k, 3, 1, 5);
+      later.push_back(p);
+      source[0].push_packet(p);
+    end
+    wait_drain();
+    foreach (later[k]) begin
+      expect_outcome(later[k], OUTCOME_INTACT);
+    end
+    read_slice_state(0);
+    later.delete();
+
     // Default watermarks, egress held: a long low-priority packet is trimmed and its payload freed at once
     $display("[%0d] trim: long packet against the default cell watermark", cycle);
     write_register(1, REG_CELL_WATERMARK, 16);
