@@ -55,7 +55,7 @@ module top_egress_sched
   packet_t              head_packet;
   packet_t              granted;
 
-  logic                 pop_high_take;
+  logic                 from_high_queue;
   logic [DESC_BITS+1:0] head_entry;
   descriptor_t          head_desc;
   logic                 head_valid;
@@ -120,7 +120,7 @@ module top_egress_sched
   assign take_credit = grant && (granted.first || !granted.config_packet);
 
   // Pick the queue head, high first
-  assign pop_high_take = head_valid_high;
+  assign from_high_queue = head_valid_high;
   assign head_valid = head_valid_high || head_valid_low;
   assign head_entry = head_valid_high ? head_data_high : head_data_low;
   assign head_desc = head_entry[DESC_BITS-1:0];
@@ -188,8 +188,8 @@ module top_egress_sched
     end
   end
 
-  assign pop_high = (promote_high || refill_active || refill_waiting) && pop_high_take;
-  assign pop_low = (refill_active || refill_waiting) && !pop_high_take;
+  assign pop_high = (promote_high || refill_active || refill_waiting) && from_high_queue;
+  assign pop_low = (refill_active || refill_waiting) && !from_high_queue;
 
   // Count frame, credits and configuration hold
   always_ff @(posedge clk) begin
