@@ -45,9 +45,22 @@ puts "floorplan.tcl: channels [expr {($pitch_inner - $slice_width) / double($dbu
   middle [expr {($middle_x1 - $middle_x0) / double($dbu)}] um,\
   north channel [expr {($core_y1 - $slice_top) / double($dbu)}] um"
 
-# Keep rows only in the south band, the middle and the north channel
-# The plain channels between slices stay free of cells, because row pieces
-# that short would get no well taps.
+# Find the span of each slice's lane pins
+set lane_x0 $slice_width
+set lane_x1 0
+foreach mterm [$slice_master getMTerms] {
+  if {![string match lane_* [$mterm getName]]} continue
+  set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  set lane_x0 [expr {min($lane_x0, [$box xMin])}]
+  set lane_x1 [expr {max($lane_x1, [$box xMax])}]
+}
+set lane_x0 [expr {max(0, $lane_x0 - [um 5.4])}]
+set lane_x1 [expr {min($slice_width, $lane_x1 + [um 5.4])}]
+
+# Keep rows only under the lane pins, in the middle and in the north channel
+# The south band holds the lane port buffers alone, and the plain channels
+# stay free of cells because row pieces that short would get no well taps.
+set band_spans [lmap x $slice_x {list [expr {$x + $lane_x0}] [expr {$x + $lane_x1}]}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y [$box yMin]
@@ -55,7 +68,9 @@ foreach row [$block getRows] {
   set site_width [$site getWidth]
   set orient [$row getOrient]
   set name [$row getName]
-  if {$y >= $slice_y && $y < $slice_top} {
+  if {$y < $slice_y} {
+    set spans $band_spans
+  } elseif {$y < $slice_top} {
     set spans [list [list $middle_x0 $middle_x1]]
   } else {
     set spans [list [list [$box xMin] [$box xMax]]]
@@ -69,6 +84,15 @@ foreach row [$block getRows] {
     odb::dbRow_create $block ${name}_$piece $site $x0 $y $orient HORIZONTAL $sites $site_width
     incr piece
   }
+}
+
+# Block placement in the south band outside the lane pin spans
+set x0 [$die xMin]
+foreach span [concat $band_spans [list [list [$die xMax] [$die xMax]]]] {
+  if {[lindex $span 0] > $x0} {
+    odb::dbBlockage_create $block $x0 [$die yMin] [lindex $span 0] $slice_y
+  }
+  set x0 [lindex $span 1]
 }
 
 # Block placement in the plain channels, which have no rows
