@@ -98,6 +98,25 @@ foreach row [$block getRows] {
 }
 check {$halo_rows == 0} "$halo_rows rows come within 1 um of an SRAM's side"
 
+# Check that the merge registers stand above their inner slice
+foreach {merge slice} {u_merge_west u_slice1 u_merge_east u_slice2} {
+  set inst [$block findInst $slice]
+  if {$inst eq "NULL"} continue
+  set box [$inst getBBox]
+  set count 0
+  set outside 0
+  foreach cell [$block getInsts] {
+    if {![string match ${merge}.* [$cell getName]] || ![[$cell getMaster] isSequential]} continue
+    incr count
+    set cell_box [$cell getBBox]
+    set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+    if {$x < [$box xMin] - 2 * $dbu || $x > [$box xMax] + 2 * $dbu || [$cell_box yMin] < [$box yMax]} {
+      incr outside
+    }
+  }
+  check {$count > 0 && $outside == 0} "$outside of $count $merge registers outside the channel above $slice, with 2 um to spare"
+}
+
 # Check the pins: lanes on the south edge below their slice pins, the rest
 # mid-strip on the north edge
 proc pin_box {bterm} {
