@@ -4,8 +4,10 @@
 # The flow reads this file without MODE and gets the functional constraints
 # with scan_en left free, so that the shift paths also get hold repair.
 set mode func
+set scan_enable_free 1
 if {[info exists ::env(MODE)]} {
     set mode $::env(MODE)
+    set scan_enable_free 0
 }
 if {$mode ni {func shift}} {
     error "era_slice.sdc: unknown mode $mode"
@@ -32,9 +34,11 @@ set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_2
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
-# Hold scan_en high in shift mode, so that every chain shifts
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
+# Hold scan_en low in functional mode and high in shift mode
+# It is a static test control in both, and only the test clock sees it switch
+# between shift and capture.
+if {!$scan_enable_free} {
+    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 }
 
 # Drive and load the ports
@@ -72,3 +76,10 @@ set_input_delay {*}$outside -max $lane_delay $lane_inputs
 set_input_delay {*}$outside -min 0 $lane_inputs
 set_output_delay {*}$outside -max $lane_delay $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
+
+# Time the free scan_en from the clock edge
+# The flow builds its tree at the functional clock, but it switches only at
+# the test clock, so it takes no share of the north budget.
+if {$scan_enable_free} {
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}
