@@ -101,6 +101,7 @@ $(SLICE_DEFS)/%.png: $(SLICE_DEFS)/%.def flow/common/picture.tcl
 
 # Time a stage at the slow corner
 $(SLICE_BUILD)/timing/%/setup.txt: $(SLICE_RESULTS)/%.odb flow/common/report_timing.tcl $(SLICE_SDC)
+	mkdir -p $(@D)
 	LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS)" \
 	LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
 	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) REPORTS=$(@D) \

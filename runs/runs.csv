@@ -2,3 +2,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 top_place_standin,2026-12-21,era_top,3_place,51.5,0,36.5,,,4930,27325,draft RTL with 40 top chains on a stand-in slice abstract; estimate
 top_synth_first,2026-12-21,era_top,synth,-19.1,-142.2,,,,3585,19015,first synthesis of the committed top RTL (79d8a45); own cells without slices and SRAMs; 32 top chains are too few
 top_place_prelim,2026-12-21,era_top,3_place,-155.6,-1676,26.1,,,4988,28127,first slice views (26 slice chains) and a package copy with 40 top chains; -23.1 ps without the slice scan ports; estimate
+slice_synth_depth8,2026-12-21,era_slice,synth,-7,,,,,9166.5,12776,DESC_DEPTH 8; estimate before scan
+slice_synth_depth16,2026-12-21,era_slice,synth,-8,,,,,9418.0,13809,DESC_DEPTH 16; estimate before scan
+slice_synth_depth32,2026-12-21,era_slice,synth,-11,,,,,9920.3,15908,DESC_DEPTH 32 taken; estimate before scan
+slice_place_1a,2026-12-21,era_slice,3_place,1.2,0,19.8,,,10967,19273,scan_en timed at 560 ps; SRAM views typical; estimate
+slice_place_1b,2026-12-21,era_slice,3_place,100.7,0,19.7,5,,10887,18236,scan_en held by case analysis; 26 chains of 232 at most; overflow from a trial global route; estimate
