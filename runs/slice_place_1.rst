@@ -50,8 +50,8 @@ SLVT share of instances           7.4%        1.7%
 ================================  ==========  ==========
 
 The first run timed the free scan_en at the north budget of 560 ps. Its tree
-to 6,025 scan enables set the worst slack, and repair spent about 1,000
-buffers and most of the SLVT cells on it::
+to 6,025 scan enables set the worst slack, and that run ended with about
+1,000 more instances and four times the SLVT cells::
 
     Startpoint: scan_en (input port clocked by clk)
     Endpoint: u_sweep.oldest_wrapped[6]$_DFF_P_      1.2   slack (MET)
