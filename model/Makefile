@@ -1,0 +1,55 @@
+# Protocol models
+
+RUMUR ?= rumur
+CC ?= cc
+CFLAGS ?= -O2 -mcx16
+THREADS ?= 2
+TIME_LIMIT ?= 300
+BUILD ?= ../build/model
+
+# Models that must pass, and variants that must fail with the named assertion
+PASS := messages
+FAIL := messages-no-capture
+
+messages-no-capture.base := messages
+messages-no-capture.edit := s/^  CAPTURE_HEAD_LINK: 1;/  CAPTURE_HEAD_LINK: 0;/
+messages-no-capture.error := walk frees a cell it does not own
+
+.PHONY: model clean
+.SECONDARY:
+model: $(PASS:%=$(BUILD)/%.pass) $(FAIL:%=$(BUILD)/%.fail)
+	@echo "model: all checks behaved as expected"
+
+$(BUILD):
+	mkdir -p $@
+
+$(BUILD)/%.m: %.m | $(BUILD)
+	cp $< $@
+
+# Variant sources are the base model with one constant changed
+define variant
+$(BUILD)/$(1).m: $$($(1).base).m | $(BUILD)
+	sed '$$($(1).edit)' $$< > $$@
+	@cmp -s $$< $$@ && { echo "$(1): edit did not apply"; exit 1; } || true
+endef
+$(foreach v,$(FAIL),$(eval $(call variant,$(v))))
+
+$(BUILD)/%: $(BUILD)/%.m
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuck --output $@.c $<
+	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
+
+$(BUILD)/%.pass: $(BUILD)/%
+	@echo "model: checking $*"
+	@timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log 2>&1 || { tail -40 $(BUILD)/$*.log; echo "model: $* FAILED"; exit 1; }
+	@grep -h "states, " $(BUILD)/$*.log
+	@touch $@
+
+$(BUILD)/%.fail: $(BUILD)/%
+	@echo "model: checking $* (must fail)"
+	@if timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log 2>&1; then echo "model: $* passed but must fail"; exit 1; fi
+	@grep -q "$($*.error)" $(BUILD)/$*.log || { tail -20 $(BUILD)/$*.log; echo "model: $* failed for another reason"; exit 1; }
+	@echo "model: $* fails as expected: $($*.error)"
+	@touch $@
+
+clean:
+	rm -rf $(BUILD)
