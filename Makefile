@@ -117,7 +117,7 @@ SLICE_ABSTRACT_STAGE ?= 3_place
 SLICE_ABSTRACT = $(SLICE_BUILD)/abstract
 SLICE_VIEW_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS)
 
-$(SLICE_ABSTRACT)/era_slice.lef $(SLICE_ABSTRACT)/era_slice_slow.lib: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb flow/slice/abstract.tcl $(SLICE_SDC)
+$(SLICE_ABSTRACT)/era_slice.lef $(SLICE_ABSTRACT)/era_slice_slow.lib &: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb flow/slice/abstract.tcl $(SLICE_SDC)
 	CORNER=slow LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
 	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) ABSTRACT_DIR=$(SLICE_ABSTRACT) \
 	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(SLICE_ABSTRACT)_slow.log; test $${PIPESTATUS[0]} -eq 0
