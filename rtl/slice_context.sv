@@ -100,6 +100,7 @@ module slice_context
   logic [5:0]     s3_bytes;
   logic [7:0]     s3_cell;
   logic [7:0]     s3_context;
+  logic [15:0]    s3_allocated_group;
   logic           s3_allocated;
   logic           swept;
   logic [7:0]     swept_context;
@@ -196,12 +197,15 @@ module slice_context
     s3_bytes <= s2_bytes;
     s3_cell <= s2_cell;
     s3_context <= map_context;
-    s3_allocated <= context_allocated[map_context];
+    s3_allocated_group <= context_allocated[16 * map_context[7:4] +: 16];
     s3_map_row <= map_row;
   end
 
-  // Remember the sweep's last close, which the allocation sampled in stage 2
-  // cannot show yet
+  // Sample the allocation of the mapped context in stage 2, as the group of 16
+  // that holds it, and pick the bit in stage 3
+  assign s3_allocated = s3_allocated_group[s3_context[3:0]];
+
+  // Remember the sweep's last close, which the sample cannot show yet
   always_ff @(posedge clk) begin
     if (reset) begin
       swept <= 1'b0;

@@ -71,7 +71,15 @@ module slice_desc_queue
   assign count_next = count + 6'(push) - 6'(pop);
 
   assign head_data = entries[read_ptr];
-  assign free = 6'(DEPTH) - count;
+
+  // Count the free entries for the reservation
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free <= 6'(DEPTH);
+    end else begin
+      free <= 6'(DEPTH) - count_next;
+    end
+  end
 
   // Count the top's credits
   assign credits_next = credits + 3'(credit_in) - 3'(pop);

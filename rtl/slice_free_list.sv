@@ -31,8 +31,14 @@ module slice_free_list (
   logic [255:0] cell_free_map_next;
   logic [254:0] context_free_map;
   logic [254:0] context_free_map_next;
+  logic [15:0]  cell_group_any;
+  logic [63:0]  cell_group_low;
+  logic [15:0]  context_group_any;
+  logic [63:0]  context_group_low;
   logic [8:0]   cell_first;
   logic [8:0]   context_first;
+  logic         cell_alloc_d1;
+  logic         context_alloc_d1;
 
   // Lowest set bit of 16, with a valid flag in bit 4
   function automatic logic [4:0] lowest_of_16(input logic [15:0] bits);
@@ -46,17 +52,29 @@ module slice_free_list (
     return result;
   endfunction
 
-  // Lowest set bit of 256: search every group of 16 and the groups at once
-  function automatic logic [8:0] lowest_set(input logic [255:0] bits);
-    logic [15:0] group_any;
-    logic [3:0]  group_low [16];
-    logic [4:0]  group;
+  // Lowest set bit of every group of 16, four bits per group
+  function automatic logic [63:0] group_lowest(input logic [255:0] bits);
+    logic [63:0] result;
     for (int g = 0; g < 16; g++) begin
-      group_any[g] = |bits[16 * g +: 16];
-      group_low[g] = lowest_of_16(bits[16 * g +: 16])[3:0];
+      result[4 * g +: 4] = lowest_of_16(bits[16 * g +: 16])[3:0];
     end
-    group = lowest_of_16(group_any);
-    return {group[4], group[3:0], group_low[group[3:0]]};
+    return result;
+  endfunction
+
+  // Groups that hold a set bit
+  function automatic logic [15:0] group_any(input logic [255:0] bits);
+    logic [15:0] result;
+    for (int g = 0; g < 16; g++) begin
+      result[g] = |bits[16 * g +: 16];
+    end
+    return result;
+  endfunction
+
+  // Lowest set bit of 256 from the group results, with a valid flag in bit 8
+  function automatic logic [8:0] lowest_set(input logic [15:0] any, input logic [63:0] low);
+    logic [4:0] group;
+    group = lowest_of_16(any);
+    return {group[4], group[3:0], low[4 * group[3:0] +: 4]};
   endfunction
 
   // Update the cell bitmap
@@ -101,18 +119,30 @@ module slice_free_list (
     end
   end
 
-  // Find the next free entries one cycle ahead. The result trails the bitmap
-  // by a cycle, so it is marked invalid for the cycle after an allocation.
-  assign cell_first = lowest_set(cell_free_map);
-  assign context_first = lowest_set({1'b0, context_free_map});
+  // Find the next free entries in two steps, groups first. The result trails
+  // the bitmap by two cycles, so it is marked invalid for the two cycles after
+  // an allocation. Allocations of either kind are at least four cycles apart.
+  always_ff @(posedge clk) begin
+    cell_group_any <= group_any(cell_free_map);
+    cell_group_low <= group_lowest(cell_free_map);
+    context_group_any <= group_any({1'b0, context_free_map});
+    context_group_low <= group_lowest({1'b0, context_free_map});
+  end
+
+  assign cell_first = lowest_set(cell_group_any, cell_group_low);
+  assign context_first = lowest_set(context_group_any, context_group_low);
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      cell_alloc_d1 <= 1'b0;
+      context_alloc_d1 <= 1'b0;
       next_cell_valid <= 1'b0;
       next_context_valid <= 1'b0;
     end else begin
-      next_cell_valid <= cell_first[8] & ~cell_alloc;
-      next_context_valid <= context_first[8] & ~context_alloc;
+      cell_alloc_d1 <= cell_alloc;
+      context_alloc_d1 <= context_alloc;
+      next_cell_valid <= cell_first[8] & ~cell_alloc & ~cell_alloc_d1;
+      next_context_valid <= context_first[8] & ~context_alloc & ~context_alloc_d1;
     end
   end
 

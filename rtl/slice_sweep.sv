@@ -52,8 +52,9 @@ module slice_sweep
   logic           allocated_d1;
   logic           pointer_allocated;
   logic [11:0]    now_d1;
-  logic [12:0]    oldest_same;
-  logic [12:0]    oldest_wrapped;
+  logic [12:0]    oldest;
+  logic           oldest_below_zero;
+  logic           start_at_most_oldest;
   logic           locked_d2;
   /* verilator lint_off UNUSEDSIGNAL */
   context_entry_t entry;
@@ -107,19 +108,22 @@ module slice_sweep
   end
 
   // Compare the age one cycle after the read. The age (now - start) mod 4096
-  // exceeds the limit when start is at most now - limit - 1, taken in the
-  // same lap as now or, if start is later than now, in the lap before.
+  // exceeds the limit when start is at most oldest = now - limit - 1. If
+  // start is later than now, it lies in the lap before, where every start
+  // qualifies unless oldest falls below zero too.
   always_ff @(posedge clk) begin
     now_d1 <= now;
-    oldest_same <= {1'b0, now} - {1'b0, age_limit} - 13'd1;
-    oldest_wrapped <= {1'b0, now} - {1'b0, age_limit} + 13'd4095;
+    oldest <= {1'b0, now} - {1'b0, age_limit} - 13'd1;
   end
+
+  assign oldest_below_zero = oldest[12];
+  assign start_at_most_oldest = (table_data.start <= oldest[11:0]);
 
   always_comb begin
     if (table_data.start <= now_d1) begin
-      expired = ~oldest_same[12] & ({1'b0, table_data.start} <= oldest_same);
+      expired = ~oldest_below_zero & start_at_most_oldest;
     end else begin
-      expired = ({1'b0, table_data.start} <= oldest_wrapped);
+      expired = ~oldest_below_zero | start_at_most_oldest;
     end
   end
 
