@@ -153,4 +153,18 @@ module slice_free_list (
 
   assign context_allocated = {1'b0, ~context_free_map};
 
+  // Check that nothing is freed twice or taken while in use
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!cell_alloc || cell_free_map[next_cell]);
+      assert (!cell_free_a || !cell_free_map[cell_free_a_addr]);
+      assert (!cell_free_b || !cell_free_map[cell_free_b_addr]);
+      assert (!(cell_free_a && cell_free_b && cell_free_a_addr == cell_free_b_addr));
+      assert (!context_alloc || context_free_map[context_alloc_id]);
+      assert (!context_free_a || !context_free_map[context_free_a_id]);
+      assert (!context_free_b || !context_free_map[context_free_b_id]);
+      assert (!(context_free_a && context_free_b && context_free_a_id == context_free_b_id));
+    end
+  end
+
 endmodule
