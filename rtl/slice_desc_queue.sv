@@ -19,7 +19,8 @@ module slice_desc_queue
   input  logic        credit_return
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  // Pointer width for the accepted depths of 8 to 32
+  localparam int POINTER_BITS = (DEPTH > 16) ? 5 : ((DEPTH > 8) ? 4 : 3);
 
   descriptor_t             entries [DEPTH];
   logic [DEPTH-1:0]        entry_clk;
