@@ -28,6 +28,7 @@ test:
 help:
 	@echo "make slice-synth         synthesize era_slice into $(SLICE_NETLIST)"
 	@echo "make slice-place         floorplan, scan and global placement of era_slice"
+	@echo "make slice-cts           clock tree and timing repair of era_slice"
 	@echo "make slice-abstract      abstract LEF and timing views of era_slice"
 	@echo "make ci-slice-place      CI: synthesis and placement with the flow's checks"
 	@echo "make ci-slice-floorplan  CI: placed slice against the floorplan and scan targets"
@@ -89,6 +90,9 @@ $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(SLICE_FLOW) $(CURDIR)/$@
 
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_FLOW) $(CURDIR)/$@
+
 # Export each stage as DEF
 $(SLICE_DEFS)/%.def: $(SLICE_RESULTS)/%.odb flow/common/write_def.tcl
 	mkdir -p $(@D)
@@ -105,25 +109,30 @@ $(SLICE_BUILD)/timing/%/setup.txt: $(SLICE_RESULTS)/%.odb flow/common/report_tim
 	LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS)" \
 	LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
 	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) REPORTS=$(@D) \
+	CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$*),0,1) \
 	$(PNR) flow/common/report_timing.tcl 2>&1 | tee $(@D).log
 
-.PHONY: slice-floorplan slice-place
+.PHONY: slice-floorplan slice-place slice-cts
 slice-floorplan: $(SLICE_DEFS)/2_floorplan.def
 slice-place: $(SLICE_DEFS)/3_place.def
+slice-cts: $(SLICE_DEFS)/4_cts.def
 
 # Abstract and timing views for the top
-# Each corner is written in a session of its own.
-SLICE_ABSTRACT_STAGE ?= 3_place
+# Each corner is written in a session of its own, from the built clock tree,
+# so that the views carry the slice's insertion delay.
+SLICE_ABSTRACT_STAGE ?= 4_cts
 SLICE_ABSTRACT = $(SLICE_BUILD)/abstract
 SLICE_VIEW_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS)
 
 $(SLICE_ABSTRACT)/era_slice.lef $(SLICE_ABSTRACT)/era_slice_slow.lib &: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb flow/slice/abstract.tcl $(SLICE_SDC)
 	CORNER=slow LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
+	CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$(SLICE_ABSTRACT_STAGE)),0,1) \
 	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) ABSTRACT_DIR=$(SLICE_ABSTRACT) \
 	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(SLICE_ABSTRACT)_slow.log; test $${PIPESTATUS[0]} -eq 0
 
 $(SLICE_ABSTRACT)/era_slice_fast.lib: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb flow/slice/abstract.tcl $(SLICE_SDC)
 	CORNER=fast LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(ASAP7_FAST_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
+	CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$(SLICE_ABSTRACT_STAGE)),0,1) \
 	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) ABSTRACT_DIR=$(SLICE_ABSTRACT) \
 	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(SLICE_ABSTRACT)_fast.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -47,5 +47,11 @@ export PLACE_DENSITY = 0.60
 export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 export SKIP_REPORT_METRICS = 1
 
+# Clock tree
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_wires.tcl
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_SDC_FILE = $(SDC_FILE)
+
 # Timing repair
 export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,13 @@
+# Slice timing repair after the clock tree
+
+# Read the constraints again on the built tree
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
