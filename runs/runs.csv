@@ -7,3 +7,4 @@ slice_synth_depth16,2026-12-21,era_slice,synth,-8,,,,,9418.0,13809,DESC_DEPTH 16
 slice_synth_depth32,2026-12-21,era_slice,synth,-11,,,,,9920.3,15908,DESC_DEPTH 32 taken; estimate before scan
 slice_place_1a,2026-12-21,era_slice,3_place,1.2,0,19.8,,,10967,19273,scan_en timed at 560 ps; SRAM views typical; estimate
 slice_place_1b,2026-12-21,era_slice,3_place,100.7,0,19.7,5,,10887,18236,scan_en held by case analysis; 26 chains of 232 at most; overflow from a trial global route; estimate
+slice_cts_1,2026-12-21,era_slice,4_cts,28.7,0,9.3,,,11219,21670,hold at FF; insertion 301-319 ps; 3018 hold buffers; SRAM views typical; estimate
