@@ -34,12 +34,14 @@ of about 310 ps is over the 250 ps that the plan gives the slice, so the top
 trunk must stay under about 285 ps to keep the 595 ps limit.
 
 Hold repair added 3,018 buffers at a 10 ps margin, and 2,801 at none. Of
-the buffered endpoints about 800 are scan inputs, where neighbouring flops
-of one chain sit on different leaves of the tree, and most of the others are
-input ports, whose hold budget starts at the mean clock arrival (-min 0), and
-the shift register of the descriptor queues. Cluster settings of 30 sinks and
-60 um gave an insertion delay 9 ps longer and 2,739 hold buffers, and were
-not kept.
+the buffers that drive a pin other than another hold buffer, 799 feed scan
+inputs, where neighbouring flops of one chain sit on different leaves of the
+tree, 643 the inverters behind flop outputs, 146 flop data pins and 27 SRAM
+write data pins. The other 1,371 lengthen those chains. The least hold slack
+left is on input ports (rst_n, lane_data), whose hold budget starts at the
+mean clock arrival (-min 0), and on the shifting entries of the descriptor
+queues. Cluster settings of 30 sinks and 60 um gave an insertion delay 9 ps
+longer and 2,739 hold buffers on a later netlist, and were not kept.
 
 Not checked
 -----------
