@@ -39,6 +39,7 @@ help:
 
 # Synthesis
 $(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) constraints/era_slice_budget_v1.tcl tools/synth.tcl
+	mkdir -p $(@D)
 	SYNTH_TOP=era_slice \
 	SYNTH_RTL="$(SLICE_RTL)" \
 	SYNTH_PARAMETERS="DESC_DEPTH=$(DESC_DEPTH)" \
