@@ -13,6 +13,7 @@ export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE = $(TOP_ROOT)/constraints/era_top.sdc
 
 # Macros: the hardened slice and the top's SRAMs
+export TOP_SLICE_LEF TOP_SLICE_SLOW_LIB TOP_SLICE_FAST_LIB
 TOP_MACROS = fakeram7_256x256 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(TOP_SLICE_LEF)
 export ADDITIONAL_LIBS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(TOP_SLICE_SLOW_LIB)

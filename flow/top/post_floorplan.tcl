@@ -39,3 +39,26 @@ foreach {merge slice} {u_merge_west u_slice1 u_merge_east u_slice2} {
   }
   puts "post_floorplan.tcl: $members cells of $merge above $slice"
 }
+
+# Clock the slices early by their own insertion until the tree is built
+# The slice views carry the slice's clock tree inside their arcs. Setting
+# their clock pins that much earlier lines the slice flops up with the top's
+# ideal registers, as the balanced tree will. The tree stage propagates the
+# clock and drops this latency.
+set view [open $::env(TOP_SLICE_SLOW_LIB)]
+set text [read $view]
+close $view
+set insertion {}
+set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)}
+foreach kind {min max} {
+  if {[regexp [string map [list KIND $kind] $pattern] $text -> value]} {
+    lappend insertion $value
+  }
+}
+if {[llength $insertion] == 2} {
+  set insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
+  set_clock_latency [expr {-$insertion}] [get_pins u_slice*/clk]
+  puts "post_floorplan.tcl: slice clock pins [format %.1f $insertion] ps early"
+} else {
+  puts "post_floorplan.tcl: the slice views have no clock tree inside"
+}
