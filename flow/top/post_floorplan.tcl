@@ -3,62 +3,80 @@
 # Swap the top's flops for scan flops
 source $::env(TOP_ROOT)/flow/common/scan_swap.tcl
 
-# Guide each merge register into the north channel above its inner slice
-# The outer slice's 512-bit read bus then crosses one slice to the merge,
-# and the merged bus continues to the middle, as the floorplan intends.
+# Guide cells into the north channel above their slice
+# Each slice's own port registers go above it: those that its outputs feed
+# directly and those that drive its inputs alone. The merge registers and
+# their select gates go above the inner slice of their side, so the outer
+# slice's 512-bit read bus crosses one slice and the merged bus continues to
+# the middle. Global placement alone drew the port registers of all four
+# slices into the channel beside the middle.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-foreach {merge slice} {u_merge_west u_slice1 u_merge_east u_slice2} {
-  set box [[$block findInst $slice] getBBox]
-  set region [odb::dbRegion_create $block ${merge}_region]
+proc add_member {group inst} {
+  if {[$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+    return 1
+  }
+  return 0
+}
+foreach {slice merge} {u_slice0 {} u_slice1 u_merge_west u_slice2 u_merge_east u_slice3 {}} {
+  set slice_inst [$block findInst $slice]
+  set box [$slice_inst getBBox]
+  set region [odb::dbRegion_create $block ${slice}_above]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [$box xMin] [$box yMax] [$box xMax] [$core yMax]
-  set group [odb::dbGroup_create $region ${merge}_group]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match ${merge}.* [$inst getName]]} {
-      $group addInst $inst
-      incr members
+  set group [odb::dbGroup_create $region ${slice}_above]
+  set ports 0
+  set merges 0
+
+  # Add the slice's own port registers
+  foreach pin [$slice_inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$pin isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[[$inst getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
+          incr ports [add_member $group $inst]
+        }
+      }
+    } elseif {[$pin isInputSignal]} {
+      set driver ""
+      set other_loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[$iterm getInst] ne $slice_inst} {
+          incr other_loads
+        }
+      }
+      if {$driver ne "" && $other_loads == 0 && [[$driver getMaster] isSequential]} {
+        incr ports [add_member $group $driver]
+      }
     }
   }
 
-  # Add the select gates in front of the merge registers
-  foreach inst [$group getInsts] {
-    set data [$inst findITerm D]
-    if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
-    foreach driver [[$data getNet] getITerms] {
-      set gate [$driver getInst]
-      if {![$driver isOutputSignal] || [$gate getGroup] ne "NULL"} continue
-      if {[[$gate getMaster] isSequential] || [[$gate getMaster] isBlock]} continue
-      $group addInst $gate
-      incr members
+  # Add the merge registers and their select gates
+  if {$merge ne ""} {
+    foreach inst [$block getInsts] {
+      if {[string match ${merge}.* [$inst getName]]} {
+        incr merges [add_member $group $inst]
+      }
+    }
+    foreach inst [$group getInsts] {
+      if {![string match ${merge}.* [$inst getName]]} continue
+      set data [$inst findITerm D]
+      if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+      foreach driver [[$data getNet] getITerms] {
+        set gate [$driver getInst]
+        if {![$driver isOutputSignal]} continue
+        if {[[$gate getMaster] isSequential] || [[$gate getMaster] isBlock]} continue
+        incr merges [add_member $group $gate]
+      }
+    }
+    if {$merges == 0} {
+      error "post_floorplan.tcl: no cell of $merge found"
     }
   }
-  if {$members == 0} {
-    error "post_floorplan.tcl: no cell of $merge found"
-  }
-  puts "post_floorplan.tcl: $members cells of $merge above $slice"
-}
-
-# Clock the slices early by their own insertion until the tree is built
-# The slice views carry the slice's clock tree inside their arcs. Setting
-# their clock pins that much earlier lines the slice flops up with the top's
-# ideal registers, as the balanced tree will. The tree stage propagates the
-# clock and drops this latency.
-set view [open $::env(TOP_SLICE_SLOW_LIB)]
-set text [read $view]
-close $view
-set insertion {}
-set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)}
-foreach kind {min max} {
-  if {[regexp [string map [list KIND $kind] $pattern] $text -> value]} {
-    lappend insertion $value
-  }
-}
-if {[llength $insertion] == 2} {
-  set insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
-  set_clock_latency [expr {-$insertion}] [get_pins u_slice*/clk]
-  puts "post_floorplan.tcl: slice clock pins [format %.1f $insertion] ps early"
-} else {
-  puts "post_floorplan.tcl: the slice views have no clock tree inside"
+  puts "post_floorplan.tcl: $ports port registers and $merges merge cells above $slice"
 }

@@ -70,13 +70,12 @@ $(TOP_DEFS)/%.png: $(TOP_DEFS)/%.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl
 
 # Time a stage at the slow corner
-# The flow's own copy of the constraints holds the slices' early clock pins.
 $(TOP_BUILD)/timing/%/setup.txt: $(TOP_RESULTS)/%.odb flow/common/report_timing.tcl $(TOP_SDC)
 	mkdir -p $(@D)
 	LEFS="$(TOP_LEFS)" \
 	LIBS="$(ASAP7_SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_SLICE_SLOW_LIB)" \
 	PLATFORM_DIR=$(ASAP7_DIR) CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$*),0,1) ROUTED=$(if $(filter 5_% 6_%,$*),1,0) \
-	DATABASE=$< SDC=$(firstword $(wildcard $(TOP_RESULTS)/$*.sdc) $(TOP_RESULTS)/2_floorplan.sdc) REPORTS=$(@D) \
+	DATABASE=$< SDC=$(TOP_SDC) REPORTS=$(@D) \
 	$(PNR) flow/common/report_timing.tcl 2>&1 | tee $(@D).log
 
 .PHONY: top-place-timing
