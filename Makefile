@@ -27,8 +27,9 @@ test:
 .PHONY: help
 help:
 	@echo "make slice-synth         synthesize era_slice into $(SLICE_NETLIST)"
-	@echo "make slice-place         floorplan, scan and global placement of era_slice"
+	@echo "make slice-place         floorplan, scan and placement of era_slice"
 	@echo "make slice-cts           clock tree and timing repair of era_slice"
+	@echo "make slice-final         routing, fill and GDS of era_slice into $(SLICE_BUILD)/final"
 	@echo "make slice-abstract      abstract LEF and timing views of era_slice"
 	@echo "make ci-slice-place      CI: synthesis and placement with the flow's checks"
 	@echo "make ci-slice-floorplan  CI: placed slice against the floorplan and scan targets"
@@ -82,7 +83,11 @@ $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(SLICE_SDC)
 	cp $(SLICE_NETLIST) $@
 	cp $(SLICE_SDC) $(@D)/1_2_yosys.sdc
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_2_yosys.v $(wildcard flow/slice/*.tcl flow/slice/*.mk flow/common/*)
+SLICE_FLOW_SETTINGS = flow/slice/config.mk flow/common/asap7.mk \
+	flow/slice/floorplan.tcl flow/slice/pins.tcl flow/slice/pdn.tcl \
+	flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_FLOW_SETTINGS)
 	$(SLICE_FLOW) $(CURDIR)/$@
 
 $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb
@@ -91,8 +96,22 @@ $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(SLICE_FLOW) $(CURDIR)/$@
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/slice/cts.tcl flow/slice/cts_wires.tcl
 	$(SLICE_FLOW) $(CURDIR)/$@
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb
+	$(SLICE_FLOW) $(CURDIR)/$@
+
+$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds &: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_FLOW) $(CURDIR)/$(SLICE_RESULTS)/6_final.gds
+
+# Hand the final layout over under the slice's name
+SLICE_FINAL = $(SLICE_BUILD)/final
+
+$(SLICE_FINAL)/era_slice.def $(SLICE_FINAL)/era_slice.gds &: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds
+	mkdir -p $(SLICE_FINAL)
+	DATABASE=$< DEF=$(SLICE_FINAL)/era_slice.def $(PNR) flow/common/write_def.tcl
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL)/era_slice.gds
 
 # Export each stage as DEF
 $(SLICE_DEFS)/%.def: $(SLICE_RESULTS)/%.odb flow/common/write_def.tcl
@@ -110,13 +129,14 @@ $(SLICE_BUILD)/timing/%/setup.txt: $(SLICE_RESULTS)/%.odb flow/common/report_tim
 	LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS)" \
 	LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
 	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) REPORTS=$(@D) \
-	CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$*),0,1) \
+	CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$*),0,1) ROUTED=$(if $(filter 5_% 6_%,$*),1,0) \
 	$(PNR) flow/common/report_timing.tcl 2>&1 | tee $(@D).log
 
-.PHONY: slice-floorplan slice-place slice-cts
+.PHONY: slice-floorplan slice-place slice-cts slice-final
 slice-floorplan: $(SLICE_DEFS)/2_floorplan.def
 slice-place: $(SLICE_DEFS)/3_place.def
 slice-cts: $(SLICE_DEFS)/4_cts.def
+slice-final: $(SLICE_FINAL)/era_slice.def $(SLICE_FINAL)/era_slice.gds
 
 # Abstract and timing views for the top
 # Each corner is written in a session of its own, from the built clock tree,

@@ -1,4 +1,4 @@
-# Timing report of a placed stage
+# Timing report of a layout stage
 
 # Read the views of one corner
 foreach lef $::env(LEFS) {
@@ -16,7 +16,11 @@ if {$::env(CLOCK_TREE_BUILT)} {
     set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::env(ROUTED)} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # Report slack, the worst paths and what is left unconstrained
 set reports $::env(REPORTS)

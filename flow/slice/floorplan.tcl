@@ -18,13 +18,16 @@ proc slice_macros {block master pattern count} {
     if {[llength $found] != $count} {
         error "floorplan: expected $count $master matching $pattern, found [llength $found]"
     }
-    return [lsort -command {apply {{a b} {
-        regexp {bank\D*(\d+)} [$a getName] -> first
-        regexp {bank\D*(\d+)} [$b getName] -> second
-        expr {$first - $second}
-    }}} $found]
+    return $found
 }
-set banks [slice_macros $block fakeram_256x128 *bank* 4]
+proc bank_number {inst} {
+    regexp {bank\D*(\d+)} [$inst getName] -> number
+    return $number
+}
+proc by_bank_number {a b} {
+    expr {[bank_number $a] - [bank_number $b]}
+}
+set banks [lsort -command by_bank_number [slice_macros $block fakeram_256x128 *bank* 4]]
 set link [lindex [slice_macros $block fakeram7_256x34 *link* 1] 0]
 set map [lindex [slice_macros $block fakeram_256x64 *map* 1] 0]
 set table [lindex [slice_macros $block fakeram_256x64 *table* 1] 0]
