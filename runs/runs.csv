@@ -8,3 +8,4 @@ slice_synth_depth32,2026-12-21,era_slice,synth,-11,,,,,9920.3,15908,DESC_DEPTH 3
 slice_place_1a,2026-12-21,era_slice,3_place,1.2,0,19.8,,,10967,19273,scan_en timed at 560 ps; SRAM views typical; estimate
 slice_place_1b,2026-12-21,era_slice,3_place,100.7,0,19.7,5,,10887,18236,scan_en held by case analysis; 26 chains of 232 at most; overflow from a trial global route; estimate
 slice_cts_1,2026-12-21,era_slice,4_cts,28.7,0,9.3,,,11219,21670,hold at FF; insertion 301-319 ps; 3018 hold buffers; SRAM views typical; estimate
+slice_route_1,2026-12-21,era_slice,6_final,112.9,0,3.8,0,0,11311,22523,hold at FF; cells without taps and fill; SRAM views typical; estimate
