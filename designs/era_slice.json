@@ -46,13 +46,24 @@
       "rtl/top_sweep.sv",
       "rtl/era_top.sv",
       "tb/era_ref_model.sv",
+      "tb/era_scoreboard.sv",
+      "tb/era_traffic.sv",
       "tb/era_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=one_cell",
+      "+test=trim",
+      "+test=sweep",
+      "+test=queues_full",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=reuse",
+      "+test=config",
+      "+test=reset"
     ],
     "instance": "dut.u_slice0"
   },

@@ -17,8 +17,8 @@ package era_pkg;
   localparam logic [7:0] CONFIG_SOURCE = 8'hFF;
 
   // Scan chains, set from the first synthesis
-  localparam int SLICE_SCAN_CHAINS = 20;
-  localparam int TOP_SCAN_CHAINS = 32;
+  localparam int SLICE_SCAN_CHAINS = 26;
+  localparam int TOP_SCAN_CHAINS = 40;
   localparam int BLOCK_SCAN_CHAINS = TOP_SCAN_CHAINS + 4 * SLICE_SCAN_CHAINS;
 
   // Cell header, bits [63:0] of word 0

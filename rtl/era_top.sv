@@ -2,9 +2,7 @@
 
 module era_top
   import era_pkg::*;
-#(
-  parameter int DESC_DEPTH = 16
-) (
+(
   input  logic                         clk,
   input  logic                         rst_n,
 
@@ -123,9 +121,7 @@ module era_top
   );
 
   // Slices
-  era_slice #(
-    .DESC_DEPTH(DESC_DEPTH)
-  ) u_slice0 (
+  era_slice u_slice0 (
     .clk             (clk),
     .rst_n           (slice_rst_n[0]),
     .lane_valid      (lane0_valid),
@@ -158,9 +154,7 @@ module era_top
     .scan_out        (scan_out[TOP_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
   );
 
-  era_slice #(
-    .DESC_DEPTH(DESC_DEPTH)
-  ) u_slice1 (
+  era_slice u_slice1 (
     .clk             (clk),
     .rst_n           (slice_rst_n[1]),
     .lane_valid      (lane1_valid),
@@ -193,9 +187,7 @@ module era_top
     .scan_out        (scan_out[TOP_SCAN_CHAINS + SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
   );
 
-  era_slice #(
-    .DESC_DEPTH(DESC_DEPTH)
-  ) u_slice2 (
+  era_slice u_slice2 (
     .clk             (clk),
     .rst_n           (slice_rst_n[2]),
     .lane_valid      (lane2_valid),
@@ -228,9 +220,7 @@ module era_top
     .scan_out        (scan_out[TOP_SCAN_CHAINS + 2 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
   );
 
-  era_slice #(
-    .DESC_DEPTH(DESC_DEPTH)
-  ) u_slice3 (
+  era_slice u_slice3 (
     .clk             (clk),
     .rst_n           (slice_rst_n[3]),
     .lane_valid      (lane3_valid),
