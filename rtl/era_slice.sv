@@ -139,6 +139,9 @@ module era_slice
   logic [5:0]     desc_free_low;
   logic           send_high;
   logic           send_low;
+  logic           stage_valid;
+  logic           stage_high;
+  descriptor_t    stage_data;
 
   // Register the reset and the slice number
   always_ff @(posedge clk) begin
@@ -357,23 +360,32 @@ module era_slice
     .credit_return(desc_credit_low)
   );
 
-  // Send one descriptor per cycle, high priority first
+  // Send one descriptor per cycle, high priority first. A staging register
+  // sits between the queues and the port register, so that each can be
+  // placed near its own end.
   assign send_high = high_ready;
   assign send_low = low_ready & ~high_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      stage_valid <= 1'b0;
+      stage_high <= 1'b0;
       desc_valid <= 1'b0;
       desc_high <= 1'b0;
     end else begin
-      desc_valid <= send_high | send_low;
-      desc_high <= send_high;
+      stage_valid <= send_high | send_low;
+      stage_high <= send_high;
+      desc_valid <= stage_valid;
+      desc_high <= stage_high;
     end
   end
 
   always_ff @(posedge clk) begin
     if (send_high || send_low) begin
-      desc_data <= send_high ? high_head : low_head;
+      stage_data <= send_high ? high_head : low_head;
+    end
+    if (stage_valid) begin
+      desc_data <= stage_data;
     end
   end
 

@@ -25,7 +25,7 @@ module slice_desc_queue
   descriptor_t             entries [DEPTH];
   logic [DEPTH-1:0]        entry_clk;
   logic [POINTER_BITS-1:0] write_ptr;
-  logic [POINTER_BITS-1:0] read_ptr;
+  logic [DEPTH-1:0]        read_select;
   logic [5:0]              count;
   logic [5:0]              count_next;
   logic                    filled;
@@ -56,14 +56,14 @@ module slice_desc_queue
   always_ff @(posedge clk) begin
     if (reset) begin
       write_ptr <= '0;
-      read_ptr <= '0;
+      read_select <= DEPTH'(1);
       count <= 6'd0;
     end else begin
       if (push) begin
         write_ptr <= (write_ptr == POINTER_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
       end
       if (pop) begin
-        read_ptr <= (read_ptr == POINTER_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       count <= count_next;
     end
@@ -71,7 +71,14 @@ module slice_desc_queue
 
   assign count_next = count + 6'(push) - 6'(pop);
 
-  assign head_data = entries[read_ptr];
+  // Select the head with a one-hot read pointer, which keeps the wide
+  // multiplexer shallow
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_data = head_data | (read_select[i] ? entries[i] : '0);
+    end
+  end
 
   // Count the free entries for the reservation
   always_ff @(posedge clk) begin
