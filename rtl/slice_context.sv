@@ -123,17 +123,21 @@ module slice_context
   logic           close;
   logic           payload;
   logic [13:0]    last_bytes;
+  logic [63:0]    new_map_row;
+
+  // The pipeline never sets the timed-out flag, and the row's spare bits are
+  // written as zero, so neither is registered
+  /* verilator lint_off UNUSEDSIGNAL */
   descriptor_t    desc;
   context_entry_t new_row;
-  logic [63:0]    new_map_row;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // stage 4, held until the commit
   logic           s4_valid;
   logic           s4_fresh;
-  logic [7:0]     s4_source;
   logic [7:0]     s4_context;
   logic           s4_table_write;
-  context_entry_t s4_row;
+  logic [60:0]    s4_row;
   logic           s4_map_write;
   logic [63:0]    s4_map_row;
   logic           s4_alloc;
@@ -143,13 +147,15 @@ module slice_context
   logic           s4_orphan;
   logic           s4_discard;
   logic           s4_link;
-  logic [7:0]     s4_link_addr;
-  link_entry_t    s4_link_data;
+  logic [7:0]     s4_tail;
+  logic [5:0]     s4_link_bytes;
+  logic           s4_link_last;
   logic           s4_desc;
   logic           s4_desc_high;
-  descriptor_t    s4_desc_data;
+  logic [40:0]    s4_desc_data;
+  descriptor_t    s4_desc_entry;
   logic           s4_walk;
-  logic [15:0]    s4_walk_entry;
+  logic [7:0]     s4_walk_start;
   logic           commit;
   logic           map_write_now;
   logic           table_write_now;
@@ -225,7 +231,7 @@ module slice_context
     .clk       (clk),
     .enable    (s1_valid | map_write_now),
     .write     (map_write_now),
-    .address   (s1_valid ? s1_source : s4_source),
+    .address   (s1_valid ? s1_source : s4_desc_entry.source),
     .write_data(s4_map_row),
     .read_data (map_row)
   );
@@ -240,7 +246,7 @@ module slice_context
     .enable    (s2_valid | table_write_now | sweep_read),
     .write     (table_write_now),
     .address   (s2_valid ? map_context : (table_write_now ? s4_context : sweep_context)),
-    .write_data(s4_row),
+    .write_data({3'd0, s4_row}),
     .read_data (table_read)
   );
 
@@ -323,10 +329,9 @@ module slice_context
 
   always_ff @(posedge clk) begin
     if (s3_valid) begin
-      s4_source <= s3_source;
       s4_context <= (start_new & ~trusted) ? next_context : s3_context;
       s4_table_write <= start_new | (append & ~s3_last);
-      s4_row <= new_row;
+      s4_row <= new_row[60:0];
       s4_map_write <= (start_new & ~trusted) | header_trim;
       s4_map_row <= new_map_row;
       s4_alloc <= start_new & ~trusted;
@@ -336,13 +341,14 @@ module slice_context
       s4_orphan <= orphan;
       s4_discard <= discard;
       s4_link <= append;
-      s4_link_addr <= row.tail;
-      s4_link_data <= '{unused: '0, next_last: s3_last, next_bytes: s3_last ? s3_bytes : 6'd0, next: s3_cell};
+      s4_tail <= row.tail;
+      s4_link_bytes <= s3_last ? s3_bytes : 6'd0;
+      s4_link_last <= s3_last;
       s4_desc <= single | header_trim | middle_trim | close;
       s4_desc_high <= class_priority[s3_class];
-      s4_desc_data <= desc;
+      s4_desc_data <= desc[40:0];
       s4_walk <= discard | (middle_trim & payload);
-      s4_walk_entry <= discard ? {row.tail, row.head} : {row.tail, row.second};
+      s4_walk_start <= discard ? row.head : row.second;
     end
   end
 
@@ -360,17 +366,18 @@ module slice_context
   assign commit = s4_valid & write_slot;
   assign cell_commit = commit;
   assign link_write = commit & s4_link;
-  assign link_write_addr = s4_link_addr;
-  assign link_write_data = s4_link_data;
+  assign link_write_addr = s4_tail;
+  assign link_write_data = '{unused: '0, next_last: s4_link_last, next_bytes: s4_link_bytes, next: s4_cell};
 
   // Merge the sweep's closes, which never fall in slot 0. The data follow the
   // sweep's check stage rather than the close, to keep the close off the
   // select.
   assign desc_push_high = (commit & s4_desc & s4_desc_high) | (sweep_close & sweep_high);
   assign desc_push_low = (commit & s4_desc & ~s4_desc_high) | (sweep_close & ~sweep_high);
-  assign desc_push_data = sweep_check ? sweep_desc : s4_desc_data;
+  assign s4_desc_entry = descriptor_t'({1'b0, s4_desc_data});
+  assign desc_push_data = sweep_check ? sweep_desc : s4_desc_entry;
   assign walk_push = (commit & s4_walk) | sweep_walk;
-  assign walk_entry = sweep_check ? sweep_walk_entry : s4_walk_entry;
+  assign walk_entry = sweep_check ? sweep_walk_entry : {s4_tail, s4_walk_start};
 
   // Lock the contexts that the pipeline is about to change
   assign lock_a_valid = s3_valid;

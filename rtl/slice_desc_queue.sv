@@ -26,8 +26,7 @@ module slice_desc_queue
   logic [DEPTH-1:0]        entry_clk;
   logic [POINTER_BITS-1:0] write_ptr;
   logic [DEPTH-1:0]        read_select;
-  logic [5:0]              count;
-  logic [5:0]              count_next;
+  logic [5:0]              free_next;
   logic                    filled;
   logic                    credit_in;
   logic [2:0]              credits;
@@ -57,7 +56,6 @@ module slice_desc_queue
     if (reset) begin
       write_ptr <= '0;
       read_select <= DEPTH'(1);
-      count <= 6'd0;
     end else begin
       if (push) begin
         write_ptr <= (write_ptr == POINTER_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
@@ -65,11 +63,8 @@ module slice_desc_queue
       if (pop) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      count <= count_next;
     end
   end
-
-  assign count_next = count + 6'(push) - 6'(pop);
 
   // Select the head with a one-hot read pointer, which keeps the wide
   // multiplexer shallow
@@ -81,11 +76,13 @@ module slice_desc_queue
   end
 
   // Count the free entries for the reservation
+  assign free_next = free - 6'(push) + 6'(pop);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       free <= 6'(DEPTH);
     end else begin
-      free <= 6'(DEPTH) - count_next;
+      free <= free_next;
     end
   end
 
@@ -108,7 +105,7 @@ module slice_desc_queue
       filled <= 1'b0;
       credited <= 1'b0;
     end else begin
-      filled <= (count_next != 6'd0);
+      filled <= (free_next != 6'(DEPTH));
       credited <= (credits_next != 3'd0);
     end
   end
@@ -117,7 +114,7 @@ module slice_desc_queue
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(push && count == 6'(DEPTH)));
+      assert (!(push && free == 6'd0));
       assert (!(pop && !ready));
     end
   end

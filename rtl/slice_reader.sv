@@ -43,7 +43,6 @@ module slice_reader
   logic        request_start;
   logic        request_last;
   logic [7:0]  request_head;
-  logic        chained;
   logic [7:0]  saved_next;
   logic        read_d1;
   logic        last_d1;
@@ -78,21 +77,13 @@ module slice_reader
   // Follow the link of the previous cell. Straight from the link macro when
   // the previous request was read in the last cycle, else from its copy.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      chained <= 1'b0;
-    end else begin
-      chained <= request;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (chained) begin
+    if (read_d1) begin
       saved_next <= link_next;
     end
   end
 
   assign cell_read = request;
-  assign cell_read_addr = request_start ? request_head : (chained ? link_next : saved_next);
+  assign cell_read_addr = request_start ? request_head : (read_d1 ? link_next : saved_next);
 
   // Register the cell for the top
   always_ff @(posedge clk) begin

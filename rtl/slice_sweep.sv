@@ -19,7 +19,9 @@ module slice_sweep
   // context table and locks
   input  logic [255:0]   context_allocated,
   input  logic           table_free,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  context_entry_t table_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic           lock_a_valid,
   input  logic [7:0]     lock_a_context,
   input  logic           lock_b_valid,
@@ -49,16 +51,17 @@ module slice_sweep
   logic           expired;
   logic           expired_d2;
   logic           locked_d1;
-  logic           allocated_d1;
   logic           pointer_allocated;
   logic [11:0]    now_d1;
   logic [12:0]    oldest;
   logic           oldest_below_zero;
   logic           start_at_most_oldest;
   logic           locked_d2;
-  /* verilator lint_off UNUSEDSIGNAL */
-  context_entry_t entry;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]     entry_head;
+  logic [7:0]     entry_tail;
+  logic [7:0]     entry_second;
+  logic [13:0]    entry_length;
+  logic [10:0]    entry_pair;
   logic           close;
 
   // Register the top's inputs
@@ -130,29 +133,32 @@ module slice_sweep
   always_ff @(posedge clk) begin
     expired_d2 <= expired;
     locked_d1 <= lock_b_valid & (lock_b_context == sweep_context);
-    allocated_d1 <= context_allocated[sweep_context];
-    entry <= table_data;
+    entry_head <= table_data.head;
+    entry_tail <= table_data.tail;
+    entry_second <= table_data.second;
+    entry_length <= table_data.length;
+    entry_pair <= table_data.pair;
   end
 
   // Close unless a cell of the same context is still in the pipeline. An
   // abandoned close is retried when the pointer comes round again. The
   // allocation is sampled a cycle early, since only a locked cell changes it.
   assign locked_d2 = (lock_a_valid & (lock_a_context == sweep_context)) | (lock_b_valid & (lock_b_context == sweep_context));
-  assign close = check_d2 & expired_d2 & ~locked_d1 & ~locked_d2 & allocated_d1;
+  assign close = check_d2 & expired_d2 & ~locked_d1 & ~locked_d2 & pointer_allocated;
 
   always_comb begin
     sweep_desc = '0;
-    sweep_desc.head = entry.head;
-    sweep_desc.length = entry.length;
-    sweep_desc.class_id = entry.pair[2:0];
-    sweep_desc.source = entry.pair[10:3];
+    sweep_desc.head = entry_head;
+    sweep_desc.length = entry_length;
+    sweep_desc.class_id = entry_pair[2:0];
+    sweep_desc.source = entry_pair[10:3];
     sweep_desc.timed_out = 1'b1;
   end
 
   assign sweep_check = check_d2;
   assign sweep_close = close;
-  assign sweep_high = class_priority[entry.pair[2:0]];
-  assign sweep_walk = close & (entry.tail != entry.head);
-  assign sweep_walk_entry = {entry.tail, entry.second};
+  assign sweep_high = class_priority[entry_pair[2:0]];
+  assign sweep_walk = close & (entry_tail != entry_head);
+  assign sweep_walk_entry = {entry_tail, entry_second};
 
 endmodule
