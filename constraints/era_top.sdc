@@ -76,6 +76,17 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $other_delay $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
+# Give the scan ports a second cycle outside shift mode
+# scan_en is 0 in func mode, so no scan flop takes its scan input and no one
+# samples scan_out. The outer slices' chain ends lie 330 um from the
+# mid-strip scan pins, and the second cycle keeps a bound on those wires.
+if {$mode ne "shift"} {
+    set_multicycle_path -setup 2 -from [get_ports scan_in*]
+    set_multicycle_path -hold 1 -from [get_ports scan_in*]
+    set_multicycle_path -setup 2 -to [get_ports scan_out*]
+    set_multicycle_path -hold 1 -to [get_ports scan_out*]
+}
+
 # Constrain the reset input
 # rst_n is asynchronous and reaches only the first stage of the reset
 # synchronizer. Its wire is bounded to one period and has no hold check.
