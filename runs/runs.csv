@@ -9,3 +9,4 @@ slice_place_1a,2026-12-21,era_slice,3_place,1.2,0,19.8,,,10967,19273,scan_en tim
 slice_place_1b,2026-12-21,era_slice,3_place,100.7,0,19.7,5,,10887,18236,scan_en held by case analysis; 26 chains of 232 at most; overflow from a trial global route; estimate
 slice_cts_1,2026-12-21,era_slice,4_cts,28.7,0,9.3,,,11219,21670,hold at FF; insertion 301-319 ps; 3018 hold buffers; SRAM views typical; estimate
 slice_route_1,2026-12-21,era_slice,6_final,112.9,0,3.8,0,0,11311,22523,hold at FF; cells without taps and fill; SRAM views typical; estimate
+top_place_tree_views,2026-12-21,era_top,3_place,103.5,0,30.9,,,5011,28756,slice clock tree views (26 slice chains) and a package copy with 36 top chains; scan ports with a second cycle outside shift; estimate
