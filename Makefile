@@ -139,21 +139,23 @@ slice-cts: $(SLICE_DEFS)/4_cts.def
 slice-final: $(SLICE_FINAL)/era_slice.def $(SLICE_FINAL)/era_slice.gds
 
 # Abstract and timing views for the top
-# Each corner is written in a session of its own, from the built clock tree,
-# so that the views carry the slice's insertion delay.
-SLICE_ABSTRACT_STAGE ?= 4_cts
+# Each corner is written in a session of its own, from the routed slice, so
+# that the views carry its insertion delay and extracted wires.
+SLICE_ABSTRACT_STAGE ?= 6_final
 SLICE_ABSTRACT = $(SLICE_BUILD)/abstract
 SLICE_VIEW_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS)
 
 $(SLICE_ABSTRACT)/era_slice.lef $(SLICE_ABSTRACT)/era_slice_slow.lib &: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb flow/slice/abstract.tcl $(SLICE_SDC)
 	CORNER=slow LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
 	CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$(SLICE_ABSTRACT_STAGE)),0,1) \
+	ROUTED=$(if $(filter 5_% 6_%,$(SLICE_ABSTRACT_STAGE)),1,0) \
 	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) ABSTRACT_DIR=$(SLICE_ABSTRACT) \
 	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(SLICE_ABSTRACT)_slow.log; test $${PIPESTATUS[0]} -eq 0
 
 $(SLICE_ABSTRACT)/era_slice_fast.lib: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb flow/slice/abstract.tcl $(SLICE_SDC)
 	CORNER=fast LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(ASAP7_FAST_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
 	CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$(SLICE_ABSTRACT_STAGE)),0,1) \
+	ROUTED=$(if $(filter 5_% 6_%,$(SLICE_ABSTRACT_STAGE)),1,0) \
 	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) ABSTRACT_DIR=$(SLICE_ABSTRACT) \
 	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(SLICE_ABSTRACT)_fast.log; test $${PIPESTATUS[0]} -eq 0
 

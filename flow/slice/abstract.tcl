@@ -25,7 +25,11 @@ if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::env(ROUTED)} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # Write the timing view
 write_timing_model -library_name era_slice_$corner -cell_name era_slice $out/era_slice_$corner.lib
