@@ -31,9 +31,24 @@ free count::
 Hold at FF keeps 3.8 ps of the 10 ps margin that repair aimed at. Flat timing
 across the top can take 4 to 6 ps more, so the margin may have to grow.
 
+Sign-off timing
+---------------
+
+The timing group of the sign-off command was run on this layout (``signoff
+run signoff/era_slice.toml --only timing``). Slack, clocks, corners,
+parasitics, electrical, exceptions and constrained passed, with 118 ps of
+setup and 4.6 ps of hold slack::
+
+    figures: period_ns=0.94118 setup_slack_ns=0.11806 hold_slack_ns=0.00464 timed_endpoints=27350
+
+The sdc check failed only because the slice's configuration gives no port
+budgets to hold the SDC to::
+
+    fail input_delay/func: ... no [[timing.port]] gives input_ns (the SDC has [0, 0.56] ns against the mean clock arrival at SS)
+
 Not checked
 -----------
 
-This is the flow's own timing of the slice alone, not sign-off. DRC beyond
+Apart from the timing group, this is the flow's own view of the slice. DRC beyond
 the router's own check, LVS, IR drop and the shift mode were not run. Figures
 that rest on the SRAM views are estimates.
