@@ -117,8 +117,6 @@ module era_slice
   logic           sweep_read;
   logic [7:0]     sweep_context;
   logic           sweep_permit;
-  logic           sweep_start;
-  logic           sweep_done;
   logic           sweep_check;
   logic           sweep_close;
   logic           sweep_high;
@@ -175,8 +173,6 @@ module era_slice
     .desc_free_low  (desc_free_low),
     .walk_free      (walk_free),
     .cell_commit    (cell_commit),
-    .sweep_start    (sweep_start),
-    .sweep_done     (sweep_done),
     .sweep_permit   (sweep_permit),
     .malformed      (malformed_events)
   );
@@ -320,8 +316,6 @@ module era_slice
     .sweep_read       (sweep_read),
     .sweep_context    (sweep_context),
     .sweep_permit     (sweep_permit),
-    .sweep_start      (sweep_start),
-    .sweep_done       (sweep_done),
     .sweep_check      (sweep_check),
     .sweep_close      (sweep_close),
     .sweep_high       (sweep_high),

@@ -38,8 +38,6 @@ module slice_ingress
   input  logic [5:0]   desc_free_low,
   input  logic [3:0]   walk_free,
   input  logic         cell_commit,
-  input  logic         sweep_start,
-  input  logic         sweep_done,
   output logic         sweep_permit,
 
   // malformed cells, 0 to 2 per cycle
@@ -176,8 +174,10 @@ module slice_ingress
 
   // Return a credit only while every outstanding credit and every cell in
   // flight has a free cell, a slot in each descriptor queue and a walk entry
-  // of its own. Credits leave one slot of each queue to the sweep, so that a
-  // lane that holds all its credits idle cannot starve the sweep.
+  // of its own, with one slot of each queue to spare. The spare slot belongs
+  // to the sweep, which runs one check at a time and starts one only while
+  // the slot is free, so a lane that holds all its credits idle cannot starve
+  // it and the sweep needs no count of its own.
   assign credit_grant = (9'(reserved) < free_cells)
                       & (6'(reserved) + 6'd1 < desc_free_high)
                       & (6'(reserved) + 6'd1 < desc_free_low)
@@ -200,7 +200,7 @@ module slice_ingress
       lane_credit <= credit_grant;
       credit_seen <= lane_credit;
       credits <= credits + 4'(credit_seen) - 4'(consume);
-      reserved <= reserved + 5'(credit_grant) + 5'(sweep_start) - 5'(cell_commit) - 5'(sweep_done) - 5'(release_count);
+      reserved <= reserved + 5'(credit_grant) - 5'(cell_commit) - 5'(release_count);
     end
   end
 

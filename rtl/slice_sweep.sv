@@ -31,8 +31,6 @@ module slice_sweep
 
   // reservation
   input  logic           sweep_permit,
-  output logic           sweep_start,
-  output logic           sweep_done,
 
   // close
   output logic           sweep_check,
@@ -53,6 +51,10 @@ module slice_sweep
   logic           locked_d1;
   logic           pointer_allocated;
   logic [11:0]    now_d1;
+  logic [11:0]    now_d2;
+  logic [6:0]     oldest_low;
+  logic [5:0]     now_high;
+  logic [5:0]     limit_high;
   logic [12:0]    oldest;
   logic           oldest_below_zero;
   logic           start_at_most_oldest;
@@ -88,8 +90,6 @@ module slice_sweep
 
   assign skip = pending & ~read_d1 & ~check_d2 & ~pointer_allocated;
   assign sweep_read = pending & ~read_d1 & ~check_d2 & pointer_allocated & table_free & sweep_permit & (slot != 2'd2);
-  assign sweep_start = sweep_read;
-  assign sweep_done = check_d2;
 
   // A strobe that arrives while a check is pending is merged into it
   always_ff @(posedge clk) begin
@@ -113,17 +113,23 @@ module slice_sweep
   // Compare the age one cycle after the read. The age (now - start) mod 4096
   // exceeds the limit when start is at most oldest = now - limit - 1. If
   // start is later than now, it lies in the lap before, where every start
-  // qualifies unless oldest falls below zero too.
+  // qualifies unless oldest falls below zero too. Oldest is formed as
+  // now + ~limit in two registered steps of six bits, so it trails the time
+  // base by two cycles, which is far below one tick.
   always_ff @(posedge clk) begin
     now_d1 <= now;
-    oldest <= {1'b0, now} - {1'b0, age_limit} - 13'd1;
+    now_high <= now[11:6];
+    limit_high <= ~age_limit[11:6];
+    oldest_low <= {1'b0, now[5:0]} + {1'b0, ~age_limit[5:0]};
+    now_d2 <= now_d1;
+    oldest <= {{1'b0, now_high} + {1'b1, limit_high} + 7'(oldest_low[6]), oldest_low[5:0]};
   end
 
   assign oldest_below_zero = oldest[12];
   assign start_at_most_oldest = (table_data.start <= oldest[11:0]);
 
   always_comb begin
-    if (table_data.start <= now_d1) begin
+    if (table_data.start <= now_d2) begin
       expired = ~oldest_below_zero & start_at_most_oldest;
     end else begin
       expired = ~oldest_below_zero | start_at_most_oldest;
