@@ -54,4 +54,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC_FILE = $(SDC_FILE)
 
 # Timing repair
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
