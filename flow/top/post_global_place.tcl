@@ -1,8 +1,9 @@
-# Release the merge regions
+# Regions released and lane buffers set
 
-# Drop the regions once global placement has put the merge registers above
-# the inner slices. Legalization treats a region as a fence, and would push
-# the repair buffers of the channel's other nets out of it.
+# Release the regions above the slices
+# Global placement has put the port and merge registers above their
+# slices. Legalization treats a region as a fence, and would push the repair
+# buffers of the channel's other nets out of it.
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
@@ -11,3 +12,36 @@ foreach region [$block getRegions] {
   puts "post_global_place.tcl: released [$region getName]"
   odb::dbRegion_destroy $region
 }
+
+# Open the south band again
+set die [$block getDieArea]
+set slice_y [[[$block findInst u_slice0] getBBox] yMin]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] == [$die xMin] && [$box xMax] == [$die xMax] && [$box yMax] == $slice_y} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Set each lane port buffer directly below the slice pin it serves
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_y [expr {$slice_y - 4 * $row_height}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![string match lane* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    foreach other [$buffer getITerms] {
+      if {$other eq $iterm || [[$other getMTerm] getSigType] ne "SIGNAL" || [$other getNet] eq "NULL"} continue
+      foreach pin [[$other getNet] getITerms] {
+        if {![[[$pin getInst] getMaster] isBlock]} continue
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax] - [[$buffer getMaster] getWidth]) / 2}]
+        $buffer setLocation $x $row_y
+        incr moved
+      }
+    }
+  }
+}
+puts "post_global_place.tcl: $moved lane port buffers set below their slice pins"
