@@ -47,9 +47,12 @@ if {$length > $max_length} {
 # down the west half of a stripe and back up the east half, so that every
 # chain starts and ends near the north edge where its ports lie.
 set by_x [lsort -integer -index 1 $flops]
+set count [llength $flops]
 set order {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set stripe [lrange $by_x [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set stripe [lrange $by_x $first $last]
     set half [expr {([llength $stripe] + 1) / 2}]
     set west [lsort -integer -decreasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
     set east [lsort -integer -increasing -index 2 [lrange $stripe $half end]]
