@@ -122,22 +122,27 @@ module slice_context
   logic           append;
   logic           close;
   logic           payload;
-  logic [13:0]    last_bytes;
+  logic [6:0]     last_bytes;
   logic [63:0]    new_map_row;
-
-  // The pipeline never sets the timed-out flag, and the row's spare bits are
-  // written as zero, so neither is registered
-  /* verilator lint_off UNUSEDSIGNAL */
-  descriptor_t    desc;
-  context_entry_t new_row;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // stage 4, held until the commit
   logic           s4_valid;
   logic           s4_fresh;
   logic [7:0]     s4_context;
+  logic [7:0]     s4_source;
+  logic [2:0]     s4_class;
+  logic [7:0]     s4_head;
+  logic [7:0]     s4_second;
+  logic [11:0]    s4_start;
+  logic [13:0]    s4_length_base;
+  logic [6:0]     s4_length_add;
+  logic [13:0]    s4_length;
+  logic [5:0]     s4_bytes;
+  logic           s4_last;
+  logic           s4_single;
+  logic           s4_trimmed;
+  context_entry_t s4_row;
   logic           s4_table_write;
-  logic [60:0]    s4_row;
   logic           s4_map_write;
   logic [63:0]    s4_map_row;
   logic           s4_alloc;
@@ -148,11 +153,8 @@ module slice_context
   logic           s4_discard;
   logic           s4_link;
   logic [7:0]     s4_tail;
-  logic [5:0]     s4_link_bytes;
-  logic           s4_link_last;
   logic           s4_desc;
   logic           s4_desc_high;
-  logic [40:0]    s4_desc_data;
   descriptor_t    s4_desc_entry;
   logic           s4_walk;
   logic [7:0]     s4_walk_start;
@@ -231,7 +233,7 @@ module slice_context
     .clk       (clk),
     .enable    (s1_valid | map_write_now),
     .write     (map_write_now),
-    .address   (s1_valid ? s1_source : s4_desc_entry.source),
+    .address   (s1_valid ? s1_source : s4_source),
     .write_data(s4_map_row),
     .read_data (map_row)
   );
@@ -246,7 +248,7 @@ module slice_context
     .enable    (s2_valid | table_write_now | sweep_read),
     .write     (table_write_now),
     .address   (s2_valid ? map_context : (table_write_now ? s4_context : sweep_context)),
-    .write_data({3'd0, s4_row}),
+    .write_data(s4_row),
     .read_data (table_read)
   );
 
@@ -267,47 +269,11 @@ module slice_context
     append = ~s3_first & trusted & ~below_watermark;
     close = append & s3_last;
     payload = (row.tail != row.head);
-    last_bytes = (s3_bytes == 6'd0) ? 14'd64 : 14'(s3_bytes);
+    last_bytes = (s3_bytes == 6'd0) ? 7'd64 : 7'(s3_bytes);
   end
 
-  // Build the descriptor
+  // Build the map row to write back
   always_comb begin
-    desc = '0;
-    desc.source = s3_source;
-    desc.class_id = s3_class;
-    desc.head = s3_first ? s3_cell : row.head;
-    desc.single = single;
-    desc.trimmed = header_trim | middle_trim;
-    if (single) begin
-      desc.head_bytes = s3_bytes;
-      desc.length = last_bytes;
-    end else if (header_trim) begin
-      desc.length = 14'd64;
-    end else if (middle_trim) begin
-      desc.length = row.length;
-    end else begin
-      desc.length = row.length + last_bytes;
-    end
-  end
-
-  // Build the context row and map row to write back. The row keeps the head's
-  // successor, so that a trim or time-out walks from it and never reads the
-  // head's link entry, which the top may read, free and reuse first.
-  always_comb begin
-    new_row = '0;
-    new_row.pair = pair;
-    new_row.tail = s3_cell;
-    if (start_new) begin
-      new_row.head = s3_cell;
-      new_row.second = s3_cell;
-      new_row.length = 14'd64;
-      new_row.start = now;
-    end else begin
-      new_row.head = row.head;
-      new_row.second = payload ? row.second : s3_cell;
-      new_row.length = row.length + 14'd64;
-      new_row.start = row.start;
-    end
     new_map_row = s3_map_row;
     new_map_row[8 * s3_class +: 8] = header_trim ? NO_CONTEXT : next_context;
   end
@@ -330,8 +296,18 @@ module slice_context
   always_ff @(posedge clk) begin
     if (s3_valid) begin
       s4_context <= (start_new & ~trusted) ? next_context : s3_context;
+      s4_source <= s3_source;
+      s4_class <= s3_class;
+      s4_head <= s3_first ? s3_cell : row.head;
+      s4_second <= (s3_first | ~payload) ? s3_cell : row.second;
+      s4_start <= s3_first ? now : row.start;
+      s4_length_base <= s3_first ? 14'd0 : row.length;
+      s4_length_add <= middle_trim ? 7'd0 : (s3_last ? last_bytes : 7'd64);
+      s4_bytes <= s3_last ? s3_bytes : 6'd0;
+      s4_last <= s3_last;
+      s4_single <= single;
+      s4_trimmed <= header_trim | middle_trim;
       s4_table_write <= start_new | (append & ~s3_last);
-      s4_row <= new_row[60:0];
       s4_map_write <= (start_new & ~trusted) | header_trim;
       s4_map_row <= new_map_row;
       s4_alloc <= start_new & ~trusted;
@@ -342,14 +318,40 @@ module slice_context
       s4_discard <= discard;
       s4_link <= append;
       s4_tail <= row.tail;
-      s4_link_bytes <= s3_last ? s3_bytes : 6'd0;
-      s4_link_last <= s3_last;
       s4_desc <= single | header_trim | middle_trim | close;
       s4_desc_high <= class_priority[s3_class];
-      s4_desc_data <= desc[40:0];
       s4_walk <= discard | (middle_trim & payload);
       s4_walk_start <= discard ? row.head : row.second;
     end
+  end
+
+  // Add the length in stage 4, off the table's read path. The sum is the
+  // row's running length or the descriptor's, never both.
+  assign s4_length = s4_length_base + 14'(s4_length_add);
+
+  // Build the context row. The row keeps the head's successor, so that a trim
+  // or time-out walks from it and never reads the head's link entry, which
+  // the top may read, free and reuse first.
+  always_comb begin
+    s4_row = '0;
+    s4_row.head = s4_head;
+    s4_row.tail = s4_cell;
+    s4_row.second = s4_second;
+    s4_row.length = s4_length;
+    s4_row.start = s4_start;
+    s4_row.pair = {s4_source, s4_class};
+  end
+
+  // Build the descriptor
+  always_comb begin
+    s4_desc_entry = '0;
+    s4_desc_entry.head = s4_head;
+    s4_desc_entry.length = s4_length;
+    s4_desc_entry.class_id = s4_class;
+    s4_desc_entry.source = s4_source;
+    s4_desc_entry.head_bytes = s4_single ? s4_bytes : 6'd0;
+    s4_desc_entry.single = s4_single;
+    s4_desc_entry.trimmed = s4_trimmed;
   end
 
   // Apply list updates and count events in the first cycle of stage 4
@@ -367,14 +369,13 @@ module slice_context
   assign cell_commit = commit;
   assign link_write = commit & s4_link;
   assign link_write_addr = s4_tail;
-  assign link_write_data = '{unused: '0, next_last: s4_link_last, next_bytes: s4_link_bytes, next: s4_cell};
+  assign link_write_data = '{unused: '0, next_last: s4_last, next_bytes: s4_bytes, next: s4_cell};
 
   // Merge the sweep's closes, which never fall in slot 0. The data follow the
   // sweep's check stage rather than the close, to keep the close off the
   // select.
   assign desc_push_high = (commit & s4_desc & s4_desc_high) | (sweep_close & sweep_high);
   assign desc_push_low = (commit & s4_desc & ~s4_desc_high) | (sweep_close & ~sweep_high);
-  assign s4_desc_entry = descriptor_t'({1'b0, s4_desc_data});
   assign desc_push_data = sweep_check ? sweep_desc : s4_desc_entry;
   assign walk_push = (commit & s4_walk) | sweep_walk;
   assign walk_entry = sweep_check ? sweep_walk_entry : {s4_tail, s4_walk_start};

@@ -53,7 +53,6 @@ module slice_sweep
   logic [11:0]    now_d1;
   logic [11:0]    now_d2;
   logic [6:0]     oldest_low;
-  logic [5:0]     now_high;
   logic [5:0]     limit_high;
   logic [12:0]    oldest;
   logic           oldest_below_zero;
@@ -118,11 +117,10 @@ module slice_sweep
   // base by two cycles, which is far below one tick.
   always_ff @(posedge clk) begin
     now_d1 <= now;
-    now_high <= now[11:6];
     limit_high <= ~age_limit[11:6];
     oldest_low <= {1'b0, now[5:0]} + {1'b0, ~age_limit[5:0]};
     now_d2 <= now_d1;
-    oldest <= {{1'b0, now_high} + {1'b1, limit_high} + 7'(oldest_low[6]), oldest_low[5:0]};
+    oldest <= {{1'b0, now_d1[11:6]} + {1'b1, limit_high} + 7'(oldest_low[6]), oldest_low[5:0]};
   end
 
   assign oldest_below_zero = oldest[12];
