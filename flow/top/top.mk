@@ -10,9 +10,12 @@ TOP_MACRO_LEFS = $(foreach macro,$(TOP_MACROS),$(ASAP7_LEF_DIR)/$(macro).lef)
 TOP_THREADS = 4
 
 # Slice views, from the slice's abstract unless given
-TOP_SLICE_LEF ?= $(SLICE_BUILD)/abstract/era_slice.lef
-TOP_SLICE_SLOW_LIB ?= $(SLICE_BUILD)/abstract/era_slice_slow.lib
-TOP_SLICE_FAST_LIB ?= $(SLICE_BUILD)/abstract/era_slice_fast.lib
+# They are named by absolute path, which no rule of the slice matches, so
+# that the top's targets read the views as they are and never rebuild the
+# slice. make slice-abstract writes them.
+TOP_SLICE_LEF ?= $(CURDIR)/$(SLICE_BUILD)/abstract/era_slice.lef
+TOP_SLICE_SLOW_LIB ?= $(CURDIR)/$(SLICE_BUILD)/abstract/era_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(CURDIR)/$(SLICE_BUILD)/abstract/era_slice_fast.lib
 TOP_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
 
 # Synthesis, with the slice as a hardened block
