@@ -12,3 +12,4 @@ slice_route_1,2026-12-21,era_slice,6_final,112.9,0,3.8,0,0,11311,22523,hold at F
 top_place_tree_views,2026-12-21,era_top,3_place,103.5,0,30.9,,,5011,28756,slice clock tree views (26 slice chains) and a package copy with 36 top chains; scan ports with a second cycle outside shift; estimate
 slice_route_2,2026-12-21,era_slice,6_final,67.9,0,9.5,0,0,11528,25186,hold margin 20 ps; hold and setup slack from sign-off at FF and SS is 9.5 and 72.3; estimate
 top_place_routed_views,2026-12-21,era_top,3_place,108.5,0,18.7,,,4990,28310,committed RTL f2b8b16 (40 top chains) on the routed slice views; estimate
+slice_place_2,2026-12-21,era_slice,3_place,-32.8,-32.8,19.8,,,10893,18368,descriptor staging RTL; one endpoint on the low queue read; estimate

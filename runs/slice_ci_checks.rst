@@ -40,14 +40,14 @@ Run times
 
 On the shared 15-core machine with 6 threads, from an empty build folder:
 
-=======================  ==========
-Target                   Time (s)
-=======================  ==========
-ci-slice-place           173
-ci-slice-floorplan       5
-ci-slice-eq              14
-ci-slice-early           123
-=======================  ==========
+=======================  ==========  ==========
+Target                   First (s)   Latest (s)
+=======================  ==========  ==========
+ci-slice-place           173         157
+ci-slice-floorplan       5           5
+ci-slice-eq              14          10
+ci-slice-early           123         108
+=======================  ==========  ==========
 
 The early sign-off fails until the slice's sign-off configuration states its
 port budgets (``[[timing.port]]``): it reports every port as having no budget
