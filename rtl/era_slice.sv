@@ -3,7 +3,7 @@
 module era_slice
   import era_pkg::*;
 #(
-  parameter int DESC_DEPTH = 16
+  parameter int DESC_DEPTH = 32
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
