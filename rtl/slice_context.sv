@@ -275,7 +275,15 @@ module slice_context
   // Build the map row to write back
   always_comb begin
     new_map_row = s3_map_row;
-    new_map_row[8 * s3_class +: 8] = header_trim ? NO_CONTEXT : next_context;
+
+    // Replace the class slot through constant selects. Synthesis reads a
+    // variable part-select here as a select that starts below bit 0, which the
+    // simulator returns unshifted, so the netlist kept only slot 0.
+    for (int slot = 0; slot < 8; slot++) begin
+      if (s3_class == 3'(slot)) begin
+        new_map_row[8 * slot +: 8] = header_trim ? NO_CONTEXT : next_context;
+      end
+    end
   end
 
   // Register the decision
