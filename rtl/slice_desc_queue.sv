@@ -19,61 +19,64 @@ module slice_desc_queue
   input  logic        credit_return
 );
 
-  // Pointer width for the accepted depths of 8 to 32
-  localparam int POINTER_BITS = (DEPTH > 16) ? 5 : ((DEPTH > 8) ? 4 : 3);
+  descriptor_t      entries [DEPTH];
+  logic [DEPTH-1:0] entry_clk;
+  logic [DEPTH-1:0] occupied;
+  logic [DEPTH-1:0] last_occupied;
+  logic [DEPTH-1:0] first_free;
+  logic [5:0]       free_next;
+  logic             filled;
+  logic             credit_in;
+  logic [2:0]       credits;
+  logic [2:0]       credits_next;
+  logic             credited;
 
-  descriptor_t             entries [DEPTH];
-  logic [DEPTH-1:0]        entry_clk;
-  logic [POINTER_BITS-1:0] write_ptr;
-  logic [DEPTH-1:0]        read_select;
-  logic [5:0]              free_next;
-  logic                    filled;
-  logic                    credit_in;
-  logic [2:0]              credits;
-  logic [2:0]              credits_next;
-  logic                    credited;
+  // Mark the last occupied entry and the first free one
+  assign last_occupied = occupied & ~(occupied >> 1);
+  assign first_free = ~occupied & {occupied[DEPTH-2:0], 1'b1};
 
-  // Write each entry on its own gated clock
+  // Shift the entries toward the head on a pop, so the head is always entry
+  // 0 and needs no wide multiplexer. A push writes the first free entry, or
+  // the last occupied one when a pop shifts in the same cycle. Each entry is
+  // written on its own gated clock.
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic        write_push;
+    descriptor_t value;
+
+    assign write_push = push & (pop ? last_occupied[i] : first_free[i]);
+
     era_clock_gate u_gate (
       .clk        (clk),
-      .enable     (push && write_ptr == POINTER_BITS'(i)),
+      .enable     ((pop & occupied[i]) | write_push),
       .test_enable(scan_en),
       .gated_clk  (entry_clk[i])
     );
 
-    descriptor_t value;
-
-    always_ff @(posedge entry_clk[i]) begin
-      value <= push_data;
+    if (i == DEPTH - 1) begin : gen_tail
+      always_ff @(posedge entry_clk[i]) begin
+        value <= push_data;
+      end
+    end else begin : gen_body
+      always_ff @(posedge entry_clk[i]) begin
+        value <= write_push ? push_data : entries[i + 1];
+      end
     end
 
     assign entries[i] = value;
   end
 
-  // Advance the pointers
+  // Track the occupied entries as a thermometer from entry 0
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_ptr <= '0;
-      read_select <= DEPTH'(1);
-    end else begin
-      if (push) begin
-        write_ptr <= (write_ptr == POINTER_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
-      end
-      if (pop) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-      end
+      occupied <= '0;
+    end else if (push && !pop) begin
+      occupied <= {occupied[DEPTH-2:0], 1'b1};
+    end else if (pop && !push) begin
+      occupied <= occupied >> 1;
     end
   end
 
-  // Select the head with a one-hot read pointer, which keeps the wide
-  // multiplexer shallow
-  always_comb begin
-    head_data = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      head_data = head_data | (read_select[i] ? entries[i] : '0);
-    end
-  end
+  assign head_data = entries[0];
 
   // Count the free entries for the reservation
   assign free_next = free - 6'(push) + 6'(pop);
