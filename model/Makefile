@@ -8,12 +8,34 @@ TIME_LIMIT ?= 300
 BUILD ?= ../build/model
 
 # Models that must pass, and variants that must fail with the named assertion
-PASS := messages
-FAIL := messages-no-capture
+PASS := messages pipeline
+FAIL := messages-no-capture pipeline-no-capture pipeline-early-descriptor \
+	pipeline-sweep-ignores-write-buffer pipeline-sweep-ignores-pipeline \
+	pipeline-trust-without-pair
 
 messages-no-capture.base := messages
 messages-no-capture.edit := s/^  CAPTURE_HEAD_LINK: 1;/  CAPTURE_HEAD_LINK: 0;/
 messages-no-capture.error := walk frees a cell it does not own
+
+pipeline-no-capture.base := pipeline
+pipeline-no-capture.edit := s/^  CAPTURE_HEAD_LINK: 1;/  CAPTURE_HEAD_LINK: 0;/
+pipeline-no-capture.error := walk frees a cell it does not own
+
+pipeline-early-descriptor.base := pipeline
+pipeline-early-descriptor.edit := s/^  DESCRIPTOR_AT_WRITE: 1;/  DESCRIPTOR_AT_WRITE: 0;/
+pipeline-early-descriptor.error := read of a cell before it is written
+
+pipeline-sweep-ignores-write-buffer.base := pipeline
+pipeline-sweep-ignores-write-buffer.edit := s/^  SWEEP_CHECKS_WRITE_BUFFER: 1;/  SWEEP_CHECKS_WRITE_BUFFER: 0;/
+pipeline-sweep-ignores-write-buffer.error := link that is not written
+
+pipeline-sweep-ignores-pipeline.base := pipeline
+pipeline-sweep-ignores-pipeline.edit := s/^  SWEEP_CHECKS_PIPELINE: 1;/  SWEEP_CHECKS_PIPELINE: 0;/
+pipeline-sweep-ignores-pipeline.error := chain cell not owned by its context
+
+pipeline-trust-without-pair.base := pipeline
+pipeline-trust-without-pair.edit := s/^  TRUST_CHECKS_PAIR: 1;/  TRUST_CHECKS_PAIR: 0;/
+pipeline-trust-without-pair.error := egress cell from another pair
 
 .PHONY: model clean
 .SECONDARY:
