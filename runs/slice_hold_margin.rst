@@ -27,6 +27,11 @@ Router DRC violations                   0            0
 
     figures: period_ns=0.94118 setup_slack_ns=0.07234 hold_slack_ns=0.009545
 
+The next routed layout, on later RTL with the same margin, kept 12.9 ps of
+hold and 102.8 ps of setup slack at sign-off, and passed its clocks check::
+
+    figures: period_ns=0.94118 setup_slack_ns=0.10281 hold_slack_ns=0.012861
+
 The 20 ps margin is kept. It costs 217 um2 and 46 ps of setup slack, both of
 which the slice can spare, and leaves the hold slack that flat timing needs.
 The flow's own estimate stays about 10 ps above sign-off's at FF, which is
