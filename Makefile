@@ -134,9 +134,9 @@ $(SLICE_BUILD)/timing/%/setup.txt: $(SLICE_RESULTS)/%.odb flow/common/report_tim
 
 .PHONY: slice-floorplan slice-place slice-cts slice-final
 slice-floorplan: $(SLICE_DEFS)/2_floorplan.def
-slice-place: $(SLICE_DEFS)/3_place.def
-slice-cts: $(SLICE_DEFS)/4_cts.def
-slice-final: $(SLICE_FINAL)/era_slice.def $(SLICE_FINAL)/era_slice.gds
+slice-place: slice-floorplan $(SLICE_DEFS)/3_place.def
+slice-cts: slice-place $(SLICE_DEFS)/4_cts.def
+slice-final: slice-cts $(SLICE_DEFS)/5_route.def $(SLICE_FINAL)/era_slice.def $(SLICE_FINAL)/era_slice.gds
 
 # Abstract and timing views for the top
 # Each corner is written in a session of its own, from the routed slice, so
