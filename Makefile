@@ -18,7 +18,19 @@ SLICE_BUILD = $(BUILD)/slice
 SLICE_NETLIST = $(SLICE_BUILD)/synth/era_slice.v
 
 # Continuous integration runs these in order
-CI_TARGETS = ci-slice-place ci-slice-floorplan ci-slice-eq ci-slice-early
+CI_TARGETS = ci-function ci-slice-place ci-slice-floorplan ci-slice-eq ci-slice-early \
+  ci-slice-views ci-top-place ci-top-floorplan ci-top-early
+
+# Check the sources, the bench and its mutants at both levels
+.PHONY: ci-function
+ci-function:
+	signoff run signoff/era_slice.toml --only lock,design,bench,mutants
+	signoff run signoff/era_top.toml --only lock,design,bench,mutants
+
+# Write the slice's views from its placement, for the top's CI run
+.PHONY: ci-slice-views
+ci-slice-views:
+	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_STAGE=3_place
 
 .PHONY: test
 test:
@@ -159,8 +171,15 @@ $(SLICE_ABSTRACT)/era_slice_fast.lib: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).o
 	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) ABSTRACT_DIR=$(SLICE_ABSTRACT) \
 	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(SLICE_ABSTRACT)_fast.log; test $${PIPESTATUS[0]} -eq 0
 
+$(SLICE_ABSTRACT)/era_slice_typical.lib: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb flow/slice/abstract.tcl $(SLICE_SDC)
+	CORNER=typical LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(ASAP7_TYPICAL_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
+	CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$(SLICE_ABSTRACT_STAGE)),0,1) \
+	ROUTED=$(if $(filter 5_% 6_%,$(SLICE_ABSTRACT_STAGE)),1,0) \
+	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) ABSTRACT_DIR=$(SLICE_ABSTRACT) \
+	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(SLICE_ABSTRACT)_typical.log; test $${PIPESTATUS[0]} -eq 0
+
 .PHONY: slice-abstract
-slice-abstract: $(SLICE_ABSTRACT)/era_slice.lef $(SLICE_ABSTRACT)/era_slice_slow.lib $(SLICE_ABSTRACT)/era_slice_fast.lib
+slice-abstract: $(SLICE_ABSTRACT)/era_slice.lef $(SLICE_ABSTRACT)/era_slice_slow.lib $(SLICE_ABSTRACT)/era_slice_fast.lib $(SLICE_ABSTRACT)/era_slice_typical.lib
 
 # Checks of the placed slice
 SLICE_CHECKS = $(SLICE_BUILD)/checks

@@ -17,6 +17,38 @@ name = "shift"
 sdc = ["constraints/era_slice.sdc"]
 vars = { MODE = "shift" }
 
+# Port budgets, version 1
+# The lane interface gets 380 ps outside the block, the block's port buffer
+# and wire, and 30 ps of cover. The north interface is budgeted from the
+# farthest instance's channel wires. Both are to be rebudgeted once from flat
+# extracted timing of all four placements.
+[[timing.port]]
+name = "lane*"
+modes = ["func"]
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.460]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

@@ -41,7 +41,7 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "era_slice"
 lef = "build/slice/abstract/era_slice.lef"
 gds = "build/slice/final/era_slice.gds"
-lib = { slow = "build/slice/abstract/era_slice_slow.lib", fast = "build/slice/abstract/era_slice_fast.lib" }
+lib = { slow = "build/slice/abstract/era_slice_slow.lib", typical = "build/slice/abstract/era_slice_typical.lib", fast = "build/slice/abstract/era_slice_fast.lib" }
 
 [[crossing]]
 scheme = "synchroniser"

@@ -17,6 +17,7 @@ asap7_cells = $(foreach vt,$(ASAP7_VTS), \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 ASAP7_SLOW_CELL_LIBS = $(call asap7_cells,SS)
 ASAP7_FAST_CELL_LIBS = $(call asap7_cells,FF)
+ASAP7_TYPICAL_CELL_LIBS = $(call asap7_cells,TT)
 
 ASAP7_TECH_LEF = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef
 ASAP7_CELL_LEFS = $(foreach vt,$(ASAP7_VTS),$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(call asap7_tag,$(vt))_1x_220121a.lef)
