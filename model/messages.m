@@ -21,6 +21,7 @@ type
     none: boolean;
     context: context_t;
   end;
+
   pair_t: 0..PAIRS-1;
   priority_t: 0..1;
   index_t: 0..MAX_CELLS-1;
@@ -369,7 +370,7 @@ end;
 
 -- Link layer
 
-function mark_for(p: pair_t; watched: boolean): mark_t;
+function mark_for(watched: boolean): mark_t;
 begin
   if !watched then
     return 0;
@@ -394,7 +395,7 @@ ruleset p: pair_t; length: length_t; watched: boolean do
   ==>
   var mark: mark_t;
   begin
-    mark := mark_for(p, watched);
+    mark := mark_for(watched);
     if mark > 0 then
       watch[mark] := watch_live;
       watch_pair := p;

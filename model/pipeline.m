@@ -381,7 +381,6 @@ begin
   return op.row.pair = op.pair;
 end;
 
--- Take a free cell for the header under update and queue its write
 -- Find-first over the free-context list
 function take_context(): context_t;
 begin
@@ -393,6 +392,7 @@ begin
   error "no free context";
 end;
 
+-- Take a free cell for the header under update and queue its write
 procedure take_cell(b: cell_t; chained: boolean; var ctx: context_t);
 begin
   assert cell_free[b] & owner[b] = owner_free "allocated cell has an owner";
@@ -818,18 +818,6 @@ ruleset below: boolean; b: cell_t do
 end;
 
 -- Properties
-
-function cells_owned(ctx: context_t): cell_count_t;
-var count: cell_count_t;
-begin
-  count := 0;
-  for c: cell_t do
-    if owner[c] = owner_context & owning_context[c] = ctx then
-      count := count + 1;
-    end;
-  end;
-  return count;
-end;
 
 invariant "free list and owner agree"
   forall c: cell_t do cell_free[c] = (owner[c] = owner_free) end;
