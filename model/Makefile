@@ -11,7 +11,8 @@ BUILD ?= ../build/model
 PASS := messages pipeline
 FAIL := messages-no-capture pipeline-no-capture pipeline-early-descriptor \
 	pipeline-sweep-ignores-write-buffer pipeline-sweep-ignores-pipeline \
-	pipeline-trust-without-pair
+	pipeline-trust-without-pair pipeline-trust-without-allocated \
+	pipeline-sweep-without-reservation
 
 messages-no-capture.base := messages
 messages-no-capture.edit := s/^  CAPTURE_HEAD_LINK: 1;/  CAPTURE_HEAD_LINK: 0;/
@@ -36,6 +37,14 @@ pipeline-sweep-ignores-pipeline.error := chain cell not owned by its context
 pipeline-trust-without-pair.base := pipeline
 pipeline-trust-without-pair.edit := s/^  TRUST_CHECKS_PAIR: 1;/  TRUST_CHECKS_PAIR: 0;/
 pipeline-trust-without-pair.error := egress cell from another pair
+
+pipeline-trust-without-allocated.base := pipeline
+pipeline-trust-without-allocated.edit := s/^  TRUST_CHECKS_ALLOCATED: 1;/  TRUST_CHECKS_ALLOCATED: 0;/
+pipeline-trust-without-allocated.error := chain cell not owned by its context
+
+pipeline-sweep-without-reservation.base := pipeline
+pipeline-sweep-without-reservation.edit := s/^  SWEEP_RESERVES: 1;/  SWEEP_RESERVES: 0;/
+pipeline-sweep-without-reservation.error := descriptor queue overflow
 
 .PHONY: model clean
 .SECONDARY:

@@ -13,6 +13,8 @@ const
   SWEEP_CHECKS_PIPELINE: 1;
   SWEEP_CHECKS_WRITE_BUFFER: 1;
   TRUST_CHECKS_PAIR: 1;
+  TRUST_CHECKS_ALLOCATED: 1;
+  SWEEP_RESERVES: 1;
 
 type
   cell_t: scalarset(CELLS);
@@ -372,11 +374,16 @@ begin
   if op.map.none then
     return false;
   end;
-  if context_free[op.map.context] then
+  if TRUST_CHECKS_ALLOCATED = 1 & context_free[op.map.context] then
     return false;
   end;
   if TRUST_CHECKS_PAIR = 0 then
     return true;
+  end;
+
+  -- A row never written since reset is taken as garbage that does not match
+  if isundefined(op.row.pair) then
+    return false;
   end;
   return op.row.pair = op.pair;
 end;
@@ -593,8 +600,8 @@ begin
   -- Decide the sweep read in the previous cycle
   if sweep.valid then
     if sweep.allocated & !sweep_races()
-       & reservation < DESC_DEPTH - queue_count
-       & reservation < WALK_DEPTH - walk_count then
+       & (SWEEP_RESERVES = 0
+          | reservation < DESC_DEPTH - queue_count & reservation < WALK_DEPTH - walk_count) then
       cut(sweep.row, sweep.context, close_timed_out);
     end;
     undefine sweep;
