@@ -15,6 +15,15 @@ module era_tb;
   localparam int BLOCK_FIRST_CREDIT = 5;
   localparam int RESET_CYCLES = 16;
 
+  // One sweep pass at the default strobe interval, and room for strobes that wait on the event
+  // FIFO or for the context table
+  localparam int SWEEP_PASS_CYCLES = 255 * 32;
+  localparam int SWEEP_SLACK_CYCLES = 512;
+
+  // Cells the egress path holds while egress_ready is low: eight buffer entries, the skid register
+  // and the output register
+  localparam int EGRESS_HELD_CELLS = 10;
+
   // Clock
   realtime period_ns = 0.941176;
   realtime high_ns;
@@ -308,7 +317,7 @@ module era_tb;
       credit_wait[lane]++;
       return;
     end
-    if (item.kind == CELL_NO_CREDIT && credits[lane] != 0) begin
+    if ((item.kind == CELL_NO_CREDIT || item.uncredited) && credits[lane] != 0) begin
       era_log::error($sformatf("bench: lane %0d holds %0d credits for a cell meant to have none", lane, credits[lane]));
     end
     if (item.needs_credit()) begin
@@ -456,21 +465,21 @@ module era_tb;
     end
   endtask
 
-  // Send one-cell packets only while credits come, until they stop
-  task automatic fill_until_stall(int lane, int class_id, ref era_packet sent[$]);
+  // Send one-cell packets only while credits come, until they stop with a given number held back
+  task automatic fill_until_stall(int lane, int class_id, ref era_packet sent[$], input int keep = 0);
     longint limit = cycle + 20000;
     longint quiet = 0;
     int count = 0;
     era_packet p;
     while (quiet < 200 && cycle < limit) begin
       @(negedge clk);
-      if (credits[lane] > 0 && source[lane].idle() && current[lane] == null && pending[lane] == null) begin
+      if (credits[lane] > keep && source[lane].idle() && current[lane] == null && pending[lane] == null) begin
         p = make_packet(lane, count % 255, class_id, 1, 30);
         sent.push_back(p);
         source[lane].push_packet(p);
         count++;
         quiet = 0;
-      end else if (credits[lane] == 0 && source[lane].idle() && current[lane] == null && pending[lane] == null) begin
+      end else if (credits[lane] <= keep && source[lane].idle() && current[lane] == null && pending[lane] == null) begin
         quiet++;
       end
     end
@@ -874,6 +883,41 @@ module era_tb;
     end
     read_slice_state(0);
     read_touched_counters();
+
+    // Each watermark alone on every lane
+    $display("[%0d] trim: context watermark on every lane", cycle);
+    trim_every_lane(REG_CONTEXT_WATERMARK, 180);
+    $display("[%0d] trim: cell watermark on every lane", cycle);
+    trim_every_lane(REG_CELL_WATERMARK, 190);
+    read_all_slices();
+    read_touched_counters();
+  endtask
+
+  // Raise one watermark above any level on every slice: a new packet is trimmed at its header and an
+  // open one at its next cell
+  task automatic trim_every_lane(int address, int source_base);
+    era_packet open[LANES];
+    era_packet fresh[LANES];
+    set_all_slices(REG_CELL_WATERMARK, 0);
+    set_all_slices(REG_CONTEXT_WATERMARK, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      open[lane] = make_packet(lane, source_base + lane, 2, 4, 9);
+      source[lane].push_cells(open[lane], 0, 1);
+    end
+    wait_lanes();
+    cycles(50);
+    set_all_slices(address, 300);
+    for (int lane = 0; lane < LANES; lane++) begin
+      fresh[lane] = make_packet(lane, source_base + 4 + lane, 2, 3, 9);
+      source[lane].push_packet(fresh[lane], 4);
+      source[lane].push_cells(open[lane], 2, 3, 4);
+    end
+    wait_drain();
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_outcome(open[lane], OUTCOME_TRIMMED);
+      expect_outcome(fresh[lane], OUTCOME_TRIMMED);
+    end
+    set_all_slices(address, 0);
   endtask
 
   // Sweep time-outs, alone and racing arrivals
@@ -897,7 +941,15 @@ module era_tb;
       stale.push_back(p);
       source[1].push_cells(p, 0, 0);
     end
+
+    // Stale pairs on lanes 2 and 3 too, whose random traffic keeps off their class
     for (int lane = 2; lane < LANES; lane++) begin
+      for (int k = 0; k < 4; k++) begin
+        p = make_packet(lane, 200 + k, 5, 3, 12);
+        stale.push_back(p);
+        source[lane].push_cells(p, 0, 1);
+      end
+      source[lane].class_mask = 8'hDF;
       source[lane].gap_percent = 50;
     end
     $display("[%0d] sweep: waiting a whole sweep pass", cycle);
@@ -950,7 +1002,95 @@ module era_tb;
     $display("[%0d] sweep: %0d timed out so far", cycle, model.timed_out_packets);
     read_all_slices();
     read_touched_counters();
+    ready_mode = READY_HIGH;
+    sweep_deadline();
+    sweep_pace();
+    read_all_slices();
+    read_touched_counters();
     write_register(CFG_TARGET_TOP, TOP_REG_TICK_CYCLES, 256);
+  endtask
+
+  // With an age limit of 0, every open context has expired one tick after its first cell, so one
+  // whole sweep pass later each must be closed. A tick of 128 cycles makes 64 ticks longer than the
+  // pass, so a time-out taken as much as 64 ticks late shows.
+  task automatic sweep_deadline();
+    era_packet waiting[$];
+    era_packet p;
+    longint deadline = 0;
+    int tick = 128;
+    $display("[%0d] sweep: every expired context closed within one pass", cycle);
+    write_register(CFG_TARGET_TOP, TOP_REG_TICK_CYCLES, tick);
+    set_all_slices(REG_AGE_LIMIT, 0);
+    cycles(2 * tick);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 8; k++) begin
+        p = make_packet(lane, 160 + k, 3, 3, 17);
+        waiting.push_back(p);
+        source[lane].push_cells(p, 0, 1, 4);
+      end
+    end
+    wait_lanes();
+    foreach (waiting[k]) begin
+      if (waiting[k].first_cycle + 2 * tick + SWEEP_PASS_CYCLES + SWEEP_SLACK_CYCLES > deadline) begin
+        deadline = waiting[k].first_cycle + 2 * tick + SWEEP_PASS_CYCLES + SWEEP_SLACK_CYCLES;
+      end
+    end
+    while (cycle < deadline) begin
+      @(negedge clk);
+    end
+    foreach (waiting[k]) begin
+      source[waiting[k].lane].push_cells(waiting[k], 2, 2);
+    end
+    wait_drain();
+    foreach (waiting[k]) begin
+      expect_outcome(waiting[k], OUTCOME_TIMED_OUT);
+    end
+    write_register(CFG_TARGET_TOP, TOP_REG_TICK_CYCLES, 8);
+    set_all_slices(REG_AGE_LIMIT, 40);
+  endtask
+
+  // Strobes far apart check one context each, so few expired contexts close before the next one
+  task automatic sweep_pace();
+    era_packet waiting[$];
+    era_packet p;
+    int interval = 4000;
+    int closed [LANES];
+    longint start;
+    $display("[%0d] sweep: one context checked per strobe", cycle);
+    write_register(CFG_TARGET_TOP, TOP_REG_SWEEP_INTERVAL, interval);
+    set_all_slices(REG_AGE_LIMIT, 1);
+    start = cycle;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 40; k++) begin
+        p = make_packet(lane, 100 + k, 4, 2, 50);
+        waiting.push_back(p);
+        source[lane].push_cells(p, 0, 0);
+      end
+    end
+    wait_lanes();
+    cycles(1500);
+    foreach (waiting[k]) begin
+      source[waiting[k].lane].push_cells(waiting[k], 1, 1);
+    end
+    wait_lanes();
+    if (cycle - start >= interval) begin
+      era_log::error($sformatf("bench: pace check took %0d cycles, longer than the strobe interval", cycle - start));
+    end
+    wait_drain();
+    foreach (closed[lane]) begin
+      closed[lane] = 0;
+    end
+    foreach (waiting[k]) begin
+      closed[waiting[k].lane] += (waiting[k].outcome == OUTCOME_TIMED_OUT);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("[%0d] sweep: lane %0d closed %0d of 40 expired contexts in %0d cycles", cycle, lane,
+               closed[lane], cycle - start);
+      if (closed[lane] > 2) begin
+        era_log::error($sformatf("lane %0d timed out %0d contexts with at most two strobes", lane, closed[lane]));
+      end
+    end
+    write_register(CFG_TARGET_TOP, TOP_REG_SWEEP_INTERVAL, 32);
   endtask
 
   // Every queue full with egress held (R3, R4, R5, R10)
@@ -1130,6 +1270,24 @@ module era_tb;
     end
     read_all_slices();
 
+    // Every lane: a cell on the last credit cut by a header with none. Both cells are dropped and
+    // the cut cell's credit comes back, which the idle credit count after the drain shows.
+    $display("[%0d] malformed: cells cut by a header sent without a credit", cycle);
+    good.delete();
+    ready_mode = READY_LOW;
+    for (int lane = 0; lane < LANES; lane++) begin
+      fill_until_stall(lane, 6, good, 1);
+      source[lane].push_split(make_packet(lane, 240 + lane, 6, 1, 8), 1 + lane % 3, 0, 0);
+      wait_lane(lane);
+    end
+    cycles(50);
+    ready_mode = READY_HIGH;
+    wait_drain();
+    foreach (good[k]) begin
+      expect_outcome(good[k], OUTCOME_INTACT);
+    end
+    read_all_slices();
+
     // Words while in reset are ignored; a cell in the first cycle out of reset has no credit
     $display("[%0d] malformed: words during reset and a cell before the first credit", cycle);
     apply_reset(RESET_CYCLES, 1'b1);
@@ -1146,6 +1304,7 @@ module era_tb;
 
   // Buffer addresses wrap many times; counters are updated and read repeatedly (R1, R11)
   task automatic test_reuse();
+    era_packet held[$];
     for (int lane = 0; lane < LANES; lane++) begin
       source[lane].idle_percent = 20;
       source[lane].gap_percent = 10;
@@ -1170,10 +1329,37 @@ module era_tb;
     end
     read_touched_counters();
     read_all_slices();
+
+    // Every buffer address in use at once, with both watermarks off and egress held, so that each
+    // lane stalls on free cells alone
+    $display("[%0d] reuse: every buffer cell taken", cycle);
+    set_all_slices(REG_CELL_WATERMARK, 0);
+    set_all_slices(REG_CONTEXT_WATERMARK, 0);
+    ready_mode = READY_LOW;
+    for (int lane = 0; lane < LANES; lane++) begin
+      source[lane].idle_percent = 0;
+      source[lane].gap_percent = 0;
+      for (int k = 0; k < 5; k++) begin
+        held.push_back(make_packet(lane, 100 + k, 1, 60, 21));
+        source[lane].push_packet(held[$]);
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_stall(lane, 300);
+    end
+    ready_mode = READY_RANDOM;
+    wait_drain();
+    foreach (held[k]) begin
+      expect_outcome(held[k], OUTCOME_INTACT);
+    end
+    set_all_slices(REG_CELL_WATERMARK, 16);
+    set_all_slices(REG_CONTEXT_WATERMARK, 8);
+    read_all_slices();
   endtask
 
   // Configuration packets, responses and errors
   task automatic test_config();
+    era_packet lows[$];
     logic [31:0] result;
     era_packet a;
     era_packet b;
@@ -1286,6 +1472,24 @@ module era_tb;
       write_register(1, REG_CLASS_PRIORITY, 8'h01);
     end
     write_register(1, REG_CLASS_PRIORITY, 8'hF0);
+
+    // With egress held, the low packet after those that fill the egress path waits for a grant. A
+    // high packet queued meanwhile must be granted first.
+    $display("[%0d] config: a high packet overtakes a low one waiting for egress room", cycle);
+    ready_mode = READY_LOW;
+    for (int k = 0; k <= EGRESS_HELD_CELLS; k++) begin
+      lows.push_back(make_packet(1, 90 + k, 2, 1, 3));
+      source[1].push_packet(lows[$]);
+    end
+    wait_lane(1);
+    cycles(100);
+    b = make_packet(0, 82, 7, 1, 6);
+    source[0].push_packet(b);
+    wait_lane(0);
+    cycles(60);
+    ready_mode = READY_HIGH;
+    wait_drain();
+    expect_before(b, lows[EGRESS_HELD_CELLS]);
     read_all_slices();
   endtask
 

@@ -42,10 +42,12 @@ package era_traffic;
     int gap;
     logic [2:0] idle_after;
     int pair;
+    bit uncredited;
     logic [511:0] data;
 
     function new(cell_kind_t kind);
       this.kind = kind;
+      uncredited = 0;
       words = 4;
       gap = 0;
       idle_after = 0;
@@ -55,7 +57,7 @@ package era_traffic;
     endfunction
 
     function bit needs_credit();
-      return kind != CELL_STRAY && kind != CELL_NO_CREDIT;
+      return kind != CELL_STRAY && kind != CELL_NO_CREDIT && !uncredited;
     endfunction
   endclass
 
@@ -176,8 +178,9 @@ package era_traffic;
       queue.push_back(item);
     endfunction
 
-    // A cell cut short by the next header; the next cell is dropped with it
-    function void push_split(era_packet victim, int words, int gap = 0);
+    // A cell cut short by the next header; the next cell is dropped with it. The cutting header may
+    // come with no credit outstanding.
+    function void push_split(era_packet victim, int words, int gap = 0, bit cut_with_credit = 1);
       era_cell item = new(CELL_SPLIT);
       era_cell next;
       item.words = words;
@@ -187,6 +190,7 @@ package era_traffic;
       queue.push_back(item);
       next = packet_cell(victim, 0);
       next.kind = CELL_VICTIM;
+      next.uncredited = !cut_with_credit;
       queue.push_back(next);
     endfunction
 
