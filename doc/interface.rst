@@ -97,8 +97,9 @@ A slice hands each packet that it closes to the top as a 42-bit descriptor on
    * - [21:8]
      - length
      - Running length of the packet. For a trimmed or timed-out packet it is
-       the running length at the close, and the top takes the original length
-       from the stored header instead.
+       the running length stored at the close (64 for a packet trimmed at its
+       header), and the top takes the original length from the stored header
+       instead.
    * - [24:22]
      - class
      - Class of the packet.
@@ -107,8 +108,9 @@ A slice hands each packet that it closes to the top as a 42-bit descriptor on
      - Source of the packet.
    * - [38:33]
      - head bytes
-     - Valid bytes of the head cell (0 means 64). For a packet of more than one
-       cell this is always 0, because the head cell is not the last.
+     - Valid bytes of the head cell (0 means 64). It is 0 for every packet of
+       more than one cell and for every trimmed or timed-out packet, because
+       such a packet's head cell is never its last and always holds 64 bytes.
    * - [39]
      - single
      - The head cell is the packet's only cell.
@@ -224,8 +226,9 @@ Ports
 -----
 
 ``era_slice`` has one parameter, ``DESC_DEPTH``, the depth of each of its two
-descriptor queues (16 by default, 8 to 32 accepted). The number of scan chains,
-``SLICE_SCAN_CHAINS``, comes from the package ``era_pkg``. All inputs are
+descriptor queues (32 by default, 8 to 32 accepted). The block uses the
+default. The number of scan chains, ``SLICE_SCAN_CHAINS`` (26), comes from the
+package ``era_pkg``. All inputs are
 registered inside the slice on their first clock edge, and all outputs are
 driven by registers, so no handshake closes within one cycle across the slice
 boundary.
@@ -399,17 +402,30 @@ the words of a cell. ``lane_first`` is high on word 0 only.
 
 After reset the link layer holds no credit. Each cycle with ``lane_credit``
 high gives it one cell credit, and each word 0 that it sends spends one. The
-link layer must send word 0 of a cell only while it holds a credit. The slice
-never has more than ``CREDIT_MAX`` = 8 credits outstanding (given and not yet
-spent).
+link layer must send word 0 of a cell only while it holds a credit. A credit
+given in cycle y (``lane_credit`` high at the port) can be spent by a word 0 at
+the port in cycle y + 1 or later. A word 0 in cycle y itself does not see that
+credit, and counts as a cell without credit if no other credit is outstanding.
+The slice never has more than ``CREDIT_MAX`` = 8 credits outstanding (given and
+not yet spent).
 
-The slice returns a credit only while the credits outstanding plus the cells in
-flight are fewer than the free cells, fewer than the free entries of each
-descriptor queue, fewer than the free entries of its walk queue, and fewer than
-``CREDIT_MAX``. With the slice idle and nothing stored, it gives out all eight
-credits, one per cycle, and holds them until cells arrive. Once the link layer
-stops sending and the top has taken all packets, the credits outstanding return
-to eight.
+Let R be the credits outstanding plus the cells in flight. A cell is in flight
+from its word 0 until it commits (see `Cell timing`_) or is dropped as
+malformed. The slice returns a credit in a cycle only if all of these hold in
+the cycle before:
+
+* R < free cells,
+* R + 1 < free entries of the high descriptor queue, and likewise of the low
+  one,
+* R + 1 < free entries of the walk queue (``WALK_DEPTH`` = 10 entries),
+* R < ``CREDIT_MAX``.
+
+The entry of each queue that the rule keeps spare is the age sweep's (`Age
+sweep and time base`_). With the slice idle and nothing stored, it gives out
+one credit per cycle up to eight at the default ``DESC_DEPTH`` of 32 (seven at
+a depth of 8) and holds them until cells arrive. Once the link layer stops
+sending and the top has taken all packets, the credits outstanding return to
+that number.
 
 A slice sustains one word per cycle on its lane under any interleaving of
 sources, as long as the top takes its descriptors.
@@ -451,10 +467,11 @@ only while its context is allocated and the context holds the same pair, so the
 slice needs no clearing of its memories after reset. A cell with a valid map
 entry is said to have a *trusted context*.
 
-Complete cells are handled in the order they arrived on the lane. The rules
-below use the free cells and free contexts as they stand when the cell is
-decided. "Below a watermark" means that free cells are fewer than
-``cell_watermark`` or free contexts are fewer than ``context_watermark``.
+Complete cells are handled in the order they arrived on the lane, each in the
+cycle in which it is decided (cycle h + 3 in `Cell timing`_). The rules below
+use the free cells and free contexts as they stand in cycle h + 2. "Below a
+watermark" means that free cells are fewer than ``cell_watermark`` or free
+contexts are fewer than ``context_watermark``.
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +487,9 @@ decided. "Below a watermark" means that free cells are fewer than
        running length is 64 and the start time is ``sweep_time``.
    * - first, not last, below a watermark or with no free context
      - Trimmed at the header. The cell is stored and a descriptor with trimmed
-       set, single clear and length 64 is sent at once. No context is taken,
+       set, single clear, length 64 and head bytes 0 is sent at once. A first
+       cell that finds no free context is trimmed even when no watermark is
+       crossed. No context is taken,
        and the pair's map slot is set to "no context" (8'hFF), so the later
        cells of the packet are orphans.
    * - later cell, trusted context, not below a watermark
@@ -478,11 +497,12 @@ decided. "Below a watermark" means that free cells are fewer than
        by ``bytes`` on the last cell. On the last cell the context is closed
        and its descriptor sent.
    * - later cell, trusted context, below a watermark
-     - The packet is trimmed. This cell is dropped without being counted. The
-       head cell is kept, the rest of the stored chain is freed by the walk,
-       the context is freed, and a descriptor with trimmed set is sent, whose
-       length is the running length before this cell. Later cells of the
-       packet are orphans.
+     - The packet is trimmed. This cell is dropped without being counted,
+       even when it is the packet's last cell. The head cell is kept, the
+       rest of the stored chain is freed by the walk, the context is freed,
+       and a descriptor is sent with trimmed set, single clear, head bytes 0
+       and the running length before this cell. Later cells of the packet
+       are orphans.
    * - later cell, no trusted context
      - Orphan. Dropped and counted in ``orphan_cells``.
    * - first cell while the pair's packet is open
@@ -496,12 +516,54 @@ Setting ``cell_watermark`` to 0 turns off trimming on free cells. A packet that
 fills the buffer then holds the lane without credits until the sweep times it
 out.
 
+Cell timing
+-----------
+
+Let h be the cycle in which word 3 of a cell is in the slice's input register,
+one cycle after it was at the lane port. Only a complete cell enters the
+context pipeline, so a cell dropped as malformed leaves no trace in the map or
+the context table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cycle
+     - Step
+   * - h
+     - Buffer address taken from the free-cell list. The cell moves to the
+       write buffer.
+   * - h + 1
+     - Context map row read.
+   * - h + 2
+     - Context row read. Levels compared with the watermarks.
+   * - h + 3
+     - Decision (the cell is *decided*).
+   * - h + 4
+     - Map row and context row written. Free lists updated. Orphans and
+       discarded packets counted.
+   * - first slot 0 in h + 1 to h + 4
+     - Cell written into the four banks.
+   * - first slot 0 in h + 4 to h + 7
+     - Commit: link entry of the old tail written, descriptor pushed, walk
+       queued, reservation released.
+
+The next cell can complete in cycle h + 4 at the earliest, so its reads in
+h + 5 and h + 6 see these writes. Because the commit follows the bank write, a
+descriptor never leaves before its cells and link entries are stored.
+
 Descriptors and descriptor credits
 ----------------------------------
 
 The slice keeps two descriptor queues of ``DESC_DEPTH`` entries. The class of a
 packet selects the queue through ``class_priority``, read at the close. At most
-one descriptor leaves per cycle, with ``desc_high`` naming its queue.
+one descriptor leaves per cycle, with ``desc_high`` naming its queue, and a
+high descriptor that can leave goes before a low one.
+
+A descriptor pushed at a commit in cycle k is at the port in cycle k + 3 when
+its queue is otherwise empty and a credit of its priority is held. For a cell
+that closes a packet this is 8 to 11 cycles after word 3 was at the lane port,
+depending on the slot.
 
 After reset the slice holds ``DESC_CREDITS_TOP`` = 2 credits for each priority.
 It spends one per descriptor of that priority and sends a descriptor only while
@@ -510,10 +572,10 @@ it holds a credit of its priority. Each cycle with ``desc_credit_high`` (or
 credits than it has received descriptors, because the slice does not check
 this.
 
-Descriptors of one priority leave in the order their packets closed. The order
-between the two priorities is free. A descriptor leaves only after the cells
-that it names and the link entries of its chain have been written. The top may
-request its cells as soon as it has the descriptor.
+Descriptors of one priority leave in the order their packets closed. A
+descriptor leaves only after the cells that it names and the link entries of
+its chain have been written. The top may request its cells as soon as it has
+the descriptor.
 
 Read requests and cell timing
 -----------------------------
@@ -539,7 +601,8 @@ requests of two packets must not interleave.
      - ``cell_valid``, ``cell_data`` and ``cell_last`` at the slice port.
 
 The top must assert ``rd_valid`` only in a cycle c for which the slot of cycle
-c + 1 is not 0, and the slice does not check this. A cell is freed as it is
+c + 1 is not 0, and the slice does not check this. If it does, the slot's
+write goes ahead and the returned cell is unspecified. A cell is freed as it is
 read, and its address can be taken by a new cell from the next slot 0 on. The
 slice does not check that a request names a stored cell or that a packet is
 read with the right number of requests.
@@ -614,29 +677,63 @@ Age sweep and time base
 -----------------------
 
 ``sweep_time`` is a 12-bit tick count from the top, wrapping at 4096. A context
-records ``sweep_time`` when its packet's first cell is handled. Each cycle with
-``sweep_strobe`` high checks one context, in the order 0, 1, and so on to 254,
-then 0 again, starting from 0 after reset. A strobe on a context that is not
-allocated does nothing. An allocated context whose age, (``sweep_time`` -
-start) mod 4096, is larger than ``age_limit`` is closed like a trim, with
-timed_out set instead of trimmed. The head cell is kept and the rest of its
-chain is freed by the walk.
+records as its start time the ``sweep_time`` that was at the port in cycle
+h + 2 of its packet's first cell. Each cycle with ``sweep_strobe`` high checks
+one context, in the order 0, 1, and so on to 254, then 0 again, starting from 0
+after reset. An allocated context whose age, (time - start) mod 4096, is larger
+than ``age_limit`` is closed like a trim, with timed_out set instead of
+trimmed. The head cell is kept and the rest of its chain is freed by the walk.
+The descriptor carries the stored running length, single clear and head bytes
+0.
 
-A check of an allocated context waits until each descriptor queue and the walk
-queue have one free entry beyond those reserved for credits outstanding and
-cells in flight. A strobe that arrives while a check still waits is merged into
-it. Strobes must be at least 32 cycles apart. Because the age wraps, one pass
-(255 strobes) must take fewer than 4096 - ``age_limit`` ticks, or an old
-context can look young.
+A check runs as follows, for a strobe at the port in cycle s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cycle
+     - Step
+   * - s + 2
+     - The check starts. A context that is not allocated is skipped in this
+       cycle, and the check ends.
+   * - x, the first cycle from s + 2 on that meets the conditions below
+     - Context row read.
+   * - x + 1
+     - Age compared, with time = ``sweep_time`` as it was at the port in
+       cycle x - 2.
+   * - x + 2
+     - Close, unless abandoned (below). Descriptor pushed and walk queued.
+   * - x + 5
+     - Earliest cycle of the descriptor at the port.
+
+The row is read in a cycle x in which no cell reads or writes the context
+table (no cell in its cycle h + 2 or h + 4), the slot of x is not 2 (so that
+the close never falls in slot 0), and R (`Lane protocol and credits`_) is
+smaller than the free entries of each descriptor queue and of the walk queue.
+Only one check runs at a time, and it takes the entry of each queue that the
+credit rule keeps spare. A strobe that arrives while a check is pending is
+merged into it. Strobes must be at least 32 cycles apart.
+
+A close races a cell of the same context when that cell is decided but not
+yet committed (from its cycle h + 3 to its commit) in cycle x + 1 or x + 2.
+The close is then abandoned, and the context is checked again on the next
+pass. A cell of the context that is decided after the close (from x + 3 on)
+finds no trusted context, so a later cell becomes an orphan and a first cell
+starts a new packet. As a result, a context that receives a cell in every
+check's window may never be timed out.
+
+Because the age wraps, one pass (255 strobes) must take fewer than 4096 -
+``age_limit`` ticks, or an old context can look young.
 
 Scan
 ----
 
 In the functional mode ``scan_en`` must be 0. With ``scan_en`` at 1 (shift
 mode, ``clk`` at 100 MHz) the flip-flops of the slice shift from ``scan_in[k]``
-to ``scan_out[k]`` along chain k. A chain holds at most 250 flip-flops. You
-must reset the slice after shifting, because its functional state is then
-arbitrary.
+to ``scan_out[k]`` along chain k. A chain holds at most 250 flip-flops (at
+most 233 in the current layout, run slice_place_2). You must reset the slice
+after shifting, because its functional state is then arbitrary.
 
 Reset of the slice
 ------------------
@@ -685,9 +782,9 @@ Assembled block (era_top)
 Ports
 -----
 
-``era_top`` has the parameter ``DESC_DEPTH``, passed to all four slices (16 by
-default). The lane ports connect straight to the lane ports of ``u_slice0`` to
-``u_slice3``, with no register in the top.
+``era_top`` has no parameter, and its four slices keep their own default
+``DESC_DEPTH`` of 32. The lane ports connect straight to the lane ports of
+``u_slice0`` to ``u_slice3``, with no register in the top.
 
 .. list-table::
    :header-rows: 1
@@ -800,21 +897,62 @@ low between any two words. ``egress_first`` marks a packet's first cell and
      - 1
      - 16
 
-Configuration packets are not sent on egress. Their response takes the packet's
-place in the egress order (`Configuration packets`_).
+``egress_bytes`` is 0 on every word without ``egress_last``. Configuration
+packets are not sent on egress. Their response takes the packet's place in the
+egress order (`Configuration packets`_).
 
 Packets of one slice and one priority leave in the order that the slice closed
-them, so packets of one pair keep their order. The order between packets of
-different slices is free. At every grant the top takes the high queue if it
-holds a packet, and it never interrupts a packet. Because a grant comes several
-cycles before its first word, check priority only while both queues stay
-occupied.
+them, so packets of one pair keep their order. The order between slices, and
+between the two priorities of one slice, is free within the scheduling rules
+below. A packet is never interrupted.
 
 While ``egress_ready`` is high and packets are queued, egress sustains at least
-three cells every four cycles. The top requests a cell from a slice only when
-its egress buffer has room for it, counting the cells already in flight, so
+three cells every four cycles, and one cell per cycle when consecutive packets
+come from different slices. The top requests a cell from a slice only when its
+egress buffer has room for it, counting the cells already in flight, so
 ``egress_ready`` may stay low for any number of cycles without loss. The words
 in flight then wait in the egress buffer, and no word is dropped or repeated.
+
+Egress scheduling and latency
+-----------------------------
+
+The top grants at most one cell request per cycle in the whole block. A grant
+in cycle g puts ``rd_valid`` at the slice port in cycle g + 1 and the cell at
+the slice's ``cell_`` port in g + 4, and the word is at the egress port in
+g + 7 when the egress buffer is empty and ``egress_ready`` is high. With the
+top otherwise idle, a descriptor at a slice's port in cycle d has its credit
+returned in d + 2, its first cell granted in d + 4 or d + 5, and its first word
+at the egress port in d + 11 or d + 12.
+
+A slice is *blocked* in a cycle g in which a read granted in g would fall in
+its slot 0 (the slot of g + 2 is 0). The egress buffer gives eight credits, one
+taken by each granted cell and by each configuration packet, and each returned
+when an entry moves towards the output register. The scheduler holds at most
+two packets from the top's queues, an *active* and a *waiting* one, and grants
+by these rules.
+
+1. It takes at most one queue head per cycle, the high queue's first. When the
+   active place is free, the waiting packet is low and the high queue holds a
+   packet, that high packet becomes active and the low one keeps waiting.
+2. Once a packet's first cell is granted, the packet becomes the active one,
+   and its later cells are granted one per cycle in which its slice is not
+   blocked and a credit is held, before any cell of another packet. The later
+   cells of a configuration packet need no credit.
+3. A first cell is granted only while a credit is held and no configuration
+   response is pending.
+4. Before either has started, the waiting packet goes first if it is high and
+   the active one is low. Otherwise the active packet goes first.
+5. In a cycle in which the packet that goes first is blocked, the other one
+   may start in its place if its own slice is not blocked and it has the same
+   or a higher priority.
+6. The exception to strict priority: in a cycle in which a high packet that
+   goes first is blocked, a low packet may start in its place if it is read
+   with one request (one-cell, trimmed or timed out), is not a configuration
+   packet, and at least two credits are held. The high packet still starts in
+   exactly the cycle in which it would have started otherwise.
+
+A blocked packet and an unblocked one always come from different slices, so
+rules 5 and 6 never reorder the packets of one slice.
 
 Egress header rewrite
 ---------------------
@@ -852,9 +990,30 @@ A configuration packet travels like any other packet. Its slice queues it by
 rules, with its trims and timeouts counted in row 255. When the top serves it,
 the top reads all its cells and sends none of them. It executes the command of
 the head cell, which a served configuration packet always keeps, and puts the
-response on egress in the packet's place. A write to a slice register takes
-effect before the response is sent, and a write to ``tick_cycles`` takes effect
-from the next tick.
+response on egress in the packet's place.
+
+The packet takes one egress buffer credit, for its response, at its first
+cell. Its later cells are still read and dropped, and no other packet starts
+until the response is written into the egress buffer. The table gives the
+cycles from the grant of the first cell to the response word at the egress
+port, with the egress buffer empty and ``egress_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Command
+     - Cycles
+   * - Top register, refused command, counter write
+     - 9
+   * - Slice register
+     - 13
+   * - Counter read, event FIFO empty
+     - 12 or 13, plus 2 for each event queued ahead of it
+
+A write to a slice register takes effect before the response is sent. Writes
+to ``tick_cycles`` and ``sweep_interval`` take effect from the next tick or
+strobe.
 
 Top registers
 -------------
@@ -905,21 +1064,26 @@ Counter array
 
 The counter array (target 5) holds 256 rows, one per source, of eight 32-bit
 columns. Column {s, kind} of row x counts the descriptors of source x from
-slice s that had trimmed set (kind 0) or timed_out set (kind 1). The counters
-wrap and are read-only. A row reads 0 until its first event after reset.
-One-cell packets are not trimmed and do not count.
+slice s that had trimmed set (kind 0) or timed_out set (kind 1). A descriptor
+with both set counts as a timeout. The counters wrap and are read-only. A row
+reads 0 until its first event after reset. One-cell packets are not trimmed
+and do not count.
 
-Counter events pass through an event FIFO of 16 entries. Descriptor intake
-stops only while that FIFO is full, and the sweep strobes pause while it holds
-more than eight entries. No event is lost.
+Counter events pass through a hold register and an event FIFO of 16 entries,
+and the array makes one update every two cycles. At most one event enters per
+cycle, so a low descriptor that carries an event waits one cycle while a high
+one with an event is taken. Descriptor intake stops only while the FIFO is
+full, and the sweep strobes pause while it holds more than eight entries. No
+event is lost.
 
 Time base and sweep
 -------------------
 
 ``sweep_time`` is 0 after reset and counts up by one every ``tick_cycles``
-cycles, wrapping at 4096. The top strobes each slice once every
-``sweep_interval`` cycles, unless the event FIFO holds more than eight entries.
-Whether the four slices are strobed in the same cycle is free.
+cycles, wrapping at 4096. The top strobes all four slices in the same cycle,
+first 32 cycles after the first cycle out of reset and then once every
+``sweep_interval`` cycles. A strobe that falls due while the event FIFO holds
+more than eight entries waits until it holds eight or fewer.
 
 Reset of the block
 ------------------
@@ -939,6 +1103,12 @@ sampled one cycle later. ``rst_n`` must stay low for at least four cycles. The
 whole block is in reset from cycle e + ``BLOCK_RESET_LATENCY`` to cycle
 f + ``BLOCK_RESET_LATENCY`` - 1, and the rules of `Reset of the slice`_ apply with
 a = e + ``BLOCK_RESET_LATENCY`` - 1 and r = f + ``BLOCK_RESET_LATENCY`` - 1.
+
+``BLOCK_RESET_LATENCY`` is 4: the two synchronizer flip-flops, one pipeline
+flip-flop for each slice and the slice's own register. The top logic has two
+flip-flops after the synchronizer, so it leaves reset in the same cycle as the
+slices. ``frame`` is 0 in cycle f + 4, and ``BLOCK_FIRST_CREDIT`` is 5, so the
+first lane credit can come in cycle f + 5.
 
 .. list-table::
    :header-rows: 1
@@ -970,12 +1140,12 @@ Scan of the block
 -----------------
 
 The block has ``BLOCK_SCAN_CHAINS`` = ``TOP_SCAN_CHAINS`` + 4
-``SLICE_SCAN_CHAINS`` chains. Bits 0 to ``TOP_SCAN_CHAINS`` - 1 of ``scan_in``
-and ``scan_out`` are the top's own chains. Bit ``TOP_SCAN_CHAINS`` + N
-``SLICE_SCAN_CHAINS`` + k is chain k of ``u_sliceN``. No chain leaves a slice
-or the top, and none holds more than 250 flip-flops. Shift mode, the functional
-value of ``scan_en`` and the need for a reset after shifting are as in the
-slice.
+``SLICE_SCAN_CHAINS`` = 40 + 4 x 26 = 144 chains. Bits 0 to 39 of ``scan_in``
+and ``scan_out`` are the top's own chains, and bit 40 + 26 N + k is chain k of
+``u_sliceN``. No chain leaves a slice or the top, and none holds more than 250
+flip-flops (the top's chains hold at most 209, run top_place_routed_views).
+Shift mode, the functional value of ``scan_en`` and the need for a reset after
+shifting are as in the slice.
 
 Where requests meet
 ===================
@@ -991,16 +1161,22 @@ order.
    * - Requests
      - Outcome
    * - Two cells of one context in the context pipeline
-     - A slice takes a cell every four cycles at most, and a cell's context
-       update is written back before the next cell reads it. Each cell sees
-       the update of the cell before it.
+     - A slice completes a cell every four cycles at most, and a cell's map
+       and context rows are written in its cycle h + 4, before the next cell
+       reads them in its h + 1 and h + 2. Each cell sees the update of the
+       cell before it.
    * - A sweep close and a cell of the same context
-     - One of them wins. If the cell was decided (its cycle h + 3) at or
-       before the sweep's decision and has not yet committed, the close is
-       abandoned and the context is checked again on the next pass. Otherwise the context is closed as timed out
-       and the cell finds no trusted context (an orphan, or a new packet if it
-       is a first cell). A cell is never linked into a chain that has been
+     - If the cell is between its decision and its commit in cycle x + 1 or
+       x + 2 of the check (`Age sweep and time base`_), the close is
+       abandoned and the context is checked again on the next pass.
+       Otherwise the context is closed as timed out, and a cell decided after
+       the close finds no trusted context (an orphan, or a new packet if it is
+       a first cell). A cell is never linked into a chain that has been
        closed.
+   * - A sweep close and a cell still in the write buffer
+     - The cell commits only after its bank write, and the close is
+       abandoned while the cell is between decision and commit, so the walk of
+       a closed chain never meets a cell that is not yet stored.
    * - Cells of up to eight pairs that share a map row
      - The row is read and written back whole, and the next cell reads it only
        after the write. All slot updates are kept, whatever the order of the
@@ -1010,7 +1186,8 @@ order.
        (`Packets and contexts`_).
    * - The write slot and the read slots of a slice
      - They never share a cycle. A read request whose read would fall in
-       slot 0 is a protocol error of the top.
+       slot 0 is a protocol error of the top: the write is made and the
+       returned cell is unspecified. The top never sends one.
    * - A cell freed by a read and the next cell written to that address
      - The read data has left the memory before the address can be reused at
        the next slot 0. The returned cell is the old one.
@@ -1018,44 +1195,57 @@ order.
      - The walk reads only entries of closed chains, and a closed chain's
        entries are all written before its walk reads them. A link write goes
        only to the tail of an open packet.
-   * - The top reads and reuses the head of a trimmed packet before the walk
-       has read the head's link entry
-     - The walk starts from the head's successor, which the context keeps, and
-       never reads the head's link entry. It frees exactly the payload cells
-       whatever the order.
+   * - The top reads and reuses the head of a trimmed or timed-out packet
+       before the walk has run
+     - The walk starts from the head's successor, which the context row
+       keeps, and never reads the head's link entry. It frees exactly the
+       payload cells whatever the order.
    * - The top's read requests and the walk
      - Requests take the read slot. The walk uses read slots with no request.
    * - Walks of several closed chains
-     - They wait in the walk queue and run one after the other. Their order is
-       free.
+     - They wait in the walk queue and run one after the other, in the order
+       of their closes.
    * - A descriptor and a credit of the same priority in one cycle
      - Both count, and the slice's credit count stays the same.
-   * - A sweep close and a lane credit in the same cycle
-     - Both are decided together against the same free queue entries, so a
+   * - A sweep check and a lane credit
+     - A credit is returned only while one entry of each descriptor queue and
+       of the walk queue stays spare, and only one check runs at a time, so a
        close never takes an entry that a credited cell may need.
+   * - A commit and a sweep close in one cycle
+     - Cannot happen. Commits push in slot 0 and closes never fall in slot 0,
+       so each queue takes at most one push per cycle.
    * - Descriptors from four slices in one cycle
-     - All are taken into the top's staging (two per slice and priority) and
-       enter the top's queues in round-robin order among the slices. The order
-       between slices is free. The order within one slice and priority is
-       kept.
-   * - Two counter events of one source in consecutive cycles
-     - Both are counted. The second update sees the first through a bypass.
-   * - A configuration read of a counter and events of that counter
-     - The order is free for events still in the event FIFO when the read is
-       made. With the lanes idle and the FIFO empty (status [20:16] = 0) the
-       read is exact.
+     - All are taken into the top's staging (two entries per slice and
+       priority). Each of the top's queues takes one per cycle, in
+       round-robin order among the slices starting after its last winner, and
+       the credit returns in the next cycle. The order between slices is
+       free. The order within one slice and priority is kept.
+   * - Two counter events of one row in consecutive updates
+     - Both are counted. The second update takes the first one's sum through a
+       bypass.
+   * - A configuration read of a counter and counter events
+     - Events go first. The read takes an array cycle when the event FIFO is
+       empty, and it includes every event issued before it, even one still
+       being written back. Events still in the FIFO when the read is made are
+       not included. With the lanes idle and the FIFO empty (status [20:16] =
+       0) the read is exact.
    * - A slice register read and a count in the same cycle
      - The order is free for an event in cycle c or c + 1 of a read with
        ``cfg_valid`` in cycle c. Events up to cycle c - 1 are included and
        events from cycle c + 2 on are not.
-   * - A register write and cells in the pipeline
-     - A cell decided from cycle c + 2 on sees the new value. A configuration
-       packet's write takes effect at a point between its grant and its
-       response, and its order against other traffic is free.
+   * - A slice register write and cells in the pipeline
+     - A write with ``cfg_valid`` in cycle c changes the register from cycle
+       c + 2. A close decided from c + 2 on uses the new ``class_priority``,
+       a cell decided from c + 3 on uses the new watermarks (the levels are
+       compared a cycle before the decision), and a sweep check whose row is
+       read from c + 3 on uses the new ``age_limit``. A configuration packet's
+       write takes effect between its grant and its response, and its order
+       against other traffic is free.
    * - ``egress_ready`` low with cells in flight
-     - The cells in flight wait in the egress buffer and no more are requested
-       while it has no room. ``egress_valid`` stays high with the word
-       unchanged. Nothing is lost or repeated.
+     - No cell is requested without an egress buffer credit. The cells in
+       flight land in the buffer, the skid register takes one more, and
+       ``egress_valid`` stays high with the word unchanged. Nothing is lost or
+       repeated.
    * - A first cell while its pair's packet is open
      - The open packet is discarded and counted, and the new one proceeds
        (`Packets and contexts`_).
@@ -1063,12 +1253,8 @@ order.
      - It is lost, with all other packets inside the block
        (`Reset of the slice`_, `Reset of the block`_).
 
-Quantities to be confirmed
-==========================
-
-These counts are fixed by the RTL and the first synthesis, and will be filled
-in from them. Until then a testbench should keep them as parameters rather than
-literals.
+Quantities
+==========
 
 .. list-table::
    :header-rows: 1
@@ -1081,21 +1267,36 @@ literals.
      - 1
      - Registers on ``rst_n`` inside a slice.
    * - SLICE_FIRST_CREDIT
-     - to be confirmed
+     - 2
      - Cycles from rst_n first high at the slice port to the first cycle in
        which ``lane_credit`` can be high.
    * - BLOCK_RESET_LATENCY
-     - to be confirmed
+     - 4
      - Cycles from the first edge that samples ``rst_n`` low (or high) to the
        first cycle with the whole block in reset (or out of it). It counts the
        synchronizer, the reset pipeline and the slice's own register.
    * - BLOCK_FIRST_CREDIT
-     - to be confirmed
+     - 5
      - Cycles from the first edge that samples ``rst_n`` high to the first
        cycle in which ``laneN_credit`` can be high.
+   * - CREDIT_MAX
+     - 8
+     - Lane credits outstanding at most.
+   * - DESC_CREDITS_TOP
+     - 2
+     - Descriptor credits per priority after reset.
+   * - WALK_DEPTH
+     - 10
+     - Entries of a slice's walk queue (``CREDIT_MAX`` + 2).
+   * - DESC_DEPTH
+     - 32
+     - Entries of each descriptor queue of a slice.
    * - SLICE_SCAN_CHAINS
-     - to be confirmed (20)
-     - Scan chains per slice, from the first synthesis.
+     - 26
+     - Scan chains per slice.
    * - TOP_SCAN_CHAINS
-     - to be confirmed (32)
-     - Scan chains of the top, from the first synthesis.
+     - 40
+     - Scan chains of the top.
+   * - BLOCK_SCAN_CHAINS
+     - 144
+     - Scan chains of the block.
