@@ -9,8 +9,9 @@ Gb/s, each delivering one 128-bit word per cycle, rebuilds packets from their
 packets to the egress traffic manager in 512-bit words. The block is built in
 ASAP7 at 1.0625 GHz (period 941.176 ps) as four identical hardened reassembly
 slices (``era_slice``, instances ``u_slice0`` to ``u_slice3``) and a top level
-(``era_top``) with the shared logic and SRAMs. It holds about 102,000 cells and
-31 SRAM macros.
+(``era_top``) with the shared logic and SRAMs. It holds 31 SRAM macros and, as
+laid out so far, about 129,000 cells: 25,186 in each routed slice (run
+slice_route_2) and 28,310 in the placed top (run top_place_routed_views).
 
 The ports, formats, register maps and protocols are given in *Chamomile-ERA
 interface*. This document describes how the block works, how it is floorplanned
@@ -110,7 +111,8 @@ Units
        read slots without a request.
    * - slice_desc_queue (two)
      - High and low descriptor queues in flip-flops, ``DESC_DEPTH`` entries
-       each.
+       each, shifting toward a fixed head entry. A staging register between
+       the queues and the port register picks the high queue first.
    * - slice_sweep
      - Age check of one context per sweep strobe.
    * - slice_config
@@ -138,15 +140,49 @@ Each slice holds seven macros.
        class. 8'hFF means no context.
    * - Context table
      - fakeram_256x64
-     - One row per context: head, tail, second cell, running length, start
-       time and pair.
+     - One row per context (below).
    * - Cell links
      - fakeram7_256x34
      - One entry per cell: the next cell, its valid bytes and its last flag.
 
+A context row holds these fields (``context_entry_t`` in ``era_pkg``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Field
+     - Bits
+     - Content
+   * - head
+     - 8
+     - Buffer address of the packet's first cell.
+   * - tail
+     - 8
+     - Buffer address of the last cell stored.
+   * - second
+     - 8
+     - The head's successor, or the head itself while the packet has one
+       cell.
+   * - length
+     - 14
+     - Running length.
+   * - start
+     - 12
+     - ``sweep_time`` at the first cell.
+   * - pair
+     - 11
+     - {source, class} of the packet.
+   * - spare
+     - 3
+     - Written as 0.
+
+The row needs no head bytes, because the head cell of a packet that has a
+context is never its last and always holds 64 bytes. A one-cell packet takes no
+context, and its head bytes travel in the descriptor.
+
 A link entry is written once, in the slot 0 that commits its successor, at the
-address of the context's old tail. The head cell's bytes travel in the
-descriptor. A packet's original length stays in the header of its stored first
+address of the context's old tail. A packet's original length stays in the header of its stored first
 cell, where the top reads it for a trimmed or timed-out packet. The kit's
 behavioural SRAM models OR new data into the old word. The project's models of
 all five macro types replace the word instead.
@@ -179,8 +215,12 @@ buffer, which writes it at the next slot 0. A new cell can start in any cycle.
 
 The context pipeline starts only when a cell is complete, because a cell that
 is cut short by a new word 0 is dropped and must leave no trace in the context
-table. Malformed input is handled by a small state machine with the states
-idle, receiving and discarding.
+table. Malformed cells therefore never enter the pipeline. Malformed input is
+handled by a small state machine with the states idle, receiving and
+discarding, and is counted as given in *Chamomile-ERA interface*, section
+"Malformed input". A header counts as having a credit only from the cycle
+after the link layer saw that credit, so a header in the first cycle after
+reset is dropped as a cell without credit.
 
 Context pipeline
 ----------------
@@ -213,11 +253,28 @@ cycle h + 4, and no bypass is needed.
      - Commit: link entry of the old tail written, descriptor pushed, walk
        queued, reservation released.
 
+The commit waits for slot 0 so that a descriptor never leaves before its cell
+and its link entry are stored. The cell is written in the same or an earlier
+slot 0, because the write buffer is filled at h.
+
 The map is a single-port SRAM without a write mask, so the pipeline reads the
 whole row at h + 1 and writes the whole row at h + 4. Eight pairs share a row,
 and because no two cells of a slice are in these cycles at once, all slot
 updates are kept. At one cell every four cycles the table is used in cycles
 h + 2 and h + 4, and the sweep has the other two cycles of each cell.
+
+The trust check at h + 3 takes the pair from the table read at h + 2 and the
+allocation of the mapped context from the free-context list, sampled at h + 2
+as the group of 16 that holds it. A context that the sweep closed in cycle
+h + 2 is not yet visible in that sample, so the check also compares the
+context with the sweep's last close. The running length is added at h + 4,
+off the table's read path.
+
+The class slot of the new map row is replaced through constant selects in a
+loop over the eight slots. A variable part-select on the left of the
+assignment was read differently by synthesis and by the simulator. The
+netlist kept only slot 0 of every row, and the testbench's workload run on the
+synthesized netlist failed.
 
 The decision at h + 3 takes one of these paths.
 
@@ -257,51 +314,92 @@ still sees the packet's header and original length. The payload already stored
 is freed at once by the walk, and later payload cells become orphans. A new
 packet trimmed at its header writes "no context" into its pair's map slot, so
 that its payload cannot join a stale open context of the same pair. A one-cell
-packet loses nothing and is never trimmed or counted as trimmed.
+packet loses nothing and is never trimmed or counted as trimmed. A first cell
+that finds no free context is trimmed at its header whatever the watermarks.
 
-The context row keeps the address of the packet's second cell. The walk of a
-trimmed or timed-out packet starts there and does not need the head's link
-entry. This matters because the top can read the head cell, free it, and see
-its address reused before the walk has run.
+The cell that triggers a trim is dropped, even when it is the packet's last
+cell. The descriptor carries the stored running length (64 for a trim at the
+header), trimmed set, single clear and head bytes 0.
+
+The context row keeps the head's successor. The walk of a trimmed or timed-out
+packet starts there and never reads the head's link entry. This matters
+because the top can read the head cell, free it and see its address reused
+before the walk has run, and the walk would then follow the new cell's link.
 
 Walk
 ----
 
-A walk queue of eight entries holds the chains to free, each as its first and
-last cell. The reader frees one cell of the oldest walk in each read slot that
-carries no request from the top, reading that cell's link entry to find the
-next. Each read or walked cell is freed one cycle after its read.
+The walk queue holds the chains to free, each as its first and last cell. It
+has ``WALK_DEPTH`` = ``CREDIT_MAX`` + 2 = 10 entries, one for each cell that the
+credit rule can have in flight, one to spare and one for the sweep. A trim or
+time-out queues the chain from the stored successor to the tail, and nothing
+when the head is the only cell stored. A discard queues the whole chain from
+the head. The reader frees one cell of the oldest walk in a read slot that
+carries no request from the top and reads that cell's link entry to find the
+next, so a walk frees at most one cell every two cycles. Each read or walked
+cell is freed one cycle after its read.
 
 Age sweep
 ---------
 
-The top sends each slice a sweep strobe at most every 32 cycles and a 12-bit
+The top sends all slices a sweep strobe at most every 32 cycles and a 12-bit
 time base. The slice records the time base in a context when its packet starts.
-On a strobe, the sweep takes the next context number (0 to 254 in turn). A free
-context is skipped at once. For an allocated one, the sweep waits for a cycle
-in which the table is free, a descriptor slot and a walk entry are spare beyond
-the reservations, and the close would not fall in slot 0. It reads the row,
-compares the age, (time - start) mod 4096, with ``age_limit`` in the next
-cycle, and closes the context in the cycle after that like a trim, with the
-timed-out flag. A close is abandoned when a cell of the same context lies
-between its decision (h + 3) and its commit, and the context is checked again
-when the pointer comes round. A cell that follows a close finds the context
-free and takes the orphan path.
+On a strobe, the sweep takes the next context number (0 to 254 in turn) and
+starts its check two cycles later. A free context is skipped in one cycle. For
+an allocated one, the sweep waits for a cycle x in which the table is free, R
+is smaller than the free entries of each descriptor queue and of the walk
+queue, and the slot of x is not 2, so that the close does not fall in slot 0.
+It reads the row and samples the free-context list in x, compares the age,
+(time - start) mod 4096, with ``age_limit`` in x + 1, and closes the context in
+x + 2 like a trim, with the timed-out flag. A close writes neither the table
+nor the map. It frees the context, and the stale map entry fails the trust
+check from then on.
+
+The age bound, time - ``age_limit`` - 1, is formed as time + ~``age_limit`` in
+two registered steps of six bits, so the time that the check uses is the one
+at the port two cycles before the read. A strobe that arrives while a check is
+pending is merged into it.
+
+A close is abandoned when a cell of the same context lies between its decision
+(h + 3) and its commit in cycle x + 1 or x + 2, and the context is checked
+again when the pointer comes round. A cell decided after a close finds the
+context free and takes the orphan path, or starts a new packet if it is a
+first cell. Because the commit follows the bank write, the abandon rule also
+covers a cell that still waits in the write buffer. A context that receives a
+cell in every check's window can therefore escape the time-out, which is
+acceptable because such a context is not idle.
 
 Reservation counter
 -------------------
 
 One counter R holds the credits outstanding plus the cells in flight. A cell is
 in flight from its word 0 until its commit or drop. The slice returns a lane
-credit only while R is smaller than the free cells, the free entries of each
-descriptor queue, the free walk entries and ``CREDIT_MAX`` (8). Any cell can
-close a packet of either priority or start a walk, and the rule keeps a cell, a
-slot in each queue and a walk entry for each credited cell. A sweep check
-counts in R while it runs and starts only with one entry to spare in each,
-decided in the same cycle as the credit. A close then cannot take an entry that
-a credited cell needs. Throughput does not depend on ``DESC_DEPTH`` while eight
-entries cover the credit loop of the link layer, which is why 8 to 32 are
-accepted.
+credit only while
+
+* R < free cells,
+* R + 1 < free entries of the high descriptor queue and of the low one,
+* R + 1 < free entries of the walk queue,
+* R < ``CREDIT_MAX`` (8).
+
+Any cell can close a packet of either priority or start a walk, so the rule
+keeps a cell, an entry in each queue and a walk entry for each credited cell,
+and one entry of each queue to spare. The spare entry is the sweep's. The
+sweep runs one check at a time and starts it only while R is smaller than the
+free entries, so a close never takes an entry that a credited cell needs, and
+the sweep is not counted in R. This keeps the table-free decision off the
+counter's path, and a lane that holds all its credits while idle cannot
+starve the sweep.
+
+At ``DESC_DEPTH`` 8 an idle lane holds at most seven credits, and from a depth
+of 10 on it holds all eight. Throughput does not depend on the depth while the
+credits cover the link layer's credit loop, which is why 8 to 32 are
+accepted. The depth is 32, the slice's own default, because it comes nearest
+the planned 22,000 cells (15,908 cells at synthesis against 12,776 at depth 8
+and 13,809 at 16, run slice_desc_depth). The top instantiates the hardened
+slice without overrides. Each queue shifts its entries toward a fixed head
+entry on a pop, so that its head needs no 32-way multiplexer. That
+multiplexer had missed by 32.8 ps after placement (run slice_place_2), and
+the shift costs about 4,000 small cells, 3% of the slice's cell area.
 
 Descriptor flow
 ---------------
@@ -313,6 +411,12 @@ round-robin order among the slices, writes them into its high and low queues,
 and returns one credit for each. A descriptor is pushed at the commit of its
 last cell, after the cell and its link entry are written. The top cannot
 request a cell before it is stored.
+
+Pushes come from commits, which fall in slot 0, and from sweep closes, which
+never do, so each queue takes at most one push per cycle. A descriptor
+reaches ``desc_valid`` three cycles after its push through a staging register
+and the port register, which is 8 to 11 cycles after word 3 at the lane port
+when the queue is empty and a credit is held.
 
 Top
 ===
@@ -333,7 +437,7 @@ Units
      - High and low queues, one fakeregfile_64x64 each. An entry holds the
        descriptor and its slice number.
    * - top_egress_sched
-     - Strict priority between the queues at packet boundaries, one cell
+     - An active and a waiting packet, priority between them, one cell
        request per cycle over the block, slot rule of each slice, egress
        buffer credits.
    * - top_merge (two)
@@ -343,7 +447,7 @@ Units
      - Egress buffer (eight 512-bit entries in flip-flops), header rewrite,
        skid register and valid-ready output register.
    * - top_counters
-     - Event FIFO, per-source counters, row-valid bits.
+     - Event hold register and FIFO, per-source counters, row-valid bits.
    * - top_config
      - Configuration packet decoder, top registers, register access to the
        slices, response generator into the egress stream.
@@ -379,11 +483,29 @@ Egress scheduling and latency
 
 The scheduler grants at most one cell request per cycle in the whole block, so
 at most one slice returns a cell in any cycle and the merge registers need no
-arbitration. It serves one packet at a time, takes the high queue first at each
-packet boundary, and sends a request to a slice only in a cycle whose following
+arbitration. It sends a request to a slice only in a cycle whose following
 cycle is not that slice's slot 0. It holds one credit per egress buffer entry
 and spends one per request, so cells in flight always have room, and
 ``egress_ready`` can stay low for any time without loss.
+
+The scheduler holds an active and a waiting packet, taken from the queue heads
+one per cycle, high first. A packet that has started is never interrupted.
+Before the active packet starts, the waiting one goes first if it is high and
+the active one low, and it also starts in a cycle in which the active packet's
+slice is in its write slot, when it has the same or a higher priority. Serving
+one packet at a time would leave the cycle before each write slot of the
+active slice empty, and four lanes of one-cell packets of mixed classes then
+left at three cells in four instead of one per cycle.
+
+The one exception to strict priority fills the cycle in which a high packet
+cannot start because its slice is in its write slot. A low packet read with
+one request, not a configuration packet, may take that cycle while at least
+two egress credits remain. The high packet still starts in exactly the cycle
+in which it would have, because its slice is blocked for one cycle only and
+the spare credit keeps it from waiting for the buffer. The two packets then
+come from different slices, so the order within one slice and priority is
+kept. The rules in full are in *Chamomile-ERA interface*, section "Egress
+scheduling and latency".
 
 A grant reaches the egress port seven cycles later for all four slices, and
 words come back in request order.
@@ -416,10 +538,14 @@ words come back in request order.
 Both slices of a side feed the merge register directly, so outer and inner
 slices have the same number of stages. The architecture allows eight cycles,
 and if the spare cycle is ever used it must be added on all four slices' paths
-alike. Eight buffer entries cover the loop from a grant to the release of its
-entry, so the scheduler can keep one request per cycle going while
-``egress_ready`` is high. ``egress_ready`` feeds a skid register and drives
-only a few enables instead of the whole output stage.
+alike. A buffer credit is held for seven cycles from the grant to the entry's
+move towards the output, so eight entries sustain one request per cycle while
+``egress_ready`` is high. Behind the eight entries sit the skid register and
+the output register. ``egress_ready`` drives only the two clock-gate enables
+of those registers and their two valid flip-flops, instead of the whole
+output stage. From a descriptor at an idle top to its first egress word takes
+11 or 12 cycles: the grant comes 4 or 5 cycles after the descriptor,
+depending on the slot.
 
 For a trimmed or timed-out packet, the top reads only the head. For a
 configuration packet, it reads all its cells, sends none of them, and inserts
@@ -429,15 +555,19 @@ Counters
 --------
 
 Each descriptor with trimmed or timed_out set from slice s adds one to row
-source, column {s, kind} of the counter array. Events enter a 16-entry FIFO.
-The array is single-port, so each update is a read and a write two cycles
-apart, with a bypass for back-to-back updates of one source. The array is not
+source, column {s, kind} of the counter array. Events enter a hold register
+and a 16-entry FIFO, at most one per cycle. The array is single-port, so it
+makes one update every two cycles (read, capture, add, write back), with a
+bypass that gives an update right behind one on the same row that row's new
+sum. The array is not
 cleared after reset. Instead, a row-valid bit per source in flip-flops makes a
 row read as zero until its first event. Trims need packets of two cells or more
 and timeouts are paced by the sweep, so events stay below one every two cycles
 except in bursts, which the FIFO absorbs. Intake waits only while the FIFO is
 full, strobes pause while it holds more than eight entries, and configuration
-reads take the array's free cycles.
+reads take an even cycle of the array while the FIFO is empty. A read then
+includes every event issued before it, including one still being written
+back.
 
 Configuration
 -------------
@@ -447,13 +577,20 @@ command from bits [127:64] of its head cell's word 0. It reads a top register,
 accesses a slice register over that slice's ``cfg_`` interface (answer two
 cycles later), or reads the counter array, and then places the one-cell
 response in the egress stream. Only one configuration access is in flight at a
-time.
+time. The packet takes one egress credit for its response, and no packet
+starts until the response is written. The response leaves 9 cycles after the
+first cell's grant for a top register, 13 for a slice register and 12 or 13
+for a counter read (*Chamomile-ERA interface*, section "Configuration
+packets").
 
 Time base and sweep
 -------------------
 
 ``top_sweep`` counts ``tick_cycles`` cycles per tick of the 12-bit time base
-and strobes each slice once every ``sweep_interval`` cycles (32 at least). A
+and strobes all four slices in the same cycle once every ``sweep_interval``
+cycles (32 at least), the first time 32 cycles after reset. Each period counts
+down from the register value at its start, so a write takes effect from the
+next tick or strobe. A
 full pass of 255 contexts at 32 cycles per strobe takes 8,160 cycles, which is
 about 32 ticks at the reset value of 256 cycles per tick, far below the 2,048
 ticks of the default age limit.
@@ -469,11 +606,15 @@ All flip-flops use synchronous reset, because no ASAP7 scan flip-flop has an
 asynchronous one. ``rst_n`` is asynchronous at the block pin. It passes a
 two-stage synchronizer wrapper in the top and then reset pipelines of equal
 depth to each slice and to the top logic, so the whole block enters and leaves
-reset in the same cycle. Each slice registers its ``rst_n`` once more, and the
-top logic has the same stage. The latency from pin to logic is listed as
-``BLOCK_RESET_LATENCY`` in *Chamomile-ERA interface*, section "Quantities to be
-confirmed". While any part is in reset no lane credit is returned and
-``egress_valid`` stays low. Because the block has one clock domain, a reset
+reset in the same cycle. The synchronizer feeds one flip-flop per slice, placed
+next to its slice, and the slice registers its ``rst_n`` once more. The top
+logic gets two flip-flops after the synchronizer to match. The latency from the
+pin to the logic is therefore four cycles (``BLOCK_RESET_LATENCY``), and the
+first lane credit can come five cycles after the first clock edge that samples
+``rst_n`` high (``BLOCK_FIRST_CREDIT``). Inside a slice the credit comes two
+cycles after ``rst_n`` is first high at its port, and the slice's outputs go
+low two cycles after ``rst_n`` falls there. While any part is in reset no lane
+credit is returned and ``egress_valid`` stays low. Because the block has one clock domain, a reset
 always resets all of it, and packets inside the block are lost. The SRAMs keep
 their contents but are no longer trusted. What each port does during and after
 reset is given in *Chamomile-ERA interface*, sections "Reset of the slice" and
@@ -489,16 +630,48 @@ Scan
 Scan flip-flops are swapped in after the floorplan and stitched by location
 after a first global placement. A chain holds at most 250 flip-flops and never
 leaves a slice or the top. The RTL declares the chains as ports and ties
-``scan_out`` to 0. The counts in the package ``era_pkg`` (20 per slice, 32 at
-the top) are estimates from about 4,700 flip-flops in a slice and 7,500 at the
-top, and are set from the first synthesis.
+``scan_out`` to 0. The counts in the package ``era_pkg`` come from the first
+synthesis of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 14 46
+
+   * - Level
+     - Flip-flops
+     - Chains
+     - Longest chain
+   * - Slice
+     - 5,799 at synthesis, about 6,100 after the later RTL edits
+     - 26
+     - 233 (run slice_place_2)
+   * - Top
+     - 8,382 at synthesis
+     - 40
+     - 209 (run top_place_routed_views)
+
+The slice needs at least 24 chains at synthesis, and 26 leave room for about
+10% growth (run slice_desc_depth). The top needs at least 34 (run
+top_synth_first). In the block, bits 0 to 39 of ``scan_in`` and ``scan_out``
+are the top's chains and bit 40 + 26 N + k is chain k of ``u_sliceN``, 144
+chains in all.
+
+``scan_en`` is held by case analysis at 0 in func and at 1 in shift. In the
+layout flow it is left free, with its setup check dropped, so that it still
+gets a buffer tree and hold repair. In func mode the paths from ``scan_in`` and
+to ``scan_out`` have a second cycle, because with ``scan_en`` at 0 no flip-flop
+takes its scan input and nothing samples ``scan_out``. The outer slices' chain
+ends lie about 330 um from the mid-strip scan pins, and in one cycle those
+paths missed by up to 172.6 ps although every functional path met (run
+top_place_tree_views). The port delays stay at 470 ps, and the paths keep a
+bound and their hold checks.
 
 Floorplan
 =========
 
 The block is a strip between the fabric link layer to the south and the egress
-traffic manager to the north. The figures below are the first floorplan, from
-estimates. The outline is fixed at RTL freeze from the measured cell area.
+traffic manager to the north. The outline below was sized from estimates and
+has held in the layout runs, whose measured figures it now gives.
 
 Slice outline
 -------------
@@ -530,64 +703,94 @@ over the core. Macro areas come from the kit's LEF views.
      -
      -
      - 7,398
-   * - Standard cells (estimate)
+   * - Standard cells, routed (run slice_route_2)
      -
-     - 22,000
-     - 3,600
-   * - Core at 52%
+     - 25,186
+     - 4,130
+   * - Core
+     - 192.024 x 110.16
      -
-     -
-     - 21,150
+     - 21,153
 
-The cell area is an estimate (22,000 cells after scan and clock tree) until the
-first synthesis. The design review expects nearer 14,000 cells, which would
-shrink the core. The banks are 84 um tall and stand along the north edge, and
-the ingress and context logic needs a band of about 26 um along the south edge,
-so the core is about 110 um tall and 21,150 / 110 = 192 um wide. The outline is
-snapped to the 0.27 um rows and 0.054 um sites.
+The banks are 84 um tall and stand along the north edge, and the ingress and
+context logic needs a band of about 26 um along the south edge, so the core is
+about 110 um tall, and the planned 21,150 um2 then gives 192 um of width. The
+core is snapped to the 0.27 um rows and 0.054 um sites, 192.024 by 110.16 um,
+and the die adds a 1.08 um margin on each side, 194.184 by 112.32 um. Placed,
+the standard cells, taps and macros fill 51.5% of the core (run
+slice_place_1). After the clock tree, hold repair at a 20 ps margin and
+routing they fill 54% (run slice_route_2), above the 52% at which the core was
+sized. The cell count excludes taps and fill, and the slice came out near the
+22,000 cells planned only after the clock tree and hold buffers, which number
+over 6,000.
 
-Inside the slice the four banks stand in one row along the north edge in facing
-pairs, pins toward a shared channel, flipped so that read data lies near the
-north edge and address and control face the logic. The link memory stands next
-to the bank address pins, because its read forms the next cell's read address
-within one cycle. The context map and table stand side by side with their pins
-facing, near the context pipeline. The lane pins lie on the south edge in bit
-order. The top-interface pins are centred on the north edge, so that the two
-instances of a side see the same distances to the middle.
+Inside the slice the four banks stand in one row against the north edge in
+facing pairs (R180 and MX), read data toward the north edge and address and
+control toward the logic, with 12 um pin channels between the partners. The
+link memory (R0) stands between the pairs with its read data level with the
+banks' address pins, because its read forms the next cell's read address
+within one cycle. The context map (R180) and table (MX) stand in the north-east
+corner with 10 um between their pins, near the context pipeline. The lane pins
+lie on the south edge in bit order. The top-interface pins are centred on the
+north edge, grouped by interface, so that the two instances of a side see the
+same distances to the middle. The slice routes signals on M2 to M6.
 
 Block arrangement
 -----------------
 
 The slices sit in a row in lane order, ``u_slice0`` at the west end, all in
-orientation R0. The middle (counter SRAM, queues, egress, configuration) sits
-between ``u_slice1`` and ``u_slice2``, and plain channels of at most 12 um
-separate ``u_slice0`` from ``u_slice1`` and ``u_slice2`` from ``u_slice3``. A
-north channel runs over the whole length above the slices.
+orientation R0 at the top edge of the south band. The middle (counter SRAM,
+queues, egress, configuration) sits between ``u_slice1`` and ``u_slice2``, and
+plain channels separate ``u_slice0`` from ``u_slice1`` and ``u_slice2`` from
+``u_slice3``. A north channel runs over the whole length above the slices.
+Slice origins lie on a 0.432 um grid, the common multiple of the site width and
+the M5 pitch, so that the slice pins fall on the block's M5 tracks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 70
 
    * - Item
-     - Estimate
+     - Size (run top_place_routed_views)
    * - Width
-     - 4 x 192 + 2 x 12 + 74 = 866, about 870 um with the edge margins
+     - 4 x 194.184 + 2 x 11.016 + 74.088 = 872.856 um
    * - Height
-     - 110 (slice) + 30 (north channel) + 5 (south band) = 145 um
+     - 0.54 + 3.78 (south band) + 112.32 (slice) + 30.24 (north channel) +
+       0.54 = 147.42 um
    * - Aspect ratio
-     - 870 / 145, six to one
+     - 872.856 / 147.42 = 5.9
+   * - Plain channels
+     - 11.016 um, no rows, with a placement blockage
    * - Middle
-     - about 74 um wide, full height
+     - 74.088 um wide, full height
 
-The middle holds the 33.25 x 84 um counter SRAM, the two 8.36 x 28 um register
-files and about 40 um of logic width beside them.
+The middle holds the 33.25 x 84 um counter SRAM, placed against ``u_slice2``
+with its pins toward the middle, the two 8.36 x 28 um register files, stacked
+against ``u_slice1`` with their pins toward the middle, and the top's logic
+between them.
+
+The south band holds only the lane port buffers, each set directly below the
+slice pin that it serves, and has rows only under the lane pins. It is closed
+to global placement. When it was open, the intake gates were drawn into the
+band's free rows under ``u_slice0`` and ``u_slice1``, and the descriptor path
+crossed the slice twice and missed by 166.2 ps (run top_place_routed_views).
+An earlier trial global route had also overflowed in 1,283 places where the
+middle logic had spilled into the band (run top_place_prelim).
+
+During global placement each slice has a region above it that holds the
+registers that its outputs feed and those that drive it alone, and the inner
+slices' regions also hold the merge registers and their select gates. The
+regions are released before legalization. Without them, global placement drew
+the descriptor staging of ``u_slice3`` to the west end of the strip, and that
+path missed by 94.7 ps (run top_place_tree_views).
 
 North channel
 -------------
 
-Slices route on M1 to M6 and the top on M1 to M7. M7 is vertical, so the top
-cannot run a horizontal bus over a slice, which is why the north channel
-exists. Each slice has 697 north signals besides the clock.
+Slices route signals on M2 to M6 and the top on M2 to M7, with M8 and M9 for
+the power mesh. M7 is vertical, so the top cannot run a horizontal bus over a
+slice, which is why the north channel exists. Each slice has 709 north signals
+besides the clock.
 
 .. list-table::
    :header-rows: 1
@@ -606,29 +809,36 @@ exists. Each slice has 697 north signals besides the clock.
    * - sweep\_
      - 13
    * - rst_n, scan_en, scan_in, scan_out
-     - 42
+     - 54
 
 The outer slice's bus runs in the channel to the merge register above the inner
 slice, and one merged cell bus continues to the middle. The fullest cross
 section lies between that merge and the middle: one cell bus (514) and the
-other signals of two slices (2 x 183), 880 signals in all.
+other signals of two slices (2 x 195), 904 signals in all. The channel was
+sized from the stand-in slice's 20 scan chains, which gave 880.
 
-The horizontal layers give 1 / 0.036 = 27.8 tracks per um on M2, 1 / 0.048 =
-20.8 on M4 and 1 / 0.064 = 15.6 on M6, 64.2 tracks per um together. At 70% use,
-880 signals need 880 / 0.7 = 1,257 tracks, or 19.6 um. The channel also holds
-the two merge registers (514 flip-flops each), the registers of the outer
-slices' control signals and its own M2 rails and M6 straps, so it is 30 um
-tall. It then has 1,927 tracks, of which the fullest section uses 46%.
+The horizontal layers give 25.9 tracks per um on M2, counted at half because
+the merge registers and their buffers sit in the channel's rows, 20.8 on M4
+(0.048 um pitch) and 14.7 on M6 (0.064 um pitch less the straps), 48.5 tracks
+per um together. At 70% use the channel carries 33.9 signals per um, so 904
+signals need 26.7 um. The channel is 30.24 um (112 rows), which leaves the
+cells' own M2 and M4 use some margin.
 
 Pins
 ----
 
-The lane pins of each slice lie on its south edge directly above the block's
-``laneN`` pins, 131 signals on M5 at every other track (0.096 um), a span of
-about 13 um. A slice's 697 north pins at the same spacing span about 67 um of
-its 192 um north edge. The block's egress pins (522 signals), ``clk`` and
-``rst_n`` sit mid-strip on the north edge, with the 224 scan pins beside them,
-about 72 um in all, within the middle's width.
+The lane pins of each slice lie on its south edge, 131 signals on M5 at every
+other track (0.096 um), a span of about 13 um, and the block's ``laneN`` pins
+are placed directly below them. A slice's north pins at the same spacing span
+about 68 um of its 192 um north edge.
+
+The block's north pins stand in one row on M5 at 0.096 um, centred on the
+middle: from west to east the scan pins of ``u_slice0`` and ``u_slice1``, the
+egress data and bytes, ``egress_last``, ``egress_first``, ``egress_valid``,
+``egress_ready``, ``clk``, ``rst_n``, ``scan_en``, the top's scan pins and the
+scan pins of ``u_slice2`` and ``u_slice3``. Each slice's scan pins therefore lie
+at the end of the row nearest it. The row holds 813 pins and spans about
+78 um, a little wider than the middle.
 
 Power
 =====
@@ -641,7 +851,9 @@ and has the same lower grid in its own areas.
 The chip feeds each rail at points on the block's M9 straps on a 40 um by 40 um
 grid, with the VSS points offset from the VDD points by 20 um in both
 directions. No point of the block is then more than 20 x 1.414 = 28 um from a
-feed point of either rail.
+feed point of either rail. The platform gives no sheet resistance for M8 and
+M9, so the layout flow sets it from the extraction rules for the drop
+analysis.
 
 The static IR-drop limit of 3% per rail (18.9 mV at 0.63 V) is shared between
 the levels, because their drops add. The slice gets 1% (6.3 mV), because its
@@ -697,21 +909,32 @@ of two gates 40 ps, fan-out to five macros 60 ps and setup 55 ps, 395 ps before
 derate and about 425 ps after it. The link memory sits beside the bank address
 pins to keep it there. The map read to the table address is the next tightest.
 
+After placement the link loop met with 168.9 ps to spare (run slice_place_1),
+but it spent 275 ps in six gates of select logic rather than the two planned,
+and 160 ps in two inverters that carry the address 36 um up to the link's own
+address pins. The worst slice paths since then are the wrapping status
+counters and the descriptor free counts.
+
 Clock insertion
 ---------------
 
-The clock insertion delay from the block's ``clk`` pin is at most 595 ps. It is
-shared as about 250 ps of top trunk from the mid-strip pin to each slice's
+The clock insertion delay from the block's ``clk`` pin is at most 595 ps. It was
+planned as about 250 ps of top trunk from the mid-strip pin to each slice's
 ``clk`` pin (about 340 um to the outer slices) and about 250 ps inside the
-slice, which leaves about 95 ps. The top's own registers are balanced to the
-same total. Skew over both levels is at most 100 ps.
+slice, which left about 95 ps. The slice's tree came out longer: 301 to 319 ps
+at the clock tree stage (run slice_cts_1) and 278 to 295 ps in the routed
+slice (run slice_route_1). With about 300 ps inside the slice, the top trunk
+must stay under about 295 ps to keep the 595 ps limit. Every register of the
+slice lies within 10 ps of the mean arrival. The top's own registers are
+balanced to the same total. Skew over both levels is at most 100 ps.
 
 Port budgets
 ------------
 
 The slice has one constraint set, and it must hold in all four placements, so
 the farthest instance sets each budget. Budgets are given as the delay outside
-the slice, counted from the mean clock arrival at the slice registers.
+the slice, counted from the mean clock arrival at the slice registers, with a
+minimum delay of 0 for hold.
 
 .. list-table::
    :header-rows: 1
@@ -741,31 +964,177 @@ the slice, counted from the mean clock arrival at the slice registers.
      - 100 MHz.
 
 The slice's budgets are set once more from flat extracted timing of all four
-placements (version 2), and both versions are kept. The second version is to be
-filled in from those runs.
+placements (version 2), and both versions are kept. The top has not been routed
+yet, so version 2 has not been made.
+
+Hold is repaired in the slice to a margin of 20 ps, because sign-off extracts
+the layout again and flat timing across the top can take another 4 to 6 ps
+inside a block. At a 10 ps margin the routed slice kept 4.6 ps of hold slack
+at sign-off at FF. At 20 ps it kept 9.5 ps, and 12.9 ps on the next routed
+layout, at a cost of 217 um2 and 46 ps of setup slack (run slice_hold_margin).
+The routed slice's sign-off setup slack at SS is 72.3 ps (run slice_route_2).
+Both figures rest on the typical-only SRAM views and are estimates.
 
 Protocol models
 ===============
 
-Two Murphi models in ``model/`` check the slice's protocols at the smallest
-sizes at which requests collide. ``make model`` runs them. They are not part of
-CI.
+Two Murphi models check the slice's reassembly protocol at the smallest sizes
+at which requests collide. ``make model`` runs them outside CI, each with two
+threads and a limit of five minutes. For every design rule that the models
+found necessary, the target also runs a variant with that rule removed, and
+the variant must fail with its own assertion.
 
-The message model covers the link layer, one slice and the top, exchanging lane
-credits, cells, descriptors, descriptor credits and read requests. A cell
-carries only its pair, packet tag and position. It checks that each cell has
-one owner at a time (the free list, a context, the walk or a descriptor), that
-the egress cells of a packet are complete, in order and from that packet, that
-packets of one pair keep their order, that no queue or credit count goes past
-its bound, and that the system never deadlocks.
+The message model describes the link layer, one slice and the top, exchanging
+lane credits, cells, descriptors, descriptor credits and read requests, with
+every context step taken at once. The pipeline model follows one slice cycle
+by cycle: the frame slots, the context pipeline, the write buffer, the map, the
+table, the free lists, the link memory, the walk queue, the reservation counter
+and the sweep, with only the stalls and bypasses that the plan states.
 
-The pipeline model follows the slice cycle by cycle, with the map, table, free
-lists, link memory, walk queue and reservation counter, and only the stalls and
-bypasses described above. It checks the same ownership and order, the sweep
-racing a cell of its context, and the head of a trimmed packet read and reused
-before its walk.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 54 16 16
 
-Both leave out byte counts and lengths beyond cell counts, payload data, the
-other three slices and the top's arbitration between them, the counter array,
-configuration and the egress header rewrite. Watermarks and ages are chosen
-freely at each step instead of being computed.
+   * - Model
+     - Size
+     - States
+     - Run time
+   * - Message
+     - 3 buffer cells, 2 contexts, 2 pairs in one map row (one high and one
+       low priority), packets of up to 3 cells, 2 lane credits, descriptor
+       queues of depth 2, 1 descriptor credit per priority, 2 walk entries
+     - 1,436,467
+     - 53 s
+   * - Pipeline
+     - 3 buffer cells, 1 context, 2 pairs in one map row, packets of up to 3
+       cells, 1 lane credit, 1 descriptor queue of depth 1, 2 walk entries
+     - 687,950
+     - 44 to 49 s
+
+With four buffer cells the message model reaches 23.9 million states in 511 s,
+beyond the five-minute bound, so the target runs it with three. One context in
+the pipeline model still lets a context pass from one pair to the other, which
+the trust rule needs.
+
+What they check
+---------------
+
+Both models check ownership: every buffer cell has one owner at a time (the
+free list, a context chain, the walk or a descriptor), and every step asserts
+the owner that it takes a cell from, so no cell is freed, linked or read twice.
+Both check deadlock: from every reachable state the slice can drain (every
+cell and context free, the queues empty, every lane credit returned), and a
+state with no enabled rule is an error. The liveness property shows that the
+slice can always drain, not that it always will.
+
+The message model also checks data and order. A watched packet must leave with
+all its cells in order, or as its header alone when it is trimmed or timed
+out, a discarded packet must never leave, and no packet may leave before an
+older live packet of its pair. It checks that the link layer never holds more
+than its credit limit, that the reservation counter always covers a free cell,
+a descriptor entry and a walk entry for each credit and cell in flight, that no
+queue overflows and that descriptor credits are conserved.
+
+The pipeline model stores the pair in every cell and checks each egress cell
+against its descriptor, and checks that no cell or link entry is read before
+it is written.
+
+What they leave out
+-------------------
+
+Both models leave out configuration packets, the register interface, the
+counters, malformed lane input, resets other than the power-on state, and the
+other three slices with their staggered frames. Byte counts are not modelled,
+and packets are counted in cells. Watermarks and ages are chosen freely at
+each step.
+
+The pipeline model also leaves out the full data contents (it checks the pair
+of every cell), per-pair order, which the message model covers, descriptor
+credits and the latency of the top, which takes a descriptor as soon as it is
+idle and reads with no latency, and the sweep's pacing: the sweep may read any
+allocated context in any free table cycle. A read slot may also be taken by
+reads outside the model, which stands for the top streaming a long packet from
+the same slice and lets the walk fall behind.
+
+Counterexamples
+---------------
+
+The models follow the plan's pipeline, which started at the header word. Each
+counterexample below is the failing run of the variant named, and each is
+covered by a testbench case: a run of the main testbench (its ``+test=`` name)
+or a case of the directed testbench ``era_cases_tb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 38 20
+
+   * - #
+     - Counterexample (variant)
+     - Resolution
+     - Testbench case
+   * - 1
+     - The top reads a trimmed or timed-out packet's head, frees it and sees
+       its address reused before the walk has read the head's link entry. The
+       walk then frees a cell that it does not own (messages-no-capture,
+       pipeline-no-capture).
+     - The models copy the link entry on the top's read. The RTL instead
+       keeps the head's successor in the context row and starts the walk
+       there, so it never reads the head's link entry.
+     - head_reuse
+   * - 2
+     - With word 3 of a cell held back, its descriptor reaches the top before
+       the cell is written, and the top reads an unwritten cell
+       (pipeline-early-descriptor).
+     - Does not arise in the RTL, because the pipeline starts after word 3
+       and commits in slot 0 after the bank write.
+     - held_last_word
+   * - 3
+     - The sweep closes a context whose last cell still waits in the write
+       buffer, and the walk follows a link that is not written
+       (pipeline-sweep-ignores-write-buffer).
+     - Resolved as 2. The cell is between decision and commit until after
+       its bank write, so the abandon rule covers it.
+     - sweep_write_buffer
+   * - 4
+     - The sweep closes a context that a cell in the pipeline is about to
+       change, and a chain cell ends up outside its context
+       (pipeline-sweep-ignores-pipeline).
+     - The close is abandoned while a cell of the context is between its
+       decision and its commit.
+     - sweep_race_trim
+   * - 5
+     - A map entry is trusted without comparing the pair, and an egress cell
+       comes from another pair (pipeline-trust-without-pair).
+     - The trust check compares the context row's pair.
+     - stale_map
+   * - 6
+     - A map entry is trusted without the allocation check, and a chain cell
+       ends up outside its context (pipeline-trust-without-allocated).
+     - The trust check also needs the context to be allocated. Both checks
+       are needed.
+     - stale_map
+   * - 7
+     - A sweep close without an entry beyond the reservation overflows a
+       descriptor queue (pipeline-sweep-without-reservation). This is finding
+       R4 of *Chamomile-ERA design review*.
+     - The credit rule keeps one entry of each queue spare for the sweep.
+     - queues_full
+
+Decisions taken in the models
+-----------------------------
+
+The models fixed these points, which the RTL keeps.
+
+* The next cell's map read at h + 5 and table read at h + 6 see the writes at
+  h + 4, so the pipeline needs no bypass.
+* The trust check at h + 3 uses the free-context list of that cycle and the
+  pair from the table read at h + 2. The RTL samples the list a cycle early and
+  adds the sweep's last close (`Context pipeline`_).
+* The sweep reads the table and samples the free-context list in a free table
+  cycle and decides one cycle later. A close writes neither the table nor the
+  map.
+* A first cell that finds no free context is trimmed at its header, whatever
+  the watermarks.
+* One write buffer is enough, because the next cell never needs it earlier.
+* The walk queue needs at least two entries. With one, no credit is returned
+  while a walk is pending.
