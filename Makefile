@@ -7,6 +7,18 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD = build
 THREADS = 6
 
+# Content stamps
+# Each stage depends on the checksums of its source files, so that it is redone
+# when their content changes and not when a checkout only renews their dates.
+sums = $(patsubst %,$(BUILD)/sums/%.md5,$(1))
+
+$(BUILD)/sums/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include flow/common/asap7.mk
 
@@ -51,7 +63,7 @@ help:
 	@echo "make model               protocol models"
 
 # Synthesis
-$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) constraints/era_slice_budget_v1.tcl tools/synth.tcl
+$(SLICE_NETLIST): $(call sums,$(SLICE_RTL)) $(call sums,$(SLICE_SDC)) $(call sums,constraints/era_slice_budget_v1.tcl) $(call sums,tools/synth.tcl)
 	mkdir -p $(@D)
 	SYNTH_TOP=era_slice \
 	SYNTH_RTL="$(SLICE_RTL)" \
@@ -89,7 +101,7 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(CURDIR)/$(SLICE_RESULTS)/1_2_yosys.v \
 	-o $(CURDIR)/$(SLICE_RESULTS)/1_2_yosys.sdc
 
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(SLICE_SDC)
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(call sums,$(SLICE_SDC))
 	rm -rf $(SLICE_FLOW_HOME) $(SLICE_DEFS)
 	mkdir -p $(@D)
 	cp $(SLICE_NETLIST) $@
@@ -99,7 +111,7 @@ SLICE_FLOW_SETTINGS = flow/slice/config.mk flow/common/asap7.mk \
 	flow/slice/floorplan.tcl flow/slice/pins.tcl flow/slice/pdn.tcl \
 	flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_FLOW_SETTINGS)
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_2_yosys.v $(call sums,$(SLICE_FLOW_SETTINGS))
 	$(SLICE_FLOW) $(CURDIR)/$@
 
 $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb
@@ -108,7 +120,7 @@ $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(SLICE_FLOW) $(CURDIR)/$@
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/slice/cts.tcl flow/slice/cts_wires.tcl
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call sums,flow/slice/cts.tcl) $(call sums,flow/slice/cts_wires.tcl)
 	$(SLICE_FLOW) $(CURDIR)/$@
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb
@@ -126,17 +138,17 @@ $(SLICE_FINAL)/era_slice.def $(SLICE_FINAL)/era_slice.gds &: $(SLICE_RESULTS)/6_
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL)/era_slice.gds
 
 # Export each stage as DEF
-$(SLICE_DEFS)/%.def: $(SLICE_RESULTS)/%.odb flow/common/write_def.tcl
+$(SLICE_DEFS)/%.def: $(SLICE_RESULTS)/%.odb $(call sums,flow/common/write_def.tcl)
 	mkdir -p $(@D)
 	DATABASE=$< DEF=$@ $(PNR) flow/common/write_def.tcl
 
 # Draw a stage
-$(SLICE_DEFS)/%.png: $(SLICE_DEFS)/%.def flow/common/picture.tcl
+$(SLICE_DEFS)/%.png: $(SLICE_DEFS)/%.def $(call sums,flow/common/picture.tcl)
 	LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS)" DEF=$< IMAGE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl
 
 # Time a stage at the slow corner
-$(SLICE_BUILD)/timing/%/setup.txt: $(SLICE_RESULTS)/%.odb flow/common/report_timing.tcl $(SLICE_SDC)
+$(SLICE_BUILD)/timing/%/setup.txt: $(SLICE_RESULTS)/%.odb $(call sums,flow/common/report_timing.tcl) $(call sums,$(SLICE_SDC))
 	mkdir -p $(@D)
 	LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS)" \
 	LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
@@ -157,21 +169,21 @@ SLICE_ABSTRACT_STAGE ?= 6_final
 SLICE_ABSTRACT = $(SLICE_BUILD)/abstract
 SLICE_VIEW_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS)
 
-$(SLICE_ABSTRACT)/era_slice.lef $(SLICE_ABSTRACT)/era_slice_slow.lib &: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb flow/slice/abstract.tcl $(SLICE_SDC)
+$(SLICE_ABSTRACT)/era_slice.lef $(SLICE_ABSTRACT)/era_slice_slow.lib &: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb $(call sums,flow/slice/abstract.tcl) $(call sums,$(SLICE_SDC))
 	CORNER=slow LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
 	CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$(SLICE_ABSTRACT_STAGE)),0,1) \
 	ROUTED=$(if $(filter 5_% 6_%,$(SLICE_ABSTRACT_STAGE)),1,0) \
 	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) ABSTRACT_DIR=$(SLICE_ABSTRACT) \
 	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(SLICE_ABSTRACT)_slow.log; test $${PIPESTATUS[0]} -eq 0
 
-$(SLICE_ABSTRACT)/era_slice_fast.lib: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb flow/slice/abstract.tcl $(SLICE_SDC)
+$(SLICE_ABSTRACT)/era_slice_fast.lib: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb $(call sums,flow/slice/abstract.tcl) $(call sums,$(SLICE_SDC))
 	CORNER=fast LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(ASAP7_FAST_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
 	CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$(SLICE_ABSTRACT_STAGE)),0,1) \
 	ROUTED=$(if $(filter 5_% 6_%,$(SLICE_ABSTRACT_STAGE)),1,0) \
 	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) ABSTRACT_DIR=$(SLICE_ABSTRACT) \
 	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(SLICE_ABSTRACT)_fast.log; test $${PIPESTATUS[0]} -eq 0
 
-$(SLICE_ABSTRACT)/era_slice_typical.lib: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb flow/slice/abstract.tcl $(SLICE_SDC)
+$(SLICE_ABSTRACT)/era_slice_typical.lib: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb $(call sums,flow/slice/abstract.tcl) $(call sums,$(SLICE_SDC))
 	CORNER=typical LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(ASAP7_TYPICAL_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
 	CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$(SLICE_ABSTRACT_STAGE)),0,1) \
 	ROUTED=$(if $(filter 5_% 6_%,$(SLICE_ABSTRACT_STAGE)),1,0) \
@@ -184,7 +196,7 @@ slice-abstract: $(SLICE_ABSTRACT)/era_slice.lef $(SLICE_ABSTRACT)/era_slice_slow
 # Checks of the placed slice
 SLICE_CHECKS = $(SLICE_BUILD)/checks
 
-$(SLICE_CHECKS)/place.log: $(SLICE_RESULTS)/3_place.odb flow/slice/check_place.tcl $(SLICE_SDC)
+$(SLICE_CHECKS)/place.log: $(SLICE_RESULTS)/3_place.odb $(call sums,flow/slice/check_place.tcl) $(call sums,$(SLICE_SDC))
 	mkdir -p $(@D)
 	@if grep -E 'SDC-0' $(SLICE_BUILD)/synth.log; then \
 	  echo "check_place: FAIL: synthesis warned of the constraints"; exit 1; \
@@ -198,7 +210,7 @@ $(SLICE_CHECKS)/place.log: $(SLICE_RESULTS)/3_place.odb flow/slice/check_place.t
 # The checker refuses paths through links, so it works in the real folder.
 SLICE_EQ = $(shell realpath -m $(BUILD))/eq/slice
 
-$(SLICE_BUILD)/eq/era_slice.v: $(SLICE_RESULTS)/3_place.odb flow/common/write_netlist.tcl
+$(SLICE_BUILD)/eq/era_slice.v: $(SLICE_RESULTS)/3_place.odb $(call sums,flow/common/write_netlist.tcl)
 	mkdir -p $(@D)
 	LEFS="$(SLICE_VIEW_LEFS)" DATABASE=$< NETLIST=$@ REMOVE_SCAN_OUTPUTS=1 \
 	$(PNR) flow/common/write_netlist.tcl
@@ -206,7 +218,7 @@ $(SLICE_BUILD)/eq/era_slice.v: $(SLICE_RESULTS)/3_place.odb flow/common/write_ne
 .PHONY: ci-slice-place ci-slice-floorplan ci-slice-eq ci-slice-early
 ci-slice-place: $(SLICE_CHECKS)/place.log $(SLICE_DEFS)/3_place.def
 
-ci-slice-floorplan: $(SLICE_DEFS)/3_place.def scripts/check_floorplan.tcl flow/slice/config.mk
+ci-slice-floorplan: $(SLICE_DEFS)/3_place.def $(call sums,scripts/check_floorplan.tcl) $(call sums,flow/slice/config.mk)
 	LEFS="$(SLICE_VIEW_LEFS)" DEF=$< FLOW_CONFIG=flow/slice/config.mk \
 	openroad -exit -no_init scripts/check_floorplan.tcl
 

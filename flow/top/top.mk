@@ -19,7 +19,7 @@ TOP_SLICE_FAST_LIB ?= $(CURDIR)/$(SLICE_BUILD)/abstract/era_slice_fast.lib
 TOP_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
 
 # Synthesis, with the slice as a hardened block
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_SLOW_LIB) tools/synth.tcl
+$(TOP_NETLIST): $(call sums,$(TOP_RTL)) $(call sums,$(TOP_SDC)) $(TOP_SLICE_SLOW_LIB) $(call sums,tools/synth.tcl)
 	mkdir -p $(@D)
 	SYNTH_TOP=era_top \
 	SYNTH_RTL="$(TOP_RTL)" \
@@ -54,12 +54,12 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TOP_SLICE_SLOW_LIB=$(abspath $(TOP_SLICE_SLOW_LIB)) \
 	TOP_SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB))
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) $(wildcard flow/top/*.tcl flow/top/*.mk flow/common/*)
+$(TOP_RESULTS)/3_place.odb: $(TOP_NETLIST) $(call sums,$(TOP_SDC)) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) $(call sums,$(wildcard flow/top/*.tcl flow/top/*.mk flow/common/*))
 	rm -rf $(TOP_FLOW_HOME) $(TOP_DEFS)
 	$(TOP_FLOW) $@ 2>&1 | tee $(TOP_BUILD)/place.log; test $${PIPESTATUS[0]} -eq 0
 
 # Export each stage as DEF
-$(TOP_DEFS)/%.def: $(TOP_RESULTS)/%.odb flow/common/write_def.tcl
+$(TOP_DEFS)/%.def: $(TOP_RESULTS)/%.odb $(call sums,flow/common/write_def.tcl)
 	mkdir -p $(@D)
 	DATABASE=$< DEF=$@ $(PNR) flow/common/write_def.tcl
 
@@ -67,12 +67,12 @@ $(TOP_DEFS)/%.def: $(TOP_RESULTS)/%.odb flow/common/write_def.tcl
 top-place: $(TOP_DEFS)/3_place.def
 
 # Draw a stage
-$(TOP_DEFS)/%.png: $(TOP_DEFS)/%.def flow/common/picture.tcl
+$(TOP_DEFS)/%.png: $(TOP_DEFS)/%.def $(call sums,flow/common/picture.tcl)
 	LEFS="$(TOP_LEFS)" DEF=$< IMAGE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl
 
 # Time a stage at the slow corner
-$(TOP_BUILD)/timing/%/setup.txt: $(TOP_RESULTS)/%.odb flow/common/report_timing.tcl $(TOP_SDC)
+$(TOP_BUILD)/timing/%/setup.txt: $(TOP_RESULTS)/%.odb $(call sums,flow/common/report_timing.tcl) $(call sums,$(TOP_SDC))
 	mkdir -p $(@D)
 	LEFS="$(TOP_LEFS)" \
 	LIBS="$(ASAP7_SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_SLICE_SLOW_LIB)" \
@@ -91,7 +91,7 @@ top-check: $(TOP_RESULTS)/3_place.odb
 # Continuous integration of the top
 TOP_CHECKS = $(TOP_BUILD)/checks
 
-$(TOP_CHECKS)/place.log: $(TOP_RESULTS)/3_place.odb flow/slice/check_place.tcl $(TOP_SDC)
+$(TOP_CHECKS)/place.log: $(TOP_RESULTS)/3_place.odb $(call sums,flow/slice/check_place.tcl) $(call sums,$(TOP_SDC))
 	mkdir -p $(@D)
 	@if grep -E 'SDC-0' $(TOP_BUILD)/synth.log; then \
 	  echo "check_place: FAIL: synthesis warned of the constraints"; exit 1; \
