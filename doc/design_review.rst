@@ -7,8 +7,8 @@ started, from the requirements and the plan alone, by reviewers who had no part
 in it. They worked concrete cases through it, recomputed its budgets and
 reported only faults that they could show with a failing case. The plan carries
 the fix of each finding below, and no requirement was eased. The last column
-names the testbench run (its ``+test=`` name) or the flow run (its record in
-``runs/``) that covers the finding.
+names the testbench runs (their ``+test=`` names) and the flow run records that
+cover the finding.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,8 @@ names the testbench run (its ``+test=`` name) or the flow run (its record in
      - high
      - Both slices of a side feed the merge register directly, and any spare
        stage is added on all slices' paths.
-     - workload, runs/top_route, runs/flat_timing
+     - workload, run top_place_tree_views (merge registers placed above the
+       inner slices). The routed top and flat timing are not yet run.
    * - R9
      - The context row of head, tail, cell count, length, original length and
        pair takes 63 of 64 bits and leaves no room for a start time.
@@ -92,7 +93,7 @@ names the testbench run (its ``+test=`` name) or the flow run (its record in
      - The original length stays in the stored header cell and the cell count
        is dropped. The row holds head, tail, second cell, running length,
        start time and pair.
-     - trim, sweep
+     - trim, sweep, head_reuse
    * - R10
      - One descriptor queue per slice. With the top's low queue full, a low
        descriptor at its head blocks the high ones behind it and lane 0's
@@ -114,7 +115,9 @@ names the testbench run (its ``+test=`` name) or the flow run (its record in
        cover.
      - medium
      - The first lane budget at the slice is 460 ps in and out.
-     - runs/slice_route, runs/rebudget
+     - runs slice_route_1 and slice_hold_margin (slice sign-off timing with
+       the 460 ps lane budget). The rebudget from flat timing is not yet
+       run.
 
 Checked without finding a fault: the context pipeline's writes at h + 4 against
 the next cell's reads, the map trust rule after reset and on reuse, the link
@@ -124,23 +127,60 @@ north channel, the clock insertion, the IR-drop split and the scan chain
 counts. The egress_ready fan-out was found tight and is answered with a skid
 register. The run records above are made as the flow reaches each stage.
 
+Two figures that the review accepted came out differently in the layout,
+without a failing case. The slice's clock tree takes about 300 ps rather than
+250 ps, which leaves the top trunk about 295 ps within the 595 ps limit, and
+the first synthesis needed 26 slice and 40 top scan chains rather than the 20
+and 32 estimated.
+
 Changes after the review
 ========================
 
-Two changes were made while the RTL was written. They have not yet had the same
-review and are covered by the tests named.
+These changes were made while the RTL and the layout were written. They have
+not yet been reviewed by an independent review. Each is covered by the tests
+named: runs of the main testbench, cases of the directed testbench
+``era_cases_tb`` (its ``+case=`` names) and flow run records.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 30 40 30
 
    * - Change
+     - Failing case that led to it
      - Covered by
-   * - The context pipeline starts when a cell's fourth word arrives rather
-       than at its header, so that a cell cut short leaves no trace in the
-       context table.
-     - malformed
-   * - The context row keeps the packet's second cell, and the walk of a
-       trimmed or timed-out packet starts there. The walk then never needs the
-       head's link entry, which the top can free and see reused first.
-     - trim, reuse, protocol models
+   * - The context pipeline starts in the cycle in which a cell is complete
+       (word 3 in the input register), not in the cycle after its header,
+       and commits in the first slot 0 from h + 4 on.
+     - A cell cut short by a new header would leave its update in the
+       context table. In the pipeline model, a cell whose word 3 was held
+       back had its descriptor reach the top before the cell was written.
+     - malformed, held_last_word, sweep_write_buffer
+   * - The context row keeps the head's successor in place of the head's
+       bytes, and the walk of a trimmed or timed-out packet starts there.
+     - The top reads a trimmed packet's head, frees it and sees its address
+       reused before the walk reads the head's link entry. The walk then
+       follows the new cell's link and frees a cell that it does not own
+       (pipeline and message models).
+     - head_reuse, trim, reuse
+   * - A lane credit needs R + 1 to be smaller than the free entries of each
+       descriptor queue and of the walk queue, and the sweep is no longer
+       counted in R.
+     - Counted in R, a sweep check put the table-free decision on the credit
+       counter's path. Left out of R without a spare entry, a sweep close
+       takes the entry of a credited cell and a descriptor queue overflows
+       (pipeline model, the case of R4).
+     - queues_full, sweep
+   * - The scheduler holds a second packet, which may start in a cycle in
+       which the active packet's read would fall in its slice's write slot. A
+       one-cell low packet may take the cycle in which a high packet's slice
+       is blocked this way, with two egress credits left, as the one
+       exception to strict priority.
+     - Serving one packet at a time, four lanes of one-cell packets of mixed
+       classes left at three cells in four instead of one per cycle.
+     - one_cell, workload, queues_full
+   * - In func mode the paths from ``scan_in`` and to ``scan_out`` have a
+       second cycle.
+     - The outer slices' scan ports missed by up to 172.6 ps at placement,
+       330 um from the mid-strip scan pins, while every functional path met.
+     - runs top_place_tree_views and top_place_routed_views. The scan shift
+       simulation through every chain is not yet written.
