@@ -1062,7 +1062,7 @@ Counterexamples
 The models follow the plan's pipeline, which started at the header word. Each
 counterexample below is the failing run of the variant named, and each is
 covered by a testbench case: a run of the main testbench (its ``+test=`` name)
-or a case of the directed testbench ``era_cases_tb``.
+or a case of the directed testbench ``era_cases_tb`` (its ``+case=`` name).
 
 .. list-table::
    :header-rows: 1
