@@ -2,7 +2,7 @@
 Chamomile-ERA integration notes
 ===============================
 
-Chamomile-ERA (``era_top``) is a hard block of about 870 x 145 um that
+Chamomile-ERA (``era_top``) is a hard block of 872.856 x 147.42 um that
 reassembles the four fabric lanes of one 400G egress port group and streams
 packets to the egress traffic manager. A line card's packet processor carries
 16 of them. These notes give what you need to place and connect the block. Port
@@ -13,13 +13,26 @@ Placement
 =========
 
 Place the block between the fabric link layer to the south and the egress
-traffic manager to the north. The pins of lanes 0 to 3 lie on the south edge
-from west to east, each group below its own slice, and each lane's link layer
-interface registers should sit directly south of them. The egress pins,
-``clk``, ``rst_n`` and the scan pins lie mid-strip on the north edge.
+traffic manager to the north. The outline is 872.856 um wide and 147.42 um
+tall, a strip of four slices with the shared logic in the middle between
+lanes 1 and 2 (run top_place_routed_views).
 
-The block routes signals on M1 to M7 and uses M8 and M9 for its power grid over
-its whole area, so no chip signal may cross it. The LEF view gives the pin
+The pins of lanes 0 to 3 lie on the south edge from west to east, each group
+directly below the lane pins of its own slice, on M5 at a pitch of 0.096 um
+and about 13 um wide. The block's own port buffers stand in a 3.78 um band
+along the south edge, each below the pin it serves, so each lane's link layer
+interface registers should sit directly south of its pins.
+
+All other pins stand in one row of 813 pins on M5 at 0.096 um, about 78 um
+long and centred on the middle of the north edge. From west to east the row
+holds the scan pins of slices 0 and 1, ``egress_data``, ``egress_bytes``,
+``egress_last``, ``egress_first``, ``egress_valid``, ``egress_ready``,
+``clk``, ``rst_n``, ``scan_en``, the top's own scan pins and the scan pins of
+slices 2 and 3. Place the traffic manager's egress interface above the
+middle of the row.
+
+The block routes signals on M2 to M7 and uses M8 and M9 for its power mesh
+over its whole area, so no chip signal may cross it. The LEF view gives the pin
 layers and positions.
 
 Ports
@@ -49,20 +62,22 @@ Ports
    * - scan_en, scan_in, scan_out
      - north, beside the egress pins
      - 3,000 ps input and output delay in shift mode. ``scan_en`` is held at
-       0 in functional mode.
+       0 in functional mode, and the paths from ``scan_in`` and to
+       ``scan_out`` then have a second cycle at 470 ps.
 
 Drive each input from the equivalent of a BUFx2 cell and load each output with
-no more than 4 fF, as in the block's constraints.
+no more than 4 fF, as in the block's constraints. The block has no parameters.
 
 Clock
 =====
 
 The block has one clock, ``clk``, at 1.0625 GHz in functional mode and 100 MHz
 in shift mode. Its insertion delay from the ``clk`` pin to its registers is at
-most 595 ps, and it is given in the block's timing views. Balance the clocks of
-the link layer's and the traffic manager's interface registers against that
-delay, because the 380 ps and 470 ps budgets assume that those registers and
-the block's own see the same clock edge.
+most 595 ps, and it is given in the block's timing views. About 300 ps of it
+lies inside each slice, and the top's own trunk is budgeted at under 295 ps.
+Balance the clocks of the link layer's and the traffic manager's interface
+registers against that delay, because the 380 ps and 470 ps budgets assume
+that those registers and the block's own see the same clock edge.
 
 Reset
 =====
@@ -71,18 +86,41 @@ Reset
 synchronized inside the block and reaches all parts in the same cycle. Hold it
 low for at least four cycles of ``clk``. Reset the link layers and the traffic
 manager together with the block: the link layers must drop their credits, and
-the traffic manager must drop a packet whose last word it has not seen. The
-block returns its first lane credit a fixed number of cycles after the release,
-given in *Chamomile-ERA interface*, section "Reset of the block".
+the traffic manager must drop a packet whose last word it has not seen.
+
+The table counts cycles from the first clock edge that samples the change of
+``rst_n``, and the cycle that follows that edge is cycle 1. Because the pin is
+asynchronous, a change close to an edge may be sampled one cycle later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Cycles after the edge
+   * - Whole block in reset, after ``rst_n`` falls
+     - 4
+   * - ``laneN_credit`` and ``egress_valid`` low, after ``rst_n`` falls
+     - 5
+   * - Whole block out of reset, lane words accepted, after ``rst_n`` rises
+     - 4
+   * - First cycle in which ``laneN_credit`` can be high, after ``rst_n``
+       rises
+     - 5
+
+*Chamomile-ERA interface*, section "Reset of the block", gives the behaviour
+cycle by cycle.
 
 Scan
 ====
 
-The block has ``BLOCK_SCAN_CHAINS`` scan chains (112 in the current package, to
-be set from the first synthesis), each of at most 250 flip-flops. Connect
-``scan_in`` and ``scan_out`` to the chip's scan controller, and drive
-``scan_en`` to 1 with ``clk`` at 100 MHz to shift. ``scan_en`` also opens the
-block's clock gates. Reset the block after shifting, before it carries traffic.
+The block has 144 scan chains, each of at most 250 flip-flops (at most 209 in
+the top and 233 in a slice in the current layout). Bits 0 to 39 of ``scan_in``
+and ``scan_out`` are the top's chains, and bit 40 + 26 N + k is chain k of
+slice N (N = 0 to 3, k = 0 to 25). Connect ``scan_in`` and ``scan_out`` to the
+chip's scan controller, and drive ``scan_en`` to 1 with ``clk`` at 100 MHz to
+shift. ``scan_en`` also opens the block's clock gates. Reset the block after
+shifting, before it carries traffic.
 
 Power
 =====
