@@ -238,3 +238,12 @@ model:
 	$(MAKE) -C model
 
 -include flow/top/top.mk
+
+# Pictures of the placed slice and block for the documents
+# The committed pictures come from this rule, scaled down from the full
+# drawings, in which every cell is drawn.
+.PHONY: pictures
+pictures: $(SLICE_DEFS)/3_place.png $(TOP_DEFS)/3_place.png
+	mkdir -p doc/images
+	magick $(SLICE_DEFS)/3_place.png -resize 800x doc/images/era_slice_place.png
+	magick $(TOP_DEFS)/3_place.png -resize 1600x doc/images/era_top_place.png
