@@ -561,7 +561,7 @@ one descriptor leaves per cycle, with ``desc_high`` naming its queue, and a
 high descriptor that can leave goes before a low one.
 
 A descriptor pushed at a commit in cycle k is at the port in cycle k + 3 when
-its queue is otherwise empty and a credit of its priority is held. For a cell
+no other descriptor waits ahead of it and a credit of its priority is held. For a cell
 that closes a packet this is 8 to 11 cycles after word 3 was at the lane port,
 depending on the slot.
 
@@ -738,10 +738,11 @@ after shifting, because its functional state is then arbitrary.
 Reset of the slice
 ------------------
 
-Reset of the slice clears all flip-flops: the credit and reservation counts,
-the descriptor queues and credits (back to two per priority), the free lists
-(all 256 cells and 255 contexts free), the sweep pointer, the counters and the
-registers. The SRAMs keep their contents, which are no longer trusted. Packets
+Reset of the slice clears its control state: the credit and reservation
+counts, the descriptor queues and credits (back to two per priority), the free
+lists (all 256 cells and 255 contexts free), the walk queue, the sweep pointer,
+the counters and the registers. Data registers keep their contents and are
+not used until they are written again. The SRAMs keep their contents, which are no longer trusted. Packets
 that were open or waiting to be read are lost, and their cells are free. The
 link layer and the top must be reset with the slice.
 
@@ -907,8 +908,8 @@ between the two priorities of one slice, is free within the scheduling rules
 below. A packet is never interrupted.
 
 While ``egress_ready`` is high and packets are queued, egress sustains at least
-three cells every four cycles, and one cell per cycle when consecutive packets
-come from different slices. The top requests a cell from a slice only when its
+three cells every four cycles. Packets read with one request leave at up to
+one per cycle when consecutive ones come from different slices. The top requests a cell from a slice only when its
 egress buffer has room for it, counting the cells already in flight, so
 ``egress_ready`` may stay low for any number of cycles without loss. The words
 in flight then wait in the egress buffer, and no word is dropped or repeated.
@@ -1072,9 +1073,9 @@ and do not count.
 Counter events pass through a hold register and an event FIFO of 16 entries,
 and the array makes one update every two cycles. At most one event enters per
 cycle, so a low descriptor that carries an event waits one cycle while a high
-one with an event is taken. Descriptor intake stops only while the FIFO is
-full, and the sweep strobes pause while it holds more than eight entries. No
-event is lost.
+one with an event is taken. A descriptor that carries an event waits only
+while the FIFO is full, and the sweep strobes pause while it holds more than
+eight entries. No event is lost.
 
 Time base and sweep
 -------------------
