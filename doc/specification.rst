@@ -330,8 +330,9 @@ Walk
 ----
 
 The walk queue holds the chains to free, each as its first and last cell. It
-has ``WALK_DEPTH`` = ``CREDIT_MAX`` + 2 = 10 entries, one for each cell that the
-credit rule can have in flight, one to spare and one for the sweep. A trim or
+has ``WALK_DEPTH`` = ``CREDIT_MAX`` + 2 = 10 entries: one for each credit and
+cell in flight, and two more, of which the credit rule keeps one spare for the
+sweep. A trim or
 time-out queues the chain from the stored successor to the tail, and nothing
 when the head is the only cell stored. A discard queues the whole chain from
 the head. The reader frees one cell of the oldest walk in a read slot that
@@ -416,7 +417,7 @@ Pushes come from commits, which fall in slot 0, and from sweep closes, which
 never do, so each queue takes at most one push per cycle. A descriptor
 reaches ``desc_valid`` three cycles after its push through a staging register
 and the port register, which is 8 to 11 cycles after word 3 at the lane port
-when the queue is empty and a credit is held.
+when no descriptor waits ahead of it and a credit is held.
 
 Top
 ===
@@ -491,21 +492,20 @@ and spends one per request, so cells in flight always have room, and
 The scheduler holds an active and a waiting packet, taken from the queue heads
 one per cycle, high first. A packet that has started is never interrupted.
 Before the active packet starts, the waiting one goes first if it is high and
-the active one low, and it also starts in a cycle in which the active packet's
-slice is in its write slot, when it has the same or a higher priority. Serving
-one packet at a time would leave the cycle before each write slot of the
-active slice empty, and four lanes of one-cell packets of mixed classes then
-left at three cells in four instead of one per cycle.
+the active one low. It also starts, when it has the same or a higher priority,
+in a cycle in which the active packet is blocked because its read would fall
+in its slice's slot 0. Serving one packet at a time left that cycle empty, and
+four lanes of one-cell packets of mixed classes then left at three cells in
+four instead of one per cycle.
 
 The one exception to strict priority fills the cycle in which a high packet
-cannot start because its slice is in its write slot. A low packet read with
-one request, not a configuration packet, may take that cycle while at least
-two egress credits remain. The high packet still starts in exactly the cycle
-in which it would have, because its slice is blocked for one cycle only and
-the spare credit keeps it from waiting for the buffer. The two packets then
-come from different slices, so the order within one slice and priority is
-kept. The rules in full are in *Chamomile-ERA interface*, section "Egress
-scheduling and latency".
+is blocked this way. A low packet read with one request, not a configuration
+packet, may take that cycle while at least two egress credits remain. The high
+packet still starts in exactly the cycle in which it would have, because its
+slice is blocked for one cycle only and the spare credit keeps it from waiting
+for the buffer. The two packets then come from different slices, so the order
+within one slice and priority is kept. The rules in full are in
+*Chamomile-ERA interface*, section "Egress scheduling and latency".
 
 A grant reaches the egress port seven cycles later for all four slices, and
 words come back in request order.
@@ -559,15 +559,15 @@ source, column {s, kind} of the counter array. Events enter a hold register
 and a 16-entry FIFO, at most one per cycle. The array is single-port, so it
 makes one update every two cycles (read, capture, add, write back), with a
 bypass that gives an update right behind one on the same row that row's new
-sum. The array is not
-cleared after reset. Instead, a row-valid bit per source in flip-flops makes a
-row read as zero until its first event. Trims need packets of two cells or more
-and timeouts are paced by the sweep, so events stay below one every two cycles
-except in bursts, which the FIFO absorbs. Intake waits only while the FIFO is
-full, strobes pause while it holds more than eight entries, and configuration
-reads take an even cycle of the array while the FIFO is empty. A read then
-includes every event issued before it, including one still being written
-back.
+sum. The array is not cleared after reset. Instead, a row-valid bit per source
+in flip-flops makes a row read as zero until its first event.
+
+Trims need packets of two cells or more and timeouts are paced by the sweep,
+so events stay below one every two cycles except in bursts, which the FIFO
+absorbs. A descriptor that carries an event waits only while the FIFO is full,
+and strobes pause while it holds more than eight entries. Configuration reads
+take an even cycle of the array while the FIFO is empty. A read then includes
+every event issued before it, including one still being written back.
 
 Configuration
 -------------
