@@ -1,0 +1,79 @@
+# Chamomile-ERA
+
+Chamomile-ERA is the fabric egress cell reassembler of a chassis line card. It
+takes four fabric lanes, each delivering one 128-bit word per cycle, rebuilds
+packets from their 64-byte cells, trims packets when buffer space runs short,
+and streams them to the egress traffic manager in 512-bit words. It is built in
+ASAP7 at 1.0625 GHz as four identical hardened reassembly slices (`era_slice`)
+and a top level (`era_top`) with the shared queues, counters and egress logic:
+31 SRAM macros and about 129,000 cells.
+
+![The block after placement: four slices, the middle with the counter SRAM and descriptor queues, and the north channel](doc/images/era_top_place.png)
+
+The state of this version is a trial netlist: both levels are synthesized and
+placed at full size on their designed floorplans, with scan chains and clock
+gates in the netlist. The design is **not signed off**. Clock tree, routing,
+flat timing and the full sign-off run of both levels are the next work.
+
+## Targets and results
+
+Figures come from commit 03ab186 unless a run says otherwise. Every timing
+figure rests on the SRAMs' typical-only views and is an estimate.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Clock | 1.0625 GHz (941 ps) | placed WNS +91.0 ps (slice), +44.7 ps (top), SS, 5% OCV, 10% on SRAMs | [ci_1](runs/ci_1.rst) |
+| Placed timing for the trial | WNS no worse than -47 ps | met at both levels | [ci_1](runs/ci_1.rst) |
+| Hold (trial, ideal clocks) | non-negative at FF after routing | +19.9 ps (slice), +20.8 ps (top) placed; +9.5 ps routed slice | [ci_1](runs/ci_1.rst), [slice_route_2](runs/slice_route_2.rst) |
+| Ingress | one word per cycle on every lane | 1.000 (lowest lane, workload run) | bench, workload |
+| Egress | three cells every four cycles | 0.818 cells per cycle (workload run) | bench, workload |
+| Slice utilization | 52% | 52% placed, 54% routed | [ci_1](runs/ci_1.rst), [slice_route_2](runs/slice_route_2.rst) |
+| Slice size | about 22,000 cells | 20,434 synthesized at DESC_DEPTH 32 | [slice_desc_depth](runs/slice_desc_depth.rst), [ci_1](runs/ci_1.rst) |
+| Top size | about 14,000 cells | 19,273 synthesized, 28,123 placed | [ci_1](runs/ci_1.rst) |
+| Plain channels | at most 12 um | 11.016 um | [top_place_routed_views](runs/top_place_routed_views.rst) |
+| Scan chains | at most 250 flops, within one level | slice 26 chains of 233 at most, top 40 of 209 at most | [ci_1](runs/ci_1.rst) |
+| SLVT share | at most 32% | 1% (slice), 4% (top), placed | [ci_1](runs/ci_1.rst) |
+| Clock insertion | at most 595 ps | slice tree 301 to 319 ps; top trunk not built | [slice_cts_1](runs/slice_cts_1.rst) |
+| Clock skew | within 100 ps over both levels | not measured yet | |
+| Static IR drop | 3% (1% slice, 2% top) | not measured yet | |
+| Slice budgets after the rebudget | 30 ps cover over the flat arrival | version 1 only; flat timing not run yet | |
+
+## What is closed and what is open
+
+Closed for the trial netlist: the full-size RTL of both levels, the testbench
+(ten runs, passing on the RTL at both levels) and its mutants, the protocol
+models, synthesis and placement of both levels on their floorplans with scan
+inserted, equivalence of the placed slice with its RTL, and the early sign-off
+of both levels' constraints.
+
+Open:
+- Clock tree, routing and the full sign-off run of the top, flat timing of all
+  four placements and the second version of the slice budgets.
+- IR drop, DRC and LVS at both levels. The routed slice exists
+  ([slice_route_2](runs/slice_route_2.rst)) but has not had a whole sign-off run.
+- Coverage, gate-level simulation, the scan shift simulation and the short
+  four-state simulation are not part of this version. A four-state run of the
+  RTL shows unknown control outputs unless the SRAMs start with known contents,
+  because the context map's first read feeds the map and table addresses.
+- Mutant survivors that still lack a better test are listed in the records of
+  the testbench work; the mutant bars pass at both levels.
+
+## Using the repository
+
+    make test            # the CI checks: bench and mutants, slice and top through placement, equivalence, early sign-off
+    make slice-final     # the slice through routing to GDS
+    make slice-abstract  # the slice's abstract and timing views for the top
+    make top-place       # the top through placement
+    make model           # the protocol models (outside CI; needs the Debian package rumur)
+    make pictures        # the layout pictures of this README
+
+The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the
+ASAP7 platform, Verilator and Yosys. The synthesis, layout, simulation and
+equivalence tools and the steps each one runs are listed in
+[tools/README.rst](tools/README.rst). The build folder is `build/`; every stage
+is redone when the content of its sources changes.
+
+Documents: [specification](doc/specification.rst),
+[interface](doc/interface.rst), [design review](doc/design_review.rst),
+[integration notes](doc/integration.rst). Runs: [runs/runs.csv](runs/runs.csv)
+and the records beside it.
