@@ -926,6 +926,7 @@ module era_tb;
     era_packet racing[$];
     era_packet reopened[$];
     era_packet p;
+    sweep_race();
     $display("[%0d] sweep: 8-cycle ticks, 40-tick age limit", cycle);
     write_register(CFG_TARGET_TOP, TOP_REG_TICK_CYCLES, 8);
     set_all_slices(REG_AGE_LIMIT, 40);
@@ -1008,6 +1009,43 @@ module era_tb;
     read_all_slices();
     read_touched_counters();
     write_register(CFG_TARGET_TOP, TOP_REG_TICK_CYCLES, 256);
+  endtask
+
+  // A cell for each context as the sweep closes it. After reset, contexts are taken lowest first and
+  // the sweep pointer steps once per strobe, so the cell for context k goes out near strobe period
+  // k. Its offset moves one cycle later from each context to the next, which covers the unknown
+  // delay through the pipeline.
+  task automatic sweep_race();
+    era_packet racing[$];
+    longint first_strobe = release_cycle + BLOCK_RESET_LATENCY + 32;
+    int count = 96;
+    int next;
+    $display("[%0d] sweep: cells racing the close of their context", cycle);
+    for (int k = 0; k < count; k++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        racing.push_back(make_packet(lane, k / 8, k % 8, 2, 40));
+        source[lane].push_cells(racing[$], 0, 0);
+      end
+    end
+    wait_lanes();
+    write_register(CFG_TARGET_TOP, TOP_REG_TICK_CYCLES, 1);
+    set_all_slices(REG_AGE_LIMIT, 0);
+    next = int'((cycle - first_strobe) / 32) + 2;
+    for (int k = next; k < count; k++) begin
+      while (cycle < first_strobe + 32 * k + k % 32 - 24) begin
+        @(negedge clk);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        source[lane].push_cells(racing[LANES * k + lane], 1, 1);
+      end
+    end
+    for (int k = 0; k < next; k++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        source[lane].push_cells(racing[LANES * k + lane], 1, 1);
+      end
+    end
+    wait_drain();
+    read_all_slices();
   endtask
 
   // With an age limit of 0, every open context has expired one tick after its first cell, so one
