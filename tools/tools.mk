@@ -17,3 +17,6 @@ SIM = poppy
 
 # Equivalence of a netlist with its RTL, from the EQ_ variables
 EQUIVALENCE = tools/equivalence.sh
+
+# Four-state reset check, from the FOUR_STATE_ variables
+FOUR_STATE = tools/four_state.sh
