@@ -239,6 +239,17 @@ model:
 
 -include flow/top/top.mk
 
+# Four-state reset check
+# No control output of the block may be unknown once the reset has acted.
+FOUR_STATE_MODELS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x256 fakeregfile_64x64 ICGx2_ASAP7_75t_R,tb/models/$(macro).sv)
+
+.PHONY: four-state
+four-state:
+	FOUR_STATE_TOP=era_four_state_tb \
+	FOUR_STATE_FILES="$(FOUR_STATE_MODELS) $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/era_top.json"))["files"]))') tests/four_state/era_four_state_tb.sv" \
+	FOUR_STATE_MEMORIES="fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x256 fakeregfile_64x64" \
+	$(FOUR_STATE)
+
 # Pictures of the placed slice and block for the documents
 # The committed pictures come from this rule, scaled down from the full
 # drawings, in which every cell is drawn.
