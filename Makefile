@@ -30,7 +30,7 @@ SLICE_BUILD = $(BUILD)/slice
 SLICE_NETLIST = $(SLICE_BUILD)/synth/era_slice.v
 
 # Continuous integration runs these in order
-CI_TARGETS = ci-function ci-slice-place ci-slice-floorplan ci-slice-eq ci-slice-early \
+CI_TARGETS = ci-function four-state ci-slice-place ci-slice-floorplan ci-slice-eq ci-slice-early \
   ci-slice-views ci-top-place ci-top-floorplan ci-top-early
 
 # Check the sources, the bench and its mutants at both levels
