@@ -75,3 +75,25 @@ model = ["tb/models/fakeram7_256x256.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+# Directed cases from the protocol models, run on the whole block
+[[extra_bench]]
+top = "era_cases_tb"
+files = [
+  "rtl/era_reset_sync.sv",
+  "rtl/era_sram_256x256.sv",
+  "rtl/era_regfile_64x64.sv",
+  "rtl/top_reset.sv",
+  "rtl/top_desc_intake.sv",
+  "rtl/top_desc_queue.sv",
+  "rtl/top_egress_sched.sv",
+  "rtl/top_merge.sv",
+  "rtl/top_egress_out.sv",
+  "rtl/top_counters.sv",
+  "rtl/top_config.sv",
+  "rtl/top_sweep.sv",
+  "rtl/era_top.sv",
+  "tb/era_cases_pkg.sv",
+  "tb/era_cases_tb.sv",
+]
+plusargs = ["+case=head_reuse", "+case=held_last_word", "+case=sweep_write_buffer", "+case=sweep_race_trim", "+case=stale_map"]

@@ -54,3 +54,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after the first global placement"
+
+# Directed cases from the protocol models
+[[extra_bench]]
+top = "era_cases_tb"
+files = ["tb/era_cases_pkg.sv", "tb/era_cases_tb.sv"]
+plusargs = ["+case=head_reuse", "+case=held_last_word", "+case=sweep_write_buffer", "+case=sweep_race_trim", "+case=stale_map"]
