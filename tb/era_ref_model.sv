@@ -123,6 +123,7 @@ package era_ref_model;
     int emitted_words;
     outcome_t outcome;
     int emit_index;
+    longint emit_cycle;
     bit matured;
 
     function new();
@@ -618,6 +619,7 @@ package era_ref_model;
       p.emitting = 0;
       p.emitted = 1;
       p.emit_index = emit_count;
+      p.emit_cycle = now;
       emit_count++;
       if (p.matured) begin
         matured_waiting--;

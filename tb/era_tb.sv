@@ -624,7 +624,8 @@ module era_tb;
 
   function automatic void expect_before(era_packet first, era_packet second);
     if (!first.emitted || !second.emitted || first.emit_index > second.emit_index) begin
-      era_log::error($sformatf("%s should leave before %s", first.name(), second.name()));
+      era_log::error($sformatf("%s should leave before %s (they left in cycles %0d and %0d)",
+                               first.name(), second.name(), first.emit_cycle, second.emit_cycle));
     end
   endfunction
 
@@ -1343,6 +1344,7 @@ module era_tb;
   // Buffer addresses wrap many times; counters are updated and read repeatedly (R1, R11)
   task automatic test_reuse();
     era_packet held[$];
+    era_packet extra[LANES];
     for (int lane = 0; lane < LANES; lane++) begin
       source[lane].idle_percent = 20;
       source[lane].gap_percent = 10;
@@ -1389,6 +1391,33 @@ module era_tb;
     wait_drain();
     foreach (held[k]) begin
       expect_outcome(held[k], OUTCOME_INTACT);
+    end
+
+    // Every context in use at once, so that a further new packet finds none and is trimmed at its
+    // header
+    $display("[%0d] reuse: every context taken", cycle);
+    held.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < CONTEXT_SLOTS; k++) begin
+        held.push_back(make_packet(lane, k / 8, k % 8, 2, 33));
+        source[lane].push_cells(held[$], 0, 0);
+      end
+    end
+    wait_lanes();
+    cycles(50);
+    for (int lane = 0; lane < LANES; lane++) begin
+      extra[lane] = make_packet(lane, 40, 0, 3, 5);
+      source[lane].push_packet(extra[lane]);
+    end
+    foreach (held[k]) begin
+      source[held[k].lane].push_cells(held[k], 1, 1);
+    end
+    wait_drain();
+    foreach (held[k]) begin
+      expect_outcome(held[k], OUTCOME_INTACT);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_outcome(extra[lane], OUTCOME_TRIMMED);
     end
     set_all_slices(REG_CELL_WATERMARK, 16);
     set_all_slices(REG_CONTEXT_WATERMARK, 8);
