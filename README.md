@@ -41,22 +41,34 @@ figure rests on the SRAMs' typical-only views and is an estimate.
 ## What is closed and what is open
 
 Closed for the trial netlist: the full-size RTL of both levels, the testbench
-(ten runs, passing on the RTL at both levels) and its mutants, the protocol
-models, synthesis and placement of both levels on their floorplans with scan
-inserted, equivalence of the placed slice with its RTL, and the early sign-off
-of both levels' constraints.
+(ten runs, passing on the RTL at both levels) and its mutants, a directed
+testbench with one case for each counterexample of the protocol models (five
+runs, passing), the protocol models themselves, synthesis and placement of both
+levels on their floorplans with scan inserted, equivalence of the placed slice
+with its RTL, the early sign-off of both levels' constraints, and the
+four-state reset check of the RTL ([four_state_1](runs/four_state_1.rst)).
 
 Open:
 - Clock tree, routing and the full sign-off run of the top, flat timing of all
   four placements and the second version of the slice budgets.
 - IR drop, DRC and LVS at both levels. The routed slice exists
   ([slice_route_2](runs/slice_route_2.rst)) but has not had a whole sign-off run.
-- Coverage, gate-level simulation, the scan shift simulation and the short
-  four-state simulation are not part of this version. A four-state run of the
-  RTL shows unknown control outputs unless the SRAMs start with known contents,
-  because the context map's first read feeds the map and table addresses.
-- Mutant survivors that still lack a better test are listed in the records of
-  the testbench work; the mutant bars pass at both levels.
+- Gate-level simulation and the scan shift simulation are not part of this
+  version, and coverage is not yet held in CI. The four-state check runs the
+  memories with random known contents: with unknown contents the context map's
+  first read makes the credits unknown, which is simulation pessimism.
+- The scan ports have a second cycle in the functional mode. It rests on the
+  argument that no flip-flop takes its scan input while scan_en is 0; the scan
+  shift simulation that will exercise these ports is still to come.
+- The mutant bars pass at both levels (at commit c91ca83: top 29 of 30 over all
+  modules and 18 of 20 in control logic, slice 30 of 30 and 19 of 20). Four
+  survivors remain, each with no effect that the ports can show in a
+  zero-delay simulation: the top descriptor queue's write clock inverted (the
+  write moves half a cycle with the same address and data), two stuck
+  conditions in the slice's walk (an unused link read of the walk's last cell,
+  and a wait flag set for one cycle after the walk has ended), and a
+  first-cell-against-sweep decision moved by one to three internal cycles,
+  where both outcomes are allowed.
 
 ## Using the repository
 
