@@ -2,10 +2,11 @@
 Chamomile-ERA design review
 ============================
 
-The plan in *Chamomile-ERA specification* was reviewed before design work
-started, from the requirements and the plan alone, by reviewers who had no part
-in it. They worked concrete cases through it, recomputed its budgets and
-reported only faults that they could show with a failing case. The plan carries
+The plan in *Chamomile-ERA specification* was reviewed once before design work
+started, from the requirements and the plan alone, by reading and
+recomputation. Concrete cases were worked through it, its budgets were
+recomputed, and only faults that could be shown with a failing case were
+reported. The plan carries
 the fix of each finding below, and no requirement was eased. The last column
 names the testbench runs (their ``+test=`` names) and the flow run records that
 cover the finding.
