@@ -15,3 +15,4 @@ top_place_routed_views,2026-12-21,era_top,3_place,108.5,0,18.7,,,4990,28310,comm
 slice_place_2,2026-12-21,era_slice,3_place,-32.8,-32.8,19.8,,,10893,18368,descriptor staging RTL; one endpoint on the low queue read; estimate
 ci_1_slice,2026-12-21,era_slice,3_place,91.0,0,19.9,,,10986,22542,clean-checkout CI run at 03ab186; 20434 cells synthesized; 26 chains of 233 at most; ideal clocks; SRAM views typical; estimate
 ci_1_top,2026-12-21,era_top,3_place,44.7,0,20.8,,,94802,28123,clean-checkout CI run at 03ab186 on slice views from the CI placement; 19273 own cells synthesized; 40 chains of 209 at most; area includes the slices; estimate
+slice_route_3,2026-12-21,era_slice,6_final,101.0,0,20.1,0,0,11634,,RTL b5ce7f1 through routing (make slice-final at cf49e43); setup and hold at SS on extracted wires with the built tree; insertion 223-300 ps; hold at FF not timed here; estimate
