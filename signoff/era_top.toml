@@ -59,4 +59,15 @@ reason = "scan chains are stitched by the flow after the first global placement"
 [[extra_bench]]
 top = "era_cases_tb"
 files = ["tb/era_cases_pkg.sv", "tb/era_cases_tb.sv"]
-plusargs = ["+case=head_reuse", "+case=held_last_word", "+case=sweep_write_buffer", "+case=sweep_race_trim", "+case=stale_map"]
+plusargs = [
+  "+case=head_reuse",
+  "+case=held_last_word",
+  "+case=sweep_write_buffer",
+  "+case=sweep_race_trim",
+  "+case=stale_map",
+  "+case=trim_burst",
+  "+case=idle_timeout",
+  "+case=short_packets",
+  "+case=slice_phase",
+  "+case=block_reset",
+]

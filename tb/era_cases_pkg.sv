@@ -30,6 +30,8 @@ package era_cases_pkg;
     int hold [4];
     longint not_before;
     longint sent [4];
+    int packet_id;
+    int index;
 
     function new();
       foreach (hold[k]) begin
@@ -37,6 +39,8 @@ package era_cases_pkg;
         sent[k] = -1;
       end
       not_before = 0;
+      packet_id = -1;
+      index = 0;
     endfunction
   endclass
 
@@ -51,6 +55,7 @@ package era_cases_pkg;
     int allowed;
     int outcome;
     longint emitted_at;
+    longint finished_at;
     int serial;
 
     function new(int id, int source, int class_id, int count, int last_bytes, int length);
@@ -64,6 +69,7 @@ package era_cases_pkg;
       allowed = OUT_COMPLETE;
       outcome = 0;
       emitted_at = -1;
+      finished_at = -1;
       for (int index = 0; index < count; index++) begin
         case_cell item = new();
         header = '0;
@@ -78,6 +84,8 @@ package era_cases_pkg;
           item.word[word] = payload(id, index, word);
         end
         item.word[0][63:0] = header;
+        item.packet_id = id;
+        item.index = index;
         cells.push_back(item);
       end
     endfunction

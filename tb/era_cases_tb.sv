@@ -1,4 +1,4 @@
-// Directed cases from the protocol models
+// Directed cases of the block
 
 module era_cases_tb;
 
@@ -12,6 +12,8 @@ module era_cases_tb;
   localparam int RESET_CYCLES = 16;
   localparam logic [31:0] IDLE_LEVELS = 32'h00FF_0100;
   localparam int CONFIG_CLASS = 4;
+  localparam int BLOCK_RESET_LATENCY = 4;
+  localparam int WALK_DEPTH = CREDIT_MAX + 2;
 
   // One sweep pass visits all 255 contexts, one per strobe
   localparam int SWEEP_INTERVAL = 32;
@@ -82,6 +84,7 @@ module era_cases_tb;
   int errors = 0;
   int next_id = 4096;
   logic rst_next = 1'b0;
+  logic ready_next = 1'b1;
   bit frozen = 1'b1;
 
   case_cell lane_queue [LANES][$];
@@ -105,15 +108,47 @@ module era_cases_tb;
   int pair_serial [2048];
   int pair_emitted [2048];
 
+  // The slice's side of each lane, predicted from the words sent
+  int slice_credits [LANES];
+  int lane_state [LANES];
+  int lane_word [LANES];
+  case_cell lane_item [LANES];
+  int predicted_malformed [LANES];
+  int predicted_orphans [LANES];
+  bit accepted_first [int];
+  bit damaged [int];
+  longint words_sent [LANES];
+  longint reset_low = -1;
+  longint reset_high = -1;
+  bit keep_credits = 0;
+
+  localparam int LANE_IDLE = 0;
+  localparam int LANE_GOOD = 1;
+  localparam int LANE_DROP = 2;
+
   function automatic void fail(string message);
     errors++;
     $display("ERROR [%0d] %s", cycle, message);
+    if (errors == 40) begin
+      $display("40 errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
   endfunction
 
   // Observe the outputs of this cycle, then drive its inputs
   always @(negedge clk) begin
     cycle++;
+    if (rst_n === 1'b1 && rst_next === 1'b0) begin
+      reset_low = cycle;
+    end else if (rst_n === 1'b0 && rst_next === 1'b1) begin
+      reset_high = cycle;
+    end
     rst_n = rst_next;
+    egress_ready = ready_next;
+    if (reset_high >= 0 && cycle == reset_high + BLOCK_RESET_LATENCY) begin
+      restart_prediction();
+    end
     if (cycle > max_cycles) begin
       fail("watchdog");
       $display("BENCH FAIL");
@@ -124,20 +159,96 @@ module era_cases_tb;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       drive_lane(lane);
+      predict_lane(lane);
+      words_sent[lane] += (lane_valid[lane] === 1'b1);
       if (!frozen && lane_credit[lane] === 1'b1) begin
         credits[lane]++;
-        if (credits[lane] > CREDIT_MAX) begin
+        if (!keep_credits && credits[lane] > CREDIT_MAX) begin
           fail($sformatf("lane %0d holds %0d credits", lane, credits[lane]));
+        end
+        if (slice_running()) begin
+          slice_credits[lane]++;
+          if (slice_credits[lane] > CREDIT_MAX) begin
+            fail($sformatf("slice %0d has %0d credits outstanding", lane, slice_credits[lane]));
+          end
         end
       end
     end
   end
+
+  // The slices ignore lane words from e + 3 to f + 3 of a block reset
+  function automatic bit slice_running();
+    if (reset_low < 0) begin
+      return 1;
+    end
+    if (cycle < reset_low + BLOCK_RESET_LATENCY - 1) begin
+      return 1;
+    end
+    return reset_high > reset_low && cycle >= reset_high + BLOCK_RESET_LATENCY;
+  endfunction
+
+  function automatic void restart_prediction();
+    for (int lane = 0; lane < LANES; lane++) begin
+      slice_credits[lane] = 0;
+      lane_state[lane] = LANE_IDLE;
+      lane_word[lane] = 0;
+    end
+    accepted_first.delete();
+  endfunction
+
+  // Follow the slice's lane state machine and credit count on this cycle's word
+  function automatic void predict_lane(int lane);
+    case_cell item = lane_item[lane];
+    if (!slice_running() || lane_valid[lane] !== 1'b1) begin
+      return;
+    end
+    if (lane_first[lane] === 1'b1) begin
+      if (lane_state[lane] == LANE_GOOD) begin
+        predicted_malformed[lane] += 2;
+        lane_state[lane] = LANE_DROP;
+        if (slice_credits[lane] > 0) begin
+          slice_credits[lane]--;
+        end
+      end else if (slice_credits[lane] > 0) begin
+        slice_credits[lane]--;
+        lane_state[lane] = LANE_GOOD;
+        lane_word[lane] = 1;
+        if (item.index == 0) begin
+          accepted_first[item.packet_id] = 1;
+        end else if (!accepted_first.exists(item.packet_id)) begin
+          predicted_orphans[lane]++;
+        end
+      end else begin
+        predicted_malformed[lane]++;
+        lane_state[lane] = LANE_DROP;
+        if (accepted_first.exists(item.packet_id)) begin
+          damaged[item.packet_id] = 1;
+          fail($sformatf("lane %0d: cell %0d of packet %0d sent with no credit outstanding at the slice, dropped",
+                         lane, item.index, item.packet_id));
+        end else begin
+          $display("[%0d] lane %0d: cell %0d of packet %0d sent with no credit outstanding at the slice", cycle, lane,
+                   item.index, item.packet_id);
+          if (item.index == 0) begin
+            packets.delete(item.packet_id);
+          end
+        end
+      end
+    end else if (lane_state[lane] == LANE_IDLE) begin
+      predicted_malformed[lane]++;
+    end else if (lane_state[lane] == LANE_GOOD) begin
+      lane_word[lane]++;
+      if (lane_word[lane] == 4) begin
+        lane_state[lane] = LANE_IDLE;
+      end
+    end
+  endfunction
 
   function automatic void drive_lane(int lane);
     case_cell item;
     lane_valid[lane] = 1'b0;
     lane_first[lane] = 1'b0;
     lane_data[lane] = '0;
+    lane_item[lane] = null;
     if (frozen) begin
       return;
     end
@@ -150,6 +261,7 @@ module era_cases_tb;
         return;
       end
       lane_valid[lane] = 1'b1;
+      lane_item[lane] = item;
       lane_data[lane] = item.word[word_index[lane]];
       item.sent[word_index[lane]] = cycle;
       word_index[lane]++;
@@ -173,6 +285,7 @@ module era_cases_tb;
     credits[lane]--;
     lane_valid[lane] = 1'b1;
     lane_first[lane] = 1'b1;
+    lane_item[lane] = item;
     lane_data[lane] = item.word[0];
     item.sent[0] = cycle;
     current[lane] = item;
@@ -196,6 +309,12 @@ module era_cases_tb;
     logic [511:0] data = word[511:0];
     int id;
     int kind;
+
+    // Start over on a first word, so that one short packet does not hide the next
+    if (leaving != null && word[519] === 1'b1) begin
+      fail($sformatf("%s cut short after %0d of %0d words", leaving.name(), leaving_word, leaving_words.size()));
+      leaving = null;
+    end
     if (leaving == null) begin
       if (word[519] !== 1'b1) begin
         fail($sformatf("egress word without first outside a packet, header %h", data[63:0]));
@@ -248,6 +367,7 @@ module era_cases_tb;
     end
     leaving_word++;
     if (leaving_word == leaving_words.size()) begin
+      leaving.finished_at = cycle;
       leaving = null;
     end
   endfunction
@@ -329,12 +449,19 @@ module era_cases_tb;
       fail($sformatf("not quiet after %0d cycles: %0d packets owed", timeout, owed()));
       foreach (packets[id]) begin
         if (packets[id].outcome == 0) begin
-          $display("  owed: %s", packets[id].name());
+          string sent = "";
+          foreach (packets[id].cells[k]) begin
+            sent = {sent, $sformatf(" %0d", packets[id].cells[k].sent[0])};
+          end
+          $display("  owed: %s, headers sent in cycles%s", packets[id].name(), sent);
         end
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      if (credits[lane] != CREDIT_MAX) begin
+      if (slice_credits[lane] != CREDIT_MAX) begin
+        fail($sformatf("slice %0d has %0d credits outstanding when idle", lane, slice_credits[lane]));
+      end
+      if (!keep_credits && credits[lane] != CREDIT_MAX) begin
         fail($sformatf("lane %0d holds %0d credits when idle", lane, credits[lane]));
       end
     end
@@ -445,6 +572,7 @@ module era_cases_tb;
       lane_queue[lane].delete();
       current[lane] = null;
       credits[lane] = 0;
+      slice_credits[lane] = 0;
     end
     leaving = null;
     held = 0;
@@ -818,6 +946,350 @@ module era_cases_tb;
     expect_counter(50, 0, 0, 1);
   endtask
 
+
+  // held_last_word, second part: a one-cell packet whose words 1 to 3 come
+  // 20 cycles after its header, and a last cell sent the same way
+  task automatic case_held_other_words();
+    case_packet prime;
+    case_packet single;
+    case_packet filler;
+    case_packet delayed;
+
+    prime = new_packet(23, 0, 1, 24);
+    send_packet(0, prime);
+    wait_emitted(prime);
+    cycles(16);
+
+    $display("[%0d] held_last_word: one-cell packet, words 1 to 3 late", cycle);
+    single = new_packet(23, 0, 1, 48);
+    single.cells[0].hold[1] = 20;
+    send_cell(0, single, 0);
+    wait_emitted(single);
+    expect_after_write(single, 0);
+    cycles(16);
+
+    $display("[%0d] held_last_word: last cell of five, words 1 to 3 late", cycle);
+    filler = new_packet(24, 3, 5, 0);
+    send_packet(0, filler);
+    wait_emitted(filler);
+    cycles(16);
+    delayed = new_packet(24, 3, 5, 61);
+    for (int index = 0; index < 5; index++) begin
+      send_cell(0, delayed, index);
+    end
+    delayed.cells[4].hold[1] = 20;
+    wait_emitted(delayed);
+    expect_after_write(delayed, 4);
+  endtask
+
+  // trim_burst: a burst of trims while a long packet streams from the same
+  // slice. The long packet's requests take every read slot, so the walks wait
+  // in the walk queue, and the lane must only slow down while it is full.
+  task automatic case_trim_burst();
+    localparam int VICTIMS = 30;
+    localparam int LONG_CELLS = 170;
+    case_packet victims [$];
+    case_packet fillers [$];
+    case_packet long_packet;
+    case_packet p;
+    longint first_word;
+    longint last_word;
+    longint words_at_start;
+    longint gap;
+    longint longest_gap;
+    int during;
+    real rate;
+
+    // Open the packets to trim, two cells each
+    $display("[%0d] trim_burst: open %0d packets", cycle, VICTIMS);
+    for (int k = 0; k < VICTIMS; k++) begin
+      p = new_packet(130 + k, 0, 4, 0, -1, OUT_TRIMMED);
+      send_cell(0, p, 0);
+      send_cell(0, p, 1);
+      victims.push_back(p);
+    end
+    while (lanes_busy()) begin
+      @(posedge clk);
+    end
+
+    // Trim below 224 free contexts. The open packets leave 225 and the long
+    // packet 224, so a cell is trimmed only once one more context is taken.
+    write_slice(0, REG_CONTEXT_WATERMARK, 255 - VICTIMS - 1);
+    long_packet = new_packet(200, 0, LONG_CELLS, 24);
+    send_packet(0, long_packet);
+
+    // Two packets behind it take the level below the watermark. Each trim
+    // frees a context, and the packet opened after it takes it again.
+    for (int k = 0; k < VICTIMS + 2; k++) begin
+      p = new_packet(160 + k, 0, 2, 36);
+      send_cell(0, p, 0);
+      fillers.push_back(p);
+      if (k >= 1 && k <= VICTIMS) begin
+        send_cell(0, victims[k - 1], 2);
+      end
+    end
+
+    // Measure the lane while the long packet streams
+    while (long_packet.emitted_at < 0) begin
+      @(posedge clk);
+    end
+    first_word = cycle;
+    words_at_start = words_sent[0];
+    gap = 0;
+    longest_gap = 0;
+    while (long_packet.finished_at < 0) begin
+      @(posedge clk);
+      gap = (lane_credit[0] === 1'b1) ? 0 : gap + 1;
+      longest_gap = (gap > longest_gap) ? gap : longest_gap;
+    end
+    last_word = cycle;
+    rate = real'(words_sent[0] - words_at_start) / real'(last_word - first_word);
+    foreach (victims[k]) begin
+      wait_emitted(victims[k]);
+    end
+
+    // Trims decided while the long packet's requests held the read slots
+    during = 0;
+    foreach (victims[k]) begin
+      longint decided = victims[k].cells[2].sent[3] + 4;
+      during += (decided >= first_word - 7 && decided < last_word - 7);
+    end
+    $display("[%0d] trim_burst: %0d trims while %0d cells streamed in cycles %0d to %0d", cycle, during, LONG_CELLS,
+             first_word, last_word);
+    $display("[%0d] trim_burst: lane 0 took %0.3f words per cycle meanwhile, longest gap between credits %0d cycles",
+             cycle, rate, longest_gap);
+    if (during < WALK_DEPTH - 1 || longest_gap < 32) begin
+      fail($sformatf("%0d trims and credits held back for %0d cycles: the walk queue did not fill", during,
+                     longest_gap));
+    end
+    if (rate <= 0.0) begin
+      fail("lane 0 stopped while the long packet streamed");
+    end
+
+    // Close the packets behind the burst
+    write_slice(0, REG_CONTEXT_WATERMARK, 8);
+    foreach (fillers[k]) begin
+      send_cell(0, fillers[k], 1);
+    end
+    wait_quiet();
+    expect_idle();
+    expect_counter(130, 0, 0, 1);
+    expect_counter(130 + VICTIMS - 1, 0, 0, 1);
+  endtask
+
+  // idle_timeout: every lane idle and holding all its credits while its
+  // slice times out an open packet
+  task automatic case_idle_timeout();
+    case_packet open [LANES];
+    write_top(TOP_REG_TICK_CYCLES, 4);
+    for (int slice = 0; slice < LANES; slice++) begin
+      write_slice(slice, REG_AGE_LIMIT, 2);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      open[lane] = new_packet(70 + lane, 0, 4, 0, -1, OUT_TIMED_OUT);
+      send_cell(lane, open[lane], 0);
+      send_cell(lane, open[lane], 1);
+    end
+    while (lanes_busy()) begin
+      @(posedge clk);
+    end
+    cycles(64);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (credits[lane] != CREDIT_MAX || slice_credits[lane] != CREDIT_MAX) begin
+        fail($sformatf("lane %0d holds %0d credits before the timeout", lane, credits[lane]));
+      end
+    end
+    $display("[%0d] idle_timeout: every lane idle with %0d credits", cycle, CREDIT_MAX);
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_emitted(open[lane], 2 * PASS_CYCLES + 1000);
+      $display("[%0d] idle_timeout: packet on lane %0d timed out in cycle %0d, lane holds %0d credits", cycle, lane,
+               open[lane].emitted_at, credits[lane]);
+      if (credits[lane] != CREDIT_MAX) begin
+        fail($sformatf("lane %0d holds %0d credits at the timeout", lane, credits[lane]));
+      end
+    end
+    wait_quiet();
+    expect_idle();
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_counter(70 + lane, lane, 1, 1);
+    end
+  endtask
+
+  // Keep a lane's queue filled with packets
+  int lane_serial [LANES];
+
+  function automatic void top_up(int lane, int cells_min, int cells_max, int depth);
+    case_packet p;
+    while (lane_queue[lane].size() < depth) begin
+      int serial = lane_serial[lane];
+      int count = cells_min + serial % (cells_max - cells_min + 1);
+      p = new_packet(60 * lane + serial % 40, (serial % 3 == 0) ? 4 : 0, count, 1 + (serial * 7) % 63);
+      send_packet(lane, p);
+      lane_serial[lane]++;
+    end
+  endfunction
+
+  // short_packets: two-cell packets of one priority on every lane at full
+  // rate with egress_ready high. Ingress must hold one word per cycle on the
+  // lowest lane once the queues have filled.
+  task automatic case_short_packets();
+    localparam longint WARM_UP = 4000;
+    localparam longint WINDOW = 6000;
+    longint start = cycle;
+    longint words_at [LANES];
+    real rate;
+    real lowest = 2.0;
+    int serial [LANES];
+    case_packet p;
+
+    $display("[%0d] short_packets: four lanes of two-cell packets, class 0", cycle);
+    for (int lane = 0; lane < LANES; lane++) begin
+      serial[lane] = 0;
+    end
+    while (cycle < start + WARM_UP + WINDOW) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        while (lane_queue[lane].size() < 8) begin
+          p = new_packet(60 * lane + serial[lane] % 50, 0, 2, 1 + (serial[lane] * 5) % 63);
+          send_packet(lane, p);
+          serial[lane]++;
+        end
+      end
+      if (cycle == start + WARM_UP) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          words_at[lane] = words_sent[lane];
+        end
+      end
+      @(posedge clk);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      rate = real'(words_sent[lane] - words_at[lane]) / real'(WINDOW);
+      $display("[%0d] short_packets: lane %0d took %0.4f words per cycle", cycle, lane, rate);
+      lowest = (rate < lowest) ? rate : lowest;
+    end
+    $display("[%0d] short_packets: lowest lane %0.4f words per cycle over %0d cycles, required 1.0", cycle, lowest,
+             WINDOW);
+    if (lowest < 1.0) begin
+      fail($sformatf("ingress %0.4f words per cycle on the lowest lane, below 1.0", lowest));
+    end
+    wait_quiet(20000);
+  endtask
+
+  // slice_phase: every slice streams packets of up to six cells back to back
+  // while its lane writes. A slice whose write slot were out of phase with the
+  // top's slot rule would return an old cell for the read in its write slot.
+  task automatic case_slice_phase();
+    int long_packets [LANES];
+    longint start = cycle;
+    $display("[%0d] slice_phase: four lanes of packets of 3 to 6 cells", cycle);
+    for (int lane = 0; lane < LANES; lane++) begin
+      long_packets[lane] = 0;
+    end
+    while (cycle < start + 2000) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        top_up(lane, 3, 6, 6);
+      end
+      @(posedge clk);
+    end
+    wait_quiet(8000);
+    foreach (packets[id]) begin
+      if (packets[id].outcome == OUT_COMPLETE && packets[id].count >= 4
+          && packets[id].finished_at - packets[id].emitted_at < 2 * packets[id].count) begin
+        long_packets[packets[id].source / 60]++;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("[%0d] slice_phase: slice %0d returned %0d packets of 4 or more cells at full rate", cycle, lane,
+               long_packets[lane]);
+      if (long_packets[lane] < 20) begin
+        fail($sformatf("slice %0d streamed too few long packets to check its phase", lane));
+      end
+    end
+    expect_idle();
+  endtask
+
+  // block_reset: the block alone is reset in mid-traffic, and the link layers
+  // keep the credits they held and go on sending. Lanes 0 and 1 pause over
+  // the reset, so that they keep the most, and lane 0 sends a header in the
+  // first cycle out of reset.
+  task automatic case_block_reset();
+    longint release_at;
+    int lost [$];
+    case_packet p;
+    keep_credits = 1;
+
+    $display("[%0d] block_reset: traffic on every lane", cycle);
+    repeat (400) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        top_up(lane, 1, 4, 6);
+      end
+      @(posedge clk);
+    end
+
+    // Reset with lanes 0 and 1 paused
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_queue[lane][0].not_before = cycle + 100000;
+    end
+    rst_next = 1'b0;
+    cycles(8);
+    leaving = null;
+    held = 0;
+    cycles(RESET_CYCLES - 8);
+    @(posedge clk);
+    release_at = cycle + 1 + BLOCK_RESET_LATENCY;
+    lane_queue[0][0].not_before = release_at;
+    lane_queue[1][0].not_before = release_at + 2;
+    rst_next = 1'b1;
+    $display("[%0d] block_reset: rst_n high from cycle %0d, lanes hold %0d %0d %0d %0d credits", cycle, cycle + 1,
+             credits[0], credits[1], credits[2], credits[3]);
+    wait_until(release_at + 1);
+
+    // Packets begun before the slices left reset are lost
+    foreach (packets[id]) begin
+      if (packets[id].outcome == 0 && packets[id].cells[0].sent[0] >= 0
+          && packets[id].cells[0].sent[0] < release_at) begin
+        lost.push_back(id);
+      end
+    end
+    foreach (lost[k]) begin
+      packets.delete(lost[k]);
+    end
+    $display("[%0d] block_reset: %0d packets lost in the reset", cycle, lost.size());
+
+    // Go on, then hold egress so that the slices stop their credits
+    repeat (600) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        top_up(lane, 1, 4, 6);
+      end
+      @(posedge clk);
+    end
+    $display("[%0d] block_reset: egress_ready low", cycle);
+    ready_next = 1'b0;
+    repeat (1200) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        top_up(lane, 1, 4, 6);
+      end
+      @(posedge clk);
+    end
+    ready_next = 1'b1;
+    $display("[%0d] block_reset: egress_ready high", cycle);
+    repeat (600) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        top_up(lane, 1, 4, 6);
+      end
+      @(posedge clk);
+    end
+    wait_quiet(4000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("[%0d] block_reset: lane %0d holds %0d credits, slice %0d gave %0d", cycle, lane, credits[lane], lane,
+               slice_credits[lane]);
+    end
+    for (int slice = 0; slice < LANES; slice++) begin
+      expect_slice(slice, REG_MALFORMED_CELLS, predicted_malformed[slice], "malformed_cells");
+      expect_slice(slice, REG_ORPHAN_CELLS, predicted_orphans[slice], "orphan_cells");
+      expect_slice(slice, REG_LEVELS, IDLE_LEVELS, "levels");
+    end
+  endtask
+
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_valid[lane] = 1'b0;
@@ -826,6 +1298,13 @@ module era_cases_tb;
       credits[lane] = 0;
       word_index[lane] = 0;
       idle_left[lane] = 0;
+      slice_credits[lane] = 0;
+      lane_state[lane] = LANE_IDLE;
+      lane_word[lane] = 0;
+      predicted_malformed[lane] = 0;
+      predicted_orphans[lane] = 0;
+      words_sent[lane] = 0;
+      lane_serial[lane] = 0;
     end
     for (int pair = 0; pair < 2048; pair++) begin
       pair_serial[pair] = 0;
@@ -847,7 +1326,23 @@ module era_cases_tb;
         max_cycles = 30000;
         case_head_reuse();
       end
-      "held_last_word": case_held_last_word();
+      "held_last_word": begin
+        case_held_last_word();
+        case_held_other_words();
+        wait_quiet();
+        expect_idle(2, 0);
+      end
+      "trim_burst": case_trim_burst();
+      "idle_timeout": begin
+        max_cycles = 30000;
+        case_idle_timeout();
+      end
+      "short_packets": begin
+        max_cycles = 40000;
+        case_short_packets();
+      end
+      "slice_phase": case_slice_phase();
+      "block_reset": case_block_reset();
       "sweep_write_buffer": begin
         max_cycles = 40000;
         case_sweep_write_buffer();
