@@ -185,3 +185,92 @@ named: runs of the main testbench, cases of the directed testbench
        330 um from the mid-strip scan pins, while every functional path met.
      - runs top_place_tree_views and top_place_routed_views. The scan shift
        simulation through every chain is not yet written.
+
+Cases from a second review
+==========================
+
+A second reading of the plan against the design as built raised the six cases
+below. Each is shown on the RTL by a case of the directed testbench
+``era_cases_tb`` (its ``+case=`` name). A case that fails on the design as
+built stays in the testbench and is listed here as a miss, with the cycle at
+which it first fails. The figures come from the simulator run of each case at
+the block's clock period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 44 22
+
+   * - #
+     - Failing case
+     - Outcome on the design as built
+     - Test and result
+   * - S1
+     - The top reads and frees a trimmed packet's head, and the address is
+       reused before the walk runs. Then a burst of trims arrives while the
+       top streams a long packet from the same slice, which takes every read
+       slot and starves the walk.
+     - The walk starts from the successor kept in the context row and never
+       follows the reused head. In the burst, 30 packets are trimmed behind a
+       170-cell packet. Ten trims fall in the 225 cycles of its stream, the
+       walk queue fills, and lane 0 gets no credit for 153 cycles, so it takes
+       0.280 words per cycle meanwhile. No chain is lost. All 30 trims are
+       counted, and the levels return to 256 free cells and 255 free
+       contexts.
+     - head_reuse and trim_burst, both pass.
+   * - S2
+     - A descriptor reaches the top before its packet's last cell is in the
+       buffer, and the top reads an unwritten cell.
+     - Cannot happen, because the context pipeline starts at word 3. A
+       one-cell packet with words 1 to 3 sent 20 cycles after its header, a
+       one-cell packet with word 3 held 20 cycles, a header trim, and the
+       delayed last cells of a three-cell and a five-cell packet each leave
+       20 or 21 cycles after their last word 3, with the data that was sent.
+     - held_last_word, pass.
+   * - S3
+     - An idle lane holds all its credits, so R stays at ``CREDIT_MAX`` and a
+       sweep close finds no spare entry. An expired context never times out.
+     - The credit rule keeps an entry of each descriptor queue and of the
+       walk queue beyond R, so a check can start with eight credits
+       outstanding at the built depth of 32 (R = 8 against 10 walk entries).
+       With every lane idle on eight credits and an age limit of 2 ticks of
+       4 cycles, the open packet of each slice times out at the first check
+       of its context.
+     - idle_timeout, pass.
+   * - S4
+     - Two-cell packets of one priority on all four lanes at full rate, with
+       ``egress_ready`` high. The descriptor queues fill and stop the lanes
+       before either watermark trims.
+     - Miss. Over 6,000 cycles after 4,000 cycles of filling, the lowest lane
+       takes 0.857 words per cycle against the required 1.0, and so do the
+       other three. Egress carries 0.857 cells per cycle against the one cell
+       per cycle that the lanes bring, and two-cell packets never bring the
+       free cells or contexts below their watermarks.
+     - short_packets, fails at cycle 10026. Listed miss.
+   * - S5
+     - The block alone is reset in mid-traffic, and the link layers keep the
+       credits that they held and go on sending on them.
+     - The slices drop each cell sent beyond their own new credits and count
+       it. The malformed and orphan counts of all four slices match the
+       testbench's prediction (7, 6, 4 and 4 malformed), and no slice has
+       more than eight credits outstanding. Lanes 0 and 1 kept 7 and 6
+       credits, but only the header sent in the first cycle out of reset was
+       dropped at once. The rest stayed with the link layer until the slices
+       held credits back with ``egress_ready`` low, and five last or middle
+       cells were then dropped. One packet left with a cell missing and four
+       stayed open. *Chamomile-ERA interface* now requires the link layers to
+       be reset with the block.
+     - block_reset, fails at cycle 1606, where lane 1 loses the last cell of
+       a packet that the slice had accepted. Listed miss.
+   * - S6
+     - The hardened slices take their frame phase from ``cfg_slice_id``,
+       tied to N in the top. A slice with a wrong value writes in a slot in
+       which the top reads it.
+     - Covered by any run that streams packets of several cells from every
+       slice, because the top then reads in three slots of four, and a read
+       in the slice's real write slot returns the previous cell. The main
+       testbench's workload run does this, and slice_phase checks that each
+       slice returned at least 20 packets of four or more cells at full rate
+       (84 each). With the ties of slices 1 and 2 swapped in a copy of the
+       top, slice_phase fails at cycle 60 and head_reuse, which uses one
+       slice, passes.
+     - slice_phase, pass.

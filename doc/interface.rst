@@ -428,7 +428,21 @@ sending and the top has taken all packets, the credits outstanding return to
 that number.
 
 A slice sustains one word per cycle on its lane under any interleaving of
-sources, as long as the top takes its descriptors.
+sources, as long as the top takes its descriptors and leaves read slots for the
+walk.
+
+The walk frees a trimmed, timed-out or discarded chain only in read slots that
+carry no request from the top. While the top reads a packet from the slice in
+every read slot, closed chains wait in the walk queue, and once the queue has
+no entry to spare beyond R the slice returns no credit until the stream ends.
+The lane then slows, and no chain or cell is lost.
+
+With all four lanes at full rate the block receives one cell per cycle, which
+is more than egress carries unless packets are trimmed. The slices trim only on
+free cells and free contexts, so short packets fill the descriptor queues
+first, and the credit rule then slows every lane to the egress rate. For
+two-cell packets this misses the one word per cycle of the lane (*Chamomile-ERA
+design review*, section "Cases from a second review").
 
 Malformed input
 ---------------
@@ -1135,7 +1149,23 @@ the four-state simulation.
 
 The traffic manager must drop a packet whose ``egress_last`` it has not seen
 when the block enters reset. The first word after reset has ``egress_first``
-set. The link layers must drop their credits when the block enters reset.
+set.
+
+Each link layer must be reset with the block, or be told of the block's reset
+by the system, and start again with no credit, as after power-up. It cannot
+see the reset at the lane ports. ``laneN_credit`` is also low while a slice
+holds credits back, and an idle lane keeps all its credits while
+``laneN_credit`` stays low, so a link layer that dropped its credits after a
+long run of low ``laneN_credit`` would stop an idle lane for good.
+
+A link layer that keeps its credits across the reset breaks the credit
+protocol. The slice drops every cell that arrives while none of its own credits
+is outstanding and counts it in ``malformed_cells``, so it never accepts more
+cells than it has given credits since the reset. The link layer, however, keeps
+its surplus until the slice next holds credits back, and the cells that it then
+sends are dropped in the middle of packets. Such a packet leaves with a cell
+missing, or stays open until the sweep times it out or the next packet of its
+pair discards it.
 
 Scan of the block
 -----------------

@@ -340,6 +340,11 @@ carries no request from the top and reads that cell's link entry to find the
 next, so a walk frees at most one cell every two cycles. Each read or walked
 cell is freed one cycle after its read.
 
+A stream from the top takes every read slot, so walks wait while the top reads
+a long packet from the slice without gaps. Once the walk queue has no entry to
+spare, the credit rule stops the lane until the stream ends. The lane slows,
+and no chain is lost.
+
 Age sweep
 ---------
 
@@ -401,6 +406,13 @@ slice without overrides. Each queue shifts its entries toward a fixed head
 entry on a pop, so that its head needs no 32-way multiplexer. That
 multiplexer had missed by 32.8 ps after placement (run slice_place_2), and
 the shift costs about 4,000 small cells, 3% of the slice's cell area.
+
+The credit rule also sets the lane rate when egress is the bottleneck. Four
+lanes at full rate bring one cell per cycle, and the slices trim only on free
+cells and free contexts. Short packets fill the descriptor queues before
+either watermark is crossed, so the lanes slow to the egress rate, below the
+target of one word per cycle (*Chamomile-ERA design review*, section "Cases
+from a second review").
 
 Descriptor flow
 ---------------
@@ -615,7 +627,10 @@ first lane credit can come five cycles after the first clock edge that samples
 cycles after ``rst_n`` is first high at its port, and the slice's outputs go
 low two cycles after ``rst_n`` falls there. While any part is in reset no lane
 credit is returned and ``egress_valid`` stays low. Because the block has one clock domain, a reset
-always resets all of it, and packets inside the block are lost. The SRAMs keep
+always resets all of it, and packets inside the block are lost. The link
+layers must be reset with the block, because a link layer that keeps its
+credits makes the slices drop cells later in the middle of packets
+(*Chamomile-ERA interface*, section "Reset of the block"). The SRAMs keep
 their contents but are no longer trusted. What each port does during and after
 reset is given in *Chamomile-ERA interface*, sections "Reset of the slice" and
 "Reset of the block".
