@@ -1157,6 +1157,8 @@ module era_cases_tb;
       if (cycle == start + WARM_UP) begin
         for (int lane = 0; lane < LANES; lane++) begin
           words_at[lane] = words_sent[lane];
+          $display("[%0d] short_packets: lane %0d took %0.4f words per cycle while the queues filled", cycle, lane,
+                   real'(words_sent[lane]) / real'(WARM_UP));
         end
       end
       @(posedge clk);
