@@ -221,10 +221,12 @@ the block's clock period.
      - A descriptor reaches the top before its packet's last cell is in the
        buffer, and the top reads an unwritten cell.
      - Cannot happen, because the context pipeline starts at word 3. A
-       one-cell packet with words 1 to 3 sent 20 cycles after its header, a
-       one-cell packet with word 3 held 20 cycles, a header trim, and the
-       delayed last cells of a three-cell and a five-cell packet each leave
-       20 or 21 cycles after their last word 3, with the data that was sent.
+       one-cell packet whose words 1 to 3 follow its header by 20 to 22
+       cycles, a one-cell packet with word 3 held 20 cycles, a header trim,
+       a three-cell packet with word 3 of its last cell held, and a five-cell
+       packet whose last cell is sent like the first one-cell packet each
+       leave 20 or 21 cycles after their last word 3, with the data that was
+       sent into addresses that held other cells.
      - held_last_word, pass.
    * - S3
      - An idle lane holds all its credits, so R stays at ``CREDIT_MAX`` and a

@@ -947,8 +947,8 @@ module era_cases_tb;
   endtask
 
 
-  // held_last_word, second part: a one-cell packet whose words 1 to 3 come
-  // 20 cycles after its header, and a last cell sent the same way
+  // held_last_word, second part: a one-cell packet whose words 1 to 3 follow
+  // its header by 20 to 22 cycles, and a last cell sent the same way
   task automatic case_held_other_words();
     case_packet prime;
     case_packet single;
@@ -962,10 +962,11 @@ module era_cases_tb;
 
     $display("[%0d] held_last_word: one-cell packet, words 1 to 3 late", cycle);
     single = new_packet(23, 0, 1, 48);
-    single.cells[0].hold[1] = 20;
+    single.cells[0].hold[1] = 19;
     send_cell(0, single, 0);
     wait_emitted(single);
     expect_after_write(single, 0);
+    expect_late(single, 0);
     cycles(16);
 
     $display("[%0d] held_last_word: last cell of five, words 1 to 3 late", cycle);
@@ -977,10 +978,19 @@ module era_cases_tb;
     for (int index = 0; index < 5; index++) begin
       send_cell(0, delayed, index);
     end
-    delayed.cells[4].hold[1] = 20;
+    delayed.cells[4].hold[1] = 19;
     wait_emitted(delayed);
     expect_after_write(delayed, 4);
+    expect_late(delayed, 4);
   endtask
+
+  // Check that word 1 of a cell came 20 cycles after its header
+  function automatic void expect_late(case_packet p, int index);
+    longint gap = p.cells[index].sent[1] - p.cells[index].sent[0];
+    if (gap != 20) begin
+      fail($sformatf("%s: word 1 of cell %0d came %0d cycles after its header", p.name(), index, gap));
+    end
+  endfunction
 
   // trim_burst: a burst of trims while a long packet streams from the same
   // slice. The long packet's requests take every read slot, so the walks wait
