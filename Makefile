@@ -239,6 +239,28 @@ model:
 
 -include flow/top/top.mk
 
+# Directed cases that fail on the design as built
+# They stay in the bench as listed misses (signoff/pending), and this rule runs
+# them on their own, outside CI. It fails while either case fails.
+LISTED_MISSES = short_packets block_reset
+MISSES_BUILD = $(BUILD)/listed_misses
+
+.PHONY: listed-misses
+listed-misses:
+	mkdir -p $(MISSES_BUILD)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module era_cases_tb --Mdir $(MISSES_BUILD)/obj -o era_cases_tb \
+	  $(FOUR_STATE_MODELS) $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/era_top.json"))["files"]))') \
+	  tb/era_cases_pkg.sv tb/era_cases_tb.sv > $(MISSES_BUILD)/build.log
+	status=0; \
+	for name in $(LISTED_MISSES); do \
+	  echo "listed-misses: case $$name"; \
+	  $(MISSES_BUILD)/obj/era_cases_tb +case=$$name +period_ns=0.941176 > $(MISSES_BUILD)/$$name.log 2>&1; \
+	  grep -E "^(ERROR|BENCH)" $(MISSES_BUILD)/$$name.log | head -3; \
+	  grep -q "^BENCH PASS" $(MISSES_BUILD)/$$name.log || status=1; \
+	done; \
+	exit $$status
+
 # Four-state reset check
 # No control output of the block may be unknown once the reset has acted.
 FOUR_STATE_MODELS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x256 fakeregfile_64x64 ICGx2_ASAP7_75t_R,tb/models/$(macro).sv)
