@@ -75,3 +75,15 @@ Clock tree, routing, hold at FF, IR drop, DRC and LVS are not part of CI.
 Mutant survivors and the testbench runs that cover them are listed in the
 README. The figures rest on the SRAMs' typical-only views, so every timing
 figure is an estimate.
+
+Repeat at 9be7257
+-----------------
+
+The same entry was run again on a fresh clone of commit 9be7257, with a new
+empty home folder, after the directed bench, the four-state check and the
+content stamps of the build had been added. It passed in about 18 minutes:
+bench and mutants at both levels (161 s and 259 s for the mutants), the
+four-state check on three seeds (48 egress words, no unknown output), the
+slice placement and floorplan checks, equivalence of the placed slice
+(EQUIVALENT), and the early sign-off of both levels (placement, exceptions,
+constrained and sdc pass).
