@@ -1,0 +1,108 @@
+# Hand-off views and final layout figures
+
+# Every source below is named by the path that its own rule builds, so make
+# remakes a missing or stale view before it copies it. Include this file
+# after flow/top/top.mk, which sets TOP_BUILD and TOP_RESULTS.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_TOP_GDS ?= $(TOP_BUILD)/final/era_top.gds
+HANDOFF_BUDGETS = $(wildcard constraints/era_slice_budget_v*.tcl)
+
+HANDOFF_FILES = \
+  $(HANDOFF)/gds/era_slice.gds \
+  $(HANDOFF)/gds/era_top.gds \
+  $(HANDOFF)/lef/era_slice.lef \
+  $(HANDOFF)/lib/era_slice_slow.lib \
+  $(HANDOFF)/lib/era_slice_fast.lib \
+  $(HANDOFF)/lib/era_slice_typical.lib \
+  $(HANDOFF)/netlist/era_slice.v \
+  $(HANDOFF)/netlist/era_top.v \
+  $(HANDOFF)/spef/era_slice.spef \
+  $(HANDOFF)/spef/era_top.spef \
+  $(HANDOFF)/constraints/era_slice.sdc \
+  $(patsubst constraints/%,$(HANDOFF)/constraints/%,$(HANDOFF_BUDGETS)) \
+  $(HANDOFF)/constraints/era_top.sdc
+
+define handoff_copy
+mkdir -p $(@D)
+cp $< $@
+endef
+
+# The flow's final stage writes the netlist and parasitics together with the
+# database, so they are remade through the database's rule.
+$(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef: $(SLICE_RESULTS)/6_final.odb
+$(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.odb
+
+# Layouts
+$(HANDOFF)/gds/era_slice.gds: $(SLICE_FINAL)/era_slice.gds
+	$(handoff_copy)
+
+$(HANDOFF)/gds/era_top.gds: $(HANDOFF_TOP_GDS)
+	$(handoff_copy)
+
+# Slice abstract and timing views
+$(HANDOFF)/lef/era_slice.lef: $(SLICE_ABSTRACT)/era_slice.lef
+	$(handoff_copy)
+
+$(HANDOFF)/lib/%.lib: $(SLICE_ABSTRACT)/%.lib
+	$(handoff_copy)
+
+# Netlists and parasitics
+$(HANDOFF)/netlist/era_slice.v: $(SLICE_RESULTS)/6_final.v
+	$(handoff_copy)
+
+$(HANDOFF)/netlist/era_top.v: $(TOP_RESULTS)/6_final.v
+	$(handoff_copy)
+
+$(HANDOFF)/spef/era_slice.spef: $(SLICE_RESULTS)/6_final.spef
+	$(handoff_copy)
+
+$(HANDOFF)/spef/era_top.spef: $(TOP_RESULTS)/6_final.spef
+	$(handoff_copy)
+
+# Constraints
+# The slice constraints source their budget file by its path from the
+# repository, so the folder keeps that layout.
+$(HANDOFF)/constraints/%: constraints/%
+	$(handoff_copy)
+
+# Checksums
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
+	cd $(HANDOFF) && md5sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > MANIFEST.part
+	mv $(HANDOFF)/MANIFEST.part $@
+
+.PHONY: handoff
+handoff: $(HANDOFF)/MANIFEST
+	@echo "handoff: $(words $(HANDOFF_FILES)) views in $(HANDOFF), checksums in $<"
+
+# Figures of the final layouts
+# These measure the layouts as they stand and build none of them, since a
+# placed top is rebuilt from synthesis. A missing layout fails the figures.
+FIGURES = $(BUILD)/figures
+FIGURES_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
+FIGURES_TOP_DB ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.odb) $(TOP_RESULTS)/3_place.odb)
+FIGURES_COUNTS = $(FIGURES)/slice_counts.tcl
+
+.PHONY: layout-figures
+layout-figures:
+	mkdir -p $(FIGURES)
+	rm -f $(FIGURES_COUNTS)
+	DATABASE=$(FIGURES_SLICE_DB) SLICE_COUNTS=$(FIGURES_COUNTS) \
+	$(PNR) scripts/layout_figures.tcl 2>&1 | tee $(FIGURES)/slice.log; slice=$${PIPESTATUS[0]}; \
+	DATABASE=$(FIGURES_TOP_DB) SLICE_COUNTS=$(FIGURES_COUNTS) \
+	$(PNR) scripts/layout_figures.tcl 2>&1 | tee $(FIGURES)/top.log; top=$${PIPESTATUS[0]}; \
+	test $$slice -eq 0 -a $$top -eq 0
+
+# Bad layouts for the figures
+# u_slice1 is moved 13 um east in memory, which widens its channel past the
+# limit for any channel built, and a missing database must fail as well.
+.PHONY: layout-figures-bad
+layout-figures-bad:
+	mkdir -p $(FIGURES)
+	if MOVE_INSTANCE="u_slice1 13" DATABASE=$(FIGURES_TOP_DB) SLICE_COUNTS=$(FIGURES_COUNTS) \
+	  $(PNR) scripts/layout_figures.tcl > $(FIGURES)/top_moved.log 2>&1; then \
+	  echo "layout-figures-bad: FAIL: slices moved apart passed"; exit 1; fi
+	grep "FAIL: channel u_slice0 to u_slice1" $(FIGURES)/top_moved.log
+	if DATABASE=$(FIGURES)/missing.odb $(PNR) scripts/layout_figures.tcl > $(FIGURES)/missing.log 2>&1; then \
+	  echo "layout-figures-bad: FAIL: a missing database passed"; exit 1; fi
+	grep "FAIL: layout" $(FIGURES)/missing.log
+	@echo "layout-figures-bad: pass: both bad layouts failed"
