@@ -280,3 +280,5 @@ pictures: $(SLICE_DEFS)/3_place.png $(TOP_DEFS)/3_place.png
 	mkdir -p doc/images
 	magick $(SLICE_DEFS)/3_place.png -resize 800x doc/images/era_slice_place.png
 	magick $(TOP_DEFS)/3_place.png -resize 1600x doc/images/era_top_place.png
+include scripts/handoff.mk
+include scripts/scan_shift.mk

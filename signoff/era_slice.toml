@@ -61,6 +61,14 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]
 
+# Upper configuration write bits
+# The configuration bus carries the block's 32-bit registers. The slice's own
+# registers are 12 bits wide at most, so it never reads bits 12 to 31.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the slice's configuration registers are at most 12 bits wide on the block's 32-bit configuration bus"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
