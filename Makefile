@@ -34,10 +34,12 @@ CI_TARGETS = ci-function four-state ci-slice-place ci-slice-floorplan ci-slice-e
   ci-slice-views ci-top-place ci-top-floorplan ci-top-early
 
 # Check the sources, the bench and its mutants at both levels
+# Coverage is measured once, on the block, whose files hold every module of
+# both levels.
 .PHONY: ci-function
 ci-function:
 	signoff run signoff/era_slice.toml --only lock,design,bench,mutants
-	signoff run signoff/era_top.toml --only lock,design,bench,mutants
+	signoff run signoff/era_top.toml --only lock,design,bench,mutants,coverage
 
 # Write the slice's views from its placement, for the top's CI run
 .PHONY: ci-slice-views
