@@ -9,6 +9,9 @@ SYNTH_REFERENCE = $(SYNTH_EXE) ref
 PNR_EXE = /usr/local/bin/laypnr
 PNR = $(PNR_EXE) -exit -no_init
 
+# Settings of the layout tool's own, sourced by the top's floorplan hook
+PNR_SETTINGS = $(CURDIR)/tools/layout_settings.tcl
+
 # Equivalence
 EQCHECK = eqcheck
 
