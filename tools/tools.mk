@@ -12,6 +12,9 @@ PNR = $(PNR_EXE) -exit -no_init
 # Settings of the layout tool's own, sourced by the top's floorplan hook
 PNR_SETTINGS = $(CURDIR)/tools/layout_settings.tcl
 
+# Repair of a routed database on extracted wires, sourced by the top's ECO
+PNR_ROUTED_REPAIR = $(CURDIR)/tools/routed_repair.tcl
+
 # Equivalence
 EQCHECK = eqcheck
 
