@@ -89,10 +89,12 @@ if {$mode ne "shift"} {
 
 # Constrain the reset input
 # rst_n is asynchronous and reaches only the first stage of the reset
-# synchronizer. Its wire is bounded to one period and has no hold check.
+# synchronizer. Its path is bounded to one period after the port's budget,
+# counted like every other input from the mean clock arrival, and has no
+# hold check.
 set_input_delay {*}$outside -max $other_delay [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
+set_max_delay $period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Drop setup from scan_en in the flow

@@ -13,7 +13,7 @@ export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE = $(TOP_ROOT)/constraints/era_top.sdc
 
 # Macros: the hardened slice and the top's SRAMs
-export TOP_SLICE_LEF TOP_SLICE_SLOW_LIB TOP_SLICE_FAST_LIB
+export TOP_SLICE_LEF TOP_SLICE_SLOW_LIB TOP_SLICE_FAST_LIB TOP_SLICE_GDS TOP_LAYOUT_SETTINGS
 TOP_MACROS = fakeram7_256x256 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(TOP_SLICE_LEF)
 export ADDITIONAL_LIBS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(TOP_SLICE_SLOW_LIB)
@@ -47,9 +47,30 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
+# Clock tree
+# The tree builder clocks the top's registers alone, with its skew held to
+# 40 ps, since the slices add about 40 ps of theirs and the block allows 100
+# ps across both levels. The SRAMs join the register tree and the slices get
+# a trunk of their own after it is built, and delay buffers then bring the
+# two to one mean latency (cts_prepare.tcl, cts_repair.tcl).
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+export CTS_ARGS = -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# Timing repair
+# Hold is repaired to 10 ps at the top. Most of its hold paths are scan
+# links between neighbouring flops, where 20 ps took two buffers a flop.
+export HOLD_SLACK_MARGIN = 10
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final layout
+# The slice's own GDS is merged into the block's.
+export ADDITIONAL_GDS = $(TOP_SLICE_GDS)
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

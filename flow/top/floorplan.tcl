@@ -124,9 +124,17 @@ $counter setLocation [expr {$middle_x1 - [[$counter getMaster] getWidth]}] $slic
 $counter setPlacementStatus FIRM
 
 # Stack the descriptor queues against u_slice1, pins facing the middle
+# Each is moved down onto the M4 tracks, which its pins on M4 would
+# otherwise miss, since the gap above it is not a multiple of the pitch.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_y0 track_count track_pitch
 set queue_y $slice_top
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $queues] {
-  set queue_y [expr {$queue_y - [[$inst getMaster] getHeight] - [um 2.16]}]
+  set master [$inst getMaster]
+  set pin_box [lindex [[lindex [[$master findMTerm rdata_out[0]] getMPins] 0] getGeometry] 0]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set queue_y [expr {$queue_y - [$master getHeight] - [um 2.16]}]
+  set queue_y [expr {$queue_y - (($queue_y + $pin_y - $track_y0) % $track_pitch)}]
   $inst setOrient MY
   $inst setLocation $middle_x0 $queue_y
   $inst setPlacementStatus FIRM

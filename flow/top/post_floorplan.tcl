@@ -1,5 +1,10 @@
 # Scan flops and merge regions
 
+# Take the layout tool's own settings
+if {[info exists ::env(TOP_LAYOUT_SETTINGS)] && $::env(TOP_LAYOUT_SETTINGS) ne ""} {
+  source $::env(TOP_LAYOUT_SETTINGS)
+}
+
 # Swap the top's flops for scan flops
 source $::env(TOP_ROOT)/flow/common/scan_swap.tcl
 

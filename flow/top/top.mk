@@ -7,7 +7,7 @@ TOP_NETLIST = $(TOP_BUILD)/synth/era_top.v
 TOP_MACROS = fakeram7_256x256 fakeregfile_64x64
 TOP_MACRO_LIBS = $(foreach macro,$(TOP_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
 TOP_MACRO_LEFS = $(foreach macro,$(TOP_MACROS),$(ASAP7_LEF_DIR)/$(macro).lef)
-TOP_THREADS = 4
+TOP_THREADS = 8
 
 # Slice views, from the slice's abstract unless given
 # They are named by absolute path, which no rule of the slice matches, so
@@ -16,6 +16,7 @@ TOP_THREADS = 4
 TOP_SLICE_LEF ?= $(CURDIR)/$(SLICE_BUILD)/abstract/era_slice.lef
 TOP_SLICE_SLOW_LIB ?= $(CURDIR)/$(SLICE_BUILD)/abstract/era_slice_slow.lib
 TOP_SLICE_FAST_LIB ?= $(CURDIR)/$(SLICE_BUILD)/abstract/era_slice_fast.lib
+TOP_SLICE_GDS ?= $(CURDIR)/$(SLICE_BUILD)/final/era_slice.gds
 TOP_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
 
 # Synthesis, with the slice as a hardened block
@@ -52,11 +53,58 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TOP_NETLIST=$(CURDIR)/$(TOP_NETLIST) \
 	TOP_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
 	TOP_SLICE_SLOW_LIB=$(abspath $(TOP_SLICE_SLOW_LIB)) \
-	TOP_SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB))
+	TOP_SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB)) \
+	TOP_SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) \
+	TOP_LAYOUT_SETTINGS=$(PNR_SETTINGS)
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_NETLIST) $(call sums,$(TOP_SDC)) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) $(call sums,$(wildcard flow/top/*.tcl flow/top/*.mk flow/common/*))
+# Later stages take the flow's copy of the netlist as it stands
+TOP_FLOW_LATER = $(TOP_FLOW) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_NETLIST) $(call sums,$(TOP_SDC)) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) $(call sums,$(filter-out flow/top/cts_% flow/top/clock_% flow/top/eco.tcl flow/top/top.mk,$(wildcard flow/top/*.tcl flow/top/*.mk flow/common/*)) tools/layout_settings.tcl)
 	rm -rf $(TOP_FLOW_HOME) $(TOP_DEFS)
 	$(TOP_FLOW) $@ 2>&1 | tee $(TOP_BUILD)/place.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call sums,$(wildcard flow/top/cts_*.tcl flow/top/clock_*.tcl))
+	$(TOP_FLOW_LATER) $@ 2>&1 | tee $(TOP_BUILD)/cts.log; test $${PIPESTATUS[0]} -eq 0
+
+# Routing
+# The flow's routed database stays as 5_3_fillcell.odb. Its repairs at
+# global route run on estimated wires, on which the tree and the lane inputs
+# read far from what extraction gives, so the routed database is repaired
+# once more on extracted wires (eco.tcl), and that becomes 5_route.odb.
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW_LATER) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc 2>&1 | tee $(TOP_BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
+
+TOP_FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+TOP_ECO_LOG = $(TOP_BUILD)/eco.log
+
+$(TOP_ECO_LOG): $(TOP_RESULTS)/5_3_fillcell.odb $(call sums,flow/top/eco.tcl tools/routed_repair.tcl)
+	LEFS="$(TOP_LEFS)" \
+	SLOW_LIBS="$(ASAP7_SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_SLICE_SLOW_LIB)" \
+	FAST_LIBS="$(ASAP7_FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_SLICE_FAST_LIB)" \
+	DATABASE=$< SDC=$(TOP_RESULTS)/5_route.sdc OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	PLATFORM_DIR=$(ASAP7_DIR) FILL_CELLS="$(TOP_FILL_CELLS)" ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) \
+	THREADS=$(TOP_THREADS) \
+	$(PNR) flow/top/eco.tcl 2>&1 | tee $@.part; test $${PIPESTATUS[0]} -eq 0
+	mv $@.part $@
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_ECO_LOG) ;
+
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds &: $(TOP_ECO_LOG) $(TOP_SLICE_GDS)
+	$(TOP_FLOW_LATER) $(TOP_RESULTS)/6_final.gds 2>&1 | tee $(TOP_BUILD)/final.log; test $${PIPESTATUS[0]} -eq 0
+
+# Hand the final layout over under the block's name
+TOP_FINAL = $(TOP_BUILD)/final
+
+$(TOP_FINAL)/era_top.def $(TOP_FINAL)/era_top.gds &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_FINAL)
+	DATABASE=$< DEF=$(TOP_FINAL)/era_top.def $(PNR) flow/common/write_def.tcl
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/era_top.gds
+
+.PHONY: top-cts top-route top-final
+top-cts: $(TOP_DEFS)/4_cts.def
+top-route: $(TOP_DEFS)/5_route.def
+top-final: $(TOP_FINAL)/era_top.def $(TOP_FINAL)/era_top.gds
 
 # Export each stage as DEF
 $(TOP_DEFS)/%.def: $(TOP_RESULTS)/%.odb $(call sums,flow/common/write_def.tcl)

@@ -1,0 +1,97 @@
+# Clock balance between the top and the slices
+
+# Read the slices' mean insertion delay from their timing view
+# The view gives the earliest and the latest register of the slice behind its
+# clock pin. The mean of the two at a sharp edge is taken.
+set view [open $::env(TOP_SLICE_SLOW_LIB)]
+set text [read $view]
+close $view
+set insertion {}
+foreach kind {min_clock_tree_path max_clock_tree_path} {
+  set start [string first "timing_type : $kind;" $text]
+  if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)} $text -> value]} {
+    error "clock_balance.tcl: no $kind in $::env(TOP_SLICE_SLOW_LIB)"
+  }
+  lappend insertion $value
+}
+set slice_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+puts "clock_balance.tcl: slice insertion [join $insertion { to }] ps, mean [format %.1f $slice_insertion] ps"
+
+# Measure the mean arrival at the slices' registers and at the top's
+proc mean_arrivals {} {
+  estimate_parasitics -placement
+  set slice_sum 0.0
+  set slice_count 0
+  foreach pin [get_pins u_slice*/clk] {
+    set slice_sum [expr {$slice_sum + [get_property $pin arrival_max_rise]}]
+    incr slice_count
+  }
+  set top_sum 0.0
+  set top_count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match u_slice* [get_full_name $pin]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    set top_sum [expr {$top_sum + $arrival}]
+    incr top_count
+  }
+  return [list [expr {$slice_sum / $slice_count}] [expr {$top_sum / $top_count}] $top_count]
+}
+
+# Put a delay buffer in front of the loads of the port's clock net
+proc delay_loads {name loads} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm clk] getNet]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set inst [odb::dbInst_create $block $master $name]
+  set first [lindex $loads 0]
+  lassign [[$first getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  foreach pin [$inst getITerms] {
+    set mterm [$pin getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      $pin connect $port_net
+    } else {
+      $pin connect $net
+    }
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  global_connect
+  return [lindex [$inst getITerms] 0]
+}
+
+# Delay the earlier side until both meet within 10 ps
+set block [ord::get_db_block]
+set port_net [[$block findBTerm clk] getNet]
+for {set step 0} {$step < 12} {incr step} {
+  lassign [mean_arrivals] slice_pin top_mean top_count
+  set slice_mean [expr {$slice_pin + $slice_insertion}]
+  set difference [expr {$slice_mean - $top_mean}]
+  puts "clock_balance.tcl: step $step slice pins [format %.1f $slice_pin] ps, slice registers [format %.1f $slice_mean] ps, $top_count top registers [format %.1f $top_mean] ps"
+  if {abs($difference) <= 10} break
+  set top_loads {}
+  set trunk_loads {}
+  foreach pin [$port_net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    if {[string match slice_trunk* [[$pin getInst] getName]]} {
+      lappend trunk_loads $pin
+    } else {
+      lappend top_loads $pin
+    }
+  }
+  if {$difference > 0} {
+    delay_loads top_clock_delay_$step $top_loads
+  } else {
+    delay_loads slice_trunk_delay_$step $trunk_loads
+  }
+}
+if {abs($difference) > 10} {
+  puts "clock_balance.tcl: warning, the levels stay [format %.1f $difference] ps apart"
+}

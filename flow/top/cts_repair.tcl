@@ -1,0 +1,91 @@
+# Top clock tree completion and timing repair
+
+# Hang each SRAM on the nearest leaf of the register tree
+set block [ord::get_db_block]
+set clock_root [[$block findBTerm clk] getNet]
+
+# Tell whether a net hangs on the root through buffers alone
+proc ungated_clock_net {net root} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq $root} {
+      return 1
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set input ""
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set input [$pin getNet]
+      }
+    }
+    if {$input eq ""} {
+      return 0
+    }
+    set net $input
+  }
+  return 0
+}
+
+set leaf_drivers {}
+foreach net [$block getNets] {
+  set driver ""
+  set registers 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    } elseif {[[[$pin getInst] getMaster] isSequential] && [[$pin getMTerm] getSigType] eq "CLOCK"} {
+      incr registers
+    }
+  }
+  if {$driver eq "" || $registers == 0 || [[$driver getMaster] isSequential]} continue
+  if {[ungated_clock_net $net $clock_root]} {
+    lappend leaf_drivers $driver $net
+  }
+}
+puts "cts_repair.tcl: [expr {[llength $leaf_drivers] / 2}] ungated leaf nets of the register tree"
+foreach entry $::top_sram_clock_pins {
+  lassign $entry inst_name pin_name old_net
+  set inst [$block findInst $inst_name]
+  set pin [$inst findITerm $pin_name]
+  set box [$pin getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  foreach {driver net} $leaf_drivers {
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    error "cts_repair.tcl: no leaf of the register tree for $inst_name"
+  }
+  $pin connect $best
+  puts "cts_repair.tcl: $inst_name/$pin_name on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+}
+
+# Give the slices their trunk
+source $::env(TOP_ROOT)/flow/top/clock_trunk.tcl
+
+# Read the constraints again on the built tree
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(TOP_ROOT)/flow/top/clock_balance.tcl
+estimate_parasitics -placement
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
