@@ -26,6 +26,7 @@ include flow/common/asap7.mk
 SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/era_slice.json"))["files"]))')
 DESC_DEPTH ?= 32
 SLICE_SDC = constraints/era_slice.sdc
+SLICE_BUDGETS = $(wildcard constraints/era_slice_budget_v*.tcl)
 SLICE_BUILD = $(BUILD)/slice
 SLICE_NETLIST = $(SLICE_BUILD)/synth/era_slice.v
 
@@ -65,7 +66,7 @@ help:
 	@echo "make model               protocol models"
 
 # Synthesis
-$(SLICE_NETLIST): $(call sums,$(SLICE_RTL)) $(call sums,$(SLICE_SDC)) $(call sums,constraints/era_slice_budget_v1.tcl) $(call sums,tools/synth.tcl)
+$(SLICE_NETLIST): $(call sums,$(SLICE_RTL)) $(call sums,$(SLICE_SDC)) $(call sums,$(SLICE_BUDGETS)) $(call sums,tools/synth.tcl)
 	mkdir -p $(@D)
 	SYNTH_TOP=era_slice \
 	SYNTH_RTL="$(SLICE_RTL)" \
@@ -103,7 +104,7 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(CURDIR)/$(SLICE_RESULTS)/1_2_yosys.v \
 	-o $(CURDIR)/$(SLICE_RESULTS)/1_2_yosys.sdc
 
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(call sums,$(SLICE_SDC))
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(call sums,$(SLICE_SDC)) $(call sums,$(SLICE_BUDGETS))
 	rm -rf $(SLICE_FLOW_HOME) $(SLICE_DEFS)
 	mkdir -p $(@D)
 	cp $(SLICE_NETLIST) $@
@@ -284,3 +285,34 @@ pictures: $(SLICE_DEFS)/3_place.png $(TOP_DEFS)/3_place.png
 	magick $(TOP_DEFS)/3_place.png -resize 1600x doc/images/era_top_place.png
 include scripts/handoff.mk
 include scripts/scan_shift.mk
+include scripts/flat.mk
+
+# Whole sign-off from a clean checkout
+# Each level is built to GDS and judged in full, the slice first, since the
+# block's check of its levels reads the slice's run. The project's own
+# checks follow on the final layouts. The block's run takes four cores to
+# stay within the machine's memory. Every step runs even when one fails,
+# and the target fails if any did.
+SIGNOFF_TOP_CORES = 4
+SIGNOFF_STEPS = signoff-slice signoff-top layout-figures scan-shift-slice scan-shift-top-final \
+  four-state flat-timing handoff
+
+.PHONY: signoff signoff-slice signoff-top scan-shift-top-final
+signoff:
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-slice:
+	$(MAKE) --no-print-directory slice-final slice-abstract
+	signoff run signoff/era_slice.toml --record
+
+signoff-top:
+	$(MAKE) --no-print-directory top-final
+	signoff run signoff/era_top.toml -j $(SIGNOFF_TOP_CORES) --record
+
+scan-shift-top-final:
+	$(MAKE) --no-print-directory scan-shift-top SCAN_SHIFT_TOP_NETLIST=$(BUILD)/top/flow/results/asap7/era_top/base/6_final.v

@@ -53,29 +53,57 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-if {$mode eq "shift"} {
-    set north_delay $shift_budget
-    set lane_delay $shift_budget
-} else {
-    set north_delay $north_budget
-    set lane_delay $lane_budget
+# Take each port group's budget in this mode
+# Version 1 gives one budget to the lane ports, one to the north ports and
+# one to shift mode. Later versions give each group its own pair.
+set groups {lane desc rd cell cfg sweep rst_n scan}
+if {![info exists port_budgets]} {
+    set port_budgets {}
+    foreach group $groups {
+        lappend port_budgets $group [list [expr {$group eq "lane" ? $lane_budget : $north_budget}] $shift_budget]
+    }
+}
+foreach group $groups {
+    set delay($group) [lindex [dict get $port_budgets $group] [expr {$mode eq "shift" ? 1 : 0}]]
 }
 
-# Constrain the north interface
-set north_inputs [get_ports {desc_* rd_* cfg_* sweep_* rst_n scan_en scan_in*} -filter "direction == input"]
-set north_outputs [get_ports {desc_* cell_* cfg_* scan_out*} -filter "direction == output"]
-set_input_delay {*}$outside -max $north_delay $north_inputs
-set_input_delay {*}$outside -min 0 $north_inputs
-set_output_delay {*}$outside -max $north_delay $north_outputs
-set_output_delay {*}$outside -min 0 $north_outputs
+# Constrain each port group
+set group_ports {
+    lane  {lane_*}
+    desc  {desc_*}
+    rd    {rd_*}
+    cell  {cell_*}
+    cfg   {cfg_*}
+    sweep {sweep_*}
+    rst_n {rst_n}
+    scan  {scan_in* scan_out*}
+}
+foreach {group patterns} $group_ports {
+    set inputs [get_ports -quiet $patterns -filter "direction == input"]
+    set outputs [get_ports -quiet $patterns -filter "direction == output"]
+    if {[llength $inputs]} {
+        set_input_delay {*}$outside -max $delay($group) $inputs
+        set_input_delay {*}$outside -min 0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$outside -max $delay($group) $outputs
+        set_output_delay {*}$outside -min 0 $outputs
+    }
+}
+set_input_delay {*}$outside -max $delay(scan) [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
-# Constrain the lane interface
-set lane_inputs [get_ports lane_* -filter "direction == input"]
-set lane_outputs [get_ports lane_* -filter "direction == output"]
-set_input_delay {*}$outside -max $lane_delay $lane_inputs
-set_input_delay {*}$outside -min 0 $lane_inputs
-set_output_delay {*}$outside -max $lane_delay $lane_outputs
-set_output_delay {*}$outside -min 0 $lane_outputs
+# Give the scan ports a second cycle outside shift mode
+# The block does the same at its own scan ports. With scan_en at 0 no scan
+# flop takes its scan input and nothing samples scan_out, which the
+# equivalence check of the netlist with scan_en held at 0 and the scan
+# inputs left free confirms.
+if {$mode ne "shift" && $budget_version >= 2} {
+    set_multicycle_path -setup 2 -from [get_ports scan_in*]
+    set_multicycle_path -hold 1 -from [get_ports scan_in*]
+    set_multicycle_path -setup 2 -to [get_ports scan_out*]
+    set_multicycle_path -hold 1 -to [get_ports scan_out*]
+}
 
 # Time the free scan_en from the clock edge
 # The flow builds its tree at the functional clock, but it switches only at
