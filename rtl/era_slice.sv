@@ -117,6 +117,8 @@ module era_slice
   logic           sweep_read;
   logic [7:0]     sweep_context;
   logic           sweep_permit;
+  logic           desc_trim_high;
+  logic           desc_trim_low;
   logic           sweep_check;
   logic           sweep_close;
   logic           sweep_high;
@@ -147,7 +149,9 @@ module era_slice
     slice_id <= cfg_slice_id;
   end
 
-  slice_ingress u_ingress (
+  slice_ingress #(
+    .DESC_DEPTH(DESC_DEPTH)
+  ) u_ingress (
     .clk            (clk),
     .reset          (reset),
     .scan_en        (scan_en),
@@ -174,6 +178,8 @@ module era_slice
     .walk_free      (walk_free),
     .cell_commit    (cell_commit),
     .sweep_permit   (sweep_permit),
+    .desc_trim_high (desc_trim_high),
+    .desc_trim_low  (desc_trim_low),
     .malformed      (malformed_events)
   );
 
@@ -187,6 +193,8 @@ module era_slice
     .class_priority    (class_priority),
     .free_cells        (free_cells),
     .free_contexts     (free_contexts),
+    .desc_trim_high    (desc_trim_high),
+    .desc_trim_low     (desc_trim_low),
     .cell_done         (cell_done),
     .cell_addr         (cell_addr),
     .cell_source       (header_source),

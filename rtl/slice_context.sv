@@ -14,6 +14,8 @@ module slice_context
   input  logic [7:0]   class_priority,
   input  logic [8:0]   free_cells,
   input  logic [8:0]   free_contexts,
+  input  logic         desc_trim_high,
+  input  logic         desc_trim_low,
 
   // completed cell
   input  logic         cell_done,
@@ -70,6 +72,7 @@ module slice_context
 );
 
   logic           below_watermark;
+  logic           trimming;
 
   // stage 1
   logic           s1_valid;
@@ -260,13 +263,14 @@ module slice_context
     row = context_entry_t'(table_read);
     pair = {s3_source, s3_class};
     trusted = (s3_context != NO_CONTEXT) & s3_allocated & ~(swept & (swept_context == s3_context)) & (row.pair == pair);
+    trimming = below_watermark | (class_priority[s3_class] ? desc_trim_high : desc_trim_low);
     single = s3_first & s3_last;
-    header_trim = s3_first & ~s3_last & (below_watermark | (~trusted & ~next_context_valid));
+    header_trim = s3_first & ~s3_last & (trimming | (~trusted & ~next_context_valid));
     start_new = s3_first & ~s3_last & ~header_trim;
     discard = s3_first & trusted;
     orphan = ~s3_first & ~trusted;
-    middle_trim = ~s3_first & trusted & below_watermark;
-    append = ~s3_first & trusted & ~below_watermark;
+    middle_trim = ~s3_first & trusted & trimming;
+    append = ~s3_first & trusted & ~trimming;
     close = append & s3_last;
     payload = (row.tail != row.head);
     last_bytes = (s3_bytes == 6'd0) ? 7'd64 : 7'(s3_bytes);

@@ -2,7 +2,9 @@
 
 module slice_ingress
   import era_pkg::*;
-(
+#(
+  parameter int DESC_DEPTH = 32
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
@@ -39,6 +41,8 @@ module slice_ingress
   input  logic [3:0]   walk_free,
   input  logic         cell_commit,
   output logic         sweep_permit,
+  output logic         desc_trim_high,
+  output logic         desc_trim_low,
 
   // malformed cells, 0 to 2 per cycle
   output logic [1:0]   malformed
@@ -69,6 +73,12 @@ module slice_ingress
   logic         credit_grant;
   logic         store_word;
   logic         buffer_clk;
+
+  // Trim while fewer than half the entries beyond a full credit loop are
+  // free, which leaves the other half for the descriptors that still arrive
+  // before trimmed packets speed up egress. The level is 0 at a depth of 8,
+  // where the credit rule stops the lane first.
+  localparam int TRIM_LEVEL = (DESC_DEPTH - CREDIT_MAX) / 2;
 
   // Register the lane
   always_ff @(posedge clk) begin
@@ -186,6 +196,18 @@ module slice_ingress
   assign sweep_permit = (6'(reserved) < desc_free_high)
                       & (6'(reserved) < desc_free_low)
                       & (reserved < 5'(walk_free));
+
+  // Compare each queue's free entries beyond the reservation with the trim
+  // level
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      desc_trim_high <= 1'b0;
+      desc_trim_low <= 1'b0;
+    end else begin
+      desc_trim_high <= (6'(reserved) + 6'(TRIM_LEVEL) > desc_free_high);
+      desc_trim_low <= (6'(reserved) + 6'(TRIM_LEVEL) > desc_free_low);
+    end
+  end
 
   // Count a credit as usable one cycle after the link layer has seen it, so
   // that a header can take only a credit that it was sent on. The reservation

@@ -1141,7 +1141,8 @@ module era_cases_tb;
 
   // short_packets: two-cell packets of one priority on every lane at full
   // rate with egress_ready high. Ingress must hold one word per cycle on the
-  // lowest lane once the queues have filled.
+  // lowest lane once the queues have filled. Egress cannot carry every packet
+  // whole, so a packet may leave trimmed.
   task automatic case_short_packets();
     localparam longint WARM_UP = 4000;
     localparam longint WINDOW = 6000;
@@ -1159,7 +1160,7 @@ module era_cases_tb;
     while (cycle < start + WARM_UP + WINDOW) begin
       for (int lane = 0; lane < LANES; lane++) begin
         while (lane_queue[lane].size() < 8) begin
-          p = new_packet(60 * lane + serial[lane] % 50, 0, 2, 1 + (serial[lane] * 5) % 63);
+          p = new_packet(60 * lane + serial[lane] % 50, 0, 2, 1 + (serial[lane] * 5) % 63, -1, OUT_COMPLETE | OUT_TRIMMED);
           send_packet(lane, p);
           serial[lane]++;
         end

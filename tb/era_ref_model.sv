@@ -21,6 +21,12 @@ package era_ref_model;
   localparam int CLOSE_RACE_CYCLES = 12;
   localparam int QUEUED_DELAY_CYCLES = 24;
 
+  // Descriptor trim level of the slice at its default queue depth. The ports do not show the queue,
+  // so the model counts every descriptor of the lane that may have been pushed and has not yet left
+  // egress, and allows a trim once that count and a full credit loop could leave fewer free entries.
+  localparam int DESC_DEPTH = 32;
+  localparam int DESC_TRIM_LEVEL = (DESC_DEPTH - CREDIT_MAX) / 2;
+
   // A split cell drops the partial cell and the cell that cut it
   localparam int MALFORMED_PER_SPLIT = 2;
 
@@ -355,6 +361,48 @@ package era_ref_model;
       cells_low = open_low + max_of(0, pool_low - READ_AHEAD_CELLS);
     endfunction
 
+    // Descriptors of one lane and priority that may wait in the slice's queue
+    function int queued_bound(int lane, bit high);
+      int count = 0;
+      int priority_low, priority_high;
+      foreach (live[lane][k]) begin
+        era_packet p = packets[live[lane][k]];
+        bit pushed;
+        if (p.emitted || p.emitting || p.victim || p.sent == 0 || (p.is_config && p.answered)) begin
+          continue;
+        end
+        pushed = (p.complete && !p.abandoned) || p.trim_possible || p.trim_certain || p.timeout_possible;
+        if (!pushed) begin
+          continue;
+        end
+        if (p.priority_known) begin
+          if (p.high == high) begin
+            count++;
+          end
+        end else begin
+          slice_value(lane, 3, priority_low, priority_high);
+          if (priority_low[p.class_id] == high || priority_high[p.class_id] == high) begin
+            count++;
+          end
+        end
+      end
+      return count;
+    endfunction
+
+    // Whether the packet's descriptor queue may be below the trim level
+    function bit desc_trim_possible(era_packet p);
+      int priority_low, priority_high;
+      bit possible = 0;
+      slice_value(p.lane, 3, priority_low, priority_high);
+      for (int value = 0; value < 2; value++) begin
+        bit high = (value == 0) ? priority_low[p.class_id] : priority_high[p.class_id];
+        if (queued_bound(p.lane, high) + CREDIT_MAX + DESC_TRIM_LEVEL > DESC_DEPTH) begin
+          possible = 1;
+        end
+      end
+      return possible;
+    endfunction
+
     // Whether a watermark may be, or must be, crossed now
     function void watermark_state(int lane, output bit possible, output bit certain);
       int cells_low, cells_high, contexts_low, contexts_high;
@@ -461,7 +509,7 @@ package era_ref_model;
           return;
         end
         watermark_state(lane, possible, certain);
-        p.trim_possible = possible;
+        p.trim_possible = possible || desc_trim_possible(p);
         if (certain) begin
           p.trim_certain = 1;
           p.release_cycle = now;
@@ -485,7 +533,7 @@ package era_ref_model;
           p.maybe_orphans++;
         end
         watermark_state(lane, possible, certain);
-        if (possible) begin
+        if (possible || desc_trim_possible(p)) begin
           p.trim_possible = 1;
         end
         if (certain) begin

@@ -1298,6 +1298,9 @@ module era_tb;
     wait_lane(3);
     cycles(50);
     ready_mode = READY_HIGH;
+
+    // Let the full queue drain first, since packets decided below its trim level are trimmed
+    wait_drain();
     for (int lane = 0; lane < LANES; lane++) begin
       p = make_packet(lane, 230 + lane, 5, 3, 2);
       good.push_back(p);
@@ -1409,8 +1412,16 @@ module era_tb;
       extra[lane] = make_packet(lane, 40, 0, 3, 5);
       source[lane].push_packet(extra[lane]);
     end
-    foreach (held[k]) begin
-      source[held[k].lane].push_cells(held[k], 1, 1);
+
+    // Close the held packets one lane at a time. All four lanes at once would fill the descriptor
+    // queues faster than egress drains them, and the packets would be trimmed.
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (held[k]) begin
+        if (held[k].lane == lane) begin
+          source[lane].push_cells(held[k], 1, 1);
+        end
+      end
+      wait_lane(lane);
     end
     wait_drain();
     foreach (held[k]) begin
