@@ -243,8 +243,8 @@ model:
 
 # Directed cases that fail on the design as built
 # They stay in the bench as listed misses (signoff/pending), and this rule runs
-# them on their own, outside CI. It fails while either case fails.
-LISTED_MISSES = short_packets block_reset
+# them on their own, outside CI. It fails while any of them fails.
+LISTED_MISSES = block_reset
 MISSES_BUILD = $(BUILD)/listed_misses
 
 .PHONY: listed-misses

@@ -85,9 +85,9 @@ name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 # Directed cases from the protocol models, run on the whole block
-# The cases short_packets and block_reset fail on the design as built and
-# are listed in signoff/pending; make listed-misses runs them. Every run
-# named here must pass, because the mutant check needs a clean baseline.
+# The case block_reset fails on the design as built and is listed in
+# signoff/pending; make listed-misses runs it. Every run named here must
+# pass, because the mutant check needs a clean baseline.
 [[extra_bench]]
 top = "era_cases_tb"
 files = [
@@ -116,4 +116,5 @@ plusargs = [
   "+case=trim_burst",
   "+case=idle_timeout",
   "+case=slice_phase",
+  "+case=short_packets",
 ]

@@ -56,9 +56,9 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after the first global placement"
 
 # Directed cases from the protocol models
-# The cases short_packets and block_reset fail on the design as built and
-# are listed in signoff/pending; make listed-misses runs them. Every run
-# named here must pass, because the mutant check needs a clean baseline.
+# The case block_reset fails on the design as built and is listed in
+# signoff/pending; make listed-misses runs it. Every run named here must
+# pass, because the mutant check needs a clean baseline.
 [[extra_bench]]
 top = "era_cases_tb"
 files = ["tb/era_cases_pkg.sv", "tb/era_cases_tb.sv"]
@@ -71,4 +71,5 @@ plusargs = [
   "+case=trim_burst",
   "+case=idle_timeout",
   "+case=slice_phase",
+  "+case=short_packets",
 ]
