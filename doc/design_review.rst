@@ -185,6 +185,16 @@ named: runs of the main testbench, cases of the directed testbench
        330 um from the mid-strip scan pins, while every functional path met.
      - runs top_place_tree_views and top_place_routed_views. The scan shift
        simulation through every chain is not yet written.
+   * - A packet of more than one cell is also trimmed while its descriptor
+       queue has fewer than ``TRIM_LEVEL`` = (``DESC_DEPTH`` - ``CREDIT_MAX``)
+       / 2 free entries beyond R, which is 12 at the built depth. One-cell
+       packets are still never trimmed.
+     - Case S4, severity high because it misses the ingress requirement.
+       Two-cell packets on all four lanes at full rate filled the descriptor
+       queues before the free cells reached ``cell_watermark``, and every lane
+       fell to 0.857 words per cycle.
+     - short_packets (1.000 words per cycle on every lane), workload,
+       malformed, reuse
 
 Cases from a second review
 ==========================
@@ -242,12 +252,14 @@ the block's clock period.
      - Two-cell packets of one priority on all four lanes at full rate, with
        ``egress_ready`` high. The descriptor queues fill and stop the lanes
        before either watermark trims.
-     - Miss. Over 6,000 cycles after 4,000 cycles of filling, the lowest lane
-       takes 0.857 words per cycle against the required 1.0, and so do the
-       other three. Egress carries 0.857 cells per cycle against the one cell
-       per cycle that the lanes bring, and two-cell packets never bring the
-       free cells or contexts below their watermarks.
-     - short_packets, fails at cycle 10026. Listed miss.
+     - Miss before the descriptor trim level. Over 6,000 cycles after 4,000
+       cycles of filling, the lowest lane took 0.857 words per cycle against
+       the required 1.0, and so did the other three. Egress carried 0.857
+       cells per cycle against the one cell per cycle that the lanes bring,
+       and two-cell packets never brought the free cells or contexts below
+       their watermarks. With the level, every lane takes 1.000 words per
+       cycle in the same window, and the packets leave trimmed.
+     - short_packets, pass (failed at cycle 10026 before the fix).
    * - S5
      - The block alone is reset in mid-traffic, and the link layers keep the
        credits that they held and go on sending on them.

@@ -438,11 +438,13 @@ no entry to spare beyond R the slice returns no credit until the stream ends.
 The lane then slows, and no chain or cell is lost.
 
 With all four lanes at full rate the block receives one cell per cycle, which
-is more than egress carries unless packets are trimmed. The slices trim only on
-free cells and free contexts, so short packets fill the descriptor queues
-first, and the credit rule then slows every lane to the egress rate. For
-two-cell packets this misses the one word per cycle of the lane (*Chamomile-ERA
-design review*, section "Cases from a second review").
+is more than egress carries unless packets are trimmed. Short packets fill the
+descriptor queues before the free cells reach ``cell_watermark``, so the slice
+also trims while the packet's descriptor queue has fewer than ``TRIM_LEVEL``
+free entries beyond R (`Packets and contexts`_). Trimmed packets leave egress
+as their header cell alone, the queues drain, and the lanes keep one word per
+cycle. With two-cell packets on all four lanes at full rate, every packet left
+trimmed at the default depth in the short_packets case.
 
 Malformed input
 ---------------
@@ -483,9 +485,14 @@ entry is said to have a *trusted context*.
 
 Complete cells are handled in the order they arrived on the lane, each in the
 cycle in which it is decided (cycle h + 3 in `Cell timing`_). The rules below
-use the free cells and free contexts as they stand in cycle h + 2. "Below a
-watermark" means that free cells are fewer than ``cell_watermark`` or free
-contexts are fewer than ``context_watermark``.
+use the free cells, free contexts, free descriptor queue entries and R as they
+stand in cycle h + 2. "Below a trim level" means any of these:
+
+* free cells are fewer than ``cell_watermark``,
+* free contexts are fewer than ``context_watermark``,
+* the free entries of the descriptor queue that ``class_priority`` picks for
+  the cell's class, less R, are fewer than ``TRIM_LEVEL`` =
+  (``DESC_DEPTH`` - ``CREDIT_MAX``) / 2, which is 12 at the default depth.
 
 .. list-table::
    :header-rows: 1
@@ -495,22 +502,22 @@ contexts are fewer than ``context_watermark``.
      - Outcome
    * - first and last (one-cell packet)
      - Stored. A descriptor with single set is sent at once. It takes no
-       context and is never trimmed, whatever the watermarks.
-   * - first, not last, not below a watermark
+       context and is never trimmed, whatever the trim levels.
+   * - first, not last, not below a trim level
      - Stored. A context is allocated and the pair's map slot names it. The
        running length is 64 and the start time is ``sweep_time``.
-   * - first, not last, below a watermark or with no free context
+   * - first, not last, below a trim level or with no free context
      - Trimmed at the header. The cell is stored and a descriptor with trimmed
        set, single clear, length 64 and head bytes 0 is sent at once. A first
-       cell that finds no free context is trimmed even when no watermark is
+       cell that finds no free context is trimmed even when no trim level is
        crossed. No context is taken,
        and the pair's map slot is set to "no context" (8'hFF), so the later
        cells of the packet are orphans.
-   * - later cell, trusted context, not below a watermark
+   * - later cell, trusted context, not below a trim level
      - Stored and linked behind the tail. The running length grows by 64, or
        by ``bytes`` on the last cell. On the last cell the context is closed
        and its descriptor sent.
-   * - later cell, trusted context, below a watermark
+   * - later cell, trusted context, below a trim level
      - The packet is trimmed. This cell is dropped without being counted,
        even when it is the packet's last cell. The head cell is kept, the
        rest of the stored chain is freed by the walk, the context is freed,
@@ -528,7 +535,9 @@ contexts are fewer than ``context_watermark``.
 
 Setting ``cell_watermark`` to 0 turns off trimming on free cells. A packet that
 fills the buffer then holds the lane without credits until the sweep times it
-out.
+out. The descriptor level has no register and cannot be turned off. After the
+descriptor queue has filled, for example while ``egress_ready`` is low, the
+packets decided until it has drained to the level are trimmed.
 
 Cell timing
 -----------
@@ -550,7 +559,8 @@ the context table.
    * - h + 1
      - Context map row read.
    * - h + 2
-     - Context row read. Levels compared with the watermarks.
+     - Context row read. Levels compared with the watermarks and the
+       descriptor trim level.
    * - h + 3
      - Decision (the cell is *decided*).
    * - h + 4
@@ -1322,6 +1332,10 @@ Quantities
    * - DESC_DEPTH
      - 32
      - Entries of each descriptor queue of a slice.
+   * - TRIM_LEVEL
+     - 12
+     - Free entries of a descriptor queue beyond R below which the slice trims
+       the packets of that queue ((``DESC_DEPTH`` - ``CREDIT_MAX``) / 2).
    * - SLICE_SCAN_CHAINS
      - 26
      - Scan chains per slice.

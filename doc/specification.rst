@@ -96,7 +96,7 @@ Units
      - Function
    * - slice_ingress
      - Lane input register, word count, malformed input, cell assembly, write
-       buffer, reservation counter and credit return.
+       buffer, reservation counter, credit return and descriptor trim levels.
    * - slice_context
      - Context pipeline: map lookup, context read, trust check, update of
        tail, length and age, trim decision, close.
@@ -287,16 +287,16 @@ The decision at h + 3 takes one of these paths.
    * - single
      - First and last cell. Descriptor at once, no context.
    * - start
-     - First cell, not last, not below a watermark, a context free. Context
+     - First cell, not last, not below a trim level, a context free. Context
        allocated (or reused after a discard), map slot written.
    * - header trim
-     - First cell, not last, below a watermark or no context free. Cell kept,
+     - First cell, not last, below a trim level or no context free. Cell kept,
        descriptor with trimmed set, map slot set to 8'hFF.
    * - append
      - Later cell with a trusted context. Linked behind the tail, length
        updated, closed on the last cell.
    * - trim
-     - Later cell with a trusted context below a watermark. Cell dropped,
+     - Later cell with a trusted context below a trim level. Cell dropped,
        payload chain walked, context freed, descriptor with trimmed set.
    * - discard
      - First cell with a trusted context. The open chain is walked from its
@@ -308,14 +308,49 @@ Trimming
 --------
 
 A packet of more than one cell is trimmed when any of its cells is decided
-while free cells are fewer than ``cell_watermark`` or free contexts are fewer
-than ``context_watermark``. The header cell is kept, so the traffic manager
+below a trim level, which means one of these:
+
+* free cells are fewer than ``cell_watermark``,
+* free contexts are fewer than ``context_watermark``,
+* the descriptor queue of the packet's priority has fewer than
+  ``TRIM_LEVEL`` free entries beyond R (`Reservation counter`_).
+
+The header cell is kept, so the traffic manager
 still sees the packet's header and original length. The payload already stored
 is freed at once by the walk, and later payload cells become orphans. A new
 packet trimmed at its header writes "no context" into its pair's map slot, so
 that its payload cannot join a stale open context of the same pair. A one-cell
 packet loses nothing and is never trimmed or counted as trimmed. A first cell
-that finds no free context is trimmed at its header whatever the watermarks.
+that finds no free context is trimmed at its header whatever the trim levels.
+
+The descriptor level is ``TRIM_LEVEL`` = (``DESC_DEPTH`` - ``CREDIT_MAX``) / 2,
+which is 12 at the built depth of 32. The two compares (one per queue) are
+registered in cycle h + 2 like the watermark compare, and the class of the
+cell picks one of them through ``class_priority`` at h + 3. A trim does not
+change how fast descriptors arrive, because a trimmed packet still has one.
+It only shortens the packets that egress must carry, and egress sees them
+only after the descriptors queued ahead of them, so the level must be reached
+well before the credit rule stops the lane at fewer than two free entries
+beyond R. An idle slice holding all eight credits has ``DESC_DEPTH`` - 8 free
+entries beyond R, and the level takes half of them. The other half is the
+margin for the descriptors that still arrive before the trimmed packets reach
+egress. The level is 4 at a depth of 16 and 0 at a depth of 8, where the
+credit rule stops the lane first and only the watermarks trim.
+
+In the short_packets case (four lanes of two-cell packets at full rate) every
+lane keeps one word per cycle. A monitor added to a copy of the RTL for that
+run, and not kept, showed the queues at 9 free entries beyond R at the least,
+7 above the credit stop. It also showed that at the built depth all 750
+packets of each slice in the measured window were trimmed, against 109 to
+200 of 750 in a build at a depth of 16. A trim adds a counter event, and the
+top's counter array takes one event every two cycles, which is exactly the
+packet rate of this load. In the same run the event FIFO was full in 3,000 of
+the 6,000 cycles, with 2,999 events, and the intake waited on it. The queues
+therefore stay below the level, and every packet is trimmed while the load
+lasts, although trimming about a fifth of them would keep the lanes at full
+rate.
+The case requires the rate and allows the trims. A depth of 8 was not run with
+this case.
 
 The cell that triggers a trim is dropped, even when it is the packet's last
 cell. The descriptor carries the stored running length (64 for a trim at the
@@ -407,12 +442,14 @@ entry on a pop, so that its head needs no 32-way multiplexer. That
 multiplexer had missed by 32.8 ps after placement (run slice_place_2), and
 the shift costs about 4,000 small cells, 3% of the slice's cell area.
 
-The credit rule also sets the lane rate when egress is the bottleneck. Four
-lanes at full rate bring one cell per cycle, and the slices trim only on free
-cells and free contexts. Short packets fill the descriptor queues before
-either watermark is crossed, so the lanes slow to the egress rate, below the
-target of one word per cycle (*Chamomile-ERA design review*, section "Cases
-from a second review").
+Four lanes at full rate bring one cell per cycle, which is more than egress
+carries. Long packets bring the free cells below ``cell_watermark`` first.
+Short packets fill the descriptor queues before either watermark is crossed,
+and without the descriptor trim level the credit rule then slowed every lane
+to the egress rate, 0.857 words per cycle for two-cell packets (*Chamomile-ERA
+design review*, section "Cases from a second review"). With it, the slice
+trims the packets of a queue that runs short, and the lanes keep one word per
+cycle (`Trimming`_).
 
 Descriptor flow
 ---------------
@@ -575,8 +612,9 @@ sum. The array is not cleared after reset. Instead, a row-valid bit per source
 in flip-flops makes a row read as zero until its first event.
 
 Trims need packets of two cells or more and timeouts are paced by the sweep,
-so events stay below one every two cycles except in bursts, which the FIFO
-absorbs. A descriptor that carries an event waits only while the FIFO is full,
+so events stay at or below one every two cycles except in bursts, which the
+FIFO absorbs. Two-cell packets on all four lanes at full rate, every one
+trimmed at its descriptor queue's level, reach exactly that rate. A descriptor that carries an event waits only while the FIFO is full,
 and strobes pause while it holds more than eight entries. Configuration reads
 take an even cycle of the array while the FIFO is empty. A read then includes
 every event issued before it, including one still being written back.

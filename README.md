@@ -25,8 +25,8 @@ figure rests on the SRAMs' typical-only views and is an estimate.
 | Clock | 1.0625 GHz (941 ps) | placed WNS +91.0 ps (slice), +44.7 ps (top), SS, 5% OCV, 10% on SRAMs | [ci_1](runs/ci_1.rst) |
 | Placed timing for the trial | WNS no worse than -47 ps | met at both levels | [ci_1](runs/ci_1.rst) |
 | Hold (trial, ideal clocks) | non-negative at FF after routing | +19.9 ps (slice), +20.8 ps (top) placed; +9.5 ps routed slice | [ci_1](runs/ci_1.rst), [slice_route_2](runs/slice_route_2.rst) |
-| Ingress | one word per cycle on every lane | 1.000 (lowest lane, workload run, 1,000-cycle window); **0.857 sustained with two-cell packets on all lanes (listed miss)** | bench, workload; era_cases_tb, short_packets |
-| Egress | three cells every four cycles | 0.818 cells per cycle (workload run) | bench, workload |
+| Ingress | one word per cycle on every lane | 1.000 (lowest lane, workload run, 1,000-cycle window); 1.000 sustained with two-cell packets on all lanes (6,000-cycle window, packets trimmed) | bench, workload; era_cases_tb, short_packets |
+| Egress | three cells every four cycles | 0.837 cells per cycle (workload run; 0.818 before the descriptor trim level) | bench, workload |
 | Slice utilization | 52% | 52% placed, 54% routed | [ci_1](runs/ci_1.rst), [slice_route_2](runs/slice_route_2.rst) |
 | Slice size | about 22,000 cells | 20,434 synthesized at DESC_DEPTH 32 | [slice_desc_depth](runs/slice_desc_depth.rst), [ci_1](runs/ci_1.rst) |
 | Top size | about 14,000 cells | 19,273 synthesized, 28,123 placed | [ci_1](runs/ci_1.rst) |
@@ -43,22 +43,30 @@ figure rests on the SRAMs' typical-only views and is an estimate.
 Closed for the trial netlist: the full-size RTL of both levels, the testbench
 (ten runs, passing on the RTL at both levels) and its mutants, a directed
 testbench with one case for each counterexample of the protocol models and of
-a second reading of the plan (eight cases in CI, passing), the protocol models themselves, synthesis and placement of both
+a second reading of the plan (nine cases in CI, passing), the protocol models themselves, synthesis and placement of both
 levels on their floorplans with scan inserted, equivalence of the placed slice
 with its RTL, the early sign-off of both levels' constraints, and the
 four-state reset check of the RTL ([four_state_1](runs/four_state_1.rst)).
 
 Open:
-- Two directed cases fail on the design as built and are listed in
-  `signoff/pending` (`make listed-misses` runs them):
-  - `short_packets`: two-cell packets on all four lanes at full rate fill the
-    descriptor queues before the cell watermarks trim, so credits stop and the
-    lowest lane takes 0.857 words per cycle against the required 1.0. Trimming
-    on the descriptor queue level is the candidate fix.
+- One directed case fails on the design as built and is listed in
+  `signoff/pending` (`make listed-misses` runs it):
   - `block_reset`: a block reset alone while the link layers keep their credits
     loses cells of packets accepted after the reset. The interface now requires
     the link layers to be reset with the block; a reset indication at the lane
     port is the candidate fix.
+- The slices also trim while a descriptor queue runs short, which keeps every
+  lane at one word per cycle with two-cell packets on all four lanes
+  (`short_packets`, now in CI). Under that load every packet is trimmed,
+  although about a fifth would do: each trim is a counter event, the counter
+  array takes one every two cycles, which equals the packet rate, and the
+  queues stay below the trim level while the load lasts. The specification's
+  section on trimming gives the figures.
+- The RTL with the descriptor trim level has been synthesized once (`make
+  slice-synth`: 20,481 cells against 20,434 for the RTL before it, and the
+  estimate of the layout misses the clock by 14 ps against 15 ps) but not yet
+  placed or routed. The placed, routed and equivalence figures above come from
+  the RTL before it.
 - Clock tree, routing and the full sign-off run of the top, flat timing of all
   four placements and the second version of the slice budgets.
 - IR drop, DRC and LVS at both levels. The routed slice exists
