@@ -272,9 +272,13 @@ the block's clock period.
        held credits back with ``egress_ready`` low, and five last or middle
        cells were then dropped. One packet left with a cell missing and four
        stayed open. *Chamomile-ERA interface* now requires the link layers to
-       be reset with the block.
-     - block_reset, fails at cycle 1606, where lane 1 loses the last cell of
-       a packet that the slice had accepted. Listed miss.
+       be reset with the block. These figures come from the design before the
+       descriptor trim level.
+     - block_reset, fails at cycle 1598, where lane 1 loses a middle cell of
+       a packet that the slice had accepted (cycle 1606 and the last cell
+       before the descriptor trim level). With the level, 27 packets sent
+       while ``egress_ready`` is low also leave trimmed, which the case does
+       not yet allow. Listed miss.
    * - S6
      - The hardened slices take their frame phase from ``cfg_slice_id``,
        tied to N in the top. A slice with a wrong value writes in a slot in

@@ -54,7 +54,9 @@ Open:
   - `block_reset`: a block reset alone while the link layers keep their credits
     loses cells of packets accepted after the reset. The interface now requires
     the link layers to be reset with the block; a reset indication at the lane
-    port is the candidate fix.
+    port is the candidate fix. Since the descriptor trim level, 27 of its
+    packets sent while `egress_ready` is low also leave trimmed, which the case
+    does not yet allow.
 - The slices also trim while a descriptor queue runs short, which keeps every
   lane at one word per cycle with two-cell packets on all four lanes
   (`short_packets`, now in CI). Under that load every packet is trimmed,
