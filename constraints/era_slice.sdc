@@ -14,7 +14,7 @@ if {$mode ni {func shift}} {
 }
 
 # Load the port budgets
-source constraints/era_slice_budget_v1.tcl
+source constraints/era_slice_budget_v2.tcl
 
 # Define the clock
 if {$mode eq "shift"} {

@@ -35,7 +35,11 @@ if {$mode eq "shift"} {
 }
 
 # Drive and load the ports
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written with PORT_DRIVERS=0, because a driver
+# on clk would be counted into every arc of the views.
+if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Count port budgets from the mean clock arrival

@@ -17,25 +17,96 @@ name = "shift"
 sdc = ["constraints/era_slice.sdc"]
 vars = { MODE = "shift" }
 
-# Port budgets, version 1
-# The lane interface gets 380 ps outside the block, the block's port buffer
-# and wire, and 30 ps of cover. The north interface is budgeted from the
-# farthest instance's channel wires. Both are to be rebudgeted once from flat
-# extracted timing of all four placements.
+# Port budgets, version 2
+# Each group's budget comes from flat extracted timing of all four placements
+# in the routed block, in constraints/era_slice_budget_v2.tcl, which gives the
+# reasons. The scan group has two cycles in func mode.
 [[timing.port]]
 name = "lane*"
 modes = ["func"]
-input_ns = [0.0, 0.460]
-output_ns = [0.0, 0.460]
+input_ns = [0.0, 0.630]
+output_ns = [0.0, 0.630]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 against = "mean"
 
 [[timing.port]]
-name = "*"
+name = "desc*"
 modes = ["func"]
-input_ns = [0.0, 0.560]
-output_ns = [0.0, 0.560]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "rd*"
+modes = ["func"]
+input_ns = [0.0, 0.630]
+output_ns = [0.0, 0.630]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "cell*"
+modes = ["func"]
+input_ns = [0.0, 0.630]
+output_ns = [0.0, 0.630]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "cfg*"
+modes = ["func"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "sweep*"
+modes = ["func"]
+input_ns = [0.0, 0.620]
+output_ns = [0.0, 0.620]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.0, 1.170]
+output_ns = [0.0, 1.170]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "lane*"
+modes = ["shift"]
+input_ns = [0.0, 3.390]
+output_ns = [0.0, 3.390]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "scan*"
+modes = ["shift"]
+input_ns = [0.0, 3.700]
+output_ns = [0.0, 3.700]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 against = "mean"
