@@ -275,14 +275,16 @@ four-state:
 	FOUR_STATE_MEMORIES="fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x256 fakeregfile_64x64" \
 	$(FOUR_STATE)
 
-# Pictures of the placed slice and block for the documents
+# Pictures of the placed and the final slice and block for the documents
 # The committed pictures come from this rule, scaled down from the full
 # drawings, in which every cell is drawn.
 .PHONY: pictures
-pictures: $(SLICE_DEFS)/3_place.png $(TOP_DEFS)/3_place.png
+pictures: $(SLICE_DEFS)/3_place.png $(TOP_DEFS)/3_place.png $(SLICE_DEFS)/6_final.png $(TOP_DEFS)/6_final.png
 	mkdir -p doc/images
 	magick $(SLICE_DEFS)/3_place.png -resize 800x doc/images/era_slice_place.png
 	magick $(TOP_DEFS)/3_place.png -resize 1600x doc/images/era_top_place.png
+	magick $(SLICE_DEFS)/6_final.png -resize 800x doc/images/era_slice_final.png
+	magick $(TOP_DEFS)/6_final.png -resize 1600x doc/images/era_top_final.png
 include scripts/handoff.mk
 include scripts/scan_shift.mk
 include scripts/flat.mk

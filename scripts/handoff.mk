@@ -11,6 +11,10 @@ HANDOFF_FILES = \
   $(HANDOFF)/gds/era_slice.gds \
   $(HANDOFF)/gds/era_top.gds \
   $(HANDOFF)/lef/era_slice.lef \
+  $(HANDOFF)/lef/era_top.lef \
+  $(HANDOFF)/lib/era_top_slow.lib \
+  $(HANDOFF)/lib/era_top_fast.lib \
+  $(HANDOFF)/lib/era_top_typical.lib \
   $(HANDOFF)/lib/era_slice_slow.lib \
   $(HANDOFF)/lib/era_slice_fast.lib \
   $(HANDOFF)/lib/era_slice_typical.lib \
@@ -43,7 +47,14 @@ $(HANDOFF)/gds/era_top.gds: $(HANDOFF_TOP_GDS)
 $(HANDOFF)/lef/era_slice.lef: $(SLICE_ABSTRACT)/era_slice.lef
 	$(handoff_copy)
 
-$(HANDOFF)/lib/%.lib: $(SLICE_ABSTRACT)/%.lib
+$(HANDOFF)/lib/era_slice_%.lib: $(SLICE_ABSTRACT)/era_slice_%.lib
+	$(handoff_copy)
+
+# Block abstract and timing views
+$(HANDOFF)/lef/era_top.lef: $(TOP_ABSTRACT)/era_top.lef
+	$(handoff_copy)
+
+$(HANDOFF)/lib/era_top_%.lib: $(TOP_ABSTRACT)/era_top_%.lib
 	$(handoff_copy)
 
 # Netlists and parasitics

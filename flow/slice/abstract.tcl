@@ -1,6 +1,10 @@
-# Slice abstract and timing view, one corner a session
+# Abstract and timing view of a hardened level, one corner a session
 
 set corner $::env(CORNER)
+set name era_slice
+if {[info exists ::env(ABSTRACT_NAME)]} {
+    set name $::env(ABSTRACT_NAME)
+}
 set out $::env(ABSTRACT_DIR)
 file mkdir $out
 
@@ -32,13 +36,13 @@ if {$::env(ROUTED)} {
 }
 
 # Write the timing view
-write_timing_model -library_name era_slice_$corner -cell_name era_slice $out/era_slice_$corner.lib
-puts "abstract: $out/era_slice_$corner.lib"
+write_timing_model -library_name ${name}_$corner -cell_name $name $out/${name}_$corner.lib
+puts "abstract: $out/${name}_$corner.lib"
 
 # Write the abstract once, from the slow session
-# Every layer up to M6 is blocked over the slice, so that the top routes
-# over it on M7 alone and meets the pins at the edges.
+# Every layer that the level uses is blocked over it, so that a level above
+# routes over it on the free layers alone and meets the pins at the edges.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out/era_slice.lef
-    puts "abstract: $out/era_slice.lef"
+    write_abstract_lef -bloat_occupied_layers $out/$name.lef
+    puts "abstract: $out/$name.lef"
 }

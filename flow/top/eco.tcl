@@ -22,6 +22,9 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(DATABASE)
+if {[info exists ::env(DONT_USE)]} {
+  set_dont_use $::env(DONT_USE)
+}
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl

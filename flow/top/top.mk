@@ -84,7 +84,7 @@ $(TOP_ECO_LOG): $(TOP_RESULTS)/5_3_fillcell.odb $(call sums,flow/top/eco.tcl too
 	FAST_LIBS="$(ASAP7_FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_SLICE_FAST_LIB)" \
 	DATABASE=$< SDC=$(TOP_RESULTS)/5_route.sdc OUTPUT=$(TOP_RESULTS)/5_route.odb \
 	PLATFORM_DIR=$(ASAP7_DIR) FILL_CELLS="$(TOP_FILL_CELLS)" ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) \
-	THREADS=$(TOP_THREADS) \
+	DONT_USE="$(FLOW_DONT_USE)" THREADS=$(TOP_THREADS) \
 	$(PNR) flow/top/eco.tcl 2>&1 | tee $@.part; test $${PIPESTATUS[0]} -eq 0
 	mv $@.part $@
 
@@ -100,6 +100,28 @@ $(TOP_FINAL)/era_top.def $(TOP_FINAL)/era_top.gds &: $(TOP_RESULTS)/6_final.odb 
 	mkdir -p $(TOP_FINAL)
 	DATABASE=$< DEF=$(TOP_FINAL)/era_top.def $(PNR) flow/common/write_def.tcl
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/era_top.gds
+
+# Abstract and timing views of the block, one corner a session
+# They are written in func mode and without port drivers, from the final
+# layout, with the slices' views of the same corner.
+TOP_ABSTRACT = $(TOP_BUILD)/abstract
+TOP_SLICE_TYPICAL_LIB ?= $(CURDIR)/$(SLICE_BUILD)/abstract/era_slice_typical.lib
+top_abstract = CORNER=$(1) ABSTRACT_NAME=era_top MODE=func LEFS="$(TOP_LEFS)" \
+	LIBS="$(2) $(TOP_MACRO_LIBS) $(3)" CLOCK_TREE_BUILT=1 ROUTED=1 \
+	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(TOP_SDC) ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(TOP_ABSTRACT)_$(1).log; test $${PIPESTATUS[0]} -eq 0
+
+$(TOP_ABSTRACT)/era_top.lef $(TOP_ABSTRACT)/era_top_slow.lib &: $(TOP_RESULTS)/6_final.odb $(call sums,flow/slice/abstract.tcl)
+	$(call top_abstract,slow,$(ASAP7_SLOW_CELL_LIBS),$(TOP_SLICE_SLOW_LIB))
+
+$(TOP_ABSTRACT)/era_top_fast.lib: $(TOP_RESULTS)/6_final.odb $(call sums,flow/slice/abstract.tcl)
+	$(call top_abstract,fast,$(ASAP7_FAST_CELL_LIBS),$(TOP_SLICE_FAST_LIB))
+
+$(TOP_ABSTRACT)/era_top_typical.lib: $(TOP_RESULTS)/6_final.odb $(call sums,flow/slice/abstract.tcl)
+	$(call top_abstract,typical,$(ASAP7_TYPICAL_CELL_LIBS),$(TOP_SLICE_TYPICAL_LIB))
+
+.PHONY: top-abstract
+top-abstract: $(TOP_ABSTRACT)/era_top.lef $(TOP_ABSTRACT)/era_top_slow.lib $(TOP_ABSTRACT)/era_top_fast.lib $(TOP_ABSTRACT)/era_top_typical.lib
 
 .PHONY: top-cts top-route top-final
 top-cts: $(TOP_DEFS)/4_cts.def
