@@ -94,6 +94,15 @@ load_ff = 4
 against = "mean"
 
 [[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
 name = "lane*"
 modes = ["shift"]
 input_ns = [0.0, 3.390]

@@ -1,14 +1,12 @@
 # Slice clock trunk
 
 # Build an H-shaped trunk from the clk port to the four slice clock pins
-# The root inverter stands at the port. Each side runs through two repeaters
-# to a branch inverter midway between the two slice pins of that side, and
-# each slice pin is reached through one more repeater and a leaf inverter
-# above it, six inverters on every way so that the edge keeps its sense. The
-# inner and outer slice of a side are then equally far from their branch.
-# Short stages keep the trunk's delay mostly in its cells, so that it scales
-# from the slow to the fast corner as the top's own tree does, and the two
-# levels balanced at one corner stay balanced at the other.
+# The root buffer stands at the port. One branch runs west and one east
+# through a repeater to a branch buffer midway between the two slice pins of
+# its side, and each slice pin has a leaf buffer above it. The inner and outer
+# slice of a side are then equally far from their branch buffer. The trunk
+# is built of inverters, four on every way so that the edge keeps its sense,
+# because a buffer of the kit takes about twice an inverter's delay at SS.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set trunk_cell [$db findMaster INVx13_ASAP7_75t_R]
@@ -48,18 +46,13 @@ set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set root_net [add_trunk_buffer slice_trunk_root $trunk_cell $port_x $channel_y $clock_net]
 foreach {side inner outer} {west u_slice1 u_slice0 east u_slice2 u_slice3} {
   set branch_x [expr {($pin_x($inner) + $pin_x($outer)) / 2}]
-  set net $root_net
-  foreach step {1 2} {
-    set repeater_x [expr {$port_x + ($branch_x - $port_x) * $step / 3.0}]
-    set net [add_trunk_buffer slice_trunk_${side}_repeater$step $trunk_cell $repeater_x $channel_y $net]
-  }
-  set branch_net [add_trunk_buffer slice_trunk_${side}_branch $trunk_cell $branch_x $channel_y $net]
+  set repeater_x [expr {($port_x + $branch_x) / 2}]
+  set repeater_net [add_trunk_buffer slice_trunk_${side}_repeater $trunk_cell $repeater_x $channel_y $root_net]
+  set branch_net [add_trunk_buffer slice_trunk_${side}_branch $trunk_cell $branch_x $channel_y $repeater_net]
   foreach slice [list $inner $outer] {
-    set middle_x [expr {($branch_x + $pin_x($slice)) / 2}]
-    set middle_net [add_trunk_buffer slice_trunk_${slice}_middle $trunk_cell $middle_x $channel_y $branch_net]
-    set leaf_net [add_trunk_buffer slice_trunk_${slice}_leaf $leaf_cell $pin_x($slice) $channel_y $middle_net]
+    set leaf_net [add_trunk_buffer slice_trunk_${slice}_leaf $leaf_cell $pin_x($slice) $channel_y $branch_net]
     [[$block findInst $slice] findITerm clk] connect $leaf_net
   }
 }
 global_connect
-puts "clock_trunk.tcl: trunk of 15 inverters to [llength $::top_slice_clock_pins] slice clock pins"
+puts "clock_trunk.tcl: trunk of 9 inverters to [llength $::top_slice_clock_pins] slice clock pins"

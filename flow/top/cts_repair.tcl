@@ -1,6 +1,6 @@
 # Top clock tree completion and timing repair
 
-# Hang each SRAM on the nearest leaf of the register tree
+# Find the leaves of the register tree
 set block [ord::get_db_block]
 set clock_root [[$block findBTerm clk] getNet]
 
@@ -50,6 +50,36 @@ foreach net [$block getNets] {
   }
 }
 puts "cts_repair.tcl: [expr {[llength $leaf_drivers] / 2}] ungated leaf nets of the register tree"
+
+# Give the slices their trunk
+source $::env(TOP_ROOT)/flow/top/clock_trunk.tcl
+
+# Read the constraints again on the built tree
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Hang each SRAM on a nearby leaf of the register tree
+# Only leaves whose registers are clocked within 15 ps of the median leaf are
+# taken, because a leaf near the root would clock an SRAM far ahead of the
+# registers around it.
+estimate_parasitics -placement
+set leaf_arrivals {}
+foreach {driver net} $leaf_drivers {
+  set arrival ""
+  foreach pin [$net getITerms] {
+    if {[[[$pin getInst] getMaster] isSequential] && [[$pin getMTerm] getSigType] eq "CLOCK"} {
+      set arrival [get_property [get_pins [$pin getName]] arrival_max_rise]
+      break
+    }
+  }
+  lappend leaf_arrivals $arrival
+}
+set sorted [lsort -real $leaf_arrivals]
+set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+puts "cts_repair.tcl: median leaf clock arrival [format %.1f $median] ps"
+
 foreach entry $::top_sram_clock_pins {
   lassign $entry inst_name pin_name old_net
   set inst [$block findInst $inst_name]
@@ -59,7 +89,8 @@ foreach entry $::top_sram_clock_pins {
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 1e18
-  foreach {driver net} $leaf_drivers {
+  foreach {driver net} $leaf_drivers arrival $leaf_arrivals {
+    if {abs($arrival - $median) > 15} continue
     lassign [$driver getLocation] dx dy
     set distance [expr {abs($dx - $px) + abs($dy - $py)}]
     if {$distance < $best_distance} {
@@ -74,14 +105,7 @@ foreach entry $::top_sram_clock_pins {
   puts "cts_repair.tcl: $inst_name/$pin_name on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
 }
 
-# Give the slices their trunk
-source $::env(TOP_ROOT)/flow/top/clock_trunk.tcl
-
-# Read the constraints again on the built tree
-# Port budgets count from the mean clock arrival, which exists only now.
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC_FILE)
-set_propagated_clock [all_clocks]
+# Balance the top's registers and the slices
 source $::env(TOP_ROOT)/flow/top/clock_balance.tcl
 estimate_parasitics -placement
 

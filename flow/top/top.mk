@@ -64,7 +64,10 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_NETLIST) $(call sums,$(TOP_SDC)) $(TOP_SLICE_L
 	rm -rf $(TOP_FLOW_HOME) $(TOP_DEFS)
 	$(TOP_FLOW) $@ 2>&1 | tee $(TOP_BUILD)/place.log; test $${PIPESTATUS[0]} -eq 0
 
+# The flow judges its stages by date alone, so a changed tree script clears
+# the tree stage and those after it first.
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call sums,$(wildcard flow/top/cts_*.tcl flow/top/clock_*.tcl))
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_FLOW_LATER) $@ 2>&1 | tee $(TOP_BUILD)/cts.log; test $${PIPESTATUS[0]} -eq 0
 
 # Routing
