@@ -73,8 +73,10 @@ Clock
 
 The block has one clock, ``clk``, at 1.0625 GHz in functional mode and 100 MHz
 in shift mode. Its insertion delay from the ``clk`` pin to its registers is at
-most 595 ps, and it is given in the block's timing views. About 300 ps of it
-lies inside each slice, and the top's own trunk is budgeted at under 295 ps.
+most 595 ps (571 ps at SS in the routed block), and the block's timing views
+carry it. About 220 to 255 ps of it lies inside each slice, behind a trunk of
+inverters from the ``clk`` pin, and the top's own registers are balanced to
+the slices' mean.
 Balance the clocks of the link layer's and the traffic manager's interface
 registers against that delay, because the 380 ps and 470 ps budgets assume
 that those registers and the block's own see the same clock edge.
@@ -140,19 +142,26 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - The assembled block with the slice layout merged in.
+     - The assembled block with the slice layout merged in (``era_top.gds``),
+       and the slice alone (``era_slice.gds``).
    * - LEF
-     - Abstract with pins, routing obstructions on M1 to M7 and the M8 and M9
-       power straps.
+     - Abstracts of the block and of the slice, with pins and routing
+       obstructions on every layer that they use.
    * - Liberty
-     - Timing views at SS (0.63 V, 100 C) and FF.
+     - Timing views of the block and of the slice at SS, TT and FF, each
+       written in a session of its own without port drivers.
    * - Netlist
      - Verilog of the top level and of the slice.
    * - SPEF
-     - Parasitics of the top level and of the slice.
+     - Parasitics of the top level and of the slice, for flat timing with
+       the slice's read at each instance's path.
    * - SDC
-     - Constraints of the block for the func and shift modes.
+     - Constraints of the block and of the slice for the func and shift
+       modes, with the slice's port budgets of both versions. They source
+       the sign-off command's helper for the mean clock arrival, from which
+       the port budgets count.
 
+``make handoff`` collects them in ``build/handoff`` with a list of checksums.
 The Makefile builds all views from a clean checkout. The SRAM timing views in
 the kit are typical only, so timing that rests on them is an estimate. Check
 the README's table of targets and measured results for the sign-off state of

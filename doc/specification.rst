@@ -971,15 +971,38 @@ counters and the descriptor free counts.
 Clock insertion
 ---------------
 
-The clock insertion delay from the block's ``clk`` pin is at most 595 ps. It was
-planned as about 250 ps of top trunk from the mid-strip pin to each slice's
-``clk`` pin (about 340 um to the outer slices) and about 250 ps inside the
-slice, which left about 95 ps. The slice's tree came out longer: 301 to 319 ps
-at the clock tree stage (run slice_cts_1) and 278 to 295 ps in the routed
-slice (run slice_route_1). With about 300 ps inside the slice, the top trunk
-must stay under about 295 ps to keep the 595 ps limit. Every register of the
-slice lies within 10 ps of the mean arrival. The top's own registers are
-balanced to the same total. Skew over both levels is at most 100 ps.
+The clock insertion delay from the block's ``clk`` pin is at most 595 ps, and
+the skew over the registers and SRAMs of both levels is at most 100 ps. Each
+slice has its own tree of about 220 to 255 ps from its ``clk`` pin (its timing
+view gives 216.7 to 255.5 ps at SS). The top builds its clock in three parts.
+
+* The tree builder clocks the top's own registers, with its skew held to 40
+  ps. Its clock wires are estimated on M5.
+* The five clock pins of the top's SRAMs are taken off the clock net before
+  the tree is built and hung after it on the nearest leaf of the register tree
+  whose registers are clocked within 15 ps of the median leaf, so that the
+  SRAMs are clocked with the registers around them and not on a tree of their
+  own with the slices.
+* The four slice clock pins get a trunk of INVx13 inverters along the north
+  channel: a root at the ``clk`` pin, a repeater to a branch midway between
+  the two slices of each side, and a leaf above each slice pin. Every slice
+  pin is four inverters from the root, and the inner and outer slice of a
+  side are equally far from their branch.
+
+Delay buffers then go in ahead of the earlier of the two parts until the mean
+clock arrival at the slices' registers and at the top's registers are within
+10 ps at SS. The trunk and the slices' trees slow down by about 1.6 times from
+FF to SS, and the top's tree by about 1.9 times, so the top's registers come
+out 22 to 38 ps earlier than the slices' at SS and 48 to 60 ps earlier at FF.
+A trunk of six shorter stages brought the two corners 14 ps closer but added
+14 ps of insertion, and was not kept (run flat_timing_2).
+
+In the final block the latest sink is reached after 591.8 ps at SS, 3.2 ps
+inside the limit, and the midpoints of all sinks' early and late arrivals lie
+within 74.1 ps at SS and 79.4 ps at FF (run signoff_1). ``make flat-timing``
+measures both on every build. The slices' own trees came out 19 to 25 ps longer in
+the last slice build than in the one before (241.4 to 274.1 ps at SS in their
+view), which took most of the margin.
 
 Port budgets
 ------------
@@ -1016,9 +1039,74 @@ minimum delay of 0 for hold.
      - 7,000
      - 100 MHz.
 
-The slice's budgets are set once more from flat extracted timing of all four
-placements (version 2), and both versions are kept. The top has not been routed
-yet, so version 2 has not been made.
+Version 2 sets the budgets again, group by group, from flat extracted timing
+of all four placements in two routed builds of the block (run flat_timing_2).
+Each budget is the worst flat arrival of its group plus 60 ps, rounded up to
+10 ps: 30 ps of cover, and 30 ps for the spread of arrivals from one build to
+the next, which reached 45 ps. The cell group stops at 630 ps, which leaves
+the slice 30 ps of its own. The lane group is the exception. Its inputs carry
+hold cells on the top, which FF needs because the slices' lane registers are
+clocked 80 to 100 ps after the top's reference register there, and which
+take about 2.2 times as long at SS. Their flat arrival of 737 ps plus 30 ps
+would leave the slice too little to meet setup, so the lane budget is the
+most that the slice meets with 40 ps to spare, and its cover stays a listed
+miss. Both versions are kept in ``constraints``, the constraint set reads
+version 2, and the slice's sign-off configuration states the same budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Group
+     - Version 1 (ps)
+     - Version 2 (ps)
+     - Shift, v2 (ps)
+     - Worst flat arrival, func SS (ps)
+   * - Lane
+     - 460
+     - 630
+     - 3,390
+     - 737.3
+   * - Descriptors
+     - 560
+     - 600
+     - 3,000
+     - 530.6
+   * - Reads
+     - 560
+     - 630
+     - 3,000
+     - 564.9
+   * - Cell data
+     - 560
+     - 630
+     - 3,000
+     - 570.5
+   * - Configuration
+     - 560
+     - 610
+     - 3,000
+     - 548.9
+   * - Sweep
+     - 560
+     - 620
+     - 3,000
+     - 550.4
+   * - Reset
+     - 560
+     - 610
+     - 3,000
+     - 548.5
+   * - Scan, two cycles in func mode
+     - 560
+     - 1,170
+     - 3,700
+     - 1,110.0
+
+The scan ports have a second cycle in func mode at both levels from version
+2 on. With ``scan_en`` at 0 no scan flop takes its scan input and nothing
+samples ``scan_out``, which the equivalence check of each netlist with
+``scan_en`` held at 0 and the scan inputs left free confirms.
 
 Hold is repaired in the slice to a margin of 20 ps, because sign-off extracts
 the layout again and flat timing across the top can take another 4 to 6 ps
@@ -1027,6 +1115,13 @@ at sign-off at FF. At 20 ps it kept 9.5 ps, and 12.9 ps on the next routed
 layout, at a cost of 217 um2 and 46 ps of setup slack (run slice_hold_margin).
 The routed slice's sign-off setup slack at SS is 72.3 ps (run slice_route_2).
 Both figures rest on the typical-only SRAM views and are estimates.
+
+The top repairs hold to a margin of 10 ps, because most of its hold paths are
+scan links between neighbouring flops, where 20 ps took two buffers a flop.
+The repairs at global route run on estimated wires, on which the top's tree
+reads far from its extracted delays, so the routed top is repaired once more
+on extracted wires before its final layout. That stage sizes cells for setup
+and repairs hold only where it misses 3 ps (run top_route_1).
 
 Protocol models
 ===============

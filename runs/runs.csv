@@ -16,3 +16,7 @@ slice_place_2,2026-12-21,era_slice,3_place,-32.8,-32.8,19.8,,,10893,18368,descri
 ci_1_slice,2026-12-21,era_slice,3_place,91.0,0,19.9,,,10986,22542,clean-checkout CI run at 03ab186; 20434 cells synthesized; 26 chains of 233 at most; ideal clocks; SRAM views typical; estimate
 ci_1_top,2026-12-21,era_top,3_place,44.7,0,20.8,,,94802,28123,clean-checkout CI run at 03ab186 on slice views from the CI placement; 19273 own cells synthesized; 40 chains of 209 at most; area includes the slices; estimate
 slice_route_3,2026-12-21,era_slice,6_final,101.0,0,20.1,0,0,11634,,RTL b5ce7f1 through routing (make slice-final at cf49e43); setup and hold at SS on extracted wires with the built tree; insertion 223-300 ps; hold at FF not timed here; estimate
+top_route_1,2026-12-21,era_top,6_final,-39.9,-739.9,-7.8,0,0,,,first routed top at RTL e586116 on the routed slice; setup and hold from sign-off (timing checks only) at SS and FF; lane inputs over-padded for hold at global route; estimate
+top_route_1_eco,2026-12-21,era_top,6_final,14.4,0,6.2,0,0,,,the same top after the ECO on extracted wires; slack from the layout tool's extraction; sign-off timing checks passed (signoff_top_p1b); estimate
+flat_timing_2_a,2026-12-21,era_top,6_final,-6.6,-505.6,16.2,,,,,flat timing of build A (slice RTL e586116, budgets v1); worst lane arrival 737.3 ps; insertion 571.0 ps; skew 58.1 ps SS 73.0 ps FF; estimate
+flat_timing_2_b,2026-12-21,era_top,6_final,-6.2,-32.4,21.1,,,,,flat timing of build B (descriptor trim RTL, draft budgets v2, six-stage trunk); insertion 579.0 ps; skew 59.1 ps SS 64.2 ps FF; estimate
