@@ -398,8 +398,15 @@ module slice_context
   assign lock_b_valid = s4_valid;
   assign lock_b_context = s4_context;
 
+  // Check the pipeline once a reset has acted
+  // The checks start at the first reset, because a start from random state
+  // reaches them before the block's reset pipeline does.
+  logic checking = 1'b0;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (!reset && checking) begin
       assert (!(sweep_check && commit));
       assert (!(sweep_read && !table_free));
     end

@@ -115,8 +115,15 @@ module slice_desc_queue
 
   assign ready = filled & credited;
 
+  // Check the queue once a reset has acted
+  // The checks start at the first reset, because a start from random state
+  // reaches them before the block's reset pipeline does.
+  logic checking = 1'b0;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (!reset && checking) begin
       assert (!(push && free == 6'd0));
       assert (!(pop && !ready));
     end

@@ -154,8 +154,14 @@ module slice_free_list (
   assign context_allocated = {1'b0, ~context_free_map};
 
   // Check that nothing is freed twice or taken while in use
+  // The checks start at the first reset, because a start from random state
+  // reaches them before the block's reset pipeline does.
+  logic checking = 1'b0;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (!reset && checking) begin
       assert (!cell_alloc || cell_free_map[next_cell]);
       assert (!cell_free_a || !cell_free_map[cell_free_a_addr]);
       assert (!cell_free_b || !cell_free_map[cell_free_b_addr]);

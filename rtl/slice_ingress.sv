@@ -226,9 +226,15 @@ module slice_ingress
     end
   end
 
-  // Check the reservations
+  // Check the reservations once a reset has acted
+  // The checks start only after the first reset, because a start from
+  // random state reaches them before the block's reset pipeline does.
+  logic checking = 1'b0;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (!reset && checking) begin
       assert (!cell_done || next_cell_valid);
       assert (credits <= 4'(CREDIT_MAX));
     end

@@ -185,8 +185,15 @@ module slice_reader
     cell_free_addr <= request ? cell_read_addr : walk_cell;
   end
 
+  // Check the reads once a reset has acted
+  // The checks start at the first reset, because a start from random state
+  // reaches them before the block's reset pipeline does.
+  logic checking = 1'b0;
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (!reset && checking) begin
       assert (!(request && write_slot));
       assert (!(walk_push && walk_count == 4'(WALK_DEPTH)));
     end
