@@ -29,8 +29,14 @@ add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells era_slice -grid_over_boundary
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
-# Reach the SRAMs' M4 supply pins from the M5 straps
+# Reach the SRAMs' M4 supply pins through a mesh of their own
+# The descriptor queues draw their current through a macro 8.36 um wide, and
+# with M5 straps alone over it their supply dropped 5.1% at sign-off. M5
+# straps at half the pitch and M6 straps over the macros carry it to the M7
+# straps of the block.
 define_pdn_grid -name memories -macro -cells {fakeram7_256x256 fakeregfile_64x64} -halo {1.08 0.54 1.08 0.54}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.08
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.08
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
