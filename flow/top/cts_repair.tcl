@@ -80,10 +80,12 @@ set sorted [lsort -real $leaf_arrivals]
 set median [lindex $sorted [expr {[llength $sorted] / 2}]]
 puts "cts_repair.tcl: median leaf clock arrival [format %.1f $median] ps"
 
-# Give each SRAM clock pin a buffer of its own on that leaf
-# An SRAM clock pin loads a leaf as much as several registers, and without
-# the buffer the registers of that leaf saw clock edges of 81 ps at TT.
-set sram_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+# Drive each leaf that takes an SRAM with the largest clock buffer
+# An SRAM clock pin loads a leaf as much as several registers, and with the
+# tree's own buffer the registers of such a leaf saw clock edges of 81 ps at
+# TT. A buffer of its own for the SRAM clocked it 60 to 70 ps after the
+# registers around it.
+set leaf_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
 
 foreach entry $::top_sram_clock_pins {
   lassign $entry inst_name pin_name old_net
@@ -106,9 +108,10 @@ foreach entry $::top_sram_clock_pins {
   if {$best eq ""} {
     error "cts_repair.tcl: no leaf of the register tree for $inst_name"
   }
-  set sram_net [add_trunk_buffer ${inst_name}_${pin_name}_clock_buffer $sram_buffer $px $py $best]
-  $pin connect $sram_net
-  puts "cts_repair.tcl: $inst_name/$pin_name behind a buffer on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+  $pin connect $best
+  set best_driver [lindex $leaf_drivers [expr {[lsearch -exact $leaf_drivers $best] - 1}]]
+  $best_driver swapMaster $leaf_buffer
+  puts "cts_repair.tcl: $inst_name/$pin_name on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver, now [$leaf_buffer getName]"
 }
 
 # Balance the top's registers and the slices
