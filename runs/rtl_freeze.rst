@@ -15,6 +15,19 @@ while a descriptor queue's free entries beyond its reservations fall below
 ``TRIM_LEVEL`` (12 at ``DESC_DEPTH`` 32), and the case runs at 1.000 words per
 cycle on every lane (*Chamomile-ERA specification*, section Trimming).
 
+Changes after the freeze
+========================
+
+==========  ==================================================================
+Commit      Change and reason
+==========  ==================================================================
+a50a55d     The slices' assertions start at the first reset. The block's
+            sign-off run simulates the slices as RTL from random starts, and
+            an assertion on the credit count fired at the first edge, before
+            the reset pipeline had reached the slice (gatesim, run
+            signoff_1). The synthesized netlist is unchanged, byte for byte.
+==========  ==================================================================
+
 Outlines
 ========
 
