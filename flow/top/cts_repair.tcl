@@ -80,13 +80,15 @@ set sorted [lsort -real $leaf_arrivals]
 set median [lindex $sorted [expr {[llength $sorted] / 2}]]
 puts "cts_repair.tcl: median leaf clock arrival [format %.1f $median] ps"
 
-# Drive each leaf that takes an SRAM with the largest clock buffer
-# An SRAM clock pin loads a leaf as much as several registers, and with the
+# Give each SRAM clock pin a leaf of its own, driven by the largest buffer
+# An SRAM clock pin loads a leaf as much as several registers. With the
 # tree's own buffer the registers of such a leaf saw clock edges of 81 ps at
-# TT. A buffer of its own for the SRAM clocked it 60 to 70 ps after the
+# TT, and 64.6 ps with the largest buffer and both pins of a queue on one
+# leaf. A buffer of its own for the SRAM clocked it 60 to 70 ps after the
 # registers around it.
 set leaf_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
 
+set used_leaves {}
 foreach entry $::top_sram_clock_pins {
   lassign $entry inst_name pin_name old_net
   set inst [$block findInst $inst_name]
@@ -97,7 +99,7 @@ foreach entry $::top_sram_clock_pins {
   set best ""
   set best_distance 1e18
   foreach {driver net} $leaf_drivers arrival $leaf_arrivals {
-    if {abs($arrival - $median) > 15} continue
+    if {abs($arrival - $median) > 15 || $net in $used_leaves} continue
     lassign [$driver getLocation] dx dy
     set distance [expr {abs($dx - $px) + abs($dy - $py)}]
     if {$distance < $best_distance} {
@@ -109,6 +111,7 @@ foreach entry $::top_sram_clock_pins {
     error "cts_repair.tcl: no leaf of the register tree for $inst_name"
   }
   $pin connect $best
+  lappend used_leaves $best
   set best_driver [lindex $leaf_drivers [expr {[lsearch -exact $leaf_drivers $best] - 1}]]
   $best_driver swapMaster $leaf_buffer
   puts "cts_repair.tcl: $inst_name/$pin_name on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver, now [$leaf_buffer getName]"
