@@ -979,10 +979,11 @@ view gives 216.7 to 255.5 ps at SS). The top builds its clock in three parts.
 * The tree builder clocks the top's own registers, with its skew held to 40
   ps. Its clock wires are estimated on M5.
 * The five clock pins of the top's SRAMs are taken off the clock net before
-  the tree is built and hung after it on the nearest leaf of the register tree
+  the tree is built and hung after it, each on the nearest leaf of its own
   whose registers are clocked within 15 ps of the median leaf, so that the
   SRAMs are clocked with the registers around them and not on a tree of their
-  own with the slices.
+  own with the slices. Such a leaf is driven by the largest clock buffer, to
+  keep the clock edges of its registers under 60 ps at TT.
 * The four slice clock pins get a trunk of INVx13 inverters along the north
   channel: a root at the ``clk`` pin, a repeater to a branch midway between
   the two slices of each side, and a leaf above each slice pin. Every slice
@@ -993,13 +994,13 @@ Delay buffers then go in ahead of the earlier of the two parts until the mean
 clock arrival at the slices' registers and at the top's registers are within
 10 ps at SS. The trunk and the slices' trees slow down by about 1.6 times from
 FF to SS, and the top's tree by about 1.9 times, so the top's registers come
-out 22 to 38 ps earlier than the slices' at SS and 48 to 60 ps earlier at FF.
+out 14 to 24 ps earlier than the slices' at SS and 44 to 52 ps earlier at FF.
 A trunk of six shorter stages brought the two corners 14 ps closer but added
 14 ps of insertion, and was not kept (run flat_timing_2).
 
-In the final block the latest sink is reached after 591.8 ps at SS, 3.2 ps
+In the final block the latest sink is reached after 586.8 ps at SS, 8.2 ps
 inside the limit, and the midpoints of all sinks' early and late arrivals lie
-within 74.1 ps at SS and 79.4 ps at FF (run signoff_1). ``make flat-timing``
+within 42.2 ps at SS and 68.1 ps at FF (run signoff_1). ``make flat-timing``
 measures both on every build. The slices' own trees came out 19 to 25 ps longer in
 the last slice build than in the one before (241.4 to 274.1 ps at SS in their
 view), which took most of the margin.
