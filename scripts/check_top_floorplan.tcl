@@ -231,7 +231,7 @@ foreach bterm [$block getBTerms] {
       incr length
       lappend members [$inst getName]
       set net [[$inst findITerm SI] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINVDC)} [$master getName]]} {
       set net [[$inst findITerm A] getNet]
     } else {
       set start "[$master getName]"
