@@ -20,3 +20,4 @@ top_route_1,2026-12-21,era_top,6_final,-39.9,-739.9,-7.8,0,0,,,first routed top 
 top_route_1_eco,2026-12-21,era_top,6_final,14.4,0,6.2,0,0,,,the same top after the ECO on extracted wires; slack from the layout tool's extraction; sign-off timing checks passed (signoff_top_p1b); estimate
 flat_timing_2_a,2026-12-21,era_top,6_final,-6.6,-505.6,16.2,,,,,flat timing of build A (slice RTL e586116, budgets v1); worst lane arrival 737.3 ps; insertion 571.0 ps; skew 58.1 ps SS 73.0 ps FF; estimate
 flat_timing_2_b,2026-12-21,era_top,6_final,-6.2,-32.4,21.1,,,,,flat timing of build B (descriptor trim RTL, draft budgets v2, six-stage trunk); insertion 579.0 ps; skew 59.1 ps SS 64.2 ps FF; estimate
+signoff_1_slice,2026-12-21,era_slice,6_final,42.5,0,13.4,0,0,4113.1,27625,whole sign-off run SIGNOFF PASS on RTL 19df4ea and again on a50a55d (same netlist); budgets v2; hold at FF; IR 0.32%; power 28.85 mW; estimate

@@ -1,0 +1,17 @@
+name,figure,value
+era_slice,bench_cycles,7342
+era_slice,bench_egress_cells_per_cycle,0.8365
+era_slice,bench_ingress_words_per_cycle,1
+era_slice,cell_area_um2,4113.06
+era_slice,core_area_um2,21153.4
+era_slice,die_area_um2,21810.7
+era_slice,excepted_endpoints,104
+era_slice,exceptions,5
+era_slice,hold_slack_ns,0.013434
+era_slice,multicycles,3
+era_slice,period_ns,0.941176
+era_slice,power_mw,28.8481
+era_slice,setup_slack_ns,0.042466
+era_slice,synth_cells,20458
+era_slice,timed_endpoints,26970
+era_slice,wire_length_um,183410

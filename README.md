@@ -6,106 +6,122 @@ packets from their 64-byte cells, trims packets when buffer space runs short,
 and streams them to the egress traffic manager in 512-bit words. It is built in
 ASAP7 at 1.0625 GHz as four identical hardened reassembly slices (`era_slice`)
 and a top level (`era_top`) with the shared queues, counters and egress logic:
-31 SRAM macros and about 129,000 cells.
+31 SRAM macros and about 150,000 cells with the slices' trees and repair
+buffers (20,458 synthesized in each slice and 19,220 at the top).
 
-![The block after placement: four slices, the middle with the counter SRAM and descriptor queues, and the north channel](doc/images/era_top_place.png)
+![The routed block: four slices, the middle with the counter SRAM and the descriptor queues, and the north channel](doc/images/era_top_final.png)
 
-The state of this version is a trial netlist: both levels are synthesized and
-placed at full size on their designed floorplans, with scan chains and clock
-gates in the netlist. The design is **not signed off**. Clock tree, routing,
-flat timing and the full sign-off run of both levels are the next work.
+Both levels are routed to GDS and have had a whole run of the sign-off command
+on record (run [signoff_1](runs/signoff_1.rst)). The slice is signed off
+(SIGNOFF PASS). The block is not signed off: its whole run passes every check that had
+finished when this version was recorded but the IR drop at two macros
+(listed), and its DRC was still running. The RTL is frozen at commit
+`19df4ea`, with one later change to its assertions alone (`a50a55d`)
+([rtl_freeze](runs/rtl_freeze.rst)): the slice's die is 194.184 x
+112.32 um (21,810.8 um2) and the block's 872.856 x 147.42 um (128,676.4 um2).
 
 ## Targets and results
 
-Figures come from commit 03ab186 unless a run says otherwise. Every timing
-figure rests on the SRAMs' typical-only views and is an estimate.
+Figures come from run [signoff_1](runs/signoff_1.rst) on commit 3840b8e unless
+the row says otherwise. Timing rests on the SRAMs' typical-only views and is an
+estimate.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0625 GHz (941 ps) | placed WNS +91.0 ps (slice), +44.7 ps (top), SS, 5% OCV, 10% on SRAMs | [ci_1](runs/ci_1.rst) |
-| Placed timing for the trial | WNS no worse than -47 ps | met at both levels | [ci_1](runs/ci_1.rst) |
-| Hold (trial, ideal clocks) | non-negative at FF after routing | +19.9 ps (slice), +20.8 ps (top) placed; +9.5 ps routed slice | [ci_1](runs/ci_1.rst), [slice_route_2](runs/slice_route_2.rst) |
-| Ingress | one word per cycle on every lane | 1.000 (lowest lane, workload run, 1,000-cycle window); 1.000 sustained with two-cell packets on all lanes (6,000-cycle window, packets trimmed) | bench, workload; era_cases_tb, short_packets |
-| Egress | three cells every four cycles | 0.837 cells per cycle (workload run; 0.818 before the descriptor trim level) | bench, workload |
-| Slice utilization | 52% | 52% placed, 54% routed | [ci_1](runs/ci_1.rst), [slice_route_2](runs/slice_route_2.rst) |
-| Slice size | about 22,000 cells | 20,434 synthesized at DESC_DEPTH 32 | [slice_desc_depth](runs/slice_desc_depth.rst), [ci_1](runs/ci_1.rst) |
-| Top size | about 14,000 cells | 19,273 synthesized, 28,123 placed | [ci_1](runs/ci_1.rst) |
-| Plain channels | at most 12 um | 11.016 um | [top_place_routed_views](runs/top_place_routed_views.rst) |
-| Scan chains | at most 250 flops, within one level | slice 26 chains of 233 at most, top 40 of 209 at most | [ci_1](runs/ci_1.rst) |
-| SLVT share | at most 32% | 1% (slice), 4% (top), placed | [ci_1](runs/ci_1.rst) |
-| Clock insertion | at most 595 ps | slice tree 301 to 319 ps; top trunk not built | [slice_cts_1](runs/slice_cts_1.rst) |
-| Clock skew | within 100 ps over both levels | not measured yet | |
-| Static IR drop | 3% (1% slice, 2% top) | not measured yet | |
-| Slice budgets after the rebudget | 30 ps cover over the flat arrival | version 1 only; flat timing not run yet | |
+| Clock, slice | 1.0625 GHz (941 ps), every mode and corner | setup +42.5 ps (SS, lane input), hold +13.4 ps (FF) | [signoff_1](runs/signoff_1.rst) |
+| Clock, block | 1.0625 GHz (941 ps), every mode and corner | setup +24.9 ps (SS, lane input into a slice), hold +13.3 ps (FF) | [signoff_1](runs/signoff_1.rst) |
+| Flat timing, all four placements | setup and hold met across both levels | met inside each level and between them; port paths miss by up to 12.1 ps (setup, SS) and 31.8 ps (hold, FF) against a port reference taken among all registers (see below) | [signoff_1](runs/signoff_1.rst) |
+| Ingress | one word per cycle on every lane | 1.000 (workload run); 1.000 on every lane with two-cell packets on all lanes (short_packets) | signoff_1 (bench) |
+| Egress | three cells every four cycles | 0.8365 cells per cycle (workload run) | signoff_1 (bench) |
+| Slice utilization | 52% | 55.0% routed (band 47 to 57%) | `make layout-figures`, signoff_1 |
+| Slice size | about 22,000 cells | 20,458 synthesized, 27,625 placed with taps, tree and repair | signoff_1 |
+| Top size | about 14,000 cells | 19,220 synthesized, 42,035 placed with taps, tree, repair and the ECO | signoff_1 |
+| Plain channels | at most 12 um | 11.016 um | `make layout-figures`, signoff_1 |
+| Scan chains | at most 250 flops, within one level | slice 26 chains of 233 at most, block 144 chains of 233 at most (32,493 flops), each shifted through | `make scan-shift-slice scan-shift-top-final`, signoff_1 |
+| SLVT share | at most 32% | 0.5% (slice), 4.6% (top), 1.7% (block) | `make layout-figures`, signoff_1 |
+| Clock insertion | at most 595 ps | 586.8 ps at SS (356.5 at FF) | `make flat-timing`, signoff_1 |
+| Clock skew | within 100 ps over both levels | 42.2 ps at SS, 68.1 ps at FF, between the midpoints of every sink's early and late arrival | `make flat-timing`, signoff_1 |
+| Static IR drop | 3% (1% slice, 2% top) | 0.32% (slice); **4.19% and 5.43% at the top** on the two descriptor queue macros (listed) | signoff_1 |
+| DRC and LVS | no class of error beyond a stock block's | slice 0 and LVS clean; block LVS clean, block DRC still running when this version was recorded | signoff_1 |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% (block benches), 99.6% and 100% (slice), held in CI | signoff_1 |
+| Mutants | 85% of 30, 70% of 20 in control | slice 100% and 95%, block 96.7% and 90.0% | signoff_1 |
+| Slice port budgets after the rebudget | each covers its worst instance's flat arrival by 30 ps | **missed on the lane group** (-91.5 ps); the other seven groups 48.8 ps or more | [flat_timing_2](runs/flat_timing_2.rst), signoff_1 |
+| Four-state reset | no control output unknown after reset | 0 unknown outputs in four seeds | `make four-state` |
 
 ## What is closed and what is open
 
-Closed for the trial netlist: the full-size RTL of both levels, the testbench
-(ten runs, passing on the RTL at both levels) and its mutants, a directed
-testbench with one case for each counterexample of the protocol models and of
-a second reading of the plan (nine cases in CI, passing), the protocol models themselves, synthesis and placement of both
-levels on their floorplans with scan inserted, equivalence of the placed slice
-with its RTL, the early sign-off of both levels' constraints, and the
-four-state reset check of the RTL ([four_state_1](runs/four_state_1.rst)).
+Closed: the RTL of both levels (frozen), the testbench and its directed cases
+(nine in CI, short_packets among them), the mutant bars, line and branch
+coverage in CI, scan at both levels with every chain shifted through in
+simulation, the clock trees of both levels with the slices' trunk balanced to
+the top's registers, routing and GDS of both levels, the top's ECO on
+extracted wires, flat timing of all four placements at SS and FF in both
+modes, the second version of the slice budgets, and the hand-off views
+(`make handoff`). Each own check was seen to fail on a bad input
+(`make layout-figures-bad`, `make scan-shift-broken`, `make flat-timing-bad`,
+and the runs [four_state_1](runs/four_state_1.rst) and
+[flat_timing_1](runs/flat_timing_1.rst)).
 
-Open:
-- One directed case fails on the design as built and is listed in
-  `signoff/pending` (`make listed-misses` runs it):
-  - `block_reset`: a block reset alone while the link layers keep their credits
-    loses cells of packets accepted after the reset. The interface now requires
-    the link layers to be reset with the block; a reset indication at the lane
-    port is the candidate fix. Since the descriptor trim level, 27 of its
-    packets sent while `egress_ready` is low also leave trimmed, which the case
-    does not yet allow.
-- The slices also trim while a descriptor queue runs short, which keeps every
-  lane at one word per cycle with two-cell packets on all four lanes
-  (`short_packets`, now in CI). Under that load every packet is trimmed,
-  although about a fifth would do: each trim is a counter event, the counter
-  array takes one every two cycles, which equals the packet rate, and the
-  queues stay below the trim level while the load lasts. The specification's
-  section on trimming gives the figures.
-- The RTL with the descriptor trim level has been synthesized once (`make
-  slice-synth`: 20,481 cells against 20,434 for the RTL before it, and the
-  estimate of the layout misses the clock by 14 ps against 15 ps) but not yet
-  placed or routed. The placed, routed and equivalence figures above come from
-  the RTL before it.
-- Clock tree, routing and the full sign-off run of the top, flat timing of all
-  four placements and the second version of the slice budgets.
-- IR drop, DRC and LVS at both levels. The routed slice exists
-  ([slice_route_2](runs/slice_route_2.rst)) but has not had a whole sign-off run.
-- Gate-level simulation and the scan shift simulation are not part of this
-  version, and coverage is not yet held in CI. The four-state check runs the
-  memories with random known contents: with unknown contents the context map's
-  first read makes the credits unknown, which is simulation pessimism.
-- The scan ports have a second cycle in the functional mode. It rests on the
-  argument that no flip-flop takes its scan input while scan_en is 0; the scan
-  shift simulation that will exercise these ports is still to come.
-- The mutant bars pass at both levels (at commit c91ca83: top 29 of 30 over all
-  modules and 18 of 20 in control logic, slice 30 of 30 and 19 of 20). Four
-  survivors remain, each with no effect that the ports can show in a
-  zero-delay simulation: the top descriptor queue's write clock inverted (the
-  write moves half a cycle with the same address and data), two stuck
-  conditions in the slice's walk (an unused link read of the walk's last cell,
-  and a wait flag set for one cycle after the walk has ended), and a
-  first-cell-against-sweep decision moved by one to three internal cycles,
-  where both outcomes are allowed.
+Open, each listed in `signoff/pending` where it is a target:
+- The lane group of the slice budgets covers its flat arrival by -91.5 ps
+  against the 30 ps required. The lane inputs carry hold cells on the top,
+  which FF needs because the slices' lane registers are clocked 80 to 100 ps
+  after the top's reference register there, and which take about 2.2 times as
+  long at SS. A lane budget that covered them would leave the slice about
+  100 ps short. Three attempts are on record: the ECO on extracted wires
+  (776.5 to 737.3 ps), a balance of the levels (which moves the reference as
+  far as it saves padding), and a trunk of shorter stages (3 ps).
+- The static drop at the top is 4.19% on VDD and 5.43% on VSS against 2%,
+  at the two descriptor queue macros (5.85 mW each). Every other node of the
+  block lies within about 1.5%, and the counter SRAM at 0.5%. A mesh of M5 and
+  M6 at half the pitch over the macros moved VDD only from 5.1% to 4.2%, so
+  the limit lies in how the narrow macros meet the block grid.
+- Flat timing takes the block's port reference among the registers of both
+  levels, which here is a slice register 14 to 24 ps later than the top's own
+  mean that sign-off uses. Against it the lane inputs miss setup by 12.1 ps at
+  SS, and paths to the egress outputs miss hold by 31.8 ps at FF. Sign-off of the block, which
+  counts from its own registers, meets setup by 24.9 ps and hold by 13.3 ps.
+- Clock insertion is 8.2 ps inside its limit, after the slices' own trees
+  came out 19 to 25 ps longer in the last slice build.
+- The directed case `block_reset` fails on the design as built (`make
+  listed-misses`): a block reset alone while the link layers keep their
+  credits loses cells of packets accepted after the reset. The interface
+  requires the link layers to be reset with the block.
+- Under the short_packets load every packet is trimmed, where a build with 16
+  descriptor entries trims 109 to 200 of 750: each trim is a counter event,
+  the counter array takes one every two cycles, which equals the packet rate,
+  and the descriptor queues stay below the trim level while the load lasts.
+- The four-state check runs the memories with random known contents. With
+  unknown contents the context map's first read makes the credits unknown,
+  which is simulation pessimism.
+- Mutant survivors with no effect at the ports in a zero-delay simulation: the
+  top descriptor queue's write clock inverted, two stuck conditions in the
+  slice's walk, and in the slice `u_context.s3_valid` stuck at 1.
 
 ## Using the repository
 
-    make test            # the CI checks: bench and mutants, slice and top through placement, equivalence, early sign-off
+    make test            # the CI checks: bench, mutants and coverage, slice and top through placement, equivalence, early sign-off
+    make signoff         # both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks
     make slice-final     # the slice through routing to GDS
     make slice-abstract  # the slice's abstract and timing views for the top
-    make top-place       # the top through placement
-    make model           # the protocol models (outside CI; needs the Debian package rumur)
+    make top-final       # the top through routing, its ECO on extracted wires and GDS
+    make flat-timing     # flat timing of the block, every mode at SS and FF
+    make layout-figures  # slice utilization, plain channels and SLVT share of the final layouts
+    make scan-shift-slice scan-shift-top-final   # shift through every scan chain
+    make four-state      # four-state reset check
+    make handoff         # GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff
     make pictures        # the layout pictures of this README
+    make listed-misses   # the directed case that fails on the design as built
+    make model           # the protocol models (outside CI; needs the Debian package rumur)
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the
-ASAP7 platform, Verilator and Yosys. The synthesis, layout, simulation and
-equivalence tools and the steps each one runs are listed in
-[tools/README.rst](tools/README.rst). The build folder is `build/`; every stage
-is redone when the content of its sources changes.
+ASAP7 platform, OpenROAD, Verilator, Yosys and ImageMagick. The synthesis,
+layout, simulation and equivalence tools and the steps each one runs are
+listed in [tools/README.rst](tools/README.rst). The build folder is `build/`;
+every stage is redone when the content of its sources changes.
 
 Documents: [specification](doc/specification.rst),
 [interface](doc/interface.rst), [design review](doc/design_review.rst),
 [integration notes](doc/integration.rst). Runs: [runs/runs.csv](runs/runs.csv)
-and the records beside it.
+and the records beside it, and [runs/signoff.csv](runs/signoff.csv), the
+figures that the sign-off command recorded.
