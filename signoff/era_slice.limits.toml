@@ -25,3 +25,7 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_ingress_words_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 21811                         # outline at RTL freeze: 194.184 x 112.32 um, 52% utilization at placement

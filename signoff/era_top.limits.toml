@@ -61,3 +61,7 @@ min = 0.75
 [[goal]]
 figure = "bench_ingress_words_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 128677                        # outline at RTL freeze: 872.856 x 147.42 um, four slices, 11 um channels, middle and north channel
