@@ -29,7 +29,7 @@ FLAT_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(FLAT_MACRO_LEFS)
 # would, and writes its runs into a folder of their own.
 FLAT_TOP_CLOCK_DEFAULT = $(if $(filter 2_% 3_%,$(FLAT_STAGE)),ideal,propagated)
 FLAT_TOP_CLOCK ?= $(FLAT_TOP_CLOCK_DEFAULT)
-FLAT_OUT = $(FLAT_STAGE_DIR)$(if $(filter-out $(FLAT_TOP_CLOCK_DEFAULT),$(FLAT_TOP_CLOCK)),/$(FLAT_TOP_CLOCK))
+FLAT_OUT = $(FLAT_STAGE_DIR)$(if $(filter-out $(FLAT_TOP_CLOCK_DEFAULT),$(FLAT_TOP_CLOCK)),/$(FLAT_TOP_CLOCK))$(if $(FLAT_VARIANT),/$(FLAT_VARIANT))
 
 # Top netlist and parasitics
 # The routed top brings its own netlist and SPEF. An earlier stage is
@@ -56,20 +56,37 @@ $(FLAT_TOP_SPEF): $(FLAT_TOP_RESULTS)/$(FLAT_STAGE).odb $(call sums,scripts/flat
 	$(PNR) scripts/flat_top_parasitics.tcl 2>&1 | tee $@.log; test $${PIPESTATUS[0]} -eq 0
 endif
 
+# The slice alone per mode and corner
+# It gives the early times at the slice's ports that its own hold closure
+# assumed, under its own constraints and the budgets' minimum delays.
+flat_corner_libs = $(if $(filter slow,$(word 2,$(subst _, ,$(1)))),$(ASAP7_SLOW_CELL_LIBS),$(ASAP7_FAST_CELL_LIBS)) $(FLAT_MACRO_LIBS)
+
+$(FLAT_OUT)/slice_%.csv: $(FLAT_SLICE_RESULTS)/6_final.v $(FLAT_SLICE_RESULTS)/6_final.spef \
+  $(call sums,scripts/flat_timing.tcl) $(call sums,$(SLICE_SDC) $(SLICE_BUDGETS)) $(call sums,$(FLAT_BUDGETS))
+	mkdir -p $(@D)
+	SCOPE=slice MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	LEFS="$(FLAT_LEFS)" LIBS="$(call flat_corner_libs,$*)" \
+	SLICE_NETLIST=$(FLAT_SLICE_RESULTS)/6_final.v SLICE_SPEF=$(FLAT_SLICE_RESULTS)/6_final.spef \
+	SLICE_SDC=$(SLICE_SDC) SLICE_BUDGETS=$(FLAT_BUDGETS) OUT=$(@D) THREADS=$(FLAT_THREADS) \
+	$(PNR) scripts/flat_timing.tcl 2>&1 | tee $(@D)/slice_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+# Keep the slice's early times beside the runs that read them
+.PRECIOUS: $(FLAT_OUT)/slice_%.csv
+
 # One run per mode and corner
 # Each run keeps its exit status, so that a failing run is reported again
 # without being redone until its inputs change, and every run of the stage
 # is made even when one of them fails.
 $(FLAT_OUT)/%.status: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_RESULTS)/6_final.v $(FLAT_SLICE_RESULTS)/6_final.spef \
-  $(call sums,scripts/flat_timing.tcl) $(call sums,$(FLAT_SDC)) $(call sums,$(FLAT_BUDGETS))
+  $(FLAT_OUT)/slice_%.csv $(call sums,scripts/flat_timing.tcl) $(call sums,$(FLAT_SDC)) $(call sums,$(FLAT_BUDGETS))
 	mkdir -p $(@D)
 	STAGE=$(FLAT_STAGE) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	TOP_CLOCK=$(FLAT_TOP_CLOCK) LEFS="$(FLAT_LEFS)" \
-	LIBS="$(if $(filter slow,$(word 2,$(subst _, ,$*))),$(ASAP7_SLOW_CELL_LIBS),$(ASAP7_FAST_CELL_LIBS)) $(FLAT_MACRO_LIBS)" \
+	LIBS="$(call flat_corner_libs,$*)" \
 	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	SLICE_NETLIST=$(FLAT_SLICE_RESULTS)/6_final.v \
 	SLICE_SPEFS="$(foreach instance,$(FLAT_INSTANCES),$(instance)=$(FLAT_SLICE_RESULTS)/6_final.spef)" \
-	SDC=$(FLAT_SDC) SLICE_BUDGETS=$(FLAT_BUDGETS) OUT=$(@D) THREADS=$(FLAT_THREADS) \
+	SDC=$(FLAT_SDC) SLICE_BUDGETS=$(FLAT_BUDGETS) SLICE_OWN=$(@D)/slice_$*.csv OUT=$(@D) THREADS=$(FLAT_THREADS) \
 	$(PNR) scripts/flat_timing.tcl 2>&1 | tee $(@D)/$*.log; echo $${PIPESTATUS[0]} > $@
 
 # Every mode and corner of one stage
@@ -94,3 +111,27 @@ flat-timing-bad:
 	@grep -q "FAIL: clock skew" $(FLAT_STAGE_DIR)/ideal/func_slow.log || { \
 	  echo "flat-timing-bad: FAIL: the run failed without naming the skew"; exit 1; }
 	@echo "flat-timing-bad: pass: the unbalanced clock fails on its skew"
+
+# Check that a raised minimum delay fails the early cover
+# A copy of the budgets in the build folder raises the lane group's minimum
+# delay to FLAT_EARLY_BAD_MINIMUM, past the lane ports' early cover at FF, so
+# the slice's own run assumes later lane inputs and a later hold requirement
+# at the lane outputs than the flat block gives. Other groups can fail on
+# their own, so the check asks for a negative lane cover at all four
+# instances, where the budgets as they are leave some of them positive.
+FLAT_EARLY_BAD = $(FLAT_STAGE_DIR)/early_bad
+FLAT_EARLY_BAD_MINIMUM = 300
+
+.PHONY: flat-timing-early-bad
+flat-timing-early-bad:
+	mkdir -p $(FLAT_EARLY_BAD)
+	{ cat $(FLAT_BUDGETS); echo 'set port_minimums {lane {$(FLAT_EARLY_BAD_MINIMUM) $(FLAT_EARLY_BAD_MINIMUM)}}'; } > $(FLAT_EARLY_BAD)/budgets.tcl
+	$(MAKE) --no-print-directory -f Makefile $(FLAT_EARLY_BAD)/func_fast.status FLAT_VARIANT=early_bad FLAT_BUDGETS=$(FLAT_EARLY_BAD)/budgets.tcl
+	@if [ "$$(cat $(FLAT_EARLY_BAD)/func_fast.status)" = 0 ]; then \
+	  echo "flat-timing-early-bad: FAIL: the raised minimum passed"; exit 1; fi
+	@grep -q "FAIL: .* negative early cover" $(FLAT_EARLY_BAD)/func_fast.log || { \
+	  echo "flat-timing-early-bad: FAIL: the run failed without naming the early cover"; exit 1; }
+	@awk -F, '/^early_cover_lane_/ { count++; if ($$2 >= 0) covered++ } END { exit !(count == 4 && !covered) }' \
+	  $(FLAT_EARLY_BAD)/func_fast.csv || { \
+	  echo "flat-timing-early-bad: FAIL: an instance's lane ports kept a positive early cover"; exit 1; }
+	@echo "flat-timing-early-bad: pass: the raised lane minimum fails every instance on its early cover"

@@ -32,29 +32,258 @@ proc ps {value} {
 }
 
 # Take the run's settings
-set stage [setting STAGE]
+# A flat run times the block. A slice run times the slice alone under its
+# own constraints, as its hold closure saw it, and writes the early times at
+# its ports for the flat run of the same mode and corner.
+set scope [setting SCOPE flat]
 set mode [setting MODE]
 set corner [setting CORNER]
-set top_clock [setting TOP_CLOCK]
+if {$scope ni {flat slice}} {
+    fail "SCOPE must be flat or slice, not $scope"
+}
 if {$mode ni {func shift}} {
     fail "MODE must be func or shift, not $mode"
 }
+set out [setting OUT]
+file mkdir $out
+set_thread_count [setting THREADS 4]
+set libs [setting LIBS]
+set slice_netlist [setting SLICE_NETLIST]
+set budgets [setting SLICE_BUDGETS]
+if {![file isfile $budgets] || ![file readable $budgets]} {
+    fail "$budgets is missing"
+}
+
+# Read the slice port budgets
+set budget_interp [interp create]
+interp eval $budget_interp [list source $budgets]
+if {![interp eval $budget_interp {info exists budget_version}]} {
+    fail "$budgets does not set budget_version"
+}
+set budget_version [interp eval $budget_interp {set budget_version}]
+# The slice's constraints set globals of their own, groups among them, when
+# the slice alone reads them, so the group table takes another name.
+set port_groups {lane lane_* desc desc_* rd rd_* cell cell_* cfg cfg_* sweep sweep_* rst_n rst_n scan scan_*}
+
+# Take each group's budget in both modes
+# Version 1 gives one budget to the lane ports, one to the north ports and
+# one to shift mode. Later versions give each group its own pair.
+set port_budgets [dict create]
+if {[interp eval $budget_interp {info exists port_budgets}]} {
+    set port_budgets [interp eval $budget_interp {set port_budgets}]
+} else {
+    foreach name {lane_budget north_budget shift_budget} {
+        if {![interp eval $budget_interp [list info exists $name]]} {
+            fail "$budgets does not set $name"
+        }
+        set $name [interp eval $budget_interp [list set $name]]
+    }
+    foreach {group pattern} $port_groups {
+        dict set port_budgets $group [list [expr {$group eq "lane" ? $lane_budget : $north_budget}] $shift_budget]
+    }
+}
+foreach {group pattern} $port_groups {
+    if {![dict exists $port_budgets $group] || [llength [dict get $port_budgets $group]] != 2} {
+        fail "$budgets gives group $group no func and shift budget"
+    }
+}
+
+# Take each group's minimum delay
+# The slice's constraints give every group a minimum delay of 0, which the
+# budgets can raise for a group in port_minimums (func and shift).
+set port_minimums [dict create]
+if {[interp eval $budget_interp {info exists port_minimums}]} {
+    set port_minimums [interp eval $budget_interp {set port_minimums}]
+}
+interp delete $budget_interp
+dict for {group pair} $port_minimums {
+    if {![dict exists $port_groups $group] || [llength $pair] != 2} {
+        fail "$budgets gives port_minimums entry $group, which is no group with a func and shift minimum"
+    }
+}
+
+proc group_of {port} {
+    foreach {group pattern} $::port_groups {
+        if {[string match $pattern $port]} {
+            return $group
+        }
+    }
+    return ""
+}
+proc budget_of {group} {
+    lassign [dict get $::port_budgets $group] func shift
+    return [expr {$::mode eq "shift" ? $shift : $func}]
+}
+proc minimum_of {group} {
+    if {![dict exists $::port_minimums $group]} {
+        return 0.0
+    }
+    lassign [dict get $::port_minimums $group] func shift
+    return [expr {$::mode eq "shift" ? $shift : $func}]
+}
+proc register_sinks {} {
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {![get_property [get_property $pin instance] is_clock_gate]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+proc worst {side args} {
+    set text [capture [list report_checks -path_delay $side -group_path_count 1 -endpoint_path_count 1 -format json {*}$args]]
+    set slacks [regexp -all -inline {"slack": (-?[0-9.e+-]+)} $text]
+    set worst ""
+    foreach {match value} $slacks {
+        set value [expr {$value * 1e12}]
+        if {$worst eq "" || $value < $worst} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+proc level_of {name} {
+    if {[regexp {^(u_slice[0-9]+)/} $name -> level]} {
+        return $level
+    }
+    return top
+}
+proc finite {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
+proc clock_means {pins} {
+    set early 0.0
+    set late 0.0
+    foreach pin $pins {
+        set pin_early [get_property $pin arrival_min_rise]
+        set pin_late [get_property $pin arrival_max_rise]
+        if {![finite $pin_early] || ![finite $pin_late]} {
+            fail "no clock arrival at [get_full_name $pin]"
+        }
+        set early [expr {$early + $pin_early}]
+        set late [expr {$late + $pin_late}]
+    }
+    set count [llength $pins]
+    if {!$count} {
+        fail "missing report section: no register clock pins"
+    }
+    return [list [expr {$early / $count}] [expr {$late / $count}]]
+}
+
+# Time the slice alone
+if {$scope eq "slice"} {
+    set slice_spef [setting SLICE_SPEF]
+    set slice_sdc [setting SLICE_SDC]
+    foreach path [concat $libs $slice_netlist $slice_spef $slice_sdc] {
+        if {![file isfile $path] || ![file readable $path]} {
+            fail "$path is missing"
+        }
+    }
+    puts "flat_timing: slice alone, mode $mode, corner $corner"
+    foreach lef [setting LEFS] {
+        read_lef $lef
+    }
+    foreach lib $libs {
+        read_liberty $lib
+    }
+    read_verilog $slice_netlist
+    if {[catch {link_design era_slice} message]} {
+        fail "era_slice does not link: $message"
+    }
+    read_spef $slice_spef
+    set ::env(MODE) $mode
+    set ::clock_tree_built 1
+    read_sdc $slice_sdc
+    set_propagated_clock [all_clocks]
+
+    # Apply the budgets' minimum delays
+    if {[dict size $port_minimums]} {
+        set outside [at_mean_arrival clk]
+        foreach {group pattern} $port_groups {
+            if {![dict exists $port_minimums $group]} {
+                continue
+            }
+            set minimum [minimum_of $group]
+            set inputs [get_ports -quiet $pattern -filter "direction == input"]
+            set outputs [get_ports -quiet $pattern -filter "direction == output"]
+            if {[llength $inputs]} {
+                set_input_delay {*}$outside -min $minimum $inputs
+            }
+            if {[llength $outputs]} {
+                set_output_delay {*}$outside -min $minimum $outputs
+            }
+            puts "flat_timing: group $group takes a minimum delay of $minimum ps"
+        }
+    }
+
+    # Write the early times at the first cells inside each port
+    # Inputs take the earliest arrival at every load of the port's net,
+    # outputs the hold required time at its driver.
+    lassign [clock_means [register_sinks]] early late
+    set file_name $out/slice_${mode}_$corner.csv
+    set file [open $file_name.part w]
+    puts $file "record,port,pin,ps"
+    puts $file "clock_early,,,$early"
+    puts $file "clock_late,,,$late"
+    set timed 0
+    set pins 0
+    foreach port [get_ports *] {
+        set port_name [get_full_name $port]
+        if {$port_name eq "clk"} {
+            continue
+        }
+        if {[group_of $port_name] eq ""} {
+            fail "slice port $port_name belongs to no budget group"
+        }
+        set direction [get_property $port direction]
+        set property [expr {$direction eq "input" ? "arrival_min" : "required_min"}]
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+            if {[get_property $pin direction] ne $direction} {
+                continue
+            }
+            set value [get_property $pin $property]
+            incr pins
+            if {[finite $value]} {
+                incr timed
+            } else {
+                set value ""
+            }
+            puts $file "$direction,$port_name,[get_full_name $pin],$value"
+        }
+    }
+    close $file
+    if {!$timed} {
+        fail "missing report section: no slice port has an early time"
+    }
+    file rename -force $file_name.part $file_name
+
+    # Report the slice's own hold slack on its port paths
+    set from_inputs [worst min -from [all_inputs -no_clocks]]
+    set to_outputs [worst min -to [all_outputs]]
+    puts "flat_timing: slice alone: register clock arrival early [ps $early] ps, late [ps $late] ps"
+    foreach name {from_inputs to_outputs} {
+        set $name [expr {[set $name] eq "" ? "none" : [ps [set $name]]}]
+    }
+    puts "flat_timing: slice alone: hold worst slack from its inputs $from_inputs ps, to its outputs $to_outputs ps"
+    puts "flat_timing: slice alone: early times at $timed of $pins port pins in $file_name"
+    puts "flat_timing: PASS: slice alone $mode $corner"
+    exit 0
+}
+
+# Take the flat run's settings
+set stage [setting STAGE]
+set top_clock [setting TOP_CLOCK]
 if {$top_clock ni {ideal aligned propagated}} {
     fail "TOP_CLOCK must be ideal, aligned or propagated, not $top_clock"
 }
-set out [setting OUT]
-file mkdir $out
 set prefix $out/${mode}_$corner
-set_thread_count [setting THREADS 4]
 puts "flat_timing: stage $stage, mode $mode, corner $corner, top clock $top_clock"
 
 # Check every input file
-set libs [setting LIBS]
 set top_netlist [setting TOP_NETLIST]
-set slice_netlist [setting SLICE_NETLIST]
 set top_spef [setting TOP_SPEF]
 set sdc [setting SDC]
-set budgets [setting SLICE_BUDGETS]
+set slice_own [setting SLICE_OWN]
 set slice_spefs [dict create]
 foreach pair [setting SLICE_SPEFS] {
     if {![regexp {^([^=]+)=(.+)$} $pair -> instance file]} {
@@ -62,7 +291,7 @@ foreach pair [setting SLICE_SPEFS] {
     }
     dict set slice_spefs $instance $file
 }
-foreach path [concat $libs $top_netlist $slice_netlist $top_spef [dict values $slice_spefs] $sdc $budgets] {
+foreach path [concat $libs $top_netlist $slice_netlist $top_spef [dict values $slice_spefs] $sdc $slice_own] {
     if {![file isfile $path] || ![file readable $path]} {
         fail "$path is missing"
     }
@@ -178,15 +407,6 @@ foreach line [split [read $constraints] "\n"] {
     }
 }
 close $constraints
-proc register_sinks {} {
-    set pins {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {![get_property [get_property $pin instance] is_clock_gate]} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
 set top_latency 0.0
 if {$top_clock in {ideal aligned}} {
     set roots {}
@@ -316,23 +536,11 @@ foreach name $slice_names {
 set slice_cells {}
 set top_cells {}
 foreach cell [concat [all_registers -edge_triggered] [get_cells -hierarchical -filter is_memory]] {
-    if {[string match u_slice*/* [get_full_name $cell]]} {
+    if {[level_of [get_full_name $cell]] ne "top"} {
         lappend slice_cells $cell
     } else {
         lappend top_cells $cell
     }
-}
-proc worst {side args} {
-    set text [capture [list report_checks -path_delay $side -group_path_count 1 -endpoint_path_count 1 -format json {*}$args]]
-    set slacks [regexp -all -inline {"slack": (-?[0-9.e+-]+)} $text]
-    set worst ""
-    foreach {match value} $slacks {
-        set value [expr {$value * 1e12}]
-        if {$worst eq "" || $value < $worst} {
-            set worst $value
-        }
-    }
-    return $worst
 }
 foreach side {max min} check {setup hold} {
     set classes [list \
@@ -355,12 +563,6 @@ foreach side {max min} check {setup hold} {
 # Measure the clock insertion at every register and SRAM clock pin
 # The mean follows the port budgets' definition: registers only, midway
 # between the early and the late arrival of the rising edge.
-proc level_of {name} {
-    if {[regexp {^(u_slice[0-9]+)/} $name -> level]} {
-        return $level
-    }
-    return top
-}
 set sinks [dict create]
 foreach pin [register_sinks] {
     dict set sinks [get_full_name $pin] register
@@ -393,6 +595,8 @@ set all_early {}
 set all_late {}
 set all_middle {}
 set level_means [dict create]
+set level_early [dict create]
+set level_late [dict create]
 set latency_table [list [format "%-10s %9s %8s %10s %10s %10s" level registers memories "min (ps)" "max (ps)" "mean (ps)"]]
 foreach level $levels {
     if {![dict exists $latency $level]} {
@@ -401,6 +605,8 @@ foreach level $levels {
     set registers 0
     set memories 0
     set sum 0.0
+    set early_sum 0.0
+    set late_sum 0.0
     set early_min ""
     set late_max ""
     foreach sink [dict get $latency $level] {
@@ -408,6 +614,8 @@ foreach level $levels {
         if {$kind eq "register"} {
             incr registers
             set sum [expr {$sum + ($early + $late) / 2.0}]
+            set early_sum [expr {$early_sum + $early}]
+            set late_sum [expr {$late_sum + $late}]
         } else {
             incr memories
         }
@@ -421,8 +629,13 @@ foreach level $levels {
         lappend all_late $late
         lappend all_middle [expr {($early + $late) / 2.0}]
     }
-    set mean [expr {$registers ? $sum / $registers : 0.0}]
+    if {!$registers} {
+        fail "missing report section: no registers in $level"
+    }
+    set mean [expr {$sum / $registers}]
     dict set level_means $level $mean
+    dict set level_early $level [expr {$early_sum / $registers}]
+    dict set level_late $level [expr {$late_sum / $registers}]
     dict set figures latency_${level}_min_ps [ps $early_min]
     dict set figures latency_${level}_max_ps [ps $late_max]
     dict set figures latency_${level}_mean_ps [ps $mean]
@@ -465,49 +678,6 @@ close $skew_report
 # point is the edge itself, because a balanced top tree clocks the top's
 # registers with the slice's mean. An output whose capture the top gives
 # more than one cycle is counted within its own cycles.
-set budget_interp [interp create]
-interp eval $budget_interp [list source $budgets]
-if {![interp eval $budget_interp {info exists budget_version}]} {
-    fail "$budgets does not set budget_version"
-}
-set budget_version [interp eval $budget_interp {set budget_version}]
-set groups {lane lane_* desc desc_* rd rd_* cell cell_* cfg cfg_* sweep sweep_* rst_n rst_n scan scan_*}
-
-# Take each group's budget in both modes
-# Version 1 gives one budget to the lane ports, one to the north ports and
-# one to shift mode. Later versions give each group its own pair.
-set port_budgets [dict create]
-if {[interp eval $budget_interp {info exists port_budgets}]} {
-    set port_budgets [interp eval $budget_interp {set port_budgets}]
-} else {
-    foreach name {lane_budget north_budget shift_budget} {
-        if {![interp eval $budget_interp [list info exists $name]]} {
-            fail "$budgets does not set $name"
-        }
-        set $name [interp eval $budget_interp [list set $name]]
-    }
-    foreach {group pattern} $groups {
-        dict set port_budgets $group [list [expr {$group eq "lane" ? $lane_budget : $north_budget}] $shift_budget]
-    }
-}
-interp delete $budget_interp
-foreach {group pattern} $groups {
-    if {![dict exists $port_budgets $group] || [llength [dict get $port_budgets $group]] != 2} {
-        fail "$budgets gives group $group no func and shift budget"
-    }
-}
-proc group_of {port} {
-    foreach {group pattern} $::groups {
-        if {[string match $pattern $port]} {
-            return $group
-        }
-    }
-    return ""
-}
-proc budget_of {group} {
-    lassign [dict get $::port_budgets $group] func shift
-    return [expr {$::mode eq "shift" ? $shift : $func}]
-}
 set setup_uncertainty [dict get $uncertainty setup]
 set ports [dict create]
 set untimed {}
@@ -597,7 +767,7 @@ foreach port [lsort -dictionary [dict keys $ports]] {
 close $port_file
 note "slice port budgets v$budget_version against flat arrivals ([llength $untimed] ports untimed: constant or unconstrained in this mode):"
 note [format "  %-6s %-22s %-9s %12s %10s %10s %13s" group "worst port" instance "arrival (ps)" "budget" "cover" "next (ps)"]
-foreach {group pattern} $groups {
+foreach {group pattern} $port_groups {
     if {![dict exists $group_worst $group]} {
         note [format "  %-6s %-22s" $group "untimed"]
         continue
@@ -615,7 +785,7 @@ foreach {group pattern} $groups {
 }
 note "worst flat arrival by group and instance (ps):"
 note [format "  %-6s %s" group [join [lmap name $slice_names {format %9s $name}] ""]]
-foreach {group pattern} $groups {
+foreach {group pattern} $port_groups {
     set cells {}
     foreach name $slice_names {
         set worst ""
@@ -633,7 +803,7 @@ foreach {group pattern} $groups {
 }
 # Write the worst path through each group's worst port
 set port_paths [open $prefix.ports.rpt w]
-foreach {group pattern} $groups {
+foreach {group pattern} $port_groups {
     if {[dict exists $group_worst $group]} {
         lassign [dict get $group_worst $group] external port name literal
         puts $port_paths "Group $group: $name/$port, arrival [ps $external] ps"
@@ -646,6 +816,117 @@ if {[llength $untimed]} {
     set untimed_file [open $prefix.untimed_ports.txt w]
     puts $untimed_file [join $untimed "\n"]
     close $untimed_file
+}
+
+# Measure each slice port's early cover
+# The slice's own run (SLICE_OWN) gives the early times that its hold
+# closure assumed at the first cells inside each port: the earliest arrival
+# at every load of an input and the hold required time at the driver of an
+# output, minimum delay included. The flat run takes the same times at the
+# same pins of each instance. Input times count from the mean late register
+# clock arrival, which captures the slice's side of their hold checks, and
+# output times from the mean early arrival, which launches it, at the
+# instance in the flat run and at the slice in its own. The cover is the
+# flat arrival less the slice's at an input and the slice's required time
+# less the flat one at an output. A cover of 0 or more leaves every hold
+# check through the port at least the slack that the slice closed it with,
+# as long as the instance's tree shifts as a whole.
+set own_early ""
+set own_late ""
+set own_rows {}
+set own_file [open $slice_own]
+gets $own_file header
+if {$header ne "record,port,pin,ps"} {
+    fail "$slice_own does not begin with the slice run's header"
+}
+while {[gets $own_file line] >= 0} {
+    set fields [split $line ,]
+    if {[llength $fields] != 4} {
+        fail "unparsed line in $slice_own: $line"
+    }
+    lassign $fields record port pin value
+    switch -- $record {
+        clock_early {set own_early $value}
+        clock_late {set own_late $value}
+        input - output {lappend own_rows [list $record $port $pin $value]}
+        default {fail "unparsed line in $slice_own: $line"}
+    }
+}
+close $own_file
+if {![finite $own_early] || ![finite $own_late] || ![llength $own_rows]} {
+    fail "missing report section: $slice_own gives no clock arrival or no port"
+}
+set own_mean [expr {($own_early + $own_late) / 2.0}]
+set early_ports [dict create]
+set unchecked {}
+foreach row $own_rows {
+    lassign $row direction port pin own
+    set group [group_of $port]
+    foreach name $slice_names {
+        set flat_pin [get_pins -quiet $name/$pin]
+        if {$flat_pin eq ""} {
+            fail "$name/$pin, which the slice's own run times, is not in the flat netlist"
+        }
+        set value [get_property $flat_pin [expr {$direction eq "input" ? "arrival_min" : "required_min"}]]
+        if {![finite $value]} {
+            continue
+        }
+        if {$own eq ""} {
+            lappend unchecked "$name/$pin"
+            continue
+        }
+        set mean [dict get $level_means $name]
+        set reference [expr {$top_clock eq "ideal" ? 0.0 : $mean}]
+        if {$direction eq "input"} {
+            set clock_time [expr {$reference + [dict get $level_late $name] - $mean}]
+            set cover [expr {($value - $clock_time) - ($own - $own_late)}]
+        } else {
+            set clock_time [expr {$reference - $mean + [dict get $level_early $name]}]
+            set cover [expr {($own - $own_early) - ($value - $clock_time)}]
+        }
+        set key [list $port $name]
+        if {![dict exists $early_ports $key] || $cover < [lindex [dict get $early_ports $key] 0]} {
+            dict set early_ports $key [list $cover $pin [expr {$value - $reference}] [expr {$own - $own_mean}] $direction $group]
+        }
+    }
+}
+if {![dict size $early_ports]} {
+    fail "missing report section: no slice port has a flat early time"
+}
+
+# Write every port's early cover and keep each group's worst
+set early_file [open $prefix.early.csv w]
+puts $early_file "port,group,direction,instance,pin,flat_ps,own_ps,cover_ps"
+set early_worst [dict create]
+set early_failing {}
+foreach key [lsort -dictionary [dict keys $early_ports]] {
+    lassign $key port name
+    lassign [dict get $early_ports $key] cover pin flat own direction group
+    puts $early_file "$port,$group,$direction,$name,$pin,[ps $flat],[ps $own],[ps $cover]"
+    if {$cover < 0.0} {
+        lappend early_failing "$name/$port [ps $cover] ps"
+    }
+    set slot [list $group $name]
+    if {![dict exists $early_worst $slot] || $cover < [lindex [dict get $early_worst $slot] 0]} {
+        dict set early_worst $slot [list $cover $port]
+    }
+}
+close $early_file
+note "early cover of the slice ports against the slice's own hold closure, minimum delays counted in ([llength $unchecked] pins timed flat but not by the slice's own run)"
+note "  slice's own run: register clock arrival early [ps $own_early] ps, late [ps $own_late] ps"
+note [format "  %-6s %s" group [join [lmap name $slice_names {format %9s $name}] ""]]
+foreach {group pattern} $port_groups {
+    set cells {}
+    foreach name $slice_names {
+        if {[dict exists $early_worst [list $group $name]]} {
+            set cover [lindex [dict get $early_worst [list $group $name]] 0]
+            dict set figures early_cover_${group}_${name}_ps [ps $cover]
+            lappend cells [format %9s [ps $cover]]
+        } else {
+            lappend cells [format %9s untimed]
+        }
+    }
+    note [format "  %-6s %s" $group [join $cells ""]]
 }
 
 # Write the figures and the summary
@@ -684,6 +965,12 @@ if {$middle_spread > 100.0} {
 }
 if {[llength $failing]} {
     lappend problems "[llength $failing] slice ports cover their flat arrival by less than 30 ps, first [lrange $failing 0 4]"
+}
+if {[llength $early_failing]} {
+    lappend problems "[llength $early_failing] slice ports have a negative early cover, first [lrange $early_failing 0 4]"
+}
+if {[llength $unchecked]} {
+    lappend problems "[llength $unchecked] slice port pins have flat hold paths that the slice's own run does not time, first [lrange $unchecked 0 4]"
 }
 foreach problem $problems {
     puts "flat_timing: FAIL: $problem"
