@@ -521,6 +521,9 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 # Split the worst slack by the levels a path joins
 set slice_inputs {}
 set slice_outputs {}
+set instance_inputs [dict create]
+set instance_outputs [dict create]
+set instance_cells [dict create]
 foreach name $slice_names {
     foreach pin [get_pins $name/*] {
         if {[get_property $pin name] eq "clk"} {
@@ -528,16 +531,20 @@ foreach name $slice_names {
         }
         if {[get_property $pin direction] eq "input"} {
             lappend slice_inputs $pin
+            dict lappend instance_inputs $name $pin
         } else {
             lappend slice_outputs $pin
+            dict lappend instance_outputs $name $pin
         }
     }
 }
 set slice_cells {}
 set top_cells {}
 foreach cell [concat [all_registers -edge_triggered] [get_cells -hierarchical -filter is_memory]] {
-    if {[level_of [get_full_name $cell]] ne "top"} {
+    set level [level_of [get_full_name $cell]]
+    if {$level ne "top"} {
         lappend slice_cells $cell
+        dict lappend instance_cells $level $cell
     } else {
         lappend top_cells $cell
     }
@@ -558,6 +565,31 @@ foreach side {max min} check {setup hold} {
         }
     }
     note "$check worst slack by level (ps): [join $parts {, }]"
+}
+
+# Split it again for each instance
+# Into and out of an instance count every path through its input or output
+# pins, including those from or to another instance.
+set instance_slack [dict create]
+foreach name $slice_names {
+    foreach key {inputs outputs cells} {
+        if {![dict exists [set instance_$key] $name]} {
+            fail "missing report section: $name has no $key"
+        }
+    }
+    set cells [dict get $instance_cells $name]
+    foreach side {max min} check {setup hold} {
+        set classes [list \
+            within [worst $side -from $cells -to $cells] \
+            into [worst $side -through [dict get $instance_inputs $name]] \
+            out_of [worst $side -through [dict get $instance_outputs $name]]]
+        foreach {class value} $classes {
+            dict set instance_slack $name $check $class $value
+            if {$value ne ""} {
+                dict set figures ${check}_${name}_${class}_ps [ps $value]
+            }
+        }
+    }
 }
 
 # Measure the clock insertion at every register and SRAM clock pin
@@ -597,6 +629,7 @@ set all_middle {}
 set level_means [dict create]
 set level_early [dict create]
 set level_late [dict create]
+set level_registers [dict create]
 set latency_table [list [format "%-10s %9s %8s %10s %10s %10s" level registers memories "min (ps)" "max (ps)" "mean (ps)"]]
 foreach level $levels {
     if {![dict exists $latency $level]} {
@@ -636,6 +669,7 @@ foreach level $levels {
     dict set level_means $level $mean
     dict set level_early $level [expr {$early_sum / $registers}]
     dict set level_late $level [expr {$late_sum / $registers}]
+    dict set level_registers $level $registers
     dict set figures latency_${level}_min_ps [ps $early_min]
     dict set figures latency_${level}_max_ps [ps $late_max]
     dict set figures latency_${level}_mean_ps [ps $mean]
@@ -653,6 +687,32 @@ foreach line $latency_table {
     note "  $line"
 }
 note "insertion at most [ps $insertion] ps (target 595); skew over all sinks of both levels [ps $spread] ps late against early, [ps $middle_spread] ps between midpoints (target 100)"
+
+# Report the clock offset between the levels
+# Each side is the mean register clock arrival of the port budgets, taken
+# over all registers of the four slices together and over the top's own.
+proc signed {value} {
+    return [format %+.1f $value]
+}
+set slice_sum 0.0
+set slice_registers 0
+foreach name $slice_names {
+    set count [dict get $level_registers $name]
+    set slice_sum [expr {$slice_sum + $count * [dict get $level_means $name]}]
+    incr slice_registers $count
+}
+set slices_mean [expr {$slice_sum / $slice_registers}]
+set top_mean [dict get $level_means top]
+set clock_offset [expr {$slices_mean - $top_mean}]
+dict set figures clock_mean_slices_ps [ps $slices_mean]
+dict set figures clock_mean_top_ps [ps $top_mean]
+dict set figures clock_offset_ps [ps $clock_offset]
+note "clock offset slices - top: [signed $clock_offset] ps (slices [ps $slices_mean], top [ps $top_mean]) at $corner"
+foreach name $slice_names {
+    set mean [dict get $level_means $name]
+    dict set figures clock_offset_${name}_ps [ps [expr {$mean - $top_mean}]]
+    note "clock offset $name - top: [signed [expr {$mean - $top_mean}]] ps ($name [ps $mean], top [ps $top_mean])"
+}
 
 # Report the worst skew between launching and capturing registers
 # An ideal clock has no tree to report, so only the slices' clock is taken
@@ -929,8 +989,50 @@ foreach {group pattern} $port_groups {
     note [format "  %-6s %s" $group [join $cells ""]]
 }
 
+# Tabulate each instance
+foreach name $slice_names {
+    set mean [dict get $level_means $name]
+    note "$name: register clock arrival mean [ps $mean] ps (early [ps [dict get $level_early $name]], late [ps [dict get $level_late $name]]), [signed [expr {$mean - $top_mean}]] ps from the top's"
+    note [format "  %-14s %9s %9s %9s" "slack (ps)" within into "out of"]
+    foreach check {setup hold} {
+        set cells {}
+        foreach class {within into out_of} {
+            set value [dict get $instance_slack $name $check $class]
+            lappend cells [format %9s [expr {$value eq "" ? "none" : [ps $value]}]]
+        }
+        note [format "  %-14s %s" $check [join $cells ""]]
+    }
+    note [format "  %-6s %-22s %9s %7s %9s  %-22s %9s" group "latest port" arrival budget cover "earliest port" "early"]
+    foreach {group pattern} $port_groups {
+        set late_port ""
+        set late_value ""
+        dict for {port entry} $ports {
+            if {[dict get $entry group] eq $group && [dict exists $entry $name]} {
+                set external [lindex [dict get $entry $name] 0]
+                if {$late_value eq "" || $external > $late_value} {
+                    set late_value $external
+                    set late_port $port
+                }
+            }
+        }
+        set budget [budget_of $group]
+        if {$late_value eq ""} {
+            set late_cells [list untimed "" $budget ""]
+        } else {
+            set late_cells [list $late_port [ps $late_value] $budget [ps [expr {$budget - $late_value}]]]
+            dict set figures late_cover_${group}_${name}_ps [ps [expr {$budget - $late_value}]]
+        }
+        set early_cells {untimed ""}
+        if {[dict exists $early_worst [list $group $name]]} {
+            lassign [dict get $early_worst [list $group $name]] cover port
+            set early_cells [list $port [ps $cover]]
+        }
+        note [format "  %-6s %-22s %9s %7s %9s  %-22s %9s" $group {*}$late_cells {*}$early_cells]
+    }
+}
+
 # Write the figures and the summary
-set required_keys {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps unannotated_nets insertion_max_ps skew_all_sinks_ps}
+set required_keys {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps unannotated_nets insertion_max_ps skew_all_sinks_ps clock_offset_ps}
 foreach level $levels {
     lappend required_keys latency_${level}_mean_ps
 }
