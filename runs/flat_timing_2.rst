@@ -6,7 +6,8 @@ This run timed the routed block flat for the first time: the top after its
 ECO on extracted wires (run top_route_1, nine-inverter trunk) with its own
 netlist and SPEF, and each of the four slice instances linked to the routed
 slice's netlist (RTL ``e586116``) with the slice's SPEF read at its own path.
-Each mode and corner ran in a laypnr session of its own, with 4 threads::
+Each mode and corner ran in a session of the layout tool of its own, with 4
+threads::
 
     make flat-timing
 
