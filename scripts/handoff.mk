@@ -4,8 +4,10 @@
 # remakes a missing or stale view before it copies it. Include this file
 # after flow/top/top.mk, which sets TOP_BUILD and TOP_RESULTS.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_LOGS = $(BUILD)/handoff_logs
 HANDOFF_TOP_GDS ?= $(TOP_BUILD)/final/era_top.gds
 HANDOFF_BUDGETS = $(wildcard constraints/era_slice_budget_v*.tcl)
+HANDOFF_MODES = func shift
 
 HANDOFF_FILES = \
   $(HANDOFF)/gds/era_slice.gds \
@@ -22,9 +24,21 @@ HANDOFF_FILES = \
   $(HANDOFF)/netlist/era_top.v \
   $(HANDOFF)/spef/era_slice.spef \
   $(HANDOFF)/spef/era_top.spef \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/constraints/era_top_$(mode).sdc $(HANDOFF)/constraints/era_slice_$(mode).sdc) \
   $(HANDOFF)/constraints/era_slice.sdc \
   $(patsubst constraints/%,$(HANDOFF)/constraints/%,$(HANDOFF_BUDGETS)) \
   $(HANDOFF)/constraints/era_top.sdc
+
+# Slice views for the top, by the paths that the slice's rules build
+# The top names them by absolute path so that its own targets never rebuild
+# the slice. A hand-off from a clean checkout must build the slice first,
+# so make handoff hands the top these paths instead.
+HANDOFF_SLICE_VIEWS = \
+  TOP_SLICE_LEF=$(SLICE_ABSTRACT)/era_slice.lef \
+  TOP_SLICE_SLOW_LIB=$(SLICE_ABSTRACT)/era_slice_slow.lib \
+  TOP_SLICE_FAST_LIB=$(SLICE_ABSTRACT)/era_slice_fast.lib \
+  TOP_SLICE_TYPICAL_LIB=$(SLICE_ABSTRACT)/era_slice_typical.lib \
+  TOP_SLICE_GDS=$(SLICE_FINAL)/era_slice.gds
 
 define handoff_copy
 mkdir -p $(@D)
@@ -70,7 +84,21 @@ $(HANDOFF)/spef/era_slice.spef: $(SLICE_RESULTS)/6_final.spef
 $(HANDOFF)/spef/era_top.spef: $(TOP_RESULTS)/6_final.spef
 	$(handoff_copy)
 
-# Constraints
+# Constraints of each mode
+# Each level's constraint file serves both modes through MODE and counts its
+# port budgets from a register that the sign-off helper finds on the layout.
+# Each mode is therefore written out resolved, as plain SDC.
+handoff_mode_sdc = mkdir -p $(@D) $(HANDOFF_LOGS); \
+	MODE=$* SDC=$(1) OUTPUT=$@ LEFS="$(2)" LIBS="$(3)" DATABASE=$< \
+	$(PNR) scripts/write_mode_sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(@F).log; test $${PIPESTATUS[0]} -eq 0
+
+$(HANDOFF)/constraints/era_slice_%.sdc: $(SLICE_RESULTS)/6_final.odb $(call sums,$(SLICE_SDC) $(SLICE_BUDGETS) scripts/write_mode_sdc.tcl)
+	$(call handoff_mode_sdc,$(SLICE_SDC),$(SLICE_VIEW_LEFS),$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS))
+
+$(HANDOFF)/constraints/era_top_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_SLICE_SLOW_LIB) $(call sums,$(TOP_SDC) scripts/write_mode_sdc.tcl)
+	$(call handoff_mode_sdc,$(TOP_SDC),$(TOP_LEFS),$(ASAP7_SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_SLICE_SLOW_LIB))
+
+# Constraint sources and both budget versions
 # The slice constraints source their budget file by its path from the
 # repository, so the folder keeps that layout.
 $(HANDOFF)/constraints/%: constraints/%
@@ -82,8 +110,22 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 	mv $(HANDOFF)/MANIFEST.part $@
 
 .PHONY: handoff
-handoff: $(HANDOFF)/MANIFEST
-	@echo "handoff: $(words $(HANDOFF_FILES)) views in $(HANDOFF), checksums in $<"
+handoff:
+	$(MAKE) --no-print-directory $(HANDOFF)/MANIFEST $(HANDOFF_SLICE_VIEWS)
+	@echo "handoff: $(words $(HANDOFF_FILES)) views in $(HANDOFF), checksums in $(HANDOFF)/MANIFEST"
+
+# Constraints of the wrong mode
+# The routed slice's flow constraints ignore MODE, so written in shift
+# mode it keeps the functional period, which the writer must refuse.
+.PHONY: handoff-bad
+handoff-bad: $(SLICE_RESULTS)/6_final.odb
+	mkdir -p $(HANDOFF_LOGS)
+	if MODE=shift SDC=$(SLICE_RESULTS)/5_route.sdc OUTPUT=$(HANDOFF_LOGS)/wrong_mode.sdc \
+	  LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS)" DATABASE=$< \
+	  $(PNR) scripts/write_mode_sdc.tcl > $(HANDOFF_LOGS)/wrong_mode.log 2>&1; then \
+	  echo "handoff-bad: FAIL: constraints of the wrong mode were written"; exit 1; fi
+	grep "write_mode_sdc: FAIL: clk has a period of 941.176" $(HANDOFF_LOGS)/wrong_mode.log
+	@echo "handoff-bad: pass: constraints of the wrong mode were refused"
 
 # Figures of the final layouts
 # These measure the layouts as they stand and build none of them, since a
