@@ -5,121 +5,210 @@ Chamomile-ERA integration notes
 Chamomile-ERA (``era_top``) is a hard block of 872.856 x 147.42 um that
 reassembles the four fabric lanes of one 400G egress port group and streams
 packets to the egress traffic manager. A line card's packet processor carries
-16 of them. These notes give what you need to place and connect the block. Port
-behaviour is in *Chamomile-ERA interface*, and the design and its budgets are
-in *Chamomile-ERA specification*.
+16 of them. It is built in ASAP7 and runs on one clock at 1.0625 GHz. These
+notes give what you need to place, connect, power and time the block. The
+behaviour at the ports is given in *Chamomile-ERA interface*, and the design
+and its budgets in *Chamomile-ERA specification*.
+
+Every figure below names the run that measured it. Timing, power and IR-drop
+figures rest on the SRAMs' typical-only views and are estimates.
 
 Placement
 =========
 
 Place the block between the fabric link layer to the south and the egress
-traffic manager to the north. The outline is 872.856 um wide and 147.42 um
-tall, a strip of four slices with the shared logic in the middle between
-lanes 1 and 2 (run top_place_routed_views).
+traffic manager to the north, in orientation R0. It is a strip of four slices
+in lane order from west to east, with the shared logic and SRAMs in the middle
+between lanes 1 and 2. The block routes its signals on M2 to M7 and uses M8
+and M9 for its power mesh over its whole area. Its abstract blocks every layer
+that it uses, so no chip signal may cross it.
 
-The pins of lanes 0 to 3 lie on the south edge from west to east, each group
-directly below the lane pins of its own slice, on M5 at a pitch of 0.096 um
-and about 13 um wide. The block's own port buffers stand in a 3.78 um band
-along the south edge, each below the pin it serves, so each lane's link layer
-interface registers should sit directly south of its pins.
+Pins
+----
 
-All other pins stand in one row of 813 pins on M5 at 0.096 um, about 78 um
-long and centred on the middle of the north edge. From west to east the row
-holds the scan pins of slices 0 and 1, ``egress_data``, ``egress_bytes``,
-``egress_last``, ``egress_first``, ``egress_valid``, ``egress_ready``,
-``clk``, ``rst_n``, ``scan_en``, the top's own scan pins and the scan pins of
-slices 2 and 3. Place the traffic manager's egress interface above the
-middle of the row.
-
-The block routes signals on M2 to M7 and uses M8 and M9 for its power mesh
-over its whole area, so no chip signal may cross it. The LEF view gives the pin
-layers and positions.
-
-Ports
-=====
+All signal pins are on M5, 0.4 um deep into the die edge. The positions are
+those of the LEF view of the build in run handoff_1, from the block's origin
+at its south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 26 12 18 44
+
+   * - Pins
+     - Edge
+     - x (um)
+     - Order and pitch
+   * - lane0_data, lane0_valid, lane0_first, lane0_credit
+     - south
+     - 81.648 to 100.392
+     - ``laneN_data[0]`` to ``[127]`` from west to east, then ``valid``,
+       ``first`` and ``credit``, at 0.144 um. Each lane's pins lie directly
+       below the lane pins of its slice.
+   * - lane1 group
+     - south
+     - 286.848 to 305.592
+     - as lane 0
+   * - lane2 group
+     - south
+     - 555.12 to 573.864
+     - as lane 0
+   * - lane3 group
+     - south
+     - 760.32 to 779.064
+     - as lane 0
+   * - scan pins of ``u_slice0`` and ``u_slice1``, ``egress_data``,
+       ``egress_bytes``, ``egress_last``, ``egress_first``, ``egress_valid``,
+       ``egress_ready``, ``clk``, ``rst_n``, ``scan_en``, the top's own scan
+       pins, scan pins of ``u_slice2`` and ``u_slice3``
+     - north
+     - 397.44 to 475.416
+     - One row of 813 pins in this order from west to east, at 0.096 um.
+       ``egress_data[0]`` is at 407.424 and ``egress_data[511]`` at 456.48.
+       ``clk`` is at 457.536.
+
+The block's port buffers stand in a 3.78 um band along the south edge, each
+below the pin it serves, so place each lane's link layer interface registers
+directly south of its pins. Place the traffic manager's egress interface above
+the middle of the north row.
+
+The layouts of the runs named here predate the ``laneN_reset`` outputs, so
+their pins are not in this table. The LEF view gives them once the layout
+that carries them is built.
+
+Ports and budgets
+=================
+
+The block's constraints give each port group a delay outside the block, and
+the block closes its side of every path against it. An external delay counts
+from the clock edge at the block's reference register, which the sign-off
+helper picks among the top's own registers as the one nearest their mean
+clock arrival (506.8 ps after the ``clk`` pin at SS and 279.2 ps at FF, run
+signoff_2, the same clock as run signoff_4). The reference pin is named in
+each generated constraint file (`Hand-off views`_). Your interface registers
+must be clocked at that arrival, because the budgets assume that they and the
+block's registers see the same clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
 
    * - Ports
      - Edge
-     - Timing outside the block
-   * - laneN_valid, laneN_first, laneN_data, laneN_credit (N = 0 to 3)
+     - func outside (ps)
+     - shift outside (ps)
+     - Minimum outside (ps)
+   * - ``laneN_valid``, ``laneN_first``, ``laneN_data`` (in), ``laneN_credit``
+       (out)
      - south
-     - 380 ps input and output delay. The link layer must be adjacent.
-   * - egress_valid, egress_first, egress_last, egress_bytes, egress_data,
-       egress_ready
-     - north, middle
-     - 470 ps input and output delay. The traffic manager registers the
-       egress word behind its own buffer.
-   * - clk
-     - north, middle
-     - 1.0625 GHz.
-   * - rst_n
-     - north, middle
-     - Asynchronous.
-   * - scan_en, scan_in, scan_out
-     - north, beside the egress pins
-     - 3,000 ps input and output delay in shift mode. ``scan_en`` is held at
-       0 in functional mode, and the paths from ``scan_in`` and to
-       ``scan_out`` then have a second cycle at 470 ps.
+     - 380
+     - 3,000
+     - 0
+   * - ``egress_valid``, ``egress_first``, ``egress_last``, ``egress_bytes``,
+       ``egress_data`` (out), ``egress_ready`` (in)
+     - north
+     - 470
+     - 3,000
+     - 0
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - north
+     - 470, with a second cycle on ``scan_in`` and ``scan_out``
+     - 3,000
+     - 0
+   * - ``rst_n``
+     - north
+     - 470, and at most one period from the pin to the first synchronizer
+       stage
+     - 3,000
+     - no hold check
 
 Drive each input from the equivalent of a BUFx2 cell and load each output with
-no more than 4 fF, as in the block's constraints. The block has no parameters.
+no more than 4 fF, as the block's constraints assume. In func mode
+``scan_en`` is 0, so no scan flop takes its scan input and nothing samples
+``scan_out``. The block has no parameters.
 
 Clock
 =====
 
-The block has one clock, ``clk``, at 1.0625 GHz in functional mode and 100 MHz
-in shift mode. Its insertion delay from the ``clk`` pin to its registers is at
-most 595 ps (571 ps at SS in the routed block), and the block's timing views
-carry it. About 220 to 255 ps of it lies inside each slice, behind a trunk of
-inverters from the ``clk`` pin, and the top's own registers are balanced to
-the slices' mean.
-Balance the clocks of the link layer's and the traffic manager's interface
-registers against that delay, because the 380 ps and 470 ps budgets assume
-that those registers and the block's own see the same clock edge.
+The block has one clock, ``clk``, at 1.0625 GHz (941.176 ps) in func mode and
+100 MHz in shift mode, with 28 ps of setup and 8 ps of hold uncertainty. The
+``clk`` pin is on the north edge at x = 457.536 um. It drives the top's own
+tree and a trunk of inverters along the north channel to each slice's own
+tree. The timing views carry the insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+     - Run
+   * - Insertion delay to the latest sink, at most 595 ps at SS
+     - 579.7
+     - 346.8
+     - signoff_4
+   * - Skew between the midpoints of every sink's early and late arrival, at
+       most 100 ps
+     - 42.4
+     - 51.0
+     - signoff_4
+   * - Mean arrival at the top's registers
+     - 506.8
+     - 279.2
+     - signoff_2
+   * - Mean arrival at each slice's registers
+     - 515.3 to 518.9
+     - 305.5 to 308.0
+     - signoff_2
+
+Balance the clocks of the link layers' and the traffic manager's interface
+registers against the mean arrival at the top's registers.
 
 Reset
 =====
 
-``rst_n`` is active low and may be asserted and released asynchronously. It is
-synchronized inside the block and reaches all parts in the same cycle. Hold it
-low for at least four cycles of ``clk``. Reset the link layers and the traffic
-manager together with the block: the link layers must drop their credits, and
-the traffic manager must drop a packet whose last word it has not seen.
+``rst_n`` is active low and may be asserted and released asynchronously. It
+passes a two-stage synchronizer and a reset pipeline of equal depth to every
+slice and to the top logic, so the whole block enters and leaves reset in the
+same cycle. Hold it low for at least four cycles of ``clk``. A reset of the
+block alone loses every packet inside it.
 
-The table counts cycles from the first clock edge that samples the change of
-``rst_n``, and the cycle that follows that edge is cycle 1. Because the pin is
-asynchronous, a change close to an edge may be sampled one cycle later.
+The link layers cannot see the block's reset at the lane ports. The block
+tells each of them through ``laneN_reset``, which is high at least in every
+cycle in which lane N's words are ignored and goes low in the first cycle in
+which ``laneN_credit`` can be high. While ``laneN_reset`` is high, the link layer
+must drop all its credits and any partly sent cell, and send nothing until it
+is given a new credit. The cycles are given in *Chamomile-ERA interface*,
+section "Reset of the block".
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
+The traffic manager must drop a packet whose ``egress_last`` it has not seen
+when the block enters reset. The first word after reset has ``egress_first``
+set. ``egress_ready`` is ignored while the block is in reset.
 
-   * - Event
-     - Cycles after the edge
-   * - Whole block in reset, after ``rst_n`` falls
-     - 4
-   * - ``laneN_credit`` and ``egress_valid`` low, after ``rst_n`` falls
-     - 5
-   * - Whole block out of reset, lane words accepted, after ``rst_n`` rises
-     - 4
-   * - First cycle in which ``laneN_credit`` can be high, after ``rst_n``
-       rises
-     - 5
+Flow control
+============
 
-*Chamomile-ERA interface*, section "Reset of the block", gives the behaviour
-cycle by cycle.
+Each lane runs on cell credits. Every cycle in which ``laneN_credit`` is high
+gives the link layer one credit, which it can spend from the next cycle on, and
+each word 0 of a cell spends one. The link layer must send word 0 of a cell
+only while it holds a credit. At most 8 credits are outstanding per lane. The
+block holds credits back while its buffer or queues run short, so a lane can
+see ``laneN_credit`` low for a long time while it is idle, and it must keep its
+credits then.
+
+Egress uses valid and ready. Once ``egress_valid`` is high the word stays
+unchanged until a cycle with ``egress_ready`` high takes it. The block raises
+``egress_valid`` whatever ``egress_ready`` does, and ``egress_ready`` may stay
+low for any number of cycles without loss. Egress carries at least three
+cells every four cycles while ``egress_ready`` is high and packets are queued.
 
 Scan
 ====
 
-The block has 144 scan chains, each of at most 250 flip-flops (at most 209 in
-the top and 233 in a slice in the current layout). Bits 0 to 39 of ``scan_in``
-and ``scan_out`` are the top's chains, and bit 40 + 26 N + k is chain k of
-slice N (N = 0 to 3, k = 0 to 25). Connect ``scan_in`` and ``scan_out`` to the
+The block has 144 scan chains of at most 250 flip-flops each (233 at most and
+32,493 flip-flops in all in run signoff_4). Bits 0 to 39 of ``scan_in`` and
+``scan_out`` are the top's chains, and bit 40 + 26 N + k is chain k of slice
+N (N = 0 to 3, k = 0 to 25). Connect ``scan_in`` and ``scan_out`` to the
 chip's scan controller, and drive ``scan_en`` to 1 with ``clk`` at 100 MHz to
 shift. ``scan_en`` also opens the block's clock gates. Reset the block after
 shifting, before it carries traffic.
@@ -127,44 +216,174 @@ shifting, before it carries traffic.
 Power
 =====
 
-Feed each rail on the block's M9 straps at points on a 40 um grid, with the VSS
-points 20 um from the VDD points in both directions: VDD at x = 30 um and
-y = 3.71 um from the block's origin, VSS at x = 10 um and y = 23.71 um, plus
-multiples of 40 um. The block's M9 straps are 2 um wide, every 8 um per rail,
-and all of them are supply pins. The block's static IR-drop budget of 3% per
-rail starts at those points. The chip's own drop to them is outside it.
+Feed each rail on the block's M9 straps at points on a 40 um grid, 88 points
+per rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Rail
+     - x (um)
+     - y (um)
+     - Points
+   * - VDD
+     - 30, 70, ... 870
+     - 3.71, 43.71, 83.71, 123.71
+     - 22 x 4
+   * - VSS
+     - 10, 50, ... 850
+     - 23.71, 63.71, 103.71, 143.71
+     - 22 x 4
+
+The M9 straps are 2 um wide, every 8 um per rail, with VDD and VSS 4 um
+apart, and all of them are supply pins. M8 carries a mesh of the same straps.
+The static IR-drop budget of 3% per rail (21 mV at 0.7 V) starts at those
+points and is shared as 2% in the top and 1% in the slice. The chip's own drop
+to the points is outside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Static IR drop
+     - VDD (%)
+     - VSS (%)
+     - Limit (%)
+     - Run
+   * - Top, fed at the 88 points per rail
+     - 1.33
+     - 1.12
+     - 2
+     - signoff_4
+   * - Inside a slice
+     - 0.32
+     - 0.29
+     - 1
+     - signoff_1
+
+The worst drop at the top lies at the descriptor queue macros. The analysis
+takes each macro's current at the middle of its supply pin shapes, which puts
+the queue macros' whole current on the middle of their short M4 pins.
+
+The drop analysis takes the SRAMs' power from their Liberty views and gives
+the counter SRAM 2 mW more than its view, to reach the 5 mW that the
+specification takes for it. The block draws 148.5 mW on the testbench's
+sustained workload (run signoff_4), an estimate, because the SRAMs' views are
+typical only.
+
+Assumptions about the neighbours
+================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Neighbour
+     - Assumption
+   * - Fabric link layer, per lane
+     - Adjacent to the south edge. Its paths to and from the lane pins take
+       at most 380 ps and at least 0 ps, counted from the block's reference
+       clock edge. It drives like a BUFx2 cell. It follows the credit rules
+       above, and drops its credits and any partial cell while
+       ``laneN_reset`` is high.
+   * - Egress traffic manager
+     - North of the middle, registering the egress word behind its own
+       buffer. Its paths take at most 470 ps and at least 0 ps. It honours
+       valid and ready, and drops an unfinished packet when the block enters
+       reset.
+   * - Chip clock
+     - ``clk`` is one domain with the link layers' and the traffic manager's
+       interface registers, balanced to the block's mean register arrival.
+   * - Chip reset
+     - ``rst_n`` reaches the pin within one period of ``clk`` after the 470 ps
+       budget, and stays low for at least four cycles.
+   * - Scan controller
+     - Holds ``scan_en`` at 0 in func mode and shifts at 100 MHz.
+   * - Chip power grid
+     - Feeds both rails at the 88 points above on M9. Its own drop to them is
+       outside the block's 3%.
 
 Hand-off views
 ==============
 
+``make handoff`` builds every view from a clean checkout and collects them in
+``build/handoff`` with a list of checksums (``MANIFEST``). The run that built
+the views of the layouts named here is handoff_1. Views that are timing models
+or carry timing rest on the SRAMs' typical-only views and are estimates.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 28 40 22 10
 
-   * - View
-     - Content
-   * - GDS
-     - The assembled block with the slice layout merged in (``era_top.gds``),
-       and the slice alone (``era_slice.gds``).
-   * - LEF
-     - Abstracts of the block and of the slice, with pins and routing
-       obstructions on every layer that they use.
-   * - Liberty
-     - Timing views of the block and of the slice at SS, TT and FF, each
-       written in a session of its own without port drivers.
-   * - Netlist
-     - Verilog of the top level and of the slice.
-   * - SPEF
-     - Parasitics of the top level and of the slice, for flat timing with
-       the slice's read at each instance's path.
-   * - SDC
-     - Constraints of the block and of the slice for the func and shift
-       modes, with the slice's port budgets of both versions. They source
-       the sign-off command's helper for the mean clock arrival, from which
-       the port budgets count.
+   * - File
+     - Content and use
+     - Built by
+     - Estimate
+   * - ``gds/era_top.gds``
+     - The assembled block with the slice layout merged in, for the chip's
+       GDS and its DRC and LVS.
+     - ``make top-final``
+     - no
+   * - ``gds/era_slice.gds``
+     - The slice alone.
+     - ``make slice-final``
+     - no
+   * - ``lef/era_top.lef``
+     - The block's abstract, with its pins, supply pins and obstructions on
+       every layer that it uses, for chip placement and routing.
+     - ``make top-abstract``
+     - no
+   * - ``lef/era_slice.lef``
+     - The slice's abstract, with its supply pins cut at its M5 strap pitch.
+     - ``make slice-abstract``
+     - no
+   * - ``lib/era_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - The block's timing model at SS, TT and FF in func mode, each written in
+       a session of its own from the final layout with extracted wires and no
+       port drivers, for chip timing.
+     - ``make top-abstract``
+     - yes
+   * - ``lib/era_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - The slice's timing model at SS, TT and FF.
+     - ``make slice-abstract``
+     - yes
+   * - ``netlist/era_top.v``, ``netlist/era_slice.v``
+     - The final netlists. The top instantiates ``era_slice`` four times, so
+       read both for the whole block.
+     - ``make top-final``, ``make slice-final``
+     - no
+   * - ``spef/era_top.spef``, ``spef/era_slice.spef``
+     - Extracted parasitics. For flat timing read the slice's file at each
+       instance's path (``u_slice0`` to ``u_slice3``).
+     - ``make top-final``, ``make slice-final``
+     - no
+   * - ``constraints/era_top_func.sdc``, ``era_top_shift.sdc``
+     - The block's constraints of each mode as plain SDC, with the mode set,
+       the port budgets resolved against the reference pin and the clock
+       propagated, for timing the netlist and SPEF. The first lines say how
+       the file was made.
+     - ``make handoff`` (``scripts/write_mode_sdc.tcl``) on the final layout
+       at SS
+     - yes
+   * - ``constraints/era_slice_func.sdc``, ``era_slice_shift.sdc``
+     - The slice's constraints of each mode, with the port budgets of version
+       2, in the same form.
+     - the same
+     - yes
+   * - ``constraints/era_top.sdc``, ``era_slice.sdc``,
+       ``era_slice_budget_v1.tcl``, ``era_slice_budget_v2.tcl``
+     - The constraint sources, which select the mode through the variable
+       ``MODE`` and take the reference pin from the sign-off command's
+       helper, and both versions of the slice budgets. Read them from the
+       folder ``build/handoff``, because the slice's file sources its budget
+       file by that path.
+     - copied
+     - no
 
-``make handoff`` collects them in ``build/handoff`` with a list of checksums.
-The Makefile builds all views from a clean checkout. The SRAM timing views in
-the kit are typical only, so timing that rests on them is an estimate. Check
-the README's table of targets and measured results for the sign-off state of
-the release you receive.
+The generated constraint files take their reference pin at SS. Sign-off
+finds it again at FF in a session of its own, where it can be another
+register near the mean. The Liberty views are written in func mode only, so
+time shift mode on the netlists with the SPEF and the shift constraints.
+Check the README's table of targets and measured results for the sign-off
+state of the views you receive.

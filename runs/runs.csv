@@ -26,3 +26,4 @@ signoff_2_grid,2026-12-21,era_top,6_final,22.7,0,13.8,0,0,6306.9,45161,first bui
 signoff_2,2026-12-21,era_top,6_final,18.1,0,13.6,0,0,6358.9,45183,whole sign-off SIGNOFF PASS at 25f1937 with the wide slice trunk; IR 1.33% VDD 1.12% VSS; power 149.2 mW; flat insertion 579.7 ps and skew 42.4 ps SS 50.9 ps FF; estimate
 signoff_3,2026-12-22,era_top,6_final,38.4,0,13.6,0,0,6107.1,41871,whole sign-off SIGNOFF PASS at a795651 after the ECO took out 3322 hold cells; IR 1.33% VDD 1.12% VSS; power 148.7 mW; flat setup +26.8 ps at SS; lane cover -34.9 ps; estimate
 signoff_4,2026-12-22,era_top,6_final,38.3,0,12.7,0,0,5970.5,40261,whole sign-off SIGNOFF PASS at 933567a after the ECO took out 4931 hold cells judged at FF; IR 1.33% VDD 1.12% VSS; power 148.5 mW; flat setup +25.2 ps at SS; lane cover -7.2 ps; estimate
+handoff_1,2026-12-22,era_top,6_final,,,,,,,,make handoff on a routed build of 32e8914: 22 views in 50 s with no layout stage rerun; constraints per mode written as plain SDC; make handoff-bad refuses a file of the wrong mode
