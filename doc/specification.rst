@@ -9,9 +9,10 @@ Gb/s, each delivering one 128-bit word per cycle, rebuilds packets from their
 packets to the egress traffic manager in 512-bit words. The block is built in
 ASAP7 at 1.0625 GHz (period 941.176 ps) as four identical hardened reassembly
 slices (``era_slice``, instances ``u_slice0`` to ``u_slice3``) and a top level
-(``era_top``) with the shared logic and SRAMs. It holds 31 SRAM macros and, as
-laid out so far, about 129,000 cells: 25,186 in each routed slice (run
-slice_route_2) and 28,310 in the placed top (run top_place_routed_views).
+(``era_top``) with the shared logic and SRAMs. It holds 31 SRAM macros and
+about 151,000 cells with the clock trees and repair buffers, taps, fill and
+decap left out: 27,625 in each slice (run signoff_1) and 40,261 at the top
+(run signoff_4).
 
 The ports, formats, register maps and protocols are given in *Chamomile-ERA
 interface*. This document describes how the block works, how it is floorplanned
@@ -771,9 +772,14 @@ about 110 um tall, and the planned 21,150 um2 then gives 192 um of width. The
 core is snapped to the 0.27 um rows and 0.054 um sites, 192.024 by 110.16 um,
 and the die adds a 1.08 um margin on each side, 194.184 by 112.32 um. Placed,
 the standard cells, taps and macros fill 51.5% of the core (run
-slice_place_1). After the clock tree, hold repair at a 20 ps margin and
-routing they fill 54% (run slice_route_2), above the 52% at which the core was
-sized. The cell count excludes taps and fill, and the slice came out near the
+slice_place_1), and 52% in the placement of run ci_1. After the clock tree,
+hold repair at a 20 ps margin and routing they fill 54% (run slice_route_2)
+and 55.0% in the signed-off slice (run signoff_1), above the 52% at which the
+core was sized. The project's own layout checks accept 47% to 57%, five points
+either side of the target, on the placed slice (``scripts/check_floorplan.tcl``
+in CI) and on the final one (``scripts/layout_figures.tcl``). That band is the
+project's tolerance. It is not a limit of the requirements or of the sign-off
+configuration, which give the 52% and the die area. The cell count excludes taps and fill, and the slice came out near the
 22,000 cells planned only after the clock tree and hold buffers, which number
 over 6,000.
 
@@ -1070,55 +1076,95 @@ no longer needs, which brought the lane inputs' worst flat arrival to 637.2
 ps (run signoff_4). Both versions are kept in ``constraints``, the constraint set reads
 version 2, and the slice's sign-off configuration states the same budgets.
 
+The table gives, for each group, the budget of version 1, the worst flat
+arrival over the four placements in the two builds that set version 2 (run
+flat_timing_2), the budget of version 2 in both modes, and the cover that
+version 2 leaves at the release build. The cover is the budget less the worst
+arrival. The late cover is measured at SS in func mode, and the column holds
+the figures of run signoff_4 until the release build is timed. The early
+cover, against the budgets' minimum delay of 0 at FF, is not yet measured.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 16 16 36
+   :widths: 16 11 14 11 11 14 12 11
 
    * - Group
      - Version 1 (ps)
+     - Worst flat arrival, func SS (ps)
      - Version 2 (ps)
      - Shift, v2 (ps)
-     - Worst flat arrival, func SS (ps)
+     - Worst port at the release build
+     - Late cover (ps)
+     - Early cover (ps)
    * - Lane
      - 460
+     - 737.3
      - 630
      - 3,390
-     - 737.3
+     - ``u_slice2/lane_data[41]``
+     - -7.2
+     - not measured
    * - Descriptors
      - 560
+     - 530.6
      - 600
      - 3,000
-     - 530.6
+     - ``u_slice3/desc_valid``
+     - -10.4
+     - not measured
    * - Reads
      - 560
+     - 564.9
      - 630
      - 3,000
-     - 564.9
+     - ``u_slice0/rd_valid``
+     - 53.1
+     - not measured
    * - Cell data
      - 560
+     - 570.5
      - 630
      - 3,000
-     - 570.5
+     - ``u_slice3/cell_data[22]``
+     - 60.3
+     - not measured
    * - Configuration
      - 560
+     - 548.9
      - 610
      - 3,000
-     - 548.9
+     - ``u_slice0/cfg_wdata[2]``
+     - 66.6
+     - not measured
    * - Sweep
      - 560
+     - 550.4
      - 620
      - 3,000
-     - 550.4
+     - ``u_slice0/sweep_time[4]``
+     - 79.3
+     - not measured
    * - Reset
      - 560
+     - 548.5
      - 610
      - 3,000
-     - 548.5
-   * - Scan, two cycles in func mode
+     - ``u_slice3/rst_n``
+     - 321.0
+     - not measured
+   * - Scan, two cycles in func mode from version 2
      - 560
+     - 1,110.0
      - 1,170
      - 3,700
-     - 1,110.0
+     - ``u_slice3/scan_in[8]``
+     - 151.2
+     - not measured
+
+Version 1 gave every group 3,000 ps in shift mode. The lane and descriptor
+groups do not cover their arrival by the 30 ps required, and both stay listed
+misses. In shift mode every group is covered, the lane group by 132.8 ps (run
+signoff_4).
 
 The scan ports have a second cycle in func mode at both levels from version
 2 on. With ``scan_en`` at 0 no scan flop takes its scan input and nothing
