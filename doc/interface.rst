@@ -1191,85 +1191,243 @@ shifting are as in the slice.
 Where requests meet
 ===================
 
-The table gives the outcome wherever two requests can meet on one address or
-resource. Where it says the order is free, a testbench must accept either
-order.
+Each table below takes one resource and gives the outcome wherever two
+requests can meet on it. Where a row says that the order is free, a
+testbench must accept either order. Cycles h, x and c are those of `Cell
+timing`_, `Age sweep and time base`_ and `Configuration registers`_.
+
+A buffer cell
+-------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 66
 
    * - Requests
      - Outcome
-   * - Two cells of one context in the context pipeline
-     - A slice completes a cell every four cycles at most, and a cell's map
-       and context rows are written in its cycle h + 4, before the next cell
-       reads them in its h + 1 and h + 2. Each cell sees the update of the
-       cell before it.
-   * - A sweep close and a cell of the same context
-     - If the cell is between its decision and its commit in cycle x + 1 or
-       x + 2 of the check (`Age sweep and time base`_), the close is
-       abandoned and the context is checked again on the next pass.
-       Otherwise the context is closed as timed out, and a cell decided after
-       the close finds no trusted context (an orphan, or a new packet if it is
-       a first cell). A cell is never linked into a chain that has been
-       closed.
-   * - A sweep close and a cell still in the write buffer
-     - The cell commits only after its bank write, and the close is
-       abandoned while the cell is between decision and commit, so the walk of
-       a closed chain never meets a cell that is not yet stored.
-   * - Cells of up to eight pairs that share a map row
-     - The row is read and written back whole, and the next cell reads it only
-       after the write. All slot updates are kept, whatever the order of the
-       pairs.
-   * - Two first cells of one pair in a row
-     - The second finds the first packet open and discards it
-       (`Packets and contexts`_).
-   * - The write slot and the read slots of a slice
+   * - The write slot and a read slot of one slice
      - They never share a cycle. A read request whose read would fall in
-       slot 0 is a protocol error of the top: the write is made and the
-       returned cell is unspecified. The top never sends one.
-   * - A cell freed by a read and the next cell written to that address
-     - The read data has left the memory before the address can be reused at
-       the next slot 0. The returned cell is the old one.
-   * - A link write and the walk of a trimmed, timed-out or discarded chain
-     - The walk reads only entries of closed chains, and a closed chain's
-       entries are all written before its walk reads them. A link write goes
-       only to the tail of an open packet.
-   * - The top reads and reuses the head of a trimmed or timed-out packet
-       before the walk has run
+       slot 0 is a protocol error of the top. The slot's write is made, the
+       slice still returns a cell three cycles after the request, and that
+       cell is unspecified.
+   * - A read of a cell and the next use of its address
+     - The cell is freed in the cycle after its read, and a new cell can be
+       written to the address no earlier than the next slot 0. The returned
+       cell is the one that was read.
+   * - A cell freed by a read or a walk step and a cell dropped by the
+       context pipeline, in one cycle
+     - Both are freed, and the free count rises by two. The two addresses
+       always differ.
+   * - A cell taken for a new cell and a cell freed, in one cycle
+     - Both count. The address taken is never the one freed.
+   * - The bank write of a cell and its drop as an orphan or by a trim
+     - The cell is written into the banks at the first slot 0 in h + 1 to
+       h + 4 and freed in h + 4, so a later cell that reuses the address is
+       written after it.
+   * - The top's read of a trimmed or timed-out packet's head and the walk of
+       its payload
      - The walk starts from the head's successor, which the context row
-       keeps, and never reads the head's link entry. It frees exactly the
-       payload cells whatever the order.
-   * - The top's read requests and the walk
-     - Requests take the read slot. The walk uses read slots with no request.
+       keeps, and never reads the head's link entry. The top may read, free
+       and reuse the head before or after the walk, and the walk frees
+       exactly the payload cells.
+   * - A link write and the walk of a trimmed, timed-out or discarded chain
+     - A link write goes only to the tail of an open packet, and every link
+       entry of a closed chain is written before its walk is queued, at the
+       close's commit. The walk never reads an entry that is still to be
+       written.
+
+A read slot
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - A read request from the top and a walk step
+     - The request takes the slot. The walk uses only read slots that carry
+       no request, so a stream of requests in every read slot holds the walk
+       back until it ends.
    * - Walks of several closed chains
      - They wait in the walk queue and run one after the other, in the order
        of their closes.
-   * - A descriptor and a credit of the same priority in one cycle
-     - Both count, and the slice's credit count stays the same.
+
+A context map row
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - Cells of up to eight classes of one source, which share a row
+     - The row is read whole in h + 1 and written back whole in h + 4. The
+       next cell completes in h + 4 at the earliest and reads the row in
+       h + 5, after the write. Every slot update is kept, whatever the order
+       of the classes.
+   * - A map write and a map read in one cycle
+     - Cannot happen, for the same reason.
+   * - A first cell while its pair's packet is open
+     - The open packet is discarded and counted, and the new one proceeds in
+       the same context (`Packets and contexts`_). The map slot keeps
+       naming that context.
+   * - A close by the sweep and the map slot that names its context
+     - The sweep does not write the map. The slot keeps its value, and a
+       later cell of the pair does not trust it, because the context is no
+       longer allocated to the pair.
+
+A context row
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - The pipeline's read (h + 2), the pipeline's write (h + 4) and the
+       sweep's read
+     - The pipeline's read and write never share a cycle, because cells
+       complete at least four cycles apart. The sweep reads a row only in a
+       cycle in which the pipeline does neither, so it waits.
+   * - Two cells of one context
+     - A cell's row is written in its h + 4, before the next cell reads it
+       in its h + 2 (at the earliest h + 6 of the first). Each cell sees the
+       update of the cell before it.
+   * - A sweep close and a cell of the same context
+     - If the cell is decided but not yet committed (from its h + 3 to its
+       commit) in cycle x + 1 or x + 2 of the check, the close is abandoned
+       and the context is checked again on the next pass. Otherwise the
+       context is closed as timed out in x + 2, and a cell decided from
+       x + 3 on finds no trusted context: a later cell is an orphan, and a
+       first cell starts a new packet. A cell is never linked into a closed
+       chain.
+   * - A sweep check and a cell that closes the same context first
+     - A context that the pipeline frees up to cycle x is read and then not
+       closed, and the sweep sends no descriptor for it. A later free comes
+       from a cell that the rule above covers.
+   * - A sweep close and a cell still in the write buffer
+     - The cell commits only after its bank write, and the close is
+       abandoned while the cell is between decision and commit, so the walk
+       of a closed chain never meets a cell that is not yet stored.
+   * - A context freed by the pipeline and one freed by the sweep, in one
+       cycle
+     - Both are freed. They are never the same context, because a close of
+       a context with a cell in the pipeline is abandoned.
+   * - A context taken for a new packet and a context freed, in one cycle
+     - Both count. The context taken is never the one freed.
+
+A descriptor slot
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - A push and a send from one queue of a slice, in one cycle
+     - Both take place, and the pushed descriptor goes behind every
+       descriptor already queued.
+   * - A commit and a sweep close, in one cycle
+     - Cannot happen. Commits push in slot 0 and closes never fall in
+       slot 0, so each queue takes at most one push per cycle.
    * - A sweep check and a lane credit
-     - A credit is returned only while one entry of each descriptor queue and
-       of the walk queue stays spare, and only one check runs at a time, so a
-       close never takes an entry that a credited cell may need.
-   * - A commit and a sweep close in one cycle
-     - Cannot happen. Commits push in slot 0 and closes never fall in slot 0,
-       so each queue takes at most one push per cycle.
+     - A credit is returned only while one entry of each descriptor queue
+       and of the walk queue stays spare, and only one check runs at a time,
+       so a close never takes an entry that a credited cell may need. No
+       queue of a slice is ever pushed while full.
+   * - A descriptor sent and a descriptor credit returned, of one priority
+       and in one cycle
+     - Both count, and the slice's credit count stays the same.
    * - Descriptors from four slices in one cycle
-     - All are taken into the top's staging (two entries per slice and
-       priority). Each of the top's queues takes one per cycle, in
-       round-robin order among the slices starting after its last winner, and
-       the credit returns in the next cycle. The order between slices is
-       free. The order within one slice and priority is kept.
+     - Each slice has a staging of its own at the top (two entries per
+       slice and priority), so all are taken. Each of the top's queues takes
+       one descriptor per cycle from the staging heads, in round-robin order
+       among the slices starting after its last winner (slice 0 first after
+       reset), and the credit returns to the slice in the next cycle. The
+       order between slices is free, and the order within one slice and
+       priority is kept.
+   * - A descriptor for a full queue of the top
+     - It stays in its staging and its credit is not returned until the
+       queue has room. Nothing is lost.
+   * - A push into a queue of the top and a refill of its head, in one cycle
+     - Both take place. A descriptor pushed into an empty queue reaches the
+       head two cycles after its push. A queue entry is never written and
+       read in one cycle.
+
+A counter row
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - Counter events of a high and a low descriptor in one cycle
+     - The high one is taken. The low descriptor with an event waits in its
+       staging while any high descriptor with an event can be taken. Both
+       are counted.
    * - Two counter events of one row in consecutive updates
-     - Both are counted. The second update takes the first one's sum through a
-       bypass.
-   * - A configuration read of a counter and counter events
-     - Events go first. The read takes an array cycle when the event FIFO is
-       empty, and it includes every event issued before it, even one still
-       being written back. Events still in the FIFO when the read is made are
-       not included. With the lanes idle and the FIFO empty (status [20:16] =
-       0) the read is exact.
+     - Both are counted. The second update takes the first one's sum
+       through a bypass, since the array still holds the old row.
+   * - A counter event and a configuration read of the counters
+     - Events go first. The read takes an array cycle only while the event
+       FIFO is empty, so a steady stream of events delays it. It includes
+       every event issued to the array before it, even one still being
+       written back, and no event that enters the FIFO after it.
+   * - A row with no event since reset
+     - It reads 0, and its first event counts from 0, whatever the SRAM
+       holds.
+   * - A counter event while the event FIFO is full
+     - The descriptor that carries it waits in its staging. No event is
+       lost.
+
+An egress credit
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - A grant that takes a credit and an entry that returns one, in one
+       cycle
+     - Both count, and the credit count stays the same.
+   * - A first cell, a later cell and a configuration packet
+     - A first cell is granted only while a credit is held, and a later cell
+       only while a credit is held, except the later cells of a
+       configuration packet, which take none. A configuration packet takes
+       one credit at its first cell, for its response.
+   * - A one-cell low packet in the cycle of a blocked high packet
+     - It may start only while at least two credits are held, so the high
+       packet never waits for a credit (rule 6 of `Egress scheduling and
+       latency`_).
+   * - A configuration response and a cell arriving at the egress buffer,
+       in one cycle
+     - Cannot happen. No packet starts while a response is pending, and the
+       configuration packet's own cells are not written into the buffer.
+   * - ``egress_ready`` low with cells in flight
+     - No cell is requested without a credit. The cells in flight land in
+       the buffer, the skid register takes one more, and ``egress_valid``
+       stays high with the word unchanged. Nothing is lost or repeated.
+
+A configuration access
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - Two configuration packets
+     - One is served at a time. No packet starts on egress until the first
+       one's response is written into the egress buffer.
    * - A slice register read and a count in the same cycle
      - The order is free for an event in cycle c or c + 1 of a read with
        ``cfg_valid`` in cycle c. Events up to cycle c - 1 are included and
@@ -1279,20 +1437,25 @@ order.
        c + 2. A close decided from c + 2 on uses the new ``class_priority``,
        a cell decided from c + 3 on uses the new watermarks (the levels are
        compared a cycle before the decision), and a sweep check whose row is
-       read from c + 3 on uses the new ``age_limit``. A configuration packet's
-       write takes effect between its grant and its response, and its order
-       against other traffic is free.
-   * - ``egress_ready`` low with cells in flight
-     - No cell is requested without an egress buffer credit. The cells in
-       flight land in the buffer, the skid register takes one more, and
-       ``egress_valid`` stays high with the word unchanged. Nothing is lost or
-       repeated.
-   * - A first cell while its pair's packet is open
-     - The open packet is discarded and counted, and the new one proceeds
-       (`Packets and contexts`_).
+       read from c + 3 on uses the new ``age_limit``. A configuration
+       packet's write takes effect between its grant and its response, and
+       its order against other traffic is free.
+
+Lane credits and reset
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - A credit given in cycle y and a word 0 in cycle y
+     - The word does not see that credit. It counts as a cell without
+       credit if no other credit is outstanding.
    * - A cell in flight when reset is asserted
-     - It is lost, with all other packets inside the block
-       (`Reset of the slice`_, `Reset of the block`_).
+     - It is lost, with all other packets inside the block (`Reset of the
+       slice`_, `Reset of the block`_).
 
 Quantities
 ==========
