@@ -38,7 +38,7 @@ typical-only views and is an estimate.
 | Flat timing, all four placements | setup and hold met across both levels | setup met on every path at SS (+25.2 ps); hold met at SS, and at FF inside and between the levels, but paths to the egress outputs miss by 29.7 ps against a port reference taken among all registers (see below) | [signoff_4](runs/signoff_4.rst) |
 | Ingress | one word per cycle on every lane | 1.000 (workload run); 1.000 on every lane with two-cell packets on all lanes (short_packets) | signoff_1 (bench) |
 | Egress | three cells every four cycles | 0.8365 cells per cycle (workload run) | signoff_1 (bench) |
-| Slice utilization | 52% | 55.0% routed (band 47 to 57%) | `make layout-figures`, signoff_1 |
+| Slice utilization | 52% at placement | 52% placed ([ci_1](runs/ci_1.rst)), 55.0% routed with the tree and repair buffers (signoff_1) | `make ci-slice-floorplan`, `make layout-figures` |
 | Slice size | about 22,000 cells | 20,458 synthesized, 27,625 placed with the tree and repair (taps, fill and decap left out) | signoff_1 |
 | Top size | about 14,000 cells | 19,213 synthesized, 40,261 placed with the tree, repair and the ECO (taps, fill and decap left out) | signoff_4 |
 | Plain channels | at most 12 um | 11.016 um | `make layout-figures`, signoff_4 |
@@ -51,7 +51,13 @@ typical-only views and is an estimate.
 | Coverage | 90% of lines and branches | 99.8% and 99.7% (block benches), 99.6% and 100% (slice), held in CI | signoff_1, signoff_4 |
 | Mutants | 85% of 30, 70% of 20 in control | slice 100% and 95%, block 96.7% and 90.0% | signoff_1, signoff_4 |
 | Slice port budgets after the rebudget | each covers its worst instance's flat arrival by 30 ps | **missed on the lane group** (-7.2 ps) and, at `u_slice3` alone, **on the descriptor group** (-10.4 ps); the other six groups 53.1 ps or more | [signoff_4](runs/signoff_4.rst) |
-| Four-state reset | no control output unknown after reset | 0 unknown outputs in four seeds | `make four-state` |
+| Four-state reset | no control output unknown after reset | 0 unknown outputs in four seeds | `make four-state`, [four_state_1](runs/four_state_1.rst) |
+
+The layout checks hold the slice's utilization to a band of 47 to 57%, five
+points either side of the 52% target, on the placed slice in CI
+(`scripts/check_floorplan.tcl`) and on the final one
+(`scripts/layout_figures.tcl`). The band is the project's own tolerance and
+not a limit of the requirements or of the sign-off configuration.
 
 ## What is closed and what is open
 
@@ -63,9 +69,11 @@ the top's registers, routing and GDS of both levels, the top's ECO on
 extracted wires, the block's power grid for the chip's feed points, the
 whole sign-off of both levels (SIGNOFF PASS), flat timing of all four
 placements at SS and FF in both modes, the second version of the slice
-budgets, and the hand-off views (`make handoff`). Each own check was seen to fail on a bad input
-(`make layout-figures-bad`, `make scan-shift-broken`, `make flat-timing-bad`,
-and the runs [four_state_1](runs/four_state_1.rst) and
+budgets, and the hand-off views, which `make handoff` builds from a clean
+checkout ([handoff_1](runs/handoff_1.rst)). Each own check was seen to fail
+on a bad input (`make layout-figures-bad`, `make scan-shift-broken`, `make
+flat-timing-bad`, `make handoff-bad`, and the runs
+[four_state_1](runs/four_state_1.rst) and
 [flat_timing_1](runs/flat_timing_1.rst)).
 
 Open, each listed in `signoff/pending` where it is a target:
@@ -100,6 +108,10 @@ Open, each listed in `signoff/pending` where it is a target:
 - Mutant survivors with no effect at the ports in a zero-delay simulation: the
   top descriptor queue's write clock inverted, two stuck conditions in the
   slice's walk, and in the slice `u_context.s3_valid` stuck at 1.
+- The hand-off views of run handoff_1 come from a routed build of commit
+  `32e8914` that was not signed off itself. Its constraint files per mode take
+  their port reference at SS, where sign-off finds it again at FF, and the
+  Liberty views cover func mode alone.
 - The block's drop analysis draws each macro's current at the middle of its
   supply pin shapes. The slice's abstract cuts its supply pins into pieces so
   that the slice's current is spread along its straps as inside the slice.
@@ -118,13 +130,16 @@ Open, each listed in `signoff/pending` where it is a target:
     make layout-figures  # slice utilization, plain channels and SLVT share of the final layouts
     make scan-shift-slice scan-shift-top-final   # shift through every scan chain
     make four-state      # four-state reset check
-    make handoff         # GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff
+    make top-abstract    # the block's abstract and timing views at SS, TT and FF
+    make handoff         # GDS, LEF, Liberty, netlists, SPEF and the SDC of each mode in build/handoff
+    make handoff-bad     # the constraint writer refusing a file of the wrong mode
     make pictures        # the layout pictures of this README
     make listed-misses   # the directed case that fails on the design as built
     make model           # the protocol models (outside CI; needs the Debian package rumur)
 
-The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the
-ASAP7 platform, OpenROAD, Verilator, Yosys and ImageMagick. The synthesis,
+The project needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
+Verilator, Yosys and ImageMagick, and the sign-off command `signoff`, which is
+installed on the build machine and is not part of this repository. The synthesis,
 layout, simulation and equivalence tools and the steps each one runs are
 listed in [tools/README.rst](tools/README.rst). The build folder is `build/`;
 every stage is redone when the content of its sources changes.
