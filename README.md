@@ -51,7 +51,7 @@ typical-only views and is an estimate.
 | Coverage | 90% of lines and branches | 99.8% and 99.7% (block benches), 99.6% and 100% (slice), held in CI | signoff_1, signoff_4 |
 | Mutants | 85% of 30, 70% of 20 in control | slice 100% and 95%, block 96.7% and 90.0% | signoff_1, signoff_4 |
 | Slice port budgets after the rebudget | each covers its worst instance's flat arrival by 30 ps | **missed on the lane group** (-7.2 ps) and, at `u_slice3` alone, **on the descriptor group** (-10.4 ps); the other six groups 53.1 ps or more | [signoff_4](runs/signoff_4.rst) |
-| Four-state reset | no control output unknown after reset | 0 unknown outputs in four seeds | `make four-state`, [four_state_1](runs/four_state_1.rst) |
+| Four-state reset | no control output unknown after reset | 0 unknown outputs in four seeds | `make four-state`, signoff_1 |
 
 The layout checks hold the slice's utilization to a band of 47 to 57%, five
 points either side of the 52% target, on the placed slice in CI
