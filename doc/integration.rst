@@ -82,8 +82,8 @@ The block's constraints give each port group a delay outside the block, and
 the block closes its side of every path against it. An external delay counts
 from the clock edge at the block's reference register, which the sign-off
 helper picks among the top's own registers as the one nearest their mean
-clock arrival (506.8 ps after the ``clk`` pin at SS and 279.2 ps at FF, run
-signoff_2, the same clock as run signoff_4). The reference pin is named in
+clock arrival. That mean lies 506.8 ps after the ``clk`` pin at SS and 279.2
+ps at FF (run signoff_2, whose clock run signoff_4 keeps). The reference pin is named in
 each generated constraint file (`Hand-off views`_). Your interface registers
 must be clocked at that arrival, because the budgets assume that they and the
 block's registers see the same clock edge.
