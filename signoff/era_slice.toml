@@ -197,4 +197,5 @@ plusargs = [
   "+case=idle_timeout",
   "+case=slice_phase",
   "+case=short_packets",
+  "+case=sweep_commit_lock",
 ]

@@ -95,4 +95,5 @@ plusargs = [
   "+case=idle_timeout",
   "+case=slice_phase",
   "+case=short_packets",
+  "+case=sweep_commit_lock",
 ]

@@ -1303,6 +1303,135 @@ module era_cases_tb;
     end
   endtask
 
+  // sweep_commit_lock: the close of a context races a middle cell of its
+  // packet that waits in stage 4 for its commit, while a one-cell packet
+  // follows the middle cell on the lane. Two passes check the same contexts
+  // at the same offsets. In the first the follower has the racing packet's
+  // source and another class, in the second another source and the same
+  // class. The lock rule looks only at the racing cell, so every offset must
+  // end the same way in both passes.
+  task automatic lock_pass(int sources[$], longint seen[$], int base, bit same_source,
+                           ref case_packet racing[$]);
+    longint open_at = cycle;
+    longint target [$];
+    int order [$];
+    bit moved;
+
+    // Open the packets where no check of their contexts falls for a while
+    do begin
+      moved = 0;
+      foreach (seen[k]) begin
+        longint check = next_pass(seen[k] - 100, open_at);
+        if (check < open_at + 600) begin
+          open_at = check + 150;
+          moved = 1;
+        end
+      end
+    end while (moved);
+    wait_until(open_at);
+    racing.delete();
+    foreach (sources[k]) begin
+      case_packet p = new_packet(sources[k], 0, 3, 20, -1, OUT_COMPLETE | OUT_TIMED_OUT);
+      send_cell(0, p, 0);
+      racing.push_back(p);
+    end
+    while (lanes_busy()) begin
+      @(posedge clk);
+    end
+
+    // Send cell 1 at its offset, the follower right behind it, and the last
+    // cell once the check has been decided
+    foreach (racing[k]) begin
+      target.push_back(next_pass(seen[k], open_at + 600) + base + k - racing.size() / 2);
+      order.push_back(k);
+    end
+    order.sort() with (target[item]);
+    foreach (order[n]) begin
+      int k = order[n];
+      case_packet follower = same_source ? new_packet(sources[k], 1, 1, 36)
+                                         : new_packet(sources[k] + 64, 0, 1, 36);
+      send_cell(0, racing[k], 1, target[k] - 3);
+      send_cell(0, follower, 0);
+      send_cell(0, racing[k], 2, target[k] + 13);
+    end
+    if (same_source) begin
+      $display("[%0d] sweep_commit_lock: cell 1 of %0d packets from cycle %0d, followers of the same sources", cycle,
+               racing.size(), target[order[0]]);
+    end else begin
+      $display("[%0d] sweep_commit_lock: cell 1 of %0d packets from cycle %0d, followers of other sources", cycle,
+               racing.size(), target[order[0]]);
+    end
+  endtask
+
+  // Orphan cells of a slice so far
+  task automatic read_orphans(int slice, output int count);
+    logic [31:0] result;
+    config_access(config_lane(slice), CFG_OP_READ, 4'(1 + slice), REG_ORPHAN_CELLS, 0, 0, result);
+    count = int'(result);
+  endtask
+
+  task automatic case_sweep_commit_lock();
+    int sources [$];
+    longint seen [$];
+    case_packet first_pass [$];
+    case_packet second_pass [$];
+    int kept = 0;
+    int lost = 0;
+    int first_orphans;
+    int second_orphans;
+    for (int k = 0; k < 24; k++) begin
+      sources.push_back(140 + k);
+    end
+    $display("[%0d] sweep_commit_lock: calibrate the sweep", cycle);
+    fast_sweep(1);
+    calibrate(sources, 1, seen);
+
+    // Race with followers of the same sources, then of other sources
+    lock_pass(sources, seen, -17, 1, first_pass);
+    foreach (first_pass[k]) begin
+      wait_emitted(first_pass[k], 2 * PASS_CYCLES);
+    end
+    wait_quiet();
+    read_orphans(0, first_orphans);
+    lock_pass(sources, seen, -17, 0, second_pass);
+    foreach (second_pass[k]) begin
+      wait_emitted(second_pass[k], 2 * PASS_CYCLES);
+    end
+    wait_quiet();
+    read_orphans(0, second_orphans);
+    second_orphans -= first_orphans;
+
+    // Compare the passes offset by offset
+    foreach (first_pass[k]) begin
+      $display("  offset %0d: %s, then %s", k - first_pass.size() / 2, outcome_name(first_pass[k].outcome),
+               outcome_name(second_pass[k].outcome));
+      if (first_pass[k].outcome != second_pass[k].outcome) begin
+        fail($sformatf("offset %0d: the close went differently with the follower of the same source",
+                       k - first_pass.size() / 2));
+      end
+      lost += (first_pass[k].outcome == OUT_TIMED_OUT) + (second_pass[k].outcome == OUT_TIMED_OUT);
+      kept += (first_pass[k].outcome == OUT_COMPLETE) + (second_pass[k].outcome == OUT_COMPLETE);
+      expect_counter(sources[k], 0, 1, 1 + (first_pass[k].outcome == OUT_TIMED_OUT)
+                                         + (second_pass[k].outcome == OUT_TIMED_OUT));
+    end
+    $display("[%0d] sweep_commit_lock: %0d closes abandoned, %0d packets timed out, %0d and %0d orphan cells", cycle,
+             kept, lost, first_orphans, second_orphans);
+    if (kept == 0 || lost == 0) begin
+      fail("the offsets did not reach the sweep's decision cycle");
+    end
+
+    // A timed-out packet leaves its last cell as an orphan, and cell 1 too
+    // when the close came first
+    if (first_orphans != second_orphans) begin
+      fail($sformatf("%0d orphan cells with followers of the same sources, %0d with other sources", first_orphans,
+                     second_orphans));
+    end
+    if (first_orphans + second_orphans < lost || first_orphans + second_orphans > 2 * lost) begin
+      fail($sformatf("%0d orphan cells for %0d timed-out packets", first_orphans + second_orphans, lost));
+    end
+    expect_idle(first_orphans + second_orphans, 0);
+  endtask
+
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_valid[lane] = 1'b0;
@@ -1365,6 +1494,10 @@ module era_cases_tb;
         case_sweep_race_trim();
       end
       "stale_map": case_stale_map();
+      "sweep_commit_lock": begin
+        max_cycles = 50000;
+        case_sweep_commit_lock();
+      end
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     $display("[%0d] case %s done", cycle, case_name);
