@@ -268,12 +268,37 @@ listed-misses:
 # No control output of the block may be unknown once the reset has acted.
 FOUR_STATE_MODELS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x256 fakeregfile_64x64 ICGx2_ASAP7_75t_R,tb/models/$(macro).sv)
 
-.PHONY: four-state
-four-state:
-	FOUR_STATE_TOP=era_four_state_tb \
-	FOUR_STATE_FILES="$(FOUR_STATE_MODELS) $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/era_top.json"))["files"]))') tests/four_state/era_four_state_tb.sv" \
+FOUR_STATE_SOURCES = $(FOUR_STATE_MODELS) $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/era_top.json"))["files"]))') tests/four_state/era_four_state_tb.sv
+FOUR_STATE_RUN = FOUR_STATE_TOP=era_four_state_tb \
 	FOUR_STATE_MEMORIES="fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x256 fakeregfile_64x64" \
 	$(FOUR_STATE)
+
+.PHONY: four-state
+four-state:
+	FOUR_STATE_FILES="$(FOUR_STATE_SOURCES)" $(FOUR_STATE_RUN)
+
+# The check on two broken copies, each of which it must fail: lane_credit
+# without its reset value, and a map entry trusted without the allocation and
+# pair of its context, so that the credits follow the memories' contents
+FOUR_STATE_BAD = $(BUILD)/four_state_bad
+
+.PHONY: four-state-bad
+four-state-bad:
+	mkdir -p $(FOUR_STATE_BAD)/reset $(FOUR_STATE_BAD)/trust
+	sed '/if (reset)/,/end else/{/lane_credit <= 1.b0;/d}' rtl/slice_ingress.sv > $(FOUR_STATE_BAD)/reset/slice_ingress.sv
+	! cmp -s rtl/slice_ingress.sv $(FOUR_STATE_BAD)/reset/slice_ingress.sv
+	sed 's/ & s3_allocated & .* & (row.pair == pair);/ \& ~(swept \& (swept_context == s3_context));/' rtl/slice_context.sv > $(FOUR_STATE_BAD)/trust/slice_context.sv
+	! cmp -s rtl/slice_context.sv $(FOUR_STATE_BAD)/trust/slice_context.sv
+	FOUR_STATE_DIR=$(FOUR_STATE_BAD)/reset/run \
+	FOUR_STATE_FILES="$(subst rtl/slice_ingress.sv,$(FOUR_STATE_BAD)/reset/slice_ingress.sv,$(FOUR_STATE_SOURCES))" \
+	$(FOUR_STATE_RUN) > $(FOUR_STATE_BAD)/reset.log 2>&1; test $$? -ne 0
+	grep -q "memories 0 FAIL" $(FOUR_STATE_BAD)/reset.log
+	@echo "four-state-bad: lane_credit without reset fails: $$(grep -m1 -E 'unknown|assertion' $(FOUR_STATE_BAD)/reset/run/contents0.log)"
+	FOUR_STATE_DIR=$(FOUR_STATE_BAD)/trust/run \
+	FOUR_STATE_FILES="$(subst rtl/slice_context.sv,$(FOUR_STATE_BAD)/trust/slice_context.sv,$(FOUR_STATE_SOURCES))" \
+	$(FOUR_STATE_RUN) > $(FOUR_STATE_BAD)/trust.log 2>&1; test $$? -ne 0
+	grep -q "give other outputs than" $(FOUR_STATE_BAD)/trust.log
+	@echo "four-state-bad: map entry trusted alone fails: $$(grep -m1 'give other outputs than' $(FOUR_STATE_BAD)/trust.log)"
 
 # Pictures of the placed and the final slice and block for the documents
 # The committed pictures come from this rule, scaled down from the full

@@ -29,6 +29,7 @@ module era_four_state_tb;
   int unknown = 0;
   int credits_seen = 0;
   int words_seen = 0;
+  bit unknown_memories = 0;
 
   always #0.470588 clk = ~clk;
 
@@ -110,6 +111,7 @@ module era_four_state_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (cycle > RESET_CYCLES + RESET_LATENCY + 1) begin
+      $display("trace %0d %b %b", cycle, lane_credit, egress_valid);
       if ($isunknown({lane_credit, egress_valid})) begin
         unknown++;
         $display("[%0d] unknown control output: credit %b egress_valid %b", cycle, lane_credit, egress_valid);
@@ -131,6 +133,7 @@ module era_four_state_tb;
     for (int lane = 0; lane < 4; lane++) begin
       lane_data[lane] = '0;
     end
+    unknown_memories = $test$plusargs("unknown_memories");
     $display("four-state: reset for %0d cycles", RESET_CYCLES);
     repeat (RESET_CYCLES) @(posedge clk);
     rst_n <= 1'b1;
@@ -142,8 +145,12 @@ module era_four_state_tb;
     end
     repeat (RUN_CYCLES) @(posedge clk);
     $display("four-state: %0d cycles with a credit, %0d egress words, %0d unknown outputs", credits_seen, words_seen, unknown);
+    // With unknown memory contents the unknown outputs are counted, and the
+    // script compares them with the runs on known contents
     if (unknown == 0 && credits_seen > 0 && words_seen > 0) begin
       $display("FOUR-STATE PASS");
+    end else if (unknown_memories && credits_seen > 0 && words_seen > 0) begin
+      $display("FOUR-STATE UNKNOWN");
     end else begin
       $display("FOUR-STATE FAIL");
       $fatal(1, "four-state check failed");
