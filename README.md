@@ -49,14 +49,14 @@ typical-only views and is an estimate.
 | Static IR drop | 3% (1% slice, 2% top) | 0.32% (slice, signoff_1); 1.33% (VDD) and 1.12% (VSS) at the top, fed at the chip's 88 points per rail | [signoff_4](runs/signoff_4.rst), [top_power_grid_1](runs/top_power_grid_1.rst) |
 | DRC and LVS | no class of error beyond a stock block's | slice and block: no marker beyond the rules that stock blocks break, LVS clean | signoff_1, signoff_4 |
 | Coverage | 90% of lines and branches | 99.8% and 99.7% (block benches), 99.6% and 100% (slice), held in CI | signoff_1, signoff_4 |
-| Mutants | 85% of 30, 70% of 20 in control | slice 100% and 95%, block 96.7% and 90.0% | signoff_1, signoff_4 |
+| Mutants | 85% of 30, 70% of 20 in control | slice 100% and 100%, block 96.7% and 90.0%; the block's three survivors are equivalent at the ports | [mutants_1](runs/mutants_1.rst) |
 | Slice port budgets after the rebudget | each covers its worst instance's flat arrival by 30 ps | **missed on the lane group** (-7.2 ps) and, at `u_slice3` alone, **on the descriptor group** (-10.4 ps); the other six groups 53.1 ps or more | [signoff_4](runs/signoff_4.rst) |
-| Four-state reset | no control output unknown after reset | 0 unknown outputs in four seeds | `make four-state` |
+| Four-state reset | no control output unknown after reset | 0 unknown outputs with all-0, all-1 and three random memory contents, whose credits agree in all 393 cycles; with unknown contents the credits turn unknown from cycle 24, through a select with an unknown index | [four_state_2](runs/four_state_2.rst) |
 
 ## What is closed and what is open
 
 Closed: the RTL of both levels (frozen), the testbench and its directed cases
-(nine in CI, short_packets among them), the mutant bars, line and branch
+(ten in CI, short_packets and sweep_commit_lock among them), the mutant bars, line and branch
 coverage in CI, scan at both levels with every chain shifted through in
 simulation, the clock trees of both levels with the slices' trunk balanced to
 the top's registers, routing and GDS of both levels, the top's ECO on
@@ -65,7 +65,7 @@ whole sign-off of both levels (SIGNOFF PASS), flat timing of all four
 placements at SS and FF in both modes, the second version of the slice
 budgets, and the hand-off views (`make handoff`). Each own check was seen to fail on a bad input
 (`make layout-figures-bad`, `make scan-shift-broken`, `make flat-timing-bad`,
-and the runs [four_state_1](runs/four_state_1.rst) and
+`make four-state-bad`, and the runs [four_state_1](runs/four_state_1.rst) and
 [flat_timing_1](runs/flat_timing_1.rst)).
 
 Open, each listed in `signoff/pending` where it is a target:
@@ -94,12 +94,17 @@ Open, each listed in `signoff/pending` where it is a target:
   descriptor entries trims 109 to 200 of 750: each trim is a counter event,
   the counter array takes one every two cycles, which equals the packet rate,
   and the descriptor queues stay below the trim level while the load lasts.
-- The four-state check runs the memories with random known contents. With
-  unknown contents the context map's first read makes the credits unknown,
-  which is simulation pessimism.
-- Mutant survivors with no effect at the ports in a zero-delay simulation: the
-  top descriptor queue's write clock inverted, two stuck conditions in the
-  slice's walk, and in the slice `u_context.s3_valid` stuck at 1.
+- With unknown memory contents the four-state check sees the credits turn
+  unknown from cycle 24. The unknown comes from the context pipeline's select
+  of the mapped context's allocation bit with an unknown index, which is 0 for
+  every value in that bench ([four_state_2](runs/four_state_2.rst)). The bench
+  sends one-cell packets only, so trust through the context row is not
+  simulated with unknown contents.
+- The block's mutant survivors cannot be caught in a simulation without
+  delays ([mutants_1](runs/mutants_1.rst)): the descriptor queue's write clock
+  inverted (a timing fault alone), and two stuck conditions in the slice's
+  walk. The term `walk_cell != walk_end` in the update of `walk_waiting` has
+  no function.
 - The block's drop analysis draws each macro's current at the middle of its
   supply pin shapes. The slice's abstract cuts its supply pins into pieces so
   that the slice's current is spread along its straps as inside the slice.
@@ -118,6 +123,7 @@ Open, each listed in `signoff/pending` where it is a target:
     make layout-figures  # slice utilization, plain channels and SLVT share of the final layouts
     make scan-shift-slice scan-shift-top-final   # shift through every scan chain
     make four-state      # four-state reset check
+    make four-state-bad  # the four-state check on two broken copies, which it must fail
     make handoff         # GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff
     make pictures        # the layout pictures of this README
     make listed-misses   # the directed case that fails on the design as built
