@@ -10,18 +10,22 @@ module era_top
   input  logic                         lane0_first,
   input  logic [WORD_BITS-1:0]         lane0_data,
   output logic                         lane0_credit,
+  output logic                         lane0_reset,
   input  logic                         lane1_valid,
   input  logic                         lane1_first,
   input  logic [WORD_BITS-1:0]         lane1_data,
   output logic                         lane1_credit,
+  output logic                         lane1_reset,
   input  logic                         lane2_valid,
   input  logic                         lane2_first,
   input  logic [WORD_BITS-1:0]         lane2_data,
   output logic                         lane2_credit,
+  output logic                         lane2_reset,
   input  logic                         lane3_valid,
   input  logic                         lane3_first,
   input  logic [WORD_BITS-1:0]         lane3_data,
   output logic                         lane3_credit,
+  output logic                         lane3_reset,
 
   output logic                         egress_valid,
   output logic                         egress_first,
@@ -38,6 +42,7 @@ module era_top
   // Resets
   logic [3:0]           slice_rst_n;
   logic                 top_rst_n;
+  logic [3:0]           lane_reset;
 
   // Descriptors
   logic [3:0]           desc_valid;
@@ -117,8 +122,14 @@ module era_top
     .clk        (clk),
     .rst_n      (rst_n),
     .slice_rst_n(slice_rst_n),
-    .top_rst_n  (top_rst_n)
+    .top_rst_n  (top_rst_n),
+    .lane_reset (lane_reset)
   );
+
+  assign lane0_reset = lane_reset[0];
+  assign lane1_reset = lane_reset[1];
+  assign lane2_reset = lane_reset[2];
+  assign lane3_reset = lane_reset[3];
 
   // Slices
   era_slice u_slice0 (
