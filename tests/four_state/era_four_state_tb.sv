@@ -16,6 +16,7 @@ module era_four_state_tb;
   logic [3:0] lane_first = '0;
   logic [127:0] lane_data [4];
   logic [3:0] lane_credit;
+  logic [3:0] lane_reset;
   logic egress_valid;
   logic egress_first;
   logic egress_last;
@@ -39,18 +40,22 @@ module era_four_state_tb;
     .lane0_first  (lane_first[0]),
     .lane0_data   (lane_data[0]),
     .lane0_credit (lane_credit[0]),
+    .lane0_reset  (lane_reset[0]),
     .lane1_valid  (lane_valid[1]),
     .lane1_first  (lane_first[1]),
     .lane1_data   (lane_data[1]),
     .lane1_credit (lane_credit[1]),
+    .lane1_reset  (lane_reset[1]),
     .lane2_valid  (lane_valid[2]),
     .lane2_first  (lane_first[2]),
     .lane2_data   (lane_data[2]),
     .lane2_credit (lane_credit[2]),
+    .lane2_reset  (lane_reset[2]),
     .lane3_valid  (lane_valid[3]),
     .lane3_first  (lane_first[3]),
     .lane3_data   (lane_data[3]),
     .lane3_credit (lane_credit[3]),
+    .lane3_reset  (lane_reset[3]),
     .egress_valid (egress_valid),
     .egress_first (egress_first),
     .egress_last  (egress_last),
@@ -109,10 +114,15 @@ module era_four_state_tb;
   // Check the control outputs in every cycle after the reset has acted
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (cycle >= RESET_LATENCY - 1 && $isunknown(lane_reset)) begin
+      unknown++;
+      $display("[%0d] unknown lane reset indication: %b", cycle, lane_reset);
+    end
     if (cycle > RESET_CYCLES + RESET_LATENCY + 1) begin
-      if ($isunknown({lane_credit, egress_valid})) begin
+      if ($isunknown({lane_credit, lane_reset, egress_valid})) begin
         unknown++;
-        $display("[%0d] unknown control output: credit %b egress_valid %b", cycle, lane_credit, egress_valid);
+        $display("[%0d] unknown control output: credit %b reset %b egress_valid %b", cycle, lane_credit, lane_reset,
+                 egress_valid);
       end
       if (egress_valid === 1'b1 && $isunknown({egress_first, egress_last, egress_bytes})) begin
         unknown++;
