@@ -292,3 +292,102 @@ the block's clock period.
        top, slice_phase fails at cycle 60 and head_reuse, which uses one
        slice, passes.
      - slice_phase, pass.
+
+Review of the counter path
+==========================
+
+The short_packets case at the built ``DESC_DEPTH`` of 32 trimmed 750 of 750
+packets in each slice, where about a fifth would have kept the lanes at one
+word per cycle. The counter path was reviewed again before it was changed, by
+working the cases below through the plan and the RTL as built. The rates
+assume every lane at one word per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Two-cell packets on all four lanes with every packet trimmed bring one
+       trim per lane every 8 cycles, 0.5 events per cycle, which is exactly
+       the array's rate of one update every two cycles. Once the FIFO is
+       full, every trimmed descriptor waits for an entry, the intake takes
+       them no faster than the slices close them, and the slice queues never
+       rise back above ``TRIM_LEVEL``. The state holds as long as the load
+       does. In short_packets the FIFO was full in 3,000 of 6,000 cycles and
+       egress carried 0.500 cells per cycle.
+     - high
+     - A pending bit for each source and slice (1,024 flip-flops) takes a
+       trim whose counter has no pending bit, so the event needs neither a
+       FIFO entry nor an array cycle at once. Every update of a row adds the
+       row's pending bits, and rows that hold bits are updated in the even
+       cycles that the FIFO and configuration reads leave free. The intake
+       no longer waits on trims of different counters, the slice queues
+       drain, and trimming falls to the share that egress needs.
+     - short_packets, trimmed share and egress figures in run rtl_change_1
+   * - C2
+     - The bound of R2 holds only on average. A lane that sends the first
+       cells of many pairs while below a trim level has each trimmed at its
+       header, one event every four cycles, and four such lanes bring one
+       event per cycle for as long as they have pairs (2,048 per lane).
+     - medium
+     - None beyond C1. Up to 1,024 trims of different counters are held as
+       pending bits. A trim whose bit is already set goes to the FIFO, and
+       the update that serves it takes the bit as well, so a repeated counter
+       needs at most one array cycle pair for every two events. The intake
+       waits only while the FIFO is full, which keeps every count exact at
+       the cost of the lane rate in this case.
+     - Not tested.
+   * - C3
+     - A trim of source x arrives in the cycle in which an update of row x
+       is issued and takes the row's pending bits. If the clear wins, the
+       trim is lost. If the event is counted from both, it counts twice.
+     - high
+     - An update takes and clears its row's bits in its issue cycle. A bit
+       set in the same cycle survives the clear, and an event that finds its
+       bit set goes to the FIFO. The bypass that gives an update right behind
+       one on the same row that row's sum now also serves pending-row
+       updates.
+     - trim_burst, head_reuse, sweep_race_trim (counters against the
+       testbench), trim and reuse (counters against the reference model)
+   * - C4
+     - A configuration read of a counter whose latest event is still a
+       pending bit returns one less than the reference model.
+     - medium
+     - A read samples its row's pending bits at issue and adds its column's
+       bit to the value returned. Reads still wait only for the FIFO, and
+       take priority over pending-row updates, so a read includes the same
+       events as before.
+     - config, reuse, trim
+   * - C5
+     - Exactness at reset and on wrap. Pending bits left from before a reset
+       would count into the new counters, and a column can gain two in one
+       update (a FIFO event and its pending bit).
+     - low
+     - Reset clears the pending bits with the row-valid bits. The two are
+       added modulo 2^32, the same result as two separate updates, so the
+       wrap matches the model.
+     - reset. The wrap is not tested, since it needs 2^32 events.
+   * - C6
+     - Pending rows are found by a fixed-priority search from row 0, so a
+       high row can wait while lower rows keep getting bits.
+     - low
+     - None needed. A waiting bit is never lost, a read adds it, and a
+       second trim of its counter goes through the FIFO, whose update takes
+       the bit. The array's port order in an even cycle is a FIFO event, a
+       configuration read, then a pending row.
+     - trim, config
+   * - C7
+     - Area and timing added at the top. The held event selects its bit out
+       of 1,024 in one cycle to choose between the bit and the FIFO, and each
+       update selects four bits out of 1,024 by its issue row.
+     - medium
+     - The search result is registered, so the array address select gains
+       one input from a flip-flop. The 1,024-way select runs from the hold
+       register to the bit set and FIFO write enables, about ten select
+       levels of the 913 ps cycle.
+     - make top-synth, cell count and slack in run rtl_change_1
