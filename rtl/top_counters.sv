@@ -123,8 +123,10 @@ module top_counters (
     end
   end
 
-  // Set and take the pending bits. A bit set in the cycle in which an
-  // update takes its row is kept for a later update.
+  // Set and take the pending bits. Each bit decides from its own value,
+  // which keeps the 1,024-way select off the set path: a trim that finds
+  // its bit set is queued instead, and then leaves the bit as it was or
+  // lets the update in the same cycle take it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int row = 0; row < SOURCES; row++) begin
@@ -133,10 +135,11 @@ module top_counters (
     end else begin
       for (int row = 0; row < SOURCES; row++) begin
         for (int slice = 0; slice < 4; slice++) begin
-          if (park && held_event[7:0] == 8'(row) && held_event[10:9] == 2'(slice)) begin
+          if (issue_take && issue_row == 8'(row)) begin
+            pending[row][slice] <= held_trim && held_event[7:0] == 8'(row) && held_event[10:9] == 2'(slice)
+                                   && !pending[row][slice];
+          end else if (held_trim && held_event[7:0] == 8'(row) && held_event[10:9] == 2'(slice)) begin
             pending[row][slice] <= 1'b1;
-          end else if (issue_take && issue_row == 8'(row)) begin
-            pending[row][slice] <= 1'b0;
           end
         end
       end
