@@ -45,7 +45,8 @@ Ports
    * - Ports
      - Edge
      - Timing outside the block
-   * - laneN_valid, laneN_first, laneN_data, laneN_credit (N = 0 to 3)
+   * - laneN_valid, laneN_first, laneN_data, laneN_credit, laneN_reset
+       (N = 0 to 3)
      - south
      - 380 ps input and output delay. The link layer must be adjacent.
    * - egress_valid, egress_first, egress_last, egress_bytes, egress_data,
@@ -86,9 +87,25 @@ Reset
 
 ``rst_n`` is active low and may be asserted and released asynchronously. It is
 synchronized inside the block and reaches all parts in the same cycle. Hold it
-low for at least four cycles of ``clk``. Reset the link layers and the traffic
-manager together with the block: the link layers must drop their credits, and
-the traffic manager must drop a packet whose last word it has not seen.
+low for at least four cycles of ``clk``. The traffic manager must drop a packet
+whose last word it has not seen when the block enters reset.
+
+The link layers need not be reset with the block, because each lane carries
+its own reset indication, ``laneN_reset``. A link layer must handle it as
+follows on a reset of the block alone:
+
+* In every cycle with ``laneN_reset`` high, drop every credit held, including
+  one given in that cycle, and drop the rest of any cell that was being sent.
+* Send nothing more until ``laneN_reset`` is low and a new credit has come on
+  ``laneN_credit``.
+* Start again with word 0 of the first cell of a packet. A packet that was
+  partly sent when the reset came is lost inside the block. Resend it from
+  its first cell or drop it, because its later cells would be dropped as
+  orphans and counted.
+
+Packets that the block had accepted but not yet sent on egress are lost as
+well, so the link layer's credit loop and any retransmission above it must
+allow for a reset of the block alone.
 
 The table counts cycles from the first clock edge that samples the change of
 ``rst_n``, and the cycle that follows that edge is cycle 1. Because the pin is
@@ -100,14 +117,16 @@ asynchronous, a change close to an edge may be sampled one cycle later.
 
    * - Event
      - Cycles after the edge
+   * - ``laneN_reset`` high and lane words ignored, after ``rst_n`` falls
+     - 3
    * - Whole block in reset, after ``rst_n`` falls
      - 4
    * - ``laneN_credit`` and ``egress_valid`` low, after ``rst_n`` falls
      - 5
    * - Whole block out of reset, lane words accepted, after ``rst_n`` rises
      - 4
-   * - First cycle in which ``laneN_credit`` can be high, after ``rst_n``
-       rises
+   * - First cycle in which ``laneN_credit`` can be high, and ``laneN_reset``
+       low, after ``rst_n`` rises
      - 5
 
 *Chamomile-ERA interface*, section "Reset of the block", gives the behaviour

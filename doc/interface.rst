@@ -443,8 +443,9 @@ descriptor queues before the free cells reach ``cell_watermark``, so the slice
 also trims while the packet's descriptor queue has fewer than ``TRIM_LEVEL``
 free entries beyond R (`Packets and contexts`_). Trimmed packets leave egress
 as their header cell alone, the queues drain, and the lanes keep one word per
-cycle. With two-cell packets on all four lanes at full rate, every packet left
-trimmed at the default depth in the short_packets case.
+cycle. With two-cell packets on all four lanes at full rate and egress
+carrying 0.873 cells per cycle, 20 to 25% of the packets of each slice left
+trimmed at the default depth in the short_packets case (run rtl_change_1).
 
 Malformed input
 ---------------
@@ -843,6 +844,11 @@ Ports
      - out
      - 1
      - Cell credit to lane N's link layer.
+   * - laneN_reset
+     - out
+     - 1
+     - Slice N is in reset. The link layer drops its credits and any partial
+       cell (`Reset of the block`_).
    * - egress_valid
      - out
      - 1
@@ -1094,12 +1100,32 @@ with both set counts as a timeout. The counters wrap and are read-only. A row
 reads 0 until its first event after reset. One-cell packets are not trimmed
 and do not count.
 
-Counter events pass through a hold register and an event FIFO of 16 entries,
-and the array makes one update every two cycles. At most one event enters per
+Counter events pass through a hold register. At most one event enters per
 cycle, so a low descriptor that carries an event waits one cycle while a high
-one with an event is taken. A descriptor that carries an event waits only
-while the FIFO is full, and the sweep strobes pause while it holds more than
-eight entries. No event is lost.
+one with an event is taken. From the hold register a trim (kind 0) whose
+counter has no pending trim becomes a pending bit, one for each source and
+slice. Every other event, which is a timeout or a trim whose counter already
+has a pending bit, enters an event FIFO of 16 entries. The array makes one
+update of a row every two cycles. An update adds its FIFO event, if it has
+one, and every pending bit of its row, and clears those bits. In each even
+cycle the array serves the FIFO first, then a configuration read, then the
+lowest row that holds a pending bit. A descriptor that carries an event waits
+only while the FIFO is full, and the sweep strobes pause while the FIFO holds
+more than eight entries. No event is lost.
+
+Trims of different counters therefore take no FIFO entry. Two-cell
+packets on all four lanes at full rate, all of them trimmed, bring one trim
+every two cycles, which is the array's rate, and the pending bits hold them
+without stopping the intake, so the slices' descriptor queues drain and the
+share of trimmed packets falls to what egress needs. A trim of a counter
+whose bit is already set takes a FIFO entry, and its update takes the bit as
+well. Trims at the header of the first cells of many interleaved pairs can
+bring one event per cycle, and once 1,024 counters hold pending bits or the
+repeats fill the FIFO, the intake waits and the lanes slow.
+
+A read returns the counter's value in the array plus its pending bit, sampled
+in the read's issue cycle, so the value read does not depend on whether the
+trim has reached the array yet.
 
 Time base and sweep
 -------------------
@@ -1118,8 +1144,9 @@ whole block. ``rst_n`` passes a two-flip-flop synchronizer and a reset pipeline
 of equal depth to each slice and to the top logic, so all of the block enters
 and leaves reset in the same cycle. Reset clears the same state as in each
 slice and, at the top, the descriptor queues, the egress buffer, the event
-FIFO, the row-valid bits of the counter array (so all counters read 0), the
-time base, and the top registers. Packets inside the block are lost.
+FIFO, the pending trim bits and the row-valid bits of the counter array (so
+all counters read 0), the time base, and the top registers. Packets inside the
+block are lost.
 
 Let e be the cycle ending with the first rising edge of ``clk`` that samples
 ``rst_n`` low, and f the cycle ending with the first edge that samples it high.
@@ -1135,6 +1162,14 @@ flip-flops after the synchronizer, so it leaves reset in the same cycle as the
 slices. ``frame`` is 0 in cycle f + 4, and ``BLOCK_FIRST_CREDIT`` is 5, so the
 first lane credit can come in cycle f + 5.
 
+``laneN_reset`` tells lane N's link layer of the reset. It is driven by a
+flip-flop beside the pipeline flip-flop of ``u_sliceN`` and is high from cycle
+e + ``BLOCK_RESET_LATENCY`` - 1, the first cycle in which lane words are
+ignored, through cycle f + ``BLOCK_FIRST_CREDIT`` - 1. It is low from cycle
+f + ``BLOCK_FIRST_CREDIT`` on, the first cycle in which ``laneN_credit`` can be
+high, and stays low while the block works. The four indications rise and fall
+in the same cycle.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 66
@@ -1142,7 +1177,9 @@ first lane credit can come in cycle f + 5.
    * - Cycles
      - Behaviour
    * - up to e + ``BLOCK_RESET_LATENCY`` - 2
-     - The block works normally.
+     - The block works normally. ``laneN_reset`` is 0.
+   * - e + ``BLOCK_RESET_LATENCY`` - 1 to f + ``BLOCK_FIRST_CREDIT`` - 1
+     - ``laneN_reset`` is 1.
    * - e + ``BLOCK_RESET_LATENCY`` - 1 to f + ``BLOCK_RESET_LATENCY`` - 1
      - Lane words are ignored and counted nowhere.
    * - e + ``BLOCK_RESET_LATENCY`` + 1 on
@@ -1151,31 +1188,47 @@ first lane credit can come in cycle f + 5.
    * - f + ``BLOCK_RESET_LATENCY``
      - First cycle out of reset. Lane words are accepted from this cycle on.
    * - f + ``BLOCK_FIRST_CREDIT``
-     - First cycle in which ``laneN_credit`` can be high.
+     - First cycle in which ``laneN_credit`` can be high. ``laneN_reset`` is
+       0 from this cycle on.
 
 ``egress_ready`` is ignored while the block is in reset. ``laneN_credit`` and
 ``egress_valid`` must be known from cycle e + ``BLOCK_RESET_LATENCY`` + 1 on in
-the four-state simulation.
+the four-state simulation, and ``laneN_reset`` from cycle
+e + ``BLOCK_RESET_LATENCY`` - 1 on.
 
 The traffic manager must drop a packet whose ``egress_last`` it has not seen
 when the block enters reset. The first word after reset has ``egress_first``
 set.
 
-Each link layer must be reset with the block, or be told of the block's reset
-by the system, and start again with no credit, as after power-up. It cannot
-see the reset at the lane ports. ``laneN_credit`` is also low while a slice
-holds credits back, and an idle lane keeps all its credits while
-``laneN_credit`` stays low, so a link layer that dropped its credits after a
-long run of low ``laneN_credit`` would stop an idle lane for good.
+A link layer need not be reset with the block, because it sees the reset at
+its lane port. In every cycle with ``laneN_reset`` high the link layer must
+drop all its credits, including one given by ``laneN_credit`` in the same
+cycle, and drop the rest of any cell that it has begun. It then sends nothing
+on lane N until it receives a new credit, which comes in cycle
+f + ``BLOCK_FIRST_CREDIT`` at the earliest. Words that it sends from cycle
+e + ``BLOCK_RESET_LATENCY`` - 1 to f + ``BLOCK_RESET_LATENCY`` - 1 are ignored,
+so a link layer may take a few cycles to stop. A word in cycle
+f + ``BLOCK_RESET_LATENCY``, where ``laneN_reset`` is still high, is dropped
+and counted in ``malformed_cells``, because no credit has been given yet.
 
-A link layer that keeps its credits across the reset breaks the credit
-protocol. The slice drops every cell that arrives while none of its own credits
-is outstanding and counts it in ``malformed_cells``, so it never accepts more
-cells than it has given credits since the reset. The link layer, however, keeps
-its surplus until the slice next holds credits back, and the cells that it then
-sends are dropped in the middle of packets. Such a packet leaves with a cell
-missing, or stays open until the sweep times it out or the next packet of its
-pair discards it.
+Packets that were partly sent when the reset came are lost, with every
+packet inside the block. After the reset the slice holds no context, so the
+first word that the link layer sends must be word 0 of a cell
+(``laneN_first`` high), and that cell should be the first cell of a packet. A
+word without ``laneN_first`` is dropped as malformed, and a later cell of a
+packet begun before the reset finds no context and is dropped as an orphan
+and counted in ``orphan_cells`` (`Malformed input`_, `Packets and contexts`_).
+The link layer therefore resends such a packet from its first cell or drops
+it.
+
+A link layer that ignores ``laneN_reset`` and keeps its credits breaks the
+credit protocol. The slice drops every cell that arrives while none of its
+own credits is outstanding and counts it in ``malformed_cells``, so it never
+accepts more cells than it has given credits since the reset. The link layer,
+however, keeps its surplus until the slice next holds credits back, and the
+cells that it then sends are dropped in the middle of packets. Such a packet
+leaves with a cell missing, or stays open until the sweep times it out or the
+next packet of its pair discards it.
 
 Scan of the block
 -----------------
@@ -1265,11 +1318,16 @@ order.
      - Both are counted. The second update takes the first one's sum through a
        bypass.
    * - A configuration read of a counter and counter events
-     - Events go first. The read takes an array cycle when the event FIFO is
-       empty, and it includes every event issued before it, even one still
-       being written back. Events still in the FIFO when the read is made are
-       not included. With the lanes idle and the FIFO empty (status [20:16] =
-       0) the read is exact.
+     - FIFO events go first. The read takes an array cycle when the event
+       FIFO is empty, ahead of pending rows, and it includes every event
+       issued before it, even one still being written back, and every
+       pending bit set before its issue cycle. Events still in the FIFO or
+       the hold register when the read is made are not included. With the
+       lanes idle and the FIFO empty (status [20:16] = 0) the read is exact.
+   * - A trim and an update of its row in the same cycle
+     - The update takes the row's pending bits as they stood before that
+       cycle. A trim whose bit was set then goes to the FIFO, and a trim
+       whose bit was clear sets it for a later update. Both are counted once.
    * - A slice register read and a count in the same cycle
      - The order is free for an event in cycle c or c + 1 of a read with
        ``cfg_valid`` in cycle c. Events up to cycle c - 1 are included and

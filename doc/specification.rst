@@ -340,17 +340,18 @@ credit rule stops the lane first and only the watermarks trim.
 In the short_packets case (four lanes of two-cell packets at full rate) every
 lane keeps one word per cycle. A monitor added to a copy of the RTL for that
 run, and not kept, showed the queues at 9 free entries beyond R at the least,
-7 above the credit stop. It also showed that at the built depth all 750
-packets of each slice in the measured window were trimmed, against 109 to
-200 of 750 in a build at a depth of 16. A trim adds a counter event, and the
-top's counter array takes one event every two cycles, which is exactly the
-packet rate of this load. In the same run the event FIFO was full in 3,000 of
-the 6,000 cycles, with 2,999 events, and the intake waited on it. The queues
-therefore stay below the level, and every packet is trimmed while the load
-lasts, although trimming about a fifth of them would keep the lanes at full
-rate.
-The case requires the rate and allows the trims. A depth of 8 was not run with
-this case.
+7 above the credit stop. Egress carries about 0.87 cells per cycle under this
+load, so about 2 x (1 - 0.87) = 0.26 of the packets must leave trimmed, and
+20.5 to 24.8% of them do in the slices (run rtl_change_1). A depth of 8 was
+not run with this case.
+
+Trimming stays at that share only because trims of different counters do
+not wait for the top's counter array. Every trim is a counter event, and with every packet trimmed
+this load brings one every two cycles, which is exactly the array's rate.
+When the intake waited on a full event FIFO for each of them, the slices'
+queues never drained back above the level, and all 750 packets of each slice
+in the measured window were trimmed while the FIFO was full in half of the
+cycles. The top now parks such trims as pending bits (`Counters`_).
 
 The cell that triggers a trim is dropped, even when it is the packet's last
 cell. The descriptor carries the stored running length (64 for a trim at the
@@ -497,7 +498,8 @@ Units
      - Egress buffer (eight 512-bit entries in flip-flops), header rewrite,
        skid register and valid-ready output register.
    * - top_counters
-     - Event hold register and FIFO, per-source counters, row-valid bits.
+     - Event hold register and FIFO, pending trim bits, per-source counters,
+       row-valid bits.
    * - top_config
      - Configuration packet decoder, top registers, register access to the
        slices, response generator into the egress stream.
@@ -604,20 +606,41 @@ Counters
 --------
 
 Each descriptor with trimmed or timed_out set from slice s adds one to row
-source, column {s, kind} of the counter array. Events enter a hold register
-and a 16-entry FIFO, at most one per cycle. The array is single-port, so it
-makes one update every two cycles (read, capture, add, write back), with a
-bypass that gives an update right behind one on the same row that row's new
-sum. The array is not cleared after reset. Instead, a row-valid bit per source
-in flip-flops makes a row read as zero until its first event.
+source, column {s, kind} of the counter array. Events enter a hold register,
+at most one per cycle. The array is single-port, so it makes one update of a
+row every two cycles (read, capture, add, write back), with a bypass that
+gives an update right behind one on the same row that row's new sum. The array
+is not cleared after reset. Instead, a row-valid bit per source in flip-flops
+makes a row read as zero until its first event.
 
-Trims need packets of two cells or more and timeouts are paced by the sweep,
-so events stay at or below one every two cycles except in bursts, which the
-FIFO absorbs. Two-cell packets on all four lanes at full rate, every one
-trimmed at its descriptor queue's level, reach exactly that rate. A descriptor that carries an event waits only while the FIFO is full,
-and strobes pause while it holds more than eight entries. Configuration reads
-take an even cycle of the array while the FIFO is empty. A read then includes
-every event issued before it, including one still being written back.
+A trim whose counter has nothing pending sets a pending bit, one of 1,024 in
+flip-flops (256 sources by four slices). A timeout, or a trim whose bit is
+already set, enters the 16-entry event FIFO. Every update of a row adds the
+FIFO event it serves, if any, and all the pending bits of its row, which it
+clears in its issue cycle. In each even cycle the array serves the FIFO's
+head, or else a configuration read, or else the lowest row that holds a
+pending bit. That row is found one cycle ahead and registered, so the search
+stays off the array's address path.
+
+With every packet trimmed, two-cell packets on all four lanes at full rate
+bring one trim every two cycles, which is exactly the array's rate. Trims of
+different counters then wait neither for an array cycle nor for a FIFO entry,
+so the intake keeps taking descriptors and the slices' queues drain, and the
+trims fall to the share that egress needs. A repeated counter sends at most
+every other trim to the FIFO, because the update that serves it also takes
+its bit. Only timeouts, which the sweep paces, and repeats fill the FIFO. A
+descriptor that carries an event waits only while the FIFO is full, and
+strobes pause while it holds more than eight entries.
+
+Configuration reads take an even cycle of the array while the FIFO is empty,
+ahead of pending rows. A read samples its row's pending bits at issue and adds
+its column's bit to the value it returns. It then includes every event issued
+before it, including one still being written back, and every bit set before
+its issue cycle.
+
+The pending bits, the search and the selects take the top from 19,213 to
+26,666 standard cells at synthesis, and from 3,579 to 4,492 um2 (run
+rtl_change_1).
 
 Configuration
 -------------
@@ -664,14 +687,20 @@ first lane credit can come five cycles after the first clock edge that samples
 ``rst_n`` high (``BLOCK_FIRST_CREDIT``). Inside a slice the credit comes two
 cycles after ``rst_n`` is first high at its port, and the slice's outputs go
 low two cycles after ``rst_n`` falls there. While any part is in reset no lane
-credit is returned and ``egress_valid`` stays low. Because the block has one clock domain, a reset
-always resets all of it, and packets inside the block are lost. The link
-layers must be reset with the block, because a link layer that keeps its
-credits makes the slices drop cells later in the middle of packets
-(*Chamomile-ERA interface*, section "Reset of the block"). The SRAMs keep
-their contents but are no longer trusted. What each port does during and after
-reset is given in *Chamomile-ERA interface*, sections "Reset of the slice" and
-"Reset of the block".
+credit is returned and ``egress_valid`` stays low. Because the block has one
+clock domain, a reset always resets all of it, and packets inside the block
+are lost. The SRAMs keep their contents but are no longer trusted. What each
+port does during and after reset is given in *Chamomile-ERA interface*,
+sections "Reset of the slice" and "Reset of the block".
+
+Each lane has a reset indication, ``laneN_reset``, so that its link layer can
+drop its credits on a reset of the block alone. A link layer that kept them
+would make the slice drop cells later in the middle of packets. The
+indication is a flip-flop beside the pipeline flip-flop of ``u_sliceN``. It
+takes the synchronizer's output, as that stage does, and so rises in the
+first cycle in which the slice ignores lane words. A second flip-flop after
+the stage holds it high for two cycles more after the stage releases, so that
+it falls in the first cycle in which the slice can give a credit.
 
 There are two modes. In func, ``clk`` runs at 1.0625 GHz and ``scan_en`` is 0.
 In shift, ``clk`` runs at 100 MHz and ``scan_en`` is 1, which also opens the
