@@ -271,14 +271,16 @@ the block's clock period.
        dropped at once. The rest stayed with the link layer until the slices
        held credits back with ``egress_ready`` low, and five last or middle
        cells were then dropped. One packet left with a cell missing and four
-       stayed open. *Chamomile-ERA interface* now requires the link layers to
-       be reset with the block. These figures come from the design before the
-       descriptor trim level.
+       stayed open. These figures come from the design before the
+       descriptor trim level. Each lane now has a reset indication
+       (``laneN_reset``) on which the link layer drops its credits
+       (*Chamomile-ERA interface*, section "Reset of the block").
      - block_reset, fails at cycle 1598, where lane 1 loses a middle cell of
        a packet that the slice had accepted (cycle 1606 and the last cell
        before the descriptor trim level). With the level, 27 packets sent
        while ``egress_ready`` is low also leave trimmed, which the case does
-       not yet allow. Listed miss.
+       not yet allow. Listed miss until the case's link layer drops its
+       credits on ``laneN_reset``.
    * - S6
      - The hardened slices take their frame phase from ``cfg_slice_id``,
        tied to N in the top. A slice with a wrong value writes in a slot in
@@ -328,7 +330,9 @@ assume every lane at one word per cycle.
        cycles that the FIFO and configuration reads leave free. The intake
        no longer waits on trims of different counters, the slice queues
        drain, and trimming falls to the share that egress needs.
-     - short_packets, trimmed share and egress figures in run rtl_change_1
+     - short_packets, pass. Trimmed 20.5 to 24.8% of the packets of each
+       slice with egress at 0.873 cells per cycle, against 100% and 0.500
+       before (run rtl_change_1)
    * - C2
      - The bound of R2 holds only on average. A lane that sends the first
        cells of many pairs while below a trim level has each trimmed at its
@@ -390,4 +394,7 @@ assume every lane at one word per cycle.
        one input from a flip-flop. The 1,024-way select runs from the hold
        register to the bit set and FIFO write enables, about ten select
        levels of the 913 ps cycle.
-     - make top-synth, cell count and slack in run rtl_change_1
+     - make top-synth: 19,213 to 26,666 standard cells, 3,579 to 4,492
+       um2, worst slack at ideal clocks -79.9 ps in the counter unit against
+       -118.1 ps elsewhere before (run rtl_change_1). The layout is not yet
+       run.

@@ -26,6 +26,21 @@ a50a55d     The slices' assertions start at the first reset. The block's
             an assertion on the credit count fired at the first edge, before
             the reset pipeline had reached the slice (gatesim, run
             signoff_1). The synthesized netlist is unchanged, byte for byte.
+b2cfdc8     Each lane has a reset indication (``laneN_reset``). A reset of
+            the block alone lost cells of accepted packets, because the link
+            layers could not see it and kept their credits (directed case
+            block_reset, failing at cycle 1598, and the requirement that no
+            port accepts a transfer while the logic behind it is in reset).
+            The four-state check holds the new outputs known (44c1923).
+af24e75     A trim whose counter has nothing pending sets a pending bit
+            instead of waiting for the event FIFO, and every counter update
+            adds its row's bits. Under short_packets all 750 packets of each
+            slice were trimmed, because trims at exactly the counter array's
+            rate held the intake on the full FIFO (review case C1, run
+            rtl_change_1).
+06f473f     Each pending bit decides its set and clear from its own value,
+            which takes the 1,024-way bit select off the set path (-105.3 to
+            -79.9 ps worst slack at synthesis, run rtl_change_1).
 ==========  ==================================================================
 
 Outlines
@@ -47,5 +62,5 @@ Open at the freeze
   to 200 of them. Each trim is a counter event and the counter array takes
   one every two cycles, which equals this load's packet rate, so the top's
   intake waits on the event queue and the descriptor queues stay below the
-  trim level. The rate is met, and the excess trimming is listed in the
-  README.
+  trim level. The rate is met. The pending trims of commit af24e75 later
+  took the share to 20.5 to 24.8%.

@@ -88,12 +88,16 @@ Open, each listed in `signoff/pending` where it is a target:
   at SS is met on every flat path.
 - The directed case `block_reset` fails on the design as built (`make
   listed-misses`): a block reset alone while the link layers keep their
-  credits loses cells of packets accepted after the reset. The interface
-  requires the link layers to be reset with the block.
-- Under the short_packets load every packet is trimmed, where a build with 16
-  descriptor entries trims 109 to 200 of 750: each trim is a counter event,
-  the counter array takes one every two cycles, which equals the packet rate,
-  and the descriptor queues stay below the trim level while the load lasts.
+  credits loses cells of packets accepted after the reset. Each lane now has
+  a reset indication (`laneN_reset`) on which the link layer drops its
+  credits, and the case's link layer does not yet use it
+  ([rtl_change_1](runs/rtl_change_1.rst)).
+- The top's RTL changed after the layout of run signoff_4 (lane reset
+  indications and pending trims, [rtl_change_1](runs/rtl_change_1.rst)):
+  short_packets now trims 20.5 to 24.8% of the packets of each slice where it
+  trimmed all of them, and the top grew from 19,213 to 26,666 cells at
+  synthesis. The layout and sign-off figures above are from the RTL before
+  the change.
 - The four-state check runs the memories with random known contents. With
   unknown contents the context map's first read makes the credits unknown,
   which is simulation pessimism.
