@@ -357,7 +357,9 @@ assume every lane at one word per cycle.
        one on the same row that row's sum now also serves pending-row
        updates.
      - trim_burst, head_reuse, sweep_race_trim (counters against the
-       testbench), trim and reuse (counters against the reference model)
+       testbench), trim and reuse (counters against the reference model).
+       None is known to reach this cycle. A probe of the counter unit alone
+       outside the project's benches reached it (run rtl_change_1).
    * - C4
      - A configuration read of a counter whose latest event is still a
        pending bit returns one less than the reference model.

@@ -90,9 +90,29 @@ sweep_race_trim, stale_map, trim_burst, idle_timeout,
 slice_phase
 block_reset                                                fail at cycle 1598, listed
 Sign-off lock, design and bench of the block               pass (13 of 13 bench items)
+Sign-off mutants of the block                              pass: 86.7% of all, 70.0% in
+                                                           control (bars 85% and 70%)
 ``make four-state`` with ``laneN_reset`` checked           pass, 3 seeds, 0 unknown
 Four-state check on a copy with an unreset indication      fail from cycle 3, as it must
 =========================================================  ==========================
+
+The mutant scores fell from 96.7% and 90.0% (run signoff_4), and the control
+score now sits on its bar. Seven of the ten survivors are in the new logic,
+and the bench has no case for them yet::
+
+    survivor 4 (all): rtl/top_counters.sv:138: u_counters.issue_row[7] stuck at 1 in 'issue_row == 8'(row)'
+    survivor 24 (all): rtl/top_reset.sv:33: u_reset.lane_reset[3] stuck at 0
+    survivor 28 (all): rtl/top_counters.sv:132: u_reset.top_rst_n stuck at 1 ... in the logic of u_counters.pending
+    survivor 94 (control): rtl/top_counters.sv:138: u_counters.issue_take inverted in 'issue_take && issue_row == 8'(row)'
+    survivor 97 (control): rtl/top_counters.sv:138: 'issue_row == 8'(row)' stuck at 1
+    survivor 99 (control): rtl/top_counters.sv:158: 'pending[row] != 4'd0' stuck at 1
+    survivor 108 (control): rtl/top_counters.sv:139: the value after 'pending[row][slice] <= ...' stuck at 0
+
+No bench reads ``laneN_reset`` yet, no case resets the block while trims are
+pending, and the counter reads of the bench do not see a pending bit that is
+never taken or taken twice. These need better tests, not a change of the
+design. The other three survivors (a clock inverted at a queue register
+file and two in the slice's walk) were not looked at here.
 
 Not run or not covered
 ----------------------
@@ -100,8 +120,11 @@ Not run or not covered
 * The layout of the changed top. Its timing is only the synthesis estimate.
 * A case with header trims of many interleaved pairs, which can bring one
   event per cycle (case C2 of the review), and a counter wrap.
-* No case drives a trim into the cycle in which an update takes the same
-  row's bits. The bench's counter checks pass, but this corner is covered
-  only if its traffic happens to reach it.
+* No case of the project's benches is known to drive a trim into the cycle
+  in which an update takes the same row's bits. A probe outside the
+  repository drove ``top_counters`` alone with events on six sources at
+  0.7 per cycle, all eight columns, and read every counter afterwards. Eight
+  seeds read exact counts (about 14,000 events each). A copy in which a set
+  wins over the same cycle's take read 24 of 48 counters wrong, by up to 12.
 * The egress figure above is counted from the case's log and is not the
   bench's own figure.
