@@ -85,9 +85,7 @@ Check                                                      Result
 =========================================================  ==========================
 Lint of the top, default warnings                          clean
 Lint of the top, all warnings                              24, as before the change
-head_reuse, held_last_word, sweep_write_buffer,            pass, before and after
-sweep_race_trim, stale_map, trim_burst, idle_timeout,
-slice_phase
+The eight other directed cases (listed below)              pass, before and after
 block_reset                                                fail at cycle 1598, listed
 Sign-off lock, design and bench of the block               pass (13 of 13 bench items)
 Sign-off mutants of the block                              pass: 86.7% of all, 70.0% in
@@ -113,6 +111,10 @@ pending, and the counter reads of the bench do not see a pending bit that is
 never taken or taken twice. These need better tests, not a change of the
 design. The other three survivors (a clock inverted at a queue register
 file and two in the slice's walk) were not looked at here.
+
+The eight other directed cases are head_reuse, held_last_word,
+sweep_write_buffer, sweep_race_trim, stale_map, trim_burst, idle_timeout and
+slice_phase.
 
 Not run or not covered
 ----------------------
