@@ -97,8 +97,8 @@ block's registers see the same clock edge.
      - func outside (ps)
      - shift outside (ps)
      - Minimum outside (ps)
-   * - ``laneN_valid``, ``laneN_first``, ``laneN_data`` (in), ``laneN_credit``
-       (out)
+   * - ``laneN_valid``, ``laneN_first``, ``laneN_data`` (in), ``laneN_credit``,
+       ``laneN_reset`` (out)
      - south
      - 380
      - 3,000
@@ -167,19 +167,26 @@ registers against the mean arrival at the top's registers.
 Reset
 =====
 
-``rst_n`` is active low and may be asserted and released asynchronously. It
-passes a two-stage synchronizer and a reset pipeline of equal depth to every
-slice and to the top logic, so the whole block enters and leaves reset in the
-same cycle. Hold it low for at least four cycles of ``clk``. A reset of the
-block alone loses every packet inside it.
+``rst_n`` is active low and may be asserted and released asynchronously. It is
+synchronized inside the block and reaches all parts in the same cycle. Hold it
+low for at least four cycles of ``clk``.
 
-The link layers cannot see the block's reset at the lane ports. The block
-tells each of them through ``laneN_reset``, which is high at least in every
-cycle in which lane N's words are ignored and goes low in the first cycle in
-which ``laneN_credit`` can be high. While ``laneN_reset`` is high, the link layer
-must drop all its credits and any partly sent cell, and send nothing until it
-is given a new credit. The cycles are given in *Chamomile-ERA interface*,
-section "Reset of the block".
+The link layers need not be reset with the block, because each lane carries
+its own reset indication, ``laneN_reset``. A link layer must handle it as
+follows on a reset of the block alone:
+
+* In every cycle with ``laneN_reset`` high, drop every credit held, including
+  one given in that cycle, and drop the rest of any cell that was being sent.
+* Send nothing more until ``laneN_reset`` is low and a new credit has come on
+  ``laneN_credit``.
+* Start again with word 0 of the first cell of a packet. A packet that was
+  partly sent when the reset came is lost inside the block. Resend it from
+  its first cell or drop it, because its later cells would be dropped as
+  orphans and counted.
+
+Packets that the block had accepted but not yet sent on egress are lost as
+well, so the link layer's credit loop and any retransmission above it must
+allow for a reset of the block alone.
 
 The traffic manager must drop a packet whose ``egress_last`` it has not seen
 when the block enters reset. The first word after reset has ``egress_first``
