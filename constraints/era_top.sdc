@@ -58,7 +58,7 @@ if {$mode eq "shift"} {
 
 # Constrain the lane interface
 set lane_inputs [get_ports {lane*_valid lane*_first lane*_data[*]}]
-set lane_outputs [get_ports lane*_credit]
+set lane_outputs [get_ports {lane*_credit lane*_reset}]
 set_input_delay {*}$outside -max $lane_delay $lane_inputs
 set_input_delay {*}$outside -min 0 $lane_inputs
 set_output_delay {*}$outside -max $lane_delay $lane_outputs

@@ -142,6 +142,13 @@ foreach bterm [$block getBTerms] {
       continue
     }
     set slice [$block findInst u_slice$lane]
+    if {$suffix eq "reset"} {
+      set slice_box [$slice getBBox]
+      if {$x < [$slice_box xMin] || $x > [$slice_box xMax]} {
+        lappend misplaced "$name (not below its slice)"
+      }
+      continue
+    }
     set mterm [[$slice getMaster] findMTerm lane_$suffix]
     set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
     set slice_x [expr {[lindex [$slice getLocation] 0] + ([$shape xMin] + [$shape xMax]) / 2}]

@@ -156,6 +156,18 @@ foreach inst $slices {
   }
 }
 
+# Put each lane's reset indication just east of its lane pins
+# It comes from a register of the top, not from the slice, and goes to the
+# same link layer as the lane's credit.
+set credit_box [lindex [[lindex [[$slice_master findMTerm lane_credit] getMPins] 0] getGeometry] 0]
+set credit_layer [[$credit_box getTechLayer] getName]
+foreach inst $slices {
+  set lane [string range [$inst getName] end end]
+  set x [expr {([lindex [$inst getLocation] 0] + $lane_x1 - [um 2.7]) / double($dbu)}]
+  place_pin -pin_name lane${lane}_reset -layer $credit_layer -location [list $x 0.2] \
+    -pin_size [list [expr {([$credit_box xMax] - [$credit_box xMin]) / double($dbu)}] 0.4] -force_to_die_boundary
+}
+
 # Put egress, clock, reset and scan pins mid-strip on the north edge
 # Each slice's scan pins go to the end of the row nearest that slice, and
 # the top's own scan pins lie beside the egress pins.
