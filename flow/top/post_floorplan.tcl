@@ -83,5 +83,43 @@ foreach {slice merge} {u_slice0 {} u_slice1 u_merge_west u_slice2 u_merge_east u
       error "post_floorplan.tcl: no cell of $merge found"
     }
   }
-  puts "post_floorplan.tcl: $ports port registers and $merges merge cells above $slice"
+
+  # Add the clock gates that the descriptor valid and priority pins enable
+  # Each descriptor entry of the top has its own clock gate, with 78 ps of
+  # setup at SS. Placed beside the middle, the gates and their enable logic
+  # drew the outer slices' desc_valid 300 um along the channel through a
+  # chain of small gates. The gates, the logic between them and the two
+  # pins, and the registers that the pins reach through that logic go above
+  # the slice.
+  set cone {}
+  foreach name {desc_valid desc_high} {
+    set net [[$slice_inst findITerm $name] getNet]
+    if {$net ne "NULL"} {
+      lappend cone $net
+    }
+  }
+  set gates 0
+  for {set depth 0} {$depth < 4 && [llength $cone] > 0} {incr depth} {
+    set next {}
+    foreach net $cone {
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential] || [string match ICG* [$master getName]]} {
+          incr gates [add_member $group $inst]
+          continue
+        }
+        incr gates [add_member $group $inst]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set cone $next
+  }
+  puts "post_floorplan.tcl: $ports port registers, $merges merge cells and $gates descriptor gate cells above $slice"
 }
