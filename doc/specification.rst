@@ -361,6 +361,30 @@ packet starts there and never reads the head's link entry. This matters
 because the top can read the head cell, free it and see its address reused
 before the walk has run, and the walk would then follow the new cell's link.
 
+While ``egress_ready`` is low, egress takes nothing and the block fills from
+its output back to the lanes. The egress buffer, the skid register and the
+output register fill with ten cells, the scheduler holds its active and
+waiting packets, and the top's queue of each priority fills to its 64 entries
+and stops taking descriptors. The slices' queues then fill, and each slice
+trims by the rule above. A packet of two cells or more that is decided while
+its queue has fewer than ``TRIM_LEVEL`` free entries beyond R leaves as its
+header cell, and a one-cell packet is never trimmed. Once the queue has fewer
+than two free entries beyond R, the credit rule stops the lane. No packet is
+lost, and every packet keeps its place in its queue.
+
+Two bounds follow from this. Because R is at most ``CREDIT_MAX``, a packet
+decided while its queue holds at most ``DESC_DEPTH`` - ``TRIM_LEVEL`` -
+``CREDIT_MAX`` = 12 descriptors is never trimmed at the descriptor level. A
+packet that is not trimmed saw at most ``DESC_DEPTH`` - ``TRIM_LEVEL`` = 20
+entries ahead of it at its compare, and one more can be pushed by the cell
+before it, so a slice holds at most 23 such packets of one priority, counting
+its staging register. The top holds at most 64 + 4 x 2 + 2 + 10 = 84
+descriptors of one priority: its queue, the staging of each slice, the active
+and waiting packets, and one for each cell of the egress buffer and its two
+output registers. While egress takes nothing, therefore, at most 4 x 23 + 84
+= 176 packets of one priority with two cells or more can be decided and leave
+whole, and the others leave trimmed.
+
 Walk
 ----
 
