@@ -13,6 +13,7 @@ module era_cases_tb;
   localparam logic [31:0] IDLE_LEVELS = 32'h00FF_0100;
   localparam int CONFIG_CLASS = 4;
   localparam int BLOCK_RESET_LATENCY = 4;
+  localparam int BLOCK_FIRST_CREDIT = 5;
   localparam int WALK_DEPTH = CREDIT_MAX + 2;
 
   // One sweep pass visits all 255 contexts, one per strobe
@@ -37,6 +38,7 @@ module era_cases_tb;
   logic lane_first [LANES];
   logic [127:0] lane_data [LANES];
   logic lane_credit [LANES];
+  logic lane_reset [LANES];
   logic egress_valid;
   logic egress_first;
   logic egress_last;
@@ -54,18 +56,22 @@ module era_cases_tb;
     .lane0_first  (lane_first[0]),
     .lane0_data   (lane_data[0]),
     .lane0_credit (lane_credit[0]),
+    .lane0_reset  (lane_reset[0]),
     .lane1_valid  (lane_valid[1]),
     .lane1_first  (lane_first[1]),
     .lane1_data   (lane_data[1]),
     .lane1_credit (lane_credit[1]),
+    .lane1_reset  (lane_reset[1]),
     .lane2_valid  (lane_valid[2]),
     .lane2_first  (lane_first[2]),
     .lane2_data   (lane_data[2]),
     .lane2_credit (lane_credit[2]),
+    .lane2_reset  (lane_reset[2]),
     .lane3_valid  (lane_valid[3]),
     .lane3_first  (lane_first[3]),
     .lane3_data   (lane_data[3]),
     .lane3_credit (lane_credit[3]),
+    .lane3_reset  (lane_reset[3]),
     .egress_valid (egress_valid),
     .egress_first (egress_first),
     .egress_last  (egress_last),
@@ -99,6 +105,7 @@ module era_cases_tb;
   int leaving_word;
   logic [519:0] held_word;
   bit held;
+  longint egress_words = 0;
 
   bit config_pending;
   bit config_answered;
@@ -120,7 +127,16 @@ module era_cases_tb;
   longint words_sent [LANES];
   longint reset_low = -1;
   longint reset_high = -1;
-  bit keep_credits = 0;
+
+  // The link layer's view of laneN_reset
+  bit watch_lane_reset = 0;
+  longint reset_rise [LANES];
+  longint reset_fall [LANES];
+  longint first_credit [LANES];
+  longint first_header [LANES];
+  bit missed_high [LANES];
+  bit missed_low [LANES];
+  bit missed_credit [LANES];
 
   localparam int LANE_IDLE = 0;
   localparam int LANE_GOOD = 1;
@@ -141,6 +157,11 @@ module era_cases_tb;
     cycle++;
     if (rst_n === 1'b1 && rst_next === 1'b0) begin
       reset_low = cycle;
+      for (int lane = 0; lane < LANES; lane++) begin
+        missed_high[lane] = 0;
+        missed_low[lane] = 0;
+        missed_credit[lane] = 0;
+      end
     end else if (rst_n === 1'b0 && rst_next === 1'b1) begin
       reset_high = cycle;
     end
@@ -158,12 +179,25 @@ module era_cases_tb;
       observe_egress();
     end
     for (int lane = 0; lane < LANES; lane++) begin
+      if (watch_lane_reset) begin
+        check_lane_reset(lane);
+      end
+      follow_lane_reset(lane);
       drive_lane(lane);
       predict_lane(lane);
       words_sent[lane] += (lane_valid[lane] === 1'b1);
-      if (!frozen && lane_credit[lane] === 1'b1) begin
+      if (watch_lane_reset && reset_low >= 0 && reset_high > reset_low) begin
+        if (lane_valid[lane] === 1'b1 && lane_first[lane] === 1'b1 && first_header[lane] <= reset_high) begin
+          first_header[lane] = cycle;
+        end
+        if (lane_credit[lane] === 1'b1 && cycle >= reset_high + BLOCK_RESET_LATENCY
+            && first_credit[lane] <= reset_high) begin
+          first_credit[lane] = cycle;
+        end
+      end
+      if (!frozen && lane_credit[lane] === 1'b1 && lane_reset[lane] !== 1'b1) begin
         credits[lane]++;
-        if (!keep_credits && credits[lane] > CREDIT_MAX) begin
+        if (credits[lane] > CREDIT_MAX) begin
           fail($sformatf("lane %0d holds %0d credits", lane, credits[lane]));
         end
         if (slice_running()) begin
@@ -175,6 +209,65 @@ module era_cases_tb;
       end
     end
   end
+
+  // Drop every credit and the partial cell while laneN_reset is high
+  function automatic void follow_lane_reset(int lane);
+    if (lane_reset[lane] !== 1'b1) begin
+      return;
+    end
+    credits[lane] = 0;
+    if (current[lane] != null) begin
+      $display("[%0d] lane %0d: laneN_reset drops cell %0d of packet %0d after %0d words", cycle, lane,
+               current[lane].index, current[lane].packet_id, word_index[lane]);
+      current[lane] = null;
+      word_index[lane] = 0;
+      idle_left[lane] = 0;
+    end
+  endfunction
+
+  // Hold laneN_reset to its cycles around the last reset: high from e + 3 to
+  // f + 4 and low from f + 5 on. It may rise from e on. laneN_credit must be
+  // low from e + 5 to f + 4.
+  function automatic void check_lane_reset(int lane);
+    longint e = reset_low;
+    longint f = reset_high;
+    bit must_high;
+    bit must_low;
+    if (f < 0) begin
+      return;
+    end
+    if (e > f) begin
+      must_high = (cycle >= e + BLOCK_RESET_LATENCY - 1);
+      must_low = 0;
+    end else begin
+      must_high = (cycle < f + BLOCK_FIRST_CREDIT) && (e < 0 || cycle >= e + BLOCK_RESET_LATENCY - 1);
+      must_low = (cycle >= f + BLOCK_FIRST_CREDIT);
+    end
+    if (e >= 0 && lane_reset[lane] === 1'b1 && reset_rise[lane] < e) begin
+      reset_rise[lane] = cycle;
+    end
+    if (e >= 0 && f > e && lane_reset[lane] === 1'b0 && reset_rise[lane] >= e && reset_fall[lane] <= f) begin
+      reset_fall[lane] = cycle;
+    end
+    if (e >= 0 && cycle > e + BLOCK_RESET_LATENCY && (e > f || cycle < f + BLOCK_FIRST_CREDIT)
+        && lane_credit[lane] !== 1'b0 && !missed_credit[lane]) begin
+      missed_credit[lane] = 1;
+      fail($sformatf("lane %0d: lane%0d_credit is %b in cycle %0d, must be low from e + %0d (cycle %0d) to f + %0d", lane,
+                     lane, lane_credit[lane], cycle, BLOCK_RESET_LATENCY + 1, e + BLOCK_RESET_LATENCY + 1,
+                     BLOCK_FIRST_CREDIT - 1));
+    end
+    if (must_high && lane_reset[lane] !== 1'b1 && !missed_high[lane]) begin
+      missed_high[lane] = 1;
+      fail($sformatf("lane %0d: lane%0d_reset is %b in cycle %0d, must be high from e + %0d (cycle %0d) to f + %0d",
+                     lane, lane, lane_reset[lane], cycle, BLOCK_RESET_LATENCY - 1, e + BLOCK_RESET_LATENCY - 1,
+                     BLOCK_FIRST_CREDIT - 1));
+    end
+    if (must_low && lane_reset[lane] !== 1'b0 && !missed_low[lane]) begin
+      missed_low[lane] = 1;
+      fail($sformatf("lane %0d: lane%0d_reset is %b in cycle %0d, must be low from f + %0d (cycle %0d) until the next reset",
+                     lane, lane, lane_reset[lane], cycle, BLOCK_FIRST_CREDIT, f + BLOCK_FIRST_CREDIT));
+    end
+  endfunction
 
   // The slices ignore lane words from e + 3 to f + 3 of a block reset
   function automatic bit slice_running();
@@ -301,6 +394,7 @@ module era_cases_tb;
     held = (egress_valid === 1'b1 && egress_ready !== 1'b1);
     held_word = word;
     if (egress_valid === 1'b1 && egress_ready === 1'b1) begin
+      egress_words++;
       take_word(word);
     end
   endfunction
@@ -461,7 +555,7 @@ module era_cases_tb;
       if (slice_credits[lane] != CREDIT_MAX) begin
         fail($sformatf("slice %0d has %0d credits outstanding when idle", lane, slice_credits[lane]));
       end
-      if (!keep_credits && credits[lane] != CREDIT_MAX) begin
+      if (credits[lane] != CREDIT_MAX) begin
         fail($sformatf("lane %0d holds %0d credits when idle", lane, credits[lane]));
       end
     end
@@ -537,6 +631,15 @@ module era_cases_tb;
       fail($sformatf("slice %0d %s is %h, expected %h", slice, what, result, value));
     end else begin
       $display("[%0d] slice %0d %s %h", cycle, slice, what, result);
+    end
+  endtask
+
+  task automatic expect_orphans(int slice, int least, int most);
+    logic [31:0] result;
+    config_access(config_lane(slice), CFG_OP_READ, 4'(1 + slice), REG_ORPHAN_CELLS, 0, 0, result);
+    $display("[%0d] slice %0d orphan_cells %0d, expected %0d to %0d", cycle, slice, result, least, most);
+    if (result < least || result > most) begin
+      fail($sformatf("slice %0d orphan_cells is %0d, expected %0d to %0d", slice, result, least, most));
     end
   endtask
 
@@ -1139,29 +1242,233 @@ module era_cases_tb;
     end
   endfunction
 
+  // Trim levels of a slice at its reset values
+  localparam int BUFFER_CELLS = 256;
+  localparam int CONTEXTS = 255;
+  localparam int CELL_WATERMARK = 16;
+  localparam int CONTEXT_WATERMARK = 8;
+  localparam int DESC_DEPTH = 32;
+  localparam int TRIM_LEVEL = (DESC_DEPTH - CREDIT_MAX) / 2;
+
+  // A slice queue that holds at most this many descriptors has TRIM_LEVEL
+  // free entries beyond any R, so no packet decided then is trimmed there
+  localparam int UNTRIMMED_QUEUE = DESC_DEPTH - TRIM_LEVEL - CREDIT_MAX;
+
+  // Descriptors of one priority that the top holds at most: its queue, the
+  // staging of each slice, the active and waiting packets, and one per cell
+  // of the egress buffer, skid and output registers
+  localparam int TOP_HELD = 64 + LANES * 2 + 2 + 10;
+
+  // Whole packets of one priority that may be decided while egress takes
+  // nothing. Each whole packet saw at most DESC_DEPTH - TRIM_LEVEL entries
+  // ahead in its slice queue, one more may be pushed by the cell before, and
+  // one more may wait in the slice's staging register.
+  localparam int STALL_WHOLE = LANES * (DESC_DEPTH - TRIM_LEVEL + 3) + TOP_HELD;
+
+  case_packet lane_packets [LANES][$];
+  longint lost_at [int];
+
+  // Orphans that the trims leave, between the last and the first cell that
+  // can have been decided below a trim level
+  int trim_orphans_least [LANES];
+  int trim_orphans_most [LANES];
+
+  // Keep a lane's queue filled. A packet of two cells or more may leave
+  // trimmed, and trim_rule judges each one that does. The sizes are offset by
+  // lane, so that a reset finds the lanes in different cells.
+  function automatic void feed(int lane, int cells_min, int cells_max, bit mixed);
+    case_packet p;
+    while (lane_queue[lane].size() < 6) begin
+      int serial = lane_serial[lane];
+      int count = cells_min + (serial + lane) % (cells_max - cells_min + 1);
+      int class_id = (mixed && serial % 3 == 0) ? 4 : 0;
+      p = new_packet(60 * lane + serial % 40, class_id, count, 1 + (serial * 7) % 63, -1,
+                     (count > 1) ? (OUT_COMPLETE | OUT_TRIMMED) : OUT_COMPLETE);
+      send_packet(lane, p);
+      lane_packets[lane].push_back(p);
+      lane_serial[lane]++;
+    end
+  endfunction
+
+  function automatic bit is_high(case_packet p);
+    return p.class_id >= 4;
+  endfunction
+
+  // Cycle from which a packet is surely out of its slice queue
+  function automatic longint gone(case_packet p);
+    if (lost_at.exists(p.id)) begin
+      return lost_at[p.id];
+    end
+    return (p.finished_at >= 0) ? p.finished_at : 64'h7FFF_FFFF_FFFF;
+  endfunction
+
+  // Descriptors that may be in a slice queue in cycle t: the packets of the
+  // lane and priority that can have closed by t and had not left by then
+  function automatic int queued_bound(int lane, bit high, longint t, case_packet self);
+    int count = 0;
+    foreach (lane_packets[lane][k]) begin
+      case_packet p = lane_packets[lane][k];
+      longint decided = p.cells[0].sent[3] + 4;
+      if (p != self && is_high(p) == high && p.cells[0].sent[3] >= 0 && decided <= t && gone(p) >= t) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Cells that may be stored in a slice in cycle t, with two more for an
+  // orphan and the write buffer
+  function automatic int stored_bound(int lane, longint t);
+    int count = 2;
+    foreach (lane_packets[lane][k]) begin
+      case_packet p = lane_packets[lane][k];
+      if (gone(p) >= t) begin
+        foreach (p.cells[n]) begin
+          count += (p.cells[n].sent[0] >= 0 && p.cells[n].sent[0] <= t);
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // Contexts that may be taken in cycle t: packets begun and not yet closed
+  function automatic int open_bound(int lane, longint t);
+    int count = 0;
+    foreach (lane_packets[lane][k]) begin
+      case_packet p = lane_packets[lane][k];
+      longint closed = p.cells[p.count - 1].sent[3] + 4;
+      if (p.count > 1 && p.cells[0].sent[0] >= 0 && p.cells[0].sent[0] <= t
+          && (p.cells[p.count - 1].sent[3] < 0 || closed >= t) && gone(p) >= t) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Every trimmed packet must have had a cell decided below a trim level. The
+  // levels are compared in cycle h + 2, three cycles after word 3 at the port.
+  function automatic void trim_rule(output int trims, output int least_queued);
+    trims = 0;
+    least_queued = DESC_DEPTH;
+    for (int lane = 0; lane < LANES; lane++) begin
+      trim_orphans_least[lane] = 0;
+      trim_orphans_most[lane] = 0;
+      foreach (lane_packets[lane][k]) begin
+        case_packet p = lane_packets[lane][k];
+        bit possible = 0;
+        int first_possible = -1;
+        int last_possible = -1;
+        int most_queued = 0;
+        if (p.outcome != OUT_TRIMMED) begin
+          continue;
+        end
+        trims++;
+        foreach (p.cells[n]) begin
+          longint t = p.cells[n].sent[3] + 3;
+          int queued;
+          if (p.cells[n].sent[3] < 0) begin
+            continue;
+          end
+          queued = queued_bound(lane, is_high(p), t, p);
+          most_queued = (queued > most_queued) ? queued : most_queued;
+          if (queued > UNTRIMMED_QUEUE || BUFFER_CELLS - stored_bound(lane, t) < CELL_WATERMARK
+              || CONTEXTS - open_bound(lane, t) < CONTEXT_WATERMARK) begin
+            possible = 1;
+            first_possible = (first_possible < 0) ? n : first_possible;
+            last_possible = n;
+          end
+        end
+        least_queued = (most_queued < least_queued) ? most_queued : least_queued;
+        if (possible) begin
+          trim_orphans_least[lane] += p.count - 1 - last_possible;
+          trim_orphans_most[lane] += p.count - 1 - first_possible;
+        end else begin
+          fail($sformatf("%s left trimmed, but at most %0d descriptors were queued ahead of any of its cells",
+                         p.name(), most_queued));
+        end
+      end
+    end
+  endfunction
+
+  // Whole packets decided while egress took nothing, against STALL_WHOLE
+  function automatic void stall_rule(longint stall_from, longint stall_end);
+    int decided [2];
+    int whole [2];
+    int trimmed [2];
+    for (int high = 0; high < 2; high++) begin
+      decided[high] = 0;
+      whole[high] = 0;
+      trimmed[high] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (lane_packets[lane][k]) begin
+        case_packet p = lane_packets[lane][k];
+        int high = is_high(p);
+        if (p.count < 2 || p.cells[0].sent[0] < stall_from || p.cells[p.count - 1].sent[3] < 0
+            || p.cells[p.count - 1].sent[3] + 8 >= stall_end) begin
+          continue;
+        end
+        decided[high]++;
+        whole[high] += (p.outcome == OUT_COMPLETE);
+        trimmed[high] += (p.outcome == OUT_TRIMMED);
+      end
+    end
+    for (int high = 0; high < 2; high++) begin
+      $display("[%0d] block_reset: %s priority, %0d packets of two cells or more decided while egress_ready was low, %0d whole, %0d trimmed, bound on whole %0d",
+               cycle, high ? "high" : "low", decided[high], whole[high], trimmed[high], STALL_WHOLE);
+      if (whole[high] > STALL_WHOLE) begin
+        fail($sformatf("%0d %s packets left whole from the stall, more than the queues hold below the trim level (%0d)",
+                       whole[high], high ? "high" : "low", STALL_WHOLE));
+      end
+    end
+    if (decided[0] <= STALL_WHOLE) begin
+      fail($sformatf("only %0d low packets were decided while egress_ready was low, so the stall never reached the trim level",
+                     decided[0]));
+    end
+  endfunction
+
   // short_packets: two-cell packets of one priority on every lane at full
   // rate with egress_ready high. Ingress must hold one word per cycle on the
   // lowest lane once the queues have filled. Egress cannot carry every packet
-  // whole, so a packet may leave trimmed.
+  // whole, so packets leave trimmed, but no more than egress needs. At e cells
+  // per cycle of egress a share of 2 (1 - e) must be trimmed, and the case
+  // allows 0.10 above that on every lane and over all lanes. Egress must
+  // reach 0.75 cells per cycle meanwhile.
   task automatic case_short_packets();
     localparam longint WARM_UP = 4000;
     localparam longint WINDOW = 6000;
+    localparam int QUEUED_DELAY = 24;
+    localparam real TRIM_MARGIN = 0.10;
     longint start = cycle;
     longint words_at [LANES];
+    longint taken_before;
+    longint measured = 0;
+    longint measured_words = 0;
+    int oldest [LANES];
+    int total [LANES + 1];
+    int trimmed [LANES + 1];
     real rate;
     real lowest = 2.0;
+    real egress_rate;
+    real bound;
+    real share;
     int serial [LANES];
+    int trims;
+    int least_queued;
+    int expected_trims [int];
     case_packet p;
 
     $display("[%0d] short_packets: four lanes of two-cell packets, class 0", cycle);
     for (int lane = 0; lane < LANES; lane++) begin
       serial[lane] = 0;
+      oldest[lane] = 0;
     end
     while (cycle < start + WARM_UP + WINDOW) begin
       for (int lane = 0; lane < LANES; lane++) begin
         while (lane_queue[lane].size() < 8) begin
           p = new_packet(60 * lane + serial[lane] % 50, 0, 2, 1 + (serial[lane] * 5) % 63, -1, OUT_COMPLETE | OUT_TRIMMED);
           send_packet(lane, p);
+          lane_packets[lane].push_back(p);
           serial[lane]++;
         end
       end
@@ -1172,7 +1479,14 @@ module era_cases_tb;
                    real'(words_sent[lane]) / real'(WARM_UP));
         end
       end
+      taken_before = egress_words;
       @(posedge clk);
+
+      // Count egress words in cycles with egress_ready high and a packet queued
+      if (cycle >= start + WARM_UP && egress_ready === 1'b1 && packet_queued(oldest, QUEUED_DELAY)) begin
+        measured++;
+        measured_words += egress_words - taken_before;
+      end
     end
     for (int lane = 0; lane < LANES; lane++) begin
       rate = real'(words_sent[lane] - words_at[lane]) / real'(WINDOW);
@@ -1184,8 +1498,90 @@ module era_cases_tb;
     if (lowest < 1.0) begin
       fail($sformatf("ingress %0.4f words per cycle on the lowest lane, below 1.0", lowest));
     end
+    egress_rate = (measured > 0) ? real'(measured_words) / real'(measured) : 0.0;
+    $display("[%0d] short_packets: egress took %0d words in %0d cycles with a packet queued, %0.4f cells per cycle",
+             cycle, measured_words, measured, egress_rate);
+    if (measured == 0) begin
+      fail("no cycle with a packet queued in the window");
+    end
+
+    // Egress must sustain three cells every four cycles while packets are
+    // queued. Without it the trim bound below would follow a starved egress.
+    if (egress_rate < 0.75) begin
+      fail($sformatf("egress %0.4f cells per cycle with packets queued, below 0.75", egress_rate));
+    end
     wait_quiet(20000);
+
+    // Trimmed share of the packets begun in the window
+    for (int lane = 0; lane <= LANES; lane++) begin
+      total[lane] = 0;
+      trimmed[lane] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (lane_packets[lane][k]) begin
+        longint sent = lane_packets[lane][k].cells[0].sent[0];
+        if (sent >= start + WARM_UP && sent < start + WARM_UP + WINDOW) begin
+          total[lane]++;
+          trimmed[lane] += (lane_packets[lane][k].outcome == OUT_TRIMMED);
+        end
+      end
+      total[LANES] += total[lane];
+      trimmed[LANES] += trimmed[lane];
+    end
+    bound = 2.0 * (1.0 - egress_rate) + TRIM_MARGIN;
+    for (int lane = 0; lane <= LANES; lane++) begin
+      share = (total[lane] > 0) ? real'(trimmed[lane]) / real'(total[lane]) : 1.0;
+      $display("[%0d] short_packets: %s: %0d of %0d packets trimmed, share %0.4f, bound %0.4f", cycle,
+               (lane < LANES) ? $sformatf("slice %0d", lane) : "all slices", trimmed[lane], total[lane], share, bound);
+      if (total[lane] == 0 || share > bound) begin
+        fail($sformatf("%s trimmed a share of %0.4f of its packets, above 2 (1 - %0.4f) + %0.2f = %0.4f",
+                       (lane < LANES) ? $sformatf("slice %0d", lane) : "the block", share, egress_rate, TRIM_MARGIN,
+                       bound));
+      end
+    end
+
+    // Each trim against the trim levels, and the counts of every slice
+    trim_rule(trims, least_queued);
+    $display("[%0d] short_packets: %0d packets trimmed in the run, each with at least %0d descriptors possibly queued ahead",
+             cycle, trims, least_queued);
+    for (int slice = 0; slice < LANES; slice++) begin
+      expect_slice(slice, REG_MALFORMED_CELLS, 0, "malformed_cells");
+      expect_orphans(slice, trim_orphans_least[slice], trim_orphans_most[slice]);
+      expect_slice(slice, REG_DISCARDED_PACKETS, 0, "discarded_packets");
+      expect_slice(slice, REG_LEVELS, IDLE_LEVELS, "levels");
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (lane_packets[lane][k]) begin
+        int key = 4 * lane_packets[lane][k].source + lane;
+        if (!expected_trims.exists(key)) begin
+          expected_trims[key] = 0;
+        end
+        expected_trims[key] += (lane_packets[lane][k].outcome == OUT_TRIMMED);
+      end
+    end
+    $display("[%0d] short_packets: read the trim counters of %0d sources and lanes", cycle, expected_trims.size());
+    foreach (expected_trims[key]) begin
+      expect_counter(key / 4, key % 4, 0, expected_trims[key]);
+    end
   endtask
+
+  // A packet is queued once its last cell has been in the block long enough
+  // to close. Each lane's packets leave in the order they were sent.
+  function automatic bit packet_queued(ref int oldest [LANES], input int delay);
+    bit queued = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      case_packet p;
+      while (oldest[lane] < lane_packets[lane].size() && lane_packets[lane][oldest[lane]].finished_at >= 0) begin
+        oldest[lane]++;
+      end
+      if (oldest[lane] == lane_packets[lane].size()) begin
+        continue;
+      end
+      p = lane_packets[lane][oldest[lane]];
+      queued |= (p.cells[p.count - 1].sent[3] >= 0 && p.cells[p.count - 1].sent[3] + delay <= cycle);
+    end
+    return queued;
+  endfunction
 
   // slice_phase: every slice streams packets of up to six cells back to back
   // while its lane writes. A slice whose write slot were out of phase with the
@@ -1220,86 +1616,143 @@ module era_cases_tb;
     expect_idle();
   endtask
 
-  // block_reset: the block alone is reset in mid-traffic, and the link layers
-  // keep the credits they held and go on sending. Lanes 0 and 1 pause over
-  // the reset, so that they keep the most, and lane 0 sends a header in the
-  // first cycle out of reset.
+  // block_reset: the block alone is reset in mid-traffic. The link layers
+  // keep their queues, drop their credits and partial cells on laneN_reset,
+  // and send their first header in the cycle after the first new credit.
+  // egress_ready stays low from the reset until the queues have filled.
   task automatic case_block_reset();
-    longint release_at;
-    int lost [$];
-    case_packet p;
-    keep_credits = 1;
+    localparam longint STALL_CYCLES = 1500;
+    longint f;
+    longint restart;
+    longint stall_from;
+    longint stall_end;
+    int lost = 0;
+    int lost_ids [$];
+    int trims;
+    int least_queued;
+    int expected_trims [int];
+    watch_lane_reset = 1;
 
     $display("[%0d] block_reset: traffic on every lane", cycle);
     repeat (400) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        top_up(lane, 1, 4, 6);
+        feed(lane, 1, 4, 1);
       end
       @(posedge clk);
     end
 
-    // Reset with lanes 0 and 1 paused
-    for (int lane = 0; lane < 2; lane++) begin
-      lane_queue[lane][0].not_before = cycle + 100000;
-    end
+    // Reset with the link layers sending, then hold egress from inside the reset
     rst_next = 1'b0;
     cycles(8);
+    $display("[%0d] block_reset: rst_n low from cycle %0d", cycle, reset_low);
     leaving = null;
     held = 0;
+    ready_next = 1'b0;
     cycles(RESET_CYCLES - 8);
     @(posedge clk);
-    release_at = cycle + 1 + BLOCK_RESET_LATENCY;
-    lane_queue[0][0].not_before = release_at;
-    lane_queue[1][0].not_before = release_at + 2;
     rst_next = 1'b1;
-    $display("[%0d] block_reset: rst_n high from cycle %0d, lanes hold %0d %0d %0d %0d credits", cycle, cycle + 1,
-             credits[0], credits[1], credits[2], credits[3]);
-    wait_until(release_at + 1);
+    f = cycle + 1;
+    restart = f + BLOCK_RESET_LATENCY;
+    stall_from = f;
+    wait_until(restart);
 
-    // Packets begun before the slices left reset are lost
-    foreach (packets[id]) begin
-      if (packets[id].outcome == 0 && packets[id].cells[0].sent[0] >= 0
-          && packets[id].cells[0].sent[0] < release_at) begin
-        lost.push_back(id);
+    // Packets begun before the slices left reset and not delivered whole are lost
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (lane_packets[lane][k]) begin
+        case_packet p = lane_packets[lane][k];
+        if (p.finished_at < 0 && p.cells[0].sent[0] >= 0 && p.cells[0].sent[0] < restart) begin
+          lost_at[p.id] = reset_low + BLOCK_RESET_LATENCY;
+          lost_ids.push_back(p.id);
+        end
       end
     end
-    foreach (lost[k]) begin
-      packets.delete(lost[k]);
+    foreach (lost_ids[k]) begin
+      packets.delete(lost_ids[k]);
     end
-    $display("[%0d] block_reset: %0d packets lost in the reset", cycle, lost.size());
+    lost = lost_ids.size();
+    $display("[%0d] block_reset: rst_n high from cycle %0d, %0d packets lost in the reset", cycle, f, lost);
 
-    // Go on, then hold egress so that the slices stop their credits
-    repeat (600) begin
+    // Feed two- and three-cell packets of class 0 while egress_ready is low
+    while (cycle < f + STALL_CYCLES) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        top_up(lane, 1, 4, 6);
-      end
-      @(posedge clk);
-    end
-    $display("[%0d] block_reset: egress_ready low", cycle);
-    ready_next = 1'b0;
-    repeat (1200) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        top_up(lane, 1, 4, 6);
+        feed(lane, 2, 3, 0);
       end
       @(posedge clk);
     end
     ready_next = 1'b1;
-    $display("[%0d] block_reset: egress_ready high", cycle);
-    repeat (600) begin
+    stall_end = cycle + 1;
+    $display("[%0d] block_reset: egress_ready high from cycle %0d", cycle, stall_end);
+
+    // laneN_reset, the first credit and the first header of each lane
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("[%0d] block_reset: lane %0d reset from cycle %0d (e + %0d) to %0d (f + %0d), first credit f + %0d, first header f + %0d",
+               cycle, lane, reset_rise[lane], reset_rise[lane] - reset_low, reset_fall[lane] - 1,
+               reset_fall[lane] - 1 - f, first_credit[lane] - f, first_header[lane] - f);
+      if (reset_rise[lane] < reset_low || reset_rise[lane] > reset_low + BLOCK_RESET_LATENCY - 1) begin
+        fail($sformatf("lane%0d_reset rose in cycle %0d, the first ignored cycle is %0d", lane, reset_rise[lane],
+                       reset_low + BLOCK_RESET_LATENCY - 1));
+      end
+      if (reset_fall[lane] != f + BLOCK_FIRST_CREDIT) begin
+        fail($sformatf("lane%0d_reset fell in cycle %0d, expected %0d (f + %0d)", lane, reset_fall[lane],
+                       f + BLOCK_FIRST_CREDIT, BLOCK_FIRST_CREDIT));
+      end
+      if (first_credit[lane] != f + BLOCK_FIRST_CREDIT) begin
+        fail($sformatf("lane %0d first credit in cycle %0d, expected %0d (f + %0d)", lane, first_credit[lane],
+                       f + BLOCK_FIRST_CREDIT, BLOCK_FIRST_CREDIT));
+      end
+      if (first_header[lane] != f + BLOCK_FIRST_CREDIT + 1) begin
+        fail($sformatf("lane %0d sent its first header in cycle %0d, expected %0d", lane, first_header[lane],
+                       f + BLOCK_FIRST_CREDIT + 1));
+      end
+    end
+
+    // Go on at full rate with both priorities, then drain
+    repeat (800) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        top_up(lane, 1, 4, 6);
+        feed(lane, 1, 4, 1);
       end
       @(posedge clk);
     end
-    wait_quiet(4000);
+    wait_quiet(8000);
     for (int lane = 0; lane < LANES; lane++) begin
       $display("[%0d] block_reset: lane %0d holds %0d credits, slice %0d gave %0d", cycle, lane, credits[lane], lane,
                slice_credits[lane]);
     end
+
+    // Trims against the trim levels, and the packets held through the stall
+    trim_rule(trims, least_queued);
+    $display("[%0d] block_reset: %0d packets trimmed, each with at least %0d descriptors possibly queued ahead (%0d allow a trim)",
+             cycle, trims, least_queued, UNTRIMMED_QUEUE + 1);
+    stall_rule(stall_from, stall_end);
+
+    // Counts of every slice against the prediction from the words sent. A
+    // trim leaves the later cells of its packet as orphans, and the bench
+    // knows only which cells can have caused it.
     for (int slice = 0; slice < LANES; slice++) begin
       expect_slice(slice, REG_MALFORMED_CELLS, predicted_malformed[slice], "malformed_cells");
-      expect_slice(slice, REG_ORPHAN_CELLS, predicted_orphans[slice], "orphan_cells");
+      expect_orphans(slice, predicted_orphans[slice] + trim_orphans_least[slice],
+                     predicted_orphans[slice] + trim_orphans_most[slice]);
+      expect_slice(slice, REG_DISCARDED_PACKETS, 0, "discarded_packets");
       expect_slice(slice, REG_LEVELS, IDLE_LEVELS, "levels");
+    end
+
+    // Trim counters, cleared by the reset, against the packets that left trimmed since
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (lane_packets[lane][k]) begin
+        case_packet p = lane_packets[lane][k];
+        int key = 4 * p.source + lane;
+        if (p.cells[0].sent[0] < restart) begin
+          continue;
+        end
+        if (!expected_trims.exists(key)) begin
+          expected_trims[key] = 0;
+        end
+        expected_trims[key] += (p.outcome == OUT_TRIMMED);
+      end
+    end
+    $display("[%0d] block_reset: read the trim counters of %0d sources and lanes", cycle, expected_trims.size());
+    foreach (expected_trims[key]) begin
+      expect_counter(key / 4, key % 4, 0, expected_trims[key]);
     end
   endtask
 
@@ -1318,6 +1771,13 @@ module era_cases_tb;
       predicted_orphans[lane] = 0;
       words_sent[lane] = 0;
       lane_serial[lane] = 0;
+      reset_rise[lane] = -1;
+      reset_fall[lane] = -1;
+      first_credit[lane] = -1;
+      first_header[lane] = -1;
+      missed_high[lane] = 0;
+      missed_low[lane] = 0;
+      missed_credit[lane] = 0;
     end
     for (int pair = 0; pair < 2048; pair++) begin
       pair_serial[pair] = 0;
@@ -1355,7 +1815,10 @@ module era_cases_tb;
         case_short_packets();
       end
       "slice_phase": case_slice_phase();
-      "block_reset": case_block_reset();
+      "block_reset": begin
+        max_cycles = 40000;
+        case_block_reset();
+      end
       "sweep_write_buffer": begin
         max_cycles = 40000;
         case_sweep_write_buffer();
