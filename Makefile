@@ -244,12 +244,16 @@ model:
 
 # Directed cases that fail on the design as built
 # They stay in the bench as listed misses (signoff/pending), and this rule runs
-# them on their own, outside CI. It fails while any of them fails.
-LISTED_MISSES = block_reset
+# them on their own, outside CI. It fails while any of them fails. With none
+# listed it says so and runs nothing.
+LISTED_MISSES =
 MISSES_BUILD = $(BUILD)/listed_misses
 
 .PHONY: listed-misses
 listed-misses:
+ifeq ($(strip $(LISTED_MISSES)),)
+	@echo "listed-misses: no directed case is listed as a miss, nothing to run"
+else
 	mkdir -p $(MISSES_BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module era_cases_tb --Mdir $(MISSES_BUILD)/obj -o era_cases_tb \
@@ -263,6 +267,7 @@ listed-misses:
 	  grep -q "^BENCH PASS" $(MISSES_BUILD)/$$name.log || status=1; \
 	done; \
 	exit $$status
+endif
 
 # Four-state reset check
 # No control output of the block may be unknown once the reset has acted.

@@ -165,9 +165,8 @@ name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 # Directed cases from the protocol models, run on the whole block
-# The case block_reset fails on the design as built and is listed in
-# signoff/pending; make listed-misses runs it. Every run named here must
-# pass, because the mutant check needs a clean baseline.
+# Every run named here must pass, because the mutant check needs a clean
+# baseline. The block's configuration also runs block_reset.
 [[extra_bench]]
 top = "era_cases_tb"
 files = [

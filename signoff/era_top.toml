@@ -78,10 +78,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after the first global placement"
 
-# Directed cases from the protocol models
-# The case block_reset fails on the design as built and is listed in
-# signoff/pending; make listed-misses runs it. Every run named here must
-# pass, because the mutant check needs a clean baseline.
+# Directed cases from the protocol models and the reviews
+# Every run named here must pass, because the mutant check needs a clean
+# baseline. A case that fails on the design as built is left out, listed in
+# signoff/pending and run by make listed-misses.
 [[extra_bench]]
 top = "era_cases_tb"
 files = ["tb/era_cases_pkg.sv", "tb/era_cases_tb.sv"]
@@ -95,4 +95,5 @@ plusargs = [
   "+case=idle_timeout",
   "+case=slice_phase",
   "+case=short_packets",
+  "+case=block_reset",
 ]
