@@ -128,6 +128,10 @@ module era_cases_tb;
   longint reset_low = -1;
   longint reset_high = -1;
 
+  // Packets of each lane, and those lost in a reset
+  case_packet lane_packets [LANES][$];
+  longint lost_at [int];
+
   // The link layer's view of laneN_reset
   bit watch_lane_reset = 0;
   longint reset_rise [LANES];
@@ -137,6 +141,7 @@ module era_cases_tb;
   bit missed_high [LANES];
   bit missed_low [LANES];
   bit missed_credit [LANES];
+  bit reset_seen [LANES];
 
   localparam int LANE_IDLE = 0;
   localparam int LANE_GOOD = 1;
@@ -213,8 +218,13 @@ module era_cases_tb;
   // Drop every credit and the partial cell while laneN_reset is high
   function automatic void follow_lane_reset(int lane);
     if (lane_reset[lane] !== 1'b1) begin
+      reset_seen[lane] = 0;
       return;
     end
+    if (watch_lane_reset && !reset_seen[lane]) begin
+      settle_broken_packet(lane);
+    end
+    reset_seen[lane] = 1;
     credits[lane] = 0;
     if (current[lane] != null) begin
       $display("[%0d] lane %0d: laneN_reset drops cell %0d of packet %0d after %0d words", cycle, lane,
@@ -225,9 +235,40 @@ module era_cases_tb;
     end
   endfunction
 
+  // Settle the packet that the reset cut. Lanes 0 and 2 send it again from its
+  // first cell, lane 1 drops its other cells, and lane 3 sends them, which the
+  // slice must count as orphans.
+  function automatic void settle_broken_packet(int lane);
+    int id = -1;
+    case_packet p;
+    case_packet copy;
+    if (current[lane] != null) begin
+      id = current[lane].packet_id;
+    end else if (lane_queue[lane].size() > 0 && lane_queue[lane][0].index > 0) begin
+      id = lane_queue[lane][0].packet_id;
+    end
+    if (id < 0 || !packets.exists(id) || lane == 3) begin
+      return;
+    end
+    p = packets[id];
+    while (lane_queue[lane].size() > 0 && lane_queue[lane][0].packet_id == id) begin
+      void'(lane_queue[lane].pop_front());
+    end
+    if (lane == 1) begin
+      $display("[%0d] lane %0d: the link layer drops the rest of %s", cycle, lane, p.name());
+      return;
+    end
+    copy = new_packet(p.source, p.class_id, p.count, p.last_bytes, p.length, p.allowed);
+    for (int index = copy.count - 1; index >= 0; index--) begin
+      lane_queue[lane].push_front(copy.cells[index]);
+    end
+    lane_packets[lane].push_back(copy);
+    $display("[%0d] lane %0d: the link layer sends %s again as packet %0d", cycle, lane, p.name(), copy.id);
+  endfunction
+
   // Hold laneN_reset to its cycles around the last reset: high from e + 3 to
-  // f + 4 and low from f + 5 on. It may rise from e on. laneN_credit must be
-  // low from e + 5 to f + 4.
+  // f + 4 and low in every other cycle. laneN_credit must be low from e + 5
+  // to f + 4.
   function automatic void check_lane_reset(int lane);
     longint e = reset_low;
     longint f = reset_high;
@@ -238,11 +279,10 @@ module era_cases_tb;
     end
     if (e > f) begin
       must_high = (cycle >= e + BLOCK_RESET_LATENCY - 1);
-      must_low = 0;
     end else begin
       must_high = (cycle < f + BLOCK_FIRST_CREDIT) && (e < 0 || cycle >= e + BLOCK_RESET_LATENCY - 1);
-      must_low = (cycle >= f + BLOCK_FIRST_CREDIT);
     end
+    must_low = !must_high;
     if (e >= 0 && lane_reset[lane] === 1'b1 && reset_rise[lane] < e) begin
       reset_rise[lane] = cycle;
     end
@@ -264,8 +304,8 @@ module era_cases_tb;
     end
     if (must_low && lane_reset[lane] !== 1'b0 && !missed_low[lane]) begin
       missed_low[lane] = 1;
-      fail($sformatf("lane %0d: lane%0d_reset is %b in cycle %0d, must be low from f + %0d (cycle %0d) until the next reset",
-                     lane, lane, lane_reset[lane], cycle, BLOCK_FIRST_CREDIT, f + BLOCK_FIRST_CREDIT));
+      fail($sformatf("lane %0d: lane%0d_reset is %b in cycle %0d, must be low outside e + %0d to f + %0d", lane, lane,
+                     lane_reset[lane], cycle, BLOCK_RESET_LATENCY - 1, BLOCK_FIRST_CREDIT - 1));
     end
   endfunction
 
@@ -1265,9 +1305,6 @@ module era_cases_tb;
   // one more may wait in the slice's staging register.
   localparam int STALL_WHOLE = LANES * (DESC_DEPTH - TRIM_LEVEL + 3) + TOP_HELD;
 
-  case_packet lane_packets [LANES][$];
-  longint lost_at [int];
-
   // Orphans that the trims leave, between the last and the first cell that
   // can have been decided below a trim level
   int trim_orphans_least [LANES];
@@ -1688,9 +1725,9 @@ module era_cases_tb;
       $display("[%0d] block_reset: lane %0d reset from cycle %0d (e + %0d) to %0d (f + %0d), first credit f + %0d, first header f + %0d",
                cycle, lane, reset_rise[lane], reset_rise[lane] - reset_low, reset_fall[lane] - 1,
                reset_fall[lane] - 1 - f, first_credit[lane] - f, first_header[lane] - f);
-      if (reset_rise[lane] < reset_low || reset_rise[lane] > reset_low + BLOCK_RESET_LATENCY - 1) begin
-        fail($sformatf("lane%0d_reset rose in cycle %0d, the first ignored cycle is %0d", lane, reset_rise[lane],
-                       reset_low + BLOCK_RESET_LATENCY - 1));
+      if (reset_rise[lane] != reset_low + BLOCK_RESET_LATENCY - 1) begin
+        fail($sformatf("lane%0d_reset rose in cycle %0d, expected %0d (e + %0d), the first ignored cycle", lane,
+                       reset_rise[lane], reset_low + BLOCK_RESET_LATENCY - 1, BLOCK_RESET_LATENCY - 1));
       end
       if (reset_fall[lane] != f + BLOCK_FIRST_CREDIT) begin
         fail($sformatf("lane%0d_reset fell in cycle %0d, expected %0d (f + %0d)", lane, reset_fall[lane],
@@ -1778,6 +1815,7 @@ module era_cases_tb;
       missed_high[lane] = 0;
       missed_low[lane] = 0;
       missed_credit[lane] = 0;
+      reset_seen[lane] = 0;
     end
     for (int pair = 0; pair < 2048; pair++) begin
       pair_serial[pair] = 0;
