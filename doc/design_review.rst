@@ -275,12 +275,11 @@ the block's clock period.
        descriptor trim level. Each lane now has a reset indication
        (``laneN_reset``) on which the link layer drops its credits
        (*Chamomile-ERA interface*, section "Reset of the block").
-     - block_reset, fails at cycle 1598, where lane 1 loses a middle cell of
-       a packet that the slice had accepted (cycle 1606 and the last cell
-       before the descriptor trim level). With the level, 27 packets sent
-       while ``egress_ready`` is low also leave trimmed, which the case does
-       not yet allow. Listed miss until the case's link layer drops its
-       credits on ``laneN_reset``.
+     - block_reset, pass, with the link layers dropping their credits on
+       ``laneN_reset`` and every trim judged by the trim levels (run
+       cases_reset_trim). Before ``laneN_reset`` it failed at cycle 1598,
+       where lane 1 lost a middle cell of a packet that the slice had
+       accepted.
    * - S6
      - The hardened slices take their frame phase from ``cfg_slice_id``,
        tied to N in the top. A slice with a wrong value writes in a slot in

@@ -56,7 +56,7 @@ typical-only views and is an estimate.
 ## What is closed and what is open
 
 Closed: the RTL of both levels (frozen), the testbench and its directed cases
-(nine in CI, short_packets among them), the mutant bars, line and branch
+(ten in CI, short_packets and block_reset among them), the mutant bars, line and branch
 coverage in CI, scan at both levels with every chain shifted through in
 simulation, the clock trees of both levels with the slices' trunk balanced to
 the top's registers, routing and GDS of both levels, the top's ECO on
@@ -86,12 +86,6 @@ Open, each listed in `signoff/pending` where it is a target:
   levels, which lies later than the top's own mean that sign-off uses.
   Against it paths to the egress outputs miss hold by 29.7 ps at FF. Setup
   at SS is met on every flat path.
-- The directed case `block_reset` fails on the design as built (`make
-  listed-misses`): a block reset alone while the link layers keep their
-  credits loses cells of packets accepted after the reset. Each lane now has
-  a reset indication (`laneN_reset`) on which the link layer drops its
-  credits, and the case's link layer does not yet use it
-  ([rtl_change_1](runs/rtl_change_1.rst)).
 - The top's RTL changed after the layout of run signoff_4 (lane reset
   indications and pending trims, [rtl_change_1](runs/rtl_change_1.rst)):
   short_packets now trims 20.5 to 24.8% of the packets of each slice where it
@@ -124,7 +118,7 @@ Open, each listed in `signoff/pending` where it is a target:
     make four-state      # four-state reset check
     make handoff         # GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff
     make pictures        # the layout pictures of this README
-    make listed-misses   # the directed case that fails on the design as built
+    make listed-misses   # directed cases that fail on the design as built, if any are listed
     make model           # the protocol models (outside CI; needs the Debian package rumur)
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the
