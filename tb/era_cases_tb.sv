@@ -1451,11 +1451,17 @@ module era_cases_tb;
       end
     end
     for (int high = 0; high < 2; high++) begin
+      string name;
+      if (high) begin
+        name = "high";
+      end else begin
+        name = "low";
+      end
       $display("[%0d] block_reset: %s priority, %0d packets of two cells or more decided while egress_ready was low, %0d whole, %0d trimmed, bound on whole %0d",
-               cycle, high ? "high" : "low", decided[high], whole[high], trimmed[high], STALL_WHOLE);
+               cycle, name, decided[high], whole[high], trimmed[high], STALL_WHOLE);
       if (whole[high] > STALL_WHOLE) begin
         fail($sformatf("%0d %s packets left whole from the stall, more than the queues hold below the trim level (%0d)",
-                       whole[high], high ? "high" : "low", STALL_WHOLE));
+                       whole[high], name, STALL_WHOLE));
       end
     end
     if (decided[0] <= STALL_WHOLE) begin
