@@ -62,7 +62,7 @@ not a limit of the requirements or of the sign-off configuration.
 ## What is closed and what is open
 
 Closed: the RTL of both levels (frozen), the testbench and its directed cases
-(ten in CI, short_packets and sweep_commit_lock among them), the mutant bars, line and branch
+(eleven in CI, short_packets, block_reset and sweep_commit_lock among them), the mutant bars, line and branch
 coverage in CI, scan at both levels with every chain shifted through in
 simulation, the clock trees of both levels with the slices' trunk balanced to
 the top's registers, routing and GDS of both levels, the top's ECO on
@@ -94,12 +94,6 @@ Open, each listed in `signoff/pending` where it is a target:
   levels, which lies later than the top's own mean that sign-off uses.
   Against it paths to the egress outputs miss hold by 29.7 ps at FF. Setup
   at SS is met on every flat path.
-- The directed case `block_reset` fails on the design as built (`make
-  listed-misses`): a block reset alone while the link layers keep their
-  credits loses cells of packets accepted after the reset. Each lane now has
-  a reset indication (`laneN_reset`) on which the link layer drops its
-  credits, and the case's link layer does not yet use it
-  ([rtl_change_1](runs/rtl_change_1.rst)).
 - The top's RTL changed after the layout of run signoff_4 (lane reset
   indications and pending trims, [rtl_change_1](runs/rtl_change_1.rst)):
   short_packets now trims 20.5 to 24.8% of the packets of each slice where it
@@ -144,7 +138,7 @@ Open, each listed in `signoff/pending` where it is a target:
     make handoff-bad     # the constraint writer refusing a file of the wrong mode
     make four-state-bad  # the four-state check on two broken copies, which it must fail
     make pictures        # the layout pictures of this README
-    make listed-misses   # the directed case that fails on the design as built
+    make listed-misses   # directed cases that fail on the design as built, if any are listed
     make model           # the protocol models (outside CI; needs the Debian package rumur)
 
 The project needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
