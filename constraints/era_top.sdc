@@ -26,6 +26,18 @@ set typical_only [get_lib_cells {*/fakeram7_256x256 */fakeregfile_64x64}]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
+# Time the slices' outputs for hold as early as their budgets allow
+# Each slice met hold at its outputs against a minimum delay of 0 from its
+# own mean clock arrival, and its outputs change 30 to 80 ps after that.
+# Across both levels the clock paths are twice as long and their derates
+# take that margin back. Taking a further tenth off the slices' early delays
+# makes the top's hold repair pad the paths out of a slice by about as much.
+# In flat timing the slices are not cells and the derate does not apply.
+set slice_cells [get_cells -quiet -filter "ref_name == era_slice" u_slice*]
+if {[llength $slice_cells] > 0 && [llength [get_lib_cells -quiet */era_slice]] > 0} {
+    set_timing_derate -early -cell_delay 0.85 $slice_cells
+}
+
 # Hold scan_en low in func mode and high in shift mode
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]

@@ -38,10 +38,9 @@ proc mean_arrivals {} {
   return [list [expr {$slice_sum / $slice_count}] [expr {$top_sum / $top_count}] $top_count]
 }
 
-# Put a delay buffer in front of the loads of the port's clock net
-proc delay_loads {name loads} {
+# Put a delay buffer in front of the loads of a clock net
+proc delay_loads {name source loads} {
   set block [ord::get_db_block]
-  set port_net [[$block findBTerm clk] getNet]
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
   set inst [odb::dbInst_create $block $master $name]
   set first [lindex $loads 0]
@@ -54,7 +53,7 @@ proc delay_loads {name loads} {
     set mterm [$pin getMTerm]
     if {[$mterm getSigType] ne "SIGNAL"} continue
     if {[$mterm getIoType] eq "INPUT"} {
-      $pin connect $port_net
+      $pin connect $source
     } else {
       $pin connect $net
     }
@@ -67,14 +66,36 @@ proc delay_loads {name loads} {
   return [lindex [$inst getITerms] 0]
 }
 
+# Lead the top's tree out along the channel and back
+# Part of the trunk's delay is wire, which keeps its delay at every corner,
+# while the top's tree and delay buffers are almost all cell delay, which
+# halves from SS to FF. Balanced at SS, the slices were then clocked about
+# 25 ps after the top at FF. Two buffers, the first at the port, each drive
+# 100 um of wire, out along the north channel and back, and give the top's
+# path a share of wire delay like the trunk's.
+set block [ord::get_db_block]
+set port_net [[$block findBTerm clk] getNet]
+set top_loads {}
+foreach pin [$port_net getITerms] {
+  if {[$pin isOutputSignal] || [string match slice_trunk* [[$pin getInst] getName]]} continue
+  lappend top_loads $pin
+}
+set stage_y [expr {$channel_y + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set stage_net [add_trunk_buffer top_trunk_out [$db findMaster BUFx8_ASAP7_75t_R] $port_x $stage_y $port_net]
+set top_net [add_trunk_buffer top_trunk_back [$db findMaster BUFx12f_ASAP7_75t_R] [expr {$port_x - 100000}] $stage_y $stage_net]
+foreach load $top_loads {
+  $load disconnect
+  $load connect $top_net
+}
+global_connect
+puts "clock_balance.tcl: [llength $top_loads] top clock loads behind two wire stages"
+
 # Delay the earlier side until both meet within 10 ps of the routed offset
 # Extracted after routing, the top's tree came out 39 to 49 ps faster than
 # this placement estimate, and the slices' wide trunk 16 ps slower. The top's
 # registers are therefore aimed 55 ps after the slices' here, so that the two
 # meet once routed.
-set routed_offset 55.0
-set block [ord::get_db_block]
-set port_net [[$block findBTerm clk] getNet]
+set routed_offset 80.0
 for {set step 0} {$step < 12} {incr step} {
   lassign [mean_arrivals] slice_pin top_mean top_count
   set slice_mean [expr {$slice_pin + $slice_insertion}]
@@ -82,19 +103,21 @@ for {set step 0} {$step < 12} {incr step} {
   puts "clock_balance.tcl: step $step slice pins [format %.1f $slice_pin] ps, slice registers [format %.1f $slice_mean] ps, $top_count top registers [format %.1f $top_mean] ps"
   if {abs($difference) <= 10} break
   set top_loads {}
-  set trunk_loads {}
-  foreach pin [$port_net getITerms] {
-    if {[$pin isOutputSignal]} continue
-    if {[string match slice_trunk* [[$pin getInst] getName]]} {
-      lappend trunk_loads $pin
-    } else {
+  foreach pin [$top_net getITerms] {
+    if {![$pin isOutputSignal]} {
       lappend top_loads $pin
     }
   }
+  set trunk_loads {}
+  foreach pin [$port_net getITerms] {
+    if {![$pin isOutputSignal] && [string match slice_trunk* [[$pin getInst] getName]]} {
+      lappend trunk_loads $pin
+    }
+  }
   if {$difference > 0} {
-    delay_loads top_clock_delay_$step $top_loads
+    delay_loads top_clock_delay_$step $top_net $top_loads
   } else {
-    delay_loads slice_trunk_delay_$step $trunk_loads
+    delay_loads slice_trunk_delay_$step $port_net $trunk_loads
   }
 }
 if {abs($difference) > 10} {

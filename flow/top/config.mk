@@ -49,13 +49,13 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock tree
 # The tree builder clocks the top's registers alone, with its skew held to
-# 40 ps, since the slices add about 40 ps of theirs and the block allows 100
-# ps across both levels. The SRAMs join the register tree and the slices get
+# 20 ps. At 40 ps it left the counter's pending flops behind weak buffers, 85
+# ps after the top's mean and over the block's insertion limit. The SRAMs join the register tree and the slices get
 # a trunk of their own after it is built, and delay buffers then bring the
 # two to one mean latency (cts_prepare.tcl, cts_repair.tcl).
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
-export CTS_ARGS = -max_skew 40
+export CTS_ARGS = -max_skew 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)
 
