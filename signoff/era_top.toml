@@ -96,4 +96,7 @@ plusargs = [
   "+case=slice_phase",
   "+case=short_packets",
   "+case=sweep_commit_lock",
+  "+case=pending_race",
+  "+case=pending_flood",
+  "+case=pending_reset",
 ]

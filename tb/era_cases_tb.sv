@@ -1432,6 +1432,149 @@ module era_cases_tb;
     expect_idle(first_orphans + second_orphans, 0);
   endtask
 
+  // Trims sent per source and slice since the last reset, every one at the header
+  int trims_sent [256][LANES];
+
+  task automatic header_trims(bit enable);
+    for (int slice = 0; slice < LANES; slice++) begin
+      write_slice(slice, REG_CONTEXT_WATERMARK, enable ? 256 : 8);
+    end
+  endtask
+
+  function automatic void clear_trims();
+    for (int source = 0; source < 256; source++) begin
+      for (int slice = 0; slice < LANES; slice++) begin
+        trims_sent[source][slice] = 0;
+      end
+    end
+  endfunction
+
+  // Send the header of a two-cell packet, which the slice trims at once. The
+  // class follows the lane, so that no pair runs on two lanes.
+  function automatic void send_trim(int lane, int source, longint not_before);
+    case_packet p = new_packet(source, lane, 2, 0, -1, OUT_TRIMMED);
+    send_cell(lane, p, 0, not_before);
+    trims_sent[source][lane]++;
+  endfunction
+
+  // Read the trim counter of every source and slice with the lanes idle
+  task automatic expect_trims(string label);
+    int wrong = 0;
+    for (int source = 0; source < 255; source++) begin
+      for (int slice = 0; slice < LANES; slice++) begin
+        logic [31:0] result;
+        config_access(1, CFG_OP_READ, CFG_TARGET_COUNTERS, source, 2 * slice, 0, result);
+        if (result !== 32'(trims_sent[source][slice])) begin
+          fail($sformatf("%s: trims of source %0d slice %0d read %0d, expected %0d", label, source, slice, result,
+                         trims_sent[source][slice]));
+          wrong++;
+        end
+      end
+    end
+    $display("[%0d] %s: %0d of %0d trim counters read as sent", cycle, label, 255 * LANES - wrong, 255 * LANES);
+  endtask
+
+  // pending_race: each round sends one trim of the same source on all four
+  // lanes in consecutive cycles. The first trim sets its pending bit, the
+  // update of the row is issued two or three cycles later, and the third or
+  // fourth trim is held in that cycle with its own bit still clear. Four
+  // rounds per source rotate the lane order. Slices 0 and 2 hand their
+  // descriptors to the top in the odd cycles, in which no update is issued,
+  // so only the trims of slices 1 and 3 meet the update.
+  task automatic case_pending_race();
+    localparam int ROUND_CYCLES = 8;
+    longint start;
+    int round = 0;
+
+    $display("[%0d] pending_race: four rounds of trims on every source", cycle);
+    clear_trims();
+    header_trims(1);
+    wait_quiet();
+    start = cycle + 32;
+    for (int source = 254; source >= 0; source--) begin
+      for (int rotation = 0; rotation < LANES; rotation++) begin
+        for (int step = 0; step < LANES; step++) begin
+          send_trim((rotation + step) % LANES, source, start + ROUND_CYCLES * round + step);
+        end
+        round++;
+      end
+    end
+    wait_quiet(ROUND_CYCLES * round + 4000);
+    header_trims(0);
+    expect_trims("pending_race");
+  endtask
+
+  // Each lane sends a trim every four cycles, one cycle after the lane
+  // before it, so that four lanes bring one trim per cycle, each of another
+  // source than the three before it. Sources run down from 254 and wrap, so
+  // that 1,020 trims on four lanes reach every source and slice once. Three
+  // lanes would meet the same sources on every pass of 255, so each pass
+  // then starts one source lower.
+  function automatic void send_flood(longint start, int count, int shift = 0, int lanes[$] = '{0, 1, 2, 3});
+    for (int k = 0; k < count; k++) begin
+      int lane = lanes[k % lanes.size()];
+      int step = (255 % lanes.size() == 0) ? k / 255 : 0;
+      send_trim(lane, 254 - (k + shift + step) % 255, start + 4 * (k / lanes.size()) + lane);
+    end
+  endfunction
+
+  // pending_flood: one trim per cycle, twice the rate at which rows are
+  // updated, so that pending rows pile up. The update takes the lowest row,
+  // and sources arrive from the highest down, so the older rows wait while
+  // the rows below them are updated. A second flood on lanes 0, 2 and 3
+  // trims each counter once more, after every bit has been taken, so none
+  // of its trims may take a FIFO entry. Lane 1 reads the FIFO level meanwhile.
+  task automatic case_pending_flood();
+    int second [$] = '{0, 2, 3};
+    int reads = 0;
+    longint finish;
+    logic [31:0] status;
+
+    $display("[%0d] pending_flood: one trim per cycle on every source and slice", cycle);
+    clear_trims();
+    header_trims(1);
+    wait_quiet();
+    send_flood(cycle + 32, 255 * LANES);
+    wait_quiet(8000);
+
+    // Let the updates take every pending row, one every two cycles
+    cycles(2 * 256);
+    $display("[%0d] pending_flood: second flood, FIFO level read on lane 1", cycle);
+    send_flood(cycle + 32, 255 * second.size(), 0, second);
+    finish = cycle + 32 + 4 * 255;
+    while (cycle < finish) begin
+      config_access(1, CFG_OP_READ, CFG_TARGET_TOP, TOP_REG_STATUS, 0, 0, status);
+      reads++;
+      if (status[20:16] !== 5'd0) begin
+        fail($sformatf("event FIFO holds %0d entries during a flood of trims of different counters", status[20:16]));
+      end
+    end
+    $display("[%0d] pending_flood: FIFO level read %0d times during the second flood", cycle, reads);
+    wait_quiet(8000);
+    header_trims(0);
+    expect_trims("pending_flood");
+  endtask
+
+  // pending_reset: the block is reset right after a flood of trims, while
+  // about half of the counters still hold pending bits, and every counter
+  // must then read 0. A flood leaves every other row of the lower half
+  // updated at the reset, so a second flood, one source apart, leaves the
+  // others pending.
+  task automatic case_pending_reset();
+    for (int shift = 0; shift < 2; shift++) begin
+      $display("[%0d] pending_reset: reset after a flood of trims, shifted by %0d", cycle, shift);
+      header_trims(1);
+      wait_quiet();
+      send_flood(cycle + 32, 255 * LANES, shift);
+      while (lanes_busy()) begin
+        @(posedge clk);
+      end
+      reset_block();
+      clear_trims();
+      expect_trims($sformatf("pending_reset, shift %0d", shift));
+    end
+  endtask
+
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_valid[lane] = 1'b0;
@@ -1497,6 +1640,18 @@ module era_cases_tb;
       "sweep_commit_lock": begin
         max_cycles = 50000;
         case_sweep_commit_lock();
+      end
+      "pending_race": begin
+        max_cycles = 80000;
+        case_pending_race();
+      end
+      "pending_flood": begin
+        max_cycles = 80000;
+        case_pending_flood();
+      end
+      "pending_reset": begin
+        max_cycles = 80000;
+        case_pending_reset();
       end
       default: fail($sformatf("unknown case %s", case_name));
     endcase
