@@ -1476,11 +1476,9 @@ module era_cases_tb;
 
   // pending_race: each round sends one trim of the same source on all four
   // lanes in consecutive cycles. The first trim sets its pending bit, the
-  // update of the row is issued two or three cycles later, and the third or
-  // fourth trim is held in that cycle with its own bit still clear. Four
-  // rounds per source rotate the lane order. Slices 0 and 2 hand their
-  // descriptors to the top in the odd cycles, in which no update is issued,
-  // so only the trims of slices 1 and 3 meet the update.
+  // update of the row is issued two or three cycles later, and another
+  // trim can be held in that cycle with its own bit still clear. Four
+  // rounds per source rotate the lane order.
   task automatic case_pending_race();
     localparam int ROUND_CYCLES = 8;
     longint start;
@@ -1499,7 +1497,18 @@ module era_cases_tb;
         round++;
       end
     end
-    wait_quiet(ROUND_CYCLES * round + 4000);
+
+    // Slices 0 and 2 hand their descriptors to the top only in the odd
+    // cycles, in which no update is issued. Hold egress back in three of
+    // every four 64-cycle windows, and for one cycle in seven in the fourth,
+    // so that descriptors wait for room in the top's queue and enter it in
+    // cycles of either parity.
+    while (lanes_busy()) begin
+      ready_next = (cycle / 64) % 4 == 3 && cycle % 7 != 0;
+      @(posedge clk);
+    end
+    ready_next = 1'b1;
+    wait_quiet(20000);
     header_trims(0);
     expect_trims("pending_race");
   endtask
