@@ -345,7 +345,9 @@ assume every lane at one word per cycle.
        needs at most one array cycle pair for every two events. The intake
        waits only while the FIFO is full, which keeps every count exact at
        the cost of the lane rate in this case.
-     - Not tested.
+     - pending_flood, pass. One header trim per cycle on 1,020 counters,
+       every counter read back exactly (run mutants_2). The lane rate is not
+       measured.
    * - C3
      - A trim of source x arrives in the cycle in which an update of row x
        is issued and takes the row's pending bits. If the clear wins, the
@@ -358,8 +360,8 @@ assume every lane at one word per cycle.
        updates.
      - trim_burst, head_reuse, sweep_race_trim (counters against the
        testbench), trim and reuse (counters against the reference model).
-       None is known to reach this cycle. A probe of the counter unit alone
-       outside the project's benches reached it (run rtl_change_1).
+       pending_race, pass. It reaches this cycle on 965 of the 1,020 trim
+       counters, each read back exactly (run mutants_2).
    * - C4
      - A configuration read of a counter whose latest event is still a
        pending bit returns one less than the reference model.
@@ -377,7 +379,9 @@ assume every lane at one word per cycle.
      - Reset clears the pending bits with the row-valid bits. The two are
        added modulo 2^32, the same result as two separate updates, so the
        wrap matches the model.
-     - reset. The wrap is not tested, since it needs 2^32 events.
+     - reset, and pending_reset with bits pending on 251 of 255 rows at the
+       reset (run mutants_2). The wrap is not tested, since it needs 2^32
+       events.
    * - C6
      - Pending rows are found by a fixed-priority search from row 0, so a
        high row can wait while lower rows keep getting bits.
@@ -386,7 +390,8 @@ assume every lane at one word per cycle.
        second trim of its counter goes through the FIFO, whose update takes
        the bit. The array's port order in an even cycle is a FIFO event, a
        configuration read, then a pending row.
-     - trim, config
+     - trim, config, and pending_flood, in which high rows wait while lower
+       rows are updated (run mutants_2)
    * - C7
      - Area and timing added at the top. The held event selects its bit out
        of 1,024 in one cycle to choose between the bit and the FIFO, and each
