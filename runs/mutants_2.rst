@@ -138,7 +138,7 @@ Number  Before     After                First failing run, as the check ran it
 97      survived   caught               ``pending_flood``
 99      survived   caught               ``pending_flood``
 108     survived   caught               ``pending_flood``
-24      survived   survived             below
+24      survived   survived             ``block_reset`` after the merge, below
 23      survived   survived             equivalent (run mutants_1, survivor 23)
 101     survived   survived             equivalent (run mutants_1, survivor 98)
 104     survived   survived             equivalent (run mutants_1, survivor 100)
@@ -189,9 +189,13 @@ on one race of one counter out of 1,020, to the cycle, and none was written.
 Survivor 24
 -----------
 
-``lane_reset[3]`` stuck at 0 is left to ``block_reset``, whose link layer is
-to drop its credits on ``laneN_reset``. That version of the case is not in the
-repository yet, so the survivor stands.
+``lane_reset[3]`` stuck at 0 is left to ``block_reset``, whose link layer
+drops its credits on ``laneN_reset``. That version of the case is on main
+(commit ``1264f4f``) but not on this run's branch. A third run, on a merge of
+``60e4d6f`` with main at ``55a26ed`` (RTL unchanged, the four new plusargs in
+one list), caught it in ``block_reset`` and gave 28 of 30 (93.3%) overall and
+18 of 20 (90.0%) in control, in 15 min 0 s. Its survivors are 28 and the three
+of run mutants_1.
 
 Not run or not covered
 ----------------------

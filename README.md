@@ -117,6 +117,11 @@ Open, each listed in `signoff/pending` where it is a target:
   inverted (a timing fault alone), and two stuck conditions in the slice's
   walk. The term `walk_cell != walk_end` in the update of `walk_waiting` has
   no function.
+- One mutant of the pending trims survives ([mutants_2](runs/mutants_2.rst)):
+  with the reset read as inactive, one pending bit outlives a reset when a trim
+  of its counter meets an update of its row in the first cycle of the reset.
+  No case places a reset on such a race. The case pending_race reaches the
+  race itself on 965 of the 1,020 trim counters.
 - The hand-off views of run handoff_1 come from a routed build of commit
   `32e8914` that was not signed off itself. Its constraint files per mode take
   their port reference at SS, where sign-off finds it again at FF, and the
