@@ -97,4 +97,7 @@ plusargs = [
   "+case=short_packets",
   "+case=sweep_commit_lock",
   "+case=block_reset",
+  "+case=pending_race",
+  "+case=pending_flood",
+  "+case=pending_reset",
 ]
