@@ -100,4 +100,5 @@ plusargs = [
   "+case=pending_race",
   "+case=pending_flood",
   "+case=pending_reset",
+  "+case=pending_reset_race",
 ]

@@ -2080,6 +2080,69 @@ module era_cases_tb;
     end
   endtask
 
+  // pending_reset_race: a block reset reaches the counter unit in the
+  // cycle in which an update of row 57 is issued while a trim of source 57
+  // from slice 2 is held with its bit clear. The reset must clear that bit
+  // too. Each pass sends the same trims from a reset and resets the block
+  // one cycle later than the pass before, so that the sweep meets the race.
+  // After every reset the counters of source 57 must read exactly the trims
+  // sent since.
+  localparam int RACE_SOURCE = 57;
+  localparam int RACE_TRIMS = 24;
+  localparam int RACE_HOLD = 128;
+  localparam int RACE_PASSES = 20;
+
+  // Slices 0 and 2 hand their descriptors over in the cycles in which no
+  // update is issued. Queue the trims behind a held egress, so that the
+  // top's low queue fills and the intake later takes them in cycles of
+  // either parity as egress drains it.
+  function automatic void send_race_trims(longint start);
+    for (int k = 0; k < RACE_TRIMS; k++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_trim(lane, RACE_SOURCE, start + 4 * k + lane);
+      end
+    end
+  endfunction
+
+  task automatic case_pending_reset_race();
+    longint start;
+
+    $display("[%0d] pending_reset_race: %0d passes, reset from %0d cycles after the first trim", cycle, RACE_PASSES,
+             RACE_HOLD);
+    for (int pass = 0; pass <= RACE_PASSES; pass++) begin
+
+      // Trim each counter of the source once after the reset and read it
+      clear_trims();
+      header_trims(1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_trim(lane, RACE_SOURCE, cycle + 4 * lane);
+      end
+      wait_quiet();
+      for (int slice = 0; slice < LANES; slice++) begin
+        expect_counter(RACE_SOURCE, slice, 0, trims_sent[RACE_SOURCE][slice]);
+      end
+      $display("[%0d] pending_reset_race: counters of source %0d read after reset %0d", cycle, RACE_SOURCE, pass);
+      if (pass == RACE_PASSES) begin
+        break;
+      end
+
+      // Hold egress, release it and reset the block while the queue drains.
+      // The trims start an even number of cycles after the reset was
+      // released. In the design as built only that alignment brings trims
+      // of slice 2 into update cycles of their row.
+      start = cycle + 32;
+      start += (start - reset_high) % 2;
+      send_race_trims(start);
+      ready_next = 1'b0;
+      wait_until(start + RACE_HOLD);
+      ready_next = 1'b1;
+      wait_until(start + RACE_HOLD + pass);
+      reset_block();
+      $display("[%0d] pending_reset_race: pass %0d, block in reset from %0d cycles after the first trim", cycle,
+               pass, reset_low + BLOCK_RESET_LATENCY - start);
+    end
+  endtask
+
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_valid[lane] = 1'b0;
@@ -2168,6 +2231,10 @@ module era_cases_tb;
       "pending_reset": begin
         max_cycles = 80000;
         case_pending_reset();
+      end
+      "pending_reset_race": begin
+        max_cycles = 40000;
+        case_pending_reset_race();
       end
       default: fail($sformatf("unknown case %s", case_name));
     endcase
