@@ -176,15 +176,15 @@ values from before, and the take writes
 
 which is 0, the same as the clear, unless a trim of source 57 from slice 2 is
 held in that cycle with its bit clear while an update of row 57 is issued.
-Only then does the bit outlive the reset, and column 4 of row 57 reads 1 after
-the reset where it must read 0.
+Only then does the bit outlive the first reset cycle. The clear of the later
+reset cycles removes it again, as the section `A reset placed on the race`_
+shows, so the bit outlives only a reset of one cycle.
 
-The mutant is therefore not equivalent. Updates are issued only in even cycles
-and slice 2 hands its descriptors over in odd ones, so the trim must in
-addition have waited at the intake for an odd number of cycles. The probe saw
-``pending_race`` reach this race on bit (57, 2) during traffic, but none of
-the cases places a block reset on it. A case would have to place the reset
-on one race of one counter out of 1,020, to the cycle, and none was written.
+Updates are issued only in even cycles and slice 2 hands its descriptors over
+in odd ones, so the trim must in addition have waited at the intake for an odd
+number of cycles. The probe saw ``pending_race`` reach this race on bit
+(57, 2) during traffic, but none of these three cases places a block reset on
+it.
 
 Survivor 24
 -----------
@@ -196,6 +196,78 @@ drops its credits on ``laneN_reset``. That version of the case is on main
 one list), caught it in ``block_reset`` and gave 28 of 30 (93.3%) overall and
 18 of 20 (90.0%) in control, in 15 min 0 s. Its survivors are 28 and the three
 of run mutants_1.
+
+A reset placed on the race
+--------------------------
+
+The case ``pending_reset_race`` (commit ``be0a0a6``) resets the block in the
+cycle of that race. Each of its 20 passes starts from a reset, trims each
+counter of source 57 once and reads the four back, which must give exactly 1.
+It then queues 24 trims of source 57 on every lane behind an egress held for
+128 cycles, releases egress, and resets the block one cycle later than in the
+pass before. As the top's low queue drains, the intake takes descriptors of
+slice 2 in even cycles, in which row 57 is updated. Over the 20 passes the
+counter unit's first reset cycle (e + 4) falls 134 to 153 cycles after the
+first trim. After the last pass the counters are read once more.
+
+The trims start an even number of cycles after the reset is released. With
+the odd alignment a trial saw no trim of slice 2 meet an update of its row.
+
+A probe bound to ``top_counters`` in a build outside the repository saw the
+race in the first reset cycle of passes 4, 8, 12 and 16 (138, 142, 146 and
+150 cycles after the first trim). A probe of the check's mutated netlist, with
+mutant 28 on, saw bit (57, 2) set after the first reset cycle of the same four
+passes, and cleared after the second::
+
+    NPROBE [2559] rst 0 -> pending57 0011
+    NPROBE [2560] in reset pending57 0100
+    NPROBE [2575] rst 1 -> pending57 0000
+
+The case therefore passes on mutant 28 too. From the second reset cycle on no
+update is issued, so the mutated take is not enabled and the clear, which the
+mutant leaves alone, acts. To outlive the reset the bit would have to be
+written in the last reset cycle, which can only be the first one. The mutant
+changes the ports only when the counter unit is in reset for one cycle, which
+takes ``rst_n`` low for one cycle, and *Chamomile-ERA interface*, section
+"Reset of the block", requires at least four. A copy of the case outside the
+repository with one cycle of reset caught it::
+
+    ERROR [2793] counter of source 57 slice 2    trims is 2, expected 1
+    ERROR [4791] counter of source 57 slice 2    trims is 2, expected 1
+
+That copy also failed on the design without a mutant (``unexpected packet on
+egress`` after each short reset), because the bench's reset assumes a full
+reset, and it is not in the repository. Survivor 28 is thus equivalent under
+the interface's reset rule, which the check's proof does not take into
+account, and no legal input catches it.
+
+The check was run again on commit ``be0a0a6`` with ``--only mutants``, held to
+four cores.
+
+=======  =====  ====================  ====================
+Draw     Bar    Before (third run)    After (``be0a0a6``)
+=======  =====  ====================  ====================
+all      85%    28 of 30 (93.3%)      28 of 30 (93.3%)
+control  70%    18 of 20 (90.0%)      18 of 20 (90.0%)
+=======  =====  ====================  ====================
+
+The survivors are the same four, 23, 28, 101 and 104, and one mutant of the
+overall draw was again proved equivalent and replaced. The run took 14 min 6 s
+(844 s in the check). Repeating the case on the check's own build with mutant
+28 on (its command file, with ``+case=pending_reset_race``) gave
+``BENCH PASS``.
+
+The case runs 10,400 cycles, 0.25 s in the RTL bench and 0.71 s in the
+check's baseline run (0.78 s with mutant 28 on).
+
+Not checked:
+
+* The probes and both trials come from builds outside the repository.
+* No port shows the race, so the case cannot tell whether it still meets it.
+  A change of the descriptor timing can leave it passing without reaching the
+  race.
+* Only counter (57, 2) is placed on the race, and only the counters of source
+  57 are read after each reset.
 
 Not run or not covered
 ----------------------

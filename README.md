@@ -49,7 +49,7 @@ typical-only views and is an estimate.
 | Static IR drop | 3% (1% slice, 2% top) | 0.32% (slice, signoff_1); 1.33% (VDD) and 1.12% (VSS) at the top, fed at the chip's 88 points per rail | [signoff_4](runs/signoff_4.rst), [top_power_grid_1](runs/top_power_grid_1.rst) |
 | DRC and LVS | no class of error beyond a stock block's | slice and block: no marker beyond the rules that stock blocks break, LVS clean | signoff_1, signoff_4 |
 | Coverage | 90% of lines and branches | 99.8% and 99.7% (block benches), 99.6% and 100% (slice), held in CI | signoff_1, signoff_4 |
-| Mutants | 85% of 30, 70% of 20 in control | slice 100% and 100% (mutants_1); block 90.0% and 90.0% on the changed counter path, and 93.3% and 90.0% with the lane reset case block_reset; survivors are three mutants equivalent at the ports and a pending bit kept through a reset | [mutants_1](runs/mutants_1.rst), [mutants_2](runs/mutants_2.rst) |
+| Mutants | 85% of 30, 70% of 20 in control | slice 100% and 100% (mutants_1); block 90.0% and 90.0% on the changed counter path, and 93.3% and 90.0% with the lane reset case block_reset; survivors are three mutants equivalent at the ports and a pending bit kept only through a reset of one cycle, which the interface forbids | [mutants_1](runs/mutants_1.rst), [mutants_2](runs/mutants_2.rst) |
 | Slice port budgets after the rebudget | each covers its worst instance's flat arrival by 30 ps | **missed on the lane group** (-7.2 ps) and, at `u_slice3` alone, **on the descriptor group** (-10.4 ps); the other six groups 53.1 ps or more | [signoff_4](runs/signoff_4.rst) |
 | Four-state reset | no control output unknown after reset | 0 unknown outputs with all-0, all-1 and three random memory contents, whose credits agree in all 393 cycles; with unknown contents the credits turn unknown from cycle 24, through a select with an unknown index | [four_state_2](runs/four_state_2.rst) |
 
@@ -112,10 +112,11 @@ Open, each listed in `signoff/pending` where it is a target:
   walk. The term `walk_cell != walk_end` in the update of `walk_waiting` has
   no function.
 - One mutant of the pending trims survives ([mutants_2](runs/mutants_2.rst)):
-  with the reset read as inactive, one pending bit outlives a reset when a trim
-  of its counter meets an update of its row in the first cycle of the reset.
-  No case places a reset on such a race. The case pending_race reaches the
-  race itself on 965 of the 1,020 trim counters.
+  with the reset read as inactive in the take of one pending bit, the bit
+  outlives the first reset cycle when a trim of its counter meets an update of
+  its row in that cycle, and the clear of the next cycle removes it. Only a
+  reset of one cycle, which the interface forbids, keeps it. The case
+  pending_reset_race places a reset on the race in four of its passes.
 - The hand-off views of run handoff_1 come from a routed build of commit
   `32e8914` that was not signed off itself. Its constraint files per mode take
   their port reference at SS, where sign-off finds it again at FF, and the
