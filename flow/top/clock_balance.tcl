@@ -67,12 +67,12 @@ proc delay_loads {name source loads} {
 }
 
 # Lead the top's tree out along the channel and back
-# Part of the trunk's delay is wire, which keeps its delay at every corner,
-# while the top's tree and delay buffers are almost all cell delay, which
-# halves from SS to FF. Balanced at SS, the slices were then clocked about
-# 25 ps after the top at FF. Two buffers, the first at the port, each drive
-# 100 um of wire, out along the north channel and back, and give the top's
-# path a share of wire delay like the trunk's.
+# A quarter of the trunk's delay is wire, 71 ps to a slice pin at both
+# corners, while the top's tree and delay buffers are almost all cell delay,
+# which halves from SS to FF. Balanced at SS, the slices were then clocked
+# 28 ps after the top at FF. Two buffers of 24 drive, the first at the port,
+# each drive 120 um of wire of the default width, out along the north channel
+# and back, and give the top's path a like share of wire delay.
 set block [ord::get_db_block]
 set port_net [[$block findBTerm clk] getNet]
 set top_loads {}
@@ -81,8 +81,8 @@ foreach pin [$port_net getITerms] {
   lappend top_loads $pin
 }
 set stage_y [expr {$channel_y + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set stage_net [add_trunk_buffer top_trunk_out [$db findMaster BUFx8_ASAP7_75t_R] $port_x $stage_y $port_net]
-set top_net [add_trunk_buffer top_trunk_back [$db findMaster BUFx12f_ASAP7_75t_R] [expr {$port_x - 100000}] $stage_y $stage_net]
+set stage_net [add_trunk_buffer top_trunk_out [$db findMaster BUFx24_ASAP7_75t_R] $port_x $stage_y $port_net]
+set top_net [add_trunk_buffer top_trunk_back [$db findMaster BUFx24_ASAP7_75t_R] [expr {$port_x - 120000}] $stage_y $stage_net]
 foreach load $top_loads {
   $load disconnect
   $load connect $top_net
@@ -91,11 +91,11 @@ global_connect
 puts "clock_balance.tcl: [llength $top_loads] top clock loads behind two wire stages"
 
 # Delay the earlier side until both meet within 10 ps of the routed offset
-# Extracted after routing, the top's tree came out 39 to 49 ps faster than
-# this placement estimate, and the slices' wide trunk 16 ps slower. The top's
-# registers are therefore aimed 55 ps after the slices' here, so that the two
-# meet once routed.
-set routed_offset 80.0
+# Extracted after routing, the slices' trunk came out 21 ps faster than this
+# placement estimate and the top's path with its two long runs 22 ps slower.
+# The top's registers are therefore aimed 45 ps before the slices' here, so
+# that the two meet once routed.
+set routed_offset -45.0
 for {set step 0} {$step < 12} {incr step} {
   lassign [mean_arrivals] slice_pin top_mean top_count
   set slice_mean [expr {$slice_pin + $slice_insertion}]

@@ -1,12 +1,12 @@
 # Slice clock trunk
 
 # Build an H-shaped trunk from the clk port to the four slice clock pins
-# A buffer of 24 drive at the port drives one long run west and one east to a
-# branch inverter midway between the two slice pins of its side, and each
-# slice pin has a leaf inverter above it. The inner and outer slice of a side
-# are then equally far from their branch. Repeaters on the long runs cost
-# 35 ps of insertion delay on the wide wire below, more than the runs' own
-# wire delay.
+# The root buffer stands at the port. One branch runs west and one east
+# through a repeater to a branch buffer midway between the two slice pins of
+# its side, and each slice pin has a leaf buffer above it. The inner and outer
+# slice of a side are then equally far from their branch buffer. The trunk
+# is built of inverters, four on every way so that the edge keeps its sense,
+# because a buffer of the kit takes about twice an inverter's delay at SS.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set trunk_cell [$db findMaster INVx13_ASAP7_75t_R]
@@ -43,10 +43,12 @@ set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 
 # Build the root, the branches and the leaves
-set root_net [add_trunk_buffer slice_trunk_root [$db findMaster BUFx24_ASAP7_75t_R] $port_x $channel_y $clock_net]
+set root_net [add_trunk_buffer slice_trunk_root $trunk_cell $port_x $channel_y $clock_net]
 foreach {side inner outer} {west u_slice1 u_slice0 east u_slice2 u_slice3} {
   set branch_x [expr {($pin_x($inner) + $pin_x($outer)) / 2}]
-  set branch_net [add_trunk_buffer slice_trunk_${side}_branch $trunk_cell $branch_x $channel_y $root_net]
+  set repeater_x [expr {($port_x + $branch_x) / 2}]
+  set repeater_net [add_trunk_buffer slice_trunk_${side}_repeater $trunk_cell $repeater_x $channel_y $root_net]
+  set branch_net [add_trunk_buffer slice_trunk_${side}_branch $trunk_cell $branch_x $channel_y $repeater_net]
   foreach slice [list $inner $outer] {
     set leaf_net [add_trunk_buffer slice_trunk_${slice}_leaf $leaf_cell $pin_x($slice) $channel_y $branch_net]
     [[$block findInst $slice] findITerm clk] connect $leaf_net
@@ -54,16 +56,19 @@ foreach {side inner outer} {west u_slice1 u_slice0 east u_slice2 u_slice3} {
 }
 global_connect
 
-# Route the trunk wide
-# The kit allows only a few widths on M4 to M7, and the router tapers a
-# wire of any other width to the default one, so the trunk takes the
-# smallest wide width of each layer, five times the default. At the default
-# width a quarter of the trunk's delay was wire, which does not scale with the
-# corner as the cells do.
-create_ndr -name slice_trunk -width {M4:M5 0.12 M6:M7 0.16}
+# Route the trunk at double spacing
+# The kit allows only a few widths on M4 to M7, and the router tapers a wire
+# of twice the default width back to the default. The smallest wide width,
+# five times the default, brought the slices' trunk within 3 ps of the top's
+# tree at both corners in the layout's own extraction, but sign-off extracts
+# such wires at the default width and found the slices 70 ps later at FF, so
+# the trunk keeps the default width and the top's path takes a like share of
+# wire delay instead (clock_balance.tcl). Double spacing keeps the M8 mesh's
+# coupling off the long runs.
+create_ndr -name slice_trunk -spacing {M4:M7 *2}
 foreach net [$block getNets] {
   if {[string match slice_trunk_*_clk [$net getName]] && ![string match *_leaf_clk [$net getName]]} {
     assign_ndr -ndr slice_trunk -net [$net getName]
   }
 }
-puts "clock_trunk.tcl: trunk of a root buffer and 6 inverters to [llength $::top_slice_clock_pins] slice clock pins"
+puts "clock_trunk.tcl: trunk of 9 inverters to [llength $::top_slice_clock_pins] slice clock pins"
