@@ -1,6 +1,6 @@
 # Top routed timing repair
 
-foreach name {LEFS SLOW_LIBS FAST_LIBS DATABASE SDC OUTPUT PLATFORM_DIR FILL_CELLS ROUTED_REPAIR} {
+foreach name {LEFS SLOW_LIBS FAST_LIBS DATABASE SDC OUTPUT PLATFORM_DIR FILL_CELLS ROUTED_REPAIR } {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "eco.tcl: FAIL: $name is not set"
     exit 1
@@ -87,6 +87,246 @@ foreach entry [lsort -real -decreasing -index 1 $hold_cells] {
   remove_buffers [get_full_name $cell]
   incr removed
 }
+
+# Pad the slice ports that miss the early side of their budgets
+# Each slice met hold against its budgets' minimum delay of 0, where the
+# derates of its own tree alone opened its clocks 26 ps apart at SS. Across
+# both levels the launching and capturing clock paths separate at the clock
+# pin and open twice as far, so some ports of each instance lie on the early
+# side of what the slice closed against. The list gives each such port the
+# buffers that its worst cover in flat timing asks for, placed at the slice
+# pin on the top's side.
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set block [ord::get_db_block]
+set pad_cells {}
+if {[info exists ::env(EARLY_PADS)] && $::env(EARLY_PADS) ne ""} {
+  set pad_file [open $::env(EARLY_PADS)]
+  set rows {}
+  while {[gets $pad_file line] >= 0} {
+    if {[string match "#*" $line] || $line eq "instance,port,direction,pads"} continue
+    set fields [split $line ,]
+    if {[llength $fields] != 4} {
+      puts "eco.tcl: FAIL: unparsed line in $::env(EARLY_PADS): $line"
+      exit 1
+    }
+    lappend rows $fields
+  }
+  close $pad_file
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach row $rows {
+    lassign $row instance port direction count
+    set slice [$block findInst $instance]
+    set pin [expr {$slice eq "NULL" ? "NULL" : [$slice findITerm $port]}]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      puts "eco.tcl: FAIL: $instance/$port of the pad list is not in the layout"
+      exit 1
+    }
+    set net [$pin getNet]
+    lappend rerouted [$net getName]
+    set box [$pin getBBox]
+    set slice_box [$slice getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMin] <= [$slice_box yMin]} {
+      set y [expr {[$slice_box yMin] - 2 * $row_height}]
+    } else {
+      set y [expr {[$slice_box yMax] + 2 * $row_height}]
+    }
+    if {$direction eq "input"} {
+      set loads [list $pin]
+    } else {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $pin && [$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        puts "eco.tcl: FAIL: $instance/$port drives a port of the block directly"
+        exit 1
+      }
+    }
+    set source $net
+    for {set k 0} {$k < $count} {incr k} {
+      set name "early_pad_[string map {\[ _ \] _ / _} $instance/$port]_$k"
+      set cell [odb::dbInst_create $block $pad_master $name]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      lappend pad_cells $cell
+      set output_net [odb::dbNet_create $block ${name}_net]
+      foreach iterm [$cell getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+          $iterm connect $source
+        } else {
+          $iterm connect $output_net
+        }
+      }
+      set source $output_net
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $source
+    }
+  }
+  global_connect
+
+  # Legalize the pads alone
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $pad_cells $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco.tcl: [llength $pad_cells] pad cells on [llength $rows] slice ports"
+}
+
+# Lay a strong repeater chain to each late slice input of the list
+# Timing repair sees the slices' own setup arcs, which leave the long nets
+# into the outer slices 200 ps of slack, so it drove the west outer slice's
+# sweep time and read start through ten small inverters and missed their
+# budgets by up to 24 ps. Each listed input gets a chain of its own from its
+# driving register, one buffer of 12 drive every 80 um, and the old buffers
+# lose the branch.
+set chain_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set chain_step [expr {80 * [$block getDbUnitsPerMicron]}]
+set chain_cells {}
+set chained 0
+set chain_rows {}
+if {[info exists ::env(LATE_CHAINS)] && $::env(LATE_CHAINS) ne ""} {
+  set chain_file [open $::env(LATE_CHAINS)]
+  while {[gets $chain_file line] >= 0} {
+    if {[string match "#*" $line] || [string match "instance,*" $line]} continue
+    set fields [split $line ,]
+    if {[llength $fields] != 4} {
+      puts "eco.tcl: FAIL: unparsed line in $::env(LATE_CHAINS): $line"
+      exit 1
+    }
+    lappend chain_rows [lrange $fields 0 1]
+  }
+  close $chain_file
+}
+foreach row $chain_rows {
+  lassign $row slice_name port
+  set slice [$block findInst $slice_name]
+  set pin [expr {$slice eq "NULL" ? "NULL" : [$slice findITerm $port]}]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || ![$pin isInputSignal]} {
+    puts "eco.tcl: FAIL: $slice_name/$port of the chain list is not a connected slice input"
+    exit 1
+  }
+  # Walk back through buffers and inverters to the driving register
+  set net [$pin getNet]
+  set driver ""
+  set inversions 0
+  for {set depth 0} {$depth < 24} {incr depth} {
+    set output ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq ""} break
+    set cell [$output getInst]
+    set master [[$cell getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master -> kind]} {
+      set driver $output
+      break
+    }
+    if {$kind eq "INV"} {
+      incr inversions
+    }
+    set net "NULL"
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} break
+  }
+  if {$driver eq ""} continue
+
+  # Keep the sense with an inverter at the end of an odd walk
+  set source_net [$driver getNet]
+  lassign [[$driver getInst] getLocation] x0 y0
+  set box [$pin getBBox]
+  set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y1 [expr {[[$slice getBBox] yMax] + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int($length / $chain_step))}]
+  set old_net [$pin getNet]
+  set source $source_net
+  for {set k 1} {$k <= $count + ($inversions % 2)} {incr k} {
+    set master $chain_master
+    if {$k > $count} {
+      set master [[ord::get_db] findMaster INVx3_ASAP7_75t_R]
+    }
+    set fraction [expr {min(1.0, ($k - 1) / double($count))}]
+    set name "north_chain_[string map {\[ _ \] _} $slice_name/$port]_$k"
+    set cell [odb::dbInst_create $block $master $name]
+    $cell setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+    $cell setPlacementStatus PLACED
+    lappend chain_cells $cell
+    set output_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$cell getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      if {[$mterm getIoType] eq "INPUT"} {
+        $iterm connect $source
+      } else {
+        $iterm connect $output_net
+      }
+    }
+    set source $output_net
+  }
+  $pin disconnect
+  $pin connect $source
+  lappend rerouted [$source_net getName] [$old_net getName]
+
+  # Take out the buffers that now drive nothing
+  set net $old_net
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set cell [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} break
+    set input_net "NULL"
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set input_net [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $cell
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbNet_destroy $net
+    set net $input_net
+    if {$net ne "NULL"} {
+      lappend rerouted [$net getName]
+    }
+  }
+  incr chained
+  puts [format "eco.tcl: %s/%s %.0f um from %s, chain of %d" $slice_name $port [expr {$length / double([$block getDbUnitsPerMicron])}] [[$driver getInst] getName] $count]
+}
+if {[llength $chain_cells]} {
+  global_connect
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $chain_cells $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco.tcl: $chained late slice inputs given chains of [llength $chain_cells] cells"
+
 foreach name [lsort -unique $rerouted] {
   set net [[ord::get_db_block] findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {

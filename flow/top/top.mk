@@ -81,13 +81,26 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb
 TOP_FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 TOP_ECO_LOG = $(TOP_BUILD)/eco.log
 
-$(TOP_ECO_LOG): $(TOP_RESULTS)/5_3_fillcell.odb $(call sums,flow/top/eco.tcl tools/routed_repair.tcl)
+# Port lists of the routed ECO
+# Both lists come from flat timing of the last routed build, and each making
+# adds what that build still missed. Make them again after a change that
+# moves the layout, and commit them with it: make port-eco-lists RUN=name.
+TOP_EARLY_PADS = flow/top/early_pads.csv
+TOP_LATE_CHAINS = flow/top/late_chains.csv
+
+.PHONY: port-eco-lists
+port-eco-lists:
+	@test -n "$(RUN)" || { echo "port-eco-lists: name the flat run with RUN=name"; exit 1; }
+	python3 scripts/early_pads.py $(RUN) $(TOP_EARLY_PADS) $(FLAT_OUT)
+	python3 scripts/late_chains.py $(RUN) $(TOP_LATE_CHAINS) $(FLAT_OUT)
+
+$(TOP_ECO_LOG): $(TOP_RESULTS)/5_3_fillcell.odb $(call sums,flow/top/eco.tcl tools/routed_repair.tcl $(TOP_EARLY_PADS) $(TOP_LATE_CHAINS))
 	LEFS="$(TOP_LEFS)" \
 	SLOW_LIBS="$(ASAP7_SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_SLICE_SLOW_LIB)" \
 	FAST_LIBS="$(ASAP7_FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_SLICE_FAST_LIB)" \
 	DATABASE=$< SDC=$(TOP_RESULTS)/5_route.sdc OUTPUT=$(TOP_RESULTS)/5_route.odb \
 	PLATFORM_DIR=$(ASAP7_DIR) FILL_CELLS="$(TOP_FILL_CELLS)" ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) \
-	DONT_USE="$(FLOW_DONT_USE)" THREADS=$(TOP_THREADS) \
+	DONT_USE="$(FLOW_DONT_USE)" THREADS=$(TOP_THREADS) EARLY_PADS=$(TOP_EARLY_PADS) LATE_CHAINS=$(TOP_LATE_CHAINS) \
 	$(PNR) flow/top/eco.tcl 2>&1 | tee $@.part; test $${PIPESTATUS[0]} -eq 0
 	mv $@.part $@
 
