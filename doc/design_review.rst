@@ -402,5 +402,96 @@ assume every lane at one word per cycle.
        levels of the 913 ps cycle.
      - make top-synth: 19,213 to 26,666 standard cells, 3,579 to 4,492
        um2, worst slack at ideal clocks -79.9 ps in the counter unit against
-       -118.1 ps elsewhere before (run rtl_change_1). The layout is not yet
-       run.
+       -118.1 ps elsewhere before (run rtl_change_1). Laid out, the block
+       met setup with the change at every mode and corner (run
+       release_1_0).
+
+Findings on the signed-off block
+================================
+
+A reading of the block as signed off in run signoff_4 raised the findings
+below, each with its failing case. The fixes were made in the layouts and,
+where the case was in the function, in the top's RTL (record rtl_freeze).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The levels' clocks part between corners: the slices were clocked
+       10.9 ps after the top at SS and 28.0 ps after it at FF, so the lane
+       inputs kept hold cells that cost twice as much at SS (lane cover
+       -7.2 ps) and the egress outputs missed hold by 29.7 ps at FF against
+       the flat port reference.
+     - high
+     - The top's path from the clock pin carries a like share of wire delay
+       as the slices' trunk (two buffers driving 120 um each, out and back),
+       and the top's tree is held to 20 ps of skew. The offset is reported
+       at both corners by flat timing.
+     - make flat-timing (offset, lane cover, egress hold), runs top_clock_2
+       and release_1_0
+   * - F2
+     - The east outer slice's desc_valid reached the top's descriptor clock
+       gates through a chain of small inverters, 610.4 ps against 600.
+     - medium
+     - The gates, their enable logic and the registers behind them are
+       placed above their slice. Late inputs of the outer slices get
+       repeater chains from their registers in the routed ECO.
+     - make flat-timing, runs top_clock_2 and top_port_eco_1
+   * - F3
+     - Flat timing checked only the late side of the budgets.
+     - medium
+     - Flat timing measures each port's early cover against the slice's own
+       hold closure in both modes at SS and FF, and fails on a negative one.
+       The routed ECO pads the ports that miss.
+     - make flat-timing-early-bad, runs flat_timing_3 and top_port_eco_1
+   * - F4
+     - A reset of the block alone lost cells when the link layers kept their
+       credits (block_reset failed at cycle 1598).
+     - high
+     - laneN_reset tells each link layer of its slice's reset, from the
+       first cycle in which lane words are ignored to the last before the
+       first credit.
+     - block_reset (run cases_reset_trim), make four-state
+   * - F5
+     - short_packets trimmed every packet: each trim took an event FIFO
+       entry at the array's own rate, the intake waited on the FIFO, and the
+       queues stayed below the trim level.
+     - high
+     - A trim whose counter has nothing pending sets a pending bit, added to
+       the row at its next update (review of the counter path above).
+     - short_packets with its bound on the trimmed share, pending_race,
+       pending_flood, pending_reset (runs rtl_change_1, mutants_2)
+   * - F6
+     - With unknown SRAM contents the credits turned unknown in the
+       four-state check.
+     - low
+     - None needed: the unknown comes from a select with an unknown index
+       whose every value gives the same credit in that bench.
+     - make four-state with all-0, all-1, random and unknown contents (run
+       four_state_2)
+   * - F7
+     - Mutants survived: the descriptor queue's write clock inverted, two
+       stuck conditions in the slice's walk, s3_valid stuck at 1.
+     - low
+     - sweep_commit_lock kills s3_valid. The others are argued equivalent
+       at the ports in a simulation without delays, and the walk's term
+       with no function is reported.
+     - runs mutants_1 and mutants_2
+   * - F8
+     - A run record named the layout tool outside tools/.
+     - low
+     - The record says "the layout tool".
+     - the record flat_timing_2
+   * - F9
+     - The README gave the routed utilization against the target for
+       placement.
+     - low
+     - The README gives 52% at placement beside 55.0% routed, and says where
+       the band of the layout check comes from.
+     - the README's targets

@@ -10,7 +10,7 @@ egress registers, whose outputs missed hold by 29.7 ps. The trials below
 changed the slices' trunk and the top's path from the clock pin, one build
 each, and were judged by flat timing (``make flat-timing``, func mode) of the
 routed build before any sign-off run. Builds A to I carry the RTL of run
-signoff_4, builds J to N the RTL with the lane reset indications and the
+signoff_4, builds J to R the RTL with the lane reset indications and the
 pending trims (run rtl_change_1).
 
 Causes
@@ -55,6 +55,12 @@ J      I on the new RTL                                    -18.1   -6.5    626.4
 K      J, tree buffers upsized, top aimed 62 ps late        -24.0   -6.0    628.7      562.7   427.6   +8.2
 L      J, tree skew limit 20 ps, top aimed 62 ps late       +21.7   +18.2   569.9      572.7   455.7   +1.3
 M      L, top aimed 80 ps late                             -5.1    +2.3    583.8      543.9   445.9   +7.9
+N      M with repeaters on 110 outer-slice north nets      -21.0   -19.6   622.1      625.8   444.1   +8.4
+O      nine inverters at the default width, top led        -92.5   -45.3   670.2      669.2   526.0   -16.9
+       out 150 um and back by buffers of 8 and 12 drive
+P      O with buffers of 24 drive, top aimed 35 ps early   -12.8   -15.8   618.7      601.8   448.2   +5.3
+Q      P with 120 um runs, top aimed 25 ps early           -20.8   -8.8    597.6      542.6   466.1   +8.2
+R      Q, top aimed 45 ps early                            +1.2    +0.4    591.2      603.9   448.3   +1.7
 =====  ==================================================  ======  ======  =========  ======  ======  ========
 
 Build C showed that a trunk of wide wire and a top of cell delay stay
@@ -69,6 +75,26 @@ levels then stayed within 3 ps of each other at both corners. On the new RTL
 the tree builder's skew limit of 40 ps left the tail above; with 20 ps (build
 L) the top's latest register came 40 ps earlier, and build M aims the balance
 as build I did.
+
+Build M was signed off as a whole (run signoff_5). Sign-off's own
+extraction read the trunk's wide runs at the default width: 6,855 ohm on the
+root net where the layout's extraction gives 1,791 ohm, and the branch stage
+took 128 ps at FF where flat timing had 107 ps at SS. The slices then lay
+about 70 ps after the top at FF in sign-off, and 518 lane inputs missed hold
+by up to 38.4 ps at FF. Builds O to R therefore keep the trunk of run
+signoff_4 at the default width and give the top's path a like amount of
+wire: two buffers of 24 drive at the port, each on 120 um of the default
+width, out along the north channel and back. In the estimate the trunk came
+out 21 ps slower and the top's long runs 22 ps faster than once routed, so
+build R aims the top 45 ps before the slices. Its levels stayed within
+1.2 ps of each other at both corners, and sign-off's slack check on it, with
+the routed ECO of run top_port_eco_1, passed at every mode and corner
+(setup +32.6 ps, hold +9.1 ps).
+
+Build N put repeaters on the outer slices' long north nets before the tree
+was built. The placement moved, the balance came out 21 ps off, and the
+insertion delay passed 595 ps, so the late inputs are mended in the routed
+ECO instead (run top_port_eco_1).
 
 The slices' outputs are derated by a further tenth at the top for hold, so
 that the top's repair pads the paths out of a slice by about the margin that
@@ -85,13 +111,15 @@ G      9,035
 I      9,258
 L      6,572
 M      6,609
+N      10,936
 =====  ===========
 
 Early side of the budgets
 =========================
 
-Build M still misses the early side of the budgets (run flat_timing_3 gives
-the definitions). Worst covers in ps, SS and FF:
+Build M still missed the early side of the budgets (run flat_timing_3 gives
+the definitions), which the routed ECO of run top_port_eco_1 then closed.
+Worst covers of build M in ps, SS and FF:
 
 ======  ===============  ===============
 Group   SS               FF
@@ -113,5 +141,7 @@ flat path of build M.
 Not checked
 ===========
 
-These builds were judged in func mode only, and none was signed off. The
-shift mode and the sign-off of the chosen build are in the release record.
+These builds were judged in func mode only. Build M was signed off as a
+whole (run signoff_5) and build R by the slack check alone. The shift mode and
+the sign-off of the chosen build are in the release record (run
+release_1_0).
