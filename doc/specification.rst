@@ -1045,8 +1045,9 @@ the skew over the registers and SRAMs of both levels is at most 100 ps. Each
 slice has its own tree of about 220 to 255 ps from its ``clk`` pin (its timing
 view gives 216.7 to 255.5 ps at SS). The top builds its clock in three parts.
 
-* The tree builder clocks the top's own registers, with its skew held to 40
-  ps. Its clock wires are estimated on M5.
+* The tree builder clocks the top's own registers, with its skew held to 20
+  ps. Its clock wires are estimated on M5. With 40 ps the counter's pending
+  flops were left behind weak buffers, 85 ps after the top's mean.
 * The five clock pins of the top's SRAMs are taken off the clock net before
   the tree is built and hung after it, each on the nearest leaf of its own
   whose registers are clocked within 15 ps of the median leaf, so that the
@@ -1058,25 +1059,35 @@ view gives 216.7 to 255.5 ps at SS). The top builds its clock in three parts.
   the two slices of each side, and a leaf above each slice pin. Every slice
   pin is four inverters from the root, and the inner and outer slice of a
   side are equally far from their branch. The trunk's nets from the root to
-  the branches are routed at twice the width and spacing on M4 to M7, because
-  their long runs lie under the M8 mesh.
+  the branches are routed at the default width and twice the spacing on M4
+  to M7.
+* The top's tree is fed from the ``clk`` pin through two buffers of 24
+  drive, each on 120 um of wire of the default width, out along the north
+  channel and back.
 
-Delay buffers then go in ahead of the earlier of the two parts until the mean
-clock arrival at the top's registers lies within 10 ps of 55 ps after the
-slices' mean, in the estimate that placement gives. Once routed and
-extracted, the top's tree comes out 39 to 49 ps faster than that estimate and
-the wide trunk about 16 ps slower, so the two parts then meet within about
-10 ps at SS. The trunk and the slices' trees slow down by about 1.7 times from
-FF to SS, and the top's tree by about 1.8 times, so the top's registers come
-out about 10 ps earlier than the slices' at SS and about 28 ps earlier at FF.
-A trunk of six shorter stages brought the two corners 14 ps closer but added
-14 ps of insertion, and was not kept (run flat_timing_2).
+A quarter of the trunk's delay is wire, 71 ps to a slice pin, which keeps
+its delay at every corner, while cell delay roughly halves from SS to FF.
+The top's two runs give its path a like share of wire, so that the two parts
+of the clock, once balanced at SS, stay together at FF. Delay buffers then go
+in ahead of the earlier part until the mean clock arrival at the top's
+registers lies within 10 ps of 45 ps before the slices' mean, in the estimate
+that placement gives. Once routed and extracted, the trunk comes out 21 ps
+faster than that estimate and the top's path 22 ps slower, so the two parts
+meet within a few ps at both corners.
 
-In the final block the latest sink is reached after 579.7 ps at SS, 15.3 ps
-inside the limit, and the midpoints of all sinks' early and late arrivals lie
-within 42.4 ps at SS and 50.9 ps at FF (run signoff_2). ``make flat-timing``
-measures both on every build. The slices' own trees take 241.4 to 274.1 ps
-at SS in their view.
+Two other ways were tried (run top_clock_2). The trunk at five times the
+default width, the smallest wide width that the kit allows on M4 to M7, took
+most of the wire out of the trunk and brought the levels within 3 ps in the
+layout's own extraction, but sign-off extracts that width as the default one
+and found the slices 70 ps late at FF (run signoff_5). Twice the default
+width is not allowed, and the router tapers such wires back to the default.
+
+In the release build the latest sink is reached after 590.3 ps at SS, 4.7 ps
+inside the limit, the midpoints of all sinks' early and late arrivals lie
+within 36.3 ps at SS and 30.7 ps at FF, and the slices' mean register clock
+arrival lies 2.6 ps before the top's at both corners (run release_1_0).
+``make flat-timing`` measures all three on every build. The slices' own trees
+take 241.4 to 274.1 ps at SS in their view.
 
 Port budgets
 ------------
