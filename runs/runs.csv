@@ -28,3 +28,7 @@ signoff_3,2026-12-22,era_top,6_final,38.4,0,13.6,0,0,6107.1,41871,whole sign-off
 signoff_4,2026-12-22,era_top,6_final,38.3,0,12.7,0,0,5970.5,40261,whole sign-off SIGNOFF PASS at 933567a after the ECO took out 4931 hold cells judged at FF; IR 1.33% VDD 1.12% VSS; power 148.5 mW; flat setup +25.2 ps at SS; lane cover -7.2 ps; estimate
 flat_timing_3,2026-12-22,era_top,6_final,25.2,0,11.6,,,,,"flat timing of 8fded9d (design of signoff_4) with early covers against the slice alone: worst -43.8 ps SS (u_slice1 desc_data[37]) and -11.1 ps FF (u_slice2 cell_data[125]), all at outputs; clock offset slices - top +10.9 ps SS +28.0 ps FF; lane cover -7.2 ps; estimate"
 handoff_1,2026-12-22,era_top,6_final,,,,,,,,make handoff on a routed build of 32e8914: 22 views in 50 s with no layout stage rerun; constraints per mode written as plain SDC; make handoff-bad refuses a file of the wrong mode
+top_clock_2,2026-12-22,era_top,6_final,,,,,,,,"clock trials A to R judged by flat timing: default-width trunk and the top led out 120 um and back (build R) put the levels within 1.2 ps at SS and 0.4 ps at FF, insertion 591.2 ps; estimate"
+signoff_5,2026-12-22,era_top,6_final,,,-38.4,,,,,"whole sign-off of 55a26ed (wide trunk) stopped after the slack check failed lane hold at FF and TT; era_slice SIGNOFF PASS; estimate"
+top_port_eco_1,2026-12-22,era_top,6_final,24.9,0,3.7,,,,,"routed ECO with early pads (897 ports, 1133 cells) and late chains (8 inputs) from five rounds of flat timing; all four flat runs pass; estimate"
+release_1_0,2026-12-22,era_top,6_final,30.1,0,9.4,0,0,6883.8,47840,"make signoff of 3c6a7b9 from a fresh clone: SIGNOFF PASS at both levels, flat timing pass in both modes at SS and FF, insertion 590.3 ps, IR 1.51% and 1.41%, power 150.3 mW; 41 min 52 s; estimate"

@@ -18,17 +18,17 @@ era_slice,wire_length_um,183410
 era_top,bench_cycles,7342
 era_top,bench_egress_cells_per_cycle,0.8365
 era_top,bench_ingress_words_per_cycle,1
-era_top,cell_area_um2,5970.45
+era_top,cell_area_um2,6883.76
 era_top,core_area_um2,127734
 era_top,die_area_um2,128676
 era_top,excepted_endpoints,580
 era_top,exceptions,8
-era_top,hold_slack_ns,0.012748
+era_top,hold_slack_ns,0.009368
 era_top,max_delays_ns,10.9412
 era_top,multicycles,3
 era_top,period_ns,0.941176
-era_top,power_mw,148.536
-era_top,setup_slack_ns,0.038326
-era_top,synth_cells,19213
-era_top,timed_endpoints,37130
-era_top,wire_length_um,905414
+era_top,power_mw,150.286
+era_top,setup_slack_ns,0.030135
+era_top,synth_cells,26627
+era_top,timed_endpoints,41342
+era_top,wire_length_um,962389
