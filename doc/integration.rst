@@ -27,8 +27,8 @@ Pins
 ----
 
 All signal pins are on M5, 0.4 um deep into the die edge. The positions are
-those of the LEF view of the build in run handoff_1, from the block's origin
-at its south-west corner.
+those of the LEF view of the release build (run handoff_2), from the block's
+origin at its south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +56,11 @@ at its south-west corner.
      - south
      - 760.32 to 779.064
      - as lane 0
+   * - ``lane0_reset`` to ``lane3_reset``
+     - south
+     - 103.104, 308.304, 576.576, 781.776
+     - One pin for each lane, 2.736 um (19 pitches of 0.144 um) east of the
+       lane's ``credit`` pin.
    * - scan pins of ``u_slice0`` and ``u_slice1``, ``egress_data``,
        ``egress_bytes``, ``egress_last``, ``egress_first``, ``egress_valid``,
        ``egress_ready``, ``clk``, ``rst_n``, ``scan_en``, the top's own scan
@@ -71,10 +76,6 @@ below the pin it serves, so place each lane's link layer interface registers
 directly south of its pins. Place the traffic manager's egress interface above
 the middle of the north row.
 
-The layouts of the runs named here predate the ``laneN_reset`` outputs, so
-their pins are not in this table. The LEF view gives them once the layout
-that carries them is built.
-
 Ports and budgets
 =================
 
@@ -82,8 +83,8 @@ The block's constraints give each port group a delay outside the block, and
 the block closes its side of every path against it. An external delay counts
 from the clock edge at the block's reference register, which the sign-off
 helper picks among the top's own registers as the one nearest their mean
-clock arrival. That mean lies 506.8 ps after the ``clk`` pin at SS and 279.2
-ps at FF (run signoff_2, whose clock run signoff_4 keeps). The reference pin is named in
+clock arrival. In flat timing that mean lies 529.8 ps after the ``clk`` pin
+at SS and 316.1 ps at FF (run release_1_0). The reference pin is named in
 each generated constraint file (`Hand-off views`_). Your interface registers
 must be clocked at that arrival, because the budgets assume that they and the
 block's registers see the same clock edge.
@@ -144,22 +145,22 @@ tree. The timing views carry the insertion delay.
      - FF (ps)
      - Run
    * - Insertion delay to the latest sink, at most 595 ps at SS
-     - 579.7
-     - 346.8
-     - signoff_4
+     - 590.3
+     - 355.3
+     - release_1_0
    * - Skew between the midpoints of every sink's early and late arrival, at
        most 100 ps
-     - 42.4
-     - 51.0
-     - signoff_4
+     - 36.3
+     - 30.7
+     - release_1_0
    * - Mean arrival at the top's registers
-     - 506.8
-     - 279.2
-     - signoff_2
+     - 529.8
+     - 316.1
+     - release_1_0
    * - Mean arrival at each slice's registers
-     - 515.3 to 518.9
-     - 305.5 to 308.0
-     - signoff_2
+     - 521.6 to 531.3
+     - 308.7 to 317.0
+     - release_1_0
 
 Balance the clocks of the link layers' and the traffic manager's interface
 registers against the mean arrival at the top's registers.
@@ -212,8 +213,8 @@ cells every four cycles while ``egress_ready`` is high and packets are queued.
 Scan
 ====
 
-The block has 144 scan chains of at most 250 flip-flops each (233 at most and
-32,493 flip-flops in all in run signoff_4). Bits 0 to 39 of ``scan_in`` and
+The block has 144 scan chains of at most 250 flip-flops each (235 at most and
+33,544 flip-flops in all in run release_1_0). Bits 0 to 39 of ``scan_in`` and
 ``scan_out`` are the top's chains, and bit 40 + 26 N + k is chain k of slice
 N (N = 0 to 3, k = 0 to 25). Connect ``scan_in`` and ``scan_out`` to the
 chip's scan controller, and drive ``scan_en`` to 1 with ``clk`` at 100 MHz to
@@ -259,25 +260,26 @@ to the points is outside it.
      - Limit (%)
      - Run
    * - Top, fed at the 88 points per rail
-     - 1.33
-     - 1.12
+     - 1.51
+     - 1.41
      - 2
-     - signoff_4
+     - release_1_0
    * - Inside a slice
      - 0.32
      - 0.29
      - 1
-     - signoff_1
+     - release_1_0
 
-The worst drop at the top lies at the descriptor queue macros. The analysis
-takes each macro's current at the middle of its supply pin shapes, which puts
-the queue macros' whole current on the middle of their short M4 pins.
+The worst drop at the top lies in the middle, about 2 um east of the low
+descriptor queue macro (x = 409.9 um, y = 82.4 um). The analysis takes each
+macro's current at the middle of its supply pin shapes, which puts the queue
+macros' whole current on the middle of their short M4 pins.
 
 The drop analysis takes the SRAMs' power from their Liberty views and gives
 the counter SRAM 2 mW more than its view, to reach the 5 mW that the
-specification takes for it. The block draws 148.5 mW on the testbench's
-sustained workload (run signoff_4), an estimate, because the SRAMs' views are
-typical only.
+specification takes for it. The block draws 150.3 mW on the testbench's
+sustained workload at TT, 28.85 mW of it in each slice (run release_1_0). This
+is an estimate, because the SRAMs' views are typical only.
 
 Assumptions about the neighbours
 ================================
@@ -315,8 +317,8 @@ Hand-off views
 ==============
 
 ``make handoff`` builds every view from a clean checkout and collects them in
-``build/handoff`` with a list of checksums (``MANIFEST``). The run that built
-the views of the layouts named here is handoff_1. Views that are timing models
+``build/handoff`` with a list of checksums (``MANIFEST``). The views of the
+release build were collected in run handoff_2. Views that are timing models
 or carry timing rest on the SRAMs' typical-only views and are estimates.
 
 .. list-table::
