@@ -10,9 +10,9 @@ packets to the egress traffic manager in 512-bit words. The block is built in
 ASAP7 at 1.0625 GHz (period 941.176 ps) as four identical hardened reassembly
 slices (``era_slice``, instances ``u_slice0`` to ``u_slice3``) and a top level
 (``era_top``) with the shared logic and SRAMs. It holds 31 SRAM macros and
-about 151,000 cells with the clock trees and repair buffers, taps, fill and
-decap left out: 27,625 in each slice (run signoff_1) and 40,261 at the top
-(run signoff_4).
+158,340 cells with the clock trees and repair buffers, taps, fill and decap
+left out: 27,625 in each slice and 47,840 at the top, which synthesis gives
+as 20,458 and 26,627 (run release_1_0).
 
 The ports, formats, register maps and protocols are given in *Chamomile-ERA
 interface*. This document describes how the block works, how it is floorplanned
@@ -749,16 +749,18 @@ synthesis of each level.
      - Chains
      - Longest chain
    * - Slice
-     - 5,799 at synthesis, about 6,100 after the later RTL edits
+     - 5,799 at the first synthesis, 6,038 in the release build
      - 26
-     - 233 (run slice_place_2)
+     - 233
    * - Top
-     - 8,382 at synthesis
+     - 8,382 at the first synthesis, 9,392 in the release build
      - 40
-     - 209 (run top_place_routed_views)
+     - 235
 
-The slice needs at least 24 chains at synthesis, and 26 leave room for about
-10% growth (run slice_desc_depth). The top needs at least 34 (run
+The release build's figures are those of its scan shift simulation (run
+release_1_0), in which the block's 144 chains hold 33,544 flip-flops. The
+slice needs at least 24 chains at synthesis, and 26 leave room for about 10%
+growth (run slice_desc_depth). The top needs at least 34 (run
 top_synth_first). In the block, bits 0 to 39 of ``scan_in`` and ``scan_out``
 are the top's chains and bit 40 + 26 N + k is chain k of ``u_sliceN``, 144
 chains in all.
@@ -810,10 +812,10 @@ over the core. Macro areas come from the kit's LEF views.
      -
      -
      - 7,398
-   * - Standard cells, routed (run slice_route_2)
+   * - Standard cells at release (run release_1_0), area with taps
      -
-     - 25,186
-     - 4,130
+     - 27,625
+     - 4,239
    * - Core
      - 192.024 x 110.16
      -
@@ -827,7 +829,7 @@ and the die adds a 1.08 um margin on each side, 194.184 by 112.32 um. Placed,
 the standard cells, taps and macros fill 51.5% of the core (run
 slice_place_1), and 52% in the placement of run ci_1. After the clock tree,
 hold repair at a 20 ps margin and routing they fill 54% (run slice_route_2)
-and 55.0% in the signed-off slice (run signoff_1), above the 52% at which the
+and 55.0% in the release build (run release_1_0), above the 52% at which the
 core was sized. The project's own layout checks accept 47% to 57%, five points
 either side of the target, on the placed slice (``scripts/check_floorplan.tcl``
 in CI) and on the final one (``scripts/layout_figures.tcl``). That band is the
@@ -1042,8 +1044,9 @@ Clock insertion
 
 The clock insertion delay from the block's ``clk`` pin is at most 595 ps, and
 the skew over the registers and SRAMs of both levels is at most 100 ps. Each
-slice has its own tree of about 220 to 255 ps from its ``clk`` pin (its timing
-view gives 216.7 to 255.5 ps at SS). The top builds its clock in three parts.
+slice has its own tree from its ``clk`` pin, which its timing view gives as
+241.4 to 274.1 ps at SS (run release_1_0). The top builds its clock in three
+parts.
 
 * The tree builder clocks the top's own registers, with its skew held to 20
   ps. Its clock wires are estimated on M5. With 40 ps the counter's pending
@@ -1086,8 +1089,7 @@ In the release build the latest sink is reached after 590.3 ps at SS, 4.7 ps
 inside the limit, the midpoints of all sinks' early and late arrivals lie
 within 36.3 ps at SS and 30.7 ps at FF, and the slices' mean register clock
 arrival lies 2.6 ps before the top's at both corners (run release_1_0).
-``make flat-timing`` measures all three on every build. The slices' own trees
-take 241.4 to 274.1 ps at SS in their view.
+``make flat-timing`` measures all three on every build.
 
 Port budgets
 ------------
@@ -1134,19 +1136,25 @@ hold cells on the top, which FF needs because the slices' lane registers are
 clocked 80 to 100 ps after the top's reference register there, and which
 take about 2.2 times as long at SS. Their flat arrival of 737 ps plus 30 ps
 would leave the slice too little to meet setup, so the lane budget is the
-most that the slice meets with 40 ps to spare, and its cover stays a listed
-miss. The top's routed ECO now takes out the hold cells that extracted timing
-no longer needs, which brought the lane inputs' worst flat arrival to 637.2
-ps (run signoff_4). Both versions are kept in ``constraints``, the constraint set reads
-version 2, and the slice's sign-off configuration states the same budgets.
+most that the slice meets with 40 ps to spare. The top's routed ECO then
+took out the hold cells that extracted timing no longer needs, the levels'
+clocks were aligned (run top_clock_2), and the routed port ECO pads the
+early ports and gives the late outer-slice inputs repeater chains from their
+registers (run top_port_eco_1). The lane inputs' worst flat arrival is now
+598.0 ps, at ``u_slice0/lane_data[74]`` (run release_1_0). Both versions are
+kept in ``constraints``, the constraint set reads version 2, and the slice's
+sign-off configuration states the same budgets.
 
 The table gives, for each group, the budget of version 1, the worst flat
 arrival over the four placements in the two builds that set version 2 (run
 flat_timing_2), the budget of version 2 in both modes, and the cover that
-version 2 leaves at the release build. The cover is the budget less the worst
-arrival. The late cover is measured at SS in func mode, and the column holds
-the figures of run signoff_4 until the release build is timed. The early
-cover, against the budgets' minimum delay of 0 at FF, is not yet measured.
+version 2 leaves at the release build (run release_1_0). The late cover is
+the budget less the worst arrival at SS, in whichever mode leaves less. The
+early cover judges the budgets' minimum delay of
+0. At the first cells inside each port it compares the flat early time with
+the one that the slice's own hold closure assumed, as run flat_timing_3
+defines it, and it is the worst over both modes at SS and FF. A cover of 0
+or more passes.
 
 .. list-table::
    :header-rows: 1
@@ -1157,7 +1165,7 @@ cover, against the budgets' minimum delay of 0 at FF, is not yet measured.
      - Worst flat arrival, func SS (ps)
      - Version 2 (ps)
      - Shift, v2 (ps)
-     - Worst port at the release build
+     - Worst late port, release build
      - Late cover (ps)
      - Early cover (ps)
    * - Lane
@@ -1165,70 +1173,125 @@ cover, against the budgets' minimum delay of 0 at FF, is not yet measured.
      - 737.3
      - 630
      - 3,390
-     - ``u_slice2/lane_data[41]``
-     - -7.2
-     - not measured
+     - ``u_slice0/lane_data[74]``
+     - 32.0
+     - 4.7 (``u_slice1``, FF)
    * - Descriptors
      - 560
      - 530.6
      - 600
      - 3,000
-     - ``u_slice3/desc_valid``
-     - -10.4
-     - not measured
+     - ``u_slice0/desc_credit_high``
+     - 94.1
+     - 3.8 (``u_slice1``, FF)
    * - Reads
      - 560
      - 564.9
      - 630
      - 3,000
-     - ``u_slice0/rd_valid``
-     - 53.1
-     - not measured
+     - ``u_slice3/rd_head[2]``
+     - 35.9
+     - 79.2 (``u_slice1``, FF)
    * - Cell data
      - 560
      - 570.5
      - 630
      - 3,000
-     - ``u_slice3/cell_data[22]``
-     - 60.3
-     - not measured
+     - ``u_slice3/cell_data[36]``
+     - 50.4
+     - 1.3 (``u_slice1``, FF)
    * - Configuration
      - 560
      - 548.9
      - 610
      - 3,000
-     - ``u_slice0/cfg_wdata[2]``
-     - 66.6
-     - not measured
+     - ``u_slice0/cfg_wdata[6]``
+     - 36.4
+     - 4.4 (``u_slice1``, SS)
    * - Sweep
      - 560
      - 550.4
      - 620
      - 3,000
-     - ``u_slice0/sweep_time[4]``
-     - 79.3
-     - not measured
+     - ``u_slice0/sweep_time[5]``
+     - 45.7
+     - 79.3 (``u_slice1``, FF)
    * - Reset
      - 560
      - 548.5
      - 610
      - 3,000
      - ``u_slice3/rst_n``
-     - 321.0
-     - not measured
+     - 52.3
+     - 131.0 (``u_slice1``, FF)
    * - Scan, two cycles in func mode from version 2
      - 560
      - 1,110.0
      - 1,170
      - 3,700
-     - ``u_slice3/scan_in[8]``
-     - 151.2
-     - not measured
+     - ``u_slice0/scan_in[9]``
+     - 67.1
+     - 7.0 (``u_slice1``, FF)
 
-Version 1 gave every group 3,000 ps in shift mode. The lane and descriptor
-groups do not cover their arrival by the 30 ps required, and both stay listed
-misses. In shift mode every group is covered, the lane group by 132.8 ps (run
-signoff_4).
+Version 1 gave every group 3,000 ps in shift mode. At the release build
+every group covers its late arrival by the 30 ps required and its early side
+by 0 or more, in all four placements. In shift mode the lane group is covered
+by 172.0 ps at SS, and the scan group by 67.1 ps as in func mode (run
+release_1_0).
+
+The worst late arrival of each group at each instance, func mode at SS (run
+release_1_0), is given below in ps. The worst arrival of every group lies
+at an outer slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Group
+     - ``u_slice0``
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+   * - Lane
+     - 598.0
+     - 568.3
+     - 556.5
+     - 543.4
+   * - Descriptors
+     - 505.9
+     - 424.8
+     - 476.6
+     - 451.6
+   * - Reads
+     - 568.6
+     - 472.9
+     - 498.7
+     - 594.1
+   * - Cell data
+     - 506.1
+     - 291.5
+     - 291.7
+     - 579.6
+   * - Configuration
+     - 573.6
+     - 457.0
+     - 456.5
+     - 557.0
+   * - Sweep
+     - 574.3
+     - 399.5
+     - 439.9
+     - 573.9
+   * - Reset
+     - 509.2
+     - 445.5
+     - 524.0
+     - 557.7
+   * - Scan
+     - 1,102.9
+     - 860.8
+     - 983.8
+     - 1,059.8
 
 The scan ports have a second cycle in func mode at both levels from version
 2 on. With ``scan_en`` at 0 no scan flop takes its scan input and nothing
@@ -1240,8 +1303,9 @@ the layout again and flat timing across the top can take another 4 to 6 ps
 inside a block. At a 10 ps margin the routed slice kept 4.6 ps of hold slack
 at sign-off at FF. At 20 ps it kept 9.5 ps, and 12.9 ps on the next routed
 layout, at a cost of 217 um2 and 46 ps of setup slack (run slice_hold_margin).
-The routed slice's sign-off setup slack at SS is 72.3 ps (run slice_route_2).
-Both figures rest on the typical-only SRAM views and are estimates.
+The released slice keeps 13.4 ps of hold slack at FF and 42.5 ps of setup
+slack at SS in sign-off (run release_1_0). These figures rest on the
+typical-only SRAM views and are estimates.
 
 The top repairs hold to a margin of 10 ps, because most of its hold paths are
 scan links between neighbouring flops, where 20 ps took two buffers a flop.
