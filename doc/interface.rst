@@ -757,7 +757,7 @@ Scan
 In the functional mode ``scan_en`` must be 0. With ``scan_en`` at 1 (shift
 mode, ``clk`` at 100 MHz) the flip-flops of the slice shift from ``scan_in[k]``
 to ``scan_out[k]`` along chain k. A chain holds at most 250 flip-flops (at
-most 233 in the current layout, run slice_place_2). You must reset the slice
+most 233 in the release build, run release_1_0). You must reset the slice
 after shifting, because its functional state is then arbitrary.
 
 Reset of the slice
@@ -1237,7 +1237,8 @@ The block has ``BLOCK_SCAN_CHAINS`` = ``TOP_SCAN_CHAINS`` + 4
 ``SLICE_SCAN_CHAINS`` = 40 + 4 x 26 = 144 chains. Bits 0 to 39 of ``scan_in``
 and ``scan_out`` are the top's own chains, and bit 40 + 26 N + k is chain k of
 ``u_sliceN``. No chain leaves a slice or the top, and none holds more than 250
-flip-flops (the top's chains hold at most 209, run top_place_routed_views).
+flip-flops (the top's chains hold at most 235 in the release build, run
+release_1_0).
 Shift mode, the functional value of ``scan_en`` and the need for a reset after
 shifting are as in the slice.
 
