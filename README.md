@@ -65,7 +65,8 @@ outer slices ([top_port_eco_1](runs/top_port_eco_1.rst)); routing and GDS of
 both levels; the block's power grid for the chip's feed points; the whole
 sign-off of both levels; flat timing of all four placements against one
 slice constraint set (version 2), late and early, in both modes at SS and FF;
-and the hand-off views, which `make handoff` builds from a clean checkout.
+and the hand-off views, which `make handoff` builds from a clean checkout
+([handoff_2](runs/handoff_2.rst)).
 Each own check was seen to fail on a bad input (`make layout-figures-bad`,
 `make scan-shift-broken`, `make flat-timing-bad`, `make
 flat-timing-early-bad`, `make handoff-bad`, `make four-state-bad`, and the
