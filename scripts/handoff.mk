@@ -134,28 +134,46 @@ FIGURES = $(BUILD)/figures
 FIGURES_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
 FIGURES_TOP_DB ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.odb) $(TOP_RESULTS)/3_place.odb)
 FIGURES_COUNTS = $(FIGURES)/slice_counts.tcl
+FIGURES_SLICE_NETLIST = $(SLICE_RESULTS)/1_2_yosys.v
+FIGURES_TOP_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
+FIGURES_CELLS = $(FIGURES)/cells.csv
 
 .PHONY: layout-figures
 layout-figures:
 	mkdir -p $(FIGURES)
-	rm -f $(FIGURES_COUNTS)
-	DATABASE=$(FIGURES_SLICE_DB) SLICE_COUNTS=$(FIGURES_COUNTS) \
+	rm -f $(FIGURES_COUNTS) $(FIGURES_CELLS)
+	DATABASE=$(FIGURES_SLICE_DB) NETLIST=$(FIGURES_SLICE_NETLIST) SLICE_COUNTS=$(FIGURES_COUNTS) CELLS_CSV=$(FIGURES_CELLS) \
 	$(PNR) scripts/layout_figures.tcl 2>&1 | tee $(FIGURES)/slice.log; slice=$${PIPESTATUS[0]}; \
-	DATABASE=$(FIGURES_TOP_DB) SLICE_COUNTS=$(FIGURES_COUNTS) \
+	DATABASE=$(FIGURES_TOP_DB) NETLIST=$(FIGURES_TOP_NETLIST) SLICE_COUNTS=$(FIGURES_COUNTS) CELLS_CSV=$(FIGURES_CELLS) \
 	$(PNR) scripts/layout_figures.tcl 2>&1 | tee $(FIGURES)/top.log; top=$${PIPESTATUS[0]}; \
 	test $$slice -eq 0 -a $$top -eq 0
 
 # Bad layouts for the figures
 # u_slice1 is moved 13 um east in memory, which widens its channel past the
-# limit for any channel built, and a missing database must fail as well.
+# limit for any channel built, and a missing database must fail as well. The
+# slice is then measured against a hold target of 100 cells, which no layout
+# built meets, with a buffer added under a name of no kind, and without its
+# netlist.
 .PHONY: layout-figures-bad
 layout-figures-bad:
 	mkdir -p $(FIGURES)
-	if MOVE_INSTANCE="u_slice1 13" DATABASE=$(FIGURES_TOP_DB) SLICE_COUNTS=$(FIGURES_COUNTS) \
+	if MOVE_INSTANCE="u_slice1 13" DATABASE=$(FIGURES_TOP_DB) NETLIST=$(FIGURES_TOP_NETLIST) SLICE_COUNTS=$(FIGURES_COUNTS) \
 	  $(PNR) scripts/layout_figures.tcl > $(FIGURES)/top_moved.log 2>&1; then \
 	  echo "layout-figures-bad: FAIL: slices moved apart passed"; exit 1; fi
 	grep "FAIL: channel u_slice0 to u_slice1" $(FIGURES)/top_moved.log
 	if DATABASE=$(FIGURES)/missing.odb $(PNR) scripts/layout_figures.tcl > $(FIGURES)/missing.log 2>&1; then \
 	  echo "layout-figures-bad: FAIL: a missing database passed"; exit 1; fi
 	grep "FAIL: layout" $(FIGURES)/missing.log
-	@echo "layout-figures-bad: pass: both bad layouts failed"
+	if HOLD_LIMIT=100 DATABASE=$(FIGURES_SLICE_DB) NETLIST=$(FIGURES_SLICE_NETLIST) \
+	  $(PNR) scripts/layout_figures.tcl > $(FIGURES)/slice_hold_limit.log 2>&1; then \
+	  echo "layout-figures-bad: FAIL: a slice over its hold target passed"; exit 1; fi
+	grep "FAIL: era_slice hold cells .* at most 100$$" $(FIGURES)/slice_hold_limit.log
+	if ADD_INSTANCE="spare_buffer BUFx2_ASAP7_75t_R" DATABASE=$(FIGURES_SLICE_DB) NETLIST=$(FIGURES_SLICE_NETLIST) \
+	  $(PNR) scripts/layout_figures.tcl > $(FIGURES)/slice_unclassed.log 2>&1; then \
+	  echo "layout-figures-bad: FAIL: a cell of no kind passed"; exit 1; fi
+	grep "FAIL: era_slice placed cells by kind" $(FIGURES)/slice_unclassed.log
+	if DATABASE=$(FIGURES_SLICE_DB) NETLIST=$(FIGURES)/missing.v \
+	  $(PNR) scripts/layout_figures.tcl > $(FIGURES)/slice_no_netlist.log 2>&1; then \
+	  echo "layout-figures-bad: FAIL: a slice without its netlist passed"; exit 1; fi
+	grep "FAIL: synthesized netlist" $(FIGURES)/slice_no_netlist.log
+	@echo "layout-figures-bad: pass: every bad layout failed"

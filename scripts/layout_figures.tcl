@@ -103,7 +103,214 @@ if {$move ne ""} {
   }
 }
 
+# Add a cell under a name of no kind, only to see the kinds check fail
+set extra [setting ADD_INSTANCE]
+if {$extra ne ""} {
+  lassign $extra name master_name
+  set master [[ord::get_db] findMaster $master_name]
+  check {$master ne "NULL"} "$master_name exists for the added cell"
+  if {$master ne "NULL"} {
+    odb::dbInst_create $block $master $name
+    puts "layout_figures: added $name ($master_name), so this layout is no longer the one built"
+  }
+}
+
 set slvt_limit 32.0
+set slice_hold_limit 2400
+set top_hold_limit 3700
+
+if {$level in {era_slice era_top}} {
+
+  # Read the cell names of the synthesized netlist
+  # The layout keeps the netlist's names, the scan flops included, and its
+  # reader escapes the brackets of a name.
+  set netlist [setting NETLIST]
+  check {$netlist ne "" && [file readable $netlist]} "synthesized netlist [expr {$netlist eq "" ? "(NETLIST not given)" : $netlist}] is readable"
+  array set netlist_cells {}
+  if {$netlist ne "" && [file readable $netlist]} {
+    set file [open $netlist]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\\?(\S+)\s*\($} $line -> master_name name] && $master_name ni {module primitive}} {
+        set name [string map {[ \\[ ] \\]} $name]
+        set netlist_cells($name) $master_name
+      }
+    }
+    close $file
+  }
+  check {[array size netlist_cells] > 0} "synthesized netlist gives [array size netlist_cells] cell names"
+
+  # Sort the placed cells by kind
+  # The clock tree is the tree builder's buffers and the trunk, balance and
+  # delay buffers of the top's clock scripts. Repair is the resizer's setup,
+  # slew and port buffers and the gates that its remapping puts in. Hold cells
+  # are the resizer's hold buffers alone. The early pads of the routed ECO
+  # pad hold as well, but they come from the port list of flat timing, not
+  # from the resizer, so they go with the ECO's late chains. Tie cells are
+  # told by their master, because the floorplan names each after its load.
+  set kind_names {function clock_tree repair hold port_eco tie}
+  set kind_patterns {
+    clock_tree {^clkbuf_ ^slice_trunk_ ^top_trunk_ ^top_clock_delay_[0-9]+$}
+    repair {^rebuffer[0-9]+$ ^load_slew[0-9]+$ ^input[0-9]+$ ^output[0-9]+$ ^remap[0-9]+$}
+    hold {^hold[0-9]+$}
+    port_eco {^early_pad_ ^north_chain_}
+  }
+  foreach kind $kind_names {
+    dict set kinds $kind 0
+  }
+  set placed 0
+  set taps 0
+  set kept 0
+  set unclassed {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP" || [regexp {^TAPCELL} [$master getName]]} {
+      incr taps
+      continue
+    }
+    if {![is_logic $master]} continue
+    incr placed
+    set name [$inst getName]
+    set matches {}
+    if {[info exists netlist_cells($name)]} {
+      lappend matches function
+      incr kept
+    } elseif {[$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+      lappend matches tie
+    }
+    dict for {kind patterns} $kind_patterns {
+      foreach pattern $patterns {
+        if {[regexp $pattern $name]} {
+          lappend matches $kind
+          break
+        }
+      }
+    }
+    if {[llength $matches] == 1} {
+      dict incr kinds [lindex $matches 0]
+    } else {
+      lappend unclassed "$name ([$master getName], [expr {[llength $matches] ? [join $matches { and }] : "no kind"}])"
+    }
+  }
+  set netlist_count 0
+  foreach name [array names netlist_cells] {
+    set master [[ord::get_db] findMaster $netlist_cells($name)]
+    if {$master ne "NULL" && ![$master isBlock]} {
+      incr netlist_count
+    }
+  }
+  puts "layout_figures: $kept of $netlist_count synthesized cells kept by the layout"
+  set sum [tcl::mathop::+ {*}[dict values $kinds]]
+  foreach entry [lrange $unclassed 0 9] {
+    puts "layout_figures: unclassed cell $entry"
+  }
+  check {[llength $unclassed] == 0 && $sum == $placed} [format "%s placed cells by kind add up to %d of %d, %d unclassed" \
+    $level $sum $placed [llength $unclassed]]
+
+  # Class each hold cell by the pins where its paths end
+  # A path is followed through further hold cells to the first other cell or
+  # port. A cell whose paths end on one kind of pin alone takes that class,
+  # and every other cell goes to the mixed class with those that reach a port
+  # or a scan enable.
+  set classes {scan_in data logic macro_pin mixed}
+  foreach class $classes {
+    dict set hold_classes $class 0
+  }
+  set hold_pattern [lindex [dict get $kind_patterns hold] 0]
+  set hold_cells 0
+  set unended 0
+  foreach inst [$block getInsts] {
+    if {![regexp $hold_pattern [$inst getName]]} continue
+    incr hold_cells
+    set ends {}
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    set seen {}
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {$net in $seen} continue
+      lappend seen $net
+      if {[llength [$net getBTerms]]} {
+        dict set ends port 1
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        set load_master [$load getMaster]
+        if {[regexp $hold_pattern [$load getName]]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        } elseif {[$load_master isBlock]} {
+          dict set ends macro_pin 1
+        } elseif {[$load_master isSequential]} {
+          set pin [[$iterm getMTerm] getName]
+          dict set ends [expr {$pin eq "SI" ? "scan_in" : $pin eq "D" ? "data" : "register_$pin"}] 1
+        } else {
+          dict set ends logic 1
+        }
+      }
+    }
+    set ends [dict keys $ends]
+    if {[llength $ends] == 0} {
+      incr unended
+    } elseif {[llength $ends] == 1 && [lindex $ends 0] in $classes} {
+      dict incr hold_classes [lindex $ends 0]
+    } else {
+      dict incr hold_classes mixed
+    }
+  }
+  # Take the level's target, which HOLD_LIMIT may lower but never raise
+  set hold_limit [expr {$level eq "era_slice" ? $slice_hold_limit : $top_hold_limit}]
+  set lowered [setting HOLD_LIMIT]
+  if {$lowered ne ""} {
+    set hold_limit [expr {min($hold_limit, $lowered)}]
+    puts "layout_figures: hold cell target lowered to $hold_limit by HOLD_LIMIT"
+  }
+  set classed [tcl::mathop::+ {*}[dict values $hold_classes]]
+  check {$unended == 0 && $classed == $hold_cells} "$level hold cells classed $classed of $hold_cells, $unended drive nothing"
+  check {$hold_cells <= $hold_limit} [format "%s hold cells %d of %d placed cells, %.1f%%, at most %d" \
+    $level $hold_cells $placed [percent $hold_cells $placed] $hold_limit]
+
+  # Print both tables
+  puts [format "layout_figures: hold_classes %-9s %7s %6s %8s %6s %6s %10s %6s %7s" \
+    level placed hold {*}$classes target]
+  puts [format "layout_figures: hold_classes %-9s %7d %6d %8d %6d %6d %10d %6d %7d" \
+    $level $placed $hold_cells {*}[dict values $hold_classes] $hold_limit]
+  puts [format "layout_figures: cell_kinds   %-9s %7s %8s %10s %6s %6s %8s %4s %5s" \
+    level placed {*}$kind_names taps]
+  puts [format "layout_figures: cell_kinds   %-9s %7d %8d %10d %6d %6d %8d %4d %5d" \
+    $level $placed {*}[dict values $kinds] $taps]
+
+  # Write this level's row of the figures table
+  set table [setting CELLS_CSV]
+  if {$table ne ""} {
+    set header [join [concat level placed $kind_names taps [lmap class $classes {string cat hold_ $class}] hold_target] ,]
+    set rows {}
+    if {[file readable $table]} {
+      set file [open $table]
+      foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
+        if {![string match "$level,*" $line]} {
+          lappend rows $line
+        }
+      }
+      close $file
+    }
+    lappend rows [join [concat $level $placed [dict values $kinds] $taps [dict values $hold_classes] $hold_limit] ,]
+    file mkdir [file dirname $table]
+    set file [open $table w]
+    puts $file $header
+    puts $file [join [lsort $rows] \n]
+    close $file
+    puts "layout_figures: $level row written to $table"
+  }
+}
+
 if {$level eq "era_slice"} {
 
   # Measure the slice utilization
@@ -140,7 +347,7 @@ if {$level eq "era_slice"} {
   if {$counts ne ""} {
     file mkdir [file dirname $counts]
     set out [open $counts w]
-    puts $out [list layout $layout cells $cells slvt $slvt]
+    puts $out [list layout $layout cells $cells slvt $slvt kinds $kinds hold_classes $hold_classes taps $taps]
     close $out
     puts "layout_figures: slice counts written to $counts"
   }
@@ -186,6 +393,20 @@ if {$level eq "era_slice"} {
     set share [percent $slvt $cells]
     check {$slices == 4 && $share <= $slvt_limit} [format "block SLVT %d of %d cells (%d slices of %s and the top), %.1f%%, at most %.0f%%" \
       $slvt $cells $slices [dict get $slice layout] $share $slvt_limit]
+
+    # Add up the block's kinds and hold classes
+    if {[dict exists $slice kinds] && [dict exists $slice hold_classes]} {
+      set block_classes [lmap {class count} $hold_classes {expr {$slices * [dict get $slice hold_classes $class] + $count}}]
+      set block_kinds [lmap {kind count} $kinds {expr {$slices * [dict get $slice kinds $kind] + $count}}]
+      set block_taps [expr {$slices * [dict get $slice taps] + $taps}]
+      set block_hold [tcl::mathop::+ {*}$block_classes]
+      puts [format "layout_figures: hold_classes %-9s %7d %6d %8d %6d %6d %10d %6d %7s" \
+        block $cells $block_hold {*}$block_classes -]
+      puts [format "layout_figures: cell_kinds   %-9s %7d %8d %10d %6d %6d %8d %4d %5d" \
+        block $cells {*}$block_kinds $block_taps]
+    } else {
+      puts "layout_figures: no block tables, the slice counts hold no kinds"
+    }
   }
 
 } else {
