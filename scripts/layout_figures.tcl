@@ -208,9 +208,9 @@ if {$level in {era_slice era_top}} {
 
   # Class each hold cell by the pins where its paths end
   # A path is followed through further hold cells to the first other cell or
-  # port. A cell whose paths end on one kind of pin alone takes that class,
-  # and every other cell goes to the mixed class with those that reach a port
-  # or a scan enable.
+  # port. A cell whose paths end on one kind of pin alone takes that class.
+  # Every other cell goes to the mixed class, with those that reach a port, a
+  # scan enable or another register pin such as a clock gate's enable.
   set classes {scan_in data logic macro_pin mixed}
   foreach class $classes {
     dict set hold_classes $class 0
