@@ -32,3 +32,5 @@ top_clock_2,2026-12-22,era_top,6_final,,,,,,,,"clock trials A to R judged by fla
 signoff_5,2026-12-22,era_top,6_final,,,-38.4,,,,,"whole sign-off of 55a26ed (wide trunk) stopped after the slack check failed lane hold at FF and TT; era_slice SIGNOFF PASS; estimate"
 top_port_eco_1,2026-12-22,era_top,6_final,24.9,0,3.7,,,,,"routed ECO with early pads (897 ports, 1133 cells) and late chains (8 inputs) from five rounds of flat timing; all four flat runs pass; estimate"
 release_1_0,2026-12-22,era_top,6_final,30.1,0,9.4,0,0,6883.8,47840,"make signoff of 3c6a7b9 from a fresh clone: SIGNOFF PASS at both levels, flat timing pass in both modes at SS and FF, insertion 590.3 ps, IR 1.51% and 1.41%, power 150.3 mW; 41 min 52 s; estimate"
+hold_classes_1,2026-12-22,era_slice,6_final,,,,,,,27625,"layout figures of a rebuild of release 1.0: 4816 hold cells (1637 SI alone, 691 D, 1519 logic, 164 macro, 805 mixed) fail the target of 2400; kinds 20248 function, 252 clock, 2287 repair, 22 tie"
+hold_classes_1,2026-12-22,era_top,6_final,,,,,,,47840,"layout figures of a rebuild of release 1.0: 7456 hold cells (5006 SI alone, 979 D, 1179 logic, 275 macro or slice pin, 17 mixed) fail the target of 3700; kinds 26345 function, 435 clock, 12252 repair, 1176 port ECO, 176 tie"
