@@ -123,7 +123,7 @@ $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(SLICE_FLOW) $(CURDIR)/$@
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call sums,flow/slice/cts.tcl) $(call sums,flow/slice/cts_wires.tcl)
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call sums,flow/slice/cts.tcl flow/slice/cts_wires.tcl flow/slice/sram_clock.tcl flow/common/scan_order.tcl)
 	$(SLICE_FLOW) $(CURDIR)/$@
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb

@@ -52,6 +52,9 @@ export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_wires.tcl
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC_FILE = $(SDC_FILE)
+export SCAN_ORDER_TCL = $(PROJECT_DIR)/flow/common/scan_order.tcl
+export SRAM_CLOCK_TCL = $(SLICE_FLOW_DIR)/sram_clock.tcl
+export SRAM_CLOCK_LEAD ?= 60
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 20

@@ -7,6 +7,13 @@ read_sdc $::env(SLICE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock the SRAMs ahead of their registers
+source $::env(SRAM_CLOCK_TCL)
+
+# Order the chains by clock leaf
+source $::env(SCAN_ORDER_TCL)
+estimate_parasitics -placement
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement

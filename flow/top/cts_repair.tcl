@@ -119,6 +119,9 @@ foreach entry $::top_sram_clock_pins {
 
 # Balance the top's registers and the slices
 source $::env(TOP_ROOT)/flow/top/clock_balance.tcl
+
+# Order the top's chains by clock leaf
+source $::env(TOP_ROOT)/flow/common/scan_order.tcl
 estimate_parasitics -placement
 
 # Repair setup and hold, then legalize

@@ -60,13 +60,13 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Later stages take the flow's copy of the netlist as it stands
 TOP_FLOW_LATER = $(TOP_FLOW) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_NETLIST) $(call sums,$(TOP_SDC)) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) $(call sums,$(filter-out flow/top/cts_% flow/top/clock_% flow/top/eco.tcl flow/top/top.mk,$(wildcard flow/top/*.tcl flow/top/*.mk flow/common/*)) tools/layout_settings.tcl)
+$(TOP_RESULTS)/3_place.odb: $(TOP_NETLIST) $(call sums,$(TOP_SDC)) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) $(call sums,$(filter-out flow/top/cts_% flow/top/clock_% flow/top/eco.tcl flow/top/top.mk flow/common/scan_order.tcl,$(wildcard flow/top/*.tcl flow/top/*.mk flow/common/*)) tools/layout_settings.tcl)
 	rm -rf $(TOP_FLOW_HOME) $(TOP_DEFS)
 	$(TOP_FLOW) $@ 2>&1 | tee $(TOP_BUILD)/place.log; test $${PIPESTATUS[0]} -eq 0
 
 # The flow judges its stages by date alone, so a changed tree script clears
 # the tree stage and those after it first.
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call sums,$(wildcard flow/top/cts_*.tcl flow/top/clock_*.tcl))
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call sums,$(wildcard flow/top/cts_*.tcl flow/top/clock_*.tcl) flow/common/scan_order.tcl)
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_FLOW_LATER) $@ 2>&1 | tee $(TOP_BUILD)/cts.log; test $${PIPESTATUS[0]} -eq 0
 
