@@ -150,7 +150,7 @@ if {$level in {era_slice era_top}} {
   set kind_names {function clock_tree repair hold port_eco tie}
   set kind_patterns {
     clock_tree {^clkbuf_ ^slice_trunk_ ^top_trunk_ ^top_clock_delay_[0-9]+$}
-    repair {^rebuffer[0-9]+$ ^load_slew[0-9]+$ ^input[0-9]+$ ^output[0-9]+$ ^remap[0-9]+$}
+    repair {^rebuffer[0-9]+$ ^load_slew[0-9]+$ ^input[0-9]+$ ^output[0-9]+$ ^remap[0-9]+$ ^wire[0-9]+$}
     hold {^hold[0-9]+$}
     port_eco {^early_pad_ ^north_chain_}
   }
