@@ -172,7 +172,7 @@ SLICE_ABSTRACT_STAGE ?= 6_final
 SLICE_ABSTRACT = $(SLICE_BUILD)/abstract
 SLICE_VIEW_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(SLICE_MACRO_LEFS)
 
-$(SLICE_ABSTRACT)/era_slice.lef $(SLICE_ABSTRACT)/era_slice_slow.lib &: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb $(call sums,flow/slice/abstract.tcl) $(call sums,$(SLICE_SDC))
+$(SLICE_ABSTRACT)/era_slice.lef $(SLICE_ABSTRACT)/era_slice_slow.lib $(SLICE_ABSTRACT)/era_slice_slow_registers.txt &: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb $(call sums,flow/slice/abstract.tcl) $(call sums,$(SLICE_SDC))
 	CORNER=slow LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
 	CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$(SLICE_ABSTRACT_STAGE)),0,1) \
 	ROUTED=$(if $(filter 5_% 6_%,$(SLICE_ABSTRACT_STAGE)),1,0) \

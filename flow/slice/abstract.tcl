@@ -39,6 +39,21 @@ if {$::env(ROUTED)} {
 write_timing_model -library_name ${name}_$corner -cell_name $name $out/${name}_$corner.lib
 puts "abstract: $out/${name}_$corner.lib"
 
+# Write the registers' clock insertion beside the view
+# The view's clock tree paths span every sink, and the SRAMs are clocked
+# ahead of the registers, so the level above balances against this range.
+set earliest 1e30
+set latest -1e30
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+}
+set insertion [open $out/${name}_${corner}_registers.txt w]
+puts $insertion [format "%.2f %.2f" $earliest $latest]
+close $insertion
+puts "abstract: $out/${name}_${corner}_registers.txt, registers clocked [format %.2f $earliest] to [format %.2f $latest] ps"
+
 # Cut the supply pins into pieces at the M5 strap pitch
 # The drop analysis of the level above draws a block's current at the middle
 # of each supply pin shape. The slice draws it through its M5 straps along

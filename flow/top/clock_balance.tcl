@@ -1,21 +1,21 @@
 # Clock balance between the top and the slices
 
-# Read the slices' mean insertion delay from their timing view
-# The view gives the earliest and the latest register of the slice behind its
-# clock pin. The mean of the two at a sharp edge is taken.
-set view [open $::env(TOP_SLICE_SLOW_LIB)]
-set text [read $view]
-close $view
-set insertion {}
-foreach kind {min_clock_tree_path max_clock_tree_path} {
-  set start [string first "timing_type : $kind;" $text]
-  if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)} $text -> value]} {
-    error "clock_balance.tcl: no $kind in $::env(TOP_SLICE_SLOW_LIB)"
-  }
-  lappend insertion $value
+# Read the slices' register insertion written beside their timing view
+# The view's own clock tree paths span the SRAMs too, which are clocked ahead
+# of the registers, so the registers' earliest and latest arrival at SS are
+# read from the file that the slice's abstract writes, and their mean taken.
+set registers_file [file rootname $::env(TOP_SLICE_SLOW_LIB)]_registers.txt
+if {![file readable $registers_file]} {
+  error "clock_balance.tcl: no register insertion in $registers_file"
+}
+set registers [open $registers_file]
+set insertion [string trim [read $registers]]
+close $registers
+if {[llength $insertion] != 2 || ![string is double -strict [lindex $insertion 0]] || ![string is double -strict [lindex $insertion 1]]} {
+  error "clock_balance.tcl: unparsed register insertion '$insertion' in $registers_file"
 }
 set slice_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
-puts "clock_balance.tcl: slice insertion [join $insertion { to }] ps, mean [format %.1f $slice_insertion] ps"
+puts "clock_balance.tcl: slice registers clocked [join $insertion { to }] ps, mean [format %.1f $slice_insertion] ps"
 
 # Measure the mean arrival at the slices' registers and at the top's
 proc mean_arrivals {} {
