@@ -33,6 +33,11 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 # take that margin back. Taking a further tenth off the slices' early delays
 # makes the top's hold repair pad the paths out of a slice by about as much.
 # In flat timing the slices are not cells and the derate does not apply.
+# The derate is needed: a build without it (run hold_recovery_1, build z2)
+# saved 421 of the top's hold cells, but the least early cover of the paths
+# out of the slices in flat timing at FF fell from -6.5 to -22.5 ps in the
+# cell group and from -8.4 to -17.5 ps in the descriptor group, beyond what
+# the routed port ECO pads, and the flat insertion rose to 595.8 ps.
 set slice_cells [get_cells -quiet -filter "ref_name == era_slice" u_slice*]
 if {[llength $slice_cells] > 0 && [llength [get_lib_cells -quiet */era_slice]] > 0} {
     set_timing_derate -early -cell_delay 0.85 $slice_cells

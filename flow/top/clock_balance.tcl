@@ -71,8 +71,12 @@ proc delay_loads {name source loads} {
 # corners, while the top's tree and delay buffers are almost all cell delay,
 # which halves from SS to FF. Balanced at SS, the slices were then clocked
 # 28 ps after the top at FF. Two buffers of 24 drive, the first at the port,
-# each drive 120 um of wire of the default width, out along the north channel
-# and back, and give the top's path a like share of wire delay.
+# each drive 100 um of wire of the default width, out along the north channel
+# and back, and give the top's path a like share of wire delay. With the
+# scan chains ordered by leaf the top's tree has one level more; at 120 um the
+# flat insertion came to 651.8 ps, over its 595 ps limit, at 80 um to 584.1 ps
+# with the slices 12.9 ps after the top at FF, and at 100 um to 587.7 ps with
+# the levels 3.4 ps apart at SS and 5.9 ps at FF (runs hold_recovery_1).
 set block [ord::get_db_block]
 set port_net [[$block findBTerm clk] getNet]
 set top_loads {}
@@ -82,7 +86,7 @@ foreach pin [$port_net getITerms] {
 }
 set stage_y [expr {$channel_y + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set stage_net [add_trunk_buffer top_trunk_out [$db findMaster BUFx24_ASAP7_75t_R] $port_x $stage_y $port_net]
-set top_net [add_trunk_buffer top_trunk_back [$db findMaster BUFx24_ASAP7_75t_R] [expr {$port_x - 120000}] $stage_y $stage_net]
+set top_net [add_trunk_buffer top_trunk_back [$db findMaster BUFx24_ASAP7_75t_R] [expr {$port_x - 100000}] $stage_y $stage_net]
 foreach load $top_loads {
   $load disconnect
   $load connect $top_net
@@ -91,11 +95,12 @@ global_connect
 puts "clock_balance.tcl: [llength $top_loads] top clock loads behind two wire stages"
 
 # Delay the earlier side until both meet within 10 ps of the routed offset
-# Extracted after routing, the slices' trunk came out 21 ps faster than this
-# placement estimate and the top's path with its two long runs 22 ps slower.
-# The top's registers are therefore aimed 45 ps before the slices' here, so
-# that the two meet once routed.
-set routed_offset -45.0
+# Measured against the slice's register insertion from its own routed timing
+# view, rather than the view's clock tree path, which also spans the SRAMs
+# that are clocked ahead, the placement estimate and the routed figure agree
+# within 6 ps at both corners, and no aim-off is kept (runs hold_recovery_1).
+# Before, against the view's clock tree path, the top was aimed 45 ps early.
+set routed_offset 0.0
 for {set step 0} {$step < 12} {incr step} {
   lassign [mean_arrivals] slice_pin top_mean top_count
   set slice_mean [expr {$slice_pin + $slice_insertion}]
