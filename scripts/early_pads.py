@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Early-side pads of the slice ports from flat timing"""
+"""Early-side pads of the slice ports and the block's outputs from flat timing"""
 
 import csv
 import math
@@ -51,6 +51,35 @@ def main():
                     count = math.ceil((MARGIN_PS - cover) / PAD_DELAY_PS[corner])
                     key = (row["instance"], row["port"], row["direction"])
                     extra[key] = max(extra.get(key, 0), count)
+    # Pad the block's outputs that miss hold in flat timing
+    # Such a row names no instance; the pads go in front of the port. Each
+    # output keeps the slow corner's setup slack after its pads.
+    setup = {}
+    short = {}
+    for folder in folders:
+        for corner in PAD_DELAY_PS:
+            for mode in ("func", "shift"):
+                path = f"{folder}/{mode}_{corner}.outputs.csv"
+                try:
+                    rows = list(csv.DictReader(open(path)))
+                except FileNotFoundError:
+                    sys.exit(f"early_pads: FAIL: {path} is missing")
+                if not rows or "hold_ps" not in rows[0] or "setup_ps" not in rows[0]:
+                    sys.exit(f"early_pads: FAIL: {path} has no hold and setup columns")
+                read += 1
+                for row in rows:
+                    if corner == "slow" and row["setup_ps"] != "":
+                        setup[row["port"]] = min(setup.get(row["port"], math.inf), float(row["setup_ps"]))
+                    if row["hold_ps"] == "" or float(row["hold_ps"]) >= MARGIN_PS:
+                        continue
+                    count = math.ceil((MARGIN_PS - float(row["hold_ps"])) / PAD_DELAY_PS[corner])
+                    short[row["port"]] = max(short.get(row["port"], 0), count)
+    for port, count in short.items():
+        key = ("-", port, "output")
+        total = placed.get(key, 0) + count
+        if setup.get(port, math.inf) - count * PAD_DELAY_PS["slow"] < MARGIN_PS:
+            sys.exit(f"early_pads: FAIL: output {port} misses hold in flat timing, and {count} pads would take its setup slack of {setup[port]} ps")
+        extra[key] = max(extra.get(key, 0), count)
     for key, count in extra.items():
         pads[key] = placed.get(key, 0) + count
     runs.add(run)

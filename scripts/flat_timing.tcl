@@ -954,6 +954,24 @@ if {![dict size $early_ports]} {
     fail "missing report section: no slice port has a flat early time"
 }
 
+# Write the flat hold and setup slack of every timed output of the block
+# The routed port ECO pads an output that misses hold here from this file,
+# since the top's own view times its output delays from other clock paths.
+set outputs_file [open $prefix.outputs.csv w]
+puts $outputs_file "port,hold_ps,setup_ps"
+set outputs_timed 0
+foreach port [lsort -dictionary [lmap port [all_outputs] {get_full_name $port}]] {
+    set hold [worst min -to [get_ports $port]]
+    set setup [worst max -to [get_ports $port]]
+    if {$hold eq "" && $setup eq ""} continue
+    puts $outputs_file "$port,[expr {$hold eq "" ? "" : [ps $hold]}],[expr {$setup eq "" ? "" : [ps $setup]}]"
+    incr outputs_timed
+}
+close $outputs_file
+if {!$outputs_timed} {
+    fail "missing report section: no output of the block is timed flat"
+}
+
 # Write every port's early cover and keep each group's worst
 set early_file [open $prefix.early.csv w]
 puts $early_file "port,group,direction,instance,pin,flat_ps,own_ps,cover_ps"

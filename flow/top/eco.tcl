@@ -113,8 +113,56 @@ if {[info exists ::env(EARLY_PADS)] && $::env(EARLY_PADS) ne ""} {
   }
   close $pad_file
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core [$block getCoreArea]
   foreach row $rows {
     lassign $row instance port direction count
+    if {![string is integer -strict $count] || $count < 1} {
+      puts "eco.tcl: FAIL: $instance/$port of the pad list asks for '$count' pads"
+      exit 1
+    }
+
+    # A row without an instance pads an output port of the block
+    # Flat timing counts the block's output delays from the slices' mean clock
+    # arrival, with no common path to credit, so an output that the top's own
+    # view holds can miss in flat timing. The pads go between the port's
+    # driver and the port, beside its pin, and the port keeps its net.
+    if {$instance eq "-"} {
+      set bterm [$block findBTerm $port]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || $direction ne "output" || [$bterm getIoType] ne "OUTPUT"} {
+        puts "eco.tcl: FAIL: $port of the pad list is not a connected output of the block"
+        exit 1
+      }
+      set net [$bterm getNet]
+      set box [$bterm getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $row_height)}]
+      set source [odb::dbNet_create $block early_pad_[string map {\[ _ \] _} $port]_src]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $source
+      }
+      lappend rerouted [$net getName] [$source getName]
+      for {set k 0} {$k < $count} {incr k} {
+        set name "early_pad_[string map {\[ _ \] _} $port]_$k"
+        set cell [odb::dbInst_create $block $pad_master $name]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend pad_cells $cell
+        set output_net [expr {$k == $count - 1 ? $net : [odb::dbNet_create $block ${name}_net]}]
+        foreach iterm [$cell getITerms] {
+          set mterm [$iterm getMTerm]
+          if {[$mterm getSigType] ne "SIGNAL"} continue
+          if {[$mterm getIoType] eq "INPUT"} {
+            $iterm connect $source
+          } else {
+            $iterm connect $output_net
+          }
+        }
+        set source $output_net
+      }
+      continue
+    }
+
     set slice [$block findInst $instance]
     set pin [expr {$slice eq "NULL" ? "NULL" : [$slice findITerm $port]}]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
@@ -183,7 +231,7 @@ if {[info exists ::env(EARLY_PADS)] && $::env(EARLY_PADS) ne ""} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts "eco.tcl: [llength $pad_cells] pad cells on [llength $rows] slice ports"
+  puts "eco.tcl: [llength $pad_cells] pad cells on [llength $rows] slice and block ports"
 }
 
 # Lay a strong repeater chain to each late slice input of the list
