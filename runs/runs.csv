@@ -34,3 +34,6 @@ top_port_eco_1,2026-12-22,era_top,6_final,24.9,0,3.7,,,,,"routed ECO with early 
 release_1_0,2026-12-22,era_top,6_final,30.1,0,9.4,0,0,6883.8,47840,"make signoff of 3c6a7b9 from a fresh clone: SIGNOFF PASS at both levels, flat timing pass in both modes at SS and FF, insertion 590.3 ps, IR 1.51% and 1.41%, power 150.3 mW; 41 min 52 s; estimate"
 hold_classes_1,2026-12-22,era_slice,6_final,,,,,,,27625,"layout figures of a rebuild of release 1.0: 4816 hold cells (1637 SI alone, 691 D, 1519 logic, 164 macro, 805 mixed) fail the target of 2400; kinds 20248 function, 252 clock, 2287 repair, 22 tie"
 hold_classes_1,2026-12-22,era_top,6_final,,,,,,,47840,"layout figures of a rebuild of release 1.0: 7456 hold cells (5006 SI alone, 979 D, 1179 logic, 275 macro or slice pin, 17 mixed) fail the target of 3700; kinds 26345 function, 435 clock, 12252 repair, 1176 port ECO, 176 tie"
+hold_recovery_1,2026-12-22,era_top,6_final,39.5,0,4.0,0,,,41795,"scan order by clock leaf, slice SRAMs clocked 60 ps ahead, top wire stages 100 um and no aim-off, port ECO lists made again: 1414 slice and 2866 top hold cells; flat pass; insertion 587.8 ps; flat figures; estimate"
+top_port_eco_2,2026-12-22,era_top,6_final,39.5,0,4.0,0,,,41795,"port ECO lists from empty in three rounds: 886 ports with 1176 pads (87 block outputs), 3 sweep inputs chained with 15 cells; flat pass"
+release_1_1,2026-12-22,era_top,6_final,50.0,0,13.9,0,0,,41795,"make signoff of 9491b3a from a fresh clone: SIGNOFF PASS at both levels, every project check passing, 61 min 39 s; power 149.1 mW; IR 1.34%; candidate, hand-off findings open; estimate"

@@ -41,9 +41,10 @@ Timing and power rest on the SRAMs' typical-only views and are estimates.
 | SLVT share | at most 32% | 0.5% (slice), 6.3% (top), 2.3% (block) | release_1_0 |
 | Static IR drop | 3% (1% slice, 2% top) | 0.32% (slice); 1.51% (VDD) and 1.41% (VSS) at the top, fed at the chip's 88 points per rail | release_1_0 |
 | DRC and LVS | no class of error beyond a stock block's | slice and block: no marker beyond the rules that stock blocks break, LVS clean | release_1_0 |
-| Power | estimate on the workload | 150.3 mW for the block, 28.8 mW a slice | release_1_0 |
+| Power | estimate on the workload | 150.3 mW for the block, 28.8 mW a slice; 149.1 and 28.6 mW in the release 1.1 candidate | release_1_0, [release_1_1](runs/release_1_1.rst) |
+| Hold cells | at most 2,400 a slice and 3,700 at the top | 1,414 and 2,866 in the release 1.1 candidate (4,816 and 7,456 at release 1.0) | release_1_1, [hold_recovery_1](runs/hold_recovery_1.rst) |
 | Coverage | 90% of lines and branches | 99.8% and 99.7% (block), 99.6% and 100% (slice) | release_1_0 |
-| Mutants | 85% of 30, 70% of 20 in control | slice 100% and 100%; block 86.7% and 70.0% by its own bench, 93.3% and 90.0% with the directed cases | release_1_0, [mutants_2](runs/mutants_2.rst) |
+| Mutants | 85% of 30, 70% of 20 in control | slice 100% of all, control 95.0% (19 of 20) by its own bench and 100% with the directed cases; block 86.7% and 70.0% by its own bench, 93.3% and 90.0% with the directed cases | release_1_0, [mutants_2](runs/mutants_2.rst) |
 | Four-state reset | no control output unknown after reset | 0 unknown outputs with all-0, all-1 and three random memory contents, whose credits agree in every cycle | release_1_0, [four_state_2](runs/four_state_2.rst) |
 
 The slice's utilization target is the one at placement. The layout checks
@@ -92,9 +93,30 @@ Open, with no target missed:
 - The block's drop analysis draws each macro's current at the middle of its
   supply pin shapes. The slice's abstract cuts its supply pins into pieces so
   that the slice's current is spread along its straps as inside the slice.
+- The release 1.1 candidate, commit `9491b3a`, cuts the hold cells to 1,414
+  a slice and 2,866 at the top and signs off both levels with every project
+  check passing (run [release_1_1](runs/release_1_1.rst)). Its placed cells
+  by kind are below. Its DRC check with four further seeds per level and a
+  whole sign-off of the final commit are still to be run.
 - The hand-off's constraint files per mode take their port reference at SS,
   where sign-off finds it again at FF, and the Liberty views cover func mode
-  alone.
+  alone, and the GDS views carry stream dates, so they do not repeat on a
+  rebuild of the same commit.
+
+## Placed cells by kind
+
+Taps, fill and decap are left out. The block counts the slice four times.
+Against the estimate of about 102,000 cells, the synthesized cells alone
+come to about 107,000.
+
+| Level | Build | Placed | Function | Clock tree | Repair | Hold | Port ECO | Tie |
+|---|---|---|---|---|---|---|---|---|
+| era_slice | release 1.0 | 27,625 | 20,248 | 252 | 2,287 | 4,816 | 0 | 22 |
+| era_slice | release 1.1 candidate | 24,224 | 20,279 | 252 | 2,257 | 1,414 | 0 | 22 |
+| era_top | release 1.0 | 47,840 | 26,345 | 435 | 12,252 | 7,456 | 1,176 | 176 |
+| era_top | release 1.1 candidate | 41,795 | 25,855 | 398 | 11,309 | 2,866 | 1,191 | 176 |
+| Block | release 1.0 | 158,340 | 107,337 | 1,443 | 21,400 | 26,720 | 1,176 | 264 |
+| Block | release 1.1 candidate | 138,691 | 106,971 | 1,406 | 20,337 | 8,522 | 1,191 | 264 |
 
 ## Release 1.0
 
