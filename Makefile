@@ -133,12 +133,17 @@ $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds &: $(SLICE_RESULTS)/5_
 	$(SLICE_FLOW) $(CURDIR)/$(SLICE_RESULTS)/6_final.gds
 
 # Hand the final layout over under the slice's name
+# The GDS is written again without the stream's dates, so that a rebuild of
+# one commit gives the same bytes; the script compares the copy with the
+# merged GDS shape by shape.
 SLICE_FINAL = $(SLICE_BUILD)/final
+KLAYOUT ?= klayout
+WRITE_GDS = $(KLAYOUT) -zz -r scripts/write_gds.py
 
-$(SLICE_FINAL)/era_slice.def $(SLICE_FINAL)/era_slice.gds &: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds
+$(SLICE_FINAL)/era_slice.def $(SLICE_FINAL)/era_slice.gds &: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds $(call sums,scripts/write_gds.py)
 	mkdir -p $(SLICE_FINAL)
 	DATABASE=$< DEF=$(SLICE_FINAL)/era_slice.def $(PNR) flow/common/write_def.tcl
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL)/era_slice.gds
+	$(WRITE_GDS) -rd input=$(SLICE_RESULTS)/6_final.gds -rd output=$(SLICE_FINAL)/era_slice.gds
 
 # Export each stage as DEF
 $(SLICE_DEFS)/%.def: $(SLICE_RESULTS)/%.odb $(call sums,flow/common/write_def.tcl)

@@ -110,16 +110,18 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds &: $(TOP_ECO_LOG) $(TOP_SL
 	$(TOP_FLOW_LATER) $(TOP_RESULTS)/6_final.gds 2>&1 | tee $(TOP_BUILD)/final.log; test $${PIPESTATUS[0]} -eq 0
 
 # Hand the final layout over under the block's name
+# The GDS is written again without dates, as the slice's is.
 TOP_FINAL = $(TOP_BUILD)/final
 
-$(TOP_FINAL)/era_top.def $(TOP_FINAL)/era_top.gds &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
+$(TOP_FINAL)/era_top.def $(TOP_FINAL)/era_top.gds &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(call sums,scripts/write_gds.py)
 	mkdir -p $(TOP_FINAL)
 	DATABASE=$< DEF=$(TOP_FINAL)/era_top.def $(PNR) flow/common/write_def.tcl
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/era_top.gds
+	$(WRITE_GDS) -rd input=$(TOP_RESULTS)/6_final.gds -rd output=$(TOP_FINAL)/era_top.gds
 
 # Abstract and timing views of the block, one corner a session
 # They are written in func mode and without port drivers, from the final
-# layout, with the slices' views of the same corner.
+# layout, with the slices' views of the same corner, which each rule names
+# so that a hand-off from a clean checkout writes them first.
 TOP_ABSTRACT = $(TOP_BUILD)/abstract
 TOP_SLICE_TYPICAL_LIB ?= $(CURDIR)/$(SLICE_BUILD)/abstract/era_slice_typical.lib
 top_abstract = CORNER=$(1) ABSTRACT_NAME=era_top MODE=func LEFS="$(TOP_LEFS)" \
@@ -127,13 +129,13 @@ top_abstract = CORNER=$(1) ABSTRACT_NAME=era_top MODE=func LEFS="$(TOP_LEFS)" \
 	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(TOP_SDC) ABSTRACT_DIR=$(TOP_ABSTRACT) \
 	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(TOP_ABSTRACT)_$(1).log; test $${PIPESTATUS[0]} -eq 0
 
-$(TOP_ABSTRACT)/era_top.lef $(TOP_ABSTRACT)/era_top_slow.lib &: $(TOP_RESULTS)/6_final.odb $(call sums,flow/slice/abstract.tcl)
+$(TOP_ABSTRACT)/era_top.lef $(TOP_ABSTRACT)/era_top_slow.lib &: $(TOP_RESULTS)/6_final.odb $(call sums,flow/slice/abstract.tcl) $(TOP_SLICE_SLOW_LIB)
 	$(call top_abstract,slow,$(ASAP7_SLOW_CELL_LIBS),$(TOP_SLICE_SLOW_LIB))
 
-$(TOP_ABSTRACT)/era_top_fast.lib: $(TOP_RESULTS)/6_final.odb $(call sums,flow/slice/abstract.tcl)
+$(TOP_ABSTRACT)/era_top_fast.lib: $(TOP_RESULTS)/6_final.odb $(call sums,flow/slice/abstract.tcl) $(TOP_SLICE_FAST_LIB)
 	$(call top_abstract,fast,$(ASAP7_FAST_CELL_LIBS),$(TOP_SLICE_FAST_LIB))
 
-$(TOP_ABSTRACT)/era_top_typical.lib: $(TOP_RESULTS)/6_final.odb $(call sums,flow/slice/abstract.tcl)
+$(TOP_ABSTRACT)/era_top_typical.lib: $(TOP_RESULTS)/6_final.odb $(call sums,flow/slice/abstract.tcl) $(TOP_SLICE_TYPICAL_LIB)
 	$(call top_abstract,typical,$(ASAP7_TYPICAL_CELL_LIBS),$(TOP_SLICE_TYPICAL_LIB))
 
 .PHONY: top-abstract
