@@ -332,7 +332,7 @@ include scripts/flat.mk
 # Every step runs even when one fails, and the target fails if any did.
 SIGNOFF_TOP_CORES = 14
 SIGNOFF_STEPS = signoff-slice signoff-top layout-figures scan-shift-slice scan-shift-top-final \
-  four-state flat-timing handoff
+  four-state flat-timing handoff handoff-timing
 
 .PHONY: signoff signoff-slice signoff-top scan-shift-top-final
 signoff:

@@ -8,6 +8,31 @@ HANDOFF_LOGS = $(BUILD)/handoff_logs
 HANDOFF_TOP_GDS ?= $(TOP_BUILD)/final/era_top.gds
 HANDOFF_BUDGETS = $(wildcard constraints/era_slice_budget_v*.tcl)
 HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_SHIFT_CORNERS = slow fast
+OPENROAD ?= openroad
+
+# Cell views for timing the clock gates in every mode
+# The kit's clock gates pass the clock only "when" the enable or the test
+# enable is high, and the timer then leaves the registers behind a gate
+# without a clock wherever case analysis holds the test enable, as in shift
+# mode. Sign-off times them, so the hand-off's sessions read run-time copies
+# of the kit's sequential views without those conditions, and the
+# integration notes say so. The rule fails unless it removed some.
+HANDOFF_RUN_LIBS = $(BUILD)/handoff_libs
+HANDOFF_GATE_WHEN = when : "(ENA) + (!ENA \* SE)";
+handoff_libs = $(patsubst $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_%,$(HANDOFF_RUN_LIBS)/asap7sc7p5t_SEQ_%,$(1))
+HANDOFF_CELL_LIBS_slow = $(call handoff_libs,$(ASAP7_SLOW_CELL_LIBS))
+HANDOFF_CELL_LIBS_typical = $(call handoff_libs,$(ASAP7_TYPICAL_CELL_LIBS))
+HANDOFF_CELL_LIBS_fast = $(call handoff_libs,$(ASAP7_FAST_CELL_LIBS))
+HANDOFF_ALL_RUN_LIBS = $(filter $(HANDOFF_RUN_LIBS)/%,$(HANDOFF_CELL_LIBS_slow) $(HANDOFF_CELL_LIBS_typical) $(HANDOFF_CELL_LIBS_fast))
+
+$(HANDOFF_RUN_LIBS)/%.lib: $(ASAP7_LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	sed '/$(HANDOFF_GATE_WHEN)/d' $< > $@.part
+	test $$(grep -c '$(HANDOFF_GATE_WHEN)' $<) -gt 0
+	test $$(grep -c '$(HANDOFF_GATE_WHEN)' $@.part) -eq 0
+	mv $@.part $@
 
 HANDOFF_FILES = \
   $(HANDOFF)/gds/era_slice.gds \
@@ -20,11 +45,12 @@ HANDOFF_FILES = \
   $(HANDOFF)/lib/era_slice_slow.lib \
   $(HANDOFF)/lib/era_slice_fast.lib \
   $(HANDOFF)/lib/era_slice_typical.lib \
+  $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF)/lib/era_top_shift_$(corner).lib $(HANDOFF)/lib/era_slice_shift_$(corner).lib) \
   $(HANDOFF)/netlist/era_slice.v \
   $(HANDOFF)/netlist/era_top.v \
   $(HANDOFF)/spef/era_slice.spef \
   $(HANDOFF)/spef/era_top.spef \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/constraints/era_top_$(mode).sdc $(HANDOFF)/constraints/era_slice_$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/constraints/era_top_$(mode)_$(corner).sdc $(HANDOFF)/constraints/era_slice_$(mode)_$(corner).sdc)) \
   $(HANDOFF)/constraints/era_slice.sdc \
   $(patsubst constraints/%,$(HANDOFF)/constraints/%,$(HANDOFF_BUDGETS)) \
   $(HANDOFF)/constraints/era_top.sdc
@@ -78,25 +104,70 @@ $(HANDOFF)/netlist/era_slice.v: $(SLICE_RESULTS)/6_final.v
 $(HANDOFF)/netlist/era_top.v: $(TOP_RESULTS)/6_final.v
 	$(handoff_copy)
 
-$(HANDOFF)/spef/era_slice.spef: $(SLICE_RESULTS)/6_final.spef
+# The parasitics are extracted from the final DEF as sign-off extracts it,
+# and the date in the header is left empty so that a rebuild repeats.
+handoff_spef = mkdir -p $(@D) $(HANDOFF_LOGS); \
+	LEFS="$(1)" DEF=$< PLATFORM_DIR=$(ASAP7_DIR) SPEF=$@.part \
+	$(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/write_spef.tcl > $(HANDOFF_LOGS)/$(@F).log 2>&1; status=$$?; \
+	grep '^write_spef' $(HANDOFF_LOGS)/$(@F).log; test $$status -eq 0 && \
+	sed -i '1,10s/^\*DATE .*/*DATE ""/' $@.part && mv $@.part $@
+
+$(HANDOFF)/spef/era_slice.spef: $(SLICE_FINAL)/era_slice.def $(call sums,scripts/write_spef.tcl)
+	$(call handoff_spef,$(SLICE_VIEW_LEFS))
+
+$(HANDOFF)/spef/era_top.spef: $(TOP_FINAL)/era_top.def $(HANDOFF)/lef/era_slice.lef $(call sums,scripts/write_spef.tcl)
+	$(call handoff_spef,$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_MACRO_LEFS) $(HANDOFF)/lef/era_slice.lef)
+
+# Shift-mode timing views
+# The functional views are the abstract's (make slice-abstract and the top's
+# abstract rules). The shift-mode views come from the same script with
+# MODE=shift, at SS and FF, one corner a session, with the clock gates'
+# views above, and the block's are written over the slices' shift-mode
+# views of the same corner.
+TOP_SLICE_SHIFT_SLOW_LIB ?= $(SLICE_ABSTRACT)/era_slice_shift_slow.lib
+TOP_SLICE_SHIFT_FAST_LIB ?= $(SLICE_ABSTRACT)/era_slice_shift_fast.lib
+
+$(SLICE_ABSTRACT)/era_slice_shift_%.lib: $(SLICE_RESULTS)/6_final.odb $(HANDOFF_ALL_RUN_LIBS) $(call sums,flow/slice/abstract.tcl) $(call sums,$(SLICE_SDC))
+	CORNER=$* MODE=shift LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(HANDOFF_CELL_LIBS_$*) $(SLICE_MACRO_LIBS)" \
+	CLOCK_TREE_BUILT=1 ROUTED=1 PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) ABSTRACT_DIR=$(SLICE_ABSTRACT) \
+	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(SLICE_ABSTRACT)_shift_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TOP_ABSTRACT)/era_top_shift_slow.lib: $(TOP_SLICE_SHIFT_SLOW_LIB)
+$(TOP_ABSTRACT)/era_top_shift_fast.lib: $(TOP_SLICE_SHIFT_FAST_LIB)
+$(TOP_ABSTRACT)/era_top_shift_%.lib: $(TOP_RESULTS)/6_final.odb $(HANDOFF_ALL_RUN_LIBS) $(call sums,flow/slice/abstract.tcl) $(call sums,$(TOP_SDC))
+	CORNER=$* ABSTRACT_NAME=era_top MODE=shift LEFS="$(TOP_LEFS)" \
+	LIBS="$(HANDOFF_CELL_LIBS_$*) $(TOP_MACRO_LIBS) $(filter %/era_slice_shift_$*.lib,$^)" CLOCK_TREE_BUILT=1 ROUTED=1 \
+	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(TOP_SDC) ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(TOP_ABSTRACT)_shift_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(HANDOFF)/lib/era_slice_shift_%.lib: $(SLICE_ABSTRACT)/era_slice_shift_%.lib
 	$(handoff_copy)
 
-$(HANDOFF)/spef/era_top.spef: $(TOP_RESULTS)/6_final.spef
+$(HANDOFF)/lib/era_top_shift_%.lib: $(TOP_ABSTRACT)/era_top_shift_%.lib
 	$(handoff_copy)
 
-# Constraints of each mode
+# Constraints of each mode and corner
 # Each level's constraint file serves both modes through MODE and counts its
-# port budgets from a register that the sign-off helper finds on the layout.
-# Each mode is therefore written out resolved, as plain SDC.
+# port budgets from the register nearest the mean clock arrival, which
+# differs between corners. Each mode is therefore written out resolved, as
+# plain SDC, at SS, TT and FF, each in a session of its own with that corner's
+# views and the released parasitics. The stem is MODE_CORNER.
+handoff_mode = $(word 1,$(subst _, ,$*))
+handoff_corner = $(word 2,$(subst _, ,$*))
 handoff_mode_sdc = mkdir -p $(@D) $(HANDOFF_LOGS); \
-	MODE=$* SDC=$(1) OUTPUT=$@ LEFS="$(2)" LIBS="$(3)" DATABASE=$< \
-	$(PNR) scripts/write_mode_sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(@F).log; test $${PIPESTATUS[0]} -eq 0
+	LEVEL=$(1) MODE=$(handoff_mode) CORNER=$(handoff_corner) SDC=$(2) OUTPUT=$@ LEFS="$(3)" LIBS="$(4)" \
+	NETLIST=$(HANDOFF)/netlist/$(1).v SPEF=$(HANDOFF)/spef/$(1).spef \
+	$(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/write_mode_sdc.tcl > $(HANDOFF_LOGS)/$(@F).log 2>&1; status=$$?; \
+	grep '^write_mode_sdc' $(HANDOFF_LOGS)/$(@F).log; test $$status -eq 0
 
-$(HANDOFF)/constraints/era_slice_%.sdc: $(SLICE_RESULTS)/6_final.odb $(call sums,$(SLICE_SDC) $(SLICE_BUDGETS) scripts/write_mode_sdc.tcl)
-	$(call handoff_mode_sdc,$(SLICE_SDC),$(SLICE_VIEW_LEFS),$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS))
+$(HANDOFF)/constraints/era_slice_%.sdc: $(HANDOFF)/netlist/era_slice.v $(HANDOFF)/spef/era_slice.spef $(HANDOFF_ALL_RUN_LIBS) $(call sums,$(SLICE_SDC) $(SLICE_BUDGETS) scripts/write_mode_sdc.tcl)
+	$(call handoff_mode_sdc,era_slice,$(SLICE_SDC),$(SLICE_VIEW_LEFS),$(HANDOFF_CELL_LIBS_$(handoff_corner)) $(SLICE_MACRO_LIBS))
 
-$(HANDOFF)/constraints/era_top_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_SLICE_SLOW_LIB) $(call sums,$(TOP_SDC) scripts/write_mode_sdc.tcl)
-	$(call handoff_mode_sdc,$(TOP_SDC),$(TOP_LEFS),$(ASAP7_SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_SLICE_SLOW_LIB))
+# The block is timed over the slices' functional views in both modes, as
+# sign-off times it.
+$(HANDOFF)/constraints/era_top_%.sdc: $(HANDOFF)/netlist/era_top.v $(HANDOFF)/spef/era_top.spef $(HANDOFF_ALL_RUN_LIBS) \
+  $(HANDOFF)/lef/era_slice.lef $(foreach corner,slow typical fast,$(HANDOFF)/lib/era_slice_$(corner).lib) $(call sums,$(TOP_SDC) scripts/write_mode_sdc.tcl)
+	$(call handoff_mode_sdc,era_top,$(TOP_SDC),$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_MACRO_LEFS) $(HANDOFF)/lef/era_slice.lef,$(HANDOFF_CELL_LIBS_$(handoff_corner)) $(TOP_MACRO_LIBS) $(HANDOFF)/lib/era_slice_$(handoff_corner).lib)
 
 # Constraint sources and both budget versions
 # The slice constraints source their budget file by its path from the
@@ -118,11 +189,12 @@ handoff:
 # The routed slice's flow constraints ignore MODE, so written in shift
 # mode it keeps the functional period, which the writer must refuse.
 .PHONY: handoff-bad
-handoff-bad: $(SLICE_RESULTS)/6_final.odb
+handoff-bad: $(HANDOFF)/netlist/era_slice.v $(HANDOFF)/spef/era_slice.spef $(HANDOFF_ALL_RUN_LIBS)
 	mkdir -p $(HANDOFF_LOGS)
-	if MODE=shift SDC=$(SLICE_RESULTS)/5_route.sdc OUTPUT=$(HANDOFF_LOGS)/wrong_mode.sdc \
-	  LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS)" DATABASE=$< \
-	  $(PNR) scripts/write_mode_sdc.tcl > $(HANDOFF_LOGS)/wrong_mode.log 2>&1; then \
+	if LEVEL=era_slice MODE=shift CORNER=slow SDC=$(SLICE_RESULTS)/5_route.sdc OUTPUT=$(HANDOFF_LOGS)/wrong_mode.sdc \
+	  LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(HANDOFF_CELL_LIBS_slow) $(SLICE_MACRO_LIBS)" \
+	  NETLIST=$(HANDOFF)/netlist/era_slice.v SPEF=$(HANDOFF)/spef/era_slice.spef \
+	  $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/write_mode_sdc.tcl > $(HANDOFF_LOGS)/wrong_mode.log 2>&1; then \
 	  echo "handoff-bad: FAIL: constraints of the wrong mode were written"; exit 1; fi
 	grep "write_mode_sdc: FAIL: clk has a period of 941.176" $(HANDOFF_LOGS)/wrong_mode.log
 	@echo "handoff-bad: pass: constraints of the wrong mode were refused"
@@ -177,3 +249,70 @@ layout-figures-bad:
 	  echo "layout-figures-bad: FAIL: a slice without its netlist passed"; exit 1; fi
 	grep "FAIL: synthesized netlist" $(FIGURES)/slice_no_netlist.log
 	@echo "layout-figures-bad: pass: every bad layout failed"
+
+# Timing of the released views
+# Each level is timed in each mode at SS, TT and FF, one session each, from
+# the released netlist, parasitics and Liberty views and the released
+# constraint file of that mode and corner, as an integrator would time it.
+# The block is timed over the slices' functional views of the corner, as
+# sign-off times it. The worst setup and hold slack of each session must
+# equal the sign-off run's figure of the same level, mode and corner
+# (HANDOFF_SIGNOFF, by default the runs that make signoff records) within
+# HANDOFF_TOLERANCE_PS.
+HANDOFF_TIMING = $(BUILD)/handoff_timing
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_TOLERANCE_PS ?= 0.1
+HANDOFF_TIMING_JOBS ?= 6
+HANDOFF_LEVELS = era_slice era_top
+HANDOFF_TIMING_ROWS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TIMING)/$(level)_$(mode)_$(corner).csv)))
+HANDOFF_MACRO_LIBS_era_slice = $(SLICE_MACRO_LIBS)
+HANDOFF_MACRO_LIBS_era_top = $(TOP_MACRO_LIBS)
+
+# The stem is LEVEL_MODE_CORNER, and the level's name holds one underscore.
+handoff_timing_level = $(subst $(eval) ,_,$(wordlist 1,2,$(subst _, ,$*)))
+handoff_timing_mode = $(word 3,$(subst _, ,$*))
+handoff_timing_corner = $(word 4,$(subst _, ,$*))
+
+HANDOFF_LEFS_era_slice = $(SLICE_VIEW_LEFS)
+HANDOFF_LEFS_era_top = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_MACRO_LEFS) $(HANDOFF)/lef/era_slice.lef
+handoff_timing_run = LEVEL=$(1) MODE=$(2) CORNER=$(3) \
+	NETLIST=$(HANDOFF)/netlist/$(1).v SPEF=$(HANDOFF)/spef/$(1).spef SDC=$(4) OUTPUT=$(5) \
+	LEFS="$(HANDOFF_LEFS_$(1))" \
+	LIBS="$(HANDOFF_CELL_LIBS_$(3)) $(HANDOFF_MACRO_LIBS_$(1)) $(if $(filter era_top,$(1)),$(HANDOFF)/lib/era_slice_$(3).lib)" \
+	$(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/handoff_timing.tcl
+
+$(HANDOFF_TIMING)/%.csv: $(HANDOFF)/MANIFEST $(HANDOFF_ALL_RUN_LIBS) $(call sums,scripts/handoff_timing.tcl)
+	mkdir -p $(@D)
+	$(call handoff_timing_run,$(handoff_timing_level),$(handoff_timing_mode),$(handoff_timing_corner),$(HANDOFF)/constraints/$*.sdc,$@.part) \
+	  > $(HANDOFF_TIMING)/$*.log 2>&1; status=$$?; \
+	grep '^handoff_timing' $(HANDOFF_TIMING)/$*.log; test $$status -eq 0
+	mv $@.part $@
+
+.PHONY: handoff-timing handoff-timing-bad
+handoff-timing:
+	$(MAKE) --no-print-directory -j $(HANDOFF_TIMING_JOBS) $(HANDOFF_TIMING_ROWS)
+	python3 scripts/handoff_compare.py --signoff $(HANDOFF_SIGNOFF) --tolerance $(HANDOFF_TOLERANCE_PS) \
+	  --table $(HANDOFF_TIMING)/table.txt $(HANDOFF_TIMING_ROWS)
+
+# Bad inputs for the timing of the released views
+# A file of another corner must be refused, and a file whose hold
+# uncertainty was raised by 20 ps must give a figure that differs from
+# sign-off's.
+HANDOFF_BAD = $(HANDOFF_TIMING)/bad
+handoff-timing-bad: $(HANDOFF_TIMING)/era_slice_func_fast.csv
+	mkdir -p $(HANDOFF_BAD)
+	if $(call handoff_timing_run,era_slice,func,fast,$(HANDOFF)/constraints/era_slice_func_slow.sdc,$(HANDOFF_BAD)/other_corner.csv) \
+	  > $(HANDOFF_BAD)/other_corner.log 2>&1; then \
+	  echo "handoff-timing-bad: FAIL: a file of another corner was read"; exit 1; fi
+	grep "handoff_timing: FAIL: .* begins with '# era_slice constraints in func mode at SS (slow)'" $(HANDOFF_BAD)/other_corner.log
+	sed 's/^set_clock_uncertainty -hold 8.0000 /set_clock_uncertainty -hold 28.0000 /' \
+	  $(HANDOFF)/constraints/era_slice_func_fast.sdc > $(HANDOFF_BAD)/era_slice_func_fast.sdc
+	! cmp -s $(HANDOFF)/constraints/era_slice_func_fast.sdc $(HANDOFF_BAD)/era_slice_func_fast.sdc
+	$(call handoff_timing_run,era_slice,func,fast,$(HANDOFF_BAD)/era_slice_func_fast.sdc,$(HANDOFF_BAD)/era_slice_func_fast.csv) \
+	  > $(HANDOFF_BAD)/raised_hold.log 2>&1
+	if python3 scripts/handoff_compare.py --signoff $(HANDOFF_SIGNOFF) --tolerance $(HANDOFF_TOLERANCE_PS) \
+	  $(HANDOFF_BAD)/era_slice_func_fast.csv > $(HANDOFF_BAD)/compare.log 2>&1; then \
+	  echo "handoff-timing-bad: FAIL: a raised hold uncertainty passed"; cat $(HANDOFF_BAD)/compare.log; exit 1; fi
+	cat $(HANDOFF_BAD)/compare.log
+	grep "handoff_compare: FAIL: era_slice func FF hold" $(HANDOFF_BAD)/compare.log
+	@echo "handoff-timing-bad: pass: a file of another corner and a raised hold uncertainty both failed"

@@ -8,6 +8,16 @@ if {[info exists ::env(ABSTRACT_NAME)]} {
 set out $::env(ABSTRACT_DIR)
 file mkdir $out
 
+# Name the view by its mode
+# The functional view keeps the plain name. A shift-mode view, written from
+# the constraints with MODE=shift, is named for its mode and carries no
+# abstract and no insertion file, which the functional views give.
+set view ${name}_$corner
+set shift [expr {[info exists ::env(MODE)] && $::env(MODE) eq "shift"}]
+if {$shift} {
+    set view ${name}_shift_$corner
+}
+
 # Read the views of this corner alone
 # With several corners loaded, the fast view would take the slow clock-to-output.
 foreach lef $::env(LEFS) {
@@ -36,8 +46,17 @@ if {$::env(ROUTED)} {
 }
 
 # Write the timing view
-write_timing_model -library_name ${name}_$corner -cell_name $name $out/${name}_$corner.lib
-puts "abstract: $out/${name}_$corner.lib"
+set period [get_property [get_clocks clk] period]
+set expected [expr {$shift ? 10000.0 : 941.176}]
+if {abs($period - $expected) > 0.01} {
+    puts "abstract: FAIL: clk has a period of $period ps in the view $view, where $expected ps was expected"
+    exit 1
+}
+write_timing_model -library_name $view -cell_name $name $out/$view.lib
+puts "abstract: $out/$view.lib"
+if {$shift} {
+    exit 0
+}
 
 # Write the registers' clock insertion beside the view
 # The view's clock tree paths span every sink, and the SRAMs are clocked
