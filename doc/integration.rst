@@ -84,8 +84,9 @@ the block closes its side of every path against it. An external delay counts
 from the clock edge at the block's reference register, which the sign-off
 helper picks among the top's own registers as the one nearest their mean
 clock arrival. In flat timing that mean lies 529.8 ps after the ``clk`` pin
-at SS and 316.1 ps at FF (run release_1_0). The reference pin is named in
-each generated constraint file (`Hand-off views`_). Your interface registers
+at SS and 316.1 ps at FF (run release_1_0). The register is found at each
+corner, and the generated constraint file of each mode and corner names its
+own (`Hand-off views`_). Your interface registers
 must be clocked at that arrival, because the budgets assume that they and the
 block's registers see the same clock edge.
 
@@ -317,9 +318,10 @@ Hand-off views
 ==============
 
 ``make handoff`` builds every view from a clean checkout and collects them in
-``build/handoff`` with a list of checksums (``MANIFEST``). The views of the
-release build were collected in run handoff_2. Views that are timing models
-or carry timing rest on the SRAMs' typical-only views and are estimates.
+``build/handoff`` with a list of checksums (``MANIFEST``), 34 files in all.
+The views of release 1.1 were collected in run release_1_1 and are described
+in run handoff_3. Views that are timing models or carry timing rest on the
+SRAMs' typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -331,11 +333,12 @@ or carry timing rest on the SRAMs' typical-only views and are estimates.
      - Estimate
    * - ``gds/era_top.gds``
      - The assembled block with the slice layout merged in, for the chip's
-       GDS and its DRC and LVS.
+       GDS and its DRC and LVS. Written without the stream's dates, so that a
+       rebuild of the same commit gives the same bytes.
      - ``make top-final``
      - no
    * - ``gds/era_slice.gds``
-     - The slice alone.
+     - The slice alone, written the same way.
      - ``make slice-final``
      - no
    * - ``lef/era_top.lef``
@@ -353,9 +356,19 @@ or carry timing rest on the SRAMs' typical-only views and are estimates.
        port drivers, for chip timing.
      - ``make top-abstract``
      - yes
+   * - ``lib/era_top_shift_slow.lib``, ``_shift_fast.lib``
+     - The block's timing model in shift mode (``scan_en`` at 1, 100 MHz) at
+       SS and FF, written the same way over the slices' shift-mode models,
+       for chip timing of scan shift.
+     - ``make handoff``
+     - yes
    * - ``lib/era_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - The slice's timing model at SS, TT and FF.
+     - The slice's timing model at SS, TT and FF in func mode.
      - ``make slice-abstract``
+     - yes
+   * - ``lib/era_slice_shift_slow.lib``, ``_shift_fast.lib``
+     - The slice's timing model in shift mode at SS and FF.
+     - ``make handoff``
      - yes
    * - ``netlist/era_top.v``, ``netlist/era_slice.v``
      - The final netlists. The top instantiates ``era_slice`` four times, so
@@ -363,21 +376,26 @@ or carry timing rest on the SRAMs' typical-only views and are estimates.
      - ``make top-final``, ``make slice-final``
      - no
    * - ``spef/era_top.spef``, ``spef/era_slice.spef``
-     - Extracted parasitics. For flat timing read the slice's file at each
-       instance's path (``u_slice0`` to ``u_slice3``).
-     - ``make top-final``, ``make slice-final``
+     - Parasitics extracted from the final DEF with the kit's extraction
+       rules and its via resistances, as sign-off extracts them; one file
+       serves every corner, since the kit has one set of rules. For flat
+       timing read the slice's file at each instance's path (``u_slice0`` to
+       ``u_slice3``).
+     - ``make handoff`` (``scripts/write_spef.tcl``)
      - no
-   * - ``constraints/era_top_func.sdc``, ``era_top_shift.sdc``
-     - The block's constraints of each mode as plain SDC, with the mode set,
-       the port budgets resolved against the reference pin and the clock
-       propagated, for timing the netlist and SPEF. The first lines say how
-       the file was made.
-     - ``make handoff`` (``scripts/write_mode_sdc.tcl``) on the final layout
-       at SS
+   * - ``constraints/era_top_MODE_CORNER.sdc``, MODE ``func`` or ``shift``,
+       CORNER ``slow``, ``typical`` or ``fast``
+     - The block's constraints of one mode at one corner (SS, TT or FF) as
+       plain SDC, with the mode set, the port budgets resolved against the
+       reference pin of that corner and the clock propagated, for timing the
+       netlist and SPEF at that corner only. The first lines name the level,
+       mode, corner and reference pin.
+     - ``make handoff`` (``scripts/write_mode_sdc.tcl``), one session for
+       each file, on the released netlist and SPEF with that corner's views
      - yes
-   * - ``constraints/era_slice_func.sdc``, ``era_slice_shift.sdc``
-     - The slice's constraints of each mode, with the port budgets of version
-       2, in the same form.
+   * - ``constraints/era_slice_MODE_CORNER.sdc``
+     - The slice's constraints of each mode and corner, with the port budgets
+       of version 2, in the same form.
      - the same
      - yes
    * - ``constraints/era_top.sdc``, ``era_slice.sdc``,
@@ -390,9 +408,33 @@ or carry timing rest on the SRAMs' typical-only views and are estimates.
      - copied
      - no
 
-The generated constraint files take their reference pin at SS. Sign-off
-finds it again at FF in a session of its own, where it can be another
-register near the mean. The Liberty views are written in func mode only, so
-time shift mode on the netlists with the SPEF and the shift constraints.
+Timing the views
+----------------
+
+* Time each corner in a session of its own, with that corner's cell views
+  and the constraint file whose name carries that corner. The port budgets
+  count from the register nearest the mean clock arrival, and that register
+  differs between corners (at FF the slice's is ``u_ingress.assembly[3]``,
+  at SS ``u_free_list.cell_free_map[24]``, in run handoff_3), so a file of
+  one corner gives wrong port figures at another.
+* Read the kit's sequential cell views without the ``when`` condition on the
+  clock gates' clock arcs (``when : "(ENA) + (!ENA * SE)";``). With the
+  condition, the timer passes no clock through a gate whose test enable case
+  analysis holds at 1, and in shift mode every register behind a clock gate
+  is left without a clock. ``make handoff`` makes run-time copies of those
+  views in ``build/handoff_libs`` and reads them for the shift-mode models,
+  the constraint files and their timing.
+* The block is timed over the slices' func-mode models in both modes, as
+  sign-off times it. For chip timing of scan shift, read the shift-mode
+  models of the block.
+
+``make handoff-timing`` times the released netlists, SPEF and views of each
+level with each of the twelve constraint files, one session each, and
+compares the worst setup and hold slack with the sign-off run of the same
+level, mode and corner. In run handoff_3 all 24 figures equal sign-off's
+within 0.01 ps. ``make handoff-timing-bad`` shows the comparison fail on a
+file of another corner and on a file whose hold uncertainty was raised by
+20 ps.
+
 Check the README's table of targets and measured results for the sign-off
 state of the views you receive.

@@ -10,9 +10,10 @@ packets to the egress traffic manager in 512-bit words. The block is built in
 ASAP7 at 1.0625 GHz (period 941.176 ps) as four identical hardened reassembly
 slices (``era_slice``, instances ``u_slice0`` to ``u_slice3``) and a top level
 (``era_top``) with the shared logic and SRAMs. It holds 31 SRAM macros and
-158,340 cells with the clock trees and repair buffers, taps, fill and decap
-left out: 27,625 in each slice and 47,840 at the top, which synthesis gives
-as 20,458 and 26,627 (run release_1_0).
+138,691 cells with the clock trees, repair buffers and hold cells, taps,
+fill and decap left out: 24,224 in each slice and 41,795 at the top, which
+synthesis gives as 20,458 and 26,627 (run release_1_1). *Cell counts* below
+gives them by kind.
 
 The ports, formats, register maps and protocols are given in *Chamomile-ERA
 interface*. This document describes how the block works, how it is floorplanned
@@ -774,6 +775,96 @@ ends lie about 330 um from the mid-strip scan pins, and in one cycle those
 paths missed by up to 172.6 ps although every functional path met (run
 top_place_tree_views). The port delays stay at 470 ps, and the paths keep a
 bound and their hold checks.
+
+Cell counts
+===========
+
+The requirements estimate about 102,000 cells as placed. Synthesis alone gives
+about 107,000 (20,458 in each slice and 26,627 at the top), since the pending
+trim bits of the counters took the top past its own estimate of about 14,000
+(run rtl_change_1). The layout then adds the clock trees, the buffers that
+repair slew, capacitance and setup, the hold cells, and at the top the routed
+ECO's port pads and chains. Each placed cell is sorted into one kind by the
+name that the flow gives it, and the project's layout figures
+(``make layout-figures``) count the kinds on every final build and fail if a
+cell falls into none. Taps, fill and decap are left out, and the block counts
+the slice four times. Function counts the cells of the synthesized netlist
+with the scan flops. Release 1.0 is run release_1_0 (counted in run
+hold_classes_1), and release 1.1 is run release_1_1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 11 11 10 10 10 10 10
+
+   * - Level
+     - Build
+     - Placed
+     - Function
+     - Clock tree
+     - Repair
+     - Hold
+     - Port ECO
+     - Tie
+   * - era_slice
+     - release 1.0
+     - 27,625
+     - 20,248
+     - 252
+     - 2,287
+     - 4,816
+     - 0
+     - 22
+   * - era_slice
+     - release 1.1
+     - 24,224
+     - 20,279
+     - 252
+     - 2,257
+     - 1,414
+     - 0
+     - 22
+   * - era_top
+     - release 1.0
+     - 47,840
+     - 26,345
+     - 435
+     - 12,252
+     - 7,456
+     - 1,176
+     - 176
+   * - era_top
+     - release 1.1
+     - 41,795
+     - 25,855
+     - 398
+     - 11,309
+     - 2,866
+     - 1,191
+     - 176
+   * - Block
+     - release 1.0
+     - 158,340
+     - 107,337
+     - 1,443
+     - 21,400
+     - 26,720
+     - 1,176
+     - 264
+   * - Block
+     - release 1.1
+     - 138,691
+     - 106,971
+     - 1,406
+     - 20,337
+     - 8,522
+     - 1,191
+     - 264
+
+Release 1.1 has 18,198 fewer hold cells and 19,649 fewer cells in all. Its
+scan chains are cut again once the tree is built, leaf by leaf, so that a
+scan link mostly joins flops of one leaf, and the slice's SRAMs are clocked
+60 ps ahead of its registers (run hold_recovery_1). The repair buffers are
+now the largest kind beyond the function, most of them at the top.
 
 Floorplan
 =========
