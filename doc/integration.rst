@@ -83,8 +83,8 @@ The block's constraints give each port group a delay outside the block, and
 the block closes its side of every path against it. An external delay counts
 from the clock edge at the block's reference register, which the sign-off
 helper picks among the top's own registers as the one nearest their mean
-clock arrival. In flat timing that mean lies 529.8 ps after the ``clk`` pin
-at SS and 316.1 ps at FF (run release_1_0). The register is found at each
+clock arrival. In flat timing that mean lies 527.4 ps after the ``clk`` pin
+at SS and 306.2 ps at FF (run release_1_1). The register is found at each
 corner, and the generated constraint file of each mode and corner names its
 own (`Hand-off views`_). Your interface registers
 must be clocked at that arrival, because the budgets assume that they and the
@@ -146,22 +146,22 @@ tree. The timing views carry the insertion delay.
      - FF (ps)
      - Run
    * - Insertion delay to the latest sink, at most 595 ps at SS
-     - 590.3
-     - 355.3
-     - release_1_0
+     - 587.8
+     - 351.2
+     - release_1_1
    * - Skew between the midpoints of every sink's early and late arrival, at
        most 100 ps
-     - 36.3
-     - 30.7
-     - release_1_0
+     - 87.2
+     - 45.8
+     - release_1_1
    * - Mean arrival at the top's registers
-     - 529.8
-     - 316.1
-     - release_1_0
+     - 527.4
+     - 306.2
+     - release_1_1
    * - Mean arrival at each slice's registers
-     - 521.6 to 531.3
-     - 308.7 to 317.0
-     - release_1_0
+     - 521.6 to 525.5
+     - 309.9 to 314.0
+     - release_1_1
 
 Balance the clocks of the link layers' and the traffic manager's interface
 registers against the mean arrival at the top's registers.
@@ -215,7 +215,7 @@ Scan
 ====
 
 The block has 144 scan chains of at most 250 flip-flops each (235 at most and
-33,544 flip-flops in all in run release_1_0). Bits 0 to 39 of ``scan_in`` and
+33,544 flip-flops in all in run release_1_1). Bits 0 to 39 of ``scan_in`` and
 ``scan_out`` are the top's chains, and bit 40 + 26 N + k is chain k of slice
 N (N = 0 to 3, k = 0 to 25). Connect ``scan_in`` and ``scan_out`` to the
 chip's scan controller, and drive ``scan_en`` to 1 with ``clk`` at 100 MHz to
@@ -261,25 +261,25 @@ to the points is outside it.
      - Limit (%)
      - Run
    * - Top, fed at the 88 points per rail
-     - 1.51
-     - 1.41
+     - 1.34
+     - 1.13
      - 2
-     - release_1_0
+     - release_1_1
    * - Inside a slice
-     - 0.32
-     - 0.29
+     - 0.39
+     - 0.39
      - 1
-     - release_1_0
+     - release_1_1
 
-The worst drop at the top lies in the middle, about 2 um east of the low
-descriptor queue macro (x = 409.9 um, y = 82.4 um). The analysis takes each
+The worst drop at the top lies in the middle, at the high descriptor queue
+macro (x = 403.6 um, y = 100.4 um, on both rails in run release_1_1). The analysis takes each
 macro's current at the middle of its supply pin shapes, which puts the queue
 macros' whole current on the middle of their short M4 pins.
 
 The drop analysis takes the SRAMs' power from their Liberty views and gives
 the counter SRAM 2 mW more than its view, to reach the 5 mW that the
-specification takes for it. The block draws 150.3 mW on the testbench's
-sustained workload at TT, 28.85 mW of it in each slice (run release_1_0). This
+specification takes for it. The block draws 149.1 mW on the testbench's
+sustained workload at TT, 28.64 mW of it in each slice (run release_1_1). This
 is an estimate, because the SRAMs' views are typical only.
 
 Assumptions about the neighbours

@@ -1,6 +1,6 @@
-=========================================================
+===========================================================
 Hand-off views for each corner and mode, and repeatable GDS
-=========================================================
+===========================================================
 
 The hand-off of release 1.0 (run handoff_2) had three faults. Its constraint
 files took their reference register at SS, so that an integrator who timed

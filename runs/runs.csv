@@ -36,4 +36,5 @@ hold_classes_1,2026-12-22,era_slice,6_final,,,,,,,27625,"layout figures of a reb
 hold_classes_1,2026-12-22,era_top,6_final,,,,,,,47840,"layout figures of a rebuild of release 1.0: 7456 hold cells (5006 SI alone, 979 D, 1179 logic, 275 macro or slice pin, 17 mixed) fail the target of 3700; kinds 26345 function, 435 clock, 12252 repair, 1176 port ECO, 176 tie"
 hold_recovery_1,2026-12-22,era_top,6_final,39.5,0,4.0,0,,,41795,"scan order by clock leaf, slice SRAMs clocked 60 ps ahead, top wire stages 100 um and no aim-off, port ECO lists made again: 1414 slice and 2866 top hold cells; flat pass; insertion 587.8 ps; flat figures; estimate"
 top_port_eco_2,2026-12-22,era_top,6_final,39.5,0,4.0,0,,,41795,"port ECO lists from empty in three rounds: 886 ports with 1176 pads (87 block outputs), 3 sweep inputs chained with 15 cells; flat pass"
-release_1_1,2026-12-22,era_top,6_final,50.0,0,13.9,0,0,,41795,"make signoff of 9491b3a from a fresh clone: SIGNOFF PASS at both levels, every project check passing, 61 min 39 s; power 149.1 mW; IR 1.34%; candidate, hand-off findings open; estimate"
+release_1_1,2026-12-22,era_top,6_final,50.0,0,13.9,0,0,,41795,"make signoff of 8592b12 from a fresh clone, 92 min 2 s: SIGNOFF PASS era_slice, era_top FAIL on the RTL check's time-out under the load of two DRC runs, then make signoff-top alone on the same layouts, 44 min 37 s: SIGNOFF PASS; every project check passing; power 149.1 mW; IR 1.34% and 1.13%; 34 hand-off views equal to handoff_3's; layout and figures as the candidate build of 9491b3a; estimate"
+handoff_3,2026-12-22,era_top,6_final,,,,,,,,"make handoff on a build of the tree of 8592b12: 34 views, constraints for each mode at SS, TT and FF, shift-mode views, SPEF extracted as sign-off does; make handoff-timing equals sign-off's setup and hold at every level, mode and corner within 0.01 ps; make handoff-timing-bad fails both bad inputs"
