@@ -106,6 +106,10 @@ Open, with no target missed:
 - The hand-off's shift-mode timing views were not read back into a chip
   session, and the GDS writer's shape-by-shape comparison was not seen to
   fail, since no bad copy was made for it (run handoff_3).
+- The block's RTL check passed 1,693 s into a sign-off run that had the
+  machine to itself, and timed out (15 minutes for its reading of the RTL)
+  when two DRC runs ran beside it (run release_1_1): run the block's
+  sign-off alone.
 - The sign-off command checks a fifth of each die's windows in each draw.
   The release's draw and four further draws at each level cover part of
   each die, not all of it (run release_1_1).
