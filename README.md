@@ -111,8 +111,9 @@ Open, with no target missed:
   when two DRC runs ran beside it (run release_1_1): run the block's
   sign-off alone.
 - The sign-off command checks a fifth of each die's windows in each draw.
-  The release's draw and four further draws at each level cover part of
-  each die, not all of it (run release_1_1).
+  The release's draw and four further draws at each level, all clean, cover
+  about 43% of the slice's windows and 45% of the block's, not the whole die
+  (run release_1_1).
 
 ## Placed cells by kind
 
