@@ -26,3 +26,7 @@ EQUIVALENCE = tools/equivalence.sh
 
 # Four-state reset check, from the FOUR_STATE_ variables
 FOUR_STATE = tools/four_state.sh
+
+# Synthesis of a small block of logic for an ECO: $(call synth_logic,TOP,FILES,NETLIST,LIBS,DONT_USE,SDC)
+synth_logic = $(SYNTH_EXE) --top $(1) $(foreach lib,$(4),--lib $(lib)) --threads 1 \
+	$(foreach pattern,$(5),--dont-use '$(pattern)') --same-polarity --sdc $(6) -o $(3) $(2)
