@@ -495,3 +495,133 @@ where the case was in the function, in the top's RTL (record rtl_freeze).
      - The README gives 52% at placement beside 55.0% routed, and says where
        the band of the layout check comes from.
      - the README's targets
+
+Review of the descriptor level register
+=======================================
+
+Release 1.2 turns the descriptor trim level into the slice register
+``descriptor_watermark`` (address 8, reset 12, 0 turns the level off) and
+changes the block identifier to 32'h4552_4102, as an ECO on the release 1.1
+layouts. The interface change and the RTL change were reviewed before the ECO
+by working the cases below cycle by cycle. Each case was then run in the
+simulator on the changed slice alone. Three copies broken on purpose (a
+six-bit sum, the level taken a cycle late, a reset value of 0) each failed
+these runs. The release 1.1 testbench gave the same output on the changed
+sources as on release 1.1 in workload, trim and queues_full and in the
+directed cases short_packets, idle_timeout, trim_burst, block_reset and
+head_reuse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A write of ``descriptor_watermark`` with ``cfg_valid`` in cycle c,
+       against cells decided in c, c + 1, c + 2 and c + 3.
+     - holds
+     - None needed. Access, address and data are registered at the end of c,
+       the clock gate opens in c + 1, and the register holds the new level
+       from c + 2. The lane input registers the compare from the level, R and
+       free entries of a cycle, and stage 3 uses it in the next. A cell with
+       word 3 in the input register in cycle h is decided in h + 3 with the
+       level of h + 2, so cells decided in c to c + 2 take the old level and
+       cells from c + 3 on (h = c or later) the new one. This was run with
+       h - c from -4 to 2, from 12 to 25 and back, and 24 against 25 at R = 8
+       and 32 free entries found the boundary.
+     - the bench's descriptor-level runs
+   * - D2
+     - Level 0 with egress held and every credit taken. If R could exceed the
+       free entries, the compare would trim at level 0 without its enable.
+     - holds
+     - None needed. A credit needs R + 1 below the free entries, a sweep check
+       needs R below them, and a commit that pushes a descriptor also releases
+       its reservation, so R never exceeds the free entries and the enable
+       only makes this explicit. With egress held for 3,000 cycles under 60
+       packets of one or two cells, the lane got no credit once a queue had
+       R + 1 free entries, nothing was trimmed, the sweep kept its entry, and
+       all 60 left whole after egress resumed. At level 12 the same load
+       trimmed 16 of its 30 two-cell packets.
+     - the bench's descriptor-level runs, queues_full, backpressure
+   * - D3
+     - Level 0, egress held for 12,000 cycles, ``age_limit`` of 60 ticks of 4
+       cycles. A packet that was open when the credits stopped times out
+       during the hold, and its last cell, sent after egress resumes, is an
+       orphan. The interface promises every packet whole as long as free
+       cells and contexts stay at or above their watermarks.
+     - low
+     - The interface adds the age limit to that condition. Egress must resume
+       before an open packet is older than ``age_limit``, which is 2048 ticks
+       of 256 cycles at the reset values.
+     - the bench's descriptor-level runs, with egress held past the age limit
+   * - D4
+     - Levels 33 to 63 on a full reservation. A six-bit sum of R and the level
+       wraps at 63 + 8 to 7 and trims nothing.
+     - holds
+     - None needed. R is at most ``CREDIT_MAX`` = 8, because a credit is
+       given only while R is below 8 and a cell in flight already counts. The
+       seven-bit sum reaches 71, and 94 for any five-bit R. At levels 25, 33
+       and 63, every packet of two or three cells was trimmed at its header
+       with length 64 and every one-cell packet left whole. A configuration
+       packet keeps its head cell, so the level can always be written back.
+     - the bench's descriptor-level runs, one_cell, trim
+   * - D5
+     - A reset of the slice in the cycle of a write (c) or the cycle after.
+     - holds
+     - None needed. The reset clears the registered access, so the write is
+       neither applied nor answered, and it opens the clock gate, so the
+       register loads 12 on the edge at which the write would have landed.
+       A reset in c + 2 follows the answered write and loads 12 on the next
+       edge. The six bits are loaded on one edge through one select and are
+       never half written. A reset that ends in c - 1 leaves the write to
+       the normal rules. This was run with resets of 1 and 3 cycles starting
+       from c - 1 to c + 2, and the level was never unknown.
+     - reset
+   * - D6
+     - Read-back of address 8, bits beyond [5:0], addresses 9 to 15.
+     - holds
+     - None needed. Address 8 reads 12 after reset, a write of 32'hFFFF_FFC5
+       reads 5, and writes to 9 and 15 read 0 and change no other register.
+       Note that a write of 64 reads 0 and turns the level off, by the rule
+       for bits beyond a register's width.
+     - config, once the reference model knows address 8
+   * - D7
+     - A slice built with ``DESC_DEPTH`` of 8 or 16. The level of release 1.1
+       was (``DESC_DEPTH`` - ``CREDIT_MAX``) / 2, which is 0 or 4 there, and
+       the interface gives that as the reset value, but the register resets
+       to 12 at any depth. With the level left at reset, all 102 packets of
+       two or three cells out of 150 were trimmed at their headers at depths
+       8 and 16, against none in release 1.1.
+     - low
+     - The configuration block takes ``DESC_DEPTH`` from the slice and resets
+       the register to (``DESC_DEPTH`` - ``CREDIT_MAX``) / 2. This is 12 at
+       the built depth of 32, so the netlist and the ECO are unchanged. With
+       it the three depths matched release 1.1.
+     - the bench's descriptor-level runs at depth 32. The bench runs no
+       other depth.
+   * - D8
+     - Block identifier read through a configuration packet.
+     - holds
+     - None needed. Top register 0 and the reference model both read the
+       identifier from the shared package.
+     - config
+   * - D9
+     - The release 1.1 testbench on the changed sources. The config run reads
+       12 at slice address 8 of each slice against the model's 0 and fails
+       with 4 errors.
+     - medium
+     - The bench change gives the reference model the register. A write takes
+       data[5:0], a read returns the register, and the trim bound uses its
+       value, with 0 as never.
+     - config
+   * - D10
+     - The six new flip-flops and their clock gate are not in the release 1.1
+       layouts.
+     - note
+     - For the layout. Each new flip-flop must be a scan flip-flop in a chain
+       of its own clock leaf, and the chains must stay within 250 flip-flops.
+     - the ECO's scan and equivalence checks

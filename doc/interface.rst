@@ -440,8 +440,8 @@ The lane then slows, and no chain or cell is lost.
 With all four lanes at full rate the block receives one cell per cycle, which
 is more than egress carries unless packets are trimmed. Short packets fill the
 descriptor queues before the free cells reach ``cell_watermark``, so the slice
-also trims while the packet's descriptor queue has fewer than ``TRIM_LEVEL``
-free entries beyond R (`Packets and contexts`_). Trimmed packets leave egress
+also trims while the packet's descriptor queue has fewer than
+``descriptor_watermark`` free entries beyond R (`Packets and contexts`_). Trimmed packets leave egress
 as their header cell alone, the queues drain, and the lanes keep one word per
 cycle. With two-cell packets on all four lanes at full rate and egress
 carrying 0.873 cells per cycle, 20 to 25% of the packets of each slice left
@@ -491,9 +491,10 @@ stand in cycle h + 2. "Below a trim level" means any of these:
 
 * free cells are fewer than ``cell_watermark``,
 * free contexts are fewer than ``context_watermark``,
-* the free entries of the descriptor queue that ``class_priority`` picks for
-  the cell's class, less R, are fewer than ``TRIM_LEVEL`` =
-  (``DESC_DEPTH`` - ``CREDIT_MAX``) / 2, which is 12 at the default depth.
+* ``descriptor_watermark`` is not 0, and the free entries of the descriptor
+  queue that ``class_priority`` picks for the cell's class, less R, are fewer
+  than ``descriptor_watermark``. The compare is exact for every level from 1
+  to 63 and every R, so it never wraps.
 
 .. list-table::
    :header-rows: 1
@@ -536,9 +537,30 @@ stand in cycle h + 2. "Below a trim level" means any of these:
 
 Setting ``cell_watermark`` to 0 turns off trimming on free cells. A packet that
 fills the buffer then holds the lane without credits until the sweep times it
-out. The descriptor level has no register and cannot be turned off. After the
-descriptor queue has filled, for example while ``egress_ready`` is low, the
-packets decided until it has drained to the level are trimmed.
+out.
+
+The descriptor level is the register ``descriptor_watermark`` from release 1.2
+(block identifier 32'h4552_4102). Before, it was the constant ``TRIM_LEVEL``
+= (``DESC_DEPTH`` - ``CREDIT_MAX``) / 2, which is 12 at the built depth of 32,
+and the register's reset value is the same, so with the reset value every cell is
+decided as in release 1.1. While the descriptor queue is full or nearly so, for
+example while ``egress_ready`` is low, the packets decided until it has
+drained to the level are trimmed. Setting ``descriptor_watermark`` to 0 turns
+this off. A held egress then stops the lanes through the credit rule instead
+(`Lane protocol and credits`_): once a queue has no more than R + 1 free
+entries the slice returns no credit, the lane waits, and every packet is delivered whole once
+egress resumes, as long as free cells and contexts stay at or above their
+watermarks and egress resumes before an open packet is older than
+``age_limit``. A level above ``DESC_DEPTH`` - R can never be met, so every packet
+of two cells or more is then trimmed at its header, while one-cell packets
+stay whole. The level of 63 does this at every R.
+
+A write to ``descriptor_watermark`` takes effect from cycle c + 2
+(`Configuration registers`_). A cell is decided with the level that stands in
+its cycle h + 2, so a cell whose word 3 is in the input register in cycle
+h = c or later is decided with the new level, and one with h = c - 1 or earlier
+with the old one. A reset of the slice loads 12, also when it meets a write,
+since the access in flight is dropped with the reset.
 
 Cell timing
 -----------
@@ -690,7 +712,14 @@ width are ignored on a write and read as 0.
      - ro
      - 32'h00FF_0100
      - [8:0] free cells (0 to 256), [24:16] free contexts (0 to 255).
-   * - 8 to 15
+   * - 8
+     - descriptor_watermark
+     - rw [5:0]
+     - 12
+     - Trim while the free entries of the class's descriptor queue, less R,
+       are fewer than this. 0 turns the descriptor level off. From release
+       1.2, and read as 0 before.
+   * - 9 to 15
      - none
      - ro
      - 0
@@ -1063,8 +1092,9 @@ The top registers are reached only by configuration packets, with target 0.
    * - 0
      - id
      - ro [31:0]
-     - 32'h4552_4101
-     - Block identifier.
+     - 32'h4552_4102
+     - Block identifier. Release 1.2 reads 32'h4552_4102, releases 1.0 and
+       1.1 read 32'h4552_4101.
    * - 1
      - tick_cycles
      - rw [15:0]
@@ -1557,8 +1587,9 @@ Quantities
      - Entries of each descriptor queue of a slice.
    * - TRIM_LEVEL
      - 12
-     - Free entries of a descriptor queue beyond R below which the slice trims
-       the packets of that queue ((``DESC_DEPTH`` - ``CREDIT_MAX``) / 2).
+     - Reset value of ``descriptor_watermark`` ((``DESC_DEPTH`` -
+       ``CREDIT_MAX``) / 2), and the fixed descriptor level of releases 1.0
+       and 1.1.
    * - SLICE_SCAN_CHAINS
      - 26
      - Scan chains per slice.
