@@ -316,3 +316,101 @@ handoff-timing-bad: $(HANDOFF_TIMING)/era_slice_func_fast.csv
 	cat $(HANDOFF_BAD)/compare.log
 	grep "handoff_compare: FAIL: era_slice func FF hold" $(HANDOFF_BAD)/compare.log
 	@echo "handoff-timing-bad: pass: a file of another corner and a raised hold uncertainty both failed"
+
+# A bad copy for the GDS writer's comparison
+# The released slice GDS must hold what the merged GDS holds. A copy of it
+# with one M3 box widened by 1 nm, one removed and one added must fail, with
+# the four boxes that differ listed. The layouts are read as they stand and
+# none is built here.
+GDS_COMPARE = $(BUILD)/gds_compare
+GDS_COMPARE_MERGED ?= $(SLICE_RESULTS)/6_final.gds
+GDS_COMPARE_COPY ?= $(SLICE_FINAL)/era_slice.gds
+
+.PHONY: gds-compare-bad
+gds-compare-bad:
+	mkdir -p $(GDS_COMPARE)
+	$(WRITE_GDS) -rd input=$(GDS_COMPARE_MERGED) -rd compare=$(GDS_COMPARE_COPY)
+	$(KLAYOUT) -zz -r scripts/gds_fault.py -rd input=$(GDS_COMPARE_COPY) -rd output=$(GDS_COMPARE)/era_slice_bad.gds
+	if $(WRITE_GDS) -rd input=$(GDS_COMPARE_MERGED) -rd compare=$(GDS_COMPARE)/era_slice_bad.gds > $(GDS_COMPARE)/bad.log 2>&1; then \
+	  cat $(GDS_COMPARE)/bad.log; echo "gds-compare-bad: FAIL: a copy with three boxes at fault passed"; exit 1; fi
+	cat $(GDS_COMPARE)/bad.log
+	grep -q "^write_gds: FAIL: .* (4 differences listed)$$" $(GDS_COMPARE)/bad.log
+	test $$(grep -c "^write_gds: box only in the input: cell era_slice layer 30/0 " $(GDS_COMPARE)/bad.log) -eq 2
+	test $$(grep -c "^write_gds: box only in the copy: cell era_slice layer 30/0 " $(GDS_COMPARE)/bad.log) -eq 2
+	@echo "gds-compare-bad: pass: the released copy passed, and the copy with a box changed, one removed and one added failed"
+
+# Shift-mode views read back
+# Each shift-mode view is read alone in a session of its own, wrapped in a
+# netlist of one instance and timed with the released constraint file of
+# its level and corner, less the reference pin. Every arc and check of the
+# view must be read, and the slack at every port must equal the figure of
+# that port in the sign-off run's shift-mode timing (HANDOFF_SIGNOFF) within
+# a share of the level's mean clock arrival at that corner.
+# The layout tool writes the views without derates, while sign-off derates
+# every delay inside a level by 5% and, at the top, the slices' early delays
+# by 15%. The session puts the 5% on the view's arcs, but not on its setup
+# and hold values nor on the slices inside the block's view. A port's figure
+# rests on a clock path and a data path inside the level, each about as long
+# as the clock insertion at most, so the share is 10% in the slice (5% on
+# each) and 20% at the top (5% and 15%).
+HANDOFF_SHIFT = $(BUILD)/handoff_shift
+HANDOFF_SHIFT_VIEWS ?= $(HANDOFF)
+HANDOFF_SHIFT_ROOT ?= .
+HANDOFF_SHIFT_SHARE_era_slice ?= 0.10
+HANDOFF_SHIFT_SHARE_era_top ?= 0.20
+HANDOFF_SHIFT_ROWS = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_SHIFT)/$(level)_shift_$(corner).csv))
+HANDOFF_SHIFT_CELL_LIBS_slow = $(ASAP7_SLOW_CELL_LIBS)
+HANDOFF_SHIFT_CELL_LIBS_fast = $(ASAP7_FAST_CELL_LIBS)
+handoff_shift_level = $(subst $(eval) ,_,$(wordlist 1,2,$(subst _, ,$(1))))
+handoff_shift_corner = $(word 4,$(subst _, ,$(1)))
+handoff_shift_run = LEVEL=$(1) CORNER=$(2) VIEW=$(3) SDC=$(HANDOFF_SHIFT_VIEWS)/constraints/$(1)_shift_$(2).sdc \
+	LIBS="$(HANDOFF_SHIFT_CELL_LIBS_$(2))" OUTPUT=$(4) $(PNR) scripts/handoff_shift_view.tcl
+handoff_shift_compare = python3 scripts/handoff_shift_compare.py --signoff $(HANDOFF_SIGNOFF) --root $(HANDOFF_SHIFT_ROOT) \
+	$(foreach level,$(HANDOFF_LEVELS),--share $(level)=$(HANDOFF_SHIFT_SHARE_$(level)))
+
+# The stem is LEVEL_shift_CORNER.
+$(HANDOFF_SHIFT)/%.csv: $(HANDOFF_SHIFT_VIEWS)/lib/%.lib $(HANDOFF_SHIFT_VIEWS)/constraints/%.sdc $(call sums,scripts/handoff_shift_view.tcl)
+	mkdir -p $(@D)
+	$(call handoff_shift_run,$(call handoff_shift_level,$*),$(call handoff_shift_corner,$*),$<,$@.part) > $(HANDOFF_SHIFT)/$*.log 2>&1; \
+	status=$$?; grep '^handoff_shift_view' $(HANDOFF_SHIFT)/$*.log; test $$status -eq 0
+	mv $@.part $@
+
+.PHONY: handoff-shift-views handoff-shift-views-bad
+handoff-shift-views: $(HANDOFF_SHIFT_ROWS)
+	$(handoff_shift_compare) --table $(HANDOFF_SHIFT)/table.txt $(HANDOFF_SHIFT_ROWS)
+
+# Bad views for the read-back
+# One clock-to-output arc of the slice's SS view made 40 ps later must fail
+# the comparison at its port. A view cut off halfway must fail to be read,
+# and the block's FF view must be refused under the name of its SS view and,
+# renamed inside, fail on its figures.
+HANDOFF_SHIFT_BAD = $(HANDOFF_SHIFT)/bad
+HANDOFF_SHIFT_BAD_PIN = scan_out[0]
+handoff_shift_bad_run = $(call handoff_shift_run,$(1),slow,$(HANDOFF_SHIFT_BAD)/$(2).lib,$(HANDOFF_SHIFT_BAD)/$(2).csv) \
+	> $(HANDOFF_SHIFT_BAD)/$(2).log 2>&1
+
+handoff-shift-views-bad:
+	mkdir -p $(HANDOFF_SHIFT_BAD)
+	python3 scripts/shift_view_fault.py $(HANDOFF_SHIFT_VIEWS)/lib/era_slice_shift_slow.lib '$(HANDOFF_SHIFT_BAD_PIN)' 40 \
+	  $(HANDOFF_SHIFT_BAD)/late_arc.lib
+	$(call handoff_shift_bad_run,era_slice,late_arc); status=$$?; grep '^handoff_shift_view' $(HANDOFF_SHIFT_BAD)/late_arc.log; test $$status -eq 0
+	if $(handoff_shift_compare) $(HANDOFF_SHIFT_BAD)/late_arc.csv > $(HANDOFF_SHIFT_BAD)/late_arc_compare.log 2>&1; then \
+	  cat $(HANDOFF_SHIFT_BAD)/late_arc_compare.log; echo "handoff-shift-views-bad: FAIL: a view with a late arc passed"; exit 1; fi
+	cat $(HANDOFF_SHIFT_BAD)/late_arc_compare.log
+	grep -qF "handoff_shift_compare: FAIL: era_slice_shift_slow $(HANDOFF_SHIFT_BAD_PIN) setup slack" $(HANDOFF_SHIFT_BAD)/late_arc_compare.log
+	head -c $$(( $$(wc -c < $(HANDOFF_SHIFT_VIEWS)/lib/era_slice_shift_slow.lib) / 2 )) $(HANDOFF_SHIFT_VIEWS)/lib/era_slice_shift_slow.lib \
+	  > $(HANDOFF_SHIFT_BAD)/half.lib
+	if $(call handoff_shift_bad_run,era_slice,half); then \
+	  cat $(HANDOFF_SHIFT_BAD)/half.log; echo "handoff-shift-views-bad: FAIL: a view cut off halfway was read"; exit 1; fi
+	grep "ERROR\|FAIL" $(HANDOFF_SHIFT_BAD)/half.log
+	cp $(HANDOFF_SHIFT_VIEWS)/lib/era_top_shift_fast.lib $(HANDOFF_SHIFT_BAD)/other_corner.lib
+	if $(call handoff_shift_bad_run,era_top,other_corner); then \
+	  cat $(HANDOFF_SHIFT_BAD)/other_corner.log; echo "handoff-shift-views-bad: FAIL: a view of another corner was read"; exit 1; fi
+	grep "handoff_shift_view: FAIL: .* holds no cell era_top in a library era_top_shift_slow" $(HANDOFF_SHIFT_BAD)/other_corner.log
+	sed 's/^library (era_top_shift_fast)/library (era_top_shift_slow)/' $(HANDOFF_SHIFT_VIEWS)/lib/era_top_shift_fast.lib \
+	  > $(HANDOFF_SHIFT_BAD)/renamed.lib
+	$(call handoff_shift_bad_run,era_top,renamed); status=$$?; grep '^handoff_shift_view' $(HANDOFF_SHIFT_BAD)/renamed.log; test $$status -eq 0
+	if $(handoff_shift_compare) $(HANDOFF_SHIFT_BAD)/renamed.csv > $(HANDOFF_SHIFT_BAD)/renamed_compare.log 2>&1; then \
+	  cat $(HANDOFF_SHIFT_BAD)/renamed_compare.log; echo "handoff-shift-views-bad: FAIL: FF figures passed at SS"; exit 1; fi
+	grep "figures differ\|^era_top_shift_slow " $(HANDOFF_SHIFT_BAD)/renamed_compare.log
+	@echo "handoff-shift-views-bad: pass: a late arc, a view cut off halfway and a view of another corner all failed"
