@@ -34,13 +34,15 @@ SLICE_NETLIST = $(SLICE_BUILD)/synth/era_slice.v
 CI_TARGETS = ci-function four-state ci-slice-place ci-slice-floorplan ci-slice-eq ci-slice-early \
   ci-slice-views ci-top-place ci-top-floorplan ci-top-early
 
-# Check the sources, the bench and its mutants at both levels
-# Coverage is measured once, on the block, whose files hold every module of
-# both levels.
+# Check the sources and the bench of both revisions at both levels
+# Mutants and coverage are measured on the released ECO revision, coverage
+# once, on the block, whose files hold every module of both levels.
 .PHONY: ci-function
-ci-function:
-	signoff run signoff/era_slice.toml --only lock,design,bench,mutants
-	signoff run signoff/era_top.toml --only lock,design,bench,mutants,coverage
+ci-function: eco-sources
+	signoff run signoff/era_slice.toml --only lock,design,bench
+	signoff run signoff/era_top.toml --only lock,design,bench
+	signoff run signoff/era_slice_eco.toml --only lock,design,bench,mutants
+	signoff run signoff/era_top_eco.toml --only lock,design,bench,mutants,coverage
 
 # Write the slice's views from its placement, for the top's CI run
 .PHONY: ci-slice-views
@@ -246,6 +248,7 @@ model:
 	$(MAKE) -C model
 
 -include flow/top/top.mk
+include flow/eco/eco.mk
 
 # Directed cases that fail on the design as built
 # They stay in the bench as listed misses (signoff/pending), and this rule runs
@@ -278,16 +281,17 @@ endif
 # No control output of the block may be unknown once the reset has acted.
 FOUR_STATE_MODELS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x256 fakeregfile_64x64 ICGx2_ASAP7_75t_R,tb/models/$(macro).sv)
 
-FOUR_STATE_SOURCES = $(FOUR_STATE_MODELS) $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/era_top.json"))["files"]))') tests/four_state/era_four_state_tb.sv
+FOUR_STATE_SOURCES = $(FOUR_STATE_MODELS) $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_TOP_DESIGN)"))["files"]))') tests/four_state/era_four_state_tb.sv
+FOUR_STATE_BASE_SOURCES = $(FOUR_STATE_MODELS) $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/era_top.json"))["files"]))') tests/four_state/era_four_state_tb.sv
 FOUR_STATE_RUN = FOUR_STATE_TOP=era_four_state_tb \
 	FOUR_STATE_MEMORIES="fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x256 fakeregfile_64x64" \
 	$(FOUR_STATE)
 
 .PHONY: four-state
-four-state:
+four-state: $(if $(filter eco,$(RELEASE_REVISION)),$(ECO_SRC)/applied)
 	FOUR_STATE_FILES="$(FOUR_STATE_SOURCES)" $(FOUR_STATE_RUN)
 
-# The check on two broken copies, each of which it must fail: lane_credit
+# The check on two broken copies of the base RTL, each of which it must fail: lane_credit
 # without its reset value, and a map entry trusted without the allocation and
 # pair of its context, so that the credits follow the memories' contents
 FOUR_STATE_BAD = $(BUILD)/four_state_bad
@@ -300,12 +304,12 @@ four-state-bad:
 	sed 's/ & s3_allocated & .* & (row.pair == pair);/ \& ~(swept \& (swept_context == s3_context));/' rtl/slice_context.sv > $(FOUR_STATE_BAD)/trust/slice_context.sv
 	! cmp -s rtl/slice_context.sv $(FOUR_STATE_BAD)/trust/slice_context.sv
 	FOUR_STATE_DIR=$(FOUR_STATE_BAD)/reset/run \
-	FOUR_STATE_FILES="$(subst rtl/slice_ingress.sv,$(FOUR_STATE_BAD)/reset/slice_ingress.sv,$(FOUR_STATE_SOURCES))" \
+	FOUR_STATE_FILES="$(subst rtl/slice_ingress.sv,$(FOUR_STATE_BAD)/reset/slice_ingress.sv,$(FOUR_STATE_BASE_SOURCES))" \
 	$(FOUR_STATE_RUN) > $(FOUR_STATE_BAD)/reset.log 2>&1; test $$? -ne 0
 	grep -q "memories 0 FAIL" $(FOUR_STATE_BAD)/reset.log
 	@echo "four-state-bad: lane_credit without reset fails: $$(grep -m1 -E 'unknown|assertion' $(FOUR_STATE_BAD)/reset/run/contents0.log)"
 	FOUR_STATE_DIR=$(FOUR_STATE_BAD)/trust/run \
-	FOUR_STATE_FILES="$(subst rtl/slice_context.sv,$(FOUR_STATE_BAD)/trust/slice_context.sv,$(FOUR_STATE_SOURCES))" \
+	FOUR_STATE_FILES="$(subst rtl/slice_context.sv,$(FOUR_STATE_BAD)/trust/slice_context.sv,$(FOUR_STATE_BASE_SOURCES))" \
 	$(FOUR_STATE_RUN) > $(FOUR_STATE_BAD)/trust.log 2>&1; test $$? -ne 0
 	grep -q "give other outputs than" $(FOUR_STATE_BAD)/trust.log
 	@echo "four-state-bad: map entry trusted alone fails: $$(grep -m1 'give other outputs than' $(FOUR_STATE_BAD)/trust.log)"
@@ -325,16 +329,17 @@ include scripts/scan_shift.mk
 include scripts/flat.mk
 
 # Whole sign-off from a clean checkout
-# Each level is built to GDS and judged in full, the slice first, since the
-# block's check of its levels reads the slice's run. The project's own
-# checks follow on the final layouts. The block's run takes 14 cores, with
-# which it took 47 to 54 minutes, most of them in DRC (run signoff_2).
-# Every step runs even when one fails, and the target fails if any did.
+# The base layouts of release 1.1 are built to GDS, the ECO revision is made
+# from them, and it is judged in full with the release bars against the
+# committed record, the slice first, since the block's check of its levels
+# reads the slice's run. The project's own checks follow on the ECO
+# revision's layouts. The block's run takes 14 cores. Every step runs even
+# when one fails, and the target fails if any did.
 SIGNOFF_TOP_CORES = 14
 SIGNOFF_STEPS = signoff-slice signoff-top layout-figures scan-shift-slice scan-shift-top-final \
-  four-state flat-timing handoff handoff-timing
+  four-state flat-timing handoff handoff-timing handoff-shift-views
 
-.PHONY: signoff signoff-slice signoff-top scan-shift-top-final
+.PHONY: signoff signoff-slice signoff-top scan-shift-top-final signoff-record signoff-base base
 signoff:
 	@status=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -345,11 +350,31 @@ signoff:
 
 signoff-slice:
 	$(MAKE) --no-print-directory slice-final slice-abstract
-	signoff run signoff/era_slice.toml --record
+	$(MAKE) --no-print-directory eco-slice-final eco-slice-abstract eco-slice-synth
+	signoff run signoff/era_slice_eco.toml --release
 
 signoff-top:
 	$(MAKE) --no-print-directory top-final
-	signoff run signoff/era_top.toml -j $(SIGNOFF_TOP_CORES) --record
+	$(MAKE) --no-print-directory eco-top-final eco-top-abstract eco-top-synth
+	signoff run signoff/era_top_eco.toml -j $(SIGNOFF_TOP_CORES) --release
 
 scan-shift-top-final:
-	$(MAKE) --no-print-directory scan-shift-top SCAN_SHIFT_TOP_NETLIST=$(BUILD)/top/flow/results/asap7/era_top/base/6_final.v
+	$(MAKE) --no-print-directory scan-shift-top SCAN_SHIFT_TOP_NETLIST=$(patsubst $(CURDIR)/%,%,$(RELEASE_TOP_RESULTS))/6_final.v
+
+# Record the sign-off figures
+# Run after a change that moves the figures, on layouts that signoff-slice
+# and signoff-top have built, and commit runs/signoff.csv with the reason.
+signoff-record:
+	signoff run signoff/era_slice_eco.toml --record
+	signoff run signoff/era_top_eco.toml -j $(SIGNOFF_TOP_CORES) --record
+
+# Release 1.1, the base of the ECO
+# make base builds its layouts and views, and make signoff-base judges them
+# with the configurations of release 1.1, into the same run folders as the
+# ECO revision's runs.
+base:
+	$(MAKE) --no-print-directory slice-final slice-abstract top-final top-abstract
+
+signoff-base: base
+	signoff run signoff/era_slice.toml
+	signoff run signoff/era_top.toml -j $(SIGNOFF_TOP_CORES)

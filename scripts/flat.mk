@@ -12,9 +12,9 @@ FLAT_SDC = constraints/era_top.sdc
 # The top's results are named by a relative and the slice's by an absolute
 # path, which no rule of the layouts matches, so that flat timing never
 # starts a layout run.
-FLAT_TOP_RESULTS = $(BUILD)/top/flow/results/asap7/era_top/base
-FLAT_SLICE_RESULTS = $(CURDIR)/$(BUILD)/slice/flow/results/asap7/era_slice/base
-FLAT_SLICE_VIEW = $(CURDIR)/$(BUILD)/slice/abstract
+FLAT_TOP_RESULTS = $(patsubst $(CURDIR)/%,%,$(RELEASE_TOP_RESULTS))
+FLAT_SLICE_RESULTS = $(abspath $(RELEASE_SLICE_RESULTS))
+FLAT_SLICE_VIEW = $(abspath $(RELEASE_SLICE_ABSTRACT))
 FLAT_INSTANCES = u_slice0 u_slice1 u_slice2 u_slice3
 
 FLAT_TOP_MACROS = fakeram7_256x256 fakeregfile_64x64

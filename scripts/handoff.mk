@@ -2,10 +2,11 @@
 
 # Every source below is named by the path that its own rule builds, so make
 # remakes a missing or stale view before it copies it. Include this file
-# after flow/top/top.mk, which sets TOP_BUILD and TOP_RESULTS.
+# after flow/top/top.mk and flow/eco/eco.mk, which set the released revision's
+# layouts (RELEASE_*).
 HANDOFF = $(BUILD)/handoff
 HANDOFF_LOGS = $(BUILD)/handoff_logs
-HANDOFF_TOP_GDS ?= $(TOP_BUILD)/final/era_top.gds
+HANDOFF_TOP_GDS ?= $(RELEASE_TOP_FINAL)/era_top.gds
 HANDOFF_BUDGETS = $(wildcard constraints/era_slice_budget_v*.tcl)
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typical fast
@@ -57,14 +58,18 @@ HANDOFF_FILES = \
 
 # Slice views for the top, by the paths that the slice's rules build
 # The top names them by absolute path so that its own targets never rebuild
-# the slice. A hand-off from a clean checkout must build the slice first,
-# so make handoff hands the top these paths instead.
+# the slice. A hand-off of the base from a clean checkout must build the
+# slice first, so make handoff hands the top these paths instead. The ECO
+# revision's rules name the patched slice's views themselves, and its base
+# layouts must keep the base slice's views.
+ifeq ($(RELEASE_REVISION),base)
 HANDOFF_SLICE_VIEWS = \
-  TOP_SLICE_LEF=$(SLICE_ABSTRACT)/era_slice.lef \
-  TOP_SLICE_SLOW_LIB=$(SLICE_ABSTRACT)/era_slice_slow.lib \
-  TOP_SLICE_FAST_LIB=$(SLICE_ABSTRACT)/era_slice_fast.lib \
-  TOP_SLICE_TYPICAL_LIB=$(SLICE_ABSTRACT)/era_slice_typical.lib \
-  TOP_SLICE_GDS=$(SLICE_FINAL)/era_slice.gds
+  TOP_SLICE_LEF=$(RELEASE_SLICE_ABSTRACT)/era_slice.lef \
+  TOP_SLICE_SLOW_LIB=$(RELEASE_SLICE_ABSTRACT)/era_slice_slow.lib \
+  TOP_SLICE_FAST_LIB=$(RELEASE_SLICE_ABSTRACT)/era_slice_fast.lib \
+  TOP_SLICE_TYPICAL_LIB=$(RELEASE_SLICE_ABSTRACT)/era_slice_typical.lib \
+  TOP_SLICE_GDS=$(RELEASE_SLICE_FINAL)/era_slice.gds
+endif
 
 define handoff_copy
 mkdir -p $(@D)
@@ -73,35 +78,35 @@ endef
 
 # The flow's final stage writes the netlist and parasitics together with the
 # database, so they are remade through the database's rule.
-$(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef: $(SLICE_RESULTS)/6_final.odb
-$(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.odb
+$(RELEASE_SLICE_RESULTS)/6_final.v $(RELEASE_SLICE_RESULTS)/6_final.spef: $(RELEASE_SLICE_RESULTS)/6_final.odb
+$(RELEASE_TOP_RESULTS)/6_final.v $(RELEASE_TOP_RESULTS)/6_final.spef: $(RELEASE_TOP_RESULTS)/6_final.odb
 
 # Layouts
-$(HANDOFF)/gds/era_slice.gds: $(SLICE_FINAL)/era_slice.gds
+$(HANDOFF)/gds/era_slice.gds: $(RELEASE_SLICE_FINAL)/era_slice.gds
 	$(handoff_copy)
 
 $(HANDOFF)/gds/era_top.gds: $(HANDOFF_TOP_GDS)
 	$(handoff_copy)
 
 # Slice abstract and timing views
-$(HANDOFF)/lef/era_slice.lef: $(SLICE_ABSTRACT)/era_slice.lef
+$(HANDOFF)/lef/era_slice.lef: $(RELEASE_SLICE_ABSTRACT)/era_slice.lef
 	$(handoff_copy)
 
-$(HANDOFF)/lib/era_slice_%.lib: $(SLICE_ABSTRACT)/era_slice_%.lib
+$(HANDOFF)/lib/era_slice_%.lib: $(RELEASE_SLICE_ABSTRACT)/era_slice_%.lib
 	$(handoff_copy)
 
 # Block abstract and timing views
-$(HANDOFF)/lef/era_top.lef: $(TOP_ABSTRACT)/era_top.lef
+$(HANDOFF)/lef/era_top.lef: $(RELEASE_TOP_ABSTRACT)/era_top.lef
 	$(handoff_copy)
 
-$(HANDOFF)/lib/era_top_%.lib: $(TOP_ABSTRACT)/era_top_%.lib
+$(HANDOFF)/lib/era_top_%.lib: $(RELEASE_TOP_ABSTRACT)/era_top_%.lib
 	$(handoff_copy)
 
 # Netlists and parasitics
-$(HANDOFF)/netlist/era_slice.v: $(SLICE_RESULTS)/6_final.v
+$(HANDOFF)/netlist/era_slice.v: $(RELEASE_SLICE_RESULTS)/6_final.v
 	$(handoff_copy)
 
-$(HANDOFF)/netlist/era_top.v: $(TOP_RESULTS)/6_final.v
+$(HANDOFF)/netlist/era_top.v: $(RELEASE_TOP_RESULTS)/6_final.v
 	$(handoff_copy)
 
 # The parasitics are extracted from the final DEF as sign-off extracts it,
@@ -112,10 +117,10 @@ handoff_spef = mkdir -p $(@D) $(HANDOFF_LOGS); \
 	grep '^write_spef' $(HANDOFF_LOGS)/$(@F).log; test $$status -eq 0 && \
 	sed -i '1,10s/^\*DATE .*/*DATE ""/' $@.part && mv $@.part $@
 
-$(HANDOFF)/spef/era_slice.spef: $(SLICE_FINAL)/era_slice.def $(call sums,scripts/write_spef.tcl)
+$(HANDOFF)/spef/era_slice.spef: $(RELEASE_SLICE_FINAL)/era_slice.def $(call sums,scripts/write_spef.tcl)
 	$(call handoff_spef,$(SLICE_VIEW_LEFS))
 
-$(HANDOFF)/spef/era_top.spef: $(TOP_FINAL)/era_top.def $(HANDOFF)/lef/era_slice.lef $(call sums,scripts/write_spef.tcl)
+$(HANDOFF)/spef/era_top.spef: $(RELEASE_TOP_FINAL)/era_top.def $(HANDOFF)/lef/era_slice.lef $(call sums,scripts/write_spef.tcl)
 	$(call handoff_spef,$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_MACRO_LEFS) $(HANDOFF)/lef/era_slice.lef)
 
 # Shift-mode timing views
@@ -124,26 +129,26 @@ $(HANDOFF)/spef/era_top.spef: $(TOP_FINAL)/era_top.def $(HANDOFF)/lef/era_slice.
 # MODE=shift, at SS and FF, one corner a session, with the clock gates'
 # views above, and the block's are written over the slices' shift-mode
 # views of the same corner.
-TOP_SLICE_SHIFT_SLOW_LIB ?= $(SLICE_ABSTRACT)/era_slice_shift_slow.lib
-TOP_SLICE_SHIFT_FAST_LIB ?= $(SLICE_ABSTRACT)/era_slice_shift_fast.lib
+TOP_SLICE_SHIFT_SLOW_LIB ?= $(RELEASE_SLICE_ABSTRACT)/era_slice_shift_slow.lib
+TOP_SLICE_SHIFT_FAST_LIB ?= $(RELEASE_SLICE_ABSTRACT)/era_slice_shift_fast.lib
 
-$(SLICE_ABSTRACT)/era_slice_shift_%.lib: $(SLICE_RESULTS)/6_final.odb $(HANDOFF_ALL_RUN_LIBS) $(call sums,flow/slice/abstract.tcl) $(call sums,$(SLICE_SDC))
+$(RELEASE_SLICE_ABSTRACT)/era_slice_shift_%.lib: $(RELEASE_SLICE_RESULTS)/6_final.odb $(HANDOFF_ALL_RUN_LIBS) $(call sums,flow/slice/abstract.tcl) $(call sums,$(SLICE_SDC))
 	CORNER=$* MODE=shift LEFS="$(SLICE_VIEW_LEFS)" LIBS="$(HANDOFF_CELL_LIBS_$*) $(SLICE_MACRO_LIBS)" \
-	CLOCK_TREE_BUILT=1 ROUTED=1 PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) ABSTRACT_DIR=$(SLICE_ABSTRACT) \
-	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(SLICE_ABSTRACT)_shift_$*.log; test $${PIPESTATUS[0]} -eq 0
+	CLOCK_TREE_BUILT=1 ROUTED=1 PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(SLICE_SDC) ABSTRACT_DIR=$(RELEASE_SLICE_ABSTRACT) \
+	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(RELEASE_SLICE_ABSTRACT)_shift_$*.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TOP_ABSTRACT)/era_top_shift_slow.lib: $(TOP_SLICE_SHIFT_SLOW_LIB)
-$(TOP_ABSTRACT)/era_top_shift_fast.lib: $(TOP_SLICE_SHIFT_FAST_LIB)
-$(TOP_ABSTRACT)/era_top_shift_%.lib: $(TOP_RESULTS)/6_final.odb $(HANDOFF_ALL_RUN_LIBS) $(call sums,flow/slice/abstract.tcl) $(call sums,$(TOP_SDC))
+$(RELEASE_TOP_ABSTRACT)/era_top_shift_slow.lib: $(TOP_SLICE_SHIFT_SLOW_LIB)
+$(RELEASE_TOP_ABSTRACT)/era_top_shift_fast.lib: $(TOP_SLICE_SHIFT_FAST_LIB)
+$(RELEASE_TOP_ABSTRACT)/era_top_shift_%.lib: $(RELEASE_TOP_RESULTS)/6_final.odb $(HANDOFF_ALL_RUN_LIBS) $(call sums,flow/slice/abstract.tcl) $(call sums,$(TOP_SDC))
 	CORNER=$* ABSTRACT_NAME=era_top MODE=shift LEFS="$(TOP_LEFS)" \
 	LIBS="$(HANDOFF_CELL_LIBS_$*) $(TOP_MACRO_LIBS) $(filter %/era_slice_shift_$*.lib,$^)" CLOCK_TREE_BUILT=1 ROUTED=1 \
-	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(TOP_SDC) ABSTRACT_DIR=$(TOP_ABSTRACT) \
-	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(TOP_ABSTRACT)_shift_$*.log; test $${PIPESTATUS[0]} -eq 0
+	PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC=$(TOP_SDC) ABSTRACT_DIR=$(RELEASE_TOP_ABSTRACT) \
+	$(PNR) flow/slice/abstract.tcl 2>&1 | tee $(RELEASE_TOP_ABSTRACT)_shift_$*.log; test $${PIPESTATUS[0]} -eq 0
 
-$(HANDOFF)/lib/era_slice_shift_%.lib: $(SLICE_ABSTRACT)/era_slice_shift_%.lib
+$(HANDOFF)/lib/era_slice_shift_%.lib: $(RELEASE_SLICE_ABSTRACT)/era_slice_shift_%.lib
 	$(handoff_copy)
 
-$(HANDOFF)/lib/era_top_shift_%.lib: $(TOP_ABSTRACT)/era_top_shift_%.lib
+$(HANDOFF)/lib/era_top_shift_%.lib: $(RELEASE_TOP_ABSTRACT)/era_top_shift_%.lib
 	$(handoff_copy)
 
 # Constraints of each mode and corner
@@ -203,11 +208,11 @@ handoff-bad: $(HANDOFF)/netlist/era_slice.v $(HANDOFF)/spef/era_slice.spef $(HAN
 # These measure the layouts as they stand and build none of them, since a
 # placed top is rebuilt from synthesis. A missing layout fails the figures.
 FIGURES = $(BUILD)/figures
-FIGURES_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
-FIGURES_TOP_DB ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.odb) $(TOP_RESULTS)/3_place.odb)
+FIGURES_SLICE_DB ?= $(RELEASE_SLICE_RESULTS)/6_final.odb
+FIGURES_TOP_DB ?= $(firstword $(wildcard $(RELEASE_TOP_RESULTS)/6_final.odb) $(RELEASE_TOP_RESULTS)/3_place.odb)
 FIGURES_COUNTS = $(FIGURES)/slice_counts.tcl
-FIGURES_SLICE_NETLIST = $(SLICE_RESULTS)/1_2_yosys.v
-FIGURES_TOP_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
+FIGURES_SLICE_NETLIST = $(RELEASE_SLICE_NETLIST)
+FIGURES_TOP_NETLIST = $(RELEASE_TOP_NETLIST)
 FIGURES_CELLS = $(FIGURES)/cells.csv
 
 .PHONY: layout-figures
@@ -323,8 +328,8 @@ handoff-timing-bad: $(HANDOFF_TIMING)/era_slice_func_fast.csv
 # the four boxes that differ listed. The layouts are read as they stand and
 # none is built here.
 GDS_COMPARE = $(BUILD)/gds_compare
-GDS_COMPARE_MERGED ?= $(SLICE_RESULTS)/6_final.gds
-GDS_COMPARE_COPY ?= $(SLICE_FINAL)/era_slice.gds
+GDS_COMPARE_MERGED ?= $(RELEASE_SLICE_RESULTS)/6_final.gds
+GDS_COMPARE_COPY ?= $(RELEASE_SLICE_FINAL)/era_slice.gds
 
 .PHONY: gds-compare-bad
 gds-compare-bad:

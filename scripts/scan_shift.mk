@@ -11,7 +11,7 @@ SCAN_SHIFT_KIT_MODELS = $(ASAP7_DIR)/verilog/stdcell
 # asap7/era_top/base/6_final.v). The layout results are named by relative
 # path, which no layout rule matches, so that these targets never start a
 # layout run.
-SCAN_SHIFT_SLICE_NETLIST ?= $(BUILD)/slice/flow/results/asap7/era_slice/base/6_final.v
+SCAN_SHIFT_SLICE_NETLIST ?= $(RELEASE_SLICE_RESULTS)/6_final.v
 SCAN_SHIFT_TOP_DATABASE ?= $(BUILD)/top/flow/results/asap7/era_top/base/3_place.odb
 SCAN_SHIFT_TOP_NETLIST ?= $(SCAN_SHIFT_BUILD)/top/era_top.v
 
