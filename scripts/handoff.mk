@@ -211,8 +211,10 @@ FIGURES = $(BUILD)/figures
 FIGURES_SLICE_DB ?= $(RELEASE_SLICE_RESULTS)/6_final.odb
 FIGURES_TOP_DB ?= $(firstword $(wildcard $(RELEASE_TOP_RESULTS)/6_final.odb) $(RELEASE_TOP_RESULTS)/3_place.odb)
 FIGURES_COUNTS = $(FIGURES)/slice_counts.tcl
-FIGURES_SLICE_NETLIST = $(RELEASE_SLICE_NETLIST)
-FIGURES_TOP_NETLIST = $(RELEASE_TOP_NETLIST)
+# The layouts keep the base synthesis's cell names, so the functional cells
+# are told by those of the base netlists in either revision.
+FIGURES_SLICE_NETLIST = $(SLICE_NETLIST)
+FIGURES_TOP_NETLIST = $(TOP_NETLIST)
 FIGURES_CELLS = $(FIGURES)/cells.csv
 
 .PHONY: layout-figures

@@ -145,14 +145,16 @@ if {$level in {era_slice era_top}} {
   # slew and port buffers and the gates that its remapping puts in. Hold cells
   # are the resizer's hold buffers alone. The early pads of the routed ECO
   # pad hold as well, but they come from the port list of flat timing, not
-  # from the resizer, so they go with the ECO's late chains. Tie cells are
-  # told by their master, because the floorplan names each after its load.
-  set kind_names {function clock_tree repair hold port_eco tie}
+  # from the resizer, so they go with the ECO's late chains. The functional
+  # ECO's cells carry the eco_ prefix. Tie cells are told by their master,
+  # because the floorplan names each after its load.
+  set kind_names {function clock_tree repair hold port_eco eco tie}
   set kind_patterns {
     clock_tree {^clkbuf_ ^slice_trunk_ ^top_trunk_ ^top_clock_delay_[0-9]+$}
     repair {^rebuffer[0-9]+$ ^load_slew[0-9]+$ ^input[0-9]+$ ^output[0-9]+$ ^remap[0-9]+$ ^wire[0-9]+$}
     hold {^hold[0-9]+$}
     port_eco {^early_pad_ ^north_chain_}
+    eco {^eco_}
   }
   foreach kind $kind_names {
     dict set kinds $kind 0
@@ -282,9 +284,9 @@ if {$level in {era_slice era_top}} {
     level placed hold {*}$classes target]
   puts [format "layout_figures: hold_classes %-9s %7d %6d %8d %6d %6d %10d %6d %7d" \
     $level $placed $hold_cells {*}[dict values $hold_classes] $hold_limit]
-  puts [format "layout_figures: cell_kinds   %-9s %7s %8s %10s %6s %6s %8s %4s %5s" \
+  puts [format "layout_figures: cell_kinds   %-9s %7s %8s %10s %6s %6s %8s %4s %4s %5s" \
     level placed {*}$kind_names taps]
-  puts [format "layout_figures: cell_kinds   %-9s %7d %8d %10d %6d %6d %8d %4d %5d" \
+  puts [format "layout_figures: cell_kinds   %-9s %7d %8d %10d %6d %6d %8d %4d %4d %5d" \
     $level $placed {*}[dict values $kinds] $taps]
 
   # Write this level's row of the figures table
@@ -402,7 +404,7 @@ if {$level eq "era_slice"} {
       set block_hold [tcl::mathop::+ {*}$block_classes]
       puts [format "layout_figures: hold_classes %-9s %7d %6d %8d %6d %6d %10d %6d %7s" \
         block $cells $block_hold {*}$block_classes -]
-      puts [format "layout_figures: cell_kinds   %-9s %7d %8d %10d %6d %6d %8d %4d %5d" \
+      puts [format "layout_figures: cell_kinds   %-9s %7d %8d %10d %6d %6d %8d %4d %4d %5d" \
         block $cells {*}$block_kinds $block_taps]
     } else {
       puts "layout_figures: no block tables, the slice counts hold no kinds"
