@@ -315,7 +315,8 @@ below a trim level, which means one of these:
 * free cells are fewer than ``cell_watermark``,
 * free contexts are fewer than ``context_watermark``,
 * the descriptor queue of the packet's priority has fewer than
-  ``TRIM_LEVEL`` free entries beyond R (`Reservation counter`_).
+  ``descriptor_watermark`` free entries beyond R (`Reservation counter`_),
+  while that register is not 0.
 
 The header cell is kept, so the traffic manager
 still sees the packet's header and original length. The payload already stored
@@ -325,8 +326,13 @@ that its payload cannot join a stale open context of the same pair. A one-cell
 packet loses nothing and is never trimmed or counted as trimmed. A first cell
 that finds no free context is trimmed at its header whatever the trim levels.
 
-The descriptor level is ``TRIM_LEVEL`` = (``DESC_DEPTH`` - ``CREDIT_MAX``) / 2,
-which is 12 at the built depth of 32. The two compares (one per queue) are
+The descriptor level is the register ``descriptor_watermark`` (slice address
+8) from release 1.2, and the constant ``TRIM_LEVEL`` = (``DESC_DEPTH`` -
+``CREDIT_MAX``) / 2 before. The register resets to ``TRIM_LEVEL``, which is 12
+at the built depth of 32, so release 1.2 decides every cell as release 1.1 did
+until software writes the level. Each compare takes seven bits, since R of up
+to ``CREDIT_MAX`` and a level of up to 63 exceed six, and a level of 0 turns it
+off. The two compares (one per queue) are
 registered in cycle h + 2 like the watermark compare, and the class of the
 cell picks one of them through ``class_priority`` at h + 3. A trim does not
 change how fast descriptors arrive, because a trimmed packet still has one.
@@ -336,8 +342,10 @@ well before the credit rule stops the lane at fewer than two free entries
 beyond R. An idle slice holding all eight credits has ``DESC_DEPTH`` - 8 free
 entries beyond R, and the level takes half of them. The other half is the
 margin for the descriptors that still arrive before the trimmed packets reach
-egress. The level is 4 at a depth of 16 and 0 at a depth of 8, where the
-credit rule stops the lane first and only the watermarks trim.
+egress. The reset level is 4 at a depth of 16 and 0 at a depth of 8, where
+the credit rule stops the lane first and only the watermarks trim. A level of
+0 at any depth gives the same behaviour, which suits traffic that must not be
+trimmed while egress is held briefly.
 
 In the short_packets case (four lanes of two-cell packets at full rate) every
 lane keeps one word per cycle. A monitor added to a copy of the RTL for that
@@ -370,12 +378,13 @@ output register fill with ten cells, the scheduler holds its active and
 waiting packets, and the top's queue of each priority fills to its 64 entries
 and stops taking descriptors. The slices' queues then fill, and each slice
 trims by the rule above. A packet of two cells or more that is decided while
-its queue has fewer than ``TRIM_LEVEL`` free entries beyond R leaves as its
+its queue has fewer than ``descriptor_watermark`` free entries beyond R leaves as its
 header cell, and a one-cell packet is never trimmed. Once the queue has fewer
 than two free entries beyond R, the credit rule stops the lane. No packet is
 lost, and every packet keeps its place in its queue.
 
-Two bounds follow from this. Because R is at most ``CREDIT_MAX``, a packet
+Two bounds follow from this at the reset level, written ``TRIM_LEVEL``
+below. Because R is at most ``CREDIT_MAX``, a packet
 decided while its queue holds at most ``DESC_DEPTH`` - ``TRIM_LEVEL`` -
 ``CREDIT_MAX`` = 12 descriptors is never trimmed at the descriptor level. A
 packet that is not trimmed saw at most ``DESC_DEPTH`` - ``TRIM_LEVEL`` = 20
