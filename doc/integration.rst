@@ -319,8 +319,14 @@ Hand-off views
 
 ``make handoff`` builds every view from a clean checkout and collects them in
 ``build/handoff`` with a list of checksums (``MANIFEST``), 34 files in all.
-The views of release 1.1 were collected in run release_1_1 and are described
-in run handoff_3. Views that are timing models or carry timing rest on the
+They are the views of release 1.2, the ECO revision of release 1.1, which
+adds the slice register ``descriptor_watermark`` and reads 32'h4552_4102 as
+the block identifier (*Chamomile-ERA interface*, Configuration registers).
+Its pins, outline and abstracts equal those of release 1.1, so a chip floorplan
+built for release 1.1 takes it unchanged, while its timing models differ
+slightly. ``make handoff RELEASE_REVISION=base`` builds the views of release
+1.1, which were collected in run release_1_1 and are described in run
+handoff_3. Views that are timing models or carry timing rest on the
 SRAMs' typical-only views and are estimates.
 
 .. list-table::
@@ -335,26 +341,26 @@ SRAMs' typical-only views and are estimates.
      - The assembled block with the slice layout merged in, for the chip's
        GDS and its DRC and LVS. Written without the stream's dates, so that a
        rebuild of the same commit gives the same bytes.
-     - ``make top-final``
+     - ``make eco-top-final``
      - no
    * - ``gds/era_slice.gds``
      - The slice alone, written the same way.
-     - ``make slice-final``
+     - ``make eco-slice-final``
      - no
    * - ``lef/era_top.lef``
      - The block's abstract, with its pins, supply pins and obstructions on
        every layer that it uses, for chip placement and routing.
-     - ``make top-abstract``
+     - ``make eco-top-abstract``
      - no
    * - ``lef/era_slice.lef``
      - The slice's abstract, with its supply pins cut at its M5 strap pitch.
-     - ``make slice-abstract``
+     - ``make eco-slice-abstract``
      - no
    * - ``lib/era_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - The block's timing model at SS, TT and FF in func mode, each written in
        a session of its own from the final layout with extracted wires and no
        port drivers, for chip timing.
-     - ``make top-abstract``
+     - ``make eco-top-abstract``
      - yes
    * - ``lib/era_top_shift_slow.lib``, ``_shift_fast.lib``
      - The block's timing model in shift mode (``scan_en`` at 1, 100 MHz) at
@@ -364,7 +370,7 @@ SRAMs' typical-only views and are estimates.
      - yes
    * - ``lib/era_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - The slice's timing model at SS, TT and FF in func mode.
-     - ``make slice-abstract``
+     - ``make eco-slice-abstract``
      - yes
    * - ``lib/era_slice_shift_slow.lib``, ``_shift_fast.lib``
      - The slice's timing model in shift mode at SS and FF.
@@ -373,7 +379,7 @@ SRAMs' typical-only views and are estimates.
    * - ``netlist/era_top.v``, ``netlist/era_slice.v``
      - The final netlists. The top instantiates ``era_slice`` four times, so
        read both for the whole block.
-     - ``make top-final``, ``make slice-final``
+     - ``make eco-top-final``, ``make eco-slice-final``
      - no
    * - ``spef/era_top.spef``, ``spef/era_slice.spef``
      - Parasitics extracted from the final DEF with the kit's extraction
@@ -427,6 +433,12 @@ Timing the views
 * The block is timed over the slices' func-mode models in both modes, as
   sign-off times it. For chip timing of scan shift, read the shift-mode
   models of the block.
+* The timing models carry no on-chip variation. Sign-off derates every delay
+  inside a level by 5% and, at the block, the slices' early delays by a
+  further 15%, so apply your own derates to the models' arcs. Read back
+  without them, the block's shift-mode models gave up to 90 ps more hold
+  slack at SS than sign-off on paths out of the slices (release 1.1's views,
+  read as ``make handoff-shift-views`` reads them).
 
 ``make handoff-timing`` times the released netlists, SPEF and views of each
 level with each of the twelve constraint files, one session each, and
@@ -435,6 +447,16 @@ level, mode and corner. In run handoff_3 all 24 figures equal sign-off's
 within 0.01 ps. ``make handoff-timing-bad`` shows the comparison fail on a
 file of another corner and on a file whose hold uncertainty was raised by
 20 ps.
+
+``make handoff-shift-views`` reads each of the four shift-mode models alone,
+wraps it in a netlist of one instance, and times it with the released
+constraint file of its level and corner and a 5% derate on its arcs. It
+checks that every arc and check of the file was read, and compares the slack
+at every port with the sign-off run's shift-mode figure for that port,
+within 10% of the level's mean clock arrival for the slice and 20% for the
+block, the share that the derates it cannot apply can take.
+``make handoff-shift-views-bad`` shows it fail on an arc made 40 ps later, on a
+model cut off halfway and on a model of another corner.
 
 Check the README's table of targets and measured results for the sign-off
 state of the views you receive.
