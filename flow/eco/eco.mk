@@ -253,3 +253,11 @@ RELEASE_TOP_DESIGN = designs/era_top_eco.json
 else
 $(error RELEASE_REVISION is base or eco, not $(RELEASE_REVISION))
 endif
+
+# Picture of the patched slice with the ECO's cells marked, for the documents
+.PHONY: eco-picture
+eco-picture: $(ECO_SLICE_FINAL)/era_slice.gds $(ECO_SLICE_FINAL)/era_slice.def
+	mkdir -p $(ECO_SLICE_BUILD)/picture doc/images
+	$(KLAYOUT) -zz -r flow/eco/eco_picture.py -rd gds=$(ECO_SLICE_FINAL)/era_slice.gds \
+	  -rd def=$(ECO_SLICE_FINAL)/era_slice.def -rd image=$(ECO_SLICE_BUILD)/picture/era_slice_eco.png
+	magick $(ECO_SLICE_BUILD)/picture/era_slice_eco.png -resize 800x doc/images/era_slice_eco.png
