@@ -533,7 +533,8 @@ head_reuse.
        cells from c + 3 on (h = c or later) the new one. This was run with
        h - c from -4 to 2, from 12 to 25 and back, and 24 against 25 at R = 8
        and 32 free entries found the boundary.
-     - the bench's descriptor-level runs
+     - descriptor_write, which checks the cells decided at h = c - 1 and
+       h = c against the model, raising and lowering the level
    * - D2
      - Level 0 with egress held and every credit taken. If R could exceed the
        free entries, the compare would trim at level 0 without its enable.
@@ -546,7 +547,7 @@ head_reuse.
        R + 1 free entries, nothing was trimmed, the sweep kept its entry, and
        all 60 left whole after egress resumed. At level 12 the same load
        trimmed 16 of its 30 two-cell packets.
-     - the bench's descriptor-level runs, queues_full, backpressure
+     - descriptor_level at level 0, queues_full, backpressure
    * - D3
      - Level 0, egress held for 12,000 cycles, ``age_limit`` of 60 ticks of 4
        cycles. A packet that was open when the credits stopped times out
@@ -557,7 +558,8 @@ head_reuse.
      - The interface adds the age limit to that condition. Egress must resume
        before an open packet is older than ``age_limit``, which is 2048 ticks
        of 256 cycles at the reset values.
-     - the bench's descriptor-level runs, with egress held past the age limit
+     - The interface text. No bench run holds egress past the age limit at
+       level 0.
    * - D4
      - Levels 33 to 63 on a full reservation. A six-bit sum of R and the level
        wraps at 63 + 8 to 7 and trims nothing.
@@ -568,7 +570,8 @@ head_reuse.
        and 63, every packet of two or three cells was trimmed at its header
        with length 64 and every one-cell packet left whole. A configuration
        packet keeps its head cell, so the level can always be written back.
-     - the bench's descriptor-level runs, one_cell, trim
+     - descriptor_level at level 63 and its threshold probe at levels 3, 5,
+       12 and 18, one_cell, trim
    * - D5
      - A reset of the slice in the cycle of a write (c) or the cycle after.
      - holds
@@ -580,7 +583,7 @@ head_reuse.
        never half written. A reset that ends in c - 1 leaves the write to
        the normal rules. This was run with resets of 1 and 3 cycles starting
        from c - 1 to c + 2, and the level was never unknown.
-     - reset
+     - descriptor_level, with 20 reset timings around a write, and reset
    * - D6
      - Read-back of address 8, bits beyond [5:0], addresses 9 to 15.
      - holds
@@ -588,7 +591,7 @@ head_reuse.
        reads 5, and writes to 9 and 15 read 0 and change no other register.
        Note that a write of 64 reads 0 and turns the level off, by the rule
        for bits beyond a register's width.
-     - config, once the reference model knows address 8
+     - descriptor_level
    * - D7
      - A slice built with ``DESC_DEPTH`` of 8 or 16. The level of release 1.1
        was (``DESC_DEPTH`` - ``CREDIT_MAX``) / 2, which is 0 or 4 there, and
@@ -601,14 +604,13 @@ head_reuse.
        the register to (``DESC_DEPTH`` - ``CREDIT_MAX``) / 2. This is 12 at
        the built depth of 32, so the netlist and the ECO are unchanged. With
        it the three depths matched release 1.1.
-     - the bench's descriptor-level runs at depth 32. The bench runs no
-       other depth.
+     - descriptor_level at depth 32. The bench runs no other depth.
    * - D8
      - Block identifier read through a configuration packet.
      - holds
      - None needed. Top register 0 and the reference model both read the
        identifier from the shared package.
-     - config
+     - descriptor_level, against the bench's own constant
    * - D9
      - The release 1.1 testbench on the changed sources. The config run reads
        12 at slice address 8 of each slice against the model's 0 and fails
@@ -617,11 +619,12 @@ head_reuse.
      - The bench change gives the reference model the register. A write takes
        data[5:0], a read returns the register, and the trim bound uses its
        value, with 0 as never.
-     - config
+     - config and descriptor_level
    * - D10
      - The six new flip-flops and their clock gate are not in the release 1.1
        layouts.
      - note
      - For the layout. Each new flip-flop must be a scan flip-flop in a chain
        of its own clock leaf, and the chains must stay within 250 flip-flops.
-     - the ECO's scan and equivalence checks
+     - ``make scan-shift-slice`` and the sign-off command's equiv and rtl
+       checks (run eco_1)
