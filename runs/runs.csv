@@ -38,3 +38,5 @@ hold_recovery_1,2026-12-22,era_top,6_final,39.5,0,4.0,0,,,41795,"scan order by c
 top_port_eco_2,2026-12-22,era_top,6_final,39.5,0,4.0,0,,,41795,"port ECO lists from empty in three rounds: 886 ports with 1176 pads (87 block outputs), 3 sweep inputs chained with 15 cells; flat pass"
 release_1_1,2026-12-22,era_top,6_final,50.0,0,13.9,0,0,,41795,"make signoff of 8592b12 from a fresh clone, 92 min 2 s: SIGNOFF PASS era_slice, era_top FAIL on the RTL check's time-out under the load of two DRC runs, then make signoff-top alone on the same layouts, 44 min 37 s: SIGNOFF PASS; every project check passing; power 149.1 mW; IR 1.34% and 1.13%; 34 hand-off views equal to handoff_3's; layout and figures as the candidate build of 9491b3a; estimate"
 handoff_3,2026-12-22,era_top,6_final,,,,,,,,"make handoff on a build of the tree of 8592b12: 34 views, constraints for each mode at SS, TT and FF, shift-mode views, SPEF extracted as sign-off does; make handoff-timing equals sign-off's setup and hold at every level, mode and corner within 0.01 ps; make handoff-timing-bad fails both bad inputs"
+eco_1,2026-12-23,era_slice,6_final,23.1,0,11.9,0,0,3829.4,24278,"descriptor level ECO on release 1.1's routed slice, third try: 69 cells added, 15 removed, 0 moved, 139 nets routed again; SIGNOFF PASS with --record; tries 1 (-374.1 ps, patch placed among its own cells) and 2 (equiv failed on a widened cast) did not pass"
+eco_1,2026-12-23,era_top,6_final,50.1,0,13.9,0,0,6551.7,41805,"identifier ECO on release 1.1's routed top: 10 cells added, 0 removed, 0 moved, placement and clock tree kept, 29 nets routed again, patched slice views; SIGNOFF PASS with --record; power 149.17 mW"
