@@ -801,6 +801,12 @@ the slice four times. Function counts the cells of the synthesized netlist
 with the scan flops. Release 1.0 is run release_1_0 (counted in run
 hold_classes_1), and release 1.1 is run release_1_1.
 
+Release 1.2 adds the cells of its ECO (the prefix ``eco_``) to the layouts of
+release 1.1 and changes no other kind, except that the slice's function
+cells lose the 15 cells of the constant compare that the ECO replaced. The
+slice then places 24,278 cells (69 of them the ECO's), the top 41,805 (10)
+and the block 138,917 (286), in run release_1_2.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 14 11 11 10 10 10 10 10
