@@ -63,7 +63,9 @@
       "+test=malformed",
       "+test=reuse",
       "+test=config",
-      "+test=reset"
+      "+test=reset",
+      "+test=descriptor_level",
+      "+test=descriptor_write"
     ],
     "instance": "dut.u_slice0"
   },

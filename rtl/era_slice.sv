@@ -130,6 +130,7 @@ module era_slice
   logic [8:0]     context_watermark;
   logic [11:0]    age_limit;
   logic [7:0]     class_priority;
+  logic [5:0]     descriptor_watermark;
 
   descriptor_t    high_head;
   descriptor_t    low_head;
@@ -177,6 +178,7 @@ module era_slice
     .desc_free_low  (desc_free_low),
     .walk_free      (walk_free),
     .cell_commit    (cell_commit),
+    .descriptor_watermark(descriptor_watermark),
     .sweep_permit   (sweep_permit),
     .desc_trim_high (desc_trim_high),
     .desc_trim_low  (desc_trim_low),
@@ -391,7 +393,9 @@ module era_slice
     end
   end
 
-  slice_config u_config (
+  slice_config #(
+    .DESC_DEPTH(DESC_DEPTH)
+  ) u_config (
     .clk              (clk),
     .reset            (reset),
     .scan_en          (scan_en),
@@ -405,6 +409,7 @@ module era_slice
     .context_watermark(context_watermark),
     .age_limit        (age_limit),
     .class_priority   (class_priority),
+    .descriptor_watermark(descriptor_watermark),
     .orphan_event     (orphan_event),
     .malformed_events (malformed_events),
     .discard_event    (discard_event),

@@ -2,7 +2,9 @@
 
 module slice_config
   import era_pkg::*;
-(
+#(
+  parameter int DESC_DEPTH = 32
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -22,6 +24,7 @@ module slice_config
   output logic [8:0]  context_watermark,
   output logic [11:0] age_limit,
   output logic [7:0]  class_priority,
+  output logic [5:0]  descriptor_watermark,
 
   // status
   input  logic        orphan_event,
@@ -35,8 +38,8 @@ module slice_config
   logic        write;
   logic [3:0]  addr;
   logic [11:0] wdata;
-  logic [3:0]  write_enable;
-  logic [3:0]  register_clk;
+  logic [4:0]  write_enable;
+  logic [4:0]  register_clk;
   logic        orphan;
   logic [1:0]  malformed;
   logic        discard;
@@ -65,8 +68,9 @@ module slice_config
   assign write_enable[1] = reset | (access & write & (addr == REG_CONTEXT_WATERMARK));
   assign write_enable[2] = reset | (access & write & (addr == REG_AGE_LIMIT));
   assign write_enable[3] = reset | (access & write & (addr == REG_CLASS_PRIORITY));
+  assign write_enable[4] = reset | (access & write & (addr == REG_DESCRIPTOR_WATERMARK));
 
-  for (genvar i = 0; i < 4; i++) begin : gen_gate
+  for (genvar i = 0; i < 5; i++) begin : gen_gate
     era_clock_gate u_gate (
       .clk        (clk),
       .enable     (write_enable[i]),
@@ -107,6 +111,14 @@ module slice_config
     end
   end
 
+  always_ff @(posedge register_clk[4]) begin
+    if (reset) begin
+      descriptor_watermark <= 6'((DESC_DEPTH - CREDIT_MAX) / 2);
+    end else begin
+      descriptor_watermark <= wdata[5:0];
+    end
+  end
+
   // Count events a cycle late, wrapping
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -137,6 +149,7 @@ module slice_config
       REG_MALFORMED_CELLS: read_value = malformed_cells;
       REG_DISCARDED_PACKETS: read_value = discarded_packets;
       REG_LEVELS: read_value = {7'd0, free_contexts, 7'd0, free_cells};
+      REG_DESCRIPTOR_WATERMARK: read_value = 32'(descriptor_watermark);
       default: read_value = 32'd0;
     endcase
   end

@@ -3,7 +3,9 @@
 module slice_ingress
   import era_pkg::*;
 #(
+  /* verilator lint_off UNUSEDPARAM */
   parameter int DESC_DEPTH = 32
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -40,6 +42,7 @@ module slice_ingress
   input  logic [5:0]   desc_free_low,
   input  logic [3:0]   walk_free,
   input  logic         cell_commit,
+  input  logic [5:0]   descriptor_watermark,
   output logic         sweep_permit,
   output logic         desc_trim_high,
   output logic         desc_trim_low,
@@ -73,12 +76,8 @@ module slice_ingress
   logic         credit_grant;
   logic         store_word;
   logic         buffer_clk;
-
-  // Trim while fewer than half the entries beyond a full credit loop are
-  // free, which leaves the other half for the descriptors that still arrive
-  // before trimmed packets speed up egress. The level is 0 at a depth of 8,
-  // where the credit rule stops the lane first.
-  localparam int TRIM_LEVEL = (DESC_DEPTH - CREDIT_MAX) / 2;
+  logic [6:0]   trim_bound;
+  logic         trim_enabled;
 
   // Register the lane
   always_ff @(posedge clk) begin
@@ -198,14 +197,18 @@ module slice_ingress
                       & (reserved < 5'(walk_free));
 
   // Compare each queue's free entries beyond the reservation with the trim
-  // level
+  // level. The sum takes seven bits, so that a level of up to 63 on top of a
+  // full reservation does not wrap. A level of 0 turns the compare off.
+  assign trim_bound = 7'(reserved) + 7'(descriptor_watermark);
+  assign trim_enabled = (descriptor_watermark != 6'd0);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       desc_trim_high <= 1'b0;
       desc_trim_low <= 1'b0;
     end else begin
-      desc_trim_high <= (6'(reserved) + 6'(TRIM_LEVEL) > desc_free_high);
-      desc_trim_low <= (6'(reserved) + 6'(TRIM_LEVEL) > desc_free_low);
+      desc_trim_high <= trim_enabled & (trim_bound > 7'(desc_free_high));
+      desc_trim_low <= trim_enabled & (trim_bound > 7'(desc_free_low));
     end
   end
 

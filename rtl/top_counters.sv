@@ -34,7 +34,9 @@ module top_counters (
   logic        event_push;
 
   // Pending trims, one bit per source and slice
-  logic [3:0]  pending [SOURCES];
+  // The pending bits are packed, so that an RTL reader takes them as
+  // registers and not as a memory with a write port for every bit.
+  logic [SOURCES-1:0][3:0] pending;
   logic        held_trim;
   logic        held_pending;
   logic        park;

@@ -21,11 +21,18 @@ package era_ref_model;
   localparam int CLOSE_RACE_CYCLES = 12;
   localparam int QUEUED_DELAY_CYCLES = 24;
 
-  // Descriptor trim level of the slice at its default queue depth. The ports do not show the queue,
-  // so the model counts every descriptor of the lane that may have been pushed and has not yet left
-  // egress, and allows a trim once that count and a full credit loop could leave fewer free entries.
+  // Descriptor trim level of the slice at its default queue depth, from descriptor_watermark. The
+  // ports do not show the queue, so the model counts every descriptor of the lane that may have been
+  // pushed and has not yet left egress, and allows a trim once that count and a full credit loop could
+  // leave fewer free entries than the level. A level above the depth can never be met, so it trims
+  // every cell of a packet of two cells or more.
   localparam int DESC_DEPTH = 32;
   localparam int DESC_TRIM_LEVEL = (DESC_DEPTH - CREDIT_MAX) / 2;
+
+  // Slice registers that the model follows, and the block identifier of this release
+  localparam int SLICE_REGISTERS = 16;
+  localparam int DESCRIPTOR_WATERMARK = 8;
+  localparam logic [31:0] BLOCK_IDENTIFIER = 32'h4552_4102;
 
   // A split cell drops the partial cell and the cell that cut it
   localparam int MALFORMED_PER_SPLIT = 2;
@@ -102,9 +109,11 @@ package era_ref_model;
     check_t check;
     bit answered;
     logic [63:0] response;
+    longint response_cycle;
 
-    // Progress on the lane
+    // Progress on the lane, with the cycle of word 3 of each cell at the lane port
     int sent;
+    longint last_word_cycle[int];
     int stored;
     bit complete;
     bit victim;
@@ -152,6 +161,13 @@ package era_ref_model;
     endfunction
   endclass
 
+  // A change of the descriptor level, in force from a cycle between first_low and first_high
+  typedef struct {
+    longint first_low;
+    longint first_high;
+    int value;
+  } level_change_t;
+
   // Expected behaviour of the block, seen at its ports
   class era_reference;
     longint now;
@@ -167,9 +183,13 @@ package era_ref_model;
     int matured_waiting;
 
     // Slice registers, with a write in flight held as pending
-    int slice_register[LANES][4];
-    int slice_pending[LANES][4];
-    bit slice_pending_valid[LANES][4];
+    int slice_register[LANES][SLICE_REGISTERS];
+    int slice_pending[LANES][SLICE_REGISTERS];
+    bit slice_pending_valid[LANES][SLICE_REGISTERS];
+    longint slice_pending_cycle[LANES][SLICE_REGISTERS];
+
+    // Descriptor level of each slice by cycle
+    level_change_t level_history[LANES][$];
     int tick_cycles;
     int sweep_interval;
     int tick_pending;
@@ -208,10 +228,17 @@ package era_ref_model;
         slice_register[lane][1] = 8;
         slice_register[lane][2] = 2048;
         slice_register[lane][3] = 8'hF0;
-        for (int index = 0; index < 4; index++) begin
+        for (int index = 4; index < SLICE_REGISTERS; index++) begin
+          slice_register[lane][index] = 0;
+        end
+        slice_register[lane][DESCRIPTOR_WATERMARK] = DESC_TRIM_LEVEL;
+        for (int index = 0; index < SLICE_REGISTERS; index++) begin
           slice_pending_valid[lane][index] = 0;
           slice_pending[lane][index] = 0;
+          slice_pending_cycle[lane][index] = 0;
         end
+        level_history[lane].delete();
+        level_history[lane].push_back('{now, now, DESC_TRIM_LEVEL});
         for (int pair = 0; pair < PAIRS; pair++) begin
           open_packet[lane][pair] = -1;
           history[lane][pair].delete();
@@ -389,18 +416,81 @@ package era_ref_model;
       return count;
     endfunction
 
-    // Whether the packet's descriptor queue may be below the trim level
+    // Whether the packet's descriptor queue may be below the trim level. Level 0 turns it off.
     function bit desc_trim_possible(era_packet p);
       int priority_low, priority_high;
+      int level_low, level_high;
       bit possible = 0;
       slice_value(p.lane, 3, priority_low, priority_high);
+      slice_value(p.lane, DESCRIPTOR_WATERMARK, level_low, level_high);
+      if (level_high == 0) begin
+        return 0;
+      end
       for (int value = 0; value < 2; value++) begin
         bit high = (value == 0) ? priority_low[p.class_id] : priority_high[p.class_id];
-        if (queued_bound(p.lane, high) + CREDIT_MAX + DESC_TRIM_LEVEL > DESC_DEPTH) begin
+        if (queued_bound(p.lane, high) + CREDIT_MAX + level_high > DESC_DEPTH) begin
           possible = 1;
         end
       end
       return possible;
+    endfunction
+
+    // Whether every level that may stand is out of reach of any free count
+    function bit desc_trim_certain(era_packet p);
+      int level_low, level_high;
+      slice_value(p.lane, DESCRIPTOR_WATERMARK, level_low, level_high);
+      return level_low > DESC_DEPTH;
+    endfunction
+
+    // Descriptor level of a slice in a cycle: both values of a change are allowed in its window
+    function void level_at(int lane, longint when, output int low, output int high);
+      low = level_history[lane][0].value;
+      high = low;
+      for (int k = 1; k < level_history[lane].size(); k++) begin
+        level_change_t change = level_history[lane][k];
+        if (when >= change.first_high) begin
+          low = change.value;
+          high = change.value;
+        end else if (when >= change.first_low) begin
+          low = min_of(low, change.value);
+          high = max_of(high, change.value);
+        end
+      end
+    endfunction
+
+    // Narrow the window of the last level change of a slice once a test has timed it
+    function void time_level_change(int lane, longint first_low, longint first_high);
+      int last = level_history[lane].size() - 1;
+      level_history[lane][last].first_low = first_low;
+      level_history[lane][last].first_high = first_high;
+    endfunction
+
+    // Cycle in which a cell's levels are compared: h + 2, with h one cycle after word 3 at the port
+    function longint compare_cycle(era_packet p, int index);
+      return p.last_word_cycle[index] + 3;
+    endfunction
+
+    // Outcome of a packet whose every cell meets a level of 0 or one above the depth, with the cell
+    // and context watermarks out of reach. Cells that may meet either level make it unknown.
+    function outcome_t level_outcome(era_packet p, output int orphans, output bit known);
+      known = 1;
+      orphans = 0;
+      if (p.cells < 2) begin
+        return OUTCOME_INTACT;
+      end
+      for (int index = 0; index < p.cells; index++) begin
+        int low, high;
+        level_at(p.lane, compare_cycle(p, index), low, high);
+        if ((low == 0) != (high == 0) || (low != 0 && low <= DESC_DEPTH)) begin
+          known = 0;
+          return OUTCOME_NONE;
+        end
+        if (low != 0) begin
+          orphans = p.cells - 1 - index;
+          return OUTCOME_TRIMMED;
+        end
+      end
+      return OUTCOME_INTACT;
     endfunction
 
     // Whether a watermark may be, or must be, crossed now
@@ -510,6 +600,7 @@ package era_ref_model;
         end
         watermark_state(lane, possible, certain);
         p.trim_possible = possible || desc_trim_possible(p);
+        certain |= desc_trim_certain(p);
         if (certain) begin
           p.trim_certain = 1;
           p.release_cycle = now;
@@ -536,6 +627,7 @@ package era_ref_model;
         if (possible || desc_trim_possible(p)) begin
           p.trim_possible = 1;
         end
+        certain |= desc_trim_certain(p);
         if (certain) begin
           p.trim_certain = 1;
           p.release_cycle = now + WALK_CYCLES_PER_CELL * p.stored + WALK_SLACK_CYCLES;
@@ -747,7 +839,7 @@ package era_ref_model;
       if (target == 0) begin
         case (address)
           TOP_REG_ID: begin
-            low = TOP_ID;
+            low = BLOCK_IDENTIFIER;
           end
           TOP_REG_TICK_CYCLES: begin
             low = tick_cycles;
@@ -763,7 +855,7 @@ package era_ref_model;
       end else if (target <= 4) begin
         int lane = target - 1;
         case (address)
-          0, 1, 2, 3: begin
+          0, 1, 2, 3, DESCRIPTOR_WATERMARK: begin
             low = slice_register[lane][address];
             high = low;
           end
@@ -827,12 +919,16 @@ package era_ref_model;
         end else if (address == TOP_REG_SWEEP_INTERVAL) begin
           sweep_interval = data[15:0];
         end
-      end else if (target <= 4 && address < 4) begin
+      end else if (target <= 4 && (address < 4 || address == DESCRIPTOR_WATERMARK)) begin
         int lane = target - 1;
         case (address)
           0, 1: slice_register[lane][address] = data[8:0];
           2: slice_register[lane][address] = data[11:0];
-          default: slice_register[lane][address] = data[7:0];
+          3: slice_register[lane][address] = data[7:0];
+          default: begin
+            slice_register[lane][address] = data[5:0];
+            level_history[lane].push_back('{slice_pending_cycle[lane][address], now, int'(data[5:0])});
+          end
         endcase
         slice_pending_valid[lane][address] = 0;
       end
@@ -849,10 +945,12 @@ package era_ref_model;
       if (target == 0 && address == TOP_REG_TICK_CYCLES) begin
         tick_pending = data[15:0];
         tick_pending_valid = 1;
-      end else if (target >= 1 && target <= 4 && address < 4) begin
+      end else if (target >= 1 && target <= 4 && (address < 4 || address == DESCRIPTOR_WATERMARK)) begin
         slice_pending[target - 1][address] = (address == 2) ? int'(data[11:0]) :
-                                              (address == 3) ? int'(data[7:0]) : int'(data[8:0]);
+                                              (address == 3) ? int'(data[7:0]) :
+                                              (address == DESCRIPTOR_WATERMARK) ? int'(data[5:0]) : int'(data[8:0]);
         slice_pending_valid[target - 1][address] = 1;
+        slice_pending_cycle[target - 1][address] = now;
       end
     endfunction
 

@@ -12,6 +12,9 @@ package era_scoreboard;
     int word_index;
     bit in_packet;
 
+    // Cycle of the word at the port, kept by the bench
+    longint cycle;
+
     // Egress rate while a packet is queued and ready is high
     longint measured_cycles;
     longint measured_words;
@@ -174,6 +177,7 @@ package era_scoreboard;
       end
       p.answered = 1;
       p.response = command;
+      p.response_cycle = cycle;
       model.apply_write(p.command);
       model.start_emit(p, OUTCOME_INTACT);
       p.emitted_words = 1;
