@@ -114,7 +114,8 @@ $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(call sums,$(SLICE_SDC)) $(call 
 
 SLICE_FLOW_SETTINGS = flow/slice/config.mk flow/common/asap7.mk \
 	flow/slice/floorplan.tcl flow/slice/pins.tcl flow/slice/pdn.tcl \
-	flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+	flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
+	flow/common/spares.mk flow/common/spares.tcl
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_2_yosys.v $(call sums,$(SLICE_FLOW_SETTINGS))
 	$(SLICE_FLOW) $(CURDIR)/$@
@@ -125,7 +126,7 @@ $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(SLICE_FLOW) $(CURDIR)/$@
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call sums,flow/slice/cts.tcl flow/slice/cts_wires.tcl flow/slice/sram_clock.tcl flow/common/scan_order.tcl)
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call sums,flow/slice/cts.tcl flow/slice/cts_wires.tcl flow/slice/sram_clock.tcl flow/common/scan_order.tcl flow/common/spare_flops.tcl)
 	$(SLICE_FLOW) $(CURDIR)/$@
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb

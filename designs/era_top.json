@@ -25,6 +25,7 @@
     "rtl/top_merge.sv",
     "rtl/top_egress_out.sv",
     "rtl/top_counters.sv",
+    "rtl/era_id_bit.sv",
     "rtl/top_config.sv",
     "rtl/top_sweep.sv",
     "rtl/era_top.sv"
@@ -63,7 +64,9 @@
       "+test=malformed",
       "+test=reuse",
       "+test=config",
-      "+test=reset"
+      "+test=reset",
+      "+test=descriptor_level",
+      "+test=descriptor_write"
     ]
   },
   "spec": "doc/specification.rst",

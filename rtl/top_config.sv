@@ -66,6 +66,7 @@ module top_config
   logic            refused;
   logic [1:0]      slice_index;
   logic [31:0]     top_read_data;
+  logic [31:0]     identifier;
   logic            write_tick_cycles;
   logic            write_sweep_interval;
   logic            tick_cycles_clk;
@@ -88,10 +89,20 @@ module top_config
                 || !(target_top || target_slice || target_counters)
                 || (target_slice && (request.address[7:4] != 4'd0));
 
+  // The identifier, a pair of tie cells for each bit, so that a change to
+  // the metal layers alone can give it a new value
+  for (genvar i = 0; i < 32; i++) begin : gen_id
+    era_id_bit #(
+      .VALUE(TOP_ID[i])
+    ) u_bit (
+      .value(identifier[i])
+    );
+  end
+
   // Read the top registers
   always_comb begin
     case (request.address)
-      TOP_REG_ID: top_read_data = TOP_ID;
+      TOP_REG_ID: top_read_data = identifier;
       TOP_REG_TICK_CYCLES: top_read_data = {16'd0, tick_cycles};
       TOP_REG_SWEEP_INTERVAL: top_read_data = {16'd0, sweep_interval};
       TOP_REG_STATUS: top_read_data = {11'd0, event_level, 1'b0, level_low, 1'b0, level_high};

@@ -1,12 +1,5 @@
 # Assembled block
 include = "signoff/era_top.limits.toml"
-
-# Time-outs
-# The RTL check reads the counters' pending bits as a memory with a write
-# port for every bit, which took 11 to 13 minutes of its 15 on a machine to
-# itself, so every time-out of this configuration is doubled. The ECO
-# revision keeps the bits packed and needs none.
-patience = 2
 design = "designs/era_top.json"
 
 [files]

@@ -3,6 +3,7 @@
 SLICE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(SLICE_FLOW_DIR)/../..)
 include $(PROJECT_DIR)/flow/common/asap7.mk
+include $(PROJECT_DIR)/flow/common/spares.mk
 
 export DESIGN_NAME = era_slice
 export DESIGN_NICKNAME = era_slice
@@ -43,6 +44,11 @@ export IO_PLACER_V = M5
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+# Spare cells: a group in each 30 um square with 200 function cells or more,
+# 21 groups and about 1.2% of the placed cells
+export POST_GLOBAL_PLACE_TCL = $(SPARES_TCL)
+export SPARE_PITCH_UM = 30
+export SPARE_MIN_CELLS = 200
 export PLACE_DENSITY = 0.60
 export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 export SKIP_REPORT_METRICS = 1

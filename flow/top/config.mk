@@ -7,6 +7,7 @@ export CORNER = WC
 
 TOP_FLOW_DIR = $(abspath $(dir $(DESIGN_CONFIG)))
 export TOP_ROOT = $(abspath $(TOP_FLOW_DIR)/../..)
+include $(TOP_ROOT)/flow/common/spares.mk
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
@@ -41,6 +42,10 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+# Spare cells, sourced by post_global_place.tcl: a group in each 36 um square
+# with 40 function cells or more, 31 groups and about 1% of the placed cells
+export SPARE_PITCH_UM = 36
+export SPARE_MIN_CELLS = 40
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -34,3 +34,6 @@ set height [snap_up $height $row]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $margin $width [expr {$height - $margin}]]
 puts "outline.tcl: slice [format %.3f $slice_width] x [format %.3f $slice_height] um, block $::env(DIE_AREA)"
+
+# Keep the identifier's tie cells
+source [file join $::env(TOP_ROOT) flow top identifier.tcl]

@@ -45,3 +45,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "post_global_place.tcl: $moved lane port buffers set below their slice pins"
+
+# Set each open tie cell of the identifier beside the one that drives its bit
+set ::env(ID_PLACE) 1
+source [file join $::env(TOP_ROOT) flow top identifier.tcl]
+unset ::env(ID_PLACE)
+
+# Spare cells
+source $::env(SPARES_TCL)

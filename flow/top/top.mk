@@ -20,10 +20,13 @@ TOP_SLICE_GDS ?= $(CURDIR)/$(SLICE_BUILD)/final/era_slice.gds
 TOP_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF)
 
 # Synthesis, with the slice as a hardened block
-$(TOP_NETLIST): $(call sums,$(TOP_RTL)) $(call sums,$(TOP_SDC)) $(TOP_SLICE_SLOW_LIB) $(call sums,tools/synth.tcl)
+# Synthesis takes the identifier's cell view in place of its RTL.
+TOP_SYNTH_RTL = $(subst rtl/era_id_bit.sv,flow/common/era_id_bit_cells.sv,$(TOP_RTL))
+
+$(TOP_NETLIST): $(call sums,$(TOP_SYNTH_RTL)) $(call sums,$(TOP_SDC)) $(TOP_SLICE_SLOW_LIB) $(call sums,tools/synth.tcl)
 	mkdir -p $(@D)
 	SYNTH_TOP=era_top \
-	SYNTH_RTL="$(TOP_RTL)" \
+	SYNTH_RTL="$(TOP_SYNTH_RTL)" \
 	SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_CELL_LIBS="$(ASAP7_SLOW_CELL_LIBS)" \
 	SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS) $(TOP_SLICE_SLOW_LIB)" \
