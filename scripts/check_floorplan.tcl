@@ -159,10 +159,16 @@ set utilization [expr {($cell_area + $macro_area) / (double([$core dx]) * [$core
 check {$utilization >= 0.47 && $utilization <= 0.57} "utilization [format %.1f [expr {100 * $utilization}]]% of the core, planned 52%"
 
 # Trace every scan chain back from its output through buffers and inverters
+# Spare flops (spare_<group>_) stay off the chains and are counted apart.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr scan_flops
+        if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
 }
 proc driver_of {net} {
@@ -179,6 +185,7 @@ proc driver_of {net} {
     return {none {}}
 }
 set chained 0
+set spares_chained 0
 set longest 0
 set broken {}
 foreach bterm [$block getBTerms] {
@@ -205,7 +212,11 @@ foreach bterm [$block getBTerms] {
         set inst [$term getInst]
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master]} {
-            incr length
+            if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+                incr spares_chained
+            } else {
+                incr length
+            }
             set net [[$inst findITerm SI] getNet]
         } elseif {[regexp {^(BUF|HB|INV)} $master]} {
             set net [[$inst findITerm A] getNet]
@@ -218,7 +229,8 @@ foreach bterm [$block getBTerms] {
     set longest [expr {max($longest, $length)}]
 }
 check {[llength $broken] == 0} "every chain runs from scan_in to scan_out ([llength $broken] broken [lrange $broken 0 3])"
-check {$chained == $scan_flops && $scan_flops > 0} "chains hold all $scan_flops scan flops ($chained chained)"
+check {$chained == $scan_flops && $scan_flops > 0} "chains hold all $scan_flops function scan flops ($chained chained)"
+check {$spares_chained == 0} "chains hold none of the $spare_flops spare flops ($spares_chained chained)"
 check {$longest <= 250} "longest chain $longest flops, at most 250"
 
 if {$failures > 0} {

@@ -262,12 +262,22 @@ foreach bterm [$block getBTerms] {
     dict set chained $member 1
   }
 }
+# Spare flops (spare_<group>_) stay off the chains and are counted apart
 set flops 0
 set unchained 0
+set spare_flops 0
+set spares_chained 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
   if {[string match ICG* [$master getName]]} continue
+  if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+    incr spare_flops
+    if {[dict exists $chained [$inst getName]]} {
+      incr spares_chained
+    }
+    continue
+  }
   incr flops
   if {![dict exists $chained [$inst getName]]} {
     incr unchained
@@ -276,6 +286,7 @@ foreach inst [$block getInsts] {
 check {$chains > 0} "$chains top scan chains"
 check {$longest <= 250} "longest top chain holds $longest flops, at most 250"
 check {$unchained == 0} "$unchained of $flops top flops outside every chain"
+check {$spares_chained == 0} "$spares_chained of $spare_flops spare flops on a chain"
 check {[llength $broken] == 0} "chains end at their own ports [lrange $broken 0 4]"
 
 if {$failures} {

@@ -11,10 +11,18 @@ runs cover together.
     python3 scripts/drc_windows.py OUTPUT.csv RUN_FOLDER...
 
 With --change BASE.def CHANGED.def CHANGE.csv it also finds the windows that
-an ECO touched: those that hold a component that is new or placed elsewhere,
-or a point of a net whose wiring differs. It writes one row for each such
-window (column,row,components,nets,runs) to CHANGE.csv, lists those that no
-run covered, and fails if the change touched no window.
+an ECO touched: those that hold a component that is new, removed or placed
+elsewhere, or any part of a rewired net. A net is rewired when its pins or
+its wiring differ between the two layouts, or when only one of them has it,
+so a change to the metal layers alone, which moves no cell, is found by its
+nets. Each rewired net touches every window that its wiring crosses in
+either layout and every window that holds one of its pins. The script
+writes one row for each window (column,row,components,nets,runs) to
+CHANGE.csv, lists those that no run covered, and fails if the change touched
+no window or if either DEF cannot be read: a section whose entries do not
+match its count or that does not end, a statement that does not end, wiring
+without coordinates, a net pin on no component, or two layouts of different
+designs, dies or units.
 
 It needs KLayout's Python module.
 """
@@ -58,56 +66,116 @@ def window_box(path):
     return die.to_dtype(layout.dbu), box.to_dtype(layout.dbu)
 
 
-def def_sections(path):
-    """Components and net wiring of a DEF, with its die and units."""
-    components = {}
-    nets = {}
+def read_def(path):
+    """Die, units, placed components, port places and nets of a DEF.
+
+    Each net is kept as the set of its pins and the list of its wiring
+    statements. A line that does not fit this reading fails it.
+    """
+    design = None
     die = None
     units = None
+    components = {}
+    ports = {}
+    nets = {}
+    declared = {}
+    counted = {}
+    finished = False
     section = None
-    current = None
+    statement = []
     with open(path) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             text = line.strip()
-            if text.startswith("UNITS DISTANCE MICRONS"):
-                units = float(text.split()[3])
-            elif text.startswith("DIEAREA"):
-                numbers = [float(value) for value in re.findall(r"-?\d+", text)]
-                die = (numbers[0], numbers[1], numbers[2], numbers[3])
-            elif text.startswith("COMPONENTS "):
-                section = "components"
-            elif text.startswith("NETS ") or text.startswith("SPECIALNETS "):
-                section = "nets" if text.startswith("NETS ") else "special"
-            elif text.startswith("END "):
+            if not text or text.startswith("#"):
+                continue
+            where = f"{path}, line {number}"
+            if section is None:
+                opening = re.fullmatch(r"(COMPONENTS|PINS|NETS|SPECIALNETS) (\d+) ;", text)
+                if opening:
+                    section = opening.group(1)
+                    if section in declared:
+                        raise ValueError(f"{where}: a second {section} section")
+                    declared[section] = int(opening.group(2))
+                    counted[section] = 0
+                elif text.startswith("DESIGN "):
+                    design = text.split()[1]
+                elif text.startswith("UNITS DISTANCE MICRONS"):
+                    if units is not None:
+                        raise ValueError(f"{where}: a second UNITS line")
+                    units = float(text.split()[3])
+                elif text.startswith("DIEAREA"):
+                    numbers = [int(value) for value in re.findall(r"-?\d+", text)]
+                    if die is not None or len(numbers) < 4 or len(numbers) % 2:
+                        raise ValueError(f"{where}: cannot read the die area '{text}'")
+                    die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+                elif text == "END DESIGN":
+                    finished = True
+                continue
+            if text == f"END {section}":
+                if statement:
+                    raise ValueError(f"{where}: END {section} inside the statement of {statement[0].split()[1]}")
+                if counted[section] != declared[section]:
+                    raise ValueError(f"{where}: {section} declares {declared[section]} entries and holds {counted[section]}")
                 section = None
-                current = None
-            elif section == "components" and text.startswith("- "):
-                fields = text.split()
-                place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", text)
+                continue
+            if not statement and not text.startswith("- "):
+                raise ValueError(f"{where}: cannot read '{text[:60]}' in {section}")
+            statement.append(text)
+            if not text.endswith(";"):
+                continue
+            body = " ".join(statement)
+            statement = []
+            counted[section] += 1
+            name = body.split()[1]
+            if section == "COMPONENTS":
+                place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", body)
                 if place is None:
-                    raise ValueError(f"{path}: unplaced component {fields[1]}")
-                components[fields[1]] = (fields[2], int(place.group(1)), int(place.group(2)), place.group(3))
-            elif section == "nets":
-                if text.startswith("- "):
-                    current = text.split()[1]
-                    nets[current] = []
-                if current is not None:
-                    nets[current].append(text)
-                if text.endswith(";"):
-                    current = None
-    if die is None or units is None:
-        raise ValueError(f"{path} has no DIEAREA or UNITS")
-    return die, units, components, nets
+                    raise ValueError(f"{where}: component {name} is not placed")
+                components[name] = (body.split()[2], int(place.group(1)), int(place.group(2)), place.group(3))
+            elif section == "PINS":
+                place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", body)
+                if place is not None:
+                    ports[name] = (int(place.group(1)), int(place.group(2)))
+            elif section == "NETS":
+                head = body.split(" + ")[0]
+                pins = frozenset(re.findall(r"\( (\S+) (\S+) \)", head))
+                wiring = []
+                for part in statement_parts(body):
+                    if not wire_points([part]):
+                        raise ValueError(f"{where}: cannot read the wiring '{part[:60]}' of net {name}")
+                    wiring.append(part)
+                nets[name] = (pins, tuple(wiring))
+    if section is not None:
+        raise ValueError(f"{path}: the {section} section does not end")
+    absent = [name for name in ("COMPONENTS", "NETS") if name not in declared]
+    absent += [name for name, value in (("DESIGN", design), ("UNITS", units), ("DIEAREA", die)) if value is None]
+    if not finished:
+        absent.append("END DESIGN")
+    if absent:
+        raise ValueError(f"{path} lacks {', '.join(absent)}")
+    for name, (pins, _) in nets.items():
+        for instance, _ in pins:
+            if instance != "PIN" and instance not in components:
+                raise ValueError(f"{path}: net {name} names {instance}, which is no component")
+    return design, die, units, components, ports, nets
+
+
+def statement_parts(body):
+    """The wiring elements of a net statement, one for each ROUTED, FIXED or NEW."""
+    parts = re.split(r" (?=\+ (?:ROUTED|FIXED|COVER|NOSHIELD) |NEW )", body.rstrip(" ;"))
+    return [part.strip() for part in parts[1:]]
 
 
 def wire_points(lines):
     """Every coordinate of a net's wiring, with * taken from the point before."""
     points = []
     for text in lines:
-        if "ROUTED" not in text and not text.startswith("NEW"):
+        if not re.match(r"(\+ (?:ROUTED|FIXED|COVER|NOSHIELD) |NEW )", text):
             continue
         last = None
-        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", text.split("RECT")[0]):
+        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", text.split("RECT")[0].split("VIRTUAL")[0]):
+            if last is None and "*" in (x, y):
+                return []
             x = last[0] if x == "*" else int(x)
             y = last[1] if y == "*" else int(y)
             if last is not None:
@@ -115,17 +183,22 @@ def wire_points(lines):
             else:
                 points.append(((x, y), (x, y)))
             last = (x, y)
-        rect = re.search(r"\( (-?\d+) (-?\d+) \) RECT", text)
-        if rect:
-            x, y = int(rect.group(1)), int(rect.group(2))
-            points.append(((x, y), (x, y)))
     return points
 
 
 def change_windows(base_path, changed_path):
-    """Windows of the 10 um grid that hold a changed component or wire."""
-    die, units, base_components, base_nets = def_sections(base_path)
-    _, _, components, nets = def_sections(changed_path)
+    """Windows of the 10 um grid that hold a changed component or a rewired net.
+
+    A net is rewired when its pins or its wiring differ between the two
+    layouts, or when only one of them has it. Each such net touches every
+    window that its wiring crosses in either layout and every window that
+    holds one of its pins' components or ports.
+    """
+    base_design, die, units, base_components, base_ports, base_nets = read_def(base_path)
+    design, changed_die, changed_units, components, ports, nets = read_def(changed_path)
+    if (design, changed_die, changed_units) != (base_design, die, units):
+        raise ValueError(f"{changed_path} is design {design} on die {changed_die} at {changed_units} units, "
+                         f"{base_path} is {base_design} on {die} at {units}")
     columns = math.ceil((die[2] - die[0]) / units / 10.0 - 1e-9)
     lines = math.ceil((die[3] - die[1]) / units / 10.0 - 1e-9)
     width = (die[2] - die[0]) / columns
@@ -137,21 +210,37 @@ def change_windows(base_path, changed_path):
         return column, line
 
     touched = {}
-    moved = [name for name, value in components.items()
-             if base_components.get(name) != value and not name.startswith("FILLER")
-             and not value[0].startswith(("FILLER", "DECAP"))]
+    moved = sorted(name for name in set(components) | set(base_components)
+                   if base_components.get(name) != components.get(name) and not name.startswith("FILLER")
+                   and not (components.get(name) or base_components[name])[0].startswith(("FILLER", "DECAP")))
     for name in moved:
-        _, x, y, _ = components[name]
-        touched.setdefault(place(x, y), [set(), set()])[0].add(name)
-    changed = [name for name, text in nets.items() if base_nets.get(name) != text]
-    for name in changed:
-        for start, end in wire_points(nets[name]):
-            first = place(min(start[0], end[0]), min(start[1], end[1]))
-            last = place(max(start[0], end[0]), max(start[1], end[1]))
-            for column in range(first[0], last[0] + 1):
-                for line in range(first[1], last[1] + 1):
-                    touched.setdefault((column, line), [set(), set()])[1].add(name)
-    return touched, len(moved), len(changed), columns * lines
+        for value in (base_components.get(name), components.get(name)):
+            if value is not None:
+                touched.setdefault(place(value[1], value[2]), [set(), set()])[0].add(name)
+
+    rewired = {"pins": 0, "wiring": 0, "new": 0, "removed": 0}
+    names = sorted(name for name in set(nets) | set(base_nets) if nets.get(name) != base_nets.get(name))
+    for name in names:
+        old, new = base_nets.get(name), nets.get(name)
+        kind = "new" if old is None else "removed" if new is None else "pins" if old[0] != new[0] else "wiring"
+        rewired[kind] += 1
+        spots = set()
+        for version, version_components, version_ports in ((old, base_components, base_ports), (new, components, ports)):
+            if version is None:
+                continue
+            for start, end in wire_points(version[1]):
+                first = place(min(start[0], end[0]), min(start[1], end[1]))
+                last = place(max(start[0], end[0]), max(start[1], end[1]))
+                for column in range(first[0], last[0] + 1):
+                    for line in range(first[1], last[1] + 1):
+                        spots.add((column, line))
+            for instance, pin in version[0]:
+                position = version_ports.get(pin) if instance == "PIN" else version_components[instance][1:3]
+                if position is not None:
+                    spots.add(place(*position))
+        for spot in spots:
+            touched.setdefault(spot, [set(), set()])[1].add(name)
+    return touched, moved, names, rewired, columns * lines
 
 
 def main():
@@ -204,7 +293,7 @@ def main():
 
     # Windows of the change
     try:
-        touched, moved, changed, change_total = change_windows(change[0], change[1])
+        touched, moved, rewired, kinds, change_total = change_windows(change[0], change[1])
     except (OSError, ValueError) as error:
         print(f"drc_windows: FAIL: {error}")
         return 1
@@ -226,8 +315,15 @@ def main():
             if not runs:
                 uncovered.append(place)
             writer.writerow([place[0], place[1], len(touched[place][0]), len(touched[place][1]), " ".join(runs)])
-    print(f"drc_windows: the change places {moved} components and wires {changed} nets anew, in "
-          f"{len(touched)} windows, of which the runs cover {len(touched) - len(uncovered)}")
+    print(f"drc_windows: the change places {len(moved)} components anew and rewires {len(rewired)} nets "
+          f"({kinds['pins']} with other pins, {kinds['wiring']} with other wiring alone, {kinds['new']} new, "
+          f"{kinds['removed']} removed)")
+    for name in rewired[:10]:
+        print(f"drc_windows: rewired net {name}")
+    net_places = [place for place in touched if touched[place][1]]
+    print(f"drc_windows: the change touches {len(touched)} windows, of which the runs cover "
+          f"{len(touched) - len(uncovered)}; the rewired nets lie in {len(net_places)}, of which the runs cover "
+          f"{len([place for place in net_places if place not in uncovered])}")
     for place in uncovered:
         print(f"drc_windows: window at column {place[0]}, row {place[1]} is not covered "
               f"({len(touched[place][0])} components, {len(touched[place][1])} nets)")

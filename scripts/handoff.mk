@@ -216,14 +216,19 @@ FIGURES_COUNTS = $(FIGURES)/slice_counts.tcl
 FIGURES_SLICE_NETLIST = $(SLICE_NETLIST)
 FIGURES_TOP_NETLIST = $(TOP_NETLIST)
 FIGURES_CELLS = $(FIGURES)/cells.csv
+# The spare plan is read from each level's flow settings.
+FIGURES_SLICE_SPARES = flow/common/spares.mk flow/slice/config.mk
+FIGURES_TOP_SPARES = flow/common/spares.mk flow/top/config.mk
 
 .PHONY: layout-figures
 layout-figures:
 	mkdir -p $(FIGURES)
 	rm -f $(FIGURES_COUNTS) $(FIGURES_CELLS)
-	DATABASE=$(FIGURES_SLICE_DB) NETLIST=$(FIGURES_SLICE_NETLIST) SLICE_COUNTS=$(FIGURES_COUNTS) CELLS_CSV=$(FIGURES_CELLS) \
+	DATABASE=$(FIGURES_SLICE_DB) NETLIST=$(FIGURES_SLICE_NETLIST) SPARE_CONFIG="$(FIGURES_SLICE_SPARES)" \
+	SLICE_COUNTS=$(FIGURES_COUNTS) CELLS_CSV=$(FIGURES_CELLS) \
 	$(PNR) scripts/layout_figures.tcl 2>&1 | tee $(FIGURES)/slice.log; slice=$${PIPESTATUS[0]}; \
-	DATABASE=$(FIGURES_TOP_DB) NETLIST=$(FIGURES_TOP_NETLIST) SLICE_COUNTS=$(FIGURES_COUNTS) CELLS_CSV=$(FIGURES_CELLS) \
+	DATABASE=$(FIGURES_TOP_DB) NETLIST=$(FIGURES_TOP_NETLIST) SPARE_CONFIG="$(FIGURES_TOP_SPARES)" \
+	SLICE_COUNTS=$(FIGURES_COUNTS) CELLS_CSV=$(FIGURES_CELLS) \
 	$(PNR) scripts/layout_figures.tcl 2>&1 | tee $(FIGURES)/top.log; top=$${PIPESTATUS[0]}; \
 	test $$slice -eq 0 -a $$top -eq 0
 
@@ -231,30 +236,40 @@ layout-figures:
 # u_slice1 is moved 13 um east in memory, which widens its channel past the
 # limit for any channel built, and a missing database must fail as well. The
 # slice is then measured against a hold target of 100 cells, which no layout
-# built meets, with a buffer added under a name of no kind, and without its
-# netlist.
+# built meets, with a buffer added under a name of no kind, without its
+# netlist, and from a copy of its final DEF without the spare groups that
+# stand within 100 um of spare_0, which is more than the spacing bound of
+# twice the pitch, so that the cells around spare_0 lose every group in reach.
+FIGURES_SLICE_DEF ?= $(RELEASE_SLICE_FINAL)/era_slice.def
+FIGURES_SPARE_GAP_UM = 100
+
 .PHONY: layout-figures-bad
 layout-figures-bad:
 	mkdir -p $(FIGURES)
-	if MOVE_INSTANCE="u_slice1 13" DATABASE=$(FIGURES_TOP_DB) NETLIST=$(FIGURES_TOP_NETLIST) SLICE_COUNTS=$(FIGURES_COUNTS) \
-	  $(PNR) scripts/layout_figures.tcl > $(FIGURES)/top_moved.log 2>&1; then \
+	if MOVE_INSTANCE="u_slice1 13" DATABASE=$(FIGURES_TOP_DB) NETLIST=$(FIGURES_TOP_NETLIST) SPARE_CONFIG="$(FIGURES_TOP_SPARES)" \
+	  SLICE_COUNTS=$(FIGURES_COUNTS) $(PNR) scripts/layout_figures.tcl > $(FIGURES)/top_moved.log 2>&1; then \
 	  echo "layout-figures-bad: FAIL: slices moved apart passed"; exit 1; fi
 	grep "FAIL: channel u_slice0 to u_slice1" $(FIGURES)/top_moved.log
 	if DATABASE=$(FIGURES)/missing.odb $(PNR) scripts/layout_figures.tcl > $(FIGURES)/missing.log 2>&1; then \
 	  echo "layout-figures-bad: FAIL: a missing database passed"; exit 1; fi
 	grep "FAIL: layout" $(FIGURES)/missing.log
-	if HOLD_LIMIT=100 DATABASE=$(FIGURES_SLICE_DB) NETLIST=$(FIGURES_SLICE_NETLIST) \
+	if HOLD_LIMIT=100 DATABASE=$(FIGURES_SLICE_DB) NETLIST=$(FIGURES_SLICE_NETLIST) SPARE_CONFIG="$(FIGURES_SLICE_SPARES)" \
 	  $(PNR) scripts/layout_figures.tcl > $(FIGURES)/slice_hold_limit.log 2>&1; then \
 	  echo "layout-figures-bad: FAIL: a slice over its hold target passed"; exit 1; fi
 	grep "FAIL: era_slice hold cells .* at most 100$$" $(FIGURES)/slice_hold_limit.log
-	if ADD_INSTANCE="spare_buffer BUFx2_ASAP7_75t_R" DATABASE=$(FIGURES_SLICE_DB) NETLIST=$(FIGURES_SLICE_NETLIST) \
-	  $(PNR) scripts/layout_figures.tcl > $(FIGURES)/slice_unclassed.log 2>&1; then \
+	if ADD_INSTANCE="stray_buffer BUFx2_ASAP7_75t_R" DATABASE=$(FIGURES_SLICE_DB) NETLIST=$(FIGURES_SLICE_NETLIST) \
+	  SPARE_CONFIG="$(FIGURES_SLICE_SPARES)" $(PNR) scripts/layout_figures.tcl > $(FIGURES)/slice_unclassed.log 2>&1; then \
 	  echo "layout-figures-bad: FAIL: a cell of no kind passed"; exit 1; fi
 	grep "FAIL: era_slice placed cells by kind" $(FIGURES)/slice_unclassed.log
-	if DATABASE=$(FIGURES_SLICE_DB) NETLIST=$(FIGURES)/missing.v \
+	if DATABASE=$(FIGURES_SLICE_DB) NETLIST=$(FIGURES)/missing.v SPARE_CONFIG="$(FIGURES_SLICE_SPARES)" \
 	  $(PNR) scripts/layout_figures.tcl > $(FIGURES)/slice_no_netlist.log 2>&1; then \
 	  echo "layout-figures-bad: FAIL: a slice without its netlist passed"; exit 1; fi
 	grep "FAIL: synthesized netlist" $(FIGURES)/slice_no_netlist.log
+	python3 scripts/spare_fault.py $(FIGURES_SLICE_DEF) $(FIGURES)/slice_spares_removed.def $(FIGURES_SPARE_GAP_UM)
+	if DEF=$(FIGURES)/slice_spares_removed.def LEFS="$(SLICE_VIEW_LEFS)" NETLIST=$(FIGURES_SLICE_NETLIST) \
+	  SPARE_CONFIG="$(FIGURES_SLICE_SPARES)" $(PNR) scripts/layout_figures.tcl > $(FIGURES)/slice_spares_removed.log 2>&1; then \
+	  echo "layout-figures-bad: FAIL: a slice with a region bare of spares passed"; exit 1; fi
+	grep "FAIL: era_slice function cells within" $(FIGURES)/slice_spares_removed.log
 	@echo "layout-figures-bad: pass: every bad layout failed"
 
 # Timing of the released views

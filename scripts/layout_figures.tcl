@@ -30,6 +30,21 @@ proc percent {part whole} {
   return [expr {100.0 * $part / $whole}]
 }
 
+proc read_settings {files} {
+  set settings {}
+  foreach name $files {
+    set file [open $name]
+    set text [string map [list "\\\n" " "] [read $file]]
+    close $file
+    foreach line [split $text \n] {
+      if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value]} {
+        dict set settings $key [regsub -all {\s+} $value " "]
+      }
+    }
+  }
+  return $settings
+}
+
 # Read the layout, a database or a DEF with its LEFs
 set database [setting DATABASE]
 set def [setting DEF]
@@ -147,8 +162,11 @@ if {$level in {era_slice era_top}} {
   # pad hold as well, but they come from the port list of flat timing, not
   # from the resizer, so they go with the ECO's late chains. The functional
   # ECO's cells carry the eco_ prefix. Tie cells are told by their master,
-  # because the floorplan names each after its load.
-  set kind_names {function clock_tree repair hold port_eco eco tie}
+  # because the floorplan names each after its load. Spare cells, their tie
+  # cells included, are named spare_<group>_ by the spare placement; they are
+  # neither function cells nor part of the size figures.
+  set kind_names {function clock_tree repair hold port_eco eco tie spare}
+  set spare_pattern {^spare_([0-9]+)_(.+)$}
   set kind_patterns {
     clock_tree {^clkbuf_ ^slice_trunk_ ^top_trunk_ ^top_clock_delay_[0-9]+$}
     repair {^rebuffer[0-9]+$ ^load_slew[0-9]+$ ^input[0-9]+$ ^output[0-9]+$ ^remap[0-9]+$ ^wire[0-9]+$}
@@ -156,13 +174,16 @@ if {$level in {era_slice era_top}} {
     port_eco {^early_pad_ ^north_chain_}
     eco {^eco_}
   }
+  dict set kind_patterns spare [list $spare_pattern]
   foreach kind $kind_names {
     dict set kinds $kind 0
   }
-  set placed 0
+  set logic 0
   set taps 0
   set kept 0
   set unclassed {}
+  set function_cells {}
+  set spare_cells {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_WELLTAP" || [regexp {^TAPCELL} [$master getName]]} {
@@ -170,13 +191,13 @@ if {$level in {era_slice era_top}} {
       continue
     }
     if {![is_logic $master]} continue
-    incr placed
+    incr logic
     set name [$inst getName]
     set matches {}
     if {[info exists netlist_cells($name)]} {
       lappend matches function
       incr kept
-    } elseif {[$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+    } elseif {[$master getType] in {CORE_TIEHIGH CORE_TIELOW} && ![regexp $spare_pattern $name]} {
       lappend matches tie
     }
     dict for {kind patterns} $kind_patterns {
@@ -189,6 +210,11 @@ if {$level in {era_slice era_top}} {
     }
     if {[llength $matches] == 1} {
       dict incr kinds [lindex $matches 0]
+      if {$matches eq "function"} {
+        lappend function_cells $inst
+      } elseif {$matches eq "spare"} {
+        lappend spare_cells $inst
+      }
     } else {
       lappend unclassed "$name ([$master getName], [expr {[llength $matches] ? [join $matches { and }] : "no kind"}])"
     }
@@ -205,8 +231,157 @@ if {$level in {era_slice era_top}} {
   foreach entry [lrange $unclassed 0 9] {
     puts "layout_figures: unclassed cell $entry"
   }
-  check {[llength $unclassed] == 0 && $sum == $placed} [format "%s placed cells by kind add up to %d of %d, %d unclassed" \
-    $level $sum $placed [llength $unclassed]]
+  check {[llength $unclassed] == 0 && $sum == $logic} [format "%s placed cells by kind add up to %d of %d, %d unclassed" \
+    $level $sum $logic [llength $unclassed]]
+  set placed [expr {$logic - [dict get $kinds spare]}]
+
+  # Read the spare plan of the level's flow
+  set spare_masters {}
+  set spare_files [setting SPARE_CONFIG]
+  set missing {}
+  foreach name $spare_files {
+    if {![file readable $name]} {
+      lappend missing $name
+    }
+  }
+  check {[llength $spare_files] > 0 && [llength $missing] == 0} "spare settings read from [expr {[llength $spare_files] ? $spare_files : "(SPARE_CONFIG not given)"}], unreadable: [expr {[llength $missing] ? $missing : "none"}]"
+  set spare_settings [expr {[llength $missing] ? {} : [read_settings $spare_files]}]
+  set absent {}
+  foreach name {SPARE_KINDS SPARE_GATE SPARE_GATE_EVERY SPARE_PITCH_UM} {
+    if {![dict exists $spare_settings $name]} {
+      lappend absent $name
+    }
+  }
+  check {[llength $absent] == 0} "spare settings give the kinds, the clock gate and the pitch, missing: [expr {[llength $absent] ? $absent : "none"}]"
+  if {[llength $missing] == 0 && [llength $absent] == 0} {
+    set plan {}
+    foreach entry [dict get $spare_settings SPARE_KINDS] {
+      lassign [split $entry :] master_name count
+      dict incr plan $master_name $count
+    }
+    dict incr plan TIELOx1_ASAP7_75t_R
+    dict incr plan TIEHIx1_ASAP7_75t_R
+    set gate [dict get $spare_settings SPARE_GATE]
+    set gate_every [dict get $spare_settings SPARE_GATE_EVERY]
+    set pitch [dict get $spare_settings SPARE_PITCH_UM]
+
+    # Gather the spare groups and their cells
+    set groups {}
+    set spare_masters {}
+    set misnamed {}
+    foreach inst $spare_cells {
+      regexp $spare_pattern [$inst getName] -> group role
+      set master_name [[$inst getMaster] getName]
+      set short [lindex [split $master_name _] 0]
+      dict incr spare_masters $short
+      if {!($role eq "tielo" && [string match TIELO* $master_name]) && !($role eq "tiehi" && [string match TIEHI* $master_name])
+          && ![regexp "^${short}_\[0-9\]+\$" $role]} {
+        lappend misnamed "[$inst getName] ($master_name)"
+      }
+      set box [$inst getBBox]
+      dict lappend groups $group [list $master_name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach entry [lrange $misnamed 0 3] {
+      puts "layout_figures: spare cell not named after its master, $entry"
+    }
+    check {[llength $misnamed] == 0} "$level spare cells named spare_<group>_<kind>_<n> after their master, [llength $misnamed] not"
+
+    # Check each group against the plan
+    set unplanned {}
+    dict for {group members} $groups {
+      set expected $plan
+      if {$group % $gate_every == 0} {
+        dict incr expected $gate
+      }
+      set found {}
+      foreach member $members {
+        dict incr found [lindex $member 0]
+      }
+      if {[lsort -stride 2 $found] ne [lsort -stride 2 $expected]} {
+        lappend unplanned "spare_$group: [lsort -stride 2 $found]"
+      }
+    }
+    set group_count [dict size $groups]
+    foreach entry [lrange $unplanned 0 3] {
+      puts "layout_figures: spare group off its plan, $entry"
+    }
+    set planned [tcl::mathop::+ {*}[dict values $plan]]
+    check {$group_count > 0 && [llength $unplanned] == 0} "$level spare groups $group_count, [expr {$group_count - [llength $unplanned]}] of them with every planned kind ($planned cells, and $gate in every group divisible by $gate_every)"
+    set spare_count [dict get $kinds spare]
+    check {$spare_count > 0 && [percent $spare_count $placed] <= 2.0} [format "%s spare cells %d, %.2f%% of %d placed cells, at most 2%%" \
+      $level $spare_count [percent $spare_count $placed] $placed]
+    puts "layout_figures: spare_kinds  $level groups $group_count cells $spare_count [lsort -stride 2 $spare_masters]"
+
+    # Count the spare cells that a change has taken into use
+    # An unused spare has every input but the flop's clock on its group's
+    # tie-low net. This is a count, not a check, since a change to the metal
+    # layers alone uses spares by design.
+    set in_use 0
+    foreach inst $spare_cells {
+      regexp $spare_pattern [$inst getName] -> group
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne "spare_${group}_low"} {
+          incr in_use
+          break
+        }
+      }
+    }
+    puts "layout_figures: spare_use    $level $in_use of $spare_count spare cells with an input off their group's tie-low net"
+
+    # Hold every function cell within reach of a group
+    # A group stands among the function cells of its square, so no cell of
+    # the square lies further from it than the square's Manhattan width.
+    set bound [expr {2.0 * $pitch}]
+    set boxes {}
+    dict for {group members} $groups {
+      set xs [lmap member $members {lindex $member 1}]
+      set ys [lmap member $members {lindex $member 2}]
+      lappend boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys] $members]
+    }
+    set limit [expr {$bound * $dbu}]
+    set far {}
+    set near 0
+    set worst 0
+    set worst_cell ""
+    foreach inst $function_cells {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best 1e18
+      foreach group_box $boxes {
+        lassign $group_box x0 y0 x1 y1 members
+        if {max($x0 - $x, $x - $x1, 0) + max($y0 - $y, $y - $y1, 0) >= $best} continue
+        foreach member $members {
+          set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+          if {$distance < $best} {
+            set best $distance
+          }
+        }
+      }
+      if {$best > $limit} {
+        lappend far [list $best [$inst getName] $x $y]
+      }
+      if {$best <= $pitch * $dbu} {
+        incr near
+      }
+      if {$best > $worst} {
+        set worst $best
+        set worst_cell [list [$inst getName] $x $y]
+      }
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 0 $far] 0 4] {
+      lassign $entry distance name x y
+      puts [format "layout_figures: %s at (%.1f, %.1f) lies %.1f um from the nearest spare group" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($distance) / $dbu}]]
+    }
+    puts [format "layout_figures: spare_reach  %s function cells %d, within %s um %d, within %.0f um %d" \
+      $level [llength $function_cells] $pitch $near $bound [expr {[llength $function_cells] - [llength $far]}]]
+    lassign $worst_cell worst_name worst_x worst_y
+    check {[llength $function_cells] > 0 && $group_count > 0 && [llength $far] == 0} [format "%s function cells within %.0f um of a spare group, twice the %s um pitch: %d of %d, the farthest %.1f um (%s at %.1f, %.1f)" \
+      $level $bound $pitch [expr {[llength $function_cells] - [llength $far]}] [llength $function_cells] \
+      [expr {double($worst) / $dbu}] $worst_name [expr {double($worst_x) / $dbu}] [expr {double($worst_y) / $dbu}]]
+  }
 
   # Class each hold cell by the pins where its paths end
   # A path is followed through further hold cells to the first other cell or
@@ -284,9 +459,9 @@ if {$level in {era_slice era_top}} {
     level placed hold {*}$classes target]
   puts [format "layout_figures: hold_classes %-9s %7d %6d %8d %6d %6d %10d %6d %7d" \
     $level $placed $hold_cells {*}[dict values $hold_classes] $hold_limit]
-  puts [format "layout_figures: cell_kinds   %-9s %7s %8s %10s %6s %6s %8s %4s %4s %5s" \
+  puts [format "layout_figures: cell_kinds   %-9s %7s %8s %10s %6s %6s %8s %4s %4s %5s %5s" \
     level placed {*}$kind_names taps]
-  puts [format "layout_figures: cell_kinds   %-9s %7d %8d %10d %6d %6d %8d %4d %4d %5d" \
+  puts [format "layout_figures: cell_kinds   %-9s %7d %8d %10d %6d %6d %8d %4d %4d %5d %5d" \
     $level $placed {*}[dict values $kinds] $taps]
 
   # Write this level's row of the figures table
@@ -349,7 +524,7 @@ if {$level eq "era_slice"} {
   if {$counts ne ""} {
     file mkdir [file dirname $counts]
     set out [open $counts w]
-    puts $out [list layout $layout cells $cells slvt $slvt kinds $kinds hold_classes $hold_classes taps $taps]
+    puts $out [list layout $layout cells $cells slvt $slvt kinds $kinds hold_classes $hold_classes taps $taps spare_masters $spare_masters]
     close $out
     puts "layout_figures: slice counts written to $counts"
   }
@@ -402,10 +577,18 @@ if {$level eq "era_slice"} {
       set block_kinds [lmap {kind count} $kinds {expr {$slices * [dict get $slice kinds $kind] + $count}}]
       set block_taps [expr {$slices * [dict get $slice taps] + $taps}]
       set block_hold [tcl::mathop::+ {*}$block_classes]
+      set block_placed [expr {$cells - [lindex $block_kinds end]}]
       puts [format "layout_figures: hold_classes %-9s %7d %6d %8d %6d %6d %10d %6d %7s" \
-        block $cells $block_hold {*}$block_classes -]
-      puts [format "layout_figures: cell_kinds   %-9s %7d %8d %10d %6d %6d %8d %4d %4d %5d" \
-        block $cells {*}$block_kinds $block_taps]
+        block $block_placed $block_hold {*}$block_classes -]
+      puts [format "layout_figures: cell_kinds   %-9s %7d %8d %10d %6d %6d %8d %4d %4d %5d %5d" \
+        block $block_placed {*}$block_kinds $block_taps]
+      set block_spares $spare_masters
+      if {[dict exists $slice spare_masters]} {
+        dict for {short count} [dict get $slice spare_masters] {
+          dict incr block_spares $short [expr {$slices * $count}]
+        }
+      }
+      puts "layout_figures: spare_kinds  block cells [lindex $block_kinds end] [lsort -stride 2 $block_spares]"
     } else {
       puts "layout_figures: no block tables, the slice counts hold no kinds"
     }

@@ -21,6 +21,12 @@ foreach chain {0 1} {
     lappend victims [lindex $flops [expr {[llength $flops] / 2}]]
 }
 
+# Skip mode takes the second flop as the first one's successor in chain 0
+if {$mode eq "skip"} {
+    set flops [dict get $members 0]
+    lset victims 1 [lindex $flops [expr {[llength $flops] / 2 + 1}]]
+}
+
 # Find the two flops and their scan inputs
 set channel [open $source]
 set statements [split [read $channel] ";"]
@@ -41,7 +47,7 @@ if {[dict size $found] != 2} {
     error "scan_break: found [dict size $found] of the flops $victims"
 }
 
-# Swap the two scan inputs, tie the first low, or hold a clock gate's test enable low
+# Swap the two scan inputs, tie the first low, take the first off its chain, or hold a clock gate's test enable low
 lassign [dict get $found 0] first_index first_net
 lassign [dict get $found 1] second_index second_net
 switch $mode {
@@ -55,8 +61,14 @@ switch $mode {
         lset statements $first_index [regsub {\.SI\(\s*[^()]*?\s*\)} [lindex $statements $first_index] ".SI(1'b0)"]
         puts "scan_break: SI of [lindex $victims 0] tied low instead of $first_net"
     }
+    skip {
+        lset statements $second_index [regsub {\.SI\(\s*[^()]*?\s*\)} [lindex $statements $second_index] ".SI($first_net)"]
+        lset statements $first_index [regsub {\.SI\(\s*[^()]*?\s*\)} [lindex $statements $first_index] ".SI(1'b0)"]
+        puts "scan_break: [lindex $victims 0] taken off chain 0, [lindex $victims 1] takes $first_net and [lindex $victims 0] a tied-low scan input"
+    }
     gate {
-        set gate [lsearch -regexp $statements {^\s*ICG\S*\s}]
+        # Pass over the spare clock gates, whose clock is tied low
+        set gate [lsearch -regexp $statements {^\s*ICG\S*\s+(?!spare_[0-9]+_)}]
         if {$gate < 0} {
             error "scan_break: no clock gate in $source"
         }
@@ -65,7 +77,7 @@ switch $mode {
         puts "scan_break: test enable of clock gate $instance tied low"
     }
     default {
-        error "scan_break: BREAK must be swap, tie or gate, not $mode"
+        error "scan_break: BREAK must be swap, tie, skip or gate, not $mode"
     }
 }
 

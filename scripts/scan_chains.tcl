@@ -190,18 +190,28 @@ proc trace {module port} {
     return $traced($module,$port)
 }
 
-# Count the scan flops of the whole hierarchy
-proc scan_flops {module} {
-    global modules
-    set count 0
+# List the function scan flops and the spare flops of the whole hierarchy
+# Spare flops (spare_<group>_) stand off every chain, with their scan inputs
+# tied low, so they are kept apart from the flops that a chain must hold.
+set spare_pattern {^spare_[0-9]+_}
+proc scan_flops {module prefix} {
+    global modules spare_pattern
+    set function {}
+    set spare {}
     dict for {instance cell} [dict get $modules $module cells] {
         if {[string match SDFH* $cell]} {
-            incr count
+            if {[regexp $spare_pattern $instance]} {
+                lappend spare $prefix$instance
+            } else {
+                lappend function $prefix$instance
+            }
         } elseif {[dict exists $modules $cell]} {
-            incr count [scan_flops $cell]
+            lassign [scan_flops $cell $prefix$instance.] inner_function inner_spare
+            lappend function {*}$inner_function
+            lappend spare {*}$inner_spare
         }
     }
-    return $count
+    return [list $function $spare]
 }
 
 # Trace every chain of the top module
@@ -246,10 +256,36 @@ foreach port $scan_outputs {
 close $report
 close $members
 
+# Count the function flops on the chains
+# A flop counts once, even where two chains share it. A spare flop on a
+# chain fails the trace at once, and a function flop on none fails the
+# testbench.
+lassign [scan_flops $top ""] function_flops spare_flops
+set total [llength $function_flops]
+set chained 0
+set unchained {}
+foreach flop $function_flops {
+    if {[info exists on_chain($flop)]} {
+        incr chained
+    } else {
+        lappend unchained $flop
+    }
+}
+set spares_chained {}
+foreach flop $spare_flops {
+    if {[info exists on_chain($flop)]} {
+        lappend spares_chained "$flop (chain $on_chain($flop))"
+    }
+}
+foreach flop [lrange $unchained 0 9] {
+    puts "scan_chains: function flop $flop is on no chain"
+}
+puts "scan_chains: [llength $spare_flops] spare flops, [llength $spares_chained] of them on a chain"
+if {[llength $spares_chained] > 0} {
+    error "scan_chains: spare flops on a chain: [lrange $spares_chained 0 9]"
+}
+
 # Write the chain table for the testbench
-# A flop counts once, even where two chains share it.
-set total [scan_flops $top]
-set chained [array size on_chain]
 set header [open $out/chains.svh w]
 puts $header "localparam int CHAINS = [llength $lengths];"
 puts $header "localparam int LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
@@ -259,4 +295,4 @@ puts $header "localparam int CHAINED_FLOPS = $chained;"
 close $header
 
 set sorted [lsort -integer $lengths]
-puts "scan_chains: [llength $lengths] chains of [lindex $sorted 0] to [lindex $sorted end] flops, $chained of $total scan flops chained"
+puts "scan_chains: [llength $lengths] chains of [lindex $sorted 0] to [lindex $sorted end] flops, $chained of $total function scan flops chained"

@@ -61,7 +61,9 @@ scan-shift-top: $(SCAN_SHIFT_TOP_NETLIST) $(SCAN_SHIFT_SLICE_NETLIST) $(SCAN_SHI
 # Check that a broken chain fails
 # A copy of the slice netlist gets the scan inputs of the middle flops of
 # chains 0 and 1 swapped (SCAN_SHIFT_BREAK=swap), the first one's tied low
-# (tie), or the test enable of one clock gate tied low (gate), which only the
+# (tie), the middle flop of chain 0 taken off its chain with the chain closed
+# around it (skip), which only the count of function flops on the chains can
+# see, or the test enable of one clock gate tied low (gate), which only the
 # simulation can see. The target passes only if the check fails on the copy.
 SCAN_SHIFT_BREAK ?= swap
 SCAN_SHIFT_BROKEN = $(SCAN_SHIFT_BUILD)/broken_$(SCAN_SHIFT_BREAK)

@@ -101,6 +101,33 @@ if {[llength $chains] == 0} {
   error "scan_order: no chain of this level found"
 }
 
+# Check that the chains hold every function flop and no spare flop
+# Spare flops (spare_<group>_) keep their scan inputs tied low, off the
+# chains, and are neither counted nor moved here.
+set chained [dict create]
+foreach chain $chains {
+  foreach flop [lindex $chain 3] {
+    dict set chained [$flop getName] 1
+  }
+}
+set unchained {}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![scan_order_is_flop $inst]} continue
+  set name [$inst getName]
+  if {[regexp {^spare_[0-9]+_} $name]} {
+    if {[dict exists $chained $name]} {
+      error "scan_order: spare flop $name is on a chain"
+    }
+    incr spare_flops
+  } elseif {![dict exists $chained $name]} {
+    lappend unchained $name
+  }
+}
+if {[llength $unchained] > 0} {
+  error "scan_order: [llength $unchained] function flops are on no chain: [lrange $unchained 0 4]"
+}
+
 # Find where each chain's last flop meets its scan_out port
 # Walk back from the port over the cells that serve it alone. The pin where
 # the walk stops, the port itself or such a cell's input, is moved to the
@@ -306,5 +333,5 @@ while {$changed} {
 }
 
 set after [scan_order_crossings $orders]
-puts "scan_order: $flop_count flops on [dict size $leaves] clock leaves in $chain_count chains, the longest of $longest"
+puts "scan_order: $flop_count flops on [dict size $leaves] clock leaves in $chain_count chains, the longest of $longest, $spare_flops spare flops off the chains"
 puts "scan_order: links across leaves $before before, $after after, $removed unloaded buffers removed"
