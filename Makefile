@@ -117,7 +117,10 @@ SLICE_FLOW_SETTINGS = flow/slice/config.mk flow/common/asap7.mk \
 	flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
 	flow/common/spares.mk flow/common/spares.tcl
 
+# The flow judges its stages by date alone, so a changed setting clears the
+# stage that it feeds and those after it first.
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_2_yosys.v $(call sums,$(SLICE_FLOW_SETTINGS))
+	rm -f $(foreach stage,2 3 4 5 6,$(SLICE_RESULTS)/$(stage)_*)
 	$(SLICE_FLOW) $(CURDIR)/$@
 
 $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb
@@ -126,7 +129,8 @@ $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(SLICE_FLOW) $(CURDIR)/$@
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call sums,flow/slice/cts.tcl flow/slice/cts_wires.tcl flow/slice/sram_clock.tcl flow/common/scan_order.tcl flow/common/spare_flops.tcl)
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call sums,flow/slice/cts.tcl flow/slice/cts_wires.tcl flow/slice/sram_clock.tcl flow/common/scan_order.tcl)
+	rm -f $(foreach stage,4 5 6,$(SLICE_RESULTS)/$(stage)_*)
 	$(SLICE_FLOW) $(CURDIR)/$@
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb
@@ -330,17 +334,20 @@ include scripts/scan_shift.mk
 include scripts/flat.mk
 
 # Whole sign-off from a clean checkout
-# The base layouts of release 1.1 are built to GDS, the ECO revision is made
-# from them, and it is judged in full with the release bars against the
-# committed record, the slice first, since the block's check of its levels
-# reads the slice's run. The project's own checks follow on the ECO
-# revision's layouts. The block's run takes 14 cores. Every step runs even
-# when one fails, and the target fails if any did.
+# The base layouts are built to GDS, the metal-only revision is made from
+# them, and it is judged in full with the release bars against the committed
+# record, the slice first, since the block's check of its levels reads the
+# slice's run. The project's own checks follow on the revision's layouts. The
+# block's run takes 14 cores. Every step runs even when one fails, and the
+# target fails if any did.
 SIGNOFF_TOP_CORES = 14
-SIGNOFF_STEPS = signoff-slice signoff-top layout-figures scan-shift-slice scan-shift-top-final \
-  four-state flat-timing handoff handoff-timing handoff-shift-views
+SIGNOFF_CHECKS = layout-figures scan-shift-slice scan-shift-top-final four-state flat-timing \
+  handoff handoff-timing handoff-shift-views
+SIGNOFF_STEPS = signoff-slice signoff-top $(SIGNOFF_CHECKS)
+SIGNOFF_BASE_STEPS = signoff-base-slice signoff-base-top $(SIGNOFF_CHECKS)
 
-.PHONY: signoff signoff-slice signoff-top scan-shift-top-final signoff-record signoff-base base
+.PHONY: signoff signoff-slice signoff-top scan-shift-top-final signoff-record
+.PHONY: base signoff-base signoff-base-slice signoff-base-top
 signoff:
 	@status=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -369,13 +376,26 @@ signoff-record:
 	signoff run signoff/era_slice_eco.toml --record
 	signoff run signoff/era_top_eco.toml -j $(SIGNOFF_TOP_CORES) --record
 
-# Release 1.1, the base of the ECO
-# make base builds its layouts and views, and make signoff-base judges them
-# with the configurations of release 1.1, into the same run folders as the
-# ECO revision's runs.
+# The base of the metal-only revision
+# make base builds its layouts and views. make signoff-base judges them with
+# the levels' own configurations, into the same run folders as the
+# revision's runs, and runs the project's checks on them. The base is a
+# release candidate, and its figures are not recorded.
 base:
 	$(MAKE) --no-print-directory slice-final slice-abstract top-final top-abstract
 
-signoff-base: base
+signoff-base:
+	@status=0; \
+	for step in $(SIGNOFF_BASE_STEPS); do \
+	  echo "signoff-base: $$step"; \
+	  $(MAKE) --no-print-directory $$step RELEASE_REVISION=base || { echo "signoff-base: $$step FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-base-slice:
+	$(MAKE) --no-print-directory slice-final slice-abstract
 	signoff run signoff/era_slice.toml
+
+signoff-base-top:
+	$(MAKE) --no-print-directory top-final top-abstract
 	signoff run signoff/era_top.toml -j $(SIGNOFF_TOP_CORES)

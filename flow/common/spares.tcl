@@ -8,11 +8,11 @@
 # rows: the cells of SPARE_KINDS, a clock gate in every SPARE_GATE_EVERY-th
 # group, a tie-low cell that holds every input of the group, and a tie-high
 # cell whose output stays open for a change that needs a constant one. The
-# flop's clock pin is on the level's clock net, so that the tree builder
-# gives it a leaf; the clock gate's clock pin is tied low. Gates, ties and
-# their nets are kept from repair here; the flops are kept once the tree is
-# built (spare_flops.tcl), since the tree builder refuses a kept sink. Spare
-# cells are named spare_<group>_<kind>_<n>.
+# flop's and the clock gate's clock pins are tied low too, off the tree, so
+# that the tree is balanced to the function registers alone; a change that
+# takes a spare flop joins its clock pin to the nearest leaf net. Every spare
+# cell and its tie net is kept from repair. Spare cells are named
+# spare_<group>_<kind>_<n>.
 
 proc spare_setting {name} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -29,7 +29,6 @@ set kinds [spare_setting SPARE_KINDS]
 set gate_every [spare_setting SPARE_GATE_EVERY]
 set flop_master_name [spare_setting SPARE_FLOP]
 set gate_master_name [spare_setting SPARE_GATE]
-set clock_port [spare_setting SPARE_CLOCK_PORT]
 set keep_out [expr {round([spare_setting SPARE_MACRO_CLEARANCE_UM] * $dbu)}]
 
 proc spare_master {name} {
@@ -145,10 +144,6 @@ foreach inst [$block getInsts] {
   dict lappend cells $key [list $x $y]
 }
 
-set clock_net [[$block findBTerm $clock_port] getNet]
-if {$clock_net eq "NULL"} {
-  error "spares.tcl: clock port $clock_port has no net"
-}
 set min_cells [spare_setting SPARE_MIN_CELLS]
 set group 0
 set spare_cells 0
@@ -245,15 +240,9 @@ foreach key [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $cells]
         }
         continue
       }
-      if {$role eq "flop" && [$mterm getName] eq "CLK"} {
-        $iterm connect $clock_net
-      } else {
-        $iterm connect $low_net
-      }
+      $iterm connect $low_net
     }
-    if {$role ne "flop"} {
-      $inst setDoNotTouch 1
-    }
+    $inst setDoNotTouch 1
     incr spare_cells
   }
   if {$place_x > $row_x + $run_width} {

@@ -7,9 +7,6 @@ read_sdc $::env(SLICE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Keep the spare flops, now on the tree
-source $::env(SPARE_FLOPS_TCL)
-
 # Clock the SRAMs ahead of their registers
 source $::env(SRAM_CLOCK_TCL)
 

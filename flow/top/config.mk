@@ -45,7 +45,7 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 # Spare cells, sourced by post_global_place.tcl: a group in each 36 um square
 # with 40 function cells or more, 31 groups and about 1% of the placed cells
 export SPARE_PITCH_UM = 36
-export SPARE_MIN_CELLS = 40
+export SPARE_MIN_CELLS = 20
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

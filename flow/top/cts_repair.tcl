@@ -1,8 +1,5 @@
 # Top clock tree completion and timing repair
 
-# Keep the spare flops, now on the tree
-source $::env(SPARE_FLOPS_TCL)
-
 # Find the leaves of the register tree
 set block [ord::get_db_block]
 set clock_root [[$block findBTerm clk] getNet]
