@@ -36,9 +36,14 @@ set total 0.0
 set registers 0
 foreach inst [$block getInsts] {
   if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-  set total [expr {$total + [sram_clock_arrival $clock]}]
+  set arrival [sram_clock_arrival $clock]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    error "sram_clock: no clock arrival at [$inst getName]"
+  }
+  set total [expr {$total + $arrival}]
   incr registers
 }
 set mean [expr {$total / $registers}]
