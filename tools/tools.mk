@@ -15,6 +15,9 @@ PNR_SETTINGS = $(CURDIR)/tools/layout_settings.tcl
 # Repair of a routed database on extracted wires, sourced by the top's ECO
 PNR_ROUTED_REPAIR = $(CURDIR)/tools/routed_repair.tcl
 
+# Wiring check by metal alone, sourced by the metal-only ECO's routing
+PNR_WIRING_CHECK = $(CURDIR)/tools/wiring_check.tcl
+
 # Equivalence
 EQCHECK = eqcheck
 
@@ -26,7 +29,3 @@ EQUIVALENCE = tools/equivalence.sh
 
 # Four-state reset check, from the FOUR_STATE_ variables
 FOUR_STATE = tools/four_state.sh
-
-# Synthesis of a small block of logic for an ECO: $(call synth_logic,TOP,FILES,NETLIST,LIBS,DONT_USE,SDC)
-synth_logic = $(SYNTH_EXE) --top $(1) $(foreach lib,$(4),--lib $(lib)) --threads 1 \
-	$(foreach pattern,$(5),--dont-use '$(pattern)') --same-polarity --sdc $(6) -o $(3) $(2)
