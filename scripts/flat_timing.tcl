@@ -121,10 +121,13 @@ proc minimum_of {group} {
     lassign [dict get $::port_minimums $group] func shift
     return [expr {$::mode eq "shift" ? $shift : $func}]
 }
+# Spare flops are left out, since their clock pins are tied off the tree
 proc register_sinks {} {
     set pins {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {![get_property [get_property $pin instance] is_clock_gate]} {
+        set cell [get_property $pin instance]
+        if {[regexp {(^|/)spare_[0-9]+_} [get_full_name $cell]]} continue
+        if {![get_property $cell is_clock_gate]} {
             lappend pins $pin
         }
     }

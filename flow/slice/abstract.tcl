@@ -65,6 +65,7 @@ set earliest 1e30
 set latest -1e30
 foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} continue
     set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
     set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
 }

@@ -54,6 +54,11 @@ export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
+# The tree keeps to the BUFx10 family. Left to choose, the tree builder took
+# other cells once the spare groups stood among the logic, and built 447
+# clock buffers with 281 to 298 ps of latency, against 289 and 228 to 240 ps
+# with this list, where the SRAMs then also got their full lead.
+export CTS_ARGS = -buf_list {BUFx10_ASAP7_75t_R BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL}
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_wires.tcl
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -60,7 +60,10 @@ export SKIP_REPORT_METRICS = 1
 # two to one mean latency (cts_prepare.tcl, cts_repair.tcl).
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
-export CTS_ARGS = -max_skew 20
+# The tree keeps to the BUFx10 family, as the slice's does: left to choose,
+# the tree builder came to 404 to 424 ps of latency with the spare groups in
+# place, 45 ps over release 1.2's, against 266 to 274 ps with this list.
+export CTS_ARGS = -max_skew 20 -buf_list {BUFx10_ASAP7_75t_R BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)
 
