@@ -282,6 +282,29 @@ else
 	exit $$status
 endif
 
+# Bench of record at other descriptor queue depths
+# The block builds its slices at the default depth of 32. This rule runs every
+# run of the block's bench with the four slices and the reference model at a
+# depth of 8 and of 16, outside CI, and fails if any run fails. The bad rule
+# sets the model to 16 and leaves the slices at 32, which it must fail.
+BENCH_DEPTHS = 8 16
+BENCH_DEPTHS_RUN = BENCH_DEPTHS_MODELS="$(FOUR_STATE_MODELS)" BENCH_DEPTHS_DESIGN=designs/era_top.json \
+	tools/bench_depths.sh
+
+.PHONY: bench-depths bench-depths-bad
+bench-depths:
+	BENCH_DEPTHS="$(BENCH_DEPTHS)" BENCH_DEPTHS_DIR=$(BUILD)/bench_depths \
+	  BENCH_DEPTHS_TOPS="era_tb era_desc_depth" BENCH_DEPTHS_EXTRA=tests/desc_depth/era_desc_depth.sv \
+	  $(BENCH_DEPTHS_RUN)
+
+bench-depths-bad:
+	@if BENCH_DEPTHS=16 BENCH_DEPTHS_DIR=$(BUILD)/bench_depths_bad BENCH_DEPTHS_TOPS=era_tb \
+	  BENCH_DEPTHS_EXTRA= $(BENCH_DEPTHS_RUN); then \
+	  echo "bench-depths-bad: the slices at 32 passed against a model at 16"; exit 1; \
+	else \
+	  echo "bench-depths-bad: pass, the runs fail with the slices at 32 and the model at 16"; \
+	fi
+
 # Four-state reset check
 # No control output of the block may be unknown once the reset has acted.
 FOUR_STATE_MODELS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x256 fakeregfile_64x64 ICGx2_ASAP7_75t_R,tb/models/$(macro).sv)

@@ -42,6 +42,7 @@
       "rtl/top_merge.sv",
       "rtl/top_egress_out.sv",
       "rtl/top_counters.sv",
+      "rtl/era_id_bit.sv",
       "rtl/top_config.sv",
       "rtl/top_sweep.sv",
       "rtl/era_top.sv",

@@ -169,6 +169,7 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 # baseline. The block's configuration also runs block_reset.
 [[extra_bench]]
 top = "era_cases_tb"
+defines = ["SLICE_PORTS"]
 files = [
   "rtl/era_reset_sync.sv",
   "rtl/era_sram_256x256.sv",
@@ -198,4 +199,5 @@ plusargs = [
   "+case=slice_phase",
   "+case=short_packets",
   "+case=sweep_commit_lock",
+  "+case=write_cycle",
 ]

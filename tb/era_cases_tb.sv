@@ -213,7 +213,117 @@ module era_cases_tb;
         end
       end
     end
+
+`ifdef SLICE_PORTS
+    // Follow the slices' configuration ports
+    watch_config_ports();
+`endif
   end
+
+`ifdef SLICE_PORTS
+  // Configuration ports of the slices. The block's ports do not show the
+  // cycle in which a configuration packet reaches a slice register, so this
+  // bench reads it at each slice's cfg_ port. The block's own bench
+  // (era_tb) stays at the block's ports. The ports are compiled in only with
+  // SLICE_PORTS, which the slice's sign-off configuration sets, because the
+  // block's mutant check rebuilds everything inside era_top as one flat
+  // netlist, in which no slice port is left to name.
+  logic port_cfg_valid [LANES];
+  logic port_cfg_write [LANES];
+  logic [3:0] port_cfg_addr [LANES];
+  logic [31:0] port_cfg_wdata [LANES];
+  logic port_cfg_rvalid [LANES];
+  logic [31:0] port_cfg_rdata [LANES];
+
+  assign port_cfg_valid[0] = dut.u_slice0.cfg_valid;
+  assign port_cfg_write[0] = dut.u_slice0.cfg_write;
+  assign port_cfg_addr[0] = dut.u_slice0.cfg_addr;
+  assign port_cfg_wdata[0] = dut.u_slice0.cfg_wdata;
+  assign port_cfg_rvalid[0] = dut.u_slice0.cfg_rvalid;
+  assign port_cfg_rdata[0] = dut.u_slice0.cfg_rdata;
+
+  assign port_cfg_valid[1] = dut.u_slice1.cfg_valid;
+  assign port_cfg_write[1] = dut.u_slice1.cfg_write;
+  assign port_cfg_addr[1] = dut.u_slice1.cfg_addr;
+  assign port_cfg_wdata[1] = dut.u_slice1.cfg_wdata;
+  assign port_cfg_rvalid[1] = dut.u_slice1.cfg_rvalid;
+  assign port_cfg_rdata[1] = dut.u_slice1.cfg_rdata;
+
+  assign port_cfg_valid[2] = dut.u_slice2.cfg_valid;
+  assign port_cfg_write[2] = dut.u_slice2.cfg_write;
+  assign port_cfg_addr[2] = dut.u_slice2.cfg_addr;
+  assign port_cfg_wdata[2] = dut.u_slice2.cfg_wdata;
+  assign port_cfg_rvalid[2] = dut.u_slice2.cfg_rvalid;
+  assign port_cfg_rdata[2] = dut.u_slice2.cfg_rdata;
+
+  assign port_cfg_valid[3] = dut.u_slice3.cfg_valid;
+  assign port_cfg_write[3] = dut.u_slice3.cfg_write;
+  assign port_cfg_addr[3] = dut.u_slice3.cfg_addr;
+  assign port_cfg_wdata[3] = dut.u_slice3.cfg_wdata;
+  assign port_cfg_rvalid[3] = dut.u_slice3.cfg_rvalid;
+  assign port_cfg_rdata[3] = dut.u_slice3.cfg_rdata;
+
+  // One access at a slice port, in its cycle c
+  typedef struct {
+    longint cycle;
+    bit write;
+    logic [3:0] address;
+    logic [31:0] data;
+  } slice_access_t;
+
+  slice_access_t slice_accesses [LANES][$];
+  longint answer_due [LANES] = '{-1, -1, -1, -1};
+
+  // The slices take accesses from f + 4 of a block reset to e + 2 of the next
+  function automatic bit slices_working();
+    if (frozen || reset_high < 0 || cycle < reset_high + BLOCK_RESET_LATENCY) begin
+      return 0;
+    end
+    return !(reset_low > reset_high && cycle >= reset_low + BLOCK_RESET_LATENCY - 1);
+  endfunction
+
+  // Note each access and hold its answer to cycle c + 2
+  function automatic void watch_config_ports();
+    for (int slice = 0; slice < LANES; slice++) begin
+      if (reset_high >= 0 && cycle == reset_high + BLOCK_RESET_LATENCY) begin
+        slice_accesses[slice].delete();
+      end
+      if (!slices_working()) begin
+        answer_due[slice] = -1;
+        continue;
+      end
+      if (port_cfg_rvalid[slice] === 1'b1 && answer_due[slice] != cycle) begin
+        fail($sformatf("slice %0d: cfg_rvalid with no access two cycles before", slice));
+      end else if (port_cfg_rvalid[slice] !== 1'b1 && answer_due[slice] == cycle) begin
+        fail($sformatf("slice %0d: cfg_rvalid is %b two cycles after the access in cycle %0d", slice,
+                       port_cfg_rvalid[slice], cycle - 2));
+      end
+      if (answer_due[slice] == cycle) begin
+        answer_due[slice] = -1;
+      end
+      if (port_cfg_valid[slice] === 1'b1) begin
+        if (slice_accesses[slice].size() > 0 && cycle < slice_accesses[slice][$].cycle + 3) begin
+          fail($sformatf("slice %0d: access in cycle %0d before the answer to cycle %0d", slice, cycle,
+                         slice_accesses[slice][$].cycle));
+        end
+        slice_accesses[slice].push_back('{cycle, port_cfg_write[slice], port_cfg_addr[slice], port_cfg_wdata[slice]});
+        answer_due[slice] = cycle + 2;
+      end else if (port_cfg_valid[slice] !== 1'b0) begin
+        fail($sformatf("slice %0d: cfg_valid is %b", slice, port_cfg_valid[slice]));
+      end
+    end
+  endfunction
+
+  // Cycle c of the last write of a slice register, or -1
+  function automatic longint last_write(int slice, int address);
+    for (int k = slice_accesses[slice].size() - 1; k >= 0; k--) begin
+      if (slice_accesses[slice][k].write && slice_accesses[slice][k].address == 4'(address)) begin
+        return slice_accesses[slice][k].cycle;
+      end
+    end
+    return -1;
+  endfunction
+`endif
 
   // Drop every credit and the partial cell while laneN_reset is high
   function automatic void follow_lane_reset(int lane);
@@ -2143,6 +2253,126 @@ module era_cases_tb;
     end
   endtask
 
+`ifdef SLICE_PORTS
+  // write_cycle: one write of cell_watermark or descriptor_watermark of slice
+  // 0 while lane 0 streams packets at full rate, from 0 to a value that every
+  // cell crosses, or back. The write's cycle c comes from the slice's port,
+  // and every cell whose word 3 is in the input register from h = c on is
+  // decided with the new value. Raised, a packet is trimmed at its first such
+  // cell. Lowered, a packet whose first cell is decided with the old value is
+  // trimmed at its header. Streams shifted by 0 to 3 cycles, with the write
+  // sent 0 or 3 cycles later, put a deciding cell at h = c - 1 and at h = c
+  // (shifts of 0 to 7 when lowered, where only first cells decide).
+  task automatic write_trial(int address, int value, bit raise, int shift, int delay, ref bit boundary [2]);
+    localparam int STREAM_PACKETS = 16;
+    localparam int REQUEST_DELAY = 60;
+    int cells = raise ? 3 : 2;
+    int orphans_before;
+    int orphans_after;
+    int orphans = 0;
+    int missed = 0;
+    longint start;
+    longint c;
+    longint last_old = -1;
+    longint first_new = 64'h7FFF_FFFF_FFFF;
+    string direction = raise ? "raised" : "lowered";
+    case_packet stream [$];
+
+    write_slice(0, address, raise ? 0 : value);
+    wait_quiet();
+    read_orphans(0, orphans_before);
+
+    // Stream on lane 0 and the write from lane 1
+    start = cycle + 4 - cycle % 4;
+    for (int k = 0; k < STREAM_PACKETS; k++) begin
+      case_packet p = new_packet(20 + k, 0, cells, 9 + k, -1, OUT_COMPLETE | OUT_TRIMMED);
+      send_packet(0, p, (k == 0) ? start + shift : 0);
+      stream.push_back(p);
+    end
+    wait_until(start + REQUEST_DELAY + delay);
+    write_slice(0, address, raise ? value : 0);
+    c = last_write(0, address);
+    wait_quiet();
+    read_orphans(0, orphans_after);
+    if (c < start) begin
+      fail($sformatf("write_cycle: no write of register %0d seen at slice 0 after cycle %0d", address, start));
+      return;
+    end
+
+    // Outcomes and orphans by the cycle of each cell against c
+    foreach (stream[k]) begin
+      int expected = OUT_COMPLETE;
+      int deciding = raise ? cells : 1;
+      for (int index = 0; index < deciding; index++) begin
+        longint h = stream[k].cells[index].sent[3] + 1;
+        bit trims = raise ? (h >= c) : (h < c);
+        if (h == c - 1 || h == c) begin
+          boundary[h - c + 1] = 1;
+        end
+        if (h < c && h > last_old) begin
+          last_old = h;
+        end
+        if (h >= c && h < first_new) begin
+          first_new = h;
+        end
+        if (trims) begin
+          expected = OUT_TRIMMED;
+          orphans += cells - 1 - index;
+          break;
+        end
+      end
+      missed += (expected != stream[k].outcome);
+      if (expected != stream[k].outcome) begin
+        fail($sformatf("write_cycle: %s left %s, but its cells against the write in cycle %0d give %s",
+                       stream[k].name(), outcome_name(stream[k].outcome), c, outcome_name(expected)));
+      end
+    end
+    if (orphans_after - orphans_before != orphans) begin
+      fail($sformatf("write_cycle: slice 0 counted %0d orphans, the write in cycle %0d gives %0d",
+                     orphans_after - orphans_before, c, orphans));
+    end
+    $display("[%0d] write_cycle: register %0d %s at shift %0d, written in cycle c = %0d, deciding cells at h = c - %0d and c + %0d",
+             cycle, address, direction, shift, c, c - last_old, first_new - c);
+    $display("[%0d] write_cycle: %0d of %0d packets and %0d orphans as the write's cycle gives", cycle, STREAM_PACKETS - missed,
+             STREAM_PACKETS, orphans);
+  endtask
+
+  task automatic case_write_cycle();
+    int addresses [2] = '{REG_CELL_WATERMARK, REG_DESCRIPTOR_WATERMARK};
+    int values [2] = '{511, 63};
+    bit boundary [2];
+
+    // Turn every trim level off but the one written
+    for (int slice = 0; slice < LANES; slice++) begin
+      write_slice(slice, REG_CELL_WATERMARK, 0);
+      write_slice(slice, REG_CONTEXT_WATERMARK, 0);
+      write_slice(slice, REG_DESCRIPTOR_WATERMARK, 0);
+    end
+    foreach (addresses[n]) begin
+      for (int raise = 1; raise >= 0; raise--) begin
+        boundary = '{0, 0};
+        for (int trial = 0; trial < 8; trial++) begin
+          write_trial(addresses[n], values[n], raise, raise ? trial % 4 : trial, raise ? 3 * (trial / 4) : 0,
+                      boundary);
+        end
+        if (!boundary[0] || !boundary[1]) begin
+          string direction = raise ? "raised" : "lowered";
+          fail($sformatf("write_cycle: bench: no deciding cell at h = c - 1 and at h = c with register %0d %s",
+                         addresses[n], direction));
+        end
+      end
+    end
+
+    // Back to the reset values
+    for (int slice = 0; slice < LANES; slice++) begin
+      write_slice(slice, REG_CELL_WATERMARK, CELL_WATERMARK);
+      write_slice(slice, REG_CONTEXT_WATERMARK, CONTEXT_WATERMARK);
+      write_slice(slice, REG_DESCRIPTOR_WATERMARK, TRIM_LEVEL);
+    end
+    wait_quiet();
+  endtask
+`endif
+
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_valid[lane] = 1'b0;
@@ -2236,6 +2466,12 @@ module era_cases_tb;
         max_cycles = 40000;
         case_pending_reset_race();
       end
+`ifdef SLICE_PORTS
+      "write_cycle": begin
+        max_cycles = 60000;
+        case_write_cycle();
+      end
+`endif
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     $display("[%0d] case %s done", cycle, case_name);

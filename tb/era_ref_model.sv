@@ -25,9 +25,17 @@ package era_ref_model;
   // ports do not show the queue, so the model counts every descriptor of the lane that may have been
   // pushed and has not yet left egress, and allows a trim once that count and a full credit loop could
   // leave fewer free entries than the level. A level above the depth can never be met, so it trims
-  // every cell of a packet of two cells or more.
+  // every cell of a packet of two cells or more. The runs at other depths set the depth through
+  // ERA_DESC_DEPTH, as they do for the slices.
+`ifdef ERA_DESC_DEPTH
+  localparam int DESC_DEPTH = `ERA_DESC_DEPTH;
+`else
   localparam int DESC_DEPTH = 32;
+`endif
   localparam int DESC_TRIM_LEVEL = (DESC_DEPTH - CREDIT_MAX) / 2;
+
+  // Credits that an idle slice holds out: the credit rule keeps one queue entry spare beyond R + 1
+  localparam int IDLE_CREDITS = (DESC_DEPTH - 1 < CREDIT_MAX) ? DESC_DEPTH - 1 : CREDIT_MAX;
 
   // Slice registers that the model follows, and the block identifier of this release
   localparam int SLICE_REGISTERS = 16;
@@ -128,6 +136,7 @@ package era_ref_model;
     bit trim_certain;
     bit short_seen;
     bit timeout_possible;
+    bit timeout_certain;
     int maybe_orphans;
 
     // Egress
@@ -239,6 +248,7 @@ package era_ref_model;
         end
         level_history[lane].delete();
         level_history[lane].push_back('{now, now, DESC_TRIM_LEVEL});
+        sweep_blocked[lane] = now;
         for (int pair = 0; pair < PAIRS; pair++) begin
           open_packet[lane][pair] = -1;
           history[lane][pair].delete();
@@ -533,6 +543,79 @@ package era_ref_model;
       return now;
     endfunction
 
+    // Sweep time-outs that must happen
+    // A check reads its context only while R is below the free entries of both descriptor queues. The
+    // credit rule keeps one entry of each queue beyond R, and only a sweep close into that queue can
+    // take it, so a queue passes while it surely has room beyond R, or while no close into it can be
+    // waiting there. A context that sees no cell then closes within one pass once it is past the age
+    // limit, unless its age wraps first. The walk queue is taken as never full for a whole pass.
+    localparam longint SWEEP_CERTAIN_SLACK_CYCLES = 1024;
+    localparam int AGE_WRAP_TICKS = 4096;
+
+    longint sweep_blocked[LANES];
+
+    function int longest_tick();
+      int value = tick_cycles;
+      if (tick_pending_valid) begin
+        value = max_of(value, tick_pending);
+      end
+      return max_of(value, 1);
+    endfunction
+
+    function bit may_use_queue(era_packet p, bit high);
+      int priority_low, priority_high;
+      if (p.priority_known) begin
+        return p.high == high;
+      end
+      slice_value(p.lane, 3, priority_low, priority_high);
+      return priority_low[p.class_id] == high || priority_high[p.class_id] == high;
+    endfunction
+
+    function bit queue_passes(int lane, bit high);
+      if (queued_bound(lane, high) + IDLE_CREDITS < DESC_DEPTH) begin
+        return 1;
+      end
+      foreach (live[lane][k]) begin
+        era_packet p = packets[live[lane][k]];
+        if (p.timeout_possible && !p.emitted && !p.victim && may_use_queue(p, high)) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function void require_timeouts();
+      longint pass = 255 * longint'(max_of(sweep_interval, 32)) + SWEEP_CERTAIN_SLACK_CYCLES;
+      for (int lane = 0; lane < LANES; lane++) begin
+        int limit_low, limit_high;
+        if (!queue_passes(lane, 0) || !queue_passes(lane, 1)) begin
+          sweep_blocked[lane] = now;
+          continue;
+        end
+        slice_value(lane, 2, limit_low, limit_high);
+        foreach (live[lane][k]) begin
+          era_packet p = packets[live[lane][k]];
+          longint from;
+          if (p.cells < 2 || p.is_config || p.sent == 0 || p.complete || p.abandoned || p.victim || p.emitted
+              || p.emitting || p.trim_possible || p.trim_certain || p.timeout_certain
+              || !p.last_word_cycle.exists(p.sent - 1)) begin
+            continue;
+          end
+          from = p.last_word_cycle[p.sent - 1] + CLOSE_RACE_CYCLES;
+          if (sweep_blocked[lane] > from) begin
+            from = sweep_blocked[lane];
+          end
+          if (p.first_cycle + longint'(limit_high + 2) * longest_tick() > from) begin
+            from = p.first_cycle + longint'(limit_high + 2) * longest_tick();
+          end
+          if (now >= from + pass && (now - p.first_cycle) / shortest_tick() + 2 < AGE_WRAP_TICKS) begin
+            p.timeout_possible = 1;
+            p.timeout_certain = 1;
+          end
+        end
+      end
+    endfunction
+
     // Advance one cycle
     function void tick();
       now++;
@@ -546,6 +629,7 @@ package era_ref_model;
             end
           end
         end
+        require_timeouts();
       end
       while (matured_pointer < closed_order.size()
              && closed_order[matured_pointer].close_cycle + QUEUED_DELAY_CYCLES <= now) begin
@@ -614,7 +698,7 @@ package era_ref_model;
       if (open_packet[lane][pair] != p.id) begin
         era_log::error($sformatf("bench sent a later cell of %s after its pair moved on", p.name()));
       end
-      if (p.trim_certain || p.short_seen) begin
+      if (p.trim_certain || p.timeout_certain || p.short_seen) begin
         orphan_certain[lane]++;
       end else begin
         if (!p.timeout_possible) begin
@@ -637,7 +721,7 @@ package era_ref_model;
       end
       p.sent++;
       if (index == p.cells - 1) begin
-        if (p.trim_certain || p.short_seen) begin
+        if (p.trim_certain || p.timeout_certain || p.short_seen) begin
           p.complete = 1;
         end else begin
           note_close(p);
@@ -674,7 +758,7 @@ package era_ref_model;
         end
         if (p.complete && !p.abandoned) begin
           count++;
-        end else if (p.trim_certain) begin
+        end else if (p.trim_certain || p.timeout_certain) begin
           count++;
         end
       end
@@ -699,6 +783,9 @@ package era_ref_model;
         if (!p.trim_possible) begin
           return "trimmed while no watermark could be crossed";
         end
+        if (p.timeout_certain) begin
+          return "trimmed after the sweep had to time it out";
+        end
       end else if (outcome == OUTCOME_TIMED_OUT) begin
         if (p.cells < 2) begin
           return "one-cell packet timed out";
@@ -716,6 +803,9 @@ package era_ref_model;
         end
         if (p.trim_certain) begin
           return "packet sent below a watermark came out whole";
+        end
+        if (p.timeout_certain) begin
+          return "packet past the age limit came out whole after the sweep had to time it out";
         end
       end
       return "";
@@ -967,6 +1057,8 @@ package era_ref_model;
           era_log::error($sformatf("%s never came out", p.name()));
         end else if (p.trim_certain) begin
           era_log::error($sformatf("trimmed %s never came out", p.name()));
+        end else if (p.timeout_certain) begin
+          era_log::error($sformatf("%s never timed out", p.name()));
         end
       end
     endfunction

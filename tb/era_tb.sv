@@ -343,6 +343,9 @@ module era_tb;
       item.gap--;
       return;
     end
+    if (cycle < item.not_before) begin
+      return;
+    end
     if (item.needs_credit() && credits[lane] == 0) begin
       credit_wait[lane]++;
       return;
@@ -478,8 +481,9 @@ module era_tb;
       era_log::error($sformatf("egress still owes %0d packets at cycle %0d", model.owed(), cycle));
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      if (credits[lane] != CREDIT_MAX) begin
-        era_log::error($sformatf("lane %0d holds %0d credits when idle, expected %0d", lane, credits[lane], CREDIT_MAX));
+      if (credits[lane] != IDLE_CREDITS) begin
+        era_log::error($sformatf("lane %0d holds %0d credits when idle, expected %0d", lane, credits[lane],
+                                 IDLE_CREDITS));
       end
     end
   endtask
@@ -1872,10 +1876,10 @@ module era_tb;
     wait_lane(0);
     for (int k = 0; k < count; k++) begin
       limit = cycle + 300;
-      while (credits[0] != CREDIT_MAX && cycle < limit) begin
+      while (credits[0] != IDLE_CREDITS && cycle < limit) begin
         @(negedge clk);
       end
-      if (credits[0] != CREDIT_MAX) begin
+      if (credits[0] != IDLE_CREDITS) begin
         break;
       end
       p = make_packet(0, 100 + k, 2, 2, 30);
@@ -1942,7 +1946,7 @@ module era_tb;
     int orphans_after [LANES];
     int orphans_expected [LANES];
     int trimmed;
-    int levels [4] = '{DESC_TRIM_LEVEL, 5, 18, 3};
+    int levels [$] = '{DESC_TRIM_LEVEL, 5, 18, 3};
     int whole [4];
 
     // Level 12: trims only where the model allows them, as with the fixed level before
@@ -1952,12 +1956,21 @@ module era_tb;
       trimmed += (held[k].outcome == OUTCOME_TRIMMED);
     end
     $display("[%0d] descriptor_level: level %0d, %0d packets, %0d trimmed", cycle, DESC_TRIM_LEVEL, held.size(), trimmed);
-    if (trimmed == 0) begin
+    if (trimmed == 0 && DESC_TRIM_LEVEL != 0) begin
       era_log::error("no packet trimmed with egress held at the reset level");
     end
     read_all_slices();
 
-    // The level against the free entries less R, at the reset level and others
+    // The level against the free entries less R, at the reset level and others. Below a depth of 32
+    // the fill leaves room for lower levels only, and at a depth of 8 a lane never gets all its credits
+    // back behind the fill.
+    if (DESC_DEPTH < 32) begin
+      levels[2] = 2;
+    end
+    if (DESC_DEPTH - IDLE_CREDITS < 4) begin
+      $display("[%0d] descriptor_level: no level probe at a depth of %0d", cycle, DESC_DEPTH);
+      levels.delete();
+    end
     foreach (levels[k]) begin
       probe_level(levels[k], whole[k]);
       if (whole[k] + levels[k] != whole[0] + levels[0]) begin
@@ -2239,6 +2252,766 @@ module era_tb;
     read_all_slices();
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // Pending trim bits of the counter unit
+  // ---------------------------------------------------------------------------------------------
+
+  // Queue the first cell of a two-cell packet on a lane, to start a given number of cycles after the
+  // lane's first queued cell. At level 63 the slice trims it at once. The four lanes take their first
+  // cells in the same cycle, so these times hold between lanes until a lane waits for a credit.
+  function automatic void queue_trim(int lane, int source_id, longint when, ref longint last [LANES]);
+    era_packet p = make_packet(lane, source_id, lane, 2, 17);
+    source[lane].push_cells(p, 0, 0, int'(when - last[lane] - 4));
+    last[lane] = when;
+  endfunction
+
+  function automatic bit lanes_busy(logic [3:0] lanes);
+    bit busy = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        busy |= !source[lane].idle() || current[lane] != null || pending[lane] != null;
+      end
+    end
+    return busy;
+  endfunction
+
+  // Read every trim counter, one read on each lane at a time, against the trims that left egress
+  task automatic read_trim_counters();
+    era_packet reads[$];
+    for (int row = 0; row < 255; row++) begin
+      for (int slice = 0; slice < LANES; slice++) begin
+        logic [63:0] command = '0;
+        command[1:0] = CFG_OP_READ;
+        command[7:4] = CFG_TARGET_COUNTERS;
+        command[15:8] = 8'(row);
+        command[18:16] = 3'(2 * slice);
+        reads.push_back(model.new_config(slice, 0, command, CHECK_EXACT));
+        source[slice].push_packet(reads[$]);
+      end
+      foreach (reads[k]) begin
+        wait_answer(reads[k]);
+      end
+      reads.delete();
+    end
+    $display("[%0d] config: 1020 trim counters read", cycle);
+  endtask
+
+  // Four rounds per source from 254 down, each with one trim of the source on every lane in
+  // consecutive cycles and the lane order rotating from round to round. The first trim of a round
+  // sets its bit, and the row's update is issued two or three cycles later, while a later trim of the
+  // same row is held.
+  task automatic counter_race();
+    localparam int ROUND_CYCLES = 8;
+    longint last [LANES] = '{-4, -4, -4, -4};
+    int round = 0;
+    $display("[%0d] config: four rounds of trims of every source, one on each lane in consecutive cycles", cycle);
+    for (int source_id = 254; source_id >= 0; source_id--) begin
+      for (int rotation = 0; rotation < LANES; rotation++) begin
+        for (int step = 0; step < LANES; step++) begin
+          queue_trim((rotation + step) % LANES, source_id, ROUND_CYCLES * round + step, last);
+        end
+        round++;
+      end
+    end
+
+    // Slices 0 and 2 hand their descriptors to the top in the cycles in which no update is issued.
+    // Egress is held in three of every four 64-cycle windows, and for one cycle in seven in the fourth,
+    // so that descriptors wait for room in the top's queue and reach the counters in either parity.
+    while (lanes_busy(4'hF)) begin
+      ready_mode = ((cycle / 64) % 4 == 3 && cycle % 7 != 0) ? READY_HIGH : READY_LOW;
+      @(negedge clk);
+    end
+    ready_mode = READY_HIGH;
+    wait_drain(40000);
+  endtask
+
+  // A trim every four cycles on each lane of a list, one cycle after the lane before it. Sources run
+  // down from 254 and wrap. Three lanes would meet the same sources on every pass of 255, so each pass
+  // then starts one source lower.
+  function automatic void queue_flood(int count, int lanes[$]);
+    longint last [LANES] = '{-4, -4, -4, -4};
+    for (int k = 0; k < count; k++) begin
+      int lane = lanes[k % lanes.size()];
+      int step = (255 % lanes.size() == 0) ? k / 255 : 0;
+      queue_trim(lane, 254 - (k + step) % 255, 4 * (k / lanes.size()) + lane, last);
+    end
+  endfunction
+
+  // Four lanes bring one trim per cycle, twice the rate at which rows are updated, so pending rows pile
+  // up and the higher ones wait while the rows below them are updated. Once every bit has been taken,
+  // a second flood on lanes 0, 2 and 3 trims each counter of those slices again. Those trims find
+  // their bits clear, so none may take an event FIFO entry, which lane 1 reads meanwhile.
+  task automatic counter_flood_fifo();
+    int first[$] = '{0, 1, 2, 3};
+    int second[$] = '{0, 2, 3};
+    logic [31:0] status;
+    int reads = 0;
+    $display("[%0d] config: one trim per cycle on every source and slice", cycle);
+    queue_flood(255 * LANES, first);
+    wait_drain();
+
+    // Let the updates take every pending row, one every two cycles
+    cycles(2 * 256);
+    $display("[%0d] config: second flood, event FIFO level read on lane 1", cycle);
+    queue_flood(255 * second.size(), second);
+    while (lanes_busy(4'b1101)) begin
+      config_access(1, CFG_OP_READ, CFG_TARGET_TOP, TOP_REG_STATUS, 0, 0, CHECK_ANY, status);
+      reads++;
+      if (status[20:16] !== 5'd0) begin
+        era_log::error($sformatf("event FIFO holds %0d entries during a flood of trims of different counters",
+                                 status[20:16]));
+      end
+    end
+    $display("[%0d] config: event FIFO level read %0d times during the second flood", cycle, reads);
+    wait_drain();
+    read_trim_counters();
+  endtask
+
+  task automatic test_counter_pending();
+    set_all_slices(DESCRIPTOR_WATERMARK, 63);
+    wait_drain();
+    counter_race();
+    counter_flood_fifo();
+    set_all_slices(DESCRIPTOR_WATERMARK, DESC_TRIM_LEVEL);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Egress held past the age limit at descriptor level 0
+  // ---------------------------------------------------------------------------------------------
+
+  // At level 0 a held egress stops the lanes on credits. Open packets wait on every lane while
+  // one-cell packets of class 1 fill the low path, with a number of credits kept back on each lane.
+  // The hold lasts until the model requires every time-out, or for one pass and some slack, and the
+  // kept credits are then spent on one-cell packets of class 1.
+  localparam int OPEN_PER_LANE = 6;
+
+  task automatic hold_past_age(int open_class, int keep, ref era_packet stale[$], ref era_packet fill[$],
+                               output int required);
+    era_packet p;
+    longint limit;
+    longint words_before;
+    stale.delete();
+    fill.delete();
+    ready_mode = READY_LOW;
+
+    // Open packets, half of them with a payload cell stored
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < OPEN_PER_LANE; k++) begin
+        p = make_packet(lane, 40 + k, open_class, 3, 10);
+        stale.push_back(p);
+        source[lane].push_cells(p, 0, k % 2);
+      end
+    end
+    wait_lanes();
+    for (int lane = 0; lane < LANES; lane++) begin
+      fill_until_stall(lane, 1, fill, keep);
+    end
+
+    // Hold
+    words_before = egress_check.words;
+    limit = cycle + SWEEP_PASS_CYCLES + 2 * SWEEP_SLACK_CYCLES;
+    do begin
+      cycles(16);
+      required = 0;
+      foreach (stale[k]) begin
+        required += stale[k].timeout_certain;
+      end
+    end while (required < stale.size() && cycle < limit);
+    $display("[%0d] queues_full: the model requires %0d of %0d time-outs of class %0d with egress held", cycle,
+             required, stale.size(), open_class);
+    if (egress_check.words != words_before) begin
+      era_log::error("egress moved while egress_ready was low");
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < keep; k++) begin
+        p = make_packet(lane, 100 + k, 1, 1, 20);
+        fill.push_back(p);
+        source[lane].push_packet(p);
+      end
+    end
+    wait_lanes();
+    cycles(64);
+
+    // Release, and wait for the closes that the full low queues held back
+    ready_mode = READY_HIGH;
+    foreach (stale[k]) begin
+      wait_emitted(stale[k], 2 * SWEEP_PASS_CYCLES);
+    end
+    wait_drain();
+    foreach (stale[k]) begin
+      expect_outcome(stale[k], OUTCOME_TIMED_OUT);
+    end
+    foreach (fill[k]) begin
+      expect_outcome(fill[k], OUTCOME_INTACT);
+    end
+  endtask
+
+  // Later cells of timed-out packets are orphans, and new packets of the same pairs leave whole
+  task automatic reopen_stale(era_packet stale[$]);
+    era_packet reopened[$];
+    era_packet p;
+    foreach (stale[k]) begin
+      source[stale[k].lane].push_cells(stale[k], stale[k].sent, stale[k].cells - 1, 2);
+    end
+    foreach (stale[k]) begin
+      p = make_packet(stale[k].lane, stale[k].source, stale[k].class_id, 2, 33);
+      reopened.push_back(p);
+      source[p.lane].push_packet(p, 2);
+    end
+    wait_drain();
+    foreach (reopened[k]) begin
+      expect_outcome(reopened[k], OUTCOME_INTACT);
+    end
+    read_all_slices();
+    read_touched_counters();
+  endtask
+
+  // First, open packets of a high class while every credit is spent. The high queues have room and
+  // no close takes the spare entry of a full low queue, so the sweep must close each open packet
+  // within one pass once it is past the age limit, while egress is still held, and the model must
+  // require it. The timed-out packets wait in the top's high queue, so only the low cells already
+  // in the egress path, and one-cell low packets that start where a blocked high packet would, may
+  // leave before them, within the same bound as in the release of the full queues.
+  //
+  // Then open packets of class 2, with four credits kept on each lane. A close into a full low queue
+  // takes its spare entry, so the sweep closes one of them on each lane and must leave the others
+  // until egress resumes, since the four kept credits need the rest. They close on the next pass.
+  task automatic test_level_zero_age();
+    era_packet stale[$];
+    era_packet fill[$];
+    int required;
+    int lows_first = 0;
+    int lows_after = 0;
+    int first_stale;
+    $display("[%0d] queues_full: egress held past the age limit at descriptor level 0", cycle);
+    write_register(CFG_TARGET_TOP, TOP_REG_TICK_CYCLES, 8);
+    set_all_slices(REG_AGE_LIMIT, 40);
+    set_all_slices(DESCRIPTOR_WATERMARK, 0);
+    wait_drain();
+
+    // High packets past the age limit
+    hold_past_age(6, 0, stale, fill, required);
+
+    // The model's bound on the high queue shows room only where the open packets and the credits fit
+    if (required < stale.size() && OPEN_PER_LANE + IDLE_CREDITS < DESC_DEPTH) begin
+      era_log::error($sformatf("bench: the model requires only %0d of %0d time-outs with egress held", required,
+                               stale.size()));
+    end
+    foreach (fill[k]) begin
+      foreach (stale[j]) begin
+        if (fill[k].emit_index < stale[j].emit_index) begin
+          lows_first++;
+          break;
+        end
+      end
+    end
+    $display("[%0d] queues_full: %0d of %0d low packets left before a timed-out one", cycle, lows_first, fill.size());
+    if (lows_first > 16) begin
+      era_log::error($sformatf("%0d low packets left egress before a timed-out high packet", lows_first));
+    end
+    reopen_stale(stale);
+
+    // Low packets past the age limit, with credits kept. The close that the hold allows on each lane
+    // waits in the low queue behind the fill of its slice, so only the packets of the kept credits and
+    // a few others leave after the first timed-out packet.
+    hold_past_age(2, 4, stale, fill, required);
+    first_stale = stale[0].emit_index;
+    foreach (stale[k]) begin
+      if (stale[k].emit_index < first_stale) begin
+        first_stale = stale[k].emit_index;
+      end
+    end
+    foreach (fill[k]) begin
+      lows_after += (fill[k].emit_index > first_stale);
+    end
+    $display("[%0d] queues_full: %0d of %0d low packets left after the first timed-out one", cycle, lows_after,
+             fill.size());
+    if (lows_after > LANES * (4 + 2)) begin
+      era_log::error($sformatf("a timed-out low packet left egress ahead of %0d queued low packets", lows_after));
+    end
+    reopen_stale(stale);
+    set_all_slices(DESCRIPTOR_WATERMARK, DESC_TRIM_LEVEL);
+    set_all_slices(REG_AGE_LIMIT, 2048);
+    write_register(CFG_TARGET_TOP, TOP_REG_TICK_CYCLES, 256);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Sweep pointer after a reset in mid-pass
+  // ---------------------------------------------------------------------------------------------
+
+  // The sweep starts from context 0 again after a reset. The block is reset 128 strobes after the
+  // reset before, so the pointer is far from 0 when the reset meets it. Lane 0 then opens 64 contexts,
+  // which are taken from 0 up, ahead of the pointer, and an age limit of 0 expires them all. After
+  // the reset the strobes come every 32 cycles from the first one, so the pointer reaches context k
+  // at the strobe k. Each context that it reaches three strobes or more after the age limit is
+  // written must close at that strobe. Its check starts two cycles after the strobe and reads the row
+  // within three more, the descriptor is at the slice port five cycles after the read, and its word
+  // at egress 11 or 12 cycles after that, so the word leaves 18 to 22 cycles after the strobe, which
+  // the check widens by two cycles either way. A pointer that kept its place, or started one context
+  // or more away from 0, misses that.
+  task automatic test_sweep_reset();
+    localparam int OPENED = 64;
+    era_packet opened[$];
+    era_packet p;
+    longint first_strobe;
+    longint written;
+    longint window_end;
+    int closed = 0;
+    int expected = 0;
+    int missed = 0;
+    longint offset;
+    $display("[%0d] reset: sweep pointer after a reset in mid-pass", cycle);
+    while (cycle < release_cycle + 128 * 32) begin
+      @(negedge clk);
+    end
+    apply_reset(RESET_CYCLES, 1'b0);
+    wait_first_credit();
+    first_strobe = release_cycle + BLOCK_RESET_LATENCY + 32;
+    for (int k = 0; k < OPENED; k++) begin
+      p = make_packet(0, 10 + k, 1, 2, 20);
+      opened.push_back(p);
+      source[0].push_cells(p, 0, 0);
+    end
+    wait_lane(0);
+    write_register(CFG_TARGET_TOP, TOP_REG_TICK_CYCLES, 4);
+    write_register(1, REG_AGE_LIMIT, 0);
+    written = cycle;
+    window_end = cycle + 32 * OPENED + SWEEP_SLACK_CYCLES;
+    while (cycle < window_end) begin
+      @(negedge clk);
+    end
+    foreach (opened[k]) begin
+      bit timed_out = opened[k].emitted && opened[k].outcome == OUTCOME_TIMED_OUT;
+      closed += timed_out;
+      if (first_strobe + 32 * k >= written + 3 * 32) begin
+        expected++;
+        offset = opened[k].emit_cycle - (first_strobe + 32 * k);
+        if (!timed_out || offset < 16 || offset > 24) begin
+          if (missed == 0) begin
+            era_log::error($sformatf("context %0d, reached %0d cycles after the age limit was written, %s", k,
+                                     first_strobe + 32 * k - written,
+                                     timed_out ? $sformatf("left %0d cycles after its strobe", offset) : "stayed open"));
+          end
+          missed++;
+        end
+      end
+    end
+    $display("[%0d] reset: %0d of %0d expired contexts closed, %0d of the %0d reached three strobes after the limit",
+             cycle, closed, OPENED, expected - missed, expected);
+    if (missed > 0 || expected < OPENED / 2) begin
+      era_log::error($sformatf("the sweep missed %0d of %0d expired contexts after the reset", missed, expected));
+    end
+
+    // The others close on the next pass or complete, as their last cells race the sweep
+    foreach (opened[k]) begin
+      if (!opened[k].emitted) begin
+        source[0].push_cells(opened[k], 1, 1);
+      end
+    end
+    wait_drain();
+    read_slice_state(0);
+    write_register(1, REG_AGE_LIMIT, 2048);
+    write_register(CFG_TARGET_TOP, TOP_REG_TICK_CYCLES, 256);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // A sweep close racing a middle cell that waits for its commit
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic wait_emitted(era_packet p, longint timeout);
+    longint limit = cycle + timeout;
+    while (!p.emitted && cycle < limit) begin
+      @(negedge clk);
+    end
+    if (!p.emitted) begin
+      era_log::error($sformatf("%s did not come out within %0d cycles", p.name(), timeout));
+    end
+  endtask
+
+  // Queue one cell of a packet on a lane, to start no earlier than a given cycle
+  function automatic void push_cell_at(int lane, era_packet p, int index, longint not_before);
+    source[lane].push_cells(p, index, index);
+    source[lane].queue[$].not_before = not_before;
+  endfunction
+
+  // Open packets on slice 0 and let the sweep time them out, which gives the egress cycle that
+  // follows the check of each one's context. The free-context list hands out the lowest free number,
+  // so packets opened again in the same order on an idle slice take the same contexts, and their
+  // next check falls a whole number of passes later.
+  task automatic calibrate_sweep(int sources[$], ref longint seen[$]);
+    era_packet probe[$];
+    foreach (sources[k]) begin
+      probe.push_back(make_packet(0, sources[k], 0, 2, 20));
+      source[0].push_cells(probe[$], 0, 0);
+    end
+    seen.delete();
+    foreach (probe[k]) begin
+      wait_emitted(probe[k], 2 * SWEEP_PASS_CYCLES + 1000);
+      seen.push_back(probe[k].emit_cycle);
+    end
+    $display("[%0d] sweep: calibration, first time-out at %0d, last at %0d", cycle, seen[0], seen[$]);
+  endtask
+
+  function automatic longint next_check(longint seen, longint after);
+    longint when = seen;
+    while (when < after) begin
+      when += SWEEP_PASS_CYCLES;
+    end
+    return when;
+  endfunction
+
+  // Open three-cell packets where no check of their contexts falls for a while, then send cell 1 of
+  // each at its own offset from the check, a one-cell packet right behind it, and the last cell once
+  // the check has been decided. The follower has the racing packet's source and another class, or
+  // another source and the same class.
+  task automatic lock_pass(int sources[$], longint seen[$], int base, bit same_source, ref era_packet racing[$]);
+    longint open_at = cycle;
+    longint target[$];
+    int order[$];
+    bit moved;
+    do begin
+      moved = 0;
+      foreach (seen[k]) begin
+        longint check = next_check(seen[k] - 100, open_at);
+        if (check < open_at + 600) begin
+          open_at = check + 150;
+          moved = 1;
+        end
+      end
+    end while (moved);
+    while (cycle < open_at) begin
+      @(negedge clk);
+    end
+    racing.delete();
+    foreach (sources[k]) begin
+      racing.push_back(make_packet(0, sources[k], 0, 3, 20));
+      source[0].push_cells(racing[$], 0, 0);
+    end
+    wait_lane(0);
+    foreach (racing[k]) begin
+      target.push_back(next_check(seen[k], open_at + 600) + base + k - racing.size() / 2);
+      order.push_back(k);
+    end
+    order.sort() with (target[item]);
+    foreach (order[n]) begin
+      int k = order[n];
+      push_cell_at(0, racing[k], 1, target[k] - 3);
+      if (same_source) begin
+        source[0].push_packet(make_packet(0, sources[k], 1, 1, 36));
+      end else begin
+        source[0].push_packet(make_packet(0, sources[k] + 64, 0, 1, 36));
+      end
+      push_cell_at(0, racing[k], 2, target[k] + 13);
+    end
+    $display("[%0d] sweep: cell 1 of %0d packets from cycle %0d, followers of %s", cycle, racing.size(),
+             target[order[0]], same_source ? "the same sources" : "other sources");
+    foreach (racing[k]) begin
+      wait_emitted(racing[k], 2 * SWEEP_PASS_CYCLES);
+    end
+    wait_drain();
+  endtask
+
+  // The close of a context races a middle cell of its packet that waits in stage 4 for its commit,
+  // while a one-cell packet follows the middle cell on the lane. The lock looks only at the racing
+  // cell, so every offset must end the same way with either follower, and both passes must leave the
+  // same number of orphans.
+  task automatic test_sweep_commit_lock();
+    int sources[$];
+    longint seen[$];
+    era_packet first_pass[$];
+    era_packet second_pass[$];
+    int kept = 0;
+    int lost = 0;
+    int orphans_start;
+    int first_orphans;
+    int second_orphans;
+    $display("[%0d] sweep: closes racing a middle cell that waits for its commit", cycle);
+    for (int k = 0; k < 24; k++) begin
+      sources.push_back(140 + k);
+    end
+    write_register(CFG_TARGET_TOP, TOP_REG_TICK_CYCLES, 4);
+    write_register(1, REG_AGE_LIMIT, 1);
+    wait_drain();
+    calibrate_sweep(sources, seen);
+    read_orphans(0, orphans_start);
+    lock_pass(sources, seen, -17, 1, first_pass);
+    read_orphans(0, first_orphans);
+    lock_pass(sources, seen, -17, 0, second_pass);
+    read_orphans(0, second_orphans);
+    second_orphans -= first_orphans;
+    first_orphans -= orphans_start;
+    foreach (first_pass[k]) begin
+      if (first_pass[k].outcome != second_pass[k].outcome) begin
+        era_log::error($sformatf("offset %0d: %s with the follower of the same source, %s with another",
+                                 k - first_pass.size() / 2, first_pass[k].outcome.name(),
+                                 second_pass[k].outcome.name()));
+      end
+      lost += (first_pass[k].outcome == OUTCOME_TIMED_OUT) + (second_pass[k].outcome == OUTCOME_TIMED_OUT);
+      kept += (first_pass[k].outcome == OUTCOME_INTACT) + (second_pass[k].outcome == OUTCOME_INTACT);
+    end
+    $display("[%0d] sweep: %0d closes abandoned, %0d packets timed out, %0d and %0d orphan cells", cycle, kept, lost,
+             first_orphans, second_orphans);
+    if (kept == 0 || lost == 0) begin
+      era_log::error("bench: the offsets did not reach the sweep's decision cycle");
+    end
+
+    // A timed-out packet leaves its last cell as an orphan, and cell 1 too when the close came first
+    if (first_orphans != second_orphans) begin
+      era_log::error($sformatf("%0d orphan cells with followers of the same sources, %0d with other sources",
+                               first_orphans, second_orphans));
+    end
+    if (first_orphans + second_orphans < lost || first_orphans + second_orphans > 2 * lost) begin
+      era_log::error($sformatf("%0d orphan cells for %0d timed-out packets", first_orphans + second_orphans, lost));
+    end
+    read_touched_counters();
+    write_register(1, REG_AGE_LIMIT, 2048);
+    write_register(CFG_TARGET_TOP, TOP_REG_TICK_CYCLES, 256);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Packets restarted on an open pair
+  // ---------------------------------------------------------------------------------------------
+
+  // A first cell of a pair whose packet is open discards that packet. A new packet of several cells
+  // then starts in the same context, which stays allocated once, and a one-cell packet frees it. Once
+  // the lanes are idle every slice must count 255 free contexts and every discard.
+  task automatic test_restart();
+    era_packet discarded[$];
+    era_packet restarted[$];
+    era_packet p;
+    $display("[%0d] malformed: packets restarted on an open pair", cycle);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 12; k++) begin
+        p = make_packet(lane, 60 + k, 2, 4, 10);
+        discarded.push_back(p);
+        source[lane].push_cells(p, 0, k % 3);
+        p = make_packet(lane, 60 + k, 2, (k % 4 == 3) ? 1 : 2 + k % 4, 20);
+        restarted.push_back(p);
+        source[lane].push_packet(p, 2);
+      end
+    end
+    wait_drain();
+    foreach (restarted[k]) begin
+      expect_outcome(restarted[k], OUTCOME_INTACT);
+    end
+    foreach (discarded[k]) begin
+      if (discarded[k].emitted) begin
+        era_log::error($sformatf("discarded %s came out", discarded[k].name()));
+      end
+    end
+    read_all_slices();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Every descriptor queue entry with varied fields
+  // ---------------------------------------------------------------------------------------------
+
+  // With egress held and the descriptor level off, lane 0 fills the top's queue and then every entry
+  // of slice 0's queue of one priority, which class_priority selects for all classes. Each round
+  // sends one-cell packets of every class, source and length, with a packet of two to nine cells at
+  // every eighth place, shifted by one place from round to round, so that each entry holds
+  // descriptors with each field bit at 0 and at 1. In the last round the packets are one-cell packets,
+  // and egress takes a cell in four cycles of every 17, a little slower than the lane brings them, so
+  // that the queue rises slowly and meets a push and a send in the same cycle at each level. Egress
+  // then drains, and every header is compared.
+  task automatic fill_queue_rounds(bit high);
+    era_packet sent[$];
+    era_packet p;
+    $display("[%0d] backpressure: every entry of slice 0's %s queue", cycle, high ? "high" : "low");
+    write_register(1, REG_CLASS_PRIORITY, high ? 8'hFF : 8'h00);
+    for (int round = 0; round < 8; round++) begin
+      int count = 0;
+      longint quiet = 0;
+      ready_mode = READY_LOW;
+      sent.delete();
+      while (quiet < 200) begin
+        @(negedge clk);
+        if (round == 7) begin
+          ready_mode = (cycle % 17 % 4 == 0 && cycle % 17 < 16 && quiet == 0) ? READY_HIGH : READY_LOW;
+        end
+        if (credits[0] > 0 && source[0].idle() && current[0] == null && pending[0] == null) begin
+          int place = count + round;
+          if (place % 8 == 0 && round < 7) begin
+            p = make_packet(0, (37 * count + round) % 255, place % 8, 2 + (place / 8) % 8, (11 * count) % 64);
+          end else begin
+            p = make_packet(0, (37 * count + round) % 255, (count + 3 * round) % 8, 1, (13 * count + round) % 64);
+          end
+          sent.push_back(p);
+          source[0].push_packet(p);
+          count++;
+          quiet = 0;
+        end else if (credits[0] == 0) begin
+          quiet++;
+        end
+      end
+      $display("[%0d] backpressure: round %0d, lane 0 stopped after %0d packets", cycle, round, count);
+      ready_mode = READY_HIGH;
+      wait_drain();
+      foreach (sent[k]) begin
+        expect_outcome(sent[k], OUTCOME_INTACT);
+      end
+    end
+    write_register(1, REG_CLASS_PRIORITY, 8'hF0);
+  endtask
+
+  task automatic test_desc_queue_fill();
+    set_all_slices(DESCRIPTOR_WATERMARK, 0);
+    write_register(1, REG_CELL_WATERMARK, 0);
+    write_register(1, REG_CONTEXT_WATERMARK, 0);
+    fill_queue_rounds(0);
+    fill_queue_rounds(1);
+    write_register(1, REG_CELL_WATERMARK, 16);
+    write_register(1, REG_CONTEXT_WATERMARK, 8);
+    set_all_slices(DESCRIPTOR_WATERMARK, DESC_TRIM_LEVEL);
+    read_slice_state(0);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Ages against the time base
+  // ---------------------------------------------------------------------------------------------
+
+  // The age is (time - start) mod 4096. Contexts opened at a time of about 2,000 ticks with an age limit
+  // of 2,900 expire at about 900 ticks after the time base wraps, and the first check after that falls
+  // while the time is still below the limit, where the start lies in the lap before. A tick of 8
+  // cycles keeps a pass at 1,020 ticks, within 4096 less the limit. The model requires each time-out a
+  // pass after the expiry, so a packet still open then must not take its later cells, which are sent
+  // once every packet has timed out or is required to. Each context is checked about three times
+  // before it expires, at times that differ in every bit above bit 6, and must stay open then.
+  task automatic test_time_base();
+    era_packet stale[$];
+    era_packet p;
+    longint fast_from;
+    longint limit;
+    int settled;
+    $display("[%0d] reuse: time-outs after the time base wraps", cycle);
+    apply_reset(RESET_CYCLES, 1'b0);
+    wait_first_credit();
+    set_all_slices(REG_AGE_LIMIT, 2900);
+    write_register(CFG_TARGET_TOP, TOP_REG_TICK_CYCLES, 1);
+    fast_from = cycle;
+    while (cycle < fast_from + 2000) begin
+      @(negedge clk);
+    end
+    write_register(CFG_TARGET_TOP, TOP_REG_TICK_CYCLES, 8);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 6; k++) begin
+        p = make_packet(lane, 20 + k, k, 3, 12);
+        stale.push_back(p);
+        source[lane].push_cells(p, 0, k % 2);
+      end
+    end
+    wait_lanes();
+    limit = cycle + 2902 * 8 + 2 * SWEEP_PASS_CYCLES;
+    do begin
+      cycles(64);
+      settled = 0;
+      foreach (stale[k]) begin
+        settled += stale[k].emitted || stale[k].timeout_certain;
+      end
+    end while (settled < stale.size() && cycle < limit);
+    $display("[%0d] reuse: %0d of %0d packets timed out or required to", cycle, settled, stale.size());
+    if (settled < stale.size()) begin
+      era_log::error($sformatf("bench: only %0d of %0d packets timed out or required to after the wrap", settled,
+                               stale.size()));
+    end
+    foreach (stale[k]) begin
+      source[stale[k].lane].push_cells(stale[k], stale[k].sent, stale[k].cells - 1, 2);
+    end
+    wait_drain();
+    foreach (stale[k]) begin
+      expect_outcome(stale[k], OUTCOME_TIMED_OUT);
+    end
+    read_all_slices();
+    read_touched_counters();
+    set_all_slices(REG_AGE_LIMIT, 2048);
+    write_register(CFG_TARGET_TOP, TOP_REG_TICK_CYCLES, 256);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // The only free context
+  // ---------------------------------------------------------------------------------------------
+
+  // Lane 0 opens 255 packets, which take every context from 0 up. Each packet in turn is then closed,
+  // which frees its context alone, and a new packet must find that context and take it, whichever
+  // group of the free-context search holds it. Both watermarks are off, and one buffer cell is free.
+  task automatic test_last_context();
+    era_packet held[$];
+    era_packet taken[$];
+    era_packet p;
+    $display("[%0d] trim: each context the only free one", cycle);
+    write_register(1, REG_CELL_WATERMARK, 0);
+    write_register(1, REG_CONTEXT_WATERMARK, 0);
+    wait_drain();
+    for (int k = 0; k < CONTEXT_SLOTS; k++) begin
+      p = make_packet(0, k / 8, k % 8, 2, 33);
+      held.push_back(p);
+      source[0].push_cells(p, 0, 0);
+    end
+    wait_lane(0);
+    foreach (held[k]) begin
+      source[0].push_cells(held[k], 1, 1);
+      p = make_packet(0, 32 + k / 8, k % 8, 2, 17);
+      taken.push_back(p);
+      source[0].push_cells(p, 0, 0, 16);
+    end
+    wait_lane(0, 40000);
+    foreach (taken[k]) begin
+      source[0].push_cells(taken[k], 1, 1);
+    end
+    wait_drain();
+    foreach (held[k]) begin
+      expect_outcome(held[k], OUTCOME_INTACT);
+    end
+    foreach (taken[k]) begin
+      expect_outcome(taken[k], OUTCOME_INTACT);
+    end
+    write_register(1, REG_CELL_WATERMARK, 16);
+    write_register(1, REG_CONTEXT_WATERMARK, 8);
+    read_slice_state(0);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // The walk queue at its limit
+  // ---------------------------------------------------------------------------------------------
+
+  // Egress streams four long packets out of slice 0, which takes every read slot, while lane 0 sends
+  // a new first cell of one pair in every cell, so that each cell discards the packet before it and
+  // queues a walk. The walks wait for the stream to end, so the queue fills, and the credit rule must
+  // stop the lane before it overflows. Once egress drains, every cell and context must be free.
+  task automatic test_walk_limit();
+    era_packet streamed[$];
+    era_packet restarts[$];
+    era_packet p;
+    $display("[%0d] trim: walk queue at its limit while egress reads slice 0 in every slot", cycle);
+    write_register(1, REG_CELL_WATERMARK, 0);
+    ready_mode = READY_LOW;
+    for (int k = 0; k < 4; k++) begin
+      p = make_packet(0, 230 + k, 3, 48, 9);
+      streamed.push_back(p);
+      source[0].push_packet(p);
+    end
+    wait_lane(0);
+    cycles(50);
+    ready_mode = READY_HIGH;
+    for (int k = 0; k < 40; k++) begin
+      p = make_packet(0, 240, 2, 2, 5);
+      restarts.push_back(p);
+      source[0].push_cells(p, 0, 0);
+    end
+    source[0].push_packet(make_packet(0, 240, 2, 1, 5));
+    wait_drain();
+    foreach (streamed[k]) begin
+      expect_outcome(streamed[k], OUTCOME_INTACT);
+    end
+    foreach (restarts[k]) begin
+      if (restarts[k].emitted) begin
+        era_log::error($sformatf("discarded %s came out", restarts[k].name()));
+      end
+    end
+    write_register(1, REG_CELL_WATERMARK, 16);
+    read_slice_state(0);
+  endtask
+
 
   // Run one test
   initial begin
@@ -2299,14 +3072,39 @@ module era_tb;
     case (test_name)
       "workload": test_workload();
       "one_cell": test_one_cell();
-      "trim": test_trim();
-      "sweep": test_sweep();
-      "queues_full": test_queues_full();
-      "backpressure": test_backpressure();
-      "malformed": test_malformed();
-      "reuse": test_reuse();
-      "config": test_config();
-      "reset": test_reset();
+      "trim": begin
+        test_trim();
+        test_last_context();
+        test_walk_limit();
+      end
+      "sweep": begin
+        test_sweep();
+        test_sweep_commit_lock();
+      end
+      "queues_full": begin
+        test_queues_full();
+        test_level_zero_age();
+      end
+      "backpressure": begin
+        test_backpressure();
+        test_desc_queue_fill();
+      end
+      "malformed": begin
+        test_malformed();
+        test_restart();
+      end
+      "reuse": begin
+        test_reuse();
+        test_time_base();
+      end
+      "config": begin
+        test_config();
+        test_counter_pending();
+      end
+      "reset": begin
+        test_reset();
+        test_sweep_reset();
+      end
       "descriptor_level": begin
         test_descriptor_level();
         test_descriptor_hold();
