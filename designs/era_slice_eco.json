@@ -42,6 +42,7 @@
       "build/eco/src/rtl/top_merge.sv",
       "build/eco/src/rtl/top_egress_out.sv",
       "build/eco/src/rtl/top_counters.sv",
+      "build/eco/src/rtl/era_id_bit.sv",
       "build/eco/src/rtl/top_config.sv",
       "build/eco/src/rtl/top_sweep.sv",
       "build/eco/src/rtl/era_top.sv",

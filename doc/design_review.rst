@@ -628,3 +628,155 @@ head_reuse.
        of its own clock leaf, and the chains must stay within 250 flip-flops.
      - ``make scan-shift-slice`` and the sign-off command's equiv and rtl
        checks (run eco_1)
+
+Review of the descriptor levels register
+========================================
+
+Release 1.3 adds the read-only slice register ``descriptor_levels`` (address
+9, the free entries of the high and low descriptor queues) and changes the
+block identifier to 32'h4552_4103, as a change to the metal layers alone on
+the base with spare cells. The interface change, the RTL patch in ``eco/``
+and the planned gates of the netlist patch were reviewed before the ECO by
+working the cases below cycle by cycle.
+
+Two checks outside the repository back the rows. A directed simulation of
+the patched slice alone predicts every read of address 9 from port events by
+the interface's rule, where a one-cell packet pushes at its commit and a
+descriptor leaves its queue two cycles before ``desc_valid``. It sends
+one-cell packets of random classes, returns descriptor credits in 5, 40 or
+90% of the cycles and reads address 9 every third to fifth cycle, with three
+seeds on slices 0, 1 and 2. A formal equivalence comparison holds
+``slice_config`` with the planned gates against the patched RTL. The release
+1.2 testbench was also run on the patched sources. No netlist or layout was
+made, no sweep close fell in the directed simulation, and only the built
+depth of 32 was run. The runs named as planned below do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The patched RTL under the release 1.2 testbench. descriptor_level
+       reads 32'h4552_4103 against the model's 32'h4552_4102 on every lane,
+       and 32'h0020_0020 at address 9 of every slice against 0, and fails
+       with 16 errors. config stops after 26 errors, workload fails with 2
+       and reset with 1, all on these two reads. The other eight runs pass.
+     - medium
+     - A bench patch in ``eco/`` beside the RTL patch. The reference model's
+       identifier becomes 32'h4552_4103, descriptor_level's loop over the
+       reserved addresses starts at 10, and the model gives address 9 as
+       32'h0020_0020 with every queue empty and between bounds from its
+       queued descriptors otherwise. Because 32 is 6'b100000, reads of empty
+       queues leave bits [4:0] and [20:16] at 0 and kill no mutant that holds
+       one of them at 0. The bench must therefore also read address 9 while
+       descriptors wait, for example with low-priority traffic, egress slowed
+       and the reads sent in a high class.
+     - To be covered by descriptor_level and config with the bench patch,
+       and by a new run descriptor_levels (planned)
+   * - L2
+     - A read of address 9 in cycle c that meets a push and a send of one
+       queue in c, with pushes and sends in c - 1 and c + 1 around it.
+     - holds
+     - None needed. The access is registered at the end of c, and in c + 1
+       the read selects the queue's free count, which the edge ending c has
+       moved by every push and pop of c. A pop in c reaches ``desc_valid`` in
+       c + 2 through the staging and port registers. A commit pushes in its
+       slot 0 cycle, and a sweep close pushes in x + 2 on the same input
+       (read, not simulated). All 18,259 reads of the directed simulation
+       gave the predicted value, 53 of them with a push and a send of one
+       queue in c and the level unchanged, 3,133 with a push and 3,182 with
+       a send in c + 1, neither counted. A copy that reads the count a
+       cycle late failed 2,065 to 2,109 reads per seed, and the unpatched RTL
+       failed every read.
+     - To be covered by descriptor_levels (planned)
+   * - L3
+     - A read with R credits outstanding.
+     - holds
+     - None needed. The text says that R is not taken off, and the RTL
+       returns the queue's own count. An idle slice holding eight credits
+       read 32'h0020_0020. Register 8 ("free entries ..., less R") and the
+       credit rule use "free entries" for the same count, so no register or
+       rule contradicts it. Note that R is readable nowhere, so software
+       cannot form the trim compare from address 9.
+     - To be covered by descriptor_levels (planned)
+   * - L4
+     - A read in cycle r + 1 after a slice reset. A read in a - 2, a - 1 or
+       a, with ``rst_n`` falling at the slice port in a, in mid-traffic.
+     - holds
+     - None needed. No commit can fall in r + 1, since the first credit
+       comes in r + 2, and no sweep strobe is taken up to r, so the read in
+       r + 1 returns ``DESC_DEPTH`` in each field in r + 3. A read in a - 1
+       is answered in a + 1 with the counts of a, because the internal reset
+       starts in a + 1. A read in a is registered, cleared by the reset in
+       a + 1 and never answered. The planned gates hold sel9 low in reset,
+       so ``cfg_rdata`` stays 0 as in the RTL. The directed simulation ran
+       each timing once in mid-traffic, each followed by a read in r + 1.
+     - To be covered by descriptor_levels (planned)
+   * - L5
+     - A write of 32'hFFFF_FFFF to address 9 in mid-traffic.
+     - holds
+     - None needed. The write is answered in c + 2 with ``cfg_rdata`` 0,
+       since the read select needs write low in the RTL and in the planned
+       gates, and no setting register has a write enable for address 9. The
+       settings were unchanged after the write, and the reads that followed
+       gave the predicted counts.
+     - descriptor_level, which writes every address but 8, with the bench
+       patch of L1
+   * - L6
+     - The planned gates against the RTL patch: reset, a write, the address
+       decode, bits [15:6] and [31:22], and 32 in bits [5:0].
+     - holds
+     - None needed. The formal comparison proves ``slice_config`` with each
+       flop's old D ORed with sel9 and its free bit equal to the patched RTL
+       at all 230 compared points, ``cfg_rdata`` included. It fails on six
+       broken copies: sel9 without reset, without write or without access,
+       the decode of addr[2:0] alone, the queues swapped, and bit 5 dropped.
+       The old D is 0 for address 9 in every bit, bits [15:6] and [31:22]
+       keep it, and 32 fills [5:0] as 6'b100000. Synthesis keeps each
+       register's own polarity, so every D pin carries the true value and an
+       AO21 in front of it is right. A free bit whose flip-flop drives no
+       inverter is available only inverted and needs a spare inverter.
+     - To be covered by the sign-off command's equivalence check on the ECO
+       revision (run eco_2, planned)
+   * - L7
+     - Spare cells for the planned gates.
+     - note
+     - For the layout. The gates need 13 AO21 (one per bit and one for
+       sel9), about five NAND2 and NOR2 for the decode and an inverter for
+       each free bit without its true net. A spare group holds two AO21, one
+       NAND2 and one NOR2, so the patch draws on at least seven groups, or
+       five if AO22 cells with one input tied high stand in for AO21 cells,
+       and sel9 fans out to twelve gates across them. In run eco_1, x1 cells
+       on long wires missed setup by 374.1 ps, so sel9 should be driven
+       through a group's BUFx2 and the groups nearest the ``cfg_rdata``
+       flip-flops should be used.
+     - To be covered by the ECO's sign-off timing (run eco_2, planned)
+   * - L8
+     - The identifier change from 32'h4552_4102 to 32'h4552_4103.
+     - holds
+     - None needed in the RTL. The two values differ in bit 0 alone, which
+       moves from the tie-low to the tie-high cell of its pair, and top
+       register 0 reads every bit from ``TOP_ID`` through the tie cells. The
+       reference model holds the identifier as a constant of its own, not
+       from the package as D8 says, so it changes with the bench patch of
+       L1. The README, the integration notes and the interface's note on
+       release 1.2 name 32'h4552_4102 as release 1.2's value, which stays
+       true, and change only with the release record.
+     - descriptor_level, config, workload and reset with the bench patch of
+       L1
+   * - L9
+     - The tables of "Where requests meet" against a read of address 9.
+     - low
+     - The outcome of a read against a push or a send is given only in the
+       register paragraph. The row on a slice register read and a count, in
+       "A configuration access", leaves the order free for events in c and
+       c + 1. A testbench that takes a push for such an event accepts the
+       old value for a push in c, which the RTL never returns (3,223 reads
+       with a push in c in the directed simulation). A row in "A descriptor
+       slot" should give the exact rule for ``descriptor_levels``.
+     - The interface text

@@ -719,13 +719,32 @@ width are ignored on a write and read as 0.
      - Trim while the free entries of the class's descriptor queue, less R,
        are fewer than this. 0 turns the descriptor level off. From release
        1.2, and read as 0 before.
-   * - 9 to 15
+   * - 9
+     - descriptor_levels
+     - ro
+     - 32'h0020_0020
+     - [5:0] free entries of the high-priority descriptor queue, [21:16]
+       of the low-priority queue (0 to ``DESC_DEPTH`` each). From release
+       1.3, and read as 0 before.
+   * - 10 to 15
      - none
      - ro
      - 0
      - Read as 0.
 
 A write to a read-only register is ignored and answered like any write.
+
+A read of ``descriptor_levels`` with ``cfg_valid`` high in cycle c returns
+each queue's free entries as they stand in cycle c + 1, after every push and
+send of cycle c and before those of cycle c + 1. A descriptor is sent from its
+queue two cycles before it is at ``desc_valid``, so one that is at the port in
+cycle c + 2 or earlier is counted as free, and one that is at the port in cycle
+c + 3 or later is not. A descriptor pushed at a commit or a sweep close in
+cycle c or earlier is counted as taken. When a push and a send of one queue
+fall in cycle c, both are counted and the level is unchanged. The counts are
+those of the queues alone, and the entries reserved for credited cells (R) are
+not taken off. The reset value is ``DESC_DEPTH`` in each field, 32 at the built
+depth, and a read in the first cycle after a reset of the slice returns it.
 
 Age sweep and time base
 -----------------------
@@ -1092,9 +1111,9 @@ The top registers are reached only by configuration packets, with target 0.
    * - 0
      - id
      - ro [31:0]
-     - 32'h4552_4102
-     - Block identifier. Release 1.2 reads 32'h4552_4102, releases 1.0 and
-       1.1 read 32'h4552_4101.
+     - 32'h4552_4103
+     - Block identifier. Release 1.3 reads 32'h4552_4103, release 1.2
+       32'h4552_4102, releases 1.0 and 1.1 32'h4552_4101.
    * - 1
      - tick_cycles
      - rw [15:0]
@@ -1522,6 +1541,10 @@ A configuration access
      - The order is free for an event in cycle c or c + 1 of a read with
        ``cfg_valid`` in cycle c. Events up to cycle c - 1 are included and
        events from cycle c + 2 on are not.
+   * - A read of ``descriptor_levels`` and a push or send of a descriptor
+     - The order is fixed. For a read with ``cfg_valid`` in cycle c, a push
+       or send in cycle c or earlier is counted and one in cycle c + 1 or
+       later is not.
    * - A slice register write and cells in the pipeline
      - A write with ``cfg_valid`` in cycle c changes the register from cycle
        c + 2. A close decided from c + 2 on uses the new ``class_priority``,

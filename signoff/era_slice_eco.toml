@@ -1,4 +1,4 @@
-# Reassembly slice, ECO revision with the descriptor level as a register
+# Reassembly slice, revision with the descriptor levels register
 include = "signoff/era_slice.limits.toml"
 name = "era_slice"
 design = "designs/era_slice_eco.json"
@@ -8,23 +8,36 @@ synth = "build/eco/slice/synth/era_slice.v"
 def = "build/eco/slice/final/era_slice.def"
 gds = "build/eco/slice/final/era_slice.gds"
 
-# Frozen layout of release 1.1
-# The ECO adds the register, its clock gate and the patch's logic to the
-# routed slice of the base build. The cells of the constant compare that the
-# patch replaces are the only start cells that go.
+# Frozen layout of the base
+# The revision rewires spare cells of the routed base on the lower metal
+# layers. No cell is added, moved, resized or removed, and the wires and vias
+# from M5 up stay as they are.
 [frozen]
 start = "build/slice/final/era_slice.def"
-keep = ["outline", "pins", "pin_order", "placement"]
-except = ["_34823_", "_34824_", "_34825_", "_34826_", "_34827_", "_34828_", "_34829_", "_34830_", "_34831_", "_34832_", "_34833_", "_34834_", "_34835_", "_34836_", "_34837_"]
-reason = "the constant compare of the trim registers, which the patch replaces with the compare against the new register"
+keep = ["base_layers", "placement", "clock_tree", "outline", "pins", "pin_order"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "a change to the metal layers alone, on spare cells of the base"
+
+[[goal]]
+figure = "cells_added"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_added"
-max = 200
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# Nets that the patch connects or disconnects (flow/eco/slice_patch.tcl)
+[[goal]]
+figure = "nets_rerouted"
+max = 74
 
 [[mode]]
 name = "func"
@@ -188,6 +201,7 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 # baseline. The block's configuration also runs block_reset.
 [[extra_bench]]
 top = "era_cases_tb"
+defines = ["SLICE_PORTS"]
 files = [
   "build/eco/src/rtl/era_reset_sync.sv",
   "build/eco/src/rtl/era_sram_256x256.sv",
@@ -199,6 +213,7 @@ files = [
   "build/eco/src/rtl/top_merge.sv",
   "build/eco/src/rtl/top_egress_out.sv",
   "build/eco/src/rtl/top_counters.sv",
+  "build/eco/src/rtl/era_id_bit.sv",
   "build/eco/src/rtl/top_config.sv",
   "build/eco/src/rtl/top_sweep.sv",
   "build/eco/src/rtl/era_top.sv",
@@ -216,4 +231,7 @@ plusargs = [
   "+case=slice_phase",
   "+case=short_packets",
   "+case=sweep_commit_lock",
+  "+case=write_cycle",
+  "+case=levels_traffic",
+  "+case=levels_reset",
 ]

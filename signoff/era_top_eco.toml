@@ -1,4 +1,4 @@
-# Assembled block, ECO revision with the descriptor level as a register
+# Assembled block, revision with the descriptor levels register
 include = "signoff/era_top.limits.toml"
 name = "era_top"
 design = "designs/era_top_eco.json"
@@ -8,22 +8,36 @@ synth = "build/eco/top/synth/era_top.v"
 def = "build/eco/top/final/era_top.def"
 gds = "build/eco/top/final/era_top.gds"
 
-# Frozen layout of release 1.1
-# The ECO adds the identifier's decode to the routed block of the base build
-# and takes the patched slices' views. No start cell goes or moves, and the
-# clock tree stays as built.
+# Frozen layout of the base
+# The revision rewires the identifier's tie cells of the routed base on the lower metal
+# layers. No cell is added, moved, resized or removed, and the wires and vias
+# from M5 up stay as they are.
 [frozen]
 start = "build/top/final/era_top.def"
-keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
-reason = "an ECO on the released layout: only the identifier's decode is added"
+keep = ["base_layers", "placement", "clock_tree", "outline", "pins", "pin_order"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "a change to the metal layers alone, on the identifier's tie cells"
+
+[[goal]]
+figure = "cells_added"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_added"
-max = 20
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# Nets that the patch connects or disconnects (flow/eco/top_patch.tcl)
+[[goal]]
+figure = "nets_rerouted"
+max = 2
 
 [[mode]]
 name = "func"

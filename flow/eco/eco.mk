@@ -1,12 +1,12 @@
-# ECO revision: the descriptor level as a register
+# Metal-only revision: the descriptor levels register
 
 ECO_BUILD = $(BUILD)/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = $(wildcard eco/*.patch)
 
 # Patched copy of the RTL and the bench
-# The sources of release 1.1 stay as they are, so that the base layouts
-# rebuild exactly. The patches apply to a copy.
+# The base's sources stay as they are, so that its layouts rebuild exactly.
+# The patches apply to a copy.
 $(ECO_SRC)/applied: $(call sums,$(ECO_PATCHES)) $(call sums,$(wildcard rtl/*.sv tb/*.sv tb/models/*.sv))
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -47,35 +47,47 @@ $(ECO_SLICE_NETLIST): $(ECO_SRC)/applied $(call sums,$(SLICE_SDC)) $(call sums,t
 .PHONY: eco-slice-synth
 eco-slice-synth: $(ECO_SLICE_NETLIST)
 
-# Logic of the slice patch
-# The patch's logic is written as RTL over the base's register outputs and
-# synthesized alone, in the regular threshold flavour.
-ECO_PATCH_LIBS = $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz,$(ASAP7_SLOW_CELL_LIBS))
-ECO_SLICE_PATCH = $(ECO_SLICE_BUILD)/patch/slice_patch.v
+# Metal-only change of a routed level
+# The patch script picks spare cells of the base's routed database and writes
+# the connections to change. Every other net is held as it is while the
+# changed nets are routed on M2 to M4 in a scratch layout, and only their
+# wiring is spliced into the base's final DEF, which becomes the fill stage
+# of a flow variant of its own: $(call metal_eco,LEVEL,BUILD,RESULTS,BASE_DB,BASE_DEF,LEFS,PATCH_SCRIPT)
+ECO_THREADS = 6
+ECO_ROUTE_LAYERS = M2-M4
 
-$(ECO_SLICE_PATCH): $(call sums,flow/eco/slice_patch.sv flow/eco/slice_patch.sdc)
-	mkdir -p $(@D)
-	$(call synth_logic,slice_patch,flow/eco/slice_patch.sv,$@,$(ECO_PATCH_LIBS),$(FLOW_DONT_USE),flow/eco/slice_patch.sdc) 2>&1 | tee $(@D)/synth.log; \
-	  test $${PIPESTATUS[0]} -eq 0
+define metal_eco
+$(2)/patch/edits.txt: $(4) $$(call sums,$(7))
+	mkdir -p $$(@D)
+	LEFS="$(6)" DATABASE=$(4) EDITS=$$@.part \
+	$$(PNR) $(7) 2>&1 | tee $$(@D)/patch.log; test $$$${PIPESTATUS[0]} -eq 0
+	mv $$@.part $$@
 
-# Apply the patch to the routed slice
-# The result takes the place of the fill stage of a flow variant of its own,
-# whose final report and GDS merge the flow then runs as for the base.
+$(2)/route/scratch.def: $(5) $(2)/patch/edits.txt $$(call sums,flow/eco/metal_eco.py)
+	mkdir -p $$(@D)
+	LEFS="$(6)" python3 flow/eco/metal_eco.py scratch $(5) $(2)/patch/edits.txt $$@
+
+$(2)/route/routed.def: $(2)/route/scratch.def $$(call sums,flow/eco/metal_route.tcl tools/wiring_check.tcl)
+	LEFS="$(6)" SCRATCH_DEF=$$< ROUTED_DEF=$$@.part ROUTE_LAYERS=$(ECO_ROUTE_LAYERS) THREADS=$(ECO_THREADS) \
+	WIRING_CHECK=$(PNR_WIRING_CHECK) \
+	$$(PNR) flow/eco/metal_route.tcl 2>&1 | tee $(2)/route/route.log; test $$$${PIPESTATUS[0]} -eq 0
+	mv $$@.part $$@
+
+$(2)/route/$(1).def: $(5) $(2)/patch/edits.txt $(2)/route/routed.def
+	LEFS="$(6)" python3 flow/eco/metal_eco.py splice $(5) $(2)/patch/edits.txt $(2)/route/routed.def $$@
+
+$(3)/6_1_fill.odb: $(2)/route/$(1).def $$(call sums,flow/eco/read_def.tcl)
+	rm -rf $(2)/flow
+	mkdir -p $$(@D)
+	cp $$(dir $(4))6_1_fill.sdc $$(@D)/6_1_fill.sdc
+	LEFS="$(6)" DEF=$$< DATABASE=$$@.part $$(PNR) flow/eco/read_def.tcl
+	mv $$@.part $$@
+endef
+
+# Slice: the descriptor levels register on spare cells
 ECO_SLICE_FLOW_HOME = $(ECO_SLICE_BUILD)/flow
 ECO_SLICE_RESULTS = $(ECO_SLICE_FLOW_HOME)/results/asap7/era_slice/eco
-ECO_THREADS = 6
-
-$(ECO_SLICE_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb $(ECO_SLICE_PATCH) $(call sums,flow/eco/slice_eco.tcl)
-	rm -rf $(ECO_SLICE_FLOW_HOME)
-	mkdir -p $(@D) $(ECO_SLICE_BUILD)
-	cp $(SLICE_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
-	LEFS="$(SLICE_VIEW_LEFS)" \
-	SLOW_LIBS="$(ASAP7_SLOW_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
-	FAST_LIBS="$(ASAP7_FAST_CELL_LIBS) $(SLICE_MACRO_LIBS)" \
-	DATABASE=$< SDC=$(SLICE_RESULTS)/6_1_fill.sdc PATCH=$(ECO_SLICE_PATCH) OUTPUT=$@.part \
-	PLATFORM_DIR=$(ASAP7_DIR) FILL_CELLS="$(TOP_FILL_CELLS)" THREADS=$(ECO_THREADS) \
-	$(PNR) flow/eco/slice_eco.tcl 2>&1 | tee $(ECO_SLICE_BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
-	mv $@.part $@
+$(eval $(call metal_eco,era_slice,$(ECO_SLICE_BUILD),$(ECO_SLICE_RESULTS),$(SLICE_RESULTS)/6_final.odb,$(SLICE_FINAL)/era_slice.def,$(SLICE_VIEW_LEFS),flow/eco/slice_patch.tcl))
 
 .PHONY: eco-slice-layout
 eco-slice-layout: $(ECO_SLICE_RESULTS)/6_1_fill.odb
@@ -126,23 +138,15 @@ $(ECO_SLICE_ABSTRACT)/era_slice_typical.lib: $(ECO_SLICE_RESULTS)/6_final.odb $(
 eco-slice-abstract: $(ECO_SLICE_ABSTRACT)/era_slice.lef $(ECO_SLICE_ABSTRACT)/era_slice_slow.lib \
   $(ECO_SLICE_ABSTRACT)/era_slice_fast.lib $(ECO_SLICE_ABSTRACT)/era_slice_typical.lib
 
-# Logic of the top patch
-ECO_TOP_BUILD = $(ECO_BUILD)/top
-ECO_TOP_PATCH = $(ECO_TOP_BUILD)/patch/top_patch.v
-
-$(ECO_TOP_PATCH): $(call sums,flow/eco/top_patch.sv flow/eco/top_patch.sdc)
-	mkdir -p $(@D)
-	$(call synth_logic,top_patch,flow/eco/top_patch.sv,$@,$(ECO_PATCH_LIBS),$(FLOW_DONT_USE),flow/eco/top_patch.sdc) 2>&1 | tee $(@D)/synth.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-
 # Synthesis of the patched top, against the patched slice's view
 ECO_TOP_NETLIST = $(ECO_TOP_BUILD)/synth/era_top.v
 ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_TOP_SYNTH_RTL = $(subst $(ECO_SRC)/rtl/era_id_bit.sv,flow/common/era_id_bit_cells.sv,$(ECO_TOP_RTL))
 
-$(ECO_TOP_NETLIST): $(ECO_SRC)/applied $(call sums,$(TOP_SDC)) $(ECO_SLICE_ABSTRACT)/era_slice_slow.lib $(call sums,tools/synth.tcl)
+$(ECO_TOP_NETLIST): $(ECO_SRC)/applied $(call sums,$(TOP_SDC) flow/common/era_id_bit_cells.sv) $(ECO_SLICE_ABSTRACT)/era_slice_slow.lib $(call sums,tools/synth.tcl)
 	mkdir -p $(@D)
 	SYNTH_TOP=era_top \
-	SYNTH_RTL="$(ECO_TOP_RTL)" \
+	SYNTH_RTL="$(ECO_TOP_SYNTH_RTL)" \
 	SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_CELL_LIBS="$(ASAP7_SLOW_CELL_LIBS)" \
 	SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS) $(ECO_SLICE_ABSTRACT)/era_slice_slow.lib" \
@@ -158,22 +162,12 @@ $(ECO_TOP_NETLIST): $(ECO_SRC)/applied $(call sums,$(TOP_SDC)) $(ECO_SLICE_ABSTR
 .PHONY: eco-top-synth
 eco-top-synth: $(ECO_TOP_NETLIST)
 
-# Apply the patch to the routed top, with the patched slice's views
+# Top: the identifier's new value on its tie cells
 ECO_TOP_FLOW_HOME = $(CURDIR)/$(ECO_TOP_BUILD)/flow
 ECO_TOP_RESULTS = $(ECO_TOP_FLOW_HOME)/results/asap7/era_top/eco
 ECO_TOP_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_MACRO_LEFS) $(ECO_SLICE_ABSTRACT)/era_slice.lef
-
-$(ECO_TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO_TOP_PATCH) $(ECO_SLICE_ABSTRACT)/era_slice.lef $(ECO_SLICE_ABSTRACT)/era_slice_slow.lib $(ECO_SLICE_ABSTRACT)/era_slice_fast.lib $(call sums,flow/eco/top_eco.tcl)
-	rm -rf $(ECO_TOP_FLOW_HOME)
-	mkdir -p $(@D) $(ECO_TOP_BUILD)
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
-	LEFS="$(ECO_TOP_LEFS)" \
-	SLOW_LIBS="$(ASAP7_SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(ECO_SLICE_ABSTRACT)/era_slice_slow.lib" \
-	FAST_LIBS="$(ASAP7_FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(ECO_SLICE_ABSTRACT)/era_slice_fast.lib" \
-	DATABASE=$< SDC=$(TOP_RESULTS)/6_1_fill.sdc PATCH=$(ECO_TOP_PATCH) OUTPUT=$@.part \
-	PLATFORM_DIR=$(ASAP7_DIR) FILL_CELLS="$(TOP_FILL_CELLS)" THREADS=$(TOP_THREADS) \
-	$(PNR) flow/eco/top_eco.tcl 2>&1 | tee $(ECO_TOP_BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
-	mv $@.part $@
+$(eval $(call metal_eco,era_top,$(ECO_TOP_BUILD),$(ECO_TOP_RESULTS),$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL)/era_top.def,$(ECO_TOP_LEFS),flow/eco/top_patch.tcl))
+$(ECO_TOP_BUILD)/route/routed.def $(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_SLICE_ABSTRACT)/era_slice.lef
 
 # Final report and GDS merge of the patched top, with the patched slice
 ECO_TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -226,9 +220,9 @@ eco-top-abstract: $(ECO_TOP_ABSTRACT)/era_top.lef $(ECO_TOP_ABSTRACT)/era_top_sl
   $(ECO_TOP_ABSTRACT)/era_top_fast.lib $(ECO_TOP_ABSTRACT)/era_top_typical.lib
 
 # Released revision
-# Release 1.2 is the ECO revision, and the hand-off, the layout figures, the
-# scan shift and flat timing read its layouts. RELEASE_REVISION=base gives
-# them the layouts of release 1.1 instead.
+# Release 1.3 is the metal-only revision, and the hand-off, the layout
+# figures, the scan shift and flat timing read its layouts.
+# RELEASE_REVISION=base gives them the base's layouts instead.
 RELEASE_REVISION ?= eco
 ifeq ($(RELEASE_REVISION),base)
 RELEASE_SLICE_RESULTS = $(SLICE_RESULTS)
@@ -254,10 +248,11 @@ else
 $(error RELEASE_REVISION is base or eco, not $(RELEASE_REVISION))
 endif
 
-# Picture of the patched slice with the ECO's cells marked, for the documents
+# Picture of the patched slice with the spares and the used ones marked
 .PHONY: eco-picture
-eco-picture: $(ECO_SLICE_FINAL)/era_slice.gds $(ECO_SLICE_FINAL)/era_slice.def
+eco-picture: $(ECO_SLICE_FINAL)/era_slice.gds $(ECO_SLICE_FINAL)/era_slice.def $(ECO_SLICE_BUILD)/patch/edits.txt
 	mkdir -p $(ECO_SLICE_BUILD)/picture doc/images
 	$(KLAYOUT) -zz -r flow/eco/eco_picture.py -rd gds=$(ECO_SLICE_FINAL)/era_slice.gds \
-	  -rd def=$(ECO_SLICE_FINAL)/era_slice.def -rd image=$(ECO_SLICE_BUILD)/picture/era_slice_eco.png
+	  -rd def=$(ECO_SLICE_FINAL)/era_slice.def -rd edits=$(ECO_SLICE_BUILD)/patch/edits.txt \
+	  -rd image=$(ECO_SLICE_BUILD)/picture/era_slice_eco.png
 	magick $(ECO_SLICE_BUILD)/picture/era_slice_eco.png -resize 800x doc/images/era_slice_eco.png
