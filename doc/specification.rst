@@ -775,6 +775,11 @@ top_synth_first). In the block, bits 0 to 39 of ``scan_in`` and ``scan_out``
 are the top's chains and bit 40 + 26 N + k is chain k of ``u_sliceN``, 144
 chains in all.
 
+The spare flops (`Spare cells`_) have their scan inputs and scan enables
+tied low and lie on no chain. The scan checks count the function flops
+alone, and fail when a spare flop is on a chain or a function flop is on
+none.
+
 ``scan_en`` is held by case analysis at 0 in func and at 1 in shift. In the
 layout flow it is left free, with its setup check dropped, so that it still
 gets a buffer tree and hold repair. In func mode the paths from ``scan_in`` and
@@ -798,7 +803,9 @@ name that the flow gives it, and the project's layout figures
 (``make layout-figures``) count the kinds on every final build and fail if a
 cell falls into none. Taps, fill and decap are left out, and the block counts
 the slice four times. Function counts the cells of the synthesized netlist
-with the scan flops. Release 1.0 is run release_1_0 (counted in run
+with the scan flops. Spare cells are a kind of their own (`Spare cells`_),
+counted apart from the placed cells and left out of the size figures. The
+releases below have none. Release 1.0 is run release_1_0 (counted in run
 hold_classes_1), and release 1.1 is run release_1_1.
 
 Release 1.2 adds the cells of its ECO (the prefix ``eco_``) to the layouts of
@@ -1059,6 +1066,185 @@ egress data and bytes, ``egress_last``, ``egress_first``, ``egress_valid``,
 scan pins of ``u_slice2`` and ``u_slice3``. Each slice's scan pins therefore lie
 at the end of the row nearest it. The row holds 813 pins and spans about
 78 um, a little wider than the middle.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later change to the metal
+layers alone finds the cells it needs near the logic it touches. The spares
+are placed after global placement and kept from repair, fill and the scan
+chains. They are not function cells, and the size estimates leave them out.
+
+The kinds follow the logic of the changes made and planned so far. Release
+1.2's patch of the slice took six scan flops, one clock gate and 62 gates,
+most of them inverters (12), AO21 (11), NOR2 (7), XOR2 (4) and MAJ (4) (run
+eco_1). The planned read-back of the descriptor levels in ``slice_config``
+needs about 12 AO21 and five NOR2 or NAND2 gates. A group therefore holds the
+cells below, 14 in all and 15 in every second group. Each cell is named
+``spare_<group>_<kind>_<n>``, and the tie cells ``spare_<group>_tielo`` and
+``spare_<group>_tiehi``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Cell
+     - In a group
+     - Use
+   * - SDFHx1
+     - 1
+     - a new register, the scan flop of the function logic
+   * - INVx1
+     - 2
+     - polarity, the most frequent gate of a patch
+   * - BUFx2
+     - 1
+     - a repeater on a long new wire
+   * - NAND2x1
+     - 2
+     - decode, and the merge of a read-back bit that sets a gate's output when low
+   * - NOR2x1
+     - 1
+     - decode and enables
+   * - AO21x1
+     - 2
+     - read-back selects and compares
+   * - AO22x1
+     - 1
+     - a select of two sources
+   * - XOR2x2, MAJx2
+     - 1 each
+     - sum and carry of a compare or counter
+   * - ICGx2
+     - 1 in every second group
+     - the clock gate of new registers
+   * - TIELOx1
+     - 1
+     - holds every input of the group low (net ``spare_<group>_low``)
+   * - TIEHIx1
+     - 1
+     - output left open, for a change that needs a constant 1
+
+The core is cut into squares, and every square that holds enough function
+cells after global placement gets one group, as two abutting runs in
+adjacent rows at the free place nearest the centre of those cells, 1 um
+clear of every macro. The slice uses squares of 30 um with at least 200
+function cells. The top uses squares of 36 um with at least 20, because much
+of its logic is spread thinly along the north channel. Each level aims at
+about 1% of its placed cells, and the layout figures fail a level whose
+spares exceed 2%. The counts below come from the placement of the new base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 12 14 16 20
+
+   * - Level
+     - Squares
+     - Groups
+     - Spare cells
+     - Placed cells
+     - Share
+   * - era_slice
+     - 30 um, 200 cells
+     - 20
+     - 290
+     - 23,952
+     - 1.2%
+   * - era_top
+     - 36 um, 20 cells
+     - 36
+     - 522
+     - 43,529
+     - 1.2%
+
+The counts come from the new base's final layouts (run base_1_3), and the
+placed cells are those of its sign-off, spares left out.
+
+A slice's 20 groups hold 200 spare gates, 20 flops and 10 clock gates, and 13
+of its groups lie within 95 um of the centre of the configuration block's
+registers, 7 within 60 um. Release 1.2's patch and the planned read-back
+together need 23 AO21, 12 NOR2 or NAND2, 12 inverters, four XOR2, four MAJ,
+six flops and a clock gate, which the groups within 95 um hold. The patch's
+other 24 gates are two NAND2 and two AO22, and OR, AND, OA and AO gates of more
+inputs, an XNOR2 and a full adder, which a change to the metal layers alone
+would build from the NAND2, NOR2, AO21, AO22, XOR2 and MAJ spares and
+inverters.
+
+A group stands among the function cells of its square, so no function cell
+of that square lies further from it than the square's Manhattan width,
+twice the pitch. A centre that falls on a macro, or within the 1 um
+clearance of one, moves the group to the nearest free rows beside that
+macro, and the bound then holds only while those rows lie among the
+square's cells, which the check confirms on each layout. The layout figures (``make layout-figures``) therefore hold
+every function cell of a level to a group within 60 um in the slice and
+72 um at the top, measured between cell centres to the group's nearest cell,
+and check that every group holds every planned kind. In the placement of the
+new base the slice's farthest function cell lies 29.9 um from a group. A top
+built with squares of 40 function cells left one inverter in the north
+channel 73.1 um from a group, so the top takes a group in every square of 20
+or more.
+
+The bound must lie within the reach of the spares in one cycle at SS. The
+table gives the longest wire for which a path from an SDFHx1 through the
+spare into the D pin of an SDFHx1 meets setup in the 941 ps cycle, with the
+28 ps uncertainty and the 5% late derate, at SS (0.63 V, 100 C, RVT), while
+every slew stays within the library's 320 ps. A spare beside its source
+drives one wire to the load. A spare off the path, as a spare group is,
+takes a wire from the source and drives one back of the same length, and
+its distance is the length of each. The wires are RC ladders of 2 um
+sections with the layout flow's signal-wire RC (32.3 ohm and 0.173 fF per um)
+or that of M2 (46.2 ohm and 0.185 fF per um), the most resistive signal
+layer, and the paths were timed with OpenSTA on a test netlist in steps of
+5 um, with an ideal clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Spare
+     - Beside its source, M2 and average wire (um)
+     - Off the path, M2 and average wire (um)
+   * - BUFx2, XOR2x2, MAJx2
+     - 140, 165
+     - 95, 105
+   * - AO21x1, AO22x1
+     - 95, 105
+     - 95, 105
+   * - NOR2x1
+     - 95, 105
+     - 90, 100
+   * - INVx1, NAND2x1
+     - 95, 105
+     - 85, 95
+
+The slew limit sets every figure. On timing alone an AO21x1 beside its
+source would reach 305 um of M2 and a BUFx2 365 um. Off the path at the
+bounds, the slowest spare (NOR2x1 on M2) adds 228 ps at 60 um and 277 ps at
+72 um, with slews of at most 211 and 256 ps, and leaves at least 516 and
+464 ps of slack in such a path. Every kind of a group within the bound can
+therefore be used in one cycle, and the bound keeps 13 um of margin to the
+shortest reach at the top and 25 um in the slice.
+
+The spare flops and clock gates are off the clock tree, with their clock pins
+tied low like every other spare input. The tree is then balanced to the
+function registers alone. With the spare flops on ``clk`` in a first build of
+the new base, the tree builder gave each a leaf, the slice took 45 more clock
+buffers, and the top's registers reached 641.6 ps of insertion in flat timing
+at SS, over the 595 ps limit. A change that uses a spare flop therefore joins
+its clock pin to the nearest leaf net of the tree, which the sign-off
+configuration of that change lists under ``[frozen] except`` for the clock
+tree. A spare flop's D, SI and SE are tied low.
+
+Each group's tie-low cell drives ``spare_<group>_low``, which holds every
+input of the group, so that a change only moves the inputs it uses. The net
+and the gates are kept from repair, so tie repair neither buffers nor
+splits it, and in the routed new base every spare input is still on its
+group's net. The tie-high cell's output is left open. The identifier of the top
+has tie cells of its own, a pair for each of its 32 bits
+(``u_config.gen_id[i].u_bit.u_high`` and ``u_low``), one driving the bit and
+the other open, so that a change to the metal layers alone can give the block
+a new identifier. These 64 cells belong to the identifier's function and are
+not spares.
 
 Power
 =====

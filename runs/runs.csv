@@ -41,3 +41,4 @@ handoff_3,2026-12-22,era_top,6_final,,,,,,,,"make handoff on a build of the tree
 eco_1,2026-12-23,era_slice,6_final,23.1,0,11.9,0,0,3829.4,24278,"descriptor level ECO on release 1.1's routed slice, third try: 69 cells added, 15 removed, 0 moved, 139 nets routed again; SIGNOFF PASS with --record; tries 1 (-374.1 ps, patch placed among its own cells) and 2 (equiv failed on a widened cast) did not pass"
 eco_1,2026-12-23,era_top,6_final,50.1,0,13.9,0,0,6551.7,41805,"identifier ECO on release 1.1's routed top: 10 cells added, 0 removed, 0 moved, placement and clock tree kept, 29 nets routed again, patched slice views; SIGNOFF PASS with --record; power 149.17 mW"
 release_1_2,2026-12-23,era_top,6_final,50.1,0,13.9,0,0,6551.7,41805,"make signoff of ee19b13 from a fresh clone, 95 min 28 s, exit 0: release 1.1's layouts rebuilt, the ECO made, SIGNOFF PASS era_slice and era_top with --release against the committed record; every project check passing; flat +39.6 ps SS, +3.3 ps FF; power 149.17 mW; 34 hand-off views, shift views read back; estimate"
+base_1_3,2026-12-23,era_slice+era_top,6_final,42.1,0,14.8,,0,,23952,new base with spare cells; sign-off PASS at both levels with --record; block setup 45.6 hold 13.4
