@@ -254,4 +254,19 @@ foreach key [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $cells]
 if {$group == 0} {
   error "spares.tcl: no square of [expr {double($pitch) / $dbu}] um holds $min_cells function cells"
 }
+# The new cells take the supplies by the level's global connection rules,
+# which the floorplan stored; a spare left off either supply is an error.
+global_connect
+foreach inst [$block getInsts] {
+  if {![string match "spare_*" [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      error "spares.tcl: [$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+    }
+  }
+}
 puts "spares.tcl: $group groups, $spare_cells spare cells, one in each square of [expr {double($pitch) / $dbu}] um with $min_cells function cells or more; $sparse squares hold fewer"
