@@ -31,9 +31,29 @@ verdict "constraints read without warnings" \
 # Find unconstrained endpoints and other gaps
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
+# The spare flops stand off the clock tree with their clock pins tied low, so
+# they are the only unclocked register pins that may be listed, and the
+# count that the warning gives must be theirs.
 with_output_to_variable setup_text {check_setup -verbose}
-verdict "every endpoint constrained" \
-    [lsearch -all -inline -not -exact [split [string trim $setup_text] \n] {}]
+set setup_problems {}
+set spare_pins 0
+set unclocked 0
+foreach line [split $setup_text \n] {
+    set line [string trim $line]
+    if {$line eq ""} {
+        continue
+    } elseif {[regexp {^spare_[0-9]+_SDFHx1_[0-9]+/CLK$} $line]} {
+        incr spare_pins
+    } elseif {[regexp {^Warning: There (?:are|is) ([0-9]+) unclocked register/latch pins?\.$} $line -> unclocked]} {
+        continue
+    } else {
+        lappend setup_problems $line
+    }
+}
+if {$unclocked != $spare_pins} {
+    lappend setup_problems "$unclocked unclocked register pins, of which $spare_pins are spare flops' listed clock pins"
+}
+verdict "every endpoint constrained, $spare_pins spare flops unclocked" $setup_problems
 
 # Check the placement, macros included
 with_output_to_variable placement_text {
