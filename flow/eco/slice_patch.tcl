@@ -4,10 +4,17 @@
 # 0 in the base, so each of the twelve read data bits that the register
 # fills takes an OR with its queue's free bit:
 #   D'[i] = D[i] | (select & free[i]), select = access & ~write & ~reset & (addr == 9)
-# The script finds the base's registers by name, taps each signal where a
-# net of it (the flop's own output or one behind its buffers and inverters)
-# runs on M4 or below near the patch, takes the nearest free spare cell of
-# each kind, and writes the connections to change for the metal-only flow.
+# The script finds the base's registers by name and taps each signal on a net
+# of it (the flop's own output or one behind its buffers and inverters) near
+# the patch. The six literals of the access meet beside their flops, the
+# reset joins them in one NOR2 among the merges, where its buffer tree passes
+# early, and two buffers carry the select to the merge cells, which are the
+# free spare cells nearest each merge, the latest paths choosing first. The
+# script writes the connections to change for the metal-only flow.
+#
+# A first version decoded all seven literals beside the read data flops and
+# tapped the reset at the end of its tree; the run record of release 1.3
+# gives the timing of both.
 
 foreach name {DATABASE EDITS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -116,10 +123,11 @@ proc value_nets {register_name} {
 # so any net of the value serves, but one that runs on M4 and below alone is
 # taken where it lies within 20 um more. Returns the net, its polarity and
 # the place of its pin nearest the point.
-proc tap {register_name point} {
+proc tap {register_name point {want_polarity -1} {upper_um 20}} {
   set best ""
   foreach entry [value_nets $register_name] {
     lassign $entry net polarity
+    if {$want_polarity >= 0 && $polarity != $want_polarity} continue
     set nearest ""
     foreach iterm [$net getITerms] {
       set pin_point [location [$iterm getInst]]
@@ -130,7 +138,7 @@ proc tap {register_name point} {
       }
     }
     if {![low_net $net]} {
-      incr nearest 20000
+      incr nearest [expr {$upper_um * 1000}]
     }
     if {$best eq "" || $nearest < $best_distance} {
       set best [list $net $polarity $nearest_point]
@@ -164,36 +172,57 @@ proc spare {kind point} {
   return $best
 }
 
-# Free spare cells of several kinds from one group, the group nearest a point
-proc spare_group {kinds point} {
+# The nearest free spare cell of any of several kinds
+proc spare_any {kinds point} {
   set best ""
-  foreach inst [dict get $::spares [lindex $kinds 0]] {
-    if {[lsearch -exact $::used $inst] >= 0} continue
-    regexp {^(spare_[0-9]+)_} [$inst getName] -> group
-    set members {}
-    foreach kind $kinds {
-      set found ""
-      foreach other [dict get $::spares $kind] {
-        if {[string match ${group}_* [$other getName]] && [lsearch -exact $::used $other] < 0 && [lsearch -exact $members $other] < 0} {
-          set found $other
-          break
+  foreach kind $kinds {
+    foreach inst [dict get $::spares $kind] {
+      if {[lsearch -exact $::used $inst] >= 0} continue
+      set here [distance [location $inst] $point]
+      if {$best eq "" || $here < $best_distance} {
+        set best $inst
+        set best_distance $here
+      }
+    }
+  }
+  if {$best eq ""} {
+    fail "no free spare of $kinds"
+  }
+  lappend ::used $best
+  return $best
+}
+# A NAND2 and a number of cells that can serve as AND2 (MAJ, AO21, AO22),
+# all from one group, the group whose cells lie nearest a point
+proc spare_pair {point count} {
+  set best ""
+  foreach nand [dict get $::spares NAND2x1] {
+    if {[lsearch -exact $::used $nand] >= 0} continue
+    regexp {^(spare_[0-9]+)_} [$nand getName] -> group
+    set cells {}
+    foreach kind {MAJx2 AO21x1 AO22x1} {
+      foreach inst [dict get $::spares $kind] {
+        if {[llength $cells] < $count && [string match ${group}_* [$inst getName]] && [lsearch -exact $::used $inst] < 0} {
+          lappend cells $inst
         }
       }
-      if {$found eq ""} break
-      lappend members $found
     }
-    if {[llength $members] != [llength $kinds]} continue
-    set here [distance [location $inst] $point]
+    if {[llength $cells] < $count} continue
+    set here [distance [location [lindex $cells 0]] $point]
     if {$best eq "" || $here < $best_distance} {
-      set best $members
+      set best [list $nand $cells]
       set best_distance $here
     }
   }
   if {$best eq ""} {
-    fail "no group has free spares of $kinds"
+    fail "no group has a free NAND2 and $count cells that serve as AND2"
   }
-  lappend ::used {*}$best
+  lassign $best nand cells
+  lappend ::used $nand {*}$cells
   return $best
+}
+proc kind_of {inst} {
+  regexp {^spare_[0-9]+_([A-Za-z0-9]+)_[0-9]+$} [$inst getName] -> kind
+  return $kind
 }
 
 # Edits
@@ -249,13 +278,8 @@ proc net_point {net_name} {
 }
 set ::block $block
 
-# Centre of the twelve read data flops
+# The twelve read data bits that the register fills
 set bits {0 1 2 3 4 5 16 17 18 19 20 21}
-set points {}
-foreach bit $bits {
-  lappend points [location [register "u_config.cfg_rdata\[$bit\]"]]
-}
-set ::centre [middle $points]
 
 # Merge each bit into the logic that drives its flop
 # Nets that run above M4 stay as they are, the flop's D net among them, so
@@ -322,40 +346,8 @@ proc merge {net level free select depth} {
     foreach {pin input} $inputs {
       set low [expr {$low && [low_net $input]}]
     }
-    if {$low && $::dry} {
-      dict set ::plan $::current_bit [list [location $gate_inst] $input_level [expr {[llength $inputs] / 2}]]
-      return 1
-    }
     if {$low} {
-      # A high input takes AO21 (select, free, input); a low one takes
-      # AO21 (input, NAND2 (select, free)) with its B input left tied low
-      set gate_point [location $gate_inst]
-      lassign [tap $free $gate_point] free_tap polarity tap_point
-      set free_net [$free_tap getName]
-      if {!$polarity} {
-        set free_net [gate INVx1 [list A $free_net] $tap_point]
-      }
-      if {!$input_level && [llength $inputs] == 2} {
-        # Take the NAND2 and the AO21 from the group kept for this bit
-        lassign [dict get $::reserved $::current_bit] nand ao
-        set blocked [wire_gate $nand [list A $select B $free_net]]
-        lassign $inputs pin input
-        set merged [wire_gate $ao [list A1 [$input getName] A2 $blocked]]
-        move_pin $gate_inst $pin $merged
-      } else {
-        if {!$input_level} {
-          set blocked [gate NAND2x1 [list A $select B $free_net] $gate_point]
-        }
-        foreach {pin input} $inputs {
-          if {$input_level} {
-            set merged [gate AO21x1 [list A1 $select A2 $free_net B [$input getName]] $gate_point]
-          } else {
-            set merged [gate AO21x1 [list A1 [$input getName] A2 $blocked] $gate_point]
-          }
-          move_pin $gate_inst $pin $merged
-        }
-      }
-      puts "slice_patch.tcl: $free merged at [$gate_inst getName] ([[$gate_inst getMaster] getName]) pins $pins, [expr {$depth + 1}] gates before its flop"
+      dict set ::plan $::current_bit [list $gate_inst $pins $input_level $depth]
       return 1
     }
     if {[llength $pins] == 1} {
@@ -374,13 +366,10 @@ proc merge {net level free select depth} {
   }
   return 0
 }
-# Plan the merges first
-# A dry pass finds each bit's merge gate, so that the pairs of a low merge
-# can take the groups nearest their gates before the select's decode takes
-# cells, and the select's buffers can stand among the merges.
-set ::dry 1
+# Plan the merges
+# A first pass finds each bit's merge gate and the inputs that it takes, so
+# that the spare cells can be chosen by where the merges lie.
 set ::plan [dict create]
-set ::reserved [dict create]
 foreach bit $bits {
   set ::current_bit $bit
   set flop [register "u_config.cfg_rdata\[$bit\]"]
@@ -388,25 +377,31 @@ foreach bit $bits {
     fail "no input before [$flop getName] runs on M4 and below and sets the flop's input"
   }
 }
-set ::dry 0
+set merge_points {}
 foreach bit $bits {
-  lassign [dict get $::plan $bit] gate_point input_level inputs
-  if {!$input_level && $inputs == 1} {
-    dict set ::reserved $bit [spare_group {NAND2x1 AO21x1} $gate_point]
-  }
+  lappend merge_points [location [lindex [dict get $::plan $bit] 0]]
 }
+set ::merge_centre [middle $merge_points]
 
 # Select: the AND of seven literals
-# A literal is a register's value or its complement. Each comes from the
-# nearest net of its register, in whichever polarity runs there: two
-# complements meet in a NOR2, two values in a NAND2, and an inverter turns
-# one when the two left differ.
+# The six literals of the access (address 9, a read) are registers that sit
+# together at the configuration port: they meet in a tree of NAND2 and NOR2
+# beside them, which ends in the complement of their AND. The reset, which
+# arrives last through its buffer tree, joins in a NOR2 among the merges,
+# tapped where its tree passes early, so that the select needs no inverter
+# on its long wires.
+set literal_points {}
+foreach name {addr[3] addr[2] addr[1] addr[0] access write} {
+  lappend literal_points [location [register "u_config.$name"]]
+}
+set decode_point [middle $literal_points]
+set select_gate [spare_any NOR2x1 $::merge_centre]
 set terms {}
 foreach {register_name want} {
   u_config.addr[3] 1 u_config.addr[2] 0 u_config.addr[1] 0 u_config.addr[0] 1
-  u_config.access 1 u_config.write 0 reset 0
+  u_config.access 1 u_config.write 0
 } {
-  lassign [tap $register_name $::centre] net polarity tap_point
+  lassign [tap $register_name $decode_point -1 0] net polarity tap_point
   lappend terms [list [$net getName] [expr {$polarity == $want}]]
   dict set ::net_points [$net getName] $tap_point
 }
@@ -417,55 +412,127 @@ while {[llength $terms] > 1} {
   set complements [lsearch -all -inline -index 1 $terms 0]
   while {[llength $complements] >= 2} {
     set complements [lassign $complements first second]
-    set point [middle [list [net_point [lindex $first 0]] [net_point [lindex $second 0]]]]
-    lappend next [list [gate NOR2x1 [list A [lindex $first 0] B [lindex $second 0]] $point] 1]
+    lappend next [list [gate NOR2x1 [list A [lindex $first 0] B [lindex $second 0]] $decode_point] 1]
   }
   while {[llength $values] >= 2} {
     set values [lassign $values first second]
-    set point [middle [list [net_point [lindex $first 0]] [net_point [lindex $second 0]]]]
-    lappend next [list [gate NAND2x1 [list A [lindex $first 0] B [lindex $second 0]] $point] 0]
+    lappend next [list [gate NAND2x1 [list A [lindex $first 0] B [lindex $second 0]] $decode_point] 0]
   }
   set left [concat $values $complements]
   if {[llength $left] == 2} {
     # A value and a complement: turn the complement
     lassign $left value complement
-    set turned [gate INVx1 [list A [lindex $complement 0]] [net_point [lindex $complement 0]]]
-    set point [middle [list [net_point [lindex $value 0]] [net_point $turned]]]
-    lappend next [list [gate NAND2x1 [list A [lindex $value 0] B $turned] $point] 0]
+    set turned [gate INVx1 [list A [lindex $complement 0]] $decode_point]
+    lappend next [list [gate NAND2x1 [list A [lindex $value 0] B $turned] $decode_point] 0]
   } else {
     set next [concat $next $left]
   }
   set terms $next
 }
-
-# Buffer the select for each half of the bits
-# The select reaches a gate beside each of the twelve bits, so each half,
-# bits 0 to 5 and 16 to 21, takes a buffer of its own among its merges.
-lassign [lindex $terms 0] select polarity
-if {!$polarity} {
-  set select [gate INVx1 [list A $select] [net_point $select]]
+lassign [lindex $terms 0] access_term polarity
+if {$polarity} {
+  set access_term [gate INVx1 [list A $access_term] $decode_point]
 }
-set selects [dict create]
-foreach half {0 16} {
-  set points {}
-  for {set bit $half} {$bit < $half + 6} {incr bit} {
-    lappend points [lindex [dict get $::plan $bit] 0]
+lassign [tap reset $::merge_centre 1] reset_net reset_polarity reset_point
+set select [wire_gate $select_gate [list A $access_term B [$reset_net getName]]]
+puts "slice_patch.tcl: reset tapped on [$reset_net getName], the select's NOR2 at [dict get $::net_points $select]"
+
+# Merge cells, nearest each merge gate
+# An input that must go high takes C | (select & free): AO21 (select, free,
+# C), or AO22 (select, free, C, C). An input that must go low takes
+# C & NAND2 (select, free): MAJ (C, NAND2, tie low), or AO21 or AO22 with
+# the B inputs left on their tie, with the NAND2 beside it. The bits whose
+# inputs go high take their cells first, since they have one cell a bit and
+# lie between the groups.
+set high_cells [dict create]
+set low_cells [dict create]
+# Merges nearer their flops lie on later paths, and choose first.
+set order {}
+foreach bit $bits {
+  lappend order [list $bit [lindex [dict get $::plan $bit] 3]]
+}
+set order [lmap entry [lsort -integer -index 1 $order] {lindex $entry 0}]
+foreach pass {1 0} {
+  foreach bit $order {
+    lassign [dict get $::plan $bit] gate_inst pins input_level
+    if {$input_level != $pass} continue
+    set point [location $gate_inst]
+    if {$input_level} {
+      set cells {}
+      foreach pin $pins {
+        lappend cells [spare_any {AO21x1 AO22x1} $point]
+      }
+      dict set high_cells $bit $cells
+    } else {
+      lassign [spare_pair $point [llength $pins]] nand cells
+      dict set low_cells $bit [list $nand $cells]
+    }
   }
-  dict set selects $half [gate BUFx2 [list A $select] [middle $points]]
+}
+
+# Buffer the select for each kind of merge
+# The NAND2s of the bits whose inputs go low lead the longer paths: their
+# buffer stands by the select's NOR2. The other stands among its loads.
+set select_low [wire_gate [spare_any BUFx2 [dict get $::net_points $select]] [list A $select]]
+set points {}
+dict for {bit cells} $high_cells {
+  foreach cell $cells {
+    lappend points [location $cell]
+  }
+}
+set select_high [wire_gate [spare_any BUFx2 [middle $points]] [list A $select]]
+
+# The free count's bit, in its true polarity, near a point
+# A net that carries the complement takes an inverter where it is tapped.
+set ::free_nets [dict create]
+proc free_net {free point} {
+  if {[dict exists $::free_nets $free]} {
+    return [dict get $::free_nets $free]
+  }
+  lassign [tap $free $point] any any_polarity any_point
+  set true [tap $free $point 1]
+  if {$true ne "" && [distance [lindex $true 2] $point] <= [distance $any_point $point] + 30000} {
+    set net [[lindex $true 0] getName]
+  } else {
+    set net [gate INVx1 [list A [$any getName]] $any_point]
+  }
+  dict set ::free_nets $free $net
+  return $net
 }
 
 foreach bit $bits {
-  set ::current_bit $bit
-  set flop [register "u_config.cfg_rdata\[$bit\]"]
+  lassign [dict get $::plan $bit] gate_inst pins input_level
   if {$bit < 16} {
     set free "u_desc_high.free\[$bit\]"
   } else {
     set free "u_desc_low.free\[[expr {$bit - 16}]\]"
   }
-  set half [expr {$bit < 16 ? 0 : 16}]
-  if {![merge [[$flop findITerm D] getNet] 1 $free [dict get $selects $half] 0]} {
-    fail "no input before [$flop getName] runs on M4 and below and sets the flop's input"
+  if {$input_level} {
+    foreach pin $pins cell [dict get $high_cells $bit] {
+      set input [[[$gate_inst findITerm $pin] getNet] getName]
+      set free_net [free_net $free [location $cell]]
+      if {[kind_of $cell] eq "AO21x1"} {
+        set merged [wire_gate $cell [list A1 $select_high A2 $free_net B $input]]
+      } else {
+        set merged [wire_gate $cell [list A1 $select_high A2 $free_net B1 $input B2 $input]]
+      }
+      move_pin $gate_inst $pin $merged
+    }
+  } else {
+    lassign [dict get $low_cells $bit] nand cells
+    set free_net [free_net $free [location $nand]]
+    set blocked [wire_gate $nand [list A $select_low B $free_net]]
+    foreach pin $pins cell $cells {
+      set input [[[$gate_inst findITerm $pin] getNet] getName]
+      if {[kind_of $cell] eq "MAJx2"} {
+        set merged [wire_gate $cell [list A $input B $blocked]]
+      } else {
+        set merged [wire_gate $cell [list A1 $input A2 $blocked]]
+      }
+      move_pin $gate_inst $pin $merged
+    }
   }
+  puts "slice_patch.tcl: $free merged at [$gate_inst getName] ([[$gate_inst getMaster] getName]) pins $pins"
 }
 
 # Write the edits and what they use
