@@ -24,6 +24,7 @@ eco-sources: $(ECO_SRC)/applied
 # The ECO's netlist is proved equal to these netlists, which are built as the
 # base's are, from the patched copy.
 ECO_SLICE_BUILD = $(ECO_BUILD)/slice
+ECO_TOP_BUILD = $(ECO_BUILD)/top
 ECO_SLICE_NETLIST = $(ECO_SLICE_BUILD)/synth/era_slice.v
 ECO_SLICE_RTL = $(addprefix $(ECO_SRC)/,$(SLICE_RTL))
 
@@ -256,3 +257,12 @@ eco-picture: $(ECO_SLICE_FINAL)/era_slice.gds $(ECO_SLICE_FINAL)/era_slice.def $
 	  -rd def=$(ECO_SLICE_FINAL)/era_slice.def -rd edits=$(ECO_SLICE_BUILD)/patch/edits.txt \
 	  -rd image=$(ECO_SLICE_BUILD)/picture/era_slice_eco.png
 	magick $(ECO_SLICE_BUILD)/picture/era_slice_eco.png -resize 800x doc/images/era_slice_eco.png
+
+# Spare cells that the change uses, by kind and place, and those left
+.PHONY: eco-spare-use
+eco-spare-use: $(ECO_SLICE_BUILD)/patch/edits.txt $(ECO_TOP_BUILD)/patch/edits.txt $(call sums,scripts/spare_use.py)
+	python3 scripts/spare_use.py era_slice $(SLICE_FINAL)/era_slice.def $(ECO_SLICE_BUILD)/patch/edits.txt > $(ECO_BUILD)/spare_use.rst.part
+	echo >> $(ECO_BUILD)/spare_use.rst.part
+	python3 scripts/spare_use.py era_top $(TOP_FINAL)/era_top.def $(ECO_TOP_BUILD)/patch/edits.txt >> $(ECO_BUILD)/spare_use.rst.part
+	mv $(ECO_BUILD)/spare_use.rst.part $(ECO_BUILD)/spare_use.rst
+	cat $(ECO_BUILD)/spare_use.rst
