@@ -266,3 +266,11 @@ eco-spare-use: $(ECO_SLICE_BUILD)/patch/edits.txt $(ECO_TOP_BUILD)/patch/edits.t
 	python3 scripts/spare_use.py era_top $(TOP_FINAL)/era_top.def $(ECO_TOP_BUILD)/patch/edits.txt >> $(ECO_BUILD)/spare_use.rst.part
 	mv $(ECO_BUILD)/spare_use.rst.part $(ECO_BUILD)/spare_use.rst
 	cat $(ECO_BUILD)/spare_use.rst
+
+# Small picture of the released block, the patched top, for the README
+.PHONY: eco-top-picture
+eco-top-picture: $(ECO_TOP_FINAL)/era_top.def $(call sums,flow/common/picture.tcl)
+	mkdir -p $(ECO_BUILD)/picture doc/images
+	LEFS="$(ECO_TOP_LEFS)" DEF=$< IMAGE=$(ECO_BUILD)/picture/era_top_eco.png \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl
+	magick $(ECO_BUILD)/picture/era_top_eco.png -resize 800x doc/images/era_top_release.png
