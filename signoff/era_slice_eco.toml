@@ -37,7 +37,7 @@ max = 0
 # Nets that the patch connects or disconnects (flow/eco/slice_patch.tcl)
 [[goal]]
 figure = "nets_rerouted"
-max = 74
+max = 70
 
 [[mode]]
 name = "func"
