@@ -20,6 +20,18 @@ def fail(message):
     sys.exit(1)
 
 
+def print_used(used, spares, units):
+    print("=" * 28 + " " + "=" * 10 + " " + "=" * 6 + " " + "=" * 18)
+    print(f"{'Cell':28} {'Kind':10} {'Group':6} {'Origin (um)':18}")
+    print("=" * 28 + " " + "=" * 10 + " " + "=" * 6 + " " + "=" * 18)
+    for name in sorted(used, key=lambda n: (spares[n][1], n)):
+        kind, group, master, x, y = spares[name]
+        place = f"{x / units:.2f}, {y / units:.2f}"
+        print(f"{name:28} {kind:10} {group:<6} {place:18}")
+    print("=" * 28 + " " + "=" * 10 + " " + "=" * 6 + " " + "=" * 18)
+    print()
+
+
 def main():
     if len(sys.argv) < 4:
         fail("usage: spare_use.py LEVEL BASE.def EDITS [EDITS ...]")
@@ -58,15 +70,11 @@ def main():
     taken = Counter(spares[name][0] for name in used)
     print(f"Spare cells of {level} that the change uses ({len(used)} of {len(spares)}):")
     print()
-    print("=" * 28 + " " + "=" * 10 + " " + "=" * 6 + " " + "=" * 18)
-    print(f"{'Cell':28} {'Kind':10} {'Group':6} {'Origin (um)':18}")
-    print("=" * 28 + " " + "=" * 10 + " " + "=" * 6 + " " + "=" * 18)
-    for name in sorted(used, key=lambda n: (spares[n][1], n)):
-        kind, group, master, x, y = spares[name]
-        place = f"{x / units:.2f}, {y / units:.2f}"
-        print(f"{name:28} {kind:10} {group:<6} {place:18}")
-    print("=" * 28 + " " + "=" * 10 + " " + "=" * 6 + " " + "=" * 18)
-    print()
+    if not used:
+        print("None.")
+        print()
+    if used:
+        print_used(used, spares, units)
     print(f"Spare cells of {level} by kind:")
     print()
     print("=" * 10 + " " + "=" * 6 + " " + "=" * 6 + " " + "=" * 6)
