@@ -780,3 +780,57 @@ depth of 32 was run. The runs named as planned below do not exist yet.
        with a push in c in the directed simulation). A row in "A descriptor
        slot" should give the exact rule for ``descriptor_levels``.
      - The interface text
+
+Faults found in building and judging release 1.3
+================================================
+
+These faults were found by the project's own runs while the revision was
+built and signed off, not by a review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 30 32
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - CI's placement check of the slice at ``adca4f8``: every spare cell's
+       VDD and VSS pins were on no net after placement. A later stage of the
+       flow connected them, so the routed base and its sign-off were right.
+     - ``spares.tcl`` runs the level's global connection rules after it
+       places the groups and fails on a spare left off either supply. The
+       routed layouts of both levels came out with the same bytes.
+     - CI's placement check of the slice, which also allows the 20 spare
+       flops' tied clock pins, and no other, as unclocked
+   * - F2
+     - The top revision's make targets named a build folder that was never
+       set, so they wrote under the file system's root.
+     - The folder is ``build/eco/top``, as the revision's sign-off
+       configuration reads it.
+     - The revision's sign-off, which reads its files there
+   * - F3
+     - The first slice patch, with all seven literals decoded beside the read
+       data flops and the reset tapped at the end of its buffer tree, missed
+       setup by 65.7 ps at SS and the slew limit at three spare pins.
+     - The patch of the release (run record of release 1.3).
+     - The revision's sign-off timing
+   * - F4
+     - Gate simulation of the top revision's synthesized netlist from random
+       state, seed 3 of each of the 12 runs: the free list's check fired in
+       ``u_slice3`` 3 ns in. The checks of five slice units start at the
+       first cycle of reset, and the four stages from ``rst_n`` to a slice's
+       reset start at random values, so a random cycle of reset can come,
+       and go, before the pin's reset arrives, and the checks then read
+       random free maps. The base's sign-off drew other random values and
+       passed.
+     - In the revision's RTL patch, the checks of ``slice_context``,
+       ``slice_desc_queue``, ``slice_free_list``, ``slice_ingress`` and
+       ``slice_reader`` start once reset has been held for four cycles in a
+       row, which a random start cannot give before the pin's reset; every
+       bench holds reset for 16 cycles or more. Synthesis drops the checks,
+       so no netlist changes. The base's RTL keeps the old start, as the
+       rule for a change asked as an ECO requires, and the weakness stays
+       listed for it.
+     - The revision's gate simulation (sign-off of the top revision)

@@ -46,3 +46,113 @@
        default: read_value = 32'd0;
      endcase
    end
+--- a/rtl/slice_context.sv
++++ b/rtl/slice_context.sv
+@@ -399,11 +399,15 @@
+   assign lock_b_context = s4_context;
+ 
+   // Check the pipeline once a reset has acted
+-  // The checks start at the first reset, because a start from random state
+-  // reaches them before the block's reset pipeline does.
+-  logic checking = 1'b0;
++  // The checks start once reset has been held for four cycles in a row. A
++  // start from random state reaches them before the block's reset pipeline
++  // does, and the four random stages of that pipeline can give up to three
++  // cycles of reset before the pin's reset arrives.
++  logic       checking = 1'b0;
++  logic [2:0] reset_history = 3'd0;
+   always_ff @(posedge clk) begin
+-    if (reset) begin
++    reset_history <= {reset_history[1:0], reset};
++    if (reset && &reset_history) begin
+       checking <= 1'b1;
+     end
+     if (!reset && checking) begin
+--- a/rtl/slice_desc_queue.sv
++++ b/rtl/slice_desc_queue.sv
+@@ -116,11 +116,15 @@
+   assign ready = filled & credited;
+ 
+   // Check the queue once a reset has acted
+-  // The checks start at the first reset, because a start from random state
+-  // reaches them before the block's reset pipeline does.
+-  logic checking = 1'b0;
++  // The checks start once reset has been held for four cycles in a row. A
++  // start from random state reaches them before the block's reset pipeline
++  // does, and the four random stages of that pipeline can give up to three
++  // cycles of reset before the pin's reset arrives.
++  logic       checking = 1'b0;
++  logic [2:0] reset_history = 3'd0;
+   always_ff @(posedge clk) begin
+-    if (reset) begin
++    reset_history <= {reset_history[1:0], reset};
++    if (reset && &reset_history) begin
+       checking <= 1'b1;
+     end
+     if (!reset && checking) begin
+--- a/rtl/slice_free_list.sv
++++ b/rtl/slice_free_list.sv
+@@ -154,11 +154,15 @@
+   assign context_allocated = {1'b0, ~context_free_map};
+ 
+   // Check that nothing is freed twice or taken while in use
+-  // The checks start at the first reset, because a start from random state
+-  // reaches them before the block's reset pipeline does.
+-  logic checking = 1'b0;
++  // The checks start once reset has been held for four cycles in a row. A
++  // start from random state reaches them before the block's reset pipeline
++  // does, and the four random stages of that pipeline can give up to three
++  // cycles of reset before the pin's reset arrives.
++  logic       checking = 1'b0;
++  logic [2:0] reset_history = 3'd0;
+   always_ff @(posedge clk) begin
+-    if (reset) begin
++    reset_history <= {reset_history[1:0], reset};
++    if (reset && &reset_history) begin
+       checking <= 1'b1;
+     end
+     if (!reset && checking) begin
+--- a/rtl/slice_ingress.sv
++++ b/rtl/slice_ingress.sv
+@@ -230,11 +230,15 @@
+   end
+ 
+   // Check the reservations once a reset has acted
+-  // The checks start only after the first reset, because a start from
+-  // random state reaches them before the block's reset pipeline does.
+-  logic checking = 1'b0;
++  // The checks start once reset has been held for four cycles in a row. A
++  // start from random state reaches them before the block's reset pipeline
++  // does, and the four random stages of that pipeline can give up to three
++  // cycles of reset before the pin's reset arrives.
++  logic       checking = 1'b0;
++  logic [2:0] reset_history = 3'd0;
+   always_ff @(posedge clk) begin
+-    if (reset) begin
++    reset_history <= {reset_history[1:0], reset};
++    if (reset && &reset_history) begin
+       checking <= 1'b1;
+     end
+     if (!reset && checking) begin
+--- a/rtl/slice_reader.sv
++++ b/rtl/slice_reader.sv
+@@ -186,11 +186,15 @@
+   end
+ 
+   // Check the reads once a reset has acted
+-  // The checks start at the first reset, because a start from random state
+-  // reaches them before the block's reset pipeline does.
+-  logic checking = 1'b0;
++  // The checks start once reset has been held for four cycles in a row. A
++  // start from random state reaches them before the block's reset pipeline
++  // does, and the four random stages of that pipeline can give up to three
++  // cycles of reset before the pin's reset arrives.
++  logic       checking = 1'b0;
++  logic [2:0] reset_history = 3'd0;
+   always_ff @(posedge clk) begin
+-    if (reset) begin
++    reset_history <= {reset_history[1:0], reset};
++    if (reset && &reset_history) begin
+       checking <= 1'b1;
+     end
+     if (!reset && checking) begin
