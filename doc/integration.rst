@@ -319,14 +319,15 @@ Hand-off views
 
 ``make handoff`` builds every view from a clean checkout and collects them in
 ``build/handoff`` with a list of checksums (``MANIFEST``), 34 files in all.
-They are the views of release 1.2, the ECO revision of release 1.1, which
-adds the slice register ``descriptor_watermark`` and reads 32'h4552_4102 as
-the block identifier (*Chamomile-ERA interface*, Configuration registers).
-Its pins, outline and abstracts equal those of release 1.1, so a chip floorplan
-built for release 1.1 takes it unchanged, while its timing models differ
-slightly. ``make handoff RELEASE_REVISION=base`` builds the views of release
-1.1, which were collected in run release_1_1 and are described in run
-handoff_3. Views that are timing models or carry timing rest on the
+They are the views of release 1.3, the metal-only revision of the base of
+run base_1_3, which adds the slice register ``descriptor_levels`` and reads
+32'h4552_4103 as the block identifier (*Chamomile-ERA interface*,
+Configuration registers). Its pins, outline and abstracts equal the base's,
+which the frozen check holds, so a chip floorplan built for the base takes it
+unchanged, while its timing models differ slightly. ``make handoff
+RELEASE_REVISION=base`` builds the views of the base; release 1.2's views
+build from its commit and are described in run release_1_2, those of release
+1.1 in run handoff_3. Views that are timing models or carry timing rest on the
 SRAMs' typical-only views and are estimates.
 
 .. list-table::

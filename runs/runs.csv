@@ -42,3 +42,5 @@ eco_1,2026-12-23,era_slice,6_final,23.1,0,11.9,0,0,3829.4,24278,"descriptor leve
 eco_1,2026-12-23,era_top,6_final,50.1,0,13.9,0,0,6551.7,41805,"identifier ECO on release 1.1's routed top: 10 cells added, 0 removed, 0 moved, placement and clock tree kept, 29 nets routed again, patched slice views; SIGNOFF PASS with --record; power 149.17 mW"
 release_1_2,2026-12-23,era_top,6_final,50.1,0,13.9,0,0,6551.7,41805,"make signoff of ee19b13 from a fresh clone, 95 min 28 s, exit 0: release 1.1's layouts rebuilt, the ECO made, SIGNOFF PASS era_slice and era_top with --release against the committed record; every project check passing; flat +39.6 ps SS, +3.3 ps FF; power 149.17 mW; 34 hand-off views, shift views read back; estimate"
 base_1_3,2026-12-23,era_slice+era_top,6_final,42.1,0,14.8,,0,,23952,new base with spare cells; sign-off PASS at both levels with --record; block setup 45.6 hold 13.4
+eco_2,2026-12-23,era_slice+era_top,6_final,41.2,0,14.8,,0,,,"metal-only revision on the base of run base_1_3: 31 spare cells and 70 nets at the slice, identifier bit 0 on its tie-high cell (2 nets) at the top; frozen 18 of 18 at both levels; slice SIGNOFF PASS with --record (setup +41.2, hold +14.8 ps, 28.555 mW); block figures recorded (setup +45.6, hold +13.4 ps, 149.128 mW), its run failing only the check of the slice's run after the RTL patch's checker fix"
+release_1_3,2026-12-23,era_slice+era_top,6_final,41.2,0,14.8,,0,,23662,"make signoff of 9ffbfd3 from a fresh clone, 92 min 29 s, exit 2: base rebuilt with the same bytes as base_1_3, metal-only revision made, SIGNOFF PASS era_slice and era_top with --release against the record; block setup +45.6 hold +13.4 ps; flat +38.5 ps SS, +15.1 ps FF, insertion 519.0 ps; failed: layout figures (top spare reach 75.6 um of 72), flat early cover lane_credit -1.6 ps FF, top shift view at FF +62.9 ps of 57.3; 34 hand-off views, timing within 0.1 ps"
