@@ -414,7 +414,9 @@ module era_slice
     .malformed_events (malformed_events),
     .discard_event    (discard_event),
     .free_cells       (free_cells),
-    .free_contexts    (free_contexts)
+    .free_contexts    (free_contexts),
+    .desc_free_high   (desc_free_high),
+    .desc_free_low    (desc_free_low)
   );
 
   // Leave the chains to the flow, which stitches them after placement

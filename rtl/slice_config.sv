@@ -31,7 +31,9 @@ module slice_config
   input  logic [1:0]  malformed_events,
   input  logic        discard_event,
   input  logic [8:0]  free_cells,
-  input  logic [8:0]  free_contexts
+  input  logic [8:0]  free_contexts,
+  input  logic [5:0]  desc_free_high,
+  input  logic [5:0]  desc_free_low
 );
 
   logic        access;
@@ -150,6 +152,7 @@ module slice_config
       REG_DISCARDED_PACKETS: read_value = discarded_packets;
       REG_LEVELS: read_value = {7'd0, free_contexts, 7'd0, free_cells};
       REG_DESCRIPTOR_WATERMARK: read_value = 32'(descriptor_watermark);
+      REG_DESCRIPTOR_LEVELS: read_value = {10'd0, desc_free_low, 10'd0, desc_free_high};
       default: read_value = 32'd0;
     endcase
   end

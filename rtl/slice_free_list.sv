@@ -154,11 +154,15 @@ module slice_free_list (
   assign context_allocated = {1'b0, ~context_free_map};
 
   // Check that nothing is freed twice or taken while in use
-  // The checks start at the first reset, because a start from random state
-  // reaches them before the block's reset pipeline does.
-  logic checking = 1'b0;
+  // The checks start once reset has been held for four cycles in a row. A
+  // start from random state reaches them before the block's reset pipeline
+  // does, and the four random stages of that pipeline can give up to three
+  // cycles of reset before the pin's reset arrives.
+  logic       checking = 1'b0;
+  logic [2:0] reset_history = 3'd0;
   always_ff @(posedge clk) begin
-    if (reset) begin
+    reset_history <= {reset_history[1:0], reset};
+    if (reset && &reset_history) begin
       checking <= 1'b1;
     end
     if (!reset && checking) begin

@@ -230,11 +230,15 @@ module slice_ingress
   end
 
   // Check the reservations once a reset has acted
-  // The checks start only after the first reset, because a start from
-  // random state reaches them before the block's reset pipeline does.
-  logic checking = 1'b0;
+  // The checks start once reset has been held for four cycles in a row. A
+  // start from random state reaches them before the block's reset pipeline
+  // does, and the four random stages of that pipeline can give up to three
+  // cycles of reset before the pin's reset arrives.
+  logic       checking = 1'b0;
+  logic [2:0] reset_history = 3'd0;
   always_ff @(posedge clk) begin
-    if (reset) begin
+    reset_history <= {reset_history[1:0], reset};
+    if (reset && &reset_history) begin
       checking <= 1'b1;
     end
     if (!reset && checking) begin

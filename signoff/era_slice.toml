@@ -200,4 +200,6 @@ plusargs = [
   "+case=short_packets",
   "+case=sweep_commit_lock",
   "+case=write_cycle",
+  "+case=levels_traffic",
+  "+case=levels_reset",
 ]

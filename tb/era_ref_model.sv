@@ -40,7 +40,9 @@ package era_ref_model;
   // Slice registers that the model follows, and the block identifier of this release
   localparam int SLICE_REGISTERS = 16;
   localparam int DESCRIPTOR_WATERMARK = 8;
-  localparam logic [31:0] BLOCK_IDENTIFIER = 32'h4552_4102;
+  localparam int DESCRIPTOR_LEVELS = 9;
+  localparam logic [31:0] IDLE_DESCRIPTOR_LEVELS = {10'd0, 6'(DESC_DEPTH), 10'd0, 6'(DESC_DEPTH)};
+  localparam logic [31:0] BLOCK_IDENTIFIER = 32'h4552_4103;
 
   // A split cell drops the partial cell and the cell that cut it
   localparam int MALFORMED_PER_SPLIT = 2;
@@ -975,6 +977,14 @@ package era_ref_model;
             occupancy(lane, cells_low, cells_high, contexts_low, contexts_high);
             low = {7'd0, 9'(CONTEXT_SLOTS - contexts_high), 7'd0, 9'(max_of(0, BUFFER_CELLS - cells_high))};
             high = {7'd0, 9'(CONTEXT_SLOTS - contexts_low), 7'd0, 9'(BUFFER_CELLS - cells_low)};
+          end
+
+          // Free entries of both queues: at most DESC_DEPTH, and at least DESC_DEPTH less every
+          // descriptor of the lane and priority that may still wait in the slice
+          DESCRIPTOR_LEVELS: begin
+            low = {10'd0, 6'(max_of(0, DESC_DEPTH - queued_bound(lane, 0))), 10'd0,
+                   6'(max_of(0, DESC_DEPTH - queued_bound(lane, 1)))};
+            high = {10'd0, 6'(DESC_DEPTH), 10'd0, 6'(DESC_DEPTH)};
           end
           default: begin
             low = 0;

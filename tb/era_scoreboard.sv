@@ -200,6 +200,16 @@ package era_scoreboard;
                                    p.name(), value[8:0], value[24:16], low_word[8:0], high_word[8:0],
                                    low_word[24:16], high_word[24:16]));
         end
+      end else if (p.command[7:4] inside {[1:4]} && p.command[15:8] == 8'(DESCRIPTOR_LEVELS)) begin
+        logic [31:0] low_word = 32'(low);
+        logic [31:0] high_word = 32'(high);
+        if (value[5:0] < low_word[5:0] || value[5:0] > high_word[5:0]
+            || value[21:16] < low_word[21:16] || value[21:16] > high_word[21:16]
+            || value[15:6] != 0 || value[31:22] != 0) begin
+          era_log::error($sformatf("%s: descriptor levels %h, %0d high %0d low free, expected %0d..%0d high %0d..%0d low",
+                                   p.name(), value, value[5:0], value[21:16], low_word[5:0], high_word[5:0],
+                                   low_word[21:16], high_word[21:16]));
+        end
       end else if (longint'(value) < low || longint'(value) > high) begin
         if (low == high) begin
           era_log::error($sformatf("%s: read %h, expected %h (command %h)", p.name(), value, low, p.command));

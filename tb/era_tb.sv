@@ -1758,7 +1758,8 @@ module era_tb;
     end
     for (int slice = 0; slice < LANES; slice++) begin
       expect_register(1 + slice, DESCRIPTOR_WATERMARK, DESC_TRIM_LEVEL, (slice + 1) % LANES);
-      for (int address = DESCRIPTOR_WATERMARK + 1; address < 16; address++) begin
+      expect_register(1 + slice, DESCRIPTOR_LEVELS, IDLE_DESCRIPTOR_LEVELS, (slice + DESCRIPTOR_LEVELS) % LANES);
+      for (int address = DESCRIPTOR_LEVELS + 1; address < 16; address++) begin
         expect_register(1 + slice, address, 0, (slice + address) % LANES);
       end
     end
@@ -3013,6 +3014,128 @@ module era_tb;
   endtask
 
 
+  // descriptor_levels (slice register 9): the identifier, the reset value and registers 10 to 15
+  // in every slice, writes that are ignored, reads under multi-cell traffic with egress held and
+  // released, and reads sent on the first credit after a reset in mid-traffic. The ports show
+  // neither a slice's queues nor the cycle of its access, so each read is held to the model's
+  // bounds, and to DESC_DEPTH in each field wherever the slice can hold no descriptor.
+  task automatic read_levels(int slice, int lane, output logic [31:0] value, input int class_id = 0);
+    config_access(lane, CFG_OP_READ, 1 + slice, DESCRIPTOR_LEVELS, 0, 0, CHECK_EXACT, value, class_id);
+  endtask
+
+  task automatic test_descriptor_levels();
+    logic [31:0] written [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h003F_003F, 32'h0001_0002};
+    logic [31:0] value;
+    int lowest [2] = '{DESC_DEPTH, DESC_DEPTH};
+    int reads = 0;
+    bit traffic_done = 0;
+    era_packet first_reads [LANES];
+    logic [63:0] command;
+
+    // Identifier, reset value and the unused addresses
+    $display("[%0d] descriptor_levels: identifier, reset values, registers 10 to 15", cycle);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_register(CFG_TARGET_TOP, TOP_REG_ID, BLOCK_IDENTIFIER, lane);
+    end
+    for (int slice = 0; slice < LANES; slice++) begin
+      expect_register(1 + slice, DESCRIPTOR_LEVELS, IDLE_DESCRIPTOR_LEVELS, (slice + 1) % LANES);
+      for (int address = DESCRIPTOR_LEVELS + 1; address < 16; address++) begin
+        expect_register(1 + slice, address, 0, (slice + address) % LANES);
+      end
+    end
+
+    // Writes to register 9 are answered like any write and change nothing
+    $display("[%0d] descriptor_levels: writes to register 9", cycle);
+    for (int slice = 0; slice < LANES; slice++) begin
+      foreach (written[k]) begin
+        write_register(1 + slice, DESCRIPTOR_LEVELS, written[k], (slice + k) % LANES);
+        expect_register(1 + slice, DESCRIPTOR_LEVELS, IDLE_DESCRIPTOR_LEVELS, (slice + k + 1) % LANES);
+      end
+      for (int address = 0; address < 16; address++) begin
+        read_register(1 + slice, address, (slice + address) % LANES);
+      end
+    end
+
+    // Low-priority traffic on every lane, egress held until the lanes stop and then released, with
+    // high-priority reads that are served first once egress moves
+    $display("[%0d] descriptor_levels: reads under traffic, egress held and released", cycle);
+    for (int lane = 0; lane < LANES; lane++) begin
+      source[lane].class_mask = 8'h0F;
+    end
+    start_traffic(8, 25, 5);
+    fork
+      begin
+        while (!traffic_done) begin
+          for (int slice = 0; slice < LANES; slice++) begin
+            read_levels(slice, (slice + reads) % LANES, value, 7);
+            reads++;
+            lowest[0] = min_of(lowest[0], int'(value[21:16]));
+            lowest[1] = min_of(lowest[1], int'(value[5:0]));
+          end
+        end
+      end
+      begin
+        for (int round = 0; round < 4; round++) begin
+          ready_mode = READY_LOW;
+          cycles(500);
+          ready_mode = READY_HIGH;
+          cycles(120 + 40 * round);
+        end
+        traffic_done = 1;
+      end
+    join
+    stop_traffic();
+    wait_drain();
+    for (int lane = 0; lane < LANES; lane++) begin
+      source[lane].class_mask = 8'hFF;
+    end
+    $display("[%0d] descriptor_levels: %0d reads, fewest free entries read %0d high, %0d low", cycle, reads,
+             lowest[1], lowest[0]);
+    if (lowest[0] > DESC_DEPTH / 2) begin
+      era_log::error($sformatf("bench: no read found the low queue below %0d free entries", DESC_DEPTH / 2));
+    end
+    for (int slice = 0; slice < LANES; slice++) begin
+      expect_register(1 + slice, DESCRIPTOR_LEVELS, IDLE_DESCRIPTOR_LEVELS, slice);
+    end
+
+    // Reset with the queues filled, and a read of each slice's register 9 from its own lane as the
+    // lane's first cell. The top serves the read after taking its descriptor from that slice, which
+    // then holds none.
+    $display("[%0d] descriptor_levels: reset in mid-traffic", cycle);
+    ready_mode = READY_LOW;
+    start_traffic(8, 25, 5);
+    cycles(400);
+    apply_reset(RESET_CYCLES, 1'b0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      command = '0;
+      command[1:0] = CFG_OP_READ;
+      command[7:4] = 4'(1 + lane);
+      command[15:8] = 8'(DESCRIPTOR_LEVELS);
+      first_reads[lane] = model.new_config(lane, 7, command, CHECK_EXACT);
+      source[lane].push_packet(first_reads[lane]);
+    end
+    ready_mode = READY_HIGH;
+    wait_first_credit();
+    cycles(4);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (first_send_cycle[lane] != first_credit_cycle[lane] + 1) begin
+        era_log::error($sformatf("lane %0d sent its read at cycle %0d, first credit at %0d", lane,
+                                 first_send_cycle[lane], first_credit_cycle[lane]));
+      end
+      wait_answer(first_reads[lane]);
+      if (first_reads[lane].answered && first_reads[lane].response[63:32] !== IDLE_DESCRIPTOR_LEVELS) begin
+        era_log::error($sformatf("slice %0d register 9 read %h after reset, expected %h", lane,
+                                 first_reads[lane].response[63:32], IDLE_DESCRIPTOR_LEVELS));
+      end
+    end
+    random_traffic(600, 8, 30, 5);
+    wait_drain();
+    for (int slice = 0; slice < LANES; slice++) begin
+      expect_register(1 + slice, DESCRIPTOR_LEVELS, IDLE_DESCRIPTOR_LEVELS, (slice + 2) % LANES);
+    end
+    read_all_slices();
+  endtask
+
   // Run one test
   initial begin
     rst_n = 1'b0;
@@ -3108,8 +3231,10 @@ module era_tb;
       "descriptor_level": begin
         test_descriptor_level();
         test_descriptor_hold();
+        test_descriptor_levels();
       end
       "descriptor_write": test_descriptor_write();
+      "descriptor_levels": test_descriptor_levels();
       default: era_log::error($sformatf("unknown test %s", test_name));
     endcase
 
