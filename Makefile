@@ -34,15 +34,12 @@ SLICE_NETLIST = $(SLICE_BUILD)/synth/era_slice.v
 CI_TARGETS = ci-function four-state ci-slice-place ci-slice-floorplan ci-slice-eq ci-slice-early \
   ci-slice-views ci-top-place ci-top-floorplan ci-top-early
 
-# Check the sources and the bench of both revisions at both levels
-# Mutants and coverage are measured on the released ECO revision, coverage
-# once, on the block, whose files hold every module of both levels.
+# Check the sources and the bench at both levels, with the mutants of both
+# and the coverage of the block, whose files hold every module
 .PHONY: ci-function
-ci-function: eco-sources
-	signoff run signoff/era_slice.toml --only lock,design,bench
-	signoff run signoff/era_top.toml --only lock,design,bench
-	signoff run signoff/era_slice_eco.toml --only lock,design,bench,mutants
-	signoff run signoff/era_top_eco.toml --only lock,design,bench,mutants,coverage
+ci-function:
+	signoff run signoff/era_slice.toml --only lock,design,bench,mutants
+	signoff run signoff/era_top.toml --only lock,design,bench,mutants,coverage
 
 # Write the slice's views from its placement, for the top's CI run
 .PHONY: ci-slice-views
@@ -253,7 +250,18 @@ model:
 	$(MAKE) -C model
 
 -include flow/top/top.mk
-include flow/eco/eco.mk
+
+# Released layouts, which the hand-off, the layout figures, the scan shift
+# and flat timing read
+RELEASE_SLICE_RESULTS = $(SLICE_RESULTS)
+RELEASE_SLICE_ABSTRACT = $(SLICE_ABSTRACT)
+RELEASE_SLICE_FINAL = $(SLICE_FINAL)
+RELEASE_SLICE_NETLIST = $(SLICE_NETLIST)
+RELEASE_TOP_RESULTS = $(TOP_RESULTS)
+RELEASE_TOP_ABSTRACT = $(TOP_ABSTRACT)
+RELEASE_TOP_FINAL = $(TOP_FINAL)
+RELEASE_TOP_NETLIST = $(TOP_NETLIST)
+RELEASE_TOP_DESIGN = designs/era_top.json
 
 # Directed cases that fail on the design as built
 # They stay in the bench as listed misses (signoff/pending), and this rule runs
@@ -316,7 +324,7 @@ FOUR_STATE_RUN = FOUR_STATE_TOP=era_four_state_tb \
 	$(FOUR_STATE)
 
 .PHONY: four-state
-four-state: $(if $(filter eco,$(RELEASE_REVISION)),$(ECO_SRC)/applied)
+four-state:
 	FOUR_STATE_FILES="$(FOUR_STATE_SOURCES)" $(FOUR_STATE_RUN)
 
 # The check on two broken copies of the base RTL, each of which it must fail: lane_credit
@@ -357,20 +365,17 @@ include scripts/scan_shift.mk
 include scripts/flat.mk
 
 # Whole sign-off from a clean checkout
-# The base layouts are built to GDS, the metal-only revision is made from
-# them, and it is judged in full with the release bars against the committed
-# record, the slice first, since the block's check of its levels reads the
-# slice's run. The project's own checks follow on the revision's layouts. The
+# Both levels are built to GDS and judged in full with the release bars
+# against the committed record, the slice first, since the block's check of
+# its levels reads the slice's run. The project's own checks follow. The
 # block's run takes 14 cores. Every step runs even when one fails, and the
 # target fails if any did.
 SIGNOFF_TOP_CORES = 14
 SIGNOFF_CHECKS = layout-figures scan-shift-slice scan-shift-top-final four-state flat-timing \
   handoff handoff-timing handoff-shift-views
 SIGNOFF_STEPS = signoff-slice signoff-top $(SIGNOFF_CHECKS)
-SIGNOFF_BASE_STEPS = signoff-base-slice signoff-base-top $(SIGNOFF_CHECKS)
 
 .PHONY: signoff signoff-slice signoff-top scan-shift-top-final signoff-record
-.PHONY: base signoff-base signoff-base-slice signoff-base-top
 signoff:
 	@status=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -381,13 +386,11 @@ signoff:
 
 signoff-slice:
 	$(MAKE) --no-print-directory slice-final slice-abstract
-	$(MAKE) --no-print-directory eco-slice-final eco-slice-abstract eco-slice-synth
-	signoff run signoff/era_slice_eco.toml --release
+	signoff run signoff/era_slice.toml --release
 
 signoff-top:
-	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory eco-top-final eco-top-abstract eco-top-synth
-	signoff run signoff/era_top_eco.toml -j $(SIGNOFF_TOP_CORES) --release
+	$(MAKE) --no-print-directory top-final top-abstract
+	signoff run signoff/era_top.toml -j $(SIGNOFF_TOP_CORES) --release
 
 scan-shift-top-final:
 	$(MAKE) --no-print-directory scan-shift-top SCAN_SHIFT_TOP_NETLIST=$(patsubst $(CURDIR)/%,%,$(RELEASE_TOP_RESULTS))/6_final.v
@@ -396,29 +399,5 @@ scan-shift-top-final:
 # Run after a change that moves the figures, on layouts that signoff-slice
 # and signoff-top have built, and commit runs/signoff.csv with the reason.
 signoff-record:
-	signoff run signoff/era_slice_eco.toml --record
-	signoff run signoff/era_top_eco.toml -j $(SIGNOFF_TOP_CORES) --record
-
-# The base of the metal-only revision
-# make base builds its layouts and views. make signoff-base judges them with
-# the levels' own configurations, into the same run folders as the
-# revision's runs, and runs the project's checks on them. The base is a
-# release candidate, and its figures are not recorded.
-base:
-	$(MAKE) --no-print-directory slice-final slice-abstract top-final top-abstract
-
-signoff-base:
-	@status=0; \
-	for step in $(SIGNOFF_BASE_STEPS); do \
-	  echo "signoff-base: $$step"; \
-	  $(MAKE) --no-print-directory $$step RELEASE_REVISION=base || { echo "signoff-base: $$step FAILED"; status=1; }; \
-	done; \
-	exit $$status
-
-signoff-base-slice:
-	$(MAKE) --no-print-directory slice-final slice-abstract
-	signoff run signoff/era_slice.toml
-
-signoff-base-top:
-	$(MAKE) --no-print-directory top-final top-abstract
-	signoff run signoff/era_top.toml -j $(SIGNOFF_TOP_CORES)
+	signoff run signoff/era_slice.toml --record
+	signoff run signoff/era_top.toml -j $(SIGNOFF_TOP_CORES) --record

@@ -58,18 +58,14 @@ HANDOFF_FILES = \
 
 # Slice views for the top, by the paths that the slice's rules build
 # The top names them by absolute path so that its own targets never rebuild
-# the slice. A hand-off of the base from a clean checkout must build the
-# slice first, so make handoff hands the top these paths instead. The ECO
-# revision's rules name the patched slice's views themselves, and its base
-# layouts must keep the base slice's views.
-ifeq ($(RELEASE_REVISION),base)
+# the slice. A hand-off from a clean checkout must build the slice first, so
+# make handoff hands the top these paths instead.
 HANDOFF_SLICE_VIEWS = \
   TOP_SLICE_LEF=$(RELEASE_SLICE_ABSTRACT)/era_slice.lef \
   TOP_SLICE_SLOW_LIB=$(RELEASE_SLICE_ABSTRACT)/era_slice_slow.lib \
   TOP_SLICE_FAST_LIB=$(RELEASE_SLICE_ABSTRACT)/era_slice_fast.lib \
   TOP_SLICE_TYPICAL_LIB=$(RELEASE_SLICE_ABSTRACT)/era_slice_typical.lib \
   TOP_SLICE_GDS=$(RELEASE_SLICE_FINAL)/era_slice.gds
-endif
 
 define handoff_copy
 mkdir -p $(@D)
