@@ -411,13 +411,14 @@ not yet spent).
 
 Let R be the credits outstanding plus the cells in flight. A cell is in flight
 from its word 0 until it commits (see `Cell timing`_) or is dropped as
-malformed. The slice returns a credit in a cycle only if all of these hold in
-the cycle before:
+malformed. The slice returns a credit in every cycle after one out of reset in
+which all of these hold, and in no other:
 
 * R < free cells,
 * R + 1 < free entries of the high descriptor queue, and likewise of the low
   one,
-* R + 1 < free entries of the walk queue (``WALK_DEPTH`` = 10 entries),
+* R + 1 < free entries of the walk queue (``WALK_DEPTH`` = 10 entries, for
+  the chains waiting behind the one being walked),
 * R < ``CREDIT_MAX``.
 
 The entry of each queue that the rule keeps spare is the age sweep's (`Age
@@ -474,6 +475,10 @@ credit, if it spent one, is returned like that of any other cell.
 
 The words discarded after a cut cell are not counted again. A cut cell whose
 new word 0 also had no credit outstanding counts 2, not 3.
+
+Each count falls in the cycle after the word that makes it (word 0 of a cell
+without credit, the new word 0 of a cut cell, a stray word) is at the lane
+port.
 
 Packets and contexts
 --------------------
@@ -559,8 +564,8 @@ A write to ``descriptor_watermark`` takes effect from cycle c + 2
 (`Configuration registers`_). A cell is decided with the level that stands in
 its cycle h + 2, so a cell whose word 3 is in the input register in cycle
 h = c or later is decided with the new level, and one with h = c - 1 or earlier
-with the old one. A reset of the slice loads 12, also when it meets a write,
-since the access in flight is dropped with the reset.
+with the old one. A reset of the slice loads ``TRIM_LEVEL``, also when it meets
+a write, since the access in flight is dropped with the reset.
 
 Cell timing
 -----------
@@ -715,14 +720,14 @@ width are ignored on a write and read as 0.
    * - 8
      - descriptor_watermark
      - rw [5:0]
-     - 12
+     - ``TRIM_LEVEL`` (12 at ``DESC_DEPTH`` 32, 4 at 16, 0 at 8)
      - Trim while the free entries of the class's descriptor queue, less R,
        are fewer than this. 0 turns the descriptor level off. From release
        1.2, and read as 0 before.
    * - 9
      - descriptor_levels
      - ro
-     - 32'h0020_0020
+     - ``DESC_DEPTH`` in each field (32'h0020_0020 at 32)
      - [5:0] free entries of the high-priority descriptor queue, [21:16]
        of the low-priority queue (0 to ``DESC_DEPTH`` each). From release
        1.3, and read as 0 before.
@@ -734,6 +739,9 @@ width are ignored on a write and read as 0.
 
 A write to a read-only register is ignored and answered like any write.
 
+A read of ``levels`` with ``cfg_valid`` in cycle c returns the free cells and
+contexts as they stand in cycle c + 1, after every take and free of cycle c.
+
 A read of ``descriptor_levels`` with ``cfg_valid`` high in cycle c returns
 each queue's free entries as they stand in cycle c + 1, after every push and
 send of cycle c and before those of cycle c + 1. A descriptor is sent from its
@@ -743,8 +751,8 @@ c + 3 or later is not. A descriptor pushed at a commit or a sweep close in
 cycle c or earlier is counted as taken. When a push and a send of one queue
 fall in cycle c, both are counted and the level is unchanged. The counts are
 those of the queues alone, and the entries reserved for credited cells (R) are
-not taken off. The reset value is ``DESC_DEPTH`` in each field, 32 at the built
-depth, and a read in the first cycle after a reset of the slice returns it.
+not taken off. A read in the first cycle after a reset of the slice returns the
+reset value.
 
 Age sweep and time base
 -----------------------
@@ -783,18 +791,19 @@ A check runs as follows, for a strobe at the port in cycle s.
 The row is read in a cycle x in which no cell reads or writes the context
 table (no cell in its cycle h + 2 or h + 4), the slot of x is not 2 (so that
 the close never falls in slot 0), and R (`Lane protocol and credits`_) is
-smaller than the free entries of each descriptor queue and of the walk queue.
-Only one check runs at a time, and it takes the entry of each queue that the
-credit rule keeps spare. A strobe that arrives while a check is pending is
-merged into it. Strobes must be at least 32 cycles apart.
+smaller than the free entries of each descriptor queue and of the walk queue
+(the chains waiting behind the one being walked). Only one check runs at a
+time, and it takes the entry of each queue that the credit rule keeps spare. A
+strobe that arrives while a check is pending is merged into it. Strobes must
+be at least 32 cycles apart.
 
 A close races a cell of the same context when that cell is decided but not
-yet committed (from its cycle h + 3 to its commit) in cycle x + 1 or x + 2.
-The close is then abandoned, and the context is checked again on the next
-pass. A cell of the context that is decided after the close (from x + 3 on)
-finds no trusted context, so a later cell becomes an orphan and a first cell
-starts a new packet. As a result, a context that receives a cell in every
-check's window may never be timed out.
+yet committed (from its cycle h + 3 up to and including its commit cycle) in
+cycle x + 1 or x + 2. The close is then abandoned, and the context is checked
+again on the next pass. A cell of the context that is decided after the close
+(from x + 3 on) finds no trusted context, so a later cell becomes an orphan
+and a first cell starts a new packet. As a result, a context that receives a
+cell in every check's window may never be timed out.
 
 Because the age wraps, one pass (255 strobes) must take fewer than 4096 -
 ``age_limit`` ticks, or an old context can look young.
@@ -1128,8 +1137,8 @@ The top registers are reached only by configuration packets, with target 0.
      - status
      - ro
      - 0
-     - [6:0] high queue level, [14:8] low queue level, [20:16] event FIFO
-       level.
+     - [6:0] high queue level, [14:8] low queue level (0 to 65 each),
+       [20:16] event FIFO level.
    * - 4 to 255
      - none
      - ro
@@ -1400,12 +1409,12 @@ A context row
        in its h + 2 (at the earliest h + 6 of the first). Each cell sees the
        update of the cell before it.
    * - A sweep close and a cell of the same context
-     - If the cell is decided but not yet committed (from its h + 3 to its
-       commit) in cycle x + 1 or x + 2 of the check, the close is abandoned
-       and the context is checked again on the next pass. Otherwise the
-       context is closed as timed out in x + 2, and a cell decided from
-       x + 3 on finds no trusted context: a later cell is an orphan, and a
-       first cell starts a new packet. A cell is never linked into a closed
+     - If the cell is decided but not yet committed (from its h + 3 up to
+       and including its commit cycle) in cycle x + 1 or x + 2 of the check,
+       the close is abandoned and the context is checked again on the next
+       pass. Otherwise the context is closed as timed out in x + 2, and a
+       cell decided from x + 3 on finds no trusted context: a later cell is
+       an orphan, and a first cell starts a new packet. A cell is never linked into a closed
        chain.
    * - A sweep check and a cell that closes the same context first
      - A context that the pipeline frees up to cycle x is read and then not

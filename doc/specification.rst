@@ -375,12 +375,13 @@ before the walk has run, and the walk would then follow the new cell's link.
 While ``egress_ready`` is low, egress takes nothing and the block fills from
 its output back to the lanes. The egress buffer, the skid register and the
 output register fill with ten cells, the scheduler holds its active and
-waiting packets, and the top's queue of each priority fills to its 64 entries
-and stops taking descriptors. The slices' queues then fill, and each slice
-trims by the rule above. A packet of two cells or more that is decided while
-its queue has fewer than ``descriptor_watermark`` free entries beyond R leaves as its
-header cell, and a one-cell packet is never trimmed. Once the queue has fewer
-than two free entries beyond R, the credit rule stops the lane. No packet is
+waiting packets, and the top's queue of each priority fills to 65 descriptors,
+its 64 entries and its head, and stops taking descriptors. The slices' queues
+then fill, and each slice trims by the rule above. A packet of two cells or
+more that is decided while its queue has fewer than ``descriptor_watermark``
+free entries beyond R leaves as its header cell, and a one-cell packet is never
+trimmed. Once the queue has fewer than two free entries beyond R, the credit
+rule stops the lane. No packet is
 lost, and every packet keeps its place in its queue.
 
 Two bounds follow from this at the reset level, written ``TRIM_LEVEL``
@@ -390,11 +391,11 @@ decided while its queue holds at most ``DESC_DEPTH`` - ``TRIM_LEVEL`` -
 packet that is not trimmed saw at most ``DESC_DEPTH`` - ``TRIM_LEVEL`` = 20
 entries ahead of it at its compare, and one more can be pushed by the cell
 before it, so a slice holds at most 23 such packets of one priority, counting
-its staging register. The top holds at most 64 + 4 x 2 + 2 + 10 = 84
+its staging register. The top holds at most 65 + 4 x 2 + 2 + 10 = 85
 descriptors of one priority: its queue, the staging of each slice, the active
 and waiting packets, and one for each cell of the egress buffer and its two
-output registers. While egress takes nothing, therefore, at most 4 x 23 + 84
-= 176 packets of one priority with two cells or more can be decided and leave
+output registers. While egress takes nothing, therefore, at most 4 x 23 + 85
+= 177 packets of one priority with two cells or more can be decided and leave
 whole, and the others leave trimmed.
 
 Walk
@@ -412,9 +413,12 @@ next, so a walk frees at most one cell every two cycles. Each read or walked
 cell is freed one cycle after its read.
 
 A stream from the top takes every read slot, so walks wait while the top reads
-a long packet from the slice without gaps. Once the walk queue has no entry to
-spare, the credit rule stops the lane until the stream ends. The lane slows,
-and no chain is lost.
+a long packet from the slice without gaps. A chain leaves the queue when its
+walk starts, which is as soon as no other walk runs, even while no read slot is
+free. The chain being walked has therefore left the queue, and the stream can
+hold nine chains waiting behind it while one entry stays spare for the sweep.
+Once the walk queue has no entry to spare, the credit rule stops the lane until
+the stream ends. The lane slows, and no chain is lost.
 
 Age sweep
 ---------
@@ -437,14 +441,14 @@ two registered steps of six bits, so the time that the check uses is the one
 at the port two cycles before the read. A strobe that arrives while a check is
 pending is merged into it.
 
-A close is abandoned when a cell of the same context lies between its decision
-(h + 3) and its commit in cycle x + 1 or x + 2, and the context is checked
-again when the pointer comes round. A cell decided after a close finds the
-context free and takes the orphan path, or starts a new packet if it is a
-first cell. Because the commit follows the bank write, the abandon rule also
-covers a cell that still waits in the write buffer. A context that receives a
-cell in every check's window can therefore escape the time-out, which is
-acceptable because such a context is not idle.
+A close is abandoned when a cell of the same context is decided but not yet
+committed, from its cycle h + 3 up to and including its commit cycle, in cycle
+x + 1 or x + 2, and the context is checked again when the pointer comes round.
+A cell decided after a close finds the context free and takes the orphan path,
+or starts a new packet if it is a first cell. Because the commit follows the
+bank write, the abandon rule also covers a cell that still waits in the write
+buffer. A context that receives a cell in every check's window can therefore
+escape the time-out, which is acceptable because such a context is not idle.
 
 Reservation counter
 -------------------
@@ -455,7 +459,8 @@ credit only while
 
 * R < free cells,
 * R + 1 < free entries of the high descriptor queue and of the low one,
-* R + 1 < free entries of the walk queue,
+* R + 1 < free entries of the walk queue (``WALK_DEPTH`` = 10 entries, for the
+  chains waiting behind the one being walked),
 * R < ``CREDIT_MAX`` (8).
 
 Any cell can close a packet of either priority or start a walk, so the rule
