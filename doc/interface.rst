@@ -429,8 +429,8 @@ sending and the top has taken all packets, the credits outstanding return to
 that number.
 
 A slice sustains one word per cycle on its lane under any interleaving of
-sources, as long as the top takes its descriptors and leaves read slots for the
-walk.
+sources and classes, as long as the top takes its descriptors and leaves read
+slots for the walk.
 
 The walk frees a trimmed, timed-out or discarded chain only in read slots that
 carry no request from the top. While the top reads a packet from the slice in
@@ -466,7 +466,8 @@ credit, if it spent one, is returned like that of any other cell.
      - The word is dropped.
      - 1 per word
    * - Word 0 of a cell while no credit is outstanding.
-     - The whole cell is dropped.
+     - The whole cell is dropped. Its words 1 to 3 are dropped uncounted,
+       and words after them without ``lane_first`` count as stray words.
      - 1
    * - Word 0 of a new cell before the cell in progress has four words.
      - Both cells are dropped. The words that follow are discarded up to the
@@ -474,7 +475,9 @@ credit, if it spent one, is returned like that of any other cell.
      - 2
 
 The words discarded after a cut cell are not counted again. A cut cell whose
-new word 0 also had no credit outstanding counts 2, not 3.
+new word 0 also had no credit outstanding counts 2, not 3. A word 0 that
+arrives before a cell without credit has four words starts a new cell by the
+rules above, and the cell without credit counts 1.
 
 Each count falls in the cycle after the word that makes it (word 0 of a cell
 without credit, the new word 0 of a cut cell, a stray word) is at the lane

@@ -58,6 +58,7 @@ Timing is checked at SS, 0.63 V and 100 C, and hold also at FF.
      - each covers its worst placed instance's flat arrival by 30 ps or more
    * - Ingress
      - one word per cycle on every lane under any interleaving of sources
+       and classes
    * - Egress
      - three cells every four cycles
 
@@ -218,11 +219,12 @@ buffer, which writes it at the next slot 0. A new cell can start in any cycle.
 The context pipeline starts only when a cell is complete, because a cell that
 is cut short by a new word 0 is dropped and must leave no trace in the context
 table. Malformed cells therefore never enter the pipeline. Malformed input is
-handled by a small state machine with the states idle, receiving and
-discarding, and is counted as given in *Chamomile-ERA interface*, section
-"Malformed input". A header counts as having a credit only from the cycle
-after the link layer saw that credit, so a header in the first cycle after
-reset is dropped as a cell without credit.
+handled by a small state machine with the states idle, receiving, passing the
+rest of a cell without credit and discarding the rest of a cut cell, and is
+counted as given in *Chamomile-ERA interface*, section "Malformed input". A
+header counts as having a credit only from the cycle after the link layer saw
+that credit, so a header in the first cycle after reset is dropped as a cell
+without credit.
 
 Context pipeline
 ----------------
