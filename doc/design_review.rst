@@ -433,8 +433,9 @@ where the case was in the function, in the top's RTL (record rtl_freeze).
        as the slices' trunk (two buffers driving 120 um each, out and back),
        and the top's tree is held to 20 ps of skew. The offset is reported
        at both corners by flat timing.
-     - make flat-timing (offset, lane cover, egress hold), runs top_clock_2
-       and release_1_0
+     - make flat-timing, which fails where the lane cover or the egress
+       hold falls short and reports the offset without a limit of its own,
+       and make flat-timing-slack-bad, runs top_clock_2 and release_1_0
    * - F2
      - The east outer slice's desc_valid reached the top's descriptor clock
        gates through a chain of small inverters, 610.4 ps against 600.

@@ -135,3 +135,32 @@ flat-timing-early-bad:
 	  $(FLAT_EARLY_BAD)/func_fast.csv || { \
 	  echo "flat-timing-early-bad: FAIL: an instance's lane ports kept a positive early cover"; exit 1; }
 	@echo "flat-timing-early-bad: pass: the raised lane minimum fails every instance on its early cover"
+
+# Check that negative flat slack fails
+# A copy of the block constraints in the build folder raises the setup
+# uncertainty to FLAT_SLACK_BAD_SETUP and gives the paths between the top's
+# own registers a minimum delay of FLAT_SLACK_BAD_HOLD, both far beyond the
+# flat slack at SS. The port covers take the uncertainty out again and see no
+# path that starts and ends at the top, so the run must fail on its setup and
+# hold slack alone.
+FLAT_SLACK_BAD = $(FLAT_STAGE_DIR)/slack_bad
+FLAT_SLACK_BAD_SETUP = 250
+FLAT_SLACK_BAD_HOLD = 1000
+
+.PHONY: flat-timing-slack-bad
+flat-timing-slack-bad:
+	mkdir -p $(FLAT_SLACK_BAD)
+	{ cat $(FLAT_SDC); \
+	  echo 'set_clock_uncertainty -setup $(FLAT_SLACK_BAD_SETUP) [get_clocks clk]'; \
+	  echo 'set slack_bad_registers [get_cells [lsearch -all -inline -not [lmap cell [all_registers -edge_triggered] {get_full_name $$cell}] u_slice*]]'; \
+	  echo 'set_min_delay $(FLAT_SLACK_BAD_HOLD) -from $$slack_bad_registers -to $$slack_bad_registers'; } > $(FLAT_SLACK_BAD)/era_top.sdc
+	$(MAKE) --no-print-directory -f Makefile $(FLAT_SLACK_BAD)/func_slow.status FLAT_VARIANT=slack_bad FLAT_SDC=$(FLAT_SLACK_BAD)/era_top.sdc
+	@if [ "$$(cat $(FLAT_SLACK_BAD)/func_slow.status)" = 0 ]; then \
+	  echo "flat-timing-slack-bad: FAIL: the negative slack passed"; exit 1; fi
+	@for check in setup hold; do \
+	  grep -q "FAIL: negative $$check slack" $(FLAT_SLACK_BAD)/func_slow.log || { \
+	    echo "flat-timing-slack-bad: FAIL: the run failed without naming the $$check slack"; exit 1; }; \
+	done
+	@if grep "FAIL: .*cover" $(FLAT_SLACK_BAD)/func_slow.log; then \
+	  echo "flat-timing-slack-bad: FAIL: a port cover failed too, so the slack alone is not shown to fail"; exit 1; fi
+	@echo "flat-timing-slack-bad: pass: negative setup and hold slack fail the run"

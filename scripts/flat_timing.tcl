@@ -1077,6 +1077,11 @@ foreach key $required_keys {
         lappend problems "missing report section: $key"
     }
 }
+foreach {check wns tns} [list setup $setup_wns $setup_tns hold $hold_wns $hold_tns] {
+    if {[string is double -strict $wns] && $wns < 0.0} {
+        lappend problems "negative $check slack: ${check}_wns_ps $wns, ${check}_tns_ps $tns, worst paths in $prefix.$check.rpt"
+    }
+}
 if {[llength $unannotated]} {
     lappend problems "[llength $unannotated] nets without parasitics, first [lrange $unannotated 0 4]"
 }
