@@ -4,15 +4,16 @@
 # at least SPARE_MIN_CELLS function cells gets one group of spare cells, set
 # at the free place nearest to the centre of those cells, so that the spares
 # lie among the logic that a later change to the metal layers alone would
-# touch, and none in empty ground. A group is two abutting runs in adjacent
-# rows: the cells of SPARE_KINDS, a clock gate in every SPARE_GATE_EVERY-th
-# group, a tie-low cell that holds every input of the group, and a tie-high
-# cell whose output stays open for a change that needs a constant one. The
-# flop's and the clock gate's clock pins are tied low too, off the tree, so
-# that the tree is balanced to the function registers alone; a change that
-# takes a spare flop joins its clock pin to the nearest leaf net. Every spare
-# cell and its tie net is kept from repair. Spare cells are named
-# spare_<group>_<kind>_<n>.
+# touch, and none in empty ground. Cells that then lie more than two pitches
+# from every group get a group among them, square by square. A group is two
+# abutting runs in adjacent rows: the cells of SPARE_KINDS, a clock gate in
+# every SPARE_GATE_EVERY-th group, a tie-low cell that holds every input of
+# the group, and a tie-high cell whose output stays open for a change that
+# needs a constant one. The flop's and the clock gate's clock pins are tied
+# low too, off the tree, so that the tree is balanced to the function
+# registers alone; a change that takes a spare flop joins its clock pin to the
+# nearest leaf net. Every spare cell and its tie net is kept from repair.
+# Spare cells are named spare_<group>_<kind>_<n>.
 
 proc spare_setting {name} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -144,15 +145,55 @@ foreach inst [$block getInsts] {
   dict lappend cells $key [list $x $y]
 }
 
+# Tell whether a group already placed lies within reach of x, y
+proc spare_reached {x y width height reach} {
+  foreach placed $::spare_groups {
+    lassign $placed a b
+    set dx [expr {max($a - $x, $x - $a - $width, 0)}]
+    set dy [expr {max($b - $y, $y - $b - $height, 0)}]
+    if {$dx + $dy <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Order the squares, dense ones first
+# A square with fewer than SPARE_MIN_CELLS cells has no group of its own and
+# relies on its neighbours' groups. Every square is therefore visited again
+# after the dense ones and takes a group among those of its cells that lie
+# more than two pitches, the layout figures' bound, from every group placed
+# so far. The resizer's buffers count too, because its later repair can move
+# function cells tens of um towards them.
 set min_cells [spare_setting SPARE_MIN_CELLS]
+set reach [expr {2 * $pitch}]
+set squares [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $cells]]]
+set order {}
+foreach pass {dense reach} {
+  foreach key $squares {
+    lappend order $pass $key
+  }
+}
 set group 0
 set spare_cells 0
 set sparse 0
-foreach key [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $cells]]] {
+set reached 0
+foreach {pass key} $order {
   set members_xy [dict get $cells $key]
-  if {[llength $members_xy] < $min_cells} {
+  if {$pass eq "dense" && [llength $members_xy] < $min_cells} {
     incr sparse
     continue
+  }
+  if {$pass eq "reach"} {
+    set unreached {}
+    foreach xy $members_xy {
+      if {![spare_reached {*}$xy $run_width [expr {2 * $row_height}] $reach]} {
+        lappend unreached $xy
+      }
+    }
+    if {![llength $unreached]} continue
+    set members_xy $unreached
+    incr reached
   }
 
   # Find the free place nearest to the centre of the square's cells
@@ -269,4 +310,4 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "spares.tcl: $group groups, $spare_cells spare cells, one in each square of [expr {double($pitch) / $dbu}] um with $min_cells function cells or more; $sparse squares hold fewer"
+puts "spares.tcl: $group groups, $spare_cells spare cells, one in each square of [expr {double($pitch) / $dbu}] um with $min_cells function cells or more; $sparse squares hold fewer, and $reached groups stand among cells that lay beyond [expr {double($reach) / $dbu}] um of every group"

@@ -43,7 +43,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 # Spare cells, sourced by post_global_place.tcl: a group in each 36 um square
-# with 40 function cells or more, 31 groups and about 1% of the placed cells
+# with 20 cells or more and among cells left more than 72 um from every group,
+# 37 groups and 1.4% of the placed cells
 export SPARE_PITCH_UM = 36
 export SPARE_MIN_CELLS = 20
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
