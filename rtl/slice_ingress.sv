@@ -54,7 +54,8 @@ module slice_ingress
   typedef enum logic [1:0] {
     IDLE,
     GOOD,
-    DROP
+    DROP,
+    NO_CREDIT
   } state_t;
 
   logic         word_valid;
@@ -72,6 +73,7 @@ module slice_ingress
   logic         have_credit;
   logic         cell_start;
   logic         consume;
+  logic         advance;
   logic [1:0]   release_count;
   logic         credit_grant;
   logic         store_word;
@@ -98,6 +100,7 @@ module slice_ingress
   assign cell_start = word_valid & word_first;
   assign consume = cell_start & have_credit;
   assign store_word = word_valid & ~word_first & (state == GOOD);
+  assign advance = word_valid & ~word_first & state[0];
   assign cell_done = store_word & (word_index == 2'd3);
 
   always_comb begin
@@ -117,19 +120,23 @@ module slice_ingress
 
   // Track the cell in progress. A header before the current cell is complete
   // drops both cells, and the new cell's words are swallowed up to the next
-  // header.
+  // header. A cell without credit is dropped on its own, and its words 1 to 3
+  // pass uncounted. GOOD and NO_CREDIT share state bit 0, which advances the
+  // word index.
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
       word_index <= 2'd0;
     end else if (cell_start) begin
       word_index <= 2'd1;
-      if (state != GOOD && have_credit) begin
+      if (state == GOOD) begin
+        state <= DROP;
+      end else if (have_credit) begin
         state <= GOOD;
       end else begin
-        state <= DROP;
+        state <= NO_CREDIT;
       end
-    end else if (store_word) begin
+    end else if (advance) begin
       word_index <= word_index + 2'd1;
       if (word_index == 2'd3) begin
         state <= IDLE;
