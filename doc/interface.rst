@@ -1450,9 +1450,12 @@ A descriptor slot
        slice and priority), so all are taken. Each of the top's queues takes
        one descriptor per cycle from the staging heads, in round-robin order
        among the slices starting after its last winner (slice 0 first after
-       reset), and the credit returns to the slice in the next cycle. The
-       order between slices is free, and the order within one slice and
-       priority is kept.
+       reset), and the credit returns to the slice in the next cycle. A turn
+       is worth two cells. After a descriptor of one cell (single, trimmed or
+       timed out) that opens a turn, the search starts at the same slice once
+       more, and the next take ends the turn whatever its size. The order
+       between slices is free, and the order within one slice and priority
+       is kept.
    * - A descriptor for a full queue of the top
      - It stays in its staging and its credit is not returned until the
        queue has room. Nothing is lost.

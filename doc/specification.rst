@@ -336,8 +336,11 @@ off. The two compares (one per queue) are
 registered in cycle h + 2 like the watermark compare, and the class of the
 cell picks one of them through ``class_priority`` at h + 3. A trim does not
 change how fast descriptors arrive, because a trimmed packet still has one.
-It only shortens the packets that egress must carry, and egress sees them
-only after the descriptors queued ahead of them, so the level must be reached
+It shortens the packets that egress must carry, and while the top's queue is
+full it also drains the slice's own queue faster, because the intake counts a
+trimmed descriptor as half a turn (`Descriptor flow`_). Egress sees the
+shorter packets only after the descriptors queued ahead of them, so the level
+must be reached
 well before the credit rule stops the lane at fewer than two free entries
 beyond R. An idle slice holding all eight credits has ``DESC_DEPTH`` - 8 free
 entries beyond R, and the level takes half of them. The other half is the
@@ -494,7 +497,11 @@ A slice sends a descriptor of a priority only while it holds a credit of that
 priority. It starts with two per priority, which is the top's staging for each
 slice and priority. The top's intake takes descriptors from the staging in
 round-robin order among the slices, writes them into its high and low queues,
-and returns one credit for each. A descriptor is pushed at the commit of its
+and returns one credit for each. A turn is worth two cells. A descriptor of
+one cell (single, trimmed or timed out) takes half a turn, so its slice wins
+the next take again if it requests then, and that second take ends the turn
+whatever its size. A slice that does not request passes the turn on without
+an idle cycle. A descriptor is pushed at the commit of its
 last cell, after the cell and its link entry are written. The top cannot
 request a cell before it is stored.
 
@@ -518,7 +525,8 @@ Units
      - Function
    * - top_desc_intake
      - Staging of two descriptors per slice and priority, round-robin intake
-       into the queues, descriptor credits back to the slices, counter events.
+       into the queues in turns of two cells, descriptor credits back to the
+       slices, counter events.
    * - top_desc_queue (two)
      - High and low queues, one fakeregfile_64x64 each. An entry holds the
        descriptor and its slice number.

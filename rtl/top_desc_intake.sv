@@ -47,6 +47,10 @@ module top_desc_intake
   logic [3:0]  request_low;
   logic [1:0]  last_high;
   logic [1:0]  last_low;
+  logic        again_high;
+  logic        again_low;
+  logic [1:0]  first_high;
+  logic [1:0]  first_low;
   logic [1:0]  winner_high;
   logic [1:0]  winner_low;
   logic        take_high;
@@ -55,6 +59,11 @@ module top_desc_intake
   logic        high_event_ready;
   descriptor_t taken_high;
   descriptor_t taken_low;
+
+  // Find the descriptors that take half a turn
+  function automatic logic one_cell(descriptor_t descriptor);
+    return descriptor.single || descriptor.trimmed || descriptor.timed_out;
+  endfunction
 
   // Find the staging heads and their counter events
   always_comb begin
@@ -68,17 +77,20 @@ module top_desc_intake
     end
   end
 
-  // Arbitrate the high queue
+  // Arbitrate the high queue. A turn is worth two cells, so a slice whose
+  // descriptor of one cell was taken keeps the turn for one more take. The
+  // search then starts at that slice, and passes on if it does not request.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       request_high[s] = ready_high[s] && !full_high && !(event_high[s] && event_full);
     end
+    first_high = again_high ? last_high : 2'(last_high + 2'd1);
     take_high = 1'b0;
-    winner_high = last_high;
-    for (int step = 1; step <= 4; step++) begin
-      if (!take_high && request_high[2'(last_high + 2'(step))]) begin
+    winner_high = first_high;
+    for (int step = 0; step < 4; step++) begin
+      if (!take_high && request_high[2'(first_high + 2'(step))]) begin
         take_high = 1'b1;
-        winner_high = 2'(last_high + 2'(step));
+        winner_high = 2'(first_high + 2'(step));
       end
     end
     winner_high_event = take_high && event_high[winner_high];
@@ -92,12 +104,13 @@ module top_desc_intake
     for (int s = 0; s < 4; s++) begin
       request_low[s] = ready_low[s] && !full_low && !(event_low[s] && (event_full || high_event_ready));
     end
+    first_low = again_low ? last_low : 2'(last_low + 2'd1);
     take_low = 1'b0;
-    winner_low = last_low;
-    for (int step = 1; step <= 4; step++) begin
-      if (!take_low && request_low[2'(last_low + 2'(step))]) begin
+    winner_low = first_low;
+    for (int step = 0; step < 4; step++) begin
+      if (!take_low && request_low[2'(first_low + 2'(step))]) begin
         take_low = 1'b1;
-        winner_low = 2'(last_low + 2'(step));
+        winner_low = 2'(first_low + 2'(step));
       end
     end
   end
@@ -170,6 +183,8 @@ module top_desc_intake
       end
       last_high <= 2'd3;
       last_low <= 2'd3;
+      again_high <= 1'b0;
+      again_low <= 1'b0;
       desc_credit_high <= 4'd0;
       desc_credit_low <= 4'd0;
     end else begin
@@ -189,9 +204,11 @@ module top_desc_intake
       end
       if (take_high) begin
         last_high <= winner_high;
+        again_high <= one_cell(taken_high) && !(again_high && winner_high == last_high);
       end
       if (take_low) begin
         last_low <= winner_low;
+        again_low <= one_cell(taken_low) && !(again_low && winner_low == last_low);
       end
     end
   end
