@@ -24,6 +24,13 @@ module era_tb;
   // and the output register
   localparam int EGRESS_HELD_CELLS = 10;
 
+  // Sustained workload. No lane can fall behind before the top's low queue has
+  // filled, which takes about 2,000 cycles, so the window starts there.
+  localparam int WORKLOAD_POOL = 64;
+  localparam int WORKLOAD_OPEN = 4;
+  localparam int WORKLOAD_START = 2000;
+  localparam int WORKLOAD_WINDOW = 4000;
+
   // Clock
   realtime period_ns = 0.941176;
   realtime high_ns;
@@ -679,6 +686,8 @@ module era_tb;
   task automatic test_workload();
     int pairs[$];
     int used = 0;
+    int lane = 0;
+    longint limit;
     era_random shuffle = new(seed + 55);
     for (int pair = 0; pair < PAIRS; pair++) begin
       pairs.push_back(pair);
@@ -689,21 +698,45 @@ module era_tb;
       pairs[k] = pairs[other];
       pairs[other] = value;
     end
+
+    // Deal each lane its own pool of data pairs, both priorities mixed
+    foreach (pairs[k]) begin
+      if (pairs[k][10:3] != 8'hFF && lane < LANES) begin
+        source[lane].pool.push_back(pairs[k]);
+        if (source[lane].pool.size() == WORKLOAD_POOL) begin
+          lane++;
+        end
+      end
+    end
+
+    // Measure two-cell packets back to back, several open and interleaved on each lane
+    ready_mode = READY_HIGH;
+    window_start = cycle + WORKLOAD_START;
+    window_end = window_start + WORKLOAD_WINDOW;
+    report_period = 500;
+    $display("[%0d] workload: two-cell packets at full rate, %0d pairs and %0d open packets on each lane", cycle,
+             WORKLOAD_POOL, WORKLOAD_OPEN);
+    start_traffic(WORKLOAD_OPEN, 0, 2);
+    cycles(int'(window_end - cycle) + 1);
+    for (int k = 0; k < LANES; k++) begin
+      $display("[%0d] lane %0d: %0d words in the %0d-cycle window", cycle, k, window_words[k],
+               window_end - window_start);
+    end
+
+    // Cover every pair with mixed packet sizes, configuration reads and egress stalls
     foreach (pairs[k]) begin
       source[k % LANES].pair_order.push_back(pairs[k]);
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      source[lane].config_percent = 1;
+    for (int k = 0; k < LANES; k++) begin
+      source[k].pool.delete();
+      source[k].config_percent = 1;
     end
     ready_mode = READY_RANDOM;
     ready_low_percent = 2;
-    window_start = cycle + 250;
-    window_end = window_start + 1000;
-    report_period = 500;
-    $display("[%0d] workload: random traffic on four lanes", cycle);
+    $display("[%0d] workload: random traffic over every pair", cycle);
     start_traffic(16, 35, 6);
-    cycles(6000);
-    while (pairs_left() > 0 && cycle < 40000) begin
+    limit = cycle + 40000;
+    while (pairs_left() > 0 && cycle < limit) begin
       cycles(100);
     end
     stop_traffic();
@@ -718,10 +751,6 @@ module era_tb;
     $display("[%0d] workload: %0d of %0d pairs used", cycle, used, PAIRS);
     if (used != PAIRS) begin
       era_log::error($sformatf("only %0d pairs used", used));
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      $display("[%0d] lane %0d: %0d words in the %0d-cycle window", cycle, lane, window_words[lane],
-               window_end - window_start);
     end
     $display("FIGURE ingress_words_per_cycle %0.4f", lowest_lane_rate());
     $display("FIGURE egress_cells_per_cycle %0.4f", egress_check.egress_rate());

@@ -85,6 +85,7 @@ package era_traffic;
     era_packet active[$];
     int active_next[$];
     int pair_order[$];
+    int pool[$];
     bit active_pair[PAIRS];
 
     function new(era_reference model, int lane, int seed);
@@ -206,7 +207,9 @@ package era_traffic;
     function int draw_pair();
       int pair;
       for (int attempt = 0; attempt < 16; attempt++) begin
-        if (pair_order.size() > 0) begin
+        if (pool.size() > 0) begin
+          pair = pool[random.below(pool.size())];
+        end else if (pair_order.size() > 0) begin
           pair = pair_order.pop_front();
           if (active_pair[pair]) begin
             pair_order.push_back(pair);
