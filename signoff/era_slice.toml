@@ -202,4 +202,5 @@ plusargs = [
   "+case=write_cycle",
   "+case=levels_traffic",
   "+case=levels_reset",
+  "+case=no_credit_stray",
 ]

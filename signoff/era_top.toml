@@ -101,4 +101,5 @@ plusargs = [
   "+case=pending_flood",
   "+case=pending_reset",
   "+case=pending_reset_race",
+  "+case=no_credit_stray",
 ]

@@ -24,7 +24,9 @@ package era_cases_pkg;
     return {tag, 8'(index), 8'(word), 16'hC3E1, tag ^ 32'h5A5A_0F0F, 8'(word), 8'(index), 16'(id * 7 + index)};
   endfunction
 
-  // One cell on a lane, with idle cycles before each word
+  // One cell on a lane, with idle cycles before each word. Malformed input
+  // sends fewer words, a first word without lane_first, or word 0 without a
+  // credit.
   class case_cell;
     logic [127:0] word [4];
     int hold [4];
@@ -32,6 +34,9 @@ package era_cases_pkg;
     longint sent [4];
     int packet_id;
     int index;
+    int words;
+    bit first;
+    bit uncredited;
 
     function new();
       foreach (hold[k]) begin
@@ -41,6 +46,13 @@ package era_cases_pkg;
       not_before = 0;
       packet_id = -1;
       index = 0;
+      words = 4;
+      first = 1;
+      uncredited = 0;
+    endfunction
+
+    function bit needs_credit();
+      return first && !uncredited;
     endfunction
   endclass
 

@@ -146,6 +146,10 @@ module era_cases_tb;
   localparam int LANE_IDLE = 0;
   localparam int LANE_GOOD = 1;
   localparam int LANE_DROP = 2;
+  localparam int LANE_UNCREDITED = 3;
+
+  // Cycles of the predicted malformed counts since a case cleared them
+  longint count_cycles [LANES][$];
 
   function automatic void fail(string message);
     errors++;
@@ -215,7 +219,8 @@ module era_cases_tb;
     end
 
 `ifdef SLICE_PORTS
-    // Follow the slices' configuration ports
+    // Follow the slices' reset and configuration ports
+    watch_slice_resets();
     watch_config_ports();
 
     // Follow the slices' descriptor queues
@@ -283,6 +288,25 @@ module era_cases_tb;
       return 0;
     end
     return !(reset_low > reset_high && cycle >= reset_low + BLOCK_RESET_LATENCY - 1);
+  endfunction
+
+  // Reset ports of the slices, and the last cycle in which each was first high
+  logic port_rst_n [LANES];
+  logic port_rst_before [LANES] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  longint slice_reset_rise [LANES] = '{-1, -1, -1, -1};
+
+  assign port_rst_n[0] = dut.u_slice0.rst_n;
+  assign port_rst_n[1] = dut.u_slice1.rst_n;
+  assign port_rst_n[2] = dut.u_slice2.rst_n;
+  assign port_rst_n[3] = dut.u_slice3.rst_n;
+
+  function automatic void watch_slice_resets();
+    for (int slice = 0; slice < LANES; slice++) begin
+      if (port_rst_n[slice] === 1'b1 && port_rst_before[slice] !== 1'b1) begin
+        slice_reset_rise[slice] = cycle;
+      end
+      port_rst_before[slice] = port_rst_n[slice];
+    end
   endfunction
 
   // Note each access and hold its answer to cycle c + 2
@@ -727,12 +751,21 @@ module era_cases_tb;
     accepted_first.delete();
   endfunction
 
-  // Follow the slice's lane state machine and credit count on this cycle's word
+  // Follow the slice's lane state machine and credit count on this cycle's
+  // word. Each count falls in the next cycle.
   function automatic void predict_lane(int lane);
     case_cell item = lane_item[lane];
+    int counted = predicted_malformed[lane];
     if (!slice_running() || lane_valid[lane] !== 1'b1) begin
       return;
     end
+    follow_word(lane, item);
+    repeat (predicted_malformed[lane] - counted) begin
+      count_cycles[lane].push_back(cycle + 1);
+    end
+  endfunction
+
+  function automatic void follow_word(int lane, case_cell item);
     if (lane_first[lane] === 1'b1) begin
       if (lane_state[lane] == LANE_GOOD) begin
         predicted_malformed[lane] += 2;
@@ -751,7 +784,8 @@ module era_cases_tb;
         end
       end else begin
         predicted_malformed[lane]++;
-        lane_state[lane] = LANE_DROP;
+        lane_state[lane] = LANE_UNCREDITED;
+        lane_word[lane] = 1;
         if (accepted_first.exists(item.packet_id)) begin
           damaged[item.packet_id] = 1;
           fail($sformatf("lane %0d: cell %0d of packet %0d sent with no credit outstanding at the slice, dropped",
@@ -766,7 +800,7 @@ module era_cases_tb;
       end
     end else if (lane_state[lane] == LANE_IDLE) begin
       predicted_malformed[lane]++;
-    end else if (lane_state[lane] == LANE_GOOD) begin
+    end else if (lane_state[lane] == LANE_GOOD || lane_state[lane] == LANE_UNCREDITED) begin
       lane_word[lane]++;
       if (lane_word[lane] == 4) begin
         lane_state[lane] = LANE_IDLE;
@@ -796,7 +830,7 @@ module era_cases_tb;
       lane_data[lane] = item.word[word_index[lane]];
       item.sent[word_index[lane]] = cycle;
       word_index[lane]++;
-      if (word_index[lane] == 4) begin
+      if (word_index[lane] == item.words) begin
         current[lane] = null;
       end else begin
         idle_left[lane] = item.hold[word_index[lane]];
@@ -804,22 +838,24 @@ module era_cases_tb;
       return;
     end
 
-    // Start a cell on a credit
-    if (lane_queue[lane].size() == 0 || credits[lane] == 0) begin
+    // Start a cell on a credit, or malformed input without one
+    if (lane_queue[lane].size() == 0) begin
       return;
     end
     item = lane_queue[lane][0];
-    if (cycle < item.not_before) begin
+    if (cycle < item.not_before || (item.needs_credit() && credits[lane] == 0)) begin
       return;
     end
     void'(lane_queue[lane].pop_front());
-    credits[lane]--;
+    if (item.needs_credit()) begin
+      credits[lane]--;
+    end
     lane_valid[lane] = 1'b1;
-    lane_first[lane] = 1'b1;
+    lane_first[lane] = item.first;
     lane_item[lane] = item;
     lane_data[lane] = item.word[0];
     item.sent[0] = cycle;
-    current[lane] = item;
+    current[lane] = (item.words > 1) ? item : null;
     word_index[lane] = 1;
     idle_left[lane] = item.hold[1];
   endfunction
@@ -2958,6 +2994,244 @@ module era_cases_tb;
   endtask
 `endif
 
+  // no_credit_stray: a cell whose word 0 finds no credit outstanding at the
+  // slice counts 1 and passes its words 1 to 3 uncounted, and each valid word
+  // without lane_first after it counts 1. A word 0 before its fourth word
+  // starts a new cell by the usual rules.
+  localparam int STRAY_READS = 12;
+
+  int count_base [LANES];
+  int stray_reads;
+  int stray_reads_in;
+  int stray_reads_out;
+
+  function automatic void clear_counts(int lane);
+    count_base[lane] = predicted_malformed[lane];
+    count_cycles[lane].delete();
+  endfunction
+
+  // Predicted malformed_cells once the counts up to a cycle have fallen
+  function automatic int counts_until(int lane, longint t);
+    int count = count_base[lane];
+    foreach (count_cycles[lane][k]) begin
+      count += (count_cycles[lane][k] <= t);
+    end
+    return count;
+  endfunction
+
+  function automatic case_cell stray_word(int lane, longint not_before = 0);
+    case_cell item = new();
+    item.first = 0;
+    item.words = 1;
+    item.word[0] = payload(lane_serial[lane]++, 0, 7);
+    item.not_before = not_before;
+    return item;
+  endfunction
+
+  // Word 0 and the given number of words of a one-cell packet, sent without a credit
+  function automatic case_cell uncredited_cell(int lane, int words, longint not_before = 0);
+    case_packet p = new_packet(100 + lane, 1, 1, 24);
+    case_cell item = p.cells[0];
+    item.uncredited = 1;
+    item.words = words;
+    item.not_before = not_before;
+    return item;
+  endfunction
+
+  // Read malformed_cells and hold it to the counts that the order rule allows.
+  // At the slice ports a read with cfg_valid in cycle c includes every count up
+  // to c - 1 and none from c + 2 on. At the block's ports the read's cycle is
+  // known only to fall after the request and before the response.
+  task automatic read_malformed(int slice, output logic [31:0] value);
+    longint asked = cycle;
+    longint least_cycle = asked;
+    longint most_cycle;
+    int least;
+    int most;
+    config_access(config_lane(slice), CFG_OP_READ, 4'(1 + slice), REG_MALFORMED_CELLS, 0, 0, value);
+    most_cycle = cycle;
+`ifdef SLICE_PORTS
+    begin
+      longint c = -1;
+      foreach (slice_accesses[slice][k]) begin
+        if (!slice_accesses[slice][k].write && slice_accesses[slice][k].address == REG_MALFORMED_CELLS
+            && slice_accesses[slice][k].cycle > asked) begin
+          c = slice_accesses[slice][k].cycle;
+        end
+      end
+      if (c < 0) begin
+        fail($sformatf("no_credit_stray: bench: read of slice %0d not seen at its port", slice));
+      end else begin
+        least_cycle = c - 1;
+        most_cycle = c + 1;
+        foreach (count_cycles[slice][k]) begin
+          stray_reads_in += (count_cycles[slice][k] == c - 1);
+          stray_reads_out += (count_cycles[slice][k] == c + 2);
+        end
+      end
+    end
+`endif
+    least = counts_until(slice, least_cycle);
+    most = counts_until(slice, most_cycle);
+    stray_reads++;
+    if (value < least || value > most) begin
+      fail($sformatf("slice %0d malformed_cells is %0d, expected %0d to %0d (counts up to cycle %0d and %0d)", slice,
+                     value, least, most, least_cycle, most_cycle));
+    end
+  endtask
+
+  // A block reset with malformed input on every lane from r + 1, where r is
+  // the first cycle with rst_n high at the slice ports. Either the cell
+  // without a credit keeps its four words, or a packet's word 0 on the first
+  // credit follows its word 1. Two valid words without lane_first follow.
+  task automatic stray_reset(bit cut);
+    longint earlier = reset_high;
+    longint r;
+    case_packet whole [LANES];
+    fork
+      reset_block();
+      begin
+        while (reset_high == earlier) begin
+          @(posedge clk);
+        end
+        r = reset_high + BLOCK_RESET_LATENCY - 1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          predicted_malformed[lane] = 0;
+          clear_counts(lane);
+          if (cut) begin
+            lane_queue[lane].push_back(uncredited_cell(lane, 2, r + 1));
+            whole[lane] = new_packet(110 + lane, 2, 1, 33);
+            send_cell(lane, whole[lane], 0, r + 3);
+            lane_queue[lane].push_back(stray_word(lane, r + 7));
+            lane_queue[lane].push_back(stray_word(lane, r + 8));
+          end else begin
+            lane_queue[lane].push_back(uncredited_cell(lane, 4, r + 1));
+            lane_queue[lane].push_back(stray_word(lane, r + 5));
+            lane_queue[lane].push_back(stray_word(lane, r + 6));
+          end
+        end
+      end
+    join
+    wait_quiet();
+    for (int lane = 0; lane < LANES; lane++) begin
+`ifdef SLICE_PORTS
+      if (slice_reset_rise[lane] != r) begin
+        fail($sformatf("no_credit_stray: bench: rst_n of slice %0d first high in cycle %0d, expected r = %0d", lane,
+                       slice_reset_rise[lane], r));
+      end
+`endif
+      if (cut && whole[lane].cells[0].sent[0] != r + 3) begin
+        fail($sformatf("no_credit_stray: bench: word 0 of %s in cycle %0d, expected r + 3 = %0d", whole[lane].name(),
+                       whole[lane].cells[0].sent[0], r + 3));
+      end
+      if (predicted_malformed[lane] != 3) begin
+        fail($sformatf("no_credit_stray: bench: %0d malformed counts predicted on lane %0d", predicted_malformed[lane],
+                       lane));
+      end
+      expect_slice(lane, REG_MALFORMED_CELLS, 3, "malformed_cells");
+    end
+  endtask
+
+  // Later in traffic on one lane: egress is held until the lane's credits
+  // stop, then runs one cycle in eight. Whenever the link layer holds no
+  // credit it sends word 0 without one, followed in turn by two stray words,
+  // by a word 0 after two words, or by one stray word. Reads of the slice's
+  // count run meanwhile.
+  task automatic stray_traffic(int lane);
+    longint limit = cycle + 20000;
+    int quiet = 0;
+    int sent = 0;
+    int patterns = 0;
+    bit reading = 1;
+    logic [31:0] value;
+
+    $display("[%0d] no_credit_stray: lane %0d filled with egress held", cycle, lane);
+    ready_next = 1'b0;
+    while (quiet < 100 && cycle < limit) begin
+      @(posedge clk);
+      if (lane_queue[lane].size() != 0 || current[lane] != null) begin
+        quiet = 0;
+      end else if (credits[lane] > 0) begin
+        send_packet(lane, new_packet(sent % 200, 0, 1, 20));
+        sent++;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    if (quiet < 100) begin
+      fail($sformatf("no_credit_stray: bench: lane %0d kept its credits", lane));
+    end
+    $display("[%0d] no_credit_stray: lane %0d stalled after %0d packets", cycle, lane, sent);
+
+    clear_counts(lane);
+    fork
+      while (reading && cycle < limit) begin
+        @(posedge clk);
+        ready_next = (cycle % 8 == 0);
+        if (lane_queue[lane].size() != 0 || current[lane] != null) begin
+          continue;
+        end
+        if (credits[lane] > 0) begin
+          send_packet(lane, new_packet(sent % 200, 0, 1, 20));
+          sent++;
+        end else begin
+          case (patterns % 3)
+            0: begin
+              lane_queue[lane].push_back(uncredited_cell(lane, 4));
+              lane_queue[lane].push_back(stray_word(lane));
+              lane_queue[lane].push_back(stray_word(lane));
+            end
+            1: lane_queue[lane].push_back(uncredited_cell(lane, 2));
+            default: begin
+              lane_queue[lane].push_back(uncredited_cell(lane, 4));
+              lane_queue[lane].push_back(stray_word(lane));
+            end
+          endcase
+          patterns++;
+        end
+      end
+      begin
+        repeat (STRAY_READS) begin
+          read_malformed(lane, value);
+        end
+        reading = 0;
+      end
+    join
+    ready_next = 1'b1;
+    wait_quiet(8000);
+    $display("[%0d] no_credit_stray: lane %0d sent %0d patterns without a credit, %0d malformed counts predicted",
+             cycle, lane, patterns, predicted_malformed[lane]);
+    if (patterns < STRAY_READS) begin
+      fail($sformatf("no_credit_stray: bench: only %0d patterns without a credit on lane %0d", patterns, lane));
+    end
+    read_malformed(lane, value);
+    if (value !== 32'(predicted_malformed[lane])) begin
+      fail($sformatf("slice %0d malformed_cells is %0d when idle, expected %0d", lane, value,
+                     predicted_malformed[lane]));
+    end
+  endtask
+
+  task automatic case_no_credit_stray();
+    stray_reads = 0;
+    stray_reads_in = 0;
+    stray_reads_out = 0;
+    $display("[%0d] no_credit_stray: a cell without a credit in r + 1, then two stray words", cycle);
+    stray_reset(0);
+    $display("[%0d] no_credit_stray: word 0 on the first credit during the cell without a credit", cycle);
+    stray_reset(1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      stray_traffic(lane);
+    end
+    $display("[%0d] no_credit_stray: %0d reads, %0d counts in the cycle before a read, %0d two cycles after one",
+             cycle, stray_reads, stray_reads_in, stray_reads_out);
+`ifdef SLICE_PORTS
+    if (stray_reads_in == 0 || stray_reads_out == 0) begin
+      fail("no_credit_stray: bench: no count at c - 1 or at c + 2 of a read");
+    end
+`endif
+  endtask
+
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_valid[lane] = 1'b0;
@@ -3050,6 +3324,10 @@ module era_cases_tb;
       "pending_reset_race": begin
         max_cycles = 40000;
         case_pending_reset_race();
+      end
+      "no_credit_stray": begin
+        max_cycles = 60000;
+        case_no_credit_stray();
       end
 `ifdef SLICE_PORTS
       "write_cycle": begin
