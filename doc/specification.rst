@@ -1145,7 +1145,11 @@ cells after global placement gets one group, as two abutting runs in
 adjacent rows at the free place nearest the centre of those cells, 1 um
 clear of every macro. The slice uses squares of 30 um with at least 200
 function cells. The top uses squares of 36 um with at least 20, because much
-of its logic is spread thinly along the north channel. Each level aims at
+of its logic is spread thinly along the north channel. Every square is then
+visited again, and one whose cells lie more than two pitches from every
+group gets a group among those cells. The resizer's buffers count as cells
+there, because the repair after the spares can move function cells tens of
+um towards them. Each level aims at
 about 1% of its placed cells, and the layout figures fail a level whose
 spares exceed 2%. The counts below come from the placement of the new base.
 
