@@ -14,6 +14,7 @@ package era_pkg;
   localparam int TIME_BITS = 12;
   localparam int CREDIT_MAX = 8;
   localparam int DESC_CREDITS_TOP = 2;
+  localparam int TOP_TRIM_LEVEL = 32;
   localparam logic [7:0] CONFIG_SOURCE = 8'hFF;
 
   // Scan chains, set from the first synthesis

@@ -20,6 +20,8 @@ module era_slice
   output logic [DESC_BITS-1:0]         desc_data,
   input  logic                         desc_credit_high,
   input  logic                         desc_credit_low,
+  input  logic                         desc_trim_high,
+  input  logic                         desc_trim_low,
 
   // cell reads
   input  logic                         rd_valid,
@@ -117,8 +119,8 @@ module era_slice
   logic           sweep_read;
   logic [7:0]     sweep_context;
   logic           sweep_permit;
-  logic           desc_trim_high;
-  logic           desc_trim_low;
+  logic           trim_high;
+  logic           trim_low;
   logic           sweep_check;
   logic           sweep_close;
   logic           sweep_high;
@@ -179,9 +181,11 @@ module era_slice
     .walk_free      (walk_free),
     .cell_commit    (cell_commit),
     .descriptor_watermark(descriptor_watermark),
+    .top_trim_high  (desc_trim_high),
+    .top_trim_low   (desc_trim_low),
     .sweep_permit   (sweep_permit),
-    .desc_trim_high (desc_trim_high),
-    .desc_trim_low  (desc_trim_low),
+    .trim_high      (trim_high),
+    .trim_low       (trim_low),
     .malformed      (malformed_events)
   );
 
@@ -195,8 +199,8 @@ module era_slice
     .class_priority    (class_priority),
     .free_cells        (free_cells),
     .free_contexts     (free_contexts),
-    .desc_trim_high    (desc_trim_high),
-    .desc_trim_low     (desc_trim_low),
+    .trim_high         (trim_high),
+    .trim_low          (trim_low),
     .cell_done         (cell_done),
     .cell_addr         (cell_addr),
     .cell_source       (header_source),

@@ -50,6 +50,8 @@ module era_top
   logic [DESC_BITS-1:0] desc_data [4];
   logic [3:0]           desc_credit_high;
   logic [3:0]           desc_credit_low;
+  logic [3:0]           desc_trim_high;
+  logic [3:0]           desc_trim_low;
 
   // Queues
   logic                 push_high;
@@ -144,6 +146,8 @@ module era_top
     .desc_data       (desc_data[0]),
     .desc_credit_high(desc_credit_high[0]),
     .desc_credit_low (desc_credit_low[0]),
+    .desc_trim_high  (desc_trim_high[0]),
+    .desc_trim_low   (desc_trim_low[0]),
     .rd_valid        (rd_valid[0]),
     .rd_start        (rd_start),
     .rd_last         (rd_last),
@@ -177,6 +181,8 @@ module era_top
     .desc_data       (desc_data[1]),
     .desc_credit_high(desc_credit_high[1]),
     .desc_credit_low (desc_credit_low[1]),
+    .desc_trim_high  (desc_trim_high[1]),
+    .desc_trim_low   (desc_trim_low[1]),
     .rd_valid        (rd_valid[1]),
     .rd_start        (rd_start),
     .rd_last         (rd_last),
@@ -210,6 +216,8 @@ module era_top
     .desc_data       (desc_data[2]),
     .desc_credit_high(desc_credit_high[2]),
     .desc_credit_low (desc_credit_low[2]),
+    .desc_trim_high  (desc_trim_high[2]),
+    .desc_trim_low   (desc_trim_low[2]),
     .rd_valid        (rd_valid[2]),
     .rd_start        (rd_start),
     .rd_last         (rd_last),
@@ -243,6 +251,8 @@ module era_top
     .desc_data       (desc_data[3]),
     .desc_credit_high(desc_credit_high[3]),
     .desc_credit_low (desc_credit_low[3]),
+    .desc_trim_high  (desc_trim_high[3]),
+    .desc_trim_low   (desc_trim_low[3]),
     .rd_valid        (rd_valid[3]),
     .rd_start        (rd_start),
     .rd_last         (rd_last),
@@ -313,6 +323,18 @@ module era_top
     .head_data (head_data_low),
     .level     (level_low)
   );
+
+  // Flag a backlog to the slices. Each slice has its own pair of registers,
+  // placed near its port like the credit returns.
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      desc_trim_high <= 4'd0;
+      desc_trim_low <= 4'd0;
+    end else begin
+      desc_trim_high <= {4{level_high >= 7'(TOP_TRIM_LEVEL)}};
+      desc_trim_low <= {4{level_low >= 7'(TOP_TRIM_LEVEL)}};
+    end
+  end
 
   // Egress scheduling
   top_egress_sched u_egress_sched (

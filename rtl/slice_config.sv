@@ -36,6 +36,10 @@ module slice_config
   input  logic [5:0]  desc_free_low
 );
 
+  // Keep the reset level at 1 or more, so that the top's backlog can trim at
+  // every queue depth
+  localparam int TRIM_LEVEL = DESC_DEPTH - CREDIT_MAX >= 2 ? (DESC_DEPTH - CREDIT_MAX) / 2 : 1;
+
   logic        access;
   logic        write;
   logic [3:0]  addr;
@@ -115,7 +119,7 @@ module slice_config
 
   always_ff @(posedge register_clk[4]) begin
     if (reset) begin
-      descriptor_watermark <= 6'((DESC_DEPTH - CREDIT_MAX) / 2);
+      descriptor_watermark <= 6'(TRIM_LEVEL);
     end else begin
       descriptor_watermark <= wdata[5:0];
     end

@@ -14,8 +14,8 @@ module slice_context
   input  logic [7:0]   class_priority,
   input  logic [8:0]   free_cells,
   input  logic [8:0]   free_contexts,
-  input  logic         desc_trim_high,
-  input  logic         desc_trim_low,
+  input  logic         trim_high,
+  input  logic         trim_low,
 
   // completed cell
   input  logic         cell_done,
@@ -263,7 +263,7 @@ module slice_context
     row = context_entry_t'(table_read);
     pair = {s3_source, s3_class};
     trusted = (s3_context != NO_CONTEXT) & s3_allocated & ~(swept & (swept_context == s3_context)) & (row.pair == pair);
-    trimming = below_watermark | (class_priority[s3_class] ? desc_trim_high : desc_trim_low);
+    trimming = below_watermark | (class_priority[s3_class] ? trim_high : trim_low);
     single = s3_first & s3_last;
     header_trim = s3_first & ~s3_last & (trimming | (~trusted & ~next_context_valid));
     start_new = s3_first & ~s3_last & ~header_trim;
