@@ -286,6 +286,16 @@ boundary.
      - in
      - 1
      - One low-priority descriptor credit returned per cycle high.
+   * - desc_trim_high
+     - in
+     - 1
+     - The top's high-priority queue held ``TOP_TRIM_LEVEL`` descriptors or
+       more in the cycle before.
+   * - desc_trim_low
+     - in
+     - 1
+     - The top's low-priority queue held ``TOP_TRIM_LEVEL`` descriptors or
+       more in the cycle before.
    * - rd_valid
      - in
      - 1
@@ -442,11 +452,16 @@ With all four lanes at full rate the block receives one cell per cycle, which
 is more than egress carries unless packets are trimmed. Short packets fill the
 descriptor queues before the free cells reach ``cell_watermark``, so the slice
 also trims while the packet's descriptor queue has fewer than
-``descriptor_watermark`` free entries beyond R (`Packets and contexts`_). Trimmed packets leave egress
-as their header cell alone, the queues drain, and the lanes keep one word per
-cycle. With two-cell packets on all four lanes at full rate and egress
-carrying 0.873 cells per cycle, 20 to 25% of the packets of each slice left
-trimmed at the default depth in the short_packets case (run rtl_change_1).
+``descriptor_watermark`` free entries beyond R, or while the top's queue of
+the packet's priority holds ``TOP_TRIM_LEVEL`` descriptors or more
+(`Packets and contexts`_). Trimmed packets leave egress as their header cell
+alone, and the queues drain. The top's term acts on the backlog that egress
+must carry, without room in the slice's queue, so the lanes keep one word per
+cycle at every ``DESC_DEPTH``. With two-cell packets of both priorities on all
+four lanes at full rate, four packets open and interleaved on each lane, and
+``egress_ready`` high, the lowest lane accepted 1.000 words per cycle at
+depths of 32, 16 and 8, egress carried 0.882 to 0.889 cells per cycle, and
+21.5 to 22.7% of the packets left trimmed (run rtl_trim_top).
 
 Malformed input
 ---------------
@@ -503,6 +518,10 @@ stand in cycle h + 2. "Below a trim level" means any of these:
   queue that ``class_priority`` picks for the cell's class, less R, are fewer
   than ``descriptor_watermark``. The compare is exact for every level from 1
   to 63 and every R, so it never wraps.
+* ``descriptor_watermark`` is not 0, and the top's queue of the priority that
+  ``class_priority`` picks for the cell's class held ``TOP_TRIM_LEVEL``
+  descriptors or more in cycle h, as ``desc_trim_high`` or ``desc_trim_low``
+  at the slice port in cycle h + 1 shows.
 
 .. list-table::
    :header-rows: 1
@@ -548,13 +567,15 @@ fills the buffer then holds the lane without credits until the sweep times it
 out.
 
 The descriptor level is the register ``descriptor_watermark`` from release 1.2
-(block identifier 32'h4552_4102). Before, it was the constant ``TRIM_LEVEL``
-= (``DESC_DEPTH`` - ``CREDIT_MAX``) / 2, which is 12 at the built depth of 32,
-and the register's reset value is the same, so with the reset value every cell is
-decided as in release 1.1. While the descriptor queue is full or nearly so, for
-example while ``egress_ready`` is low, the packets decided until it has
-drained to the level are trimmed. Setting ``descriptor_watermark`` to 0 turns
-this off. A held egress then stops the lanes through the credit rule instead
+(block identifier 32'h4552_4102). Before, it was the constant
+(``DESC_DEPTH`` - ``CREDIT_MAX``) / 2, which is 12 at the built depth of 32.
+The register resets to ``TRIM_LEVEL``, the same value but at least 1 (12 at a
+depth of 32, 4 at 16 and 1 at 8), so the top's term acts at every depth. While
+the top's queue of a priority holds ``TOP_TRIM_LEVEL`` descriptors or more, or
+the slice's descriptor queue is full or nearly so, for example while
+``egress_ready`` is low, the packets of two cells or more that are decided
+are trimmed. Setting ``descriptor_watermark`` to 0 turns both terms off. A
+held egress then stops the lanes through the credit rule instead
 (`Lane protocol and credits`_): once a queue has no more than R + 1 free
 entries the slice returns no credit, the lane waits, and every packet is delivered whole once
 egress resumes, as long as free cells and contexts stay at or above their
@@ -626,6 +647,12 @@ it holds a credit of its priority. Each cycle with ``desc_credit_high`` (or
 ``desc_credit_low``) high returns one credit. The top must never return more
 credits than it has received descriptors, because the slice does not check
 this.
+
+The top drives ``desc_trim_high`` (``desc_trim_low``) high in each cycle after
+one in which its high (low) queue held ``TOP_TRIM_LEVEL`` descriptors or
+more, counting the entries and the head as the status register does. The
+slice trims by these inputs (`Packets and contexts`_) and uses them for
+nothing else.
 
 Descriptors of one priority leave in the order their packets closed. A
 descriptor leaves only after the cells that it names and the link entries of
@@ -723,10 +750,11 @@ width are ignored on a write and read as 0.
    * - 8
      - descriptor_watermark
      - rw [5:0]
-     - ``TRIM_LEVEL`` (12 at ``DESC_DEPTH`` 32, 4 at 16, 0 at 8)
+     - ``TRIM_LEVEL`` (12 at ``DESC_DEPTH`` 32, 4 at 16, 1 at 8)
      - Trim while the free entries of the class's descriptor queue, less R,
-       are fewer than this. 0 turns the descriptor level off. From release
-       1.2, and read as 0 before.
+       are fewer than this, or while ``desc_trim_high`` (``desc_trim_low``)
+       flags the top's queue of the class's priority. 0 turns both off.
+       From release 1.2, and read as 0 before.
    * - 9
      - descriptor_levels
      - ro
@@ -1626,8 +1654,12 @@ Quantities
    * - TRIM_LEVEL
      - 12
      - Reset value of ``descriptor_watermark`` ((``DESC_DEPTH`` -
-       ``CREDIT_MAX``) / 2), and the fixed descriptor level of releases 1.0
-       and 1.1.
+       ``CREDIT_MAX``) / 2, but at least 1), and the fixed descriptor level
+       of releases 1.0 and 1.1 at a depth of 32.
+   * - TOP_TRIM_LEVEL
+     - 32
+     - Level of a queue of the top (entries and head) from which the slices
+       trim packets of that priority.
    * - SLICE_SCAN_CHAINS
      - 26
      - Scan chains per slice.

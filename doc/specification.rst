@@ -318,7 +318,10 @@ below a trim level, which means one of these:
 * free contexts are fewer than ``context_watermark``,
 * the descriptor queue of the packet's priority has fewer than
   ``descriptor_watermark`` free entries beyond R (`Reservation counter`_),
-  while that register is not 0.
+  while that register is not 0,
+* the top's queue of the packet's priority holds ``TOP_TRIM_LEVEL`` = 32
+  descriptors or more as last registered, while ``descriptor_watermark`` is
+  not 0.
 
 The header cell is kept, so the traffic manager
 still sees the packet's header and original length. The payload already stored
@@ -329,36 +332,50 @@ packet loses nothing and is never trimmed or counted as trimmed. A first cell
 that finds no free context is trimmed at its header whatever the trim levels.
 
 The descriptor level is the register ``descriptor_watermark`` (slice address
-8) from release 1.2, and the constant ``TRIM_LEVEL`` = (``DESC_DEPTH`` -
-``CREDIT_MAX``) / 2 before. The register resets to ``TRIM_LEVEL``, which is 12
-at the built depth of 32, so release 1.2 decides every cell as release 1.1 did
-until software writes the level. Each compare takes seven bits, since R of up
-to ``CREDIT_MAX`` and a level of up to 63 exceed six, and a level of 0 turns it
-off. The two compares (one per queue) are
+8) from release 1.2, and the constant (``DESC_DEPTH`` - ``CREDIT_MAX``) / 2
+before. The register resets to ``TRIM_LEVEL`` = (``DESC_DEPTH`` -
+``CREDIT_MAX``) / 2, but at least 1, which is 12 at the built depth of 32, 4 at
+16 and 1 at 8. Each compare takes seven bits, since R of up to ``CREDIT_MAX``
+and a level of up to 63 exceed six. The top registers, for each priority and
+each slice, whether its queue of that priority holds ``TOP_TRIM_LEVEL`` or
+more (the level that the status register reports, entries and head), and
+drives the result to the slice on ``desc_trim_high`` and ``desc_trim_low``.
+The slice registers these inputs at its boundary, like every input, and ORs
+each into the compare of its priority, so a compare registered in cycle h + 2
+sees the top's level of cycle h. The two compares (one per queue) are
 registered in cycle h + 2 like the watermark compare, and the class of the
-cell picks one of them through ``class_priority`` at h + 3. A trim does not
-change how fast descriptors arrive, because a trimmed packet still has one.
-It shortens the packets that egress must carry, and while the top's queue is
-full it also drains the slice's own queue faster, because the intake counts a
-trimmed descriptor as half a turn (`Descriptor flow`_). Egress sees the
-shorter packets only after the descriptors queued ahead of them, so the level
-must be reached
-well before the credit rule stops the lane at fewer than two free entries
-beyond R. An idle slice holding all eight credits has ``DESC_DEPTH`` - 8 free
-entries beyond R, and the level takes half of them. The other half is the
-margin for the descriptors that still arrive before the trimmed packets reach
-egress. The reset level is 4 at a depth of 16 and 0 at a depth of 8, where
-the credit rule stops the lane first and only the watermarks trim. A level of
-0 at any depth gives the same behaviour, which suits traffic that must not be
-trimmed while egress is held briefly.
+cell picks one of them through ``class_priority`` at h + 3. A level of 0 turns
+both descriptor terms off.
 
-In the short_packets case (four lanes of two-cell packets at full rate) every
-lane keeps one word per cycle. A monitor added to a copy of the RTL for that
-run, and not kept, showed the queues at 9 free entries beyond R at the least,
-7 above the credit stop. Egress carries about 0.87 cells per cycle under this
-load, so about 2 x (1 - 0.87) = 0.26 of the packets must leave trimmed, and
-20.5 to 24.8% of them do in the slices (run rtl_change_1). A depth of 8 was
-not run with this case.
+A trim does not change how fast descriptors arrive, because a trimmed packet
+still has one. It shortens the packets that egress must carry, and the intake
+counts a trimmed descriptor as half a turn (`Descriptor flow`_). Egress sees
+the shorter packets only after the descriptors queued ahead of them. A trim
+that the slice's own queue decides therefore acts late, after the top's full
+queue and the slice's queue, and the four slices' queues fill and drain
+together by more than the margin between the level and the credit stop. The
+top's term acts on the backlog that egress must carry, and needs no room in
+the slice's queue, so the lanes keep one word per cycle at every depth. The
+65 - 32 = 33 entries above ``TOP_TRIM_LEVEL`` take the descriptors that still
+arrive before the first trimmed packets reach egress, and the slices' queues
+take the rest when the top's queue is full. The slice's own term stays as the
+bound on its queue, with half of the ``DESC_DEPTH`` - 8 free entries beyond R
+of an idle slice as its level and the other half as its margin. A level of 0
+leaves only the watermarks and the credit rule, which suits traffic that must
+not be trimmed while egress is held briefly.
+
+With four lanes of two-cell packets at full rate, each lane drawing from 64
+source-class pairs of both priorities (``class_priority`` 8'hF0) with four
+packets open and interleaved, and ``egress_ready`` high, every lane keeps one
+word per cycle (run rtl_trim_top). The lowest lane accepted 1.000 words per
+cycle over 12,000 cycles after 3,000 in each of eight draws. It did the same
+with classes of one priority only, over 8,000 cycles, and with sources from
+pools of 1 to 255, and in four draws each at depths of 16 and 8. Egress
+carries 0.882 to 0.889 cells per cycle under this load, so about
+2 x (1 - 0.885) = 0.23 of the packets must leave trimmed, and 21.5 to 22.7%
+of them do. At depth 32 the top's low queue peaked at 55 to 61 descriptors in
+seven of the eight draws and was full for 12 cycles in the other, and no slice
+queue held more than one descriptor.
 
 Trimming stays at that share only because trims of different counters do
 not wait for the top's counter array. Every trim is a counter event, and with every packet trimmed
@@ -381,27 +398,31 @@ While ``egress_ready`` is low, egress takes nothing and the block fills from
 its output back to the lanes. The egress buffer, the skid register and the
 output register fill with ten cells, the scheduler holds its active and
 waiting packets, and the top's queue of each priority fills to 65 descriptors,
-its 64 entries and its head, and stops taking descriptors. The slices' queues
-then fill, and each slice trims by the rule above. A packet of two cells or
-more that is decided while its queue has fewer than ``descriptor_watermark``
-free entries beyond R leaves as its header cell, and a one-cell packet is never
-trimmed. Once the queue has fewer than two free entries beyond R, the credit
-rule stops the lane. No packet is
-lost, and every packet keeps its place in its queue.
+its 64 entries and its head, and stops taking descriptors. While
+``descriptor_watermark`` is not 0, every packet of two cells or more that is
+decided after the top's queue of its priority has reached ``TOP_TRIM_LEVEL``
+leaves as its header cell, and a one-cell packet is never trimmed. The slices'
+queues then fill, and once a queue has fewer than two free entries beyond R,
+the credit rule stops the lane. No packet is lost, and every packet keeps its
+place in its queue.
 
 Two bounds follow from this at the reset level, written ``TRIM_LEVEL``
-below. Because R is at most ``CREDIT_MAX``, a packet
-decided while its queue holds at most ``DESC_DEPTH`` - ``TRIM_LEVEL`` -
-``CREDIT_MAX`` = 12 descriptors is never trimmed at the descriptor level. A
-packet that is not trimmed saw at most ``DESC_DEPTH`` - ``TRIM_LEVEL`` = 20
-entries ahead of it at its compare, and one more can be pushed by the cell
-before it, so a slice holds at most 23 such packets of one priority, counting
-its staging register. The top holds at most 65 + 4 x 2 + 2 + 10 = 85
-descriptors of one priority: its queue, the staging of each slice, the active
-and waiting packets, and one for each cell of the egress buffer and its two
-output registers. While egress takes nothing, therefore, at most 4 x 23 + 85
-= 177 packets of one priority with two cells or more can be decided and leave
-whole, and the others leave trimmed.
+below. Because R is at most ``CREDIT_MAX``, a packet decided while its slice
+queue holds at most ``DESC_DEPTH`` - ``TRIM_LEVEL`` - ``CREDIT_MAX`` = 12
+descriptors and the top's queue of its priority held fewer than
+``TOP_TRIM_LEVEL`` is never trimmed at the descriptor level. A packet that is
+not trimmed saw at most ``DESC_DEPTH`` - ``TRIM_LEVEL`` = 20 entries ahead of
+it at its compare, and one more can be pushed by the cell before it, so a
+slice holds at most 23 such packets of one priority, counting its staging
+register. The last packet that is decided whole saw the top's queue of its
+priority at ``TOP_TRIM_LEVEL`` - 1 = 31 descriptors or fewer. The intake adds
+at most one descriptor of a priority per cycle, so the queue holds at most 34
+when that packet is decided, three cycles later. The top then holds at most
+34 + 4 x 2 + 2 + 10 = 54 descriptors of that priority: its queue, the
+staging of each slice, the active and waiting packets, and one for each cell
+of the egress buffer and its two output registers. While egress takes
+nothing, therefore, at most 4 x 23 + 54 = 146 packets of one priority with two
+cells or more can be decided and leave whole, and the others leave trimmed.
 
 Walk
 ----
