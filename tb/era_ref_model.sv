@@ -32,7 +32,13 @@ package era_ref_model;
 `else
   localparam int DESC_DEPTH = 32;
 `endif
-  localparam int DESC_TRIM_LEVEL = (DESC_DEPTH - CREDIT_MAX) / 2;
+  localparam int DESC_TRIM_LEVEL = ((DESC_DEPTH - CREDIT_MAX) / 2 > 1) ? (DESC_DEPTH - CREDIT_MAX) / 2 : 1;
+
+  // Level of the top's queue of one priority from which every slice trims at its descriptor level.
+  // The top's level reaches a slice two cycles late, and the model counts the descriptors of every
+  // lane when the cell's header leaves the link layer. A descriptor pushed to the top after that
+  // needs at least nine cycles, more than the decision's lead of at most seven.
+  localparam int TOP_TRIM_LEVEL = 32;
 
   // Credits that an idle slice holds out: the credit rule keeps one queue entry spare beyond R + 1
   localparam int IDLE_CREDITS = (DESC_DEPTH - 1 < CREDIT_MAX) ? DESC_DEPTH - 1 : CREDIT_MAX;
@@ -428,7 +434,18 @@ package era_ref_model;
       return count;
     endfunction
 
-    // Whether the packet's descriptor queue may be below the trim level. Level 0 turns it off.
+    // Descriptors of one priority that may wait in the top's queue: those of every lane that may have
+    // been pushed and have not yet left egress
+    function int top_queued_bound(bit high);
+      int count = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        count += queued_bound(lane, high);
+      end
+      return count;
+    endfunction
+
+    // Whether the packet's descriptor queue, or the top's queue of its priority, may be at its trim
+    // level. Level 0 turns both off.
     function bit desc_trim_possible(era_packet p);
       int priority_low, priority_high;
       int level_low, level_high;
@@ -440,7 +457,7 @@ package era_ref_model;
       end
       for (int value = 0; value < 2; value++) begin
         bit high = (value == 0) ? priority_low[p.class_id] : priority_high[p.class_id];
-        if (queued_bound(p.lane, high) + CREDIT_MAX + level_high > DESC_DEPTH) begin
+        if (queued_bound(p.lane, high) + CREDIT_MAX + level_high > DESC_DEPTH || top_queued_bound(high) >= TOP_TRIM_LEVEL) begin
           possible = 1;
         end
       end
