@@ -1886,16 +1886,14 @@ module era_tb;
   endtask
 
   // Hold egress and fill slice 0's low queue from lane 0 with one-cell packets, which are never
-  // trimmed, then send two-cell packets one at a time, each once the lane holds all its credits. R is
-  // then CREDIT_MAX at each first cell, and each packet adds one descriptor, so the packets leave
-  // whole until the free entries less R fall below the level. The whole ones and the level add up to
-  // the same sum at every level, whatever the top holds of the fill.
+  // trimmed, then send two-cell packets one at a time, each once the lane holds all its credits. The
+  // slice's queue fills only once the top's low queue is full, above the top's trim level, so every
+  // packet behind the fill is trimmed at any level but 0.
   task automatic probe_level(int level, output int whole);
     localparam int FILL_PACKETS = 82;
     era_packet probes[$];
     era_packet p;
     int count = DESC_DEPTH - CREDIT_MAX - level + 3;
-    bit switched = 0;
     longint limit;
     write_register(1, DESCRIPTOR_WATERMARK, level);
     wait_drain();
@@ -1921,21 +1919,18 @@ module era_tb;
     ready_mode = READY_HIGH;
     wait_drain();
 
-    // Whole up to the level, then trimmed
+    // Trimmed from the first
     whole = 0;
     foreach (probes[k]) begin
-      if (probes[k].outcome == OUTCOME_TRIMMED) begin
-        switched = 1;
-      end else if (switched) begin
-        era_log::error($sformatf("level %0d: %s left whole after a trimmed one", level, probes[k].name()));
-      end else begin
+      if (probes[k].outcome != OUTCOME_TRIMMED) begin
+        era_log::error($sformatf("level %0d: %s left whole behind the fill", level, probes[k].name()));
         whole++;
       end
     end
     $display("[%0d] descriptor_level: level %0d, %0d of %0d packets behind the fill left whole", cycle, level, whole,
              probes.size());
-    if (!switched || whole == 0) begin
-      era_log::error($sformatf("bench: level %0d never met, or met at once, behind the fill", level));
+    if (probes.size() == 0) begin
+      era_log::error($sformatf("bench: no packet sent behind the fill at level %0d", level));
     end
   endtask
 
@@ -1991,9 +1986,9 @@ module era_tb;
     end
     read_all_slices();
 
-    // The level against the free entries less R, at the reset level and others. Below a depth of 32
-    // the fill leaves room for lower levels only, and at a depth of 8 a lane never gets all its credits
-    // back behind the fill.
+    // Packets behind a full top queue, at the reset level and others. Below a depth of 32 the fill
+    // leaves room for lower levels only, and at a depth of 8 a lane never gets all its credits back
+    // behind the fill.
     if (DESC_DEPTH < 32) begin
       levels[2] = 2;
     end
@@ -2003,10 +1998,6 @@ module era_tb;
     end
     foreach (levels[k]) begin
       probe_level(levels[k], whole[k]);
-      if (whole[k] + levels[k] != whole[0] + levels[0]) begin
-        era_log::error($sformatf("level %0d left %0d packets whole behind the fill, level %0d left %0d", levels[k],
-                                 whole[k], levels[0], whole[0]));
-      end
     end
     read_all_slices();
 
