@@ -1702,19 +1702,7 @@ module era_cases_tb;
     end
   endtask
 
-  // Keep a lane's queue filled with packets
   int lane_serial [LANES];
-
-  function automatic void top_up(int lane, int cells_min, int cells_max, int depth);
-    case_packet p;
-    while (lane_queue[lane].size() < depth) begin
-      int serial = lane_serial[lane];
-      int count = cells_min + serial % (cells_max - cells_min + 1);
-      p = new_packet(60 * lane + serial % 40, (serial % 3 == 0) ? 4 : 0, count, 1 + (serial * 7) % 63);
-      send_packet(lane, p);
-      lane_serial[lane]++;
-    end
-  endfunction
 
   // Trim levels of a slice at its reset values
   localparam int BUFFER_CELLS = 256;
@@ -1728,10 +1716,17 @@ module era_cases_tb;
   // free entries beyond any R, so no packet decided then is trimmed there
   localparam int UNTRIMMED_QUEUE = DESC_DEPTH - TRIM_LEVEL - CREDIT_MAX;
 
-  // Descriptors of one priority that the top holds at most: its queue, the
-  // staging of each slice, the active and waiting packets, and one per cell
-  // of the egress buffer, skid and output registers
-  localparam int TOP_HELD = 64 + LANES * 2 + 2 + 10;
+  // Level of the top's queue of one priority from which every slice trims.
+  // It reaches a slice's compare two cycles late, and a descriptor leaves
+  // the queue before its packet's last word on egress.
+  localparam int TOP_TRIM_LEVEL = 32;
+  localparam int TOP_LEVEL_DELAY = 2;
+
+  // Whole descriptors of one priority that the top holds at most: its queue
+  // up to the trim level, two more from each lane decided before the level
+  // reaches it, the staging of each slice, the active and waiting packets,
+  // and one per cell of the egress buffer, skid and output registers
+  localparam int TOP_HELD = TOP_TRIM_LEVEL + LANES * 2 + LANES * 2 + 2 + 10;
 
   // Whole packets of one priority that may be decided while egress takes
   // nothing. Each whole packet saw at most DESC_DEPTH - TRIM_LEVEL entries
@@ -1787,6 +1782,24 @@ module era_cases_tb;
     return count;
   endfunction
 
+  // Descriptors that may be in the top's queue of one priority when a slice
+  // compares in cycle t: those of every lane that can have closed by t and
+  // had not left in the cycles the level takes to reach the slice
+  function automatic int top_queued_bound(bit high, longint t, case_packet self);
+    int count = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (lane_packets[lane][k]) begin
+        case_packet p = lane_packets[lane][k];
+        longint decided = p.cells[0].sent[3] + 4;
+        if (p != self && is_high(p) == high && p.cells[0].sent[3] >= 0 && decided <= t
+            && gone(p) >= t - TOP_LEVEL_DELAY) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
   // Cells that may be stored in a slice in cycle t, with two more for an
   // orphan and the write buffer
   function automatic int stored_bound(int lane, longint t);
@@ -1816,8 +1829,9 @@ module era_cases_tb;
     return count;
   endfunction
 
-  // Every trimmed packet must have had a cell decided below a trim level. The
-  // levels are compared in cycle h + 2, three cycles after word 3 at the port.
+  // Every trimmed packet must have had a cell decided below a trim level, its
+  // slice's or the top's. The levels are compared in cycle h + 2, three cycles
+  // after word 3 at the port.
   function automatic void trim_rule(output int trims, output int least_queued);
     trims = 0;
     least_queued = DESC_DEPTH;
@@ -1830,6 +1844,7 @@ module era_cases_tb;
         int first_possible = -1;
         int last_possible = -1;
         int most_queued = 0;
+        int most_top = 0;
         if (p.outcome != OUT_TRIMMED) begin
           continue;
         end
@@ -1837,12 +1852,16 @@ module era_cases_tb;
         foreach (p.cells[n]) begin
           longint t = p.cells[n].sent[3] + 3;
           int queued;
+          int top_queued;
           if (p.cells[n].sent[3] < 0) begin
             continue;
           end
           queued = queued_bound(lane, is_high(p), t, p);
+          top_queued = top_queued_bound(is_high(p), t, p);
           most_queued = (queued > most_queued) ? queued : most_queued;
-          if (queued > UNTRIMMED_QUEUE || BUFFER_CELLS - stored_bound(lane, t) < CELL_WATERMARK
+          most_top = (top_queued > most_top) ? top_queued : most_top;
+          if (queued > UNTRIMMED_QUEUE || top_queued >= TOP_TRIM_LEVEL
+              || BUFFER_CELLS - stored_bound(lane, t) < CELL_WATERMARK
               || CONTEXTS - open_bound(lane, t) < CONTEXT_WATERMARK) begin
             possible = 1;
             first_possible = (first_possible < 0) ? n : first_possible;
@@ -1854,8 +1873,8 @@ module era_cases_tb;
           trim_orphans_least[lane] += p.count - 1 - last_possible;
           trim_orphans_most[lane] += p.count - 1 - first_possible;
         end else begin
-          fail($sformatf("%s left trimmed, but at most %0d descriptors were queued ahead of any of its cells",
-                         p.name(), most_queued));
+          fail($sformatf("%s left trimmed, but at most %0d descriptors were queued ahead of any of its cells, %0d in the block",
+                         p.name(), most_queued, most_top));
         end
       end
     end
@@ -2065,6 +2084,8 @@ module era_cases_tb;
   // top's slot rule would return an old cell for the read in its write slot.
   task automatic case_slice_phase();
     int long_packets [LANES];
+    int trims;
+    int least_queued;
     longint start = cycle;
     $display("[%0d] slice_phase: four lanes of packets of 3 to 6 cells", cycle);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2072,7 +2093,7 @@ module era_cases_tb;
     end
     while (cycle < start + 2000) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        top_up(lane, 3, 6, 6);
+        feed(lane, 3, 6, 1);
       end
       @(posedge clk);
     end
@@ -2090,7 +2111,16 @@ module era_cases_tb;
         fail($sformatf("slice %0d streamed too few long packets to check its phase", lane));
       end
     end
-    expect_idle();
+
+    // Trims once the top's queue has filled, and the orphans they leave
+    trim_rule(trims, least_queued);
+    $display("[%0d] slice_phase: %0d packets trimmed", cycle, trims);
+    for (int slice = 0; slice < LANES; slice++) begin
+      expect_slice(slice, REG_LEVELS, IDLE_LEVELS, "levels");
+      expect_orphans(slice, trim_orphans_least[slice], trim_orphans_most[slice]);
+      expect_slice(slice, REG_MALFORMED_CELLS, 0, "malformed_cells");
+      expect_slice(slice, REG_DISCARDED_PACKETS, 0, "discarded_packets");
+    end
   endtask
 
   // block_reset: the block alone is reset in mid-traffic. The link layers
