@@ -831,7 +831,45 @@ built and signed off, not by a review.
        ``slice_reader`` start once reset has been held for four cycles in a
        row, which a random start cannot give before the pin's reset; every
        bench holds reset for 16 cycles or more. Synthesis drops the checks,
-       so no netlist changes. The base's RTL keeps the old start, as the
-       rule for a change asked as an ECO requires, and the weakness stays
-       listed for it.
+       so no netlist changes. The RTL of record has carried the same start
+       since the base of release 1.4.
      - The revision's gate simulation (sign-off of the top revision)
+
+Faults found in release 1.3
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 30 32
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - Four lanes of two-cell packets from 64 source-class pairs each, both
+       priorities mixed and four packets open on each lane, with
+       ``egress_ready`` high: the slowest lane took 0.82 to 0.94 words per
+       cycle. While the top's low queue was full, the intake drained each
+       slice's staging one descriptor at a time, so a slice's own trims did
+       not speed the drain of its queue, and a trim reached egress only
+       after the top's 65 descriptors. At ``DESC_DEPTH`` 8 the lanes fell
+       to 0.67 to 0.86.
+     - A turn of the intake's arbiters is worth two cells. A cell is also
+       decided below the descriptor trim level while the top's queue of its
+       priority holds ``TOP_TRIM_LEVEL`` (32) descriptors or more, flagged
+       to each slice on ``desc_trim_high`` and ``desc_trim_low``, and
+       ``descriptor_watermark`` resets to at least 1 (run rtl_trim_top).
+     - workload (both priorities, four packets open on each lane, 4,000
+       cycles), short_packets, slice_phase, block_reset, descriptor_level
+   * - G2
+     - A word 0 without credit sent the lane to the state of a cut cell,
+       which counted none of the stray words that followed the dropped cell.
+     - A state of its own passes the cell's words 1 to 3 uncounted and
+       returns to idle.
+     - no_credit_stray, at the slice ports and on the block
+   * - G3
+     - Flat timing passed a layout with negative flat setup or hold slack
+       whenever the port covers held.
+     - Each mode and corner fails on a negative setup or hold WNS.
+     - ``make flat-timing-slack-bad``
