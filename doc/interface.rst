@@ -1151,9 +1151,10 @@ The top registers are reached only by configuration packets, with target 0.
    * - 0
      - id
      - ro [31:0]
-     - 32'h4552_4103
-     - Block identifier. Release 1.3 reads 32'h4552_4103, release 1.2
-       32'h4552_4102, releases 1.0 and 1.1 32'h4552_4101.
+     - 32'h4552_4104
+     - Block identifier. Release 1.4 reads 32'h4552_4104, release 1.3
+       32'h4552_4103, release 1.2 32'h4552_4102, releases 1.0 and 1.1
+       32'h4552_4101.
    * - 1
      - tick_cycles
      - rw [15:0]

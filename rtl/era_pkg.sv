@@ -107,7 +107,7 @@ package era_pkg;
   localparam logic [3:0] REG_DESCRIPTOR_LEVELS = 4'd9;
 
   // Top registers
-  localparam logic [31:0] TOP_ID = 32'h4552_4103;
+  localparam logic [31:0] TOP_ID = 32'h4552_4104;
   localparam logic [7:0] TOP_REG_ID = 8'd0;
   localparam logic [7:0] TOP_REG_TICK_CYCLES = 8'd1;
   localparam logic [7:0] TOP_REG_SWEEP_INTERVAL = 8'd2;
