@@ -1172,7 +1172,8 @@ group gets a group among those cells. The resizer's buffers count as cells
 there, because the repair after the spares can move function cells tens of
 um towards them. Each level aims at
 about 1% of its placed cells, and the layout figures fail a level whose
-spares exceed 2%. The counts below come from the placement of the new base.
+spares exceed 2%. The counts below come from the final layouts of release
+1.4 (run release_1_4), whose placed cells leave the spares out.
 
 .. list-table::
    :header-rows: 1
@@ -1186,29 +1187,26 @@ spares exceed 2%. The counts below come from the placement of the new base.
      - Share
    * - era_slice
      - 30 um, 200 cells
-     - 20
-     - 290
-     - 23,952
-     - 1.2%
+     - 23
+     - 334
+     - 24,384
+     - 1.4%
    * - era_top
      - 36 um, 20 cells
-     - 36
-     - 522
-     - 43,529
+     - 34
+     - 493
+     - 42,710
      - 1.2%
 
-The counts come from the new base's final layouts (run base_1_3), and the
-placed cells are those of its sign-off, spares left out.
-
-A slice's 20 groups hold 200 spare gates, 20 flops and 10 clock gates, and 13
-of its groups lie within 95 um of the centre of the configuration block's
-registers, 7 within 60 um. Release 1.2's patch and the planned read-back
-together need 23 AO21, 12 NOR2 or NAND2, 12 inverters, four XOR2, four MAJ,
-six flops and a clock gate, which the groups within 95 um hold. The patch's
-other 24 gates are two NAND2 and two AO22, and OR, AND, OA and AO gates of more
-inputs, an XNOR2 and a full adder, which a change to the metal layers alone
-would build from the NAND2, NOR2, AO21, AO22, XOR2 and MAJ spares and
-inverters.
+A slice's 23 groups hold 253 spare gates, 23 flops and 12 clock gates, and
+18 of its groups lie within 95 um of the centre of the configuration block's
+registers, 12 within 60 um. Release 1.2's patch and the read-back of release
+1.3 together needed 23 AO21, 12 NOR2 or NAND2, 12 inverters, four XOR2, four
+MAJ, six flops and a clock gate, which the groups within 95 um hold. The
+patch's other 24 gates are two NAND2 and two AO22, and OR, AND, OA and AO
+gates of more inputs, an XNOR2 and a full adder, which a change to the metal
+layers alone would build from the NAND2, NOR2, AO21, AO22, XOR2 and MAJ
+spares and inverters.
 
 A group stands among the function cells of its square, so no function cell
 of that square lies further from it than the square's Manhattan width,
