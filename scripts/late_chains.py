@@ -6,7 +6,7 @@ import sys
 
 # Cover below which an input gets a chain of its own
 COVER_PS = 30.0
-GROUPS = ("desc", "rd", "cfg", "sweep")
+GROUPS = ("desc", "rd", "cfg", "sweep", "scan")
 
 
 def main():

@@ -239,8 +239,8 @@ if {[info exists ::env(EARLY_PADS)] && $::env(EARLY_PADS) ne ""} {
 # into the outer slices 200 ps of slack, so it drove the west outer slice's
 # sweep time and read start through ten small inverters and missed their
 # budgets by up to 24 ps. Each listed input gets a chain of its own from its
-# driving register, one buffer of 12 drive every 80 um, and the old buffers
-# lose the branch.
+# driving register or block input, one buffer of 12 drive every 80 um, and
+# the old buffers lose the branch.
 set chain_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set chain_step [expr {80 * [$block getDbUnitsPerMicron]}]
 set chain_cells {}
@@ -270,6 +270,7 @@ foreach row $chain_rows {
   # Walk back through buffers and inverters to the driving register
   set net [$pin getNet]
   set driver ""
+  set driver_port 0
   set inversions 0
   for {set depth 0} {$depth < 24} {incr depth} {
     set output ""
@@ -278,7 +279,15 @@ foreach row $chain_rows {
         set output $iterm
       }
     }
-    if {$output eq ""} break
+    if {$output eq ""} {
+      # A block input port drives the net: the chain starts at its pin
+      set bterms [$net getBTerms]
+      if {[llength $bterms] == 1 && [[lindex $bterms 0] getIoType] eq "INPUT"} {
+        set driver [lindex $bterms 0]
+        set driver_port 1
+      }
+      break
+    }
     set cell [$output getInst]
     set master [[$cell getMaster] getName]
     if {![regexp {^(BUF|INV)} $master -> kind]} {
@@ -296,11 +305,22 @@ foreach row $chain_rows {
     }
     if {$net eq "NULL"} break
   }
-  if {$driver eq ""} continue
+  if {$driver eq ""} {
+    puts "eco.tcl: FAIL: $slice_name/$port of the chain list has no driving register or block input"
+    exit 1
+  }
 
   # Keep the sense with an inverter at the end of an odd walk
   set source_net [$driver getNet]
-  lassign [[$driver getInst] getLocation] x0 y0
+  if {$driver_port} {
+    set driver_box [$driver getBBox]
+    set x0 [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+    set y0 [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    set driver_name [$driver getName]
+  } else {
+    lassign [[$driver getInst] getLocation] x0 y0
+    set driver_name [[$driver getInst] getName]
+  }
   set box [$pin getBBox]
   set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
   set y1 [expr {[[$slice getBBox] yMax] + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
@@ -357,7 +377,7 @@ foreach row $chain_rows {
     }
   }
   incr chained
-  puts [format "eco.tcl: %s/%s %.0f um from %s, chain of %d" $slice_name $port [expr {$length / double([$block getDbUnitsPerMicron])}] [[$driver getInst] getName] $count]
+  puts [format "eco.tcl: %s/%s %.0f um from %s, chain of %d" $slice_name $port [expr {$length / double([$block getDbUnitsPerMicron])}] $driver_name $count]
 }
 if {[llength $chain_cells]} {
   global_connect
