@@ -360,6 +360,14 @@ pictures: $(SLICE_DEFS)/3_place.png $(TOP_DEFS)/3_place.png $(SLICE_DEFS)/6_fina
 	magick $(TOP_DEFS)/3_place.png -resize 1600x doc/images/era_top_place.png
 	magick $(SLICE_DEFS)/6_final.png -resize 800x doc/images/era_slice_final.png
 	magick $(TOP_DEFS)/6_final.png -resize 1600x doc/images/era_top_final.png
+
+# Small picture of the released block for the README
+.PHONY: release-picture
+release-picture: $(TOP_FINAL)/era_top.def $(call sums,flow/common/picture.tcl)
+	mkdir -p $(BUILD)/picture doc/images
+	LEFS="$(TOP_LEFS)" DEF=$< IMAGE=$(BUILD)/picture/era_top_release.png \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl
+	magick $(BUILD)/picture/era_top_release.png -resize 800x doc/images/era_top_release.png
 include scripts/handoff.mk
 include scripts/scan_shift.mk
 include scripts/flat.mk
