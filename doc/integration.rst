@@ -83,8 +83,8 @@ The block's constraints give each port group a delay outside the block, and
 the block closes its side of every path against it. An external delay counts
 from the clock edge at the block's reference register, which the sign-off
 helper picks among the top's own registers as the one nearest their mean
-clock arrival. In flat timing that mean lies 527.4 ps after the ``clk`` pin
-at SS and 306.2 ps at FF (run release_1_1). The register is found at each
+clock arrival. In flat timing that mean lies 469.9 ps after the ``clk`` pin
+at SS and 276.6 ps at FF (run release_1_4). The register is found at each
 corner, and the generated constraint file of each mode and corner names its
 own (`Hand-off views`_). Your interface registers
 must be clocked at that arrival, because the budgets assume that they and the
@@ -146,22 +146,22 @@ tree. The timing views carry the insertion delay.
      - FF (ps)
      - Run
    * - Insertion delay to the latest sink, at most 595 ps at SS
-     - 587.8
-     - 351.2
-     - release_1_1
+     - 519.5
+     - 321.7
+     - release_1_4
    * - Skew between the midpoints of every sink's early and late arrival, at
        most 100 ps
-     - 87.2
-     - 45.8
-     - release_1_1
+     - 97.4
+     - 53.4
+     - release_1_4
    * - Mean arrival at the top's registers
-     - 527.4
-     - 306.2
-     - release_1_1
+     - 469.9
+     - 276.6
+     - release_1_4
    * - Mean arrival at each slice's registers
-     - 521.6 to 525.5
-     - 309.9 to 314.0
-     - release_1_1
+     - 456.6 to 460.9
+     - 283.7 to 288.1
+     - release_1_4
 
 Balance the clocks of the link layers' and the traffic manager's interface
 registers against the mean arrival at the top's registers.
@@ -253,33 +253,30 @@ to the points is outside it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 46 18 18 18
 
    * - Static IR drop
-     - VDD (%)
-     - VSS (%)
+     - Worst rail (%)
      - Limit (%)
      - Run
    * - Top, fed at the 88 points per rail
-     - 1.34
-     - 1.13
+     - 1.38
      - 2
-     - release_1_1
+     - release_1_4
    * - Inside a slice
-     - 0.39
-     - 0.39
+     - 0.51
      - 1
-     - release_1_1
+     - release_1_4
 
-The worst drop at the top lies in the middle, at the high descriptor queue
-macro (x = 403.6 um, y = 100.4 um, on both rails in run release_1_1). The analysis takes each
+In run release_1_1 the worst drop at the top lay in the middle, at the high
+descriptor queue macro (x = 403.6 um, y = 100.4 um, on both rails). The analysis takes each
 macro's current at the middle of its supply pin shapes, which puts the queue
 macros' whole current on the middle of their short M4 pins.
 
 The drop analysis takes the SRAMs' power from their Liberty views and gives
 the counter SRAM 2 mW more than its view, to reach the 5 mW that the
-specification takes for it. The block draws 149.1 mW on the testbench's
-sustained workload at TT, 28.64 mW of it in each slice (run release_1_1). This
+specification takes for it. The block draws 151.0 mW on the testbench's
+sustained workload at TT, 28.82 mW of it in each slice (run release_1_4). This
 is an estimate, because the SRAMs' views are typical only.
 
 Assumptions about the neighbours
@@ -319,16 +316,14 @@ Hand-off views
 
 ``make handoff`` builds every view from a clean checkout and collects them in
 ``build/handoff`` with a list of checksums (``MANIFEST``), 34 files in all.
-They are the views of release 1.3, the metal-only revision of the base of
-run base_1_3, which adds the slice register ``descriptor_levels`` and reads
-32'h4552_4103 as the block identifier (*Chamomile-ERA interface*,
-Configuration registers). Its pins, outline and abstracts equal the base's,
-which the frozen check holds, so a chip floorplan built for the base takes it
-unchanged, while its timing models differ slightly. ``make handoff
-RELEASE_REVISION=base`` builds the views of the base; release 1.2's views
-build from its commit and are described in run release_1_2, those of release
-1.1 in run handoff_3. Views that are timing models or carry timing rest on the
-SRAMs' typical-only views and are estimates.
+They are the views of release 1.4 (run release_1_4), built from ``rtl/``.
+Release 1.4 adds two north pins to each slice (``desc_trim_high`` and
+``desc_trim_low``) inside the block and keeps the block's own pins and
+outline, while its timing models differ from release 1.3's. The block
+identifier reads 32'h4552_4104 (*Chamomile-ERA interface*, Configuration
+registers). Release 1.3's views build from its commit and are described in
+run release_1_3, those of release 1.1 in run handoff_3. Views that are timing
+models or carry timing rest on the SRAMs' typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -342,26 +337,26 @@ SRAMs' typical-only views and are estimates.
      - The assembled block with the slice layout merged in, for the chip's
        GDS and its DRC and LVS. Written without the stream's dates, so that a
        rebuild of the same commit gives the same bytes.
-     - ``make eco-top-final``
+     - ``make top-final``
      - no
    * - ``gds/era_slice.gds``
      - The slice alone, written the same way.
-     - ``make eco-slice-final``
+     - ``make slice-final``
      - no
    * - ``lef/era_top.lef``
      - The block's abstract, with its pins, supply pins and obstructions on
        every layer that it uses, for chip placement and routing.
-     - ``make eco-top-abstract``
+     - ``make top-abstract``
      - no
    * - ``lef/era_slice.lef``
      - The slice's abstract, with its supply pins cut at its M5 strap pitch.
-     - ``make eco-slice-abstract``
+     - ``make slice-abstract``
      - no
    * - ``lib/era_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - The block's timing model at SS, TT and FF in func mode, each written in
        a session of its own from the final layout with extracted wires and no
        port drivers, for chip timing.
-     - ``make eco-top-abstract``
+     - ``make top-abstract``
      - yes
    * - ``lib/era_top_shift_slow.lib``, ``_shift_fast.lib``
      - The block's timing model in shift mode (``scan_en`` at 1, 100 MHz) at
@@ -371,7 +366,7 @@ SRAMs' typical-only views and are estimates.
      - yes
    * - ``lib/era_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - The slice's timing model at SS, TT and FF in func mode.
-     - ``make eco-slice-abstract``
+     - ``make slice-abstract``
      - yes
    * - ``lib/era_slice_shift_slow.lib``, ``_shift_fast.lib``
      - The slice's timing model in shift mode at SS and FF.
@@ -380,7 +375,7 @@ SRAMs' typical-only views and are estimates.
    * - ``netlist/era_top.v``, ``netlist/era_slice.v``
      - The final netlists. The top instantiates ``era_slice`` four times, so
        read both for the whole block.
-     - ``make eco-top-final``, ``make eco-slice-final``
+     - ``make top-final``, ``make slice-final``
      - no
    * - ``spef/era_top.spef``, ``spef/era_slice.spef``
      - Parasitics extracted from the final DEF with the kit's extraction
