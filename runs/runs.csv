@@ -44,3 +44,7 @@ release_1_2,2026-12-23,era_top,6_final,50.1,0,13.9,0,0,6551.7,41805,"make signof
 base_1_3,2026-12-23,era_slice+era_top,6_final,42.1,0,14.8,,0,,23952,new base with spare cells; sign-off PASS at both levels with --record; block setup 45.6 hold 13.4
 eco_2,2026-12-23,era_slice+era_top,6_final,41.2,0,14.8,,0,,,"metal-only revision on the base of run base_1_3: 31 spare cells and 70 nets at the slice, identifier bit 0 on its tie-high cell (2 nets) at the top; frozen 18 of 18 at both levels; slice SIGNOFF PASS with --record (setup +41.2, hold +14.8 ps, 28.555 mW); block figures recorded (setup +45.6, hold +13.4 ps, 149.128 mW), its run failing only the check of the slice's run after the RTL patch's checker fix"
 release_1_3,2026-12-23,era_slice+era_top,6_final,41.2,0,14.8,,0,,23662,"make signoff of 9ffbfd3 from a fresh clone, 92 min 29 s, exit 2: base rebuilt with the same bytes as base_1_3, metal-only revision made, SIGNOFF PASS era_slice and era_top with --release against the record; block setup +45.6 hold +13.4 ps; flat +38.5 ps SS, +15.1 ps FF, insertion 519.0 ps; failed: layout figures (top spare reach 75.6 um of 72), flat early cover lane_credit -1.6 ps FF, top shift view at FF +62.9 ps of 57.3; 34 hand-off views, timing within 0.1 ps"
+rtl_trim_top,2026-12-24,era_slice+era_top,rtl,,,,,,,,"lane throughput under two-cell packets of both priorities, four open a lane: slowest lane 0.881-0.992 (release 1.3), 0.972-0.991 (intake two-cell turn), 1.000 with the top's trim term at DESC_DEPTH 32, 16 and 8; synthesis +18 cells, +2 registers a slice"
+top_port_eco_4,2026-12-24,era_top,6_final,43.8,0,5.2,,,,,"port ECO lists from empty for the new base, four rounds; scan inputs of u_slice3 needed chains from the block's scan pins (1,236 ps against 1,170); flat timing passes, skew between midpoints 98.9 ps SS; superseded by the identifier change"
+top_port_eco_5,2026-12-24,era_top,6_final,43.8,0,4.0,,,,,"port ECO lists from empty for the base with identifier 32'h4552_4104, four rounds (round 0 had flat hold -1.79 ps at FF on egress_data outputs, which the new slack check failed): 1,154 ports padded with 1,679 cells, nine inputs chained; flat timing passes, insertion 519.5 ps, skew 97.4 ps SS"
+release_1_4,2026-12-24,era_slice+era_top,6_final,48.7,0,15.8,,0,,24718,"make signoff of 2b2693c from a fresh clone, 48 min 34 s, exit 0: SIGNOFF PASS era_slice (29) and era_top (30) with --release against the record; block setup +63.1 hold +14.1 ps; flat +43.8 ps SS, +4.0 ps FF, insertion 519.5 ps, skew 97.4/53.4 ps; every project check passes; GDS equal to the development build"

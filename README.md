@@ -7,72 +7,78 @@ them to the egress traffic manager in 512-bit words. It is built in ASAP7 at
 1.0625 GHz as four identical hardened reassembly slices (`era_slice`) and a
 top level (`era_top`), with 31 SRAM macros.
 
-![The routed block of release 1.3](doc/images/era_top_release.png)
+![The routed block of release 1.4](doc/images/era_top_release.png)
 
-Release 1.3 (commit `9ffbfd3`, run [release_1_3](runs/release_1_3.rst)) is
-the latest release. It is a change to the metal layers alone on a new base
-(run [base_1_3](runs/base_1_3.rst)): release 1.2's function with spare cells
-in both levels and an identifier on tie cells. The change adds the read-only
-slice register `descriptor_levels` (address 9) on 31 spare cells of each
-slice and moves the identifier to 32'h4552_4103 on its tie cells; no cell is
-added, moved, resized or removed, and every wire and via from V4 up is kept.
+Release 1.4 (commit `2b2693c`, run [release_1_4](runs/release_1_4.rst)) is
+the latest release, laid out anew from `rtl/`. It keeps release 1.3's function (the
+slice register `descriptor_levels`) and adds three mends: every lane keeps
+one word per cycle under any interleaving of sources and classes, because a
+slice also trims while the top's queue of a packet's priority holds 32
+descriptors or more (new slice pins `desc_trim_high` and `desc_trim_low`,
+run [rtl_trim_top](runs/rtl_trim_top.rst)) and a turn of the top's intake
+is worth two cells; stray words after a cell without credit are counted;
+and flat timing fails on negative slack. The identifier reads
+32'h4552_4104.
 
 ## Targets and results
 
-Figures are those of run release_1_3. Timing and power rest on the SRAMs'
+Figures are those of run release_1_4. Timing and power rest on the SRAMs'
 typical-only views.
 
 | Target | Requirement | Measured |
 |---|---|---|
-| Clock, slice | 941 ps, every mode and corner | setup +41.2 ps, hold +14.8 ps |
-| Clock, block | 941 ps, every mode and corner | setup +45.6 ps, hold +13.4 ps |
-| Flat timing, four placements | met in both modes at SS and FF, every budget group covered | setup +38.5 ps at SS, hold +15.1 ps at FF; early cover of `lane_credit` -1.6 ps at FF (open) |
-| Clock insertion, skew | at most 595 ps, within 100 ps | 519.0 ps; 94.4 ps SS, 58.6 ps FF |
-| Static IR drop | 1% slice, 2% top | 0.31%; 1.34% |
-| Power | within 1% of release 1.2 | 28.555 mW a slice (-0.3%), 149.128 mW block (-0.03%) |
-| Hold cells | at most 2,400 a slice, 3,700 top | 733, 2,295 |
-| Spare cells | about 1% of placed cells, at most 2% | slice 290 (1.2%), 31 used; top 522 (1.2%), none used |
-| Metal-only change | no cell added, moved, resized or removed; V4 and up kept | frozen 18 of 18 at both levels; 70 and 2 nets rerouted |
+| Lane throughput | one word per cycle on every lane | 1.0000 (workload, both priorities, four packets open a lane) |
+| Egress | three cells in four cycles | 0.8592 cells per cycle |
+| Clock, slice | 941 ps, every mode and corner | setup +48.7 ps, hold +15.8 ps |
+| Clock, block | 941 ps, every mode and corner | setup +63.1 ps, hold +14.1 ps |
+| Flat timing, four placements | met in both modes at SS and FF, every budget group covered | setup +43.8 ps at SS, hold +4.0 ps at FF, every cover met |
+| Clock insertion, skew | at most 595 ps, within 100 ps | 519.5 ps; 97.4 ps SS, 53.4 ps FF |
+| Static IR drop | 1% slice, 2% top | 0.51%; 1.38% |
+| Power | estimate | 28.822 mW a slice, 151.049 mW block |
+| Hold cells | at most 2,400 a slice, 3,700 top | 1,423, 2,131 |
+| Spare cells | about 1% of placed cells, at most 2% | slice 334 (1.4%), top 493 (1.2%), every function cell within two pitches |
 | Mutants | 85% of 30, 70% of 20 control | slice 100%/100%, block 96.7%/90.0% |
-| Coverage | 90% lines and branches | 99.8%, 99.7% (block) |
-| Sign-off | SIGNOFF PASS | PASS at both levels with `--release`; `make signoff` fails three project checks (open) |
+| Coverage | 90% lines and branches | 100%, 99.75% (block) |
+| Sign-off | SIGNOFF PASS | PASS at both levels with `--release`; `make signoff` exit 0, every project check passes |
 
-## Closed
+## Closed in release 1.4
 
-- The base: release 1.2's change in `rtl/` and `tb/`, spare groups off the
-  clock tree and out of repair, fill and scan, identifier tie cells, the port
-  ECO's lists made again (run base_1_3). Release 1.2 builds from `ee19b13`.
-- The metal-only change on spares, with equivalence to the patched RTL's
-  synthesis, the revision's bench (register 9 cycle by cycle, each reset,
-  writes ignored, registers 10 to 15) and its interface text.
-- Better tests for the surviving mutants, the bench at `DESC_DEPTH` 8 and 16
-  (`make bench-depths`), a slice-port monitor for the write cycle.
+- Lane throughput with both priorities mixed and packets interleaved: the
+  top's trim term and the intake's two-cell turn; the sustained workload
+  now sends that load and read 0.9345 before the mend.
+- Stray words after a cell without credit count 1 each (directed case
+  `no_credit_stray`).
+- Flat timing fails on negative setup or hold slack
+  (`make flat-timing-slack-bad`).
+- Release 1.3's open checks: the spare groups now reach every top cell
+  (farthest 49.4 um of 72), the port ECO's lists were made again from empty
+  and every early cover holds, and the shift views read back within their
+  tolerance.
 
 ## Open
 
-`make signoff` of release 1.3 ended with exit status 2 on three of the
-project's own checks (run release_1_3):
-
-- Flat timing: early cover of `lane_credit` -0.8 ps (`u_slice0`) and
-  -1.6 ps (`u_slice3`) at FF, in func and shift; the base passed.
-- Layout figures: one top function cell lies 75.6 um from a spare group,
-  against the 72 um bound; the base's, unchanged by the revision.
-- Shift view `era_top_shift_fast`: `scan_out[143]` reads 62.9 ps more setup
-  slack than sign-off, against a tolerance of 57.3 ps.
-- DRC: three slice windows that the change touched lie in no clean draw
-  after sixteen further seeds (run release_1_3).
-- The base's RTL keeps the checks' old start after a random start; the
-  revision's patch has the fix (design review, F4).
-- The block's draw leaves mutants 23 (timing only), 99 and 102 (equivalent).
+- The block's draw leaves mutants 24 (a queue macro's write clock inverted,
+  timing only), 99 and 102 (equivalent).
 - `descriptor_write` still finds the write cycle through `cell_watermark`;
   the exact check is the directed case `write_cycle`.
+- The slice's own descriptor trim term is reached only once the top's queue
+  is full, so the bench exercises it across free counts only at levels 0
+  and 63 and through the reference model's bound.
+- The bench bounds the whole packets left while egress is held at 152 of
+  one priority, where the specification derives 146.
+- The throughput figures of run rtl_trim_top come from a harness outside
+  the tree; the bench of record's workload repeats a shorter form.
 - The timing models carry no derate (integration notes).
 
 ## Releases
 
+- **Release 1.4**, commit `2b2693c`, run [release_1_4](runs/release_1_4.rst):
+  laid out anew with the three mends, identifier 32'h4552_4104.
 - **Release 1.3**, commit `9ffbfd3`, run [release_1_3](runs/release_1_3.rst):
-  register `descriptor_levels` as a metal-only change on the base with spares;
-  three project checks open.
+  register `descriptor_levels` as a metal-only change on spare cells. The
+  change's scripts and patches (`flow/eco/`, `eco/`,
+  `signoff/era_*_eco.toml`) stay in the tree and run at that commit; the
+  build no longer reads them.
 - **Release 1.2**, commit `ee19b13`, run [release_1_2](runs/release_1_2.rst):
   register `descriptor_watermark` as an ECO on release 1.1.
 - **Release 1.1**, commit `8592b12`, run [release_1_1](runs/release_1_1.rst).
@@ -84,13 +90,10 @@ The tools and which step each runs are in [tools/README.rst](tools/README.rst),
 beside the sign-off command `signoff`, which the project needs.
 
     make test            # the CI checks
-    make base            # the base's layouts and views (built from a clean checkout by make signoff)
-    make signoff-base    # the base judged with the levels' own configurations and the project's checks
-    make signoff         # the base, the metal-only revision, its sign-off with the release bars and the checks
+    make signoff         # both levels to GDS, their sign-off with the release bars and the project's checks
     make signoff-record  # record the sign-off figures in runs/signoff.csv
     make flat-timing     # flat timing of the block
     make port-eco-lists RUN=name   # the port ECO's lists from the last flat timing
     make bench-depths    # the bench at DESC_DEPTH 8 and 16
-    make handoff         # the hand-off views of the released revision
-    make eco-spare-use   # the spare cells that the change uses, by kind and place
-    make eco-picture     # the slice revision with its spares marked
+    make handoff         # the hand-off views of the release
+    make pictures        # pictures of the placed and final slice and block
