@@ -14,7 +14,8 @@ package era_pkg;
   localparam int TIME_BITS = 12;
   localparam int CREDIT_MAX = 8;
   localparam int DESC_CREDITS_TOP = 2;
-  localparam int TOP_TRIM_LEVEL = 32;
+  localparam int TOP_TRIM_BACKLOG = 256;
+  localparam int TOP_DESC_COST = 8;
   localparam logic [7:0] CONFIG_SOURCE = 8'hFF;
 
   // Scan chains, set from the first synthesis
@@ -107,7 +108,7 @@ package era_pkg;
   localparam logic [3:0] REG_DESCRIPTOR_LEVELS = 4'd9;
 
   // Top registers
-  localparam logic [31:0] TOP_ID = 32'h4552_4104;
+  localparam logic [31:0] TOP_ID = 32'h4552_4105;
   localparam logic [7:0] TOP_REG_ID = 8'd0;
   localparam logic [7:0] TOP_REG_TICK_CYCLES = 8'd1;
   localparam logic [7:0] TOP_REG_SWEEP_INTERVAL = 8'd2;
@@ -118,6 +119,13 @@ package era_pkg;
     logic [14:0] rounded;
     rounded = {1'b0, length} + 15'd63;
     return rounded[14:6];
+  endfunction
+
+  // Backlog that a queued descriptor adds: its cells on egress and a fixed cost
+  function automatic logic [9:0] backlog_of(input descriptor_t descriptor);
+    logic [8:0] cells;
+    cells = (descriptor.single || descriptor.trimmed || descriptor.timed_out) ? 9'd1 : cells_of_length(descriptor.length);
+    return {1'b0, cells} + 10'(TOP_DESC_COST);
   endfunction
 
 endpackage

@@ -20,8 +20,7 @@ module era_slice
   output logic [DESC_BITS-1:0]         desc_data,
   input  logic                         desc_credit_high,
   input  logic                         desc_credit_low,
-  input  logic                         desc_trim_high,
-  input  logic                         desc_trim_low,
+  input  logic                         desc_trim,
 
   // cell reads
   input  logic                         rd_valid,
@@ -121,6 +120,7 @@ module era_slice
   logic           sweep_permit;
   logic           trim_high;
   logic           trim_low;
+  logic           trim_close;
   logic           sweep_check;
   logic           sweep_close;
   logic           sweep_high;
@@ -181,11 +181,11 @@ module era_slice
     .walk_free      (walk_free),
     .cell_commit    (cell_commit),
     .descriptor_watermark(descriptor_watermark),
-    .top_trim_high  (desc_trim_high),
-    .top_trim_low   (desc_trim_low),
+    .top_trim       (desc_trim),
     .sweep_permit   (sweep_permit),
     .trim_high      (trim_high),
     .trim_low       (trim_low),
+    .trim_close     (trim_close),
     .malformed      (malformed_events)
   );
 
@@ -201,6 +201,7 @@ module era_slice
     .free_contexts     (free_contexts),
     .trim_high         (trim_high),
     .trim_low          (trim_low),
+    .trim_close        (trim_close),
     .cell_done         (cell_done),
     .cell_addr         (cell_addr),
     .cell_source       (header_source),

@@ -50,8 +50,7 @@ module era_top
   logic [DESC_BITS-1:0] desc_data [4];
   logic [3:0]           desc_credit_high;
   logic [3:0]           desc_credit_low;
-  logic [3:0]           desc_trim_high;
-  logic [3:0]           desc_trim_low;
+  logic [3:0]           desc_trim;
 
   // Queues
   logic                 push_high;
@@ -146,8 +145,7 @@ module era_top
     .desc_data       (desc_data[0]),
     .desc_credit_high(desc_credit_high[0]),
     .desc_credit_low (desc_credit_low[0]),
-    .desc_trim_high  (desc_trim_high[0]),
-    .desc_trim_low   (desc_trim_low[0]),
+    .desc_trim       (desc_trim[0]),
     .rd_valid        (rd_valid[0]),
     .rd_start        (rd_start),
     .rd_last         (rd_last),
@@ -181,8 +179,7 @@ module era_top
     .desc_data       (desc_data[1]),
     .desc_credit_high(desc_credit_high[1]),
     .desc_credit_low (desc_credit_low[1]),
-    .desc_trim_high  (desc_trim_high[1]),
-    .desc_trim_low   (desc_trim_low[1]),
+    .desc_trim       (desc_trim[1]),
     .rd_valid        (rd_valid[1]),
     .rd_start        (rd_start),
     .rd_last         (rd_last),
@@ -216,8 +213,7 @@ module era_top
     .desc_data       (desc_data[2]),
     .desc_credit_high(desc_credit_high[2]),
     .desc_credit_low (desc_credit_low[2]),
-    .desc_trim_high  (desc_trim_high[2]),
-    .desc_trim_low   (desc_trim_low[2]),
+    .desc_trim       (desc_trim[2]),
     .rd_valid        (rd_valid[2]),
     .rd_start        (rd_start),
     .rd_last         (rd_last),
@@ -251,8 +247,7 @@ module era_top
     .desc_data       (desc_data[3]),
     .desc_credit_high(desc_credit_high[3]),
     .desc_credit_low (desc_credit_low[3]),
-    .desc_trim_high  (desc_trim_high[3]),
-    .desc_trim_low   (desc_trim_low[3]),
+    .desc_trim       (desc_trim[3]),
     .rd_valid        (rd_valid[3]),
     .rd_start        (rd_start),
     .rd_last         (rd_last),
@@ -324,15 +319,71 @@ module era_top
     .level     (level_low)
   );
 
-  // Flag a backlog to the slices. Each slice has its own pair of registers,
-  // placed near its port like the credit returns.
+  // Count the backlog of both queues
+  // Each descriptor counts its cells on egress plus TOP_DESC_COST, so that
+  // one-cell descriptors, which egress cannot shorten, still fill it. The
+  // pushes and the pop are registered first and counted a cycle later, to
+  // keep the adders off the intake's and the scheduler's selects.
+  logic       backlog_push_high;
+  logic       backlog_push_low;
+  logic       backlog_pop;
+  logic [9:0] backlog_add_high;
+  logic [9:0] backlog_add_low;
+  logic [9:0] backlog_remove;
+  logic [15:0] backlog;
+
   always_ff @(posedge clk) begin
     if (!top_rst_n) begin
-      desc_trim_high <= 4'd0;
-      desc_trim_low <= 4'd0;
+      backlog_push_high <= 1'b0;
+      backlog_push_low <= 1'b0;
+      backlog_pop <= 1'b0;
     end else begin
-      desc_trim_high <= {4{level_high >= 7'(TOP_TRIM_LEVEL)}};
-      desc_trim_low <= {4{level_low >= 7'(TOP_TRIM_LEVEL)}};
+      backlog_push_high <= push_high;
+      backlog_push_low <= push_low;
+      backlog_pop <= pop_high || pop_low;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    backlog_add_high <= backlog_of(push_data_high[DESC_BITS-1:0]);
+    backlog_add_low <= backlog_of(push_data_low[DESC_BITS-1:0]);
+    backlog_remove <= pop_high ? backlog_of(head_data_high[DESC_BITS-1:0]) : backlog_of(head_data_low[DESC_BITS-1:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      backlog <= 16'd0;
+    end else begin
+      backlog <= backlog + (backlog_push_high ? 16'(backlog_add_high) : 16'd0)
+                         + (backlog_push_low ? 16'(backlog_add_low) : 16'd0)
+                         - (backlog_pop ? 16'(backlog_remove) : 16'd0);
+    end
+  end
+
+  // Flag a backlog to the slices. Each slice has its own register, placed
+  // near its port like the credit returns.
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      desc_trim <= 4'd0;
+    end else begin
+      desc_trim <= {4{backlog >= 16'(TOP_TRIM_BACKLOG)}};
+    end
+  end
+
+  // Check the backlog once a reset has acted
+  // The checks start once reset has been held for four cycles in a row, as
+  // in the slices.
+  logic       checking = 1'b0;
+  logic [2:0] reset_history = 3'd0;
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !top_rst_n};
+    if (!top_rst_n && &reset_history) begin
+      checking <= 1'b1;
+    end
+    if (top_rst_n && checking) begin
+      assert (level_high != 7'd0 || level_low != 7'd0 || backlog_push_high || backlog_push_low || backlog_pop
+              || backlog == 16'd0);
+      assert (backlog <= 16'(130 * (256 + TOP_DESC_COST)));
     end
   end
 

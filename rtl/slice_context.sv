@@ -16,6 +16,7 @@ module slice_context
   input  logic [8:0]   free_contexts,
   input  logic         trim_high,
   input  logic         trim_low,
+  input  logic         trim_close,
 
   // completed cell
   input  logic         cell_done,
@@ -269,8 +270,8 @@ module slice_context
     start_new = s3_first & ~s3_last & ~header_trim;
     discard = s3_first & trusted;
     orphan = ~s3_first & ~trusted;
-    middle_trim = ~s3_first & trusted & trimming;
-    append = ~s3_first & trusted & ~trimming;
+    middle_trim = ~s3_first & trusted & (trimming | (s3_last & trim_close));
+    append = ~s3_first & trusted & ~middle_trim;
     close = append & s3_last;
     payload = (row.tail != row.head);
     last_bytes = (s3_bytes == 6'd0) ? 7'd64 : 7'(s3_bytes);

@@ -43,11 +43,11 @@ module slice_ingress
   input  logic [3:0]   walk_free,
   input  logic         cell_commit,
   input  logic [5:0]   descriptor_watermark,
-  input  logic         top_trim_high,
-  input  logic         top_trim_low,
+  input  logic         top_trim,
   output logic         sweep_permit,
   output logic         trim_high,
   output logic         trim_low,
+  output logic         trim_close,
 
   // malformed cells, 0 to 2 per cycle
   output logic [1:0]   malformed
@@ -82,8 +82,7 @@ module slice_ingress
   logic         buffer_clk;
   logic [6:0]   trim_bound;
   logic         trim_enabled;
-  logic         backlog_high;
-  logic         backlog_low;
+  logic         backlog;
 
   // Register the lane
   always_ff @(posedge clk) begin
@@ -207,21 +206,19 @@ module slice_ingress
                       & (6'(reserved) < desc_free_low)
                       & (reserved < 5'(walk_free));
 
-  // Register the top's backlog flags
+  // Register the top's backlog flag
   always_ff @(posedge clk) begin
     if (reset) begin
-      backlog_high <= 1'b0;
-      backlog_low <= 1'b0;
+      backlog <= 1'b0;
     end else begin
-      backlog_high <= top_trim_high;
-      backlog_low <= top_trim_low;
+      backlog <= top_trim;
     end
   end
 
   // Compare each queue's free entries beyond the reservation with the trim
-  // level, or take the top's backlog flag. The sum takes seven bits, so that
-  // a level of up to 63 on top of a full reservation does not wrap. A level
-  // of 0 turns both terms off.
+  // level. The sum takes seven bits, so that a level of up to 63 on top of a
+  // full reservation does not wrap. The top's backlog flag trims a packet at
+  // its last cell alone. A level of 0 turns all three terms off.
   assign trim_bound = 7'(reserved) + 7'(descriptor_watermark);
   assign trim_enabled = (descriptor_watermark != 6'd0);
 
@@ -229,9 +226,11 @@ module slice_ingress
     if (reset) begin
       trim_high <= 1'b0;
       trim_low <= 1'b0;
+      trim_close <= 1'b0;
     end else begin
-      trim_high <= trim_enabled & ((trim_bound > 7'(desc_free_high)) | backlog_high);
-      trim_low <= trim_enabled & ((trim_bound > 7'(desc_free_low)) | backlog_low);
+      trim_high <= trim_enabled & (trim_bound > 7'(desc_free_high));
+      trim_low <= trim_enabled & (trim_bound > 7'(desc_free_low));
+      trim_close <= trim_enabled & backlog;
     end
   end
 

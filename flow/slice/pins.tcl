@@ -42,7 +42,7 @@ set north {}
 foreach name {
     cell_data cell_valid cell_last rd_valid rd_start rd_last rd_head
     clk rst_n scan_en scan_in scan_out sweep_strobe sweep_time
-    desc_valid desc_high desc_data desc_credit_high desc_credit_low desc_trim_high desc_trim_low
+    desc_valid desc_high desc_data desc_credit_high desc_credit_low desc_trim
     cfg_valid cfg_write cfg_addr cfg_wdata cfg_rvalid cfg_rdata cfg_slice_id
 } {
     lappend north {*}[port_bits $name]
