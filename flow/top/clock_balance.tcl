@@ -97,10 +97,14 @@ puts "clock_balance.tcl: [llength $top_loads] top clock loads behind two wire st
 # Delay the earlier side until both meet within 10 ps of the routed offset
 # Measured against the slice's register insertion from its own routed timing
 # view, rather than the view's clock tree path, which also spans the SRAMs
-# that are clocked ahead, the placement estimate and the routed figure agree
-# within 6 ps at both corners, and no aim-off is kept (runs hold_recovery_1).
-# Before, against the view's clock tree path, the top was aimed 45 ps early.
-set routed_offset 0.0
+# that are clocked ahead, the placement estimate and the routed figure once
+# agreed within 6 ps (runs hold_recovery_1). In release 1.4 and in a first
+# layout of release 1.5 the routed slices came 13 and 18 ps earlier against
+# the top than the estimate, and the second missed the 100 ps skew between
+# midpoints by 8.8 ps, so the slices are aimed 15 ps late. The layout of
+# record then routed them 19 ps after the top, with 83.4 ps of skew
+# (run release_1_5).
+set routed_offset -15.0
 for {set step 0} {$step < 12} {incr step} {
   lassign [mean_arrivals] slice_pin top_mean top_count
   set slice_mean [expr {$slice_pin + $slice_insertion}]
