@@ -36,8 +36,12 @@ module slice_reader
   output logic [3:0]   walk_free
 );
 
-  // Room for every credit and cell in flight, and one close of the sweep
-  localparam int WALK_DEPTH = CREDIT_MAX + 2;
+  // Room for every credit and cell in flight, one close of the sweep, and
+  // four chains of packets trimmed at their last cell. Those chains hold the
+  // whole payload and take two cycles a cell, and the credit rule stopped a
+  // lane at full rate behind one to three of them while R was near
+  // CREDIT_MAX. The count and pointers stay within four bits.
+  localparam int WALK_DEPTH = CREDIT_MAX + 6;
 
   logic        request;
   logic        request_start;
