@@ -101,9 +101,8 @@ puts "clock_balance.tcl: [llength $top_loads] top clock loads behind two wire st
 # agreed within 6 ps (runs hold_recovery_1). In release 1.4 and in a first
 # layout of release 1.5 the routed slices came 13 and 18 ps earlier against
 # the top than the estimate, and the second missed the 100 ps skew between
-# midpoints by 8.8 ps, so the slices are aimed 15 ps late. The layout of
-# record then routes them 17.7 ps after the top at SS and 18.1 ps at FF, with
-# 82.4 ps of skew (run release_1_5).
+# midpoints by 8.8 ps, so the slices are aimed 15 ps late. The routed offset
+# and skew of the layout of record are given in run release_1_5.
 set routed_offset -15.0
 for {set step 0} {$step < 12} {incr step} {
   lassign [mean_arrivals] slice_pin top_mean top_count
