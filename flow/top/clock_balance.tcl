@@ -98,12 +98,15 @@ puts "clock_balance.tcl: [llength $top_loads] top clock loads behind two wire st
 # Measured against the slice's register insertion from its own routed timing
 # view, rather than the view's clock tree path, which also spans the SRAMs
 # that are clocked ahead, the placement estimate and the routed figure once
-# agreed within 6 ps (runs hold_recovery_1). In release 1.4 and in a first
-# layout of release 1.5 the routed slices came 13 and 18 ps earlier against
-# the top than the estimate, and the second missed the 100 ps skew between
-# midpoints by 8.8 ps, so the slices are aimed 15 ps late. The routed offset
-# and skew of the layout of record are given in run release_1_5.
-set routed_offset -15.0
+# agreed within 6 ps (runs hold_recovery_1). In release 1.4 and in three
+# layouts of release 1.5 the routed slices came 6 to 31 ps earlier against
+# the top than the estimate, 17 ps on average: the estimate gives the slice
+# pins about 32 ps more than routing does, the top's registers 8 to 21 ps
+# more. Aimed level, release 1.5 missed the 100 ps skew between midpoints by
+# 8.8 ps, and aimed 15 ps late by 7.6 ps. A step of the loop moves a side by
+# about 25 ps, so the slices are aimed 25 ps late, which keeps the routed
+# offset within about -10 to +26 ps (run release_1_5).
+set routed_offset -25.0
 for {set step 0} {$step < 12} {incr step} {
   lassign [mean_arrivals] slice_pin top_mean top_count
   set slice_mean [expr {$slice_pin + $slice_insertion}]
