@@ -98,15 +98,16 @@ puts "clock_balance.tcl: [llength $top_loads] top clock loads behind two wire st
 # Measured against the slice's register insertion from its own routed timing
 # view, rather than the view's clock tree path, which also spans the SRAMs
 # that are clocked ahead, the placement estimate and the routed figure once
-# agreed within 6 ps (runs hold_recovery_1). In release 1.4 and in three
-# layouts of release 1.5 the routed slices came 6 to 31 ps earlier against
-# the top than the estimate, 17 ps on average: the estimate gives the slice
-# pins about 32 ps more than routing does, the top's registers 8 to 21 ps
-# more. Aimed level, release 1.5 missed the 100 ps skew between midpoints by
-# 8.8 ps, and aimed 15 ps late by 7.6 ps. A step of the loop moves a side by
-# about 25 ps, so the slices are aimed 25 ps late, which keeps the routed
-# offset within about -10 to +26 ps (run release_1_5).
-set routed_offset -25.0
+# agreed within 6 ps (runs hold_recovery_1). In release 1.4 and in four
+# layouts of release 1.5 the routed slices came 6 to 38 ps earlier against
+# the top than the estimate at the loop's end, and the skew between midpoints
+# runs from the top's latest sinks, its queue and counter SRAMs, to the
+# slices' SRAMs, which are clocked ahead. Routed with the slices 21 to 26 ps
+# before the top, the skew was 105.2 to 108.8 ps, over its 100 ps limit, and
+# with them 17.7 ps after the top, 82.4 ps, while flat setup at SS fell from
+# 46.8 to 12.7 ps. A step of the loop moves a side by about 25 ps, so the
+# slices are aimed 30 ps late (run release_1_5).
+set routed_offset -30.0
 for {set step 0} {$step < 12} {incr step} {
   lassign [mean_arrivals] slice_pin top_mean top_count
   set slice_mean [expr {$slice_pin + $slice_insertion}]
