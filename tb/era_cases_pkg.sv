@@ -69,6 +69,7 @@ package era_cases_pkg;
     longint emitted_at;
     longint finished_at;
     int serial;
+    int stream;
 
     function new(int id, int source, int class_id, int count, int last_bytes, int length);
       cell_header_t header;
@@ -82,6 +83,7 @@ package era_cases_pkg;
       outcome = 0;
       emitted_at = -1;
       finished_at = -1;
+      stream = 0;
       for (int index = 0; index < count; index++) begin
         case_cell item = new();
         header = '0;
@@ -104,6 +106,12 @@ package era_cases_pkg;
 
     function int pair();
       return {source, class_id};
+    endfunction
+
+    // Packets of one pair keep their order within a stream, and a lane of a
+    // load is a stream of its own, because two lanes may share a pair
+    function int order_key();
+      return 2048 * stream + pair();
     endfunction
 
     function string name();
@@ -145,6 +153,61 @@ package era_cases_pkg;
           words.push_back({index == 0, index == count - 1, (index == count - 1) ? last_bytes : 6'd0, data});
         end
       end
+    endfunction
+  endclass
+
+  // Repeatable random numbers for the load cases
+  class case_random;
+    logic [31:0] state;
+
+    function new(int seed);
+      state = (32'(seed) * 32'h9E37_79B9) ^ 32'h2545_F491;
+      state = (state == 0) ? 32'd1 : state;
+      repeat (4) void'(below(2));
+    endfunction
+
+    function int below(int limit);
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return (limit <= 1) ? 0 : int'(state % 32'(limit));
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  // Packet lengths of a lane in cells, uniform from shortest to longest, or
+  // with a chance of other_percent from other_shortest to other_longest
+  class case_lengths;
+    int shortest;
+    int longest;
+    int other_percent;
+    int other_shortest;
+    int other_longest;
+
+    function new(int shortest, int longest, int other_percent = 0, int other_shortest = 0, int other_longest = 0);
+      this.shortest = shortest;
+      this.longest = longest;
+      this.other_percent = other_percent;
+      this.other_shortest = other_shortest;
+      this.other_longest = other_longest;
+    endfunction
+
+    function int draw(case_random random);
+      if (other_percent > 0 && random.chance(other_percent)) begin
+        return other_shortest + random.below(other_longest - other_shortest + 1);
+      end
+      return shortest + random.below(longest - shortest + 1);
+    endfunction
+
+    function string name();
+      string text = (shortest == longest) ? $sformatf("%0d", shortest) : $sformatf("%0d to %0d", shortest, longest);
+      if (other_percent > 0) begin
+        text = {text, $sformatf(" (%0d%% %0d to %0d)", other_percent, other_shortest, other_longest)};
+      end
+      return text;
     endfunction
   endclass
 

@@ -112,8 +112,9 @@ module era_cases_tb;
   logic [63:0] config_command;
   logic [63:0] config_response;
 
-  int pair_serial [2048];
-  int pair_emitted [2048];
+  // Order of each pair's packets, by stream
+  int pair_serial [2048 * (LANES + 1)];
+  int pair_emitted [2048 * (LANES + 1)];
 
   // The slice's side of each lane, predicted from the words sent
   int slice_credits [LANES];
@@ -680,7 +681,7 @@ module era_cases_tb;
       $display("[%0d] lane %0d: the link layer drops the rest of %s", cycle, lane, p.name());
       return;
     end
-    copy = new_packet(p.source, p.class_id, p.count, p.last_bytes, p.length, p.allowed);
+    copy = new_packet(p.source, p.class_id, p.count, p.last_bytes, p.length, p.allowed, p.stream);
     for (int index = copy.count - 1; index >= 0; index--) begin
       lane_queue[lane].push_front(copy.cells[index]);
     end
@@ -908,10 +909,10 @@ module era_cases_tb;
       if ((leaving.allowed & kind) == 0) begin
         fail($sformatf("%s left %s", leaving.name(), outcome_name(kind)));
       end
-      if (leaving.serial < pair_emitted[leaving.pair()]) begin
+      if (leaving.serial < pair_emitted[leaving.order_key()]) begin
         fail($sformatf("%s left after a later packet of its pair", leaving.name()));
       end
-      pair_emitted[leaving.pair()] = leaving.serial;
+      pair_emitted[leaving.order_key()] = leaving.serial;
       leaving.outcome = kind;
       leaving.emitted_at = cycle;
       leaving.expected(kind, leaving_words);
@@ -1037,7 +1038,7 @@ module era_cases_tb;
 
   // Packets
   function automatic case_packet new_packet(int source, int class_id, int cells, int last_bytes = 0,
-                                            int length = -1, int allowed = OUT_COMPLETE);
+                                            int length = -1, int allowed = OUT_COMPLETE, int stream = 0);
     case_packet p;
     if (length < 0) begin
       length = 64 * (cells - 1) + ((last_bytes == 0) ? 64 : last_bytes);
@@ -1045,7 +1046,8 @@ module era_cases_tb;
     p = new(next_id, source, class_id, cells, last_bytes, length);
     next_id++;
     p.allowed = allowed;
-    p.serial = ++pair_serial[p.pair()];
+    p.stream = stream;
+    p.serial = ++pair_serial[p.order_key()];
     packets[p.id] = p;
     return p;
   endfunction
@@ -3262,6 +3264,294 @@ module era_cases_tb;
 `endif
   endtask
 
+  // Load cases. Every lane sends at full rate from the block reset, limited
+  // only by its credits, with four packets open and their cells interleaved
+  // at random, out of 64 source-class pairs of its own. egress_ready stays
+  // high and every register keeps its reset value.
+  localparam longint LOAD_START = 3000;
+  localparam longint LOAD_WINDOW = 12000;
+  localparam longint LOAD_REPORT = 1000;
+  localparam int LOAD_PAIRS = 64;
+  localparam int LOAD_OPEN = 4;
+
+  case_random load_random [LANES];
+  case_lengths load_rule [LANES];
+  int load_pairs [LANES][$];
+  case_packet load_open [LANES][$];
+  int load_next [LANES][$];
+  bit load_active [LANES][int];
+  case_packet load_packets [LANES][$];
+  bit load_opening;
+
+  function automatic void shuffle(case_random random, ref int items [$]);
+    for (int k = items.size() - 1; k > 0; k--) begin
+      int other = random.below(k + 1);
+      int value = items[k];
+      items[k] = items[other];
+      items[other] = value;
+    end
+  endfunction
+
+  // Deal the lanes their pairs. Without a pool the lanes' pairs are
+  // disjoint. With a pool of N sources every lane draws from the same N
+  // sources, so lanes may share pairs, and a lane of fewer than eight sources
+  // has fewer than 64 pairs.
+  function automatic void deal_pairs(int seed, logic [7:0] classes, int pool);
+    case_random random = new(seed);
+    int sources [$];
+    int candidates [$];
+    for (int source = 0; source < int'(CONFIG_SOURCE); source++) begin
+      sources.push_back(source);
+    end
+    shuffle(random, sources);
+    if (pool > 0) begin
+      sources = sources[0:pool - 1];
+    end
+    foreach (sources[k]) begin
+      for (int class_id = 0; class_id < 8; class_id++) begin
+        if (classes[class_id]) begin
+          candidates.push_back({8'(sources[k]), 3'(class_id)});
+        end
+      end
+    end
+    if (pool == 0) begin
+      shuffle(random, candidates);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (pool > 0) begin
+        shuffle(random, candidates);
+        load_pairs[lane] = candidates[0:((candidates.size() < LOAD_PAIRS) ? candidates.size() : LOAD_PAIRS) - 1];
+      end else begin
+        load_pairs[lane] = candidates[LOAD_PAIRS * lane:LOAD_PAIRS * (lane + 1) - 1];
+      end
+    end
+  endfunction
+
+  // Open a packet on a pair of the lane that has none open
+  function automatic void open_load_packet(int lane);
+    int free [$];
+    int pair;
+    int count;
+    case_packet p;
+    foreach (load_pairs[lane][k]) begin
+      if (!load_active[lane].exists(load_pairs[lane][k])) begin
+        free.push_back(load_pairs[lane][k]);
+      end
+    end
+    if (free.size() == 0) begin
+      return;
+    end
+    pair = free[load_random[lane].below(free.size())];
+    count = load_rule[lane].draw(load_random[lane]);
+    p = new_packet(pair >> 3, pair & 7, count, load_random[lane].below(64), -1,
+                   (count > 1) ? (OUT_COMPLETE | OUT_TRIMMED) : OUT_COMPLETE, lane + 1);
+    load_active[lane][pair] = 1;
+    load_open[lane].push_back(p);
+    load_next[lane].push_back(0);
+    load_packets[lane].push_back(p);
+  endfunction
+
+  // Queue the next cell of a lane from one of its open packets
+  function automatic void queue_load_cell(int lane);
+    int pick;
+    case_packet p;
+    while (load_opening && load_open[lane].size() < LOAD_OPEN) begin
+      int open_before = load_open[lane].size();
+      open_load_packet(lane);
+      if (load_open[lane].size() == open_before) begin
+        break;
+      end
+    end
+    if (load_open[lane].size() == 0) begin
+      return;
+    end
+    pick = load_random[lane].below(load_open[lane].size());
+    p = load_open[lane][pick];
+    lane_queue[lane].push_back(p.cells[load_next[lane][pick]]);
+    load_next[lane][pick]++;
+    if (load_next[lane][pick] == p.count) begin
+      load_active[lane].delete(p.pair());
+      load_open[lane].delete(pick);
+      load_next[lane].delete(pick);
+    end
+  endfunction
+
+  function automatic bit load_draining();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (load_open[lane].size() > 0) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Run a load and judge its window against one word per cycle on every lane
+  // and three egress cells every four cycles. The cells are queued a little
+  // ahead of the lanes, so that word 0 of each leaves on the first credit.
+  task automatic run_load(string label, int seed, logic [7:0] classes, int pool);
+    longint window_start = reset_high + LOAD_START;
+    longint window_end = window_start + LOAD_WINDOW;
+    longint words_at [LANES];
+    longint words_end [LANES];
+    longint words_before [LANES];
+    longint cells_at;
+    longint cells_end;
+    longint cells_before;
+    longint cells;
+    int total [LANES + 1];
+    int trimmed [LANES + 1];
+    real lowest = 2.0;
+
+    // Deal the pairs and draw each lane's packets from its own numbers
+    deal_pairs(seed, classes, pool);
+    for (int lane = 0; lane < LANES; lane++) begin
+      load_random[lane] = new(1000 * seed + lane + 1);
+      load_open[lane].delete();
+      load_next[lane].delete();
+      load_active[lane].delete();
+      load_packets[lane].delete();
+      $display("[%0d] %s: lane %0d, packets of %s cells, %0d pairs", cycle, label, lane, load_rule[lane].name(),
+               load_pairs[lane].size());
+    end
+    $display("[%0d] %s: seed %0d, window from cycle %0d to %0d", cycle, label, seed, window_start, window_end);
+
+    // Run at full rate through the window
+    load_opening = 1;
+    while (cycle < window_end) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        while (lane_queue[lane].size() < 2) begin
+          queue_load_cell(lane);
+        end
+      end
+      @(posedge clk);
+      if (cycle % LOAD_REPORT == window_start % LOAD_REPORT) begin
+        if (cycle > window_start) begin
+          $display("[%0d] %s: last %0d cycles: lane words %0d %0d %0d %0d, egress cells %0d", cycle, label,
+                   LOAD_REPORT, words_sent[0] - words_before[0], words_sent[1] - words_before[1],
+                   words_sent[2] - words_before[2], words_sent[3] - words_before[3], egress_words - cells_before);
+        end
+        words_before = words_sent;
+        cells_before = egress_words;
+      end
+      if (cycle == window_start) begin
+        words_at = words_sent;
+        cells_at = egress_words;
+      end
+    end
+    words_end = words_sent;
+    cells_end = egress_words;
+
+    // Close the open packets at full rate
+    load_opening = 0;
+    while (load_draining()) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        while (lane_queue[lane].size() < 2 && load_open[lane].size() > 0) begin
+          queue_load_cell(lane);
+        end
+      end
+      @(posedge clk);
+    end
+
+    // Judge the window
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint words = words_end[lane] - words_at[lane];
+      real rate = real'(words) / real'(LOAD_WINDOW);
+      lowest = (rate < lowest) ? rate : lowest;
+      $display("[%0d] %s: lane %0d took %0.4f words per cycle", cycle, label, lane, rate);
+      if (words < LOAD_WINDOW) begin
+        fail($sformatf("%s: lane %0d took %0d words in %0d cycles, %0.4f per cycle, below 1.0", label, lane, words,
+                       LOAD_WINDOW, rate));
+      end
+    end
+    cells = cells_end - cells_at;
+    $display("[%0d] %s: egress carried %0.4f cells per cycle", cycle, label, real'(cells) / real'(LOAD_WINDOW));
+    if (4 * cells < 3 * LOAD_WINDOW) begin
+      fail($sformatf("%s: egress carried %0d cells in %0d cycles, %0.4f per cycle, below 0.75", label, cells,
+                     LOAD_WINDOW, real'(cells) / real'(LOAD_WINDOW)));
+    end
+
+    // Let every packet leave, whole or trimmed
+    wait_quiet(20000);
+    for (int lane = 0; lane <= LANES; lane++) begin
+      total[lane] = 0;
+      trimmed[lane] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (load_packets[lane][k]) begin
+        longint sent = load_packets[lane][k].cells[0].sent[0];
+        if (sent > window_start && sent <= window_end) begin
+          total[lane]++;
+          trimmed[lane] += (load_packets[lane][k].outcome == OUT_TRIMMED);
+        end
+      end
+      total[LANES] += total[lane];
+      trimmed[LANES] += trimmed[lane];
+    end
+    for (int lane = 0; lane <= LANES; lane++) begin
+      $display("[%0d] %s: %s: %0d of %0d packets begun in the window left trimmed, share %0.4f", cycle, label,
+               (lane < LANES) ? $sformatf("lane %0d", lane) : "all lanes", trimmed[lane], total[lane],
+               (total[lane] > 0) ? real'(trimmed[lane]) / real'(total[lane]) : 0.0);
+    end
+    $display("[%0d] %s: seed %0d, lowest lane %0.4f words per cycle, egress %0.4f cells per cycle, trimmed %0.4f", cycle,
+             label, seed, lowest, real'(cells) / real'(LOAD_WINDOW),
+             (total[LANES] > 0) ? real'(trimmed[LANES]) / real'(total[LANES]) : 0.0);
+
+    // Check that every slice freed its cells and contexts
+    for (int slice = 0; slice < LANES; slice++) begin
+      expect_slice(slice, REG_LEVELS, IDLE_LEVELS, "levels");
+      expect_slice(slice, REG_MALFORMED_CELLS, 0, "malformed_cells");
+      expect_slice(slice, REG_DISCARDED_PACKETS, 0, "discarded_packets");
+    end
+  endtask
+
+  // Set the lanes' packet lengths, classes and pool of a load case, and run it
+  task automatic case_load(string name);
+    int seed = 1;
+    int pool = 0;
+    logic [7:0] classes = 8'hFF;
+    void'($value$plusargs("seed=%d", seed));
+    for (int lane = 0; lane < LANES; lane++) begin
+      load_rule[lane] = new(2, 2);
+    end
+    case (name)
+      "load_long": begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          load_rule[lane] = new(16, 16);
+        end
+      end
+      "load_mixed": begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          load_rule[lane] = new(2, 12, 30, 2, 60);
+        end
+      end
+      "load_short_long": begin
+        for (int lane = 1; lane < LANES; lane++) begin
+          load_rule[lane] = new(30, 30);
+        end
+      end
+      "load_lengths": begin
+        load_rule[0] = new(1, 1);
+        load_rule[2] = new(12, 12);
+        load_rule[3] = new(60, 60);
+      end
+
+      // Classes 0 to 3 are low and 4 to 7 high at the reset class_priority (8'hF0)
+      "load_two_cell_low": classes = 8'h0F;
+      "load_two_cell_high": classes = 8'hF0;
+      "load_pools": begin
+        pool = 1;
+        void'($value$plusargs("pool=%d", pool));
+        if (pool < 1 || pool > int'(CONFIG_SOURCE)) begin
+          fail($sformatf("%s: pool of %0d sources, must be 1 to 255", name, pool));
+          return;
+        end
+        $display("[%0d] %s: every lane draws its pairs from the same %0d sources", cycle, name, pool);
+      end
+      default: ;
+    endcase
+    run_load(name, seed, classes, pool);
+  endtask
+
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_valid[lane] = 1'b0;
@@ -3286,9 +3576,9 @@ module era_cases_tb;
       missed_credit[lane] = 0;
       reset_seen[lane] = 0;
     end
-    for (int pair = 0; pair < 2048; pair++) begin
-      pair_serial[pair] = 0;
-      pair_emitted[pair] = 0;
+    foreach (pair_serial[key]) begin
+      pair_serial[key] = 0;
+      pair_emitted[key] = 0;
     end
     held = 0;
     leaving_word = 0;
@@ -3358,6 +3648,11 @@ module era_cases_tb;
       "no_credit_stray": begin
         max_cycles = 60000;
         case_no_credit_stray();
+      end
+      "load_long", "load_mixed", "load_short_long", "load_lengths", "load_two_cell", "load_two_cell_low",
+      "load_two_cell_high", "load_pools": begin
+        max_cycles = 50000;
+        case_load(case_name);
       end
 `ifdef SLICE_PORTS
       "write_cycle": begin
