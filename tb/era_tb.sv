@@ -31,6 +31,12 @@ module era_tb;
   localparam int WORKLOAD_START = 2000;
   localparam int WORKLOAD_WINDOW = 4000;
 
+  // Egress-bound part of the workload: 16-cell packets on every lane from a
+  // block reset, measured once the queues and the trims have settled
+  localparam int LONG_CELLS = 16;
+  localparam int LONG_START = 3000;
+  localparam int LONG_WINDOW = 12000;
+
   // Clock
   realtime period_ns = 0.941176;
   realtime high_ns;
@@ -147,6 +153,8 @@ module era_tb;
   longint window_start;
   longint window_end;
   longint window_words [LANES];
+  longint window_egress;
+  longint window_queued;
   longint period_words [LANES];
   longint period_egress;
   int report_period;
@@ -238,6 +246,10 @@ module era_tb;
       end
       if (egress_valid === 1'b1 && egress_ready === 1'b1) begin
         period_egress++;
+      end
+      if (cycle >= window_start && cycle < window_end) begin
+        window_egress += (egress_valid === 1'b1 && egress_ready === 1'b1);
+        window_queued += (egress_ready === 1'b1 && model.packet_queued());
       end
       if (report_period > 0 && cycle % report_period == 0) begin
         $display("[%0d] last %0d cycles: lane words %0d %0d %0d %0d, egress words %0d", cycle, report_period,
@@ -688,6 +700,8 @@ module era_tb;
     int used = 0;
     int lane = 0;
     longint limit;
+    real lowest_ingress;
+    real egress_rate;
     era_random shuffle = new(seed + 55);
     for (int pair = 0; pair < PAIRS; pair++) begin
       pairs.push_back(pair);
@@ -722,6 +736,40 @@ module era_tb;
       $display("[%0d] lane %0d: %0d words in the %0d-cycle window", cycle, k, window_words[k],
                window_end - window_start);
     end
+    lowest_ingress = lowest_lane_rate();
+
+    // Let the two-cell packets leave, then reset the block
+    stop_traffic();
+    wait_drain();
+    $display("[%0d] workload: block reset, then %0d-cell packets at full rate, %0d pairs and %0d open packets on each lane",
+             cycle, LONG_CELLS, WORKLOAD_POOL, WORKLOAD_OPEN);
+    apply_reset(RESET_CYCLES, 1'b0);
+
+    // Measure 16-cell packets, which egress cannot carry whole
+    window_start = release_cycle + LONG_START;
+    window_end = window_start + LONG_WINDOW;
+    window_egress = 0;
+    window_queued = 0;
+    for (int k = 0; k < LANES; k++) begin
+      window_words[k] = 0;
+      source[k].min_cells = LONG_CELLS;
+    end
+    start_traffic(WORKLOAD_OPEN, 0, LONG_CELLS);
+    wait_first_credit();
+    cycles(int'(window_end - cycle) + 1);
+    for (int k = 0; k < LANES; k++) begin
+      $display("[%0d] lane %0d: %0d words in the %0d-cycle window", cycle, k, window_words[k],
+               window_end - window_start);
+    end
+    egress_rate = real'(window_egress) / real'(LONG_WINDOW);
+    $display("[%0d] workload: egress carried %0d cells in the %0d-cycle window, %0d cycles of it with a packet queued",
+             cycle, window_egress, LONG_WINDOW, window_queued);
+    lowest_ingress = (lowest_lane_rate() < lowest_ingress) ? lowest_lane_rate() : lowest_ingress;
+    stop_traffic();
+    wait_drain();
+    for (int k = 0; k < LANES; k++) begin
+      source[k].min_cells = 2;
+    end
 
     // Cover every pair with mixed packet sizes, configuration reads and egress stalls
     foreach (pairs[k]) begin
@@ -752,8 +800,8 @@ module era_tb;
     if (used != PAIRS) begin
       era_log::error($sformatf("only %0d pairs used", used));
     end
-    $display("FIGURE ingress_words_per_cycle %0.4f", lowest_lane_rate());
-    $display("FIGURE egress_cells_per_cycle %0.4f", egress_check.egress_rate());
+    $display("FIGURE ingress_words_per_cycle %0.4f", lowest_ingress);
+    $display("FIGURE egress_cells_per_cycle %0.4f", egress_rate);
   endtask
 
   // One-cell packets at the full rate of every lane (R2, R7)
@@ -3177,6 +3225,8 @@ module era_tb;
     ready_burst = 0;
     window_start = -1;
     window_end = -1;
+    window_egress = 0;
+    window_queued = 0;
     period_egress = 0;
     report_period = 0;
     max_cycles = 200000;

@@ -75,6 +75,7 @@ package era_traffic;
     bit draining;
     int concurrency;
     int single_percent;
+    int min_cells;
     int max_cells;
     int gap_percent;
     int idle_percent;
@@ -96,6 +97,7 @@ package era_traffic;
       draining = 0;
       concurrency = 12;
       single_percent = 40;
+      min_cells = 2;
       max_cells = 8;
       gap_percent = 0;
       idle_percent = 0;
@@ -260,7 +262,7 @@ package era_traffic;
       if (pair[10:3] == 8'hFF) begin
         p = model.new_config(lane, pair[2:0], random_read(), CHECK_EXACT);
       end else begin
-        int cells = random.chance(single_percent) ? 1 : 2 + random.below(max_cells - 1);
+        int cells = random.chance(single_percent) ? 1 : min_cells + random.below(max_cells - min_cells + 1);
         p = model.new_packet(lane, pair[10:3], pair[2:0], cells, random.below(64));
         if (random.chance(odd_percent)) begin
           p.header_length = 14'(random.below(16384));
