@@ -203,4 +203,12 @@ plusargs = [
   "+case=levels_traffic",
   "+case=levels_reset",
   "+case=no_credit_stray",
+  "+case=load_long",
+  "+case=load_mixed",
+  "+case=load_short_long",
+  "+case=load_lengths",
+  "+case=load_two_cell",
+  "+case=load_two_cell_low",
+  "+case=load_two_cell_high",
+  "+case=load_pools",
 ]

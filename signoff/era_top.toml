@@ -102,4 +102,12 @@ plusargs = [
   "+case=pending_reset",
   "+case=pending_reset_race",
   "+case=no_credit_stray",
+  "+case=load_long",
+  "+case=load_mixed",
+  "+case=load_short_long",
+  "+case=load_lengths",
+  "+case=load_two_cell",
+  "+case=load_two_cell_low",
+  "+case=load_two_cell_high",
+  "+case=load_pools",
 ]
