@@ -34,11 +34,11 @@ package era_ref_model;
 `endif
   localparam int DESC_TRIM_LEVEL = ((DESC_DEPTH - CREDIT_MAX) / 2 > 1) ? (DESC_DEPTH - CREDIT_MAX) / 2 : 1;
 
-  // Level of the top's queue of one priority from which every slice trims at its descriptor level.
-  // The top's level reaches a slice two cycles late, and the model counts the descriptors of every
-  // lane when the cell's header leaves the link layer. A descriptor pushed to the top after that
-  // needs at least nine cycles, more than the decision's lead of at most seven.
-  localparam int TOP_TRIM_LEVEL = 32;
+  // Backlog of the top's two queues from which every slice trims a packet at its last cell, and the
+  // cost that each descriptor adds to its cells on egress. The model keeps its own copy, so that a
+  // change in the RTL's package does not move the model with it.
+  localparam int TOP_TRIM_BACKLOG = 256;
+  localparam int TOP_DESC_COST = 8;
 
   // Credits that an idle slice holds out: the credit rule keeps one queue entry spare beyond R + 1
   localparam int IDLE_CREDITS = (DESC_DEPTH - 1 < CREDIT_MAX) ? DESC_DEPTH - 1 : CREDIT_MAX;
@@ -48,7 +48,7 @@ package era_ref_model;
   localparam int DESCRIPTOR_WATERMARK = 8;
   localparam int DESCRIPTOR_LEVELS = 9;
   localparam logic [31:0] IDLE_DESCRIPTOR_LEVELS = {10'd0, 6'(DESC_DEPTH), 10'd0, 6'(DESC_DEPTH)};
-  localparam logic [31:0] BLOCK_IDENTIFIER = 32'h4552_4104;
+  localparam logic [31:0] BLOCK_IDENTIFIER = 32'h4552_4105;
 
   // A split cell drops the partial cell and the cell that cut it
   localparam int MALFORMED_PER_SPLIT = 2;
@@ -434,19 +434,37 @@ package era_ref_model;
       return count;
     endfunction
 
-    // Descriptors of one priority that may wait in the top's queue: those of every lane that may have
-    // been pushed and have not yet left egress
-    function int top_queued_bound(bit high);
-      int count = 0;
+    // Upper bound of the top's backlog when a cell is decided
+    // Every descriptor of any lane and priority counts that may have been pushed and has not yet come
+    // out, at the largest cost it can have. The bound is taken when the cell's header leaves the link
+    // layer. A push or pop reaches the slice's decision five cycles after it happens. A descriptor
+    // that is not yet counted then is pushed nine cycles or more after that header, so it comes too
+    // late for the decision. A packet that is already coming out was popped at least seven cycles
+    // before its first egress word, so its pop has already reached the decision.
+    function int top_backlog_bound();
+      int backlog = 0;
       for (int lane = 0; lane < LANES; lane++) begin
-        count += queued_bound(lane, high);
+        foreach (live[lane][k]) begin
+          era_packet p = packets[live[lane][k]];
+          bit pushed;
+          bit short_descriptor;
+          if (p.emitted || p.emitting || p.victim || p.sent == 0 || (p.is_config && p.answered)) begin
+            continue;
+          end
+          pushed = (p.complete && !p.abandoned) || p.trim_possible || p.trim_certain || p.timeout_possible;
+          if (!pushed) begin
+            continue;
+          end
+          short_descriptor = (p.cells == 1) || p.trim_certain || p.timeout_certain;
+          backlog += (short_descriptor ? 1 : p.cells) + TOP_DESC_COST;
+        end
       end
-      return count;
+      return backlog;
     endfunction
 
-    // Whether the packet's descriptor queue, or the top's queue of its priority, may be at its trim
-    // level. Level 0 turns both off.
-    function bit desc_trim_possible(era_packet p);
+    // Whether the packet's descriptor queue may be at its trim level at a cell, or, at the packet's last
+    // cell, the top's backlog at its own. Level 0 turns both off.
+    function bit desc_trim_possible(era_packet p, int index);
       int priority_low, priority_high;
       int level_low, level_high;
       bit possible = 0;
@@ -457,9 +475,12 @@ package era_ref_model;
       end
       for (int value = 0; value < 2; value++) begin
         bit high = (value == 0) ? priority_low[p.class_id] : priority_high[p.class_id];
-        if (queued_bound(p.lane, high) + CREDIT_MAX + level_high > DESC_DEPTH || top_queued_bound(high) >= TOP_TRIM_LEVEL) begin
+        if (queued_bound(p.lane, high) + CREDIT_MAX + level_high > DESC_DEPTH) begin
           possible = 1;
         end
+      end
+      if (index > 0 && index == p.cells - 1 && top_backlog_bound() >= TOP_TRIM_BACKLOG) begin
+        possible = 1;
       end
       return possible;
     endfunction
@@ -702,7 +723,7 @@ package era_ref_model;
           return;
         end
         watermark_state(lane, possible, certain);
-        p.trim_possible = possible || desc_trim_possible(p);
+        p.trim_possible = possible || desc_trim_possible(p, index);
         certain |= desc_trim_certain(p);
         if (certain) begin
           p.trim_certain = 1;
@@ -727,7 +748,7 @@ package era_ref_model;
           p.maybe_orphans++;
         end
         watermark_state(lane, possible, certain);
-        if (possible || desc_trim_possible(p)) begin
+        if (possible || desc_trim_possible(p, index)) begin
           p.trim_possible = 1;
         end
         certain |= desc_trim_certain(p);
