@@ -845,6 +845,7 @@ module era_tb;
 
   // Trims at the cell and context watermarks, at a header and mid-packet
   task automatic test_trim();
+    localparam int HELD_PACKETS = 4;
     era_packet open[$];
     era_packet header_trims[$];
     era_packet big;
@@ -965,8 +966,15 @@ module era_tb;
       source[0].push_packet(p);
     end
     wait_drain();
+
+    // Check the held packets against the top's backlog. Egress held from idle takes packets 0 and 1
+    // and two cells of packet 2 into its ten places, and packet 3 waits beside packet 2, so packet k's
+    // last cell meets a backlog of 12 (k - 4) and is trimmed from packet 26 on. The one-cell packets
+    // are never trimmed.
     foreach (later[k]) begin
-      expect_outcome(later[k], OUTCOME_INTACT);
+      int backlog = (4 + era_ref_model::TOP_DESC_COST) * (k - HELD_PACKETS);
+      bit trimmed = (later[k].cells > 1) && (backlog >= era_ref_model::TOP_TRIM_BACKLOG);
+      expect_outcome(later[k], trimmed ? OUTCOME_TRIMMED : OUTCOME_INTACT);
     end
     read_slice_state(0);
     later.delete();
@@ -1484,11 +1492,13 @@ module era_tb;
     read_touched_counters();
     read_all_slices();
 
-    // Every buffer address in use at once, with both watermarks off and egress held, so that each
-    // lane stalls on free cells alone
+    // Every buffer address in use at once, with every trim level off and egress held, so that each
+    // lane stalls on free cells alone. The descriptor level goes to 0 as well, because the closed
+    // packets of 60 cells put the top's backlog far above its trim backlog.
     $display("[%0d] reuse: every buffer cell taken", cycle);
     set_all_slices(REG_CELL_WATERMARK, 0);
     set_all_slices(REG_CONTEXT_WATERMARK, 0);
+    set_all_slices(DESCRIPTOR_WATERMARK, 0);
     ready_mode = READY_LOW;
     for (int lane = 0; lane < LANES; lane++) begin
       source[lane].idle_percent = 0;
@@ -1506,6 +1516,7 @@ module era_tb;
     foreach (held[k]) begin
       expect_outcome(held[k], OUTCOME_INTACT);
     end
+    set_all_slices(DESCRIPTOR_WATERMARK, DESC_TRIM_LEVEL);
 
     // Every context in use at once, so that a further new packet finds none and is trimmed at its
     // header
@@ -1935,8 +1946,8 @@ module era_tb;
 
   // Hold egress and fill slice 0's low queue from lane 0 with one-cell packets, which are never
   // trimmed, then send two-cell packets one at a time, each once the lane holds all its credits. The
-  // slice's queue fills only once the top's low queue is full, above the top's trim level, so every
-  // packet behind the fill is trimmed at any level but 0.
+  // slice's queue fills only once the top's low queue is full, whose backlog is far above the top's
+  // trim backlog, so every packet behind the fill is trimmed at any level but 0.
   task automatic probe_level(int level, output int whole);
     localparam int FILL_PACKETS = 82;
     era_packet probes[$];
@@ -1980,6 +1991,91 @@ module era_tb;
     if (probes.size() == 0) begin
       era_log::error($sformatf("bench: no packet sent behind the fill at level %0d", level));
     end
+  endtask
+
+  // Step the top's backlog across TOP_TRIM_BACKLOG with egress held. Two packets of lane 0 go first,
+  // and the scheduler takes them as its active and waiting packets, so the backlog holds exactly what
+  // comes after them. Packets of high priority from lanes 1 to 3 then raise it, and after each one a
+  // three-cell packet of low priority from lane 0 meets it at its last cell. The slices' queues stay
+  // empty, so at level 1 only the top's term can trim. A probe must leave whole below the trim
+  // backlog, and trimmed at its last cell, with no orphan, from there on.
+  task automatic probe_backlog();
+    localparam int PROBE_CELLS = 3;
+    localparam int ROUNDS_PAST = 3;
+    era_packet sent[$];
+    era_packet plug;
+    era_packet p;
+    int planned = 0;
+    int rounds_past = 0;
+    int backlog = 0;
+    int whole = 0;
+    int trimmed = 0;
+    int orphans_before;
+    int orphans_after;
+
+    $display("[%0d] descriptor_level: backlog probe at level 1", cycle);
+    set_all_slices(REG_CELL_WATERMARK, 0);
+    set_all_slices(REG_CONTEXT_WATERMARK, 0);
+    set_all_slices(DESCRIPTOR_WATERMARK, 1);
+    wait_drain();
+    read_orphans(0, orphans_before);
+    ready_mode = READY_LOW;
+
+    // Fill the scheduler's two places
+    plug = make_packet(0, 20, 2, 16, 8);
+    source[0].push_packet(plug);
+    wait_lane(0);
+    cycles(40);
+    plug = make_packet(0, 21, 2, 1, 8);
+    source[0].push_packet(plug);
+    wait_lane(0);
+    cycles(40);
+
+    // Raise the backlog one filler at a time, with a probe after each. The first filler has eight
+    // cells and adds 16, so that the probes meet 16 + 20 k and one meets TOP_TRIM_BACKLOG exactly.
+    for (int round = 0; rounds_past < ROUNDS_PAST; round++) begin
+      int cells = (round == 0) ? 8 : 1;
+      p = make_packet(1 + round % 3, 30 + round, 5, cells, 8);
+      sent.push_back(p);
+      source[1 + round % 3].push_packet(p);
+      wait_lanes();
+      cycles(40);
+      planned += cells + era_ref_model::TOP_DESC_COST;
+      rounds_past += (planned >= era_ref_model::TOP_TRIM_BACKLOG);
+      p = make_packet(0, 60 + round, 2, PROBE_CELLS, 8);
+      sent.push_back(p);
+      source[0].push_packet(p);
+      wait_lane(0);
+      cycles(40);
+      planned += PROBE_CELLS + era_ref_model::TOP_DESC_COST;
+    end
+    ready_mode = READY_HIGH;
+    wait_drain();
+    read_orphans(0, orphans_after);
+
+    // Replay the backlog from the outcomes
+    foreach (sent[k]) begin
+      p = sent[k];
+      if (p.cells == PROBE_CELLS) begin
+        outcome_t expected = (backlog >= era_ref_model::TOP_TRIM_BACKLOG) ? OUTCOME_TRIMMED : OUTCOME_INTACT;
+        $display("[%0d] descriptor_level: %s met a backlog of %0d, left %s", cycle, p.name(), backlog,
+                 p.outcome.name());
+        expect_outcome(p, expected);
+        whole += (p.outcome == OUTCOME_INTACT);
+        trimmed += (p.outcome == OUTCOME_TRIMMED);
+      end
+      backlog += ((p.outcome == OUTCOME_INTACT) ? p.cells : 1) + era_ref_model::TOP_DESC_COST;
+    end
+    $display("[%0d] descriptor_level: backlog probe, %0d probes whole and %0d trimmed, %0d orphans", cycle, whole,
+             trimmed, orphans_after - orphans_before);
+    if (whole == 0 || trimmed == 0) begin
+      era_log::error("bench: the backlog probe did not cross the trim backlog");
+    end
+    if (orphans_after != orphans_before) begin
+      era_log::error($sformatf("slice 0 counted %0d orphans in the backlog probe, expected none from trims at the last cell",
+                               orphans_after - orphans_before));
+    end
+    set_all_slices(DESCRIPTOR_WATERMARK, DESC_TRIM_LEVEL);
   endtask
 
   // At level 63 a first cell alone is trimmed at once, so each lane brings a trim every four cycles,
@@ -2047,6 +2143,8 @@ module era_tb;
     foreach (levels[k]) begin
       probe_level(levels[k], whole[k]);
     end
+    read_all_slices();
+    probe_backlog();
     read_all_slices();
 
     // Level 0: the lanes stop on credits and every packet leaves whole
