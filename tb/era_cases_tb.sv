@@ -1718,22 +1718,31 @@ module era_cases_tb;
   // free entries beyond any R, so no packet decided then is trimmed there
   localparam int UNTRIMMED_QUEUE = DESC_DEPTH - TRIM_LEVEL - CREDIT_MAX;
 
-  // Level of the top's queue of one priority from which every slice trims.
-  // It reaches a slice's compare two cycles late, and a descriptor leaves
-  // the queue before its packet's last word on egress.
-  localparam int TOP_TRIM_LEVEL = 32;
-  localparam int TOP_LEVEL_DELAY = 2;
+  // Backlog of the top's two queues from which every slice trims a packet at
+  // its last cell, with each descriptor counted as its cells on egress plus
+  // TOP_DESC_COST. A push or pop in cycle c reaches a slice's compare from
+  // c + 4 on, and a descriptor leaves the queue before its packet's last
+  // word on egress. The bench keeps its own copy of both numbers, so that a
+  // change in the RTL's package does not move the bench with it.
+  localparam int TOP_TRIM_BACKLOG = 256;
+  localparam int TOP_DESC_COST = 8;
+  localparam int TOP_BACKLOG_DELAY = 4;
 
-  // Whole descriptors of one priority that the top holds at most: its queue
-  // up to the trim level, two more from each lane decided before the level
-  // reaches it, the staging of each slice, the active and waiting packets,
-  // and one per cell of the egress buffer, skid and output registers
-  localparam int TOP_HELD = TOP_TRIM_LEVEL + LANES * 2 + LANES * 2 + 2 + 10;
+  // Whole descriptors of one priority that the top holds at most. A whole
+  // packet of two cells or more adds 10 or more to the backlog, so the
+  // queues hold at most 25 of them below TOP_TRIM_BACKLOG and one more
+  // reaches it. To these come two more from each lane decided before the
+  // flag reaches it, the staging of each slice, the active and waiting
+  // packets, and one per cell of the egress buffer, skid and output registers.
+  localparam int TOP_WHOLE_QUEUED = (TOP_TRIM_BACKLOG - 1) / (2 + TOP_DESC_COST) + 1;
+  localparam int TOP_HELD = TOP_WHOLE_QUEUED + LANES * 2 + LANES * 2 + 2 + 10;
 
   // Whole packets of one priority that may be decided while egress takes
-  // nothing. Each whole packet saw at most DESC_DEPTH - TRIM_LEVEL entries
-  // ahead in its slice queue, one more may be pushed by the cell before, and
-  // one more may wait in the slice's staging register.
+  // nothing: those that the top holds, and those still in a slice when the
+  // backlog reaches TOP_TRIM_BACKLOG. Each of these saw at most
+  // DESC_DEPTH - TRIM_LEVEL entries ahead in its slice queue, one more may
+  // be pushed by the cell before, and one more may wait in the slice's
+  // staging register.
   localparam int STALL_WHOLE = LANES * (DESC_DEPTH - TRIM_LEVEL + 3) + TOP_HELD;
 
   // Orphans that the trims leave, between the last and the first cell that
@@ -1784,22 +1793,26 @@ module era_cases_tb;
     return count;
   endfunction
 
-  // Descriptors that may be in the top's queue of one priority when a slice
-  // compares in cycle t: those of every lane that can have closed by t and
-  // had not left in the cycles the level takes to reach the slice
-  function automatic int top_queued_bound(bit high, longint t, case_packet self);
-    int count = 0;
+  // Backlog that the top may hold when a slice compares in cycle t: the
+  // descriptors of every lane and priority that can have closed by t and
+  // had not left in the cycles the flag takes to reach the slice. A packet
+  // that left trimmed or timed out counts one cell, and may have closed at
+  // its header. A whole one closed at its last cell. One lost in a reset
+  // may have been either.
+  function automatic int backlog_bound(longint t, case_packet self);
+    int backlog = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       foreach (lane_packets[lane][k]) begin
         case_packet p = lane_packets[lane][k];
-        longint decided = p.cells[0].sent[3] + 4;
-        if (p != self && is_high(p) == high && p.cells[0].sent[3] >= 0 && decided <= t
-            && gone(p) >= t - TOP_LEVEL_DELAY) begin
-          count++;
+        bit short_descriptor = (p.outcome == OUT_TRIMMED) || (p.outcome == OUT_TIMED_OUT);
+        int closing = (p.outcome == OUT_COMPLETE) ? p.count - 1 : 0;
+        longint decided = p.cells[closing].sent[3] + 4;
+        if (p != self && p.cells[closing].sent[3] >= 0 && decided <= t && gone(p) >= t - TOP_BACKLOG_DELAY) begin
+          backlog += (short_descriptor ? 1 : p.count) + TOP_DESC_COST;
         end
       end
     end
-    return count;
+    return backlog;
   endfunction
 
   // Cells that may be stored in a slice in cycle t, with two more for an
@@ -1831,9 +1844,10 @@ module era_cases_tb;
     return count;
   endfunction
 
-  // Every trimmed packet must have had a cell decided below a trim level, its
-  // slice's or the top's. The levels are compared in cycle h + 2, three cycles
-  // after word 3 at the port.
+  // Every trimmed packet must have had a cell decided below a trim level of
+  // its slice, or its last cell, if not its first, decided while the top's
+  // backlog may have stood at TOP_TRIM_BACKLOG. The levels are compared in
+  // cycle h + 2, three cycles after word 3 at the port.
   function automatic void trim_rule(output int trims, output int least_queued);
     trims = 0;
     least_queued = DESC_DEPTH;
@@ -1846,7 +1860,7 @@ module era_cases_tb;
         int first_possible = -1;
         int last_possible = -1;
         int most_queued = 0;
-        int most_top = 0;
+        int most_backlog = 0;
         if (p.outcome != OUT_TRIMMED) begin
           continue;
         end
@@ -1854,15 +1868,17 @@ module era_cases_tb;
         foreach (p.cells[n]) begin
           longint t = p.cells[n].sent[3] + 3;
           int queued;
-          int top_queued;
+          int backlog = 0;
           if (p.cells[n].sent[3] < 0) begin
             continue;
           end
           queued = queued_bound(lane, is_high(p), t, p);
-          top_queued = top_queued_bound(is_high(p), t, p);
           most_queued = (queued > most_queued) ? queued : most_queued;
-          most_top = (top_queued > most_top) ? top_queued : most_top;
-          if (queued > UNTRIMMED_QUEUE || top_queued >= TOP_TRIM_LEVEL
+          if (n > 0 && n == p.count - 1) begin
+            backlog = backlog_bound(t, p);
+            most_backlog = backlog;
+          end
+          if (queued > UNTRIMMED_QUEUE || backlog >= TOP_TRIM_BACKLOG
               || BUFFER_CELLS - stored_bound(lane, t) < CELL_WATERMARK
               || CONTEXTS - open_bound(lane, t) < CONTEXT_WATERMARK) begin
             possible = 1;
@@ -1875,8 +1891,8 @@ module era_cases_tb;
           trim_orphans_least[lane] += p.count - 1 - last_possible;
           trim_orphans_most[lane] += p.count - 1 - first_possible;
         end else begin
-          fail($sformatf("%s left trimmed, but at most %0d descriptors were queued ahead of any of its cells, %0d in the block",
-                         p.name(), most_queued, most_top));
+          fail($sformatf("%s left trimmed, but at most %0d descriptors were queued ahead of any of its cells, with a backlog of at most %0d at its last cell",
+                         p.name(), most_queued, most_backlog));
         end
       end
     end
@@ -2114,7 +2130,7 @@ module era_cases_tb;
       end
     end
 
-    // Trims once the top's queue has filled, and the orphans they leave
+    // Trims once the top's backlog has filled, and the orphans they leave
     trim_rule(trims, least_queued);
     $display("[%0d] slice_phase: %0d packets trimmed", cycle, trims);
     for (int slice = 0; slice < LANES; slice++) begin
