@@ -1739,11 +1739,12 @@ module era_cases_tb;
 
   // Whole packets of one priority that may be decided while egress takes
   // nothing: those that the top holds, and those still in a slice when the
-  // backlog reaches TOP_TRIM_BACKLOG. Each of these saw at most
-  // DESC_DEPTH - TRIM_LEVEL entries ahead in its slice queue, one more may
-  // be pushed by the cell before, and one more may wait in the slice's
-  // staging register.
-  localparam int STALL_WHOLE = LANES * (DESC_DEPTH - TRIM_LEVEL + 3) + TOP_HELD;
+  // backlog reaches TOP_TRIM_BACKLOG. Until then the top's queue has room,
+  // since it holds at most 28 descriptors of 9 or more, and the intake takes
+  // one descriptor per cycle, twice as many as four lanes close with packets
+  // of two cells or more. A slice then holds at most one whole descriptor in
+  // its queue and one on its port.
+  localparam int STALL_WHOLE = TOP_HELD + LANES * 2;
 
   // Orphans that the trims leave, between the last and the first cell that
   // can have been decided below a trim level
@@ -1931,12 +1932,12 @@ module era_cases_tb;
       $display("[%0d] block_reset: %s priority, %0d packets of two cells or more decided while egress_ready was low, %0d whole, %0d trimmed, bound on whole %0d",
                cycle, name, decided[high], whole[high], trimmed[high], STALL_WHOLE);
       if (whole[high] > STALL_WHOLE) begin
-        fail($sformatf("%0d %s packets left whole from the stall, more than the queues hold below the trim level (%0d)",
+        fail($sformatf("%0d %s packets left whole from the stall, more than the block holds below the trim backlog (%0d)",
                        whole[high], name, STALL_WHOLE));
       end
     end
     if (decided[0] <= STALL_WHOLE) begin
-      fail($sformatf("only %0d low packets were decided while egress_ready was low, so the stall never reached the trim level",
+      fail($sformatf("only %0d low packets were decided while egress_ready was low, so the stall never reached the trim backlog",
                      decided[0]));
     end
   endfunction
