@@ -14,7 +14,7 @@ module era_cases_tb;
   localparam int CONFIG_CLASS = 4;
   localparam int BLOCK_RESET_LATENCY = 4;
   localparam int BLOCK_FIRST_CREDIT = 5;
-  localparam int WALK_DEPTH = CREDIT_MAX + 2;
+  localparam int WALK_DEPTH = CREDIT_MAX + 6;
 
   // One sweep pass visits all 255 contexts, one per strobe
   localparam int SWEEP_INTERVAL = 32;
