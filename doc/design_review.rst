@@ -873,3 +873,63 @@ Faults found in release 1.3
        whenever the port covers held.
      - Each mode and corner fails on a negative setup or hold WNS.
      - ``make flat-timing-slack-bad``
+
+Faults found in release 1.4
+===========================
+
+Each load below runs the block from reset with every register at its reset
+value and ``egress_ready`` high, four packets open and interleaved on each
+lane from 64 source-class pairs, and counts over 12,000 cycles after 3,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 30 32
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - 16-cell packets on every lane: egress carried 0.744 to 0.755 cells
+       per cycle in ten draws, and 0.717 to 0.749 with lengths of 2 to 12
+       cells and, at a chance of 0.3, 2 to 60. While the top's queue held 32
+       descriptors or more, every cell decided trimmed its packet, long
+       packets in progress among them. The trimmed descriptors drained in
+       one cell each, and no whole packet reached the top for the hundreds
+       of cycles that new long packets take to complete.
+     - The top's term counts a backlog over both queues, each descriptor's
+       cells on egress plus ``TOP_DESC_COST`` (8), and trims a packet at its
+       last cell alone while the backlog is ``TOP_TRIM_BACKLOG`` (256) or
+       more (run rtl_trim_close).
+     - load_long, load_mixed, workload (egress figure from 16-cell
+       packets)
+   * - H2
+     - Two-cell packets on one lane beside 30-cell packets on the other
+       three: the short lane took 0.960 to 1.000 words per cycle and egress
+       0.713 to 0.744 cells, and with 1-, 2-, 12- and 60-cell packets on the
+       four lanes the one-cell lane took 0.988 to 1.000. The level counted descriptors, so long packets
+       decided whole below it held egress for 40 to 80 cycles each while the
+       short lanes' descriptors filled the top's queue and then their own.
+     - The same backlog, in which descriptors count as well as cells, so
+       32 descriptors alone reach the level and the long packets are trimmed
+       instead.
+     - load_short_long, load_lengths, at depths 32, 16 and 8
+   * - H3
+     - The workload's egress figure came from two-cell packets, of which a
+       fifth leave as one-cell packets that egress carries at up to one per
+       cycle, so it could not show H1 (0.8592 while H1 stood).
+     - The figure comes from 16-cell packets on all four lanes after a
+       block reset, over 12,000 cycles after 3,000. It read 0.7471 before
+       the fix of H1.
+     - workload
+   * - H4
+     - Found with the fix of H1 and H2: a trim at the last cell queues the
+       packet's whole payload for the walk, two cycles a cell, and with
+       ``WALK_DEPTH`` of 10 the credit rule (R + 1 below the walk queue's
+       free entries) stood false for 130 to 470 cycles in 12,000 on a slice
+       with lengths up to 60 cells while R was near ``CREDIT_MAX``, behind
+       one to three chains. The mixed-length load lost a word on lane 0 at
+       seed 4.
+     - ``WALK_DEPTH`` = ``CREDIT_MAX`` + 6 = 14. The queue held at most
+       four chains in every load (run rtl_trim_close).
+     - load_mixed, trim_burst (fills 13 entries)

@@ -316,13 +316,14 @@ Hand-off views
 
 ``make handoff`` builds every view from a clean checkout and collects them in
 ``build/handoff`` with a list of checksums (``MANIFEST``), 34 files in all.
-They are the views of release 1.4 (run release_1_4), built from ``rtl/``.
-Release 1.4 adds two north pins to each slice (``desc_trim_high`` and
-``desc_trim_low``) inside the block and keeps the block's own pins and
-outline, while its timing models differ from release 1.3's. The block
-identifier reads 32'h4552_4104 (*Chamomile-ERA interface*, Configuration
-registers). Release 1.3's views build from its commit and are described in
-run release_1_3, those of release 1.1 in run handoff_3. Views that are timing
+They are the views of release 1.5 (run release_1_5), built from ``rtl/``.
+Release 1.5 replaces the two north pins ``desc_trim_high`` and
+``desc_trim_low`` of each slice inside the block by one, ``desc_trim``, and
+keeps the block's own pins and outline, while its timing models differ from
+release 1.4's. The block identifier reads 32'h4552_4105 (*Chamomile-ERA
+interface*, Configuration registers). The views of releases 1.3 and 1.4 build
+from their commits and are described in runs release_1_3 and release_1_4,
+those of release 1.1 in run handoff_3. Views that are timing
 models or carry timing rest on the SRAMs' typical-only views and are estimates.
 
 .. list-table::

@@ -286,16 +286,11 @@ boundary.
      - in
      - 1
      - One low-priority descriptor credit returned per cycle high.
-   * - desc_trim_high
+   * - desc_trim
      - in
      - 1
-     - The top's high-priority queue held ``TOP_TRIM_LEVEL`` descriptors or
-       more in the cycle before.
-   * - desc_trim_low
-     - in
-     - 1
-     - The top's low-priority queue held ``TOP_TRIM_LEVEL`` descriptors or
-       more in the cycle before.
+     - The top's backlog was ``TOP_TRIM_BACKLOG`` or more in the cycle
+       before.
    * - rd_valid
      - in
      - 1
@@ -427,7 +422,7 @@ which all of these hold, and in no other:
 * R < free cells,
 * R + 1 < free entries of the high descriptor queue, and likewise of the low
   one,
-* R + 1 < free entries of the walk queue (``WALK_DEPTH`` = 10 entries, for
+* R + 1 < free entries of the walk queue (``WALK_DEPTH`` = 14 entries, for
   the chains waiting behind the one being walked),
 * R < ``CREDIT_MAX``.
 
@@ -452,16 +447,14 @@ With all four lanes at full rate the block receives one cell per cycle, which
 is more than egress carries unless packets are trimmed. Short packets fill the
 descriptor queues before the free cells reach ``cell_watermark``, so the slice
 also trims while the packet's descriptor queue has fewer than
-``descriptor_watermark`` free entries beyond R, or while the top's queue of
-the packet's priority holds ``TOP_TRIM_LEVEL`` descriptors or more
-(`Packets and contexts`_). Trimmed packets leave egress as their header cell
-alone, and the queues drain. The top's term acts on the backlog that egress
-must carry, without room in the slice's queue, so the lanes keep one word per
-cycle at every ``DESC_DEPTH``. With two-cell packets of both priorities on all
-four lanes at full rate, four packets open and interleaved on each lane, and
-``egress_ready`` high, the lowest lane accepted 1.000 words per cycle at
-depths of 32, 16 and 8, egress carried 0.882 to 0.889 cells per cycle, and
-21.5 to 22.7% of the packets left trimmed (run rtl_trim_top).
+``descriptor_watermark`` free entries beyond R, and a packet whose last cell
+arrives while the top's backlog is high (`Packets and contexts`_). Trimmed
+packets leave egress as their header cell alone, and the queues drain. The
+top's term acts on the backlog that egress must carry, without room in the
+slice's queue, so the lanes keep one word per cycle at every ``DESC_DEPTH``
+and egress finds a packet in nearly every cycle. The loads and figures are
+listed in the specification's section on trimming (*Chamomile-ERA
+specification*, Trimming).
 
 Malformed input
 ---------------
@@ -518,10 +511,11 @@ stand in cycle h + 2. "Below a trim level" means any of these:
   queue that ``class_priority`` picks for the cell's class, less R, are fewer
   than ``descriptor_watermark``. The compare is exact for every level from 1
   to 63 and every R, so it never wraps.
-* ``descriptor_watermark`` is not 0, and the top's queue of the priority that
-  ``class_priority`` picks for the cell's class held ``TOP_TRIM_LEVEL``
-  descriptors or more in cycle h, as ``desc_trim_high`` or ``desc_trim_low``
-  at the slice port in cycle h + 1 shows.
+* for the packet's last cell alone (a later cell with ``last`` set),
+  ``descriptor_watermark`` is not 0 and the top's backlog was
+  ``TOP_TRIM_BACKLOG`` or more in cycle h, as ``desc_trim`` at the slice port
+  in cycle h + 1 shows. This term never trims a first cell or a cell that is
+  not the last.
 
 .. list-table::
    :header-rows: 1
@@ -571,10 +565,11 @@ The descriptor level is the register ``descriptor_watermark`` from release 1.2
 (``DESC_DEPTH`` - ``CREDIT_MAX``) / 2, which is 12 at the built depth of 32.
 The register resets to ``TRIM_LEVEL``, the same value but at least 1 (12 at a
 depth of 32, 4 at 16 and 1 at 8), so the top's term acts at every depth. While
-the top's queue of a priority holds ``TOP_TRIM_LEVEL`` descriptors or more, or
-the slice's descriptor queue is full or nearly so, for example while
-``egress_ready`` is low, the packets of two cells or more that are decided
-are trimmed. Setting ``descriptor_watermark`` to 0 turns both terms off. A
+the top's backlog is ``TOP_TRIM_BACKLOG`` or more, the packets of two cells or
+more whose last cell is decided are trimmed, and while the slice's descriptor
+queue is full or nearly so, for example while ``egress_ready`` is low, every
+packet of two cells or more that is decided is trimmed. Setting
+``descriptor_watermark`` to 0 turns both terms off. A
 held egress then stops the lanes through the credit rule instead
 (`Lane protocol and credits`_): once a queue has no more than R + 1 free
 entries the slice returns no credit, the lane waits, and every packet is delivered whole once
@@ -648,11 +643,13 @@ it holds a credit of its priority. Each cycle with ``desc_credit_high`` (or
 credits than it has received descriptors, because the slice does not check
 this.
 
-The top drives ``desc_trim_high`` (``desc_trim_low``) high in each cycle after
-one in which its high (low) queue held ``TOP_TRIM_LEVEL`` descriptors or
-more, counting the entries and the head as the status register does. The
-slice trims by these inputs (`Packets and contexts`_) and uses them for
-nothing else.
+The top counts its backlog over both queues, entries and heads: each
+descriptor adds its cells on egress (1 with single, trimmed or timed_out set,
+otherwise its length in 64-byte cells, rounded up) plus ``TOP_DESC_COST``.
+A push or pop in cycle c is in the count from cycle c + 2. The top drives
+``desc_trim`` high in each cycle after one in which the count was
+``TOP_TRIM_BACKLOG`` or more. The slice trims by this input (`Packets and
+contexts`_) and uses it for nothing else.
 
 Descriptors of one priority leave in the order their packets closed. A
 descriptor leaves only after the cells that it names and the link entries of
@@ -752,8 +749,8 @@ width are ignored on a write and read as 0.
      - rw [5:0]
      - ``TRIM_LEVEL`` (12 at ``DESC_DEPTH`` 32, 4 at 16, 1 at 8)
      - Trim while the free entries of the class's descriptor queue, less R,
-       are fewer than this, or while ``desc_trim_high`` (``desc_trim_low``)
-       flags the top's queue of the class's priority. 0 turns both off.
+       are fewer than this, and a packet at its last cell while
+       ``desc_trim`` flags the top's backlog. 0 turns both off.
        From release 1.2, and read as 0 before.
    * - 9
      - descriptor_levels
@@ -1151,10 +1148,10 @@ The top registers are reached only by configuration packets, with target 0.
    * - 0
      - id
      - ro [31:0]
-     - 32'h4552_4104
-     - Block identifier. Release 1.4 reads 32'h4552_4104, release 1.3
-       32'h4552_4103, release 1.2 32'h4552_4102, releases 1.0 and 1.1
-       32'h4552_4101.
+     - 32'h4552_4105
+     - Block identifier. Release 1.5 reads 32'h4552_4105, release 1.4
+       32'h4552_4104, release 1.3 32'h4552_4103, release 1.2 32'h4552_4102,
+       releases 1.0 and 1.1 32'h4552_4101.
    * - 1
      - tick_cycles
      - rw [15:0]
@@ -1647,8 +1644,8 @@ Quantities
      - 2
      - Descriptor credits per priority after reset.
    * - WALK_DEPTH
-     - 10
-     - Entries of a slice's walk queue (``CREDIT_MAX`` + 2).
+     - 14
+     - Entries of a slice's walk queue (``CREDIT_MAX`` + 6).
    * - DESC_DEPTH
      - 32
      - Entries of each descriptor queue of a slice.
@@ -1657,10 +1654,13 @@ Quantities
      - Reset value of ``descriptor_watermark`` ((``DESC_DEPTH`` -
        ``CREDIT_MAX``) / 2, but at least 1), and the fixed descriptor level
        of releases 1.0 and 1.1 at a depth of 32.
-   * - TOP_TRIM_LEVEL
-     - 32
-     - Level of a queue of the top (entries and head) from which the slices
-       trim packets of that priority.
+   * - TOP_TRIM_BACKLOG
+     - 256
+     - Backlog of the top's two queues from which the slices trim packets at
+       their last cell.
+   * - TOP_DESC_COST
+     - 8
+     - Backlog that each queued descriptor adds beyond its cells.
    * - SLICE_SCAN_CHAINS
      - 26
      - Scan chains per slice.

@@ -63,9 +63,11 @@ Timing is checked at SS, 0.63 V and 100 C, and hold also at FF.
      - three cells every four cycles
 
 The testbench's sustained workload prints ``FIGURE ingress_words_per_cycle X``
-(the lowest lane's accepted words per cycle in the measured window) and
-``FIGURE egress_cells_per_cycle X`` (egress words per cycle while
-``egress_ready`` is high and a packet is queued).
+(the lowest lane's accepted words per cycle in either measured window) and
+``FIGURE egress_cells_per_cycle X`` (cells that leave egress per cycle over
+12,000 cycles after 3,000 from a block reset, with 16-cell packets on all four
+lanes at full rate and ``egress_ready`` high, a load in which egress is the
+limit).
 
 Data flow
 =========
@@ -312,16 +314,18 @@ Trimming
 --------
 
 A packet of more than one cell is trimmed when any of its cells is decided
-below a trim level, which means one of these:
+below a trim level of its slice, which means one of these:
 
 * free cells are fewer than ``cell_watermark``,
 * free contexts are fewer than ``context_watermark``,
 * the descriptor queue of the packet's priority has fewer than
   ``descriptor_watermark`` free entries beyond R (`Reservation counter`_),
-  while that register is not 0,
-* the top's queue of the packet's priority holds ``TOP_TRIM_LEVEL`` = 32
-  descriptors or more as last registered, while ``descriptor_watermark`` is
-  not 0.
+  while that register is not 0.
+
+It is also trimmed when its last cell is decided while the top's backlog is
+``TOP_TRIM_BACKLOG`` = 256 or more as last registered, while
+``descriptor_watermark`` is not 0. The top's term acts at the last cell alone,
+never at the header or a middle cell.
 
 The header cell is kept, so the traffic manager
 still sees the packet's header and original length. The payload already stored
@@ -332,58 +336,69 @@ packet loses nothing and is never trimmed or counted as trimmed. A first cell
 that finds no free context is trimmed at its header whatever the trim levels.
 
 The descriptor level is the register ``descriptor_watermark`` (slice address
-8) from release 1.2, and the constant (``DESC_DEPTH`` - ``CREDIT_MAX``) / 2
-before. The register resets to ``TRIM_LEVEL`` = (``DESC_DEPTH`` -
-``CREDIT_MAX``) / 2, but at least 1, which is 12 at the built depth of 32, 4 at
-16 and 1 at 8. Each compare takes seven bits, since R of up to ``CREDIT_MAX``
-and a level of up to 63 exceed six. The top registers, for each priority and
-each slice, whether its queue of that priority holds ``TOP_TRIM_LEVEL`` or
-more (the level that the status register reports, entries and head), and
-drives the result to the slice on ``desc_trim_high`` and ``desc_trim_low``.
-The slice registers these inputs at its boundary, like every input, and ORs
-each into the compare of its priority, so a compare registered in cycle h + 2
-sees the top's level of cycle h. The two compares (one per queue) are
-registered in cycle h + 2 like the watermark compare, and the class of the
-cell picks one of them through ``class_priority`` at h + 3. A level of 0 turns
-both descriptor terms off.
+8). It resets to ``TRIM_LEVEL`` = (``DESC_DEPTH`` - ``CREDIT_MAX``) / 2, but at
+least 1, which is 12 at the built depth of 32, 4 at 16 and 1 at 8. Each
+compare takes seven bits, since R of up to ``CREDIT_MAX`` and a level of up to
+63 exceed six. The two compares (one per queue) are registered in cycle h + 2
+like the watermark compare, and the class of the cell picks one of them
+through ``class_priority`` at h + 3. A level of 0 turns the descriptor level
+and the top's term off.
 
-A trim does not change how fast descriptors arrive, because a trimmed packet
-still has one. It shortens the packets that egress must carry, and the intake
-counts a trimmed descriptor as half a turn (`Descriptor flow`_). Egress sees
-the shorter packets only after the descriptors queued ahead of them. A trim
-that the slice's own queue decides therefore acts late, after the top's full
-queue and the slice's queue, and the four slices' queues fill and drain
-together by more than the margin between the level and the credit stop. The
-top's term acts on the backlog that egress must carry, and needs no room in
-the slice's queue, so the lanes keep one word per cycle at every depth. The
-65 - 32 = 33 entries above ``TOP_TRIM_LEVEL`` take the descriptors that still
-arrive before the first trimmed packets reach egress, and the slices' queues
-take the rest when the top's queue is full. The slice's own term stays as the
-bound on its queue, with half of the ``DESC_DEPTH`` - 8 free entries beyond R
-of an idle slice as its level and the other half as its margin. A level of 0
-leaves only the watermarks and the credit rule, which suits traffic that must
-not be trimmed while egress is held briefly.
+The top's backlog covers both of its queues, entries and heads. Each
+descriptor counts its cells on egress (one for a single, trimmed or timed-out
+descriptor, otherwise its length in cells) plus ``TOP_DESC_COST`` = 8. The top
+registers each push and pop before it counts them, and drives the comparison
+with ``TOP_TRIM_BACKLOG`` to every slice on ``desc_trim`` through one register
+per slice. The slice registers the input at its boundary, like every input,
+and again as its close term beside the two compares, so the close term
+registered in cycle h + 2 sees the backlog of cycle h, which holds the pushes
+and pops of cycle h - 2 and before. The packet's priority plays no part in it,
+because both queues share egress.
 
-With four lanes of two-cell packets at full rate, each lane drawing from 64
-source-class pairs of both priorities (``class_priority`` 8'hF0) with four
-packets open and interleaved, and ``egress_ready`` high, every lane keeps one
-word per cycle (run rtl_trim_top). The lowest lane accepted 1.000 words per
-cycle over 12,000 cycles after 3,000 in each of eight draws. It did the same
-with classes of one priority only, over 8,000 cycles, and with sources from
-pools of 1 to 255, and in four draws each at depths of 16 and 8. Egress
-carries 0.882 to 0.889 cells per cycle under this load, so about
-2 x (1 - 0.885) = 0.23 of the packets must leave trimmed, and 21.5 to 22.7%
-of them do. At depth 32 the top's low queue peaked at 55 to 61 descriptors in
-seven of the eight draws and was full for 12 cycles in the other, and no slice
-queue held more than one descriptor.
+Four lanes of long packets at full rate bring one cell per cycle, and egress
+carries at most three cells of a packet in four cycles, so about a quarter of
+the cells must be dropped and egress must find a packet in nearly every
+cycle. The top's term decides at the last cell because the slice then knows
+that the packet joins the backlog at once, whole or as its header. A term that
+trims at the header acts only when the packets begun after it are complete,
+up to 4 x 4 x 60 = 960 cycles later with four packets of 60 cells open on a
+lane, and a term that trims every cell decided while the backlog is high
+trims all open packets at once, long ones that were nearly complete among
+them. In both, no whole packet reached the top for hundreds of cycles after
+a swing and egress stood idle (run rtl_trim_close). At the last cell, a
+packet that finds the backlog high leaves as its header and the others leave
+whole, so the backlog stays near its level.
 
-Trimming stays at that share only because trims of different counters do
-not wait for the top's counter array. Every trim is a counter event, and with every packet trimmed
-this load brings one every two cycles, which is exactly the array's rate.
-When the intake waited on a full event FIFO for each of them, the slices'
-queues never drained back above the level, and all 750 packets of each slice
-in the measured window were trimmed while the FIFO was full in half of the
-cycles. The top now parks such trims as pending bits (`Counters`_).
+Descriptors count as well as cells because a one-cell descriptor, which no
+trim shortens, still needs a place in the top's queues. A lane of one-cell or
+two-cell packets adds a descriptor every four or eight cycles, and these wait
+while egress carries long packets of other slices. At a cost of 8, 32
+descriptors reach the level by themselves, so the queues of 65 keep room for
+them and the long packets are trimmed instead. The slice's own descriptor
+level stays as the bound on its own queue. A level of 0 leaves only the
+watermarks and the credit rule, which suits traffic that must not be trimmed
+while egress is held briefly.
+
+The case bench runs the loads below from reset with every register at its
+reset value and ``egress_ready`` high, four packets open and interleaved on
+each lane from 64 source-class pairs, counted over 12,000 cycles after 3,000.
+In ten draws each (run rtl_trim_close), every lane accepted 1.000 words per
+cycle, and egress carried the cells per cycle given.
+
+=====================  ==========================================  ===============
+Case                   Packet lengths (cells)                      Egress
+=====================  ==========================================  ===============
+load_long              16 on every lane                            0.759 to 0.760
+load_mixed             2 to 12, with a chance of 0.3 2 to 60       0.754 to 0.765
+load_short_long        2 on lane 0, 30 on lanes 1 to 3             0.758 to 0.761
+load_lengths           1, 2, 12 and 60 on lanes 0 to 3             0.791 to 0.800
+load_two_cell          2, both priorities                          0.875 to 0.882
+load_two_cell_low      2, low classes only                         0.848 to 0.856
+load_two_cell_high     2, high classes only                        0.848 to 0.856
+load_pools             2, all pairs of one source                  0.879 to 0.885
+=====================  ==========================================  ===============
+
+The figures are the same at depths of 16 and 8.
 
 The cell that triggers a trim is dropped, even when it is the packet's last
 cell. The descriptor carries the stored running length (64 for a trim at the
@@ -399,9 +414,9 @@ its output back to the lanes. The egress buffer, the skid register and the
 output register fill with ten cells, the scheduler holds its active and
 waiting packets, and the top's queue of each priority fills to 65 descriptors,
 its 64 entries and its head, and stops taking descriptors. While
-``descriptor_watermark`` is not 0, every packet of two cells or more that is
-decided after the top's queue of its priority has reached ``TOP_TRIM_LEVEL``
-leaves as its header cell, and a one-cell packet is never trimmed. The slices'
+``descriptor_watermark`` is not 0, every packet of two cells or more whose
+last cell is decided after the backlog has reached ``TOP_TRIM_BACKLOG``
+leaves as its header, and a one-cell packet is never trimmed. The slices'
 queues then fill, and once a queue has fewer than two free entries beyond R,
 the credit rule stops the lane. No packet is lost, and every packet keeps its
 place in its queue.
@@ -409,28 +424,38 @@ place in its queue.
 Two bounds follow from this at the reset level, written ``TRIM_LEVEL``
 below. Because R is at most ``CREDIT_MAX``, a packet decided while its slice
 queue holds at most ``DESC_DEPTH`` - ``TRIM_LEVEL`` - ``CREDIT_MAX`` = 12
-descriptors and the top's queue of its priority held fewer than
-``TOP_TRIM_LEVEL`` is never trimmed at the descriptor level. A packet that is
-not trimmed saw at most ``DESC_DEPTH`` - ``TRIM_LEVEL`` = 20 entries ahead of
-it at its compare, and one more can be pushed by the cell before it, so a
-slice holds at most 23 such packets of one priority, counting its staging
-register. The last packet that is decided whole saw the top's queue of its
-priority at ``TOP_TRIM_LEVEL`` - 1 = 31 descriptors or fewer. The intake adds
-at most one descriptor of a priority per cycle, so the queue holds at most 34
-when that packet is decided, three cycles later. The top then holds at most
-34 + 4 x 2 + 2 + 10 = 54 descriptors of that priority: its queue, the
+descriptors is never trimmed at the descriptor level. A packet that is not
+trimmed saw at most ``DESC_DEPTH`` - ``TRIM_LEVEL`` = 20 entries ahead of it
+at its compare, and one more can be pushed by the cell before it, so a slice
+holds at most 23 such packets of one priority, counting its staging register.
+A packet of two cells or more counts at least 2 + 8 = 10 in the backlog, so
+the queues hold at most 25 whole ones below ``TOP_TRIM_BACKLOG`` and one more
+reaches it. The flag reaches a slice's decision four cycles after the count,
+in which each lane closes at most two more. The top then holds at most
+26 + 4 x 2 + 4 x 2 + 2 + 10 = 54 whole descriptors of one priority: those in
+its queues, two from each lane decided before the flag reaches it, the
 staging of each slice, the active and waiting packets, and one for each cell
 of the egress buffer and its two output registers. While egress takes
-nothing, therefore, at most 4 x 23 + 54 = 146 packets of one priority with two
-cells or more can be decided and leave whole, and the others leave trimmed.
+nothing, therefore, at most 4 x 23 + 54 = 146 packets of one priority with
+two cells or more can be decided and leave whole, and the others leave
+trimmed. Until the backlog reaches the level, the top's queues have room,
+and the intake takes a descriptor of each priority in every cycle while each
+slice closes at most one packet every four cycles, so a slice then holds at
+most one whole descriptor of a priority in its queue and one on its port.
+The whole packets left by a stall that follows such traffic are then at most
+54 + 4 x 2 = 62, the bound of the case ``block_reset``.
 
 Walk
 ----
 
 The walk queue holds the chains to free, each as its first and last cell. It
-has ``WALK_DEPTH`` = ``CREDIT_MAX`` + 2 = 10 entries: one for each credit and
-cell in flight, and two more, of which the credit rule keeps one spare for the
-sweep. A trim or
+has ``WALK_DEPTH`` = ``CREDIT_MAX`` + 6 = 14 entries: one for each credit and
+cell in flight, two more, of which the credit rule keeps one spare for the
+sweep, and four for the chains of packets that the top's term trims at their
+last cell. Such a chain holds the whole payload, and with 10 entries the
+credit rule stopped a lane at full rate behind one to three of them while R
+was near ``CREDIT_MAX`` (run rtl_trim_close). The queue held at most four in
+every load measured there. A trim or
 time-out queues the chain from the stored successor to the tail, and nothing
 when the head is the only cell stored. A discard queues the whole chain from
 the head. The reader frees one cell of the oldest walk in a read slot that
@@ -485,7 +510,7 @@ credit only while
 
 * R < free cells,
 * R + 1 < free entries of the high descriptor queue and of the low one,
-* R + 1 < free entries of the walk queue (``WALK_DEPTH`` = 10 entries, for the
+* R + 1 < free entries of the walk queue (``WALK_DEPTH`` = 14 entries, for the
   chains waiting behind the one being walked),
 * R < ``CREDIT_MAX`` (8).
 
@@ -514,9 +539,9 @@ carries. Long packets bring the free cells below ``cell_watermark`` first.
 Short packets fill the descriptor queues before either watermark is crossed,
 and without the descriptor trim level the credit rule then slowed every lane
 to the egress rate, 0.857 words per cycle for two-cell packets (*Chamomile-ERA
-design review*, section "Cases from a second review"). With it, the slice
-trims the packets of a queue that runs short, and the lanes keep one word per
-cycle (`Trimming`_).
+design review*, section "Cases from a second review"). The top's backlog term
+trims packets at their last cell before the queues run short, and the lanes
+keep one word per cycle (`Trimming`_).
 
 Descriptor flow
 ---------------
