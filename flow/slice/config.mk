@@ -65,7 +65,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC_FILE = $(SDC_FILE)
 export SCAN_ORDER_TCL = $(PROJECT_DIR)/flow/common/scan_order.tcl
 export SRAM_CLOCK_TCL = $(SLICE_FLOW_DIR)/sram_clock.tcl
-export SRAM_CLOCK_LEAD ?= 60
+# The lead was 60 ps until release 1.4. The block's clock skew runs from the
+# top's queue and counter SRAMs to these, the earliest sinks of both levels,
+# and release 1.5 missed its 100 ps by 5 to 9 ps with the slices routed 21 to
+# 26 ps before the top, while clocking the slices later cost the lane inputs
+# their late cover through hold pads. 40 ps gives both room, for about 20 ps
+# of the read paths' setup slack (run release_1_5).
+export SRAM_CLOCK_LEAD ?= 40
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 20

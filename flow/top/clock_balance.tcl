@@ -100,14 +100,12 @@ puts "clock_balance.tcl: [llength $top_loads] top clock loads behind two wire st
 # that are clocked ahead, the placement estimate and the routed figure once
 # agreed within 6 ps (runs hold_recovery_1). In release 1.4 and in four
 # layouts of release 1.5 the routed slices came 6 to 38 ps earlier against
-# the top than the estimate at the loop's end, and the skew between midpoints
-# runs from the top's latest sinks, its queue and counter SRAMs, to the
-# slices' SRAMs, which are clocked ahead. Routed with the slices 21 to 26 ps
-# before the top, the skew was 105.2 to 108.8 ps, over its 100 ps limit, and
-# with them 17.7 ps after the top, 82.4 ps, while flat setup at SS fell from
-# 46.8 to 12.7 ps. A step of the loop moves a side by about 25 ps, so the
-# slices are aimed 30 ps late (run release_1_5).
-set routed_offset -30.0
+# the top than the estimate at the loop's end, and a step of the loop moves a
+# side by about 25 ps. The slices are aimed 25 ps late. The skew's margin
+# against that spread comes from the slices' SRAM lead (the slice's
+# settings), since clocking the slices later cost the lane inputs their late
+# cover (run release_1_5).
+set routed_offset -25.0
 for {set step 0} {$step < 12} {incr step} {
   lassign [mean_arrivals] slice_pin top_mean top_count
   set slice_mean [expr {$slice_pin + $slice_insertion}]
