@@ -946,7 +946,8 @@ and the block 138,917 (286), in run release_1_2.
 Release 1.1 has 18,198 fewer hold cells and 19,649 fewer cells in all. Its
 scan chains are cut again once the tree is built, leaf by leaf, so that a
 scan link mostly joins flops of one leaf, and the slice's SRAMs are clocked
-60 ps ahead of its registers (run hold_recovery_1). The repair buffers are
+60 ps ahead of its registers (run hold_recovery_1), 40 ps from release 1.5
+(run release_1_5). The repair buffers are
 now the largest kind beyond the function, most of them at the top.
 
 Floorplan
