@@ -83,8 +83,8 @@ The block's constraints give each port group a delay outside the block, and
 the block closes its side of every path against it. An external delay counts
 from the clock edge at the block's reference register, which the sign-off
 helper picks among the top's own registers as the one nearest their mean
-clock arrival. In flat timing that mean lies 469.9 ps after the ``clk`` pin
-at SS and 276.6 ps at FF (run release_1_4). The register is found at each
+clock arrival. In flat timing that mean lies 457.4 ps after the ``clk`` pin
+at SS and 276.8 ps at FF (run release_1_5). The register is found at each
 corner, and the generated constraint file of each mode and corner names its
 own (`Hand-off views`_). Your interface registers
 must be clocked at that arrival, because the budgets assume that they and the
@@ -146,22 +146,22 @@ tree. The timing views carry the insertion delay.
      - FF (ps)
      - Run
    * - Insertion delay to the latest sink, at most 595 ps at SS
-     - 519.5
-     - 321.7
-     - release_1_4
+     - 516.9
+     - 322.9
+     - release_1_5
    * - Skew between the midpoints of every sink's early and late arrival, at
        most 100 ps
-     - 97.4
-     - 53.4
-     - release_1_4
+     - 64.1
+     - 35.9
+     - release_1_5
    * - Mean arrival at the top's registers
-     - 469.9
-     - 276.6
-     - release_1_4
+     - 457.4
+     - 276.8
+     - release_1_5
    * - Mean arrival at each slice's registers
-     - 456.6 to 460.9
-     - 283.7 to 288.1
-     - release_1_4
+     - 456.3 to 462.0
+     - 285.0 to 290.3
+     - release_1_5
 
 Balance the clocks of the link layers' and the traffic manager's interface
 registers against the mean arrival at the top's registers.
@@ -262,11 +262,11 @@ to the points is outside it.
    * - Top, fed at the 88 points per rail
      - 1.38
      - 2
-     - release_1_4
+     - release_1_5
    * - Inside a slice
-     - 0.51
+     - 0.33
      - 1
-     - release_1_4
+     - release_1_5
 
 In run release_1_1 the worst drop at the top lay in the middle, at the high
 descriptor queue macro (x = 403.6 um, y = 100.4 um, on both rails). The analysis takes each
@@ -275,8 +275,8 @@ macros' whole current on the middle of their short M4 pins.
 
 The drop analysis takes the SRAMs' power from their Liberty views and gives
 the counter SRAM 2 mW more than its view, to reach the 5 mW that the
-specification takes for it. The block draws 151.0 mW on the testbench's
-sustained workload at TT, 28.82 mW of it in each slice (run release_1_4). This
+specification takes for it. The block draws 150.9 mW on the testbench's
+sustained workload at TT, 28.97 mW of it in each slice (run release_1_5). This
 is an estimate, because the SRAMs' views are typical only.
 
 Assumptions about the neighbours

@@ -48,3 +48,8 @@ rtl_trim_top,2026-12-24,era_slice+era_top,rtl,,,,,,,,"lane throughput under two-
 top_port_eco_4,2026-12-24,era_top,6_final,43.8,0,5.2,,,,,"port ECO lists from empty for the new base, four rounds; scan inputs of u_slice3 needed chains from the block's scan pins (1,236 ps against 1,170); flat timing passes, skew between midpoints 98.9 ps SS; superseded by the identifier change"
 top_port_eco_5,2026-12-24,era_top,6_final,43.8,0,4.0,,,,,"port ECO lists from empty for the base with identifier 32'h4552_4104, four rounds (round 0 had flat hold -1.79 ps at FF on egress_data outputs, which the new slack check failed): 1,154 ports padded with 1,679 cells, nine inputs chained; flat timing passes, insertion 519.5 ps, skew 97.4 ps SS"
 release_1_4,2026-12-24,era_slice+era_top,6_final,48.7,0,15.8,,0,,24718,"make signoff of 2b2693c from a fresh clone, 48 min 34 s, exit 0: SIGNOFF PASS era_slice (29) and era_top (30) with --release against the record; block setup +63.1 hold +14.1 ps; flat +43.8 ps SS, +4.0 ps FF, insertion 519.5 ps, skew 97.4/53.4 ps; every project check passes; GDS equal to the development build"
+rtl_trim_close,2026-12-24,era_slice+era_top,rtl,,,,,,,,"top's trim term on a backlog of cells on egress plus 8 per descriptor over both queues, at a packet's last cell, and walk queue of 14: load cases at seeds 1-10 keep every lane at 1.000, egress 0.754-0.800 in the long loads (release 1.4: 0.713-0.793, lanes down to 0.960); synthesis slice 20,773 cells, top 27,165"
+top_port_eco_6,2026-12-24,era_top,6_final,12.7,0,3.3,,,,,"port ECO lists from empty for the first base of the new trim rule, three rounds after the clock balance aimed the slices 15 ps late (aimed level, skew 108.8 ps); flat passes with skew 82.4 ps; superseded by the walk queue of 14"
+top_port_eco_7,2026-12-24,era_top,6_final,29.6,0,,,,,,"port ECO rounds on the base with the walk queue of 14: aimed 15 and 25 ps late the routed slices came 24.4 and 21.5 ps before the top (skew 107.6, 105.5 ps); aimed 30 ps late 14.7 ps after it, and lane1_data[97] kept 26.9 ps of late cover, under 30; superseded"
+top_port_eco_8,2026-12-24,era_top,6_final,41.2,0,4.4,,,,,"port ECO lists from empty with the slice SRAMs clocked 40 ps ahead and the slices aimed 25 ps late: two rounds, 1,069 ports with 1,400 pads, two chained scan inputs; flat passes, insertion 516.9 ps, skew 64.1/35.9 ps, slices 2.4 ps after the top"
+release_1_5,2026-12-24,era_slice+era_top,6_final,54.5,0,14.3,,0,,25080,"make signoff of 6033be3 from a fresh clone, 46 min 17 s, exit 2: SIGNOFF PASS era_slice (29) and era_top (30) with --release against the record; block setup +46.7 hold +14.7 ps; flat +41.2 ps SS, +4.4 ps FF, insertion 516.9 ps, skew 64.1/35.9 ps; every project check passes but handoff-shift-views (era_top_shift_fast scan_out[134] +68.4 ps against 56.6); GDS equal to the development build"

@@ -7,73 +7,95 @@ them to the egress traffic manager in 512-bit words. It is built in ASAP7 at
 1.0625 GHz as four identical hardened reassembly slices (`era_slice`) and a
 top level (`era_top`), with 31 SRAM macros.
 
-![The routed block of release 1.4](doc/images/era_top_release.png)
+![The routed block of release 1.5](doc/images/era_top_release.png)
 
-Release 1.4 (commit `2b2693c`, run [release_1_4](runs/release_1_4.rst)) is
-the latest release, laid out anew from `rtl/`. It keeps release 1.3's function (the
-slice register `descriptor_levels`) and adds three mends: every lane keeps
-one word per cycle under any interleaving of sources and classes, because a
-slice also trims while the top's queue of a packet's priority holds 32
-descriptors or more (new slice pins `desc_trim_high` and `desc_trim_low`,
-run [rtl_trim_top](runs/rtl_trim_top.rst)) and a turn of the top's intake
-is worth two cells; stray words after a cell without credit are counted;
-and flat timing fails on negative slack. The identifier reads
-32'h4552_4104.
+Release 1.5 (commit `6033be3`, run [release_1_5](runs/release_1_5.rst)) is
+the latest release, laid out anew from `rtl/`. The top's trim term now
+counts a backlog over both of its queues, each descriptor's cells on egress
+plus 8, and trims a packet at its last cell while the backlog is 256 or more
+(one slice pin `desc_trim` in place of `desc_trim_high` and
+`desc_trim_low`), so egress carries three cells in four cycles with long
+packets and a lane of short packets beside long ones keeps one word per
+cycle (run [rtl_trim_close](runs/rtl_trim_close.rst)). The walk queue has 14
+entries, the slice's SRAMs are clocked 40 ps ahead of its registers, and the
+identifier reads 32'h4552_4105.
 
 ## Targets and results
 
-Figures are those of run release_1_4. Timing and power rest on the SRAMs'
+Figures are those of run release_1_5. Timing and power rest on the SRAMs'
 typical-only views.
 
 | Target | Requirement | Measured |
 |---|---|---|
-| Lane throughput | one word per cycle on every lane | 1.0000 (workload, both priorities, four packets open a lane) |
-| Egress | three cells in four cycles | 0.8592 cells per cycle |
-| Clock, slice | 941 ps, every mode and corner | setup +48.7 ps, hold +15.8 ps |
-| Clock, block | 941 ps, every mode and corner | setup +63.1 ps, hold +14.1 ps |
-| Flat timing, four placements | met in both modes at SS and FF, every budget group covered | setup +43.8 ps at SS, hold +4.0 ps at FF, every cover met |
-| Clock insertion, skew | at most 595 ps, within 100 ps | 519.5 ps; 97.4 ps SS, 53.4 ps FF |
-| Static IR drop | 1% slice, 2% top | 0.51%; 1.38% |
-| Power | estimate | 28.822 mW a slice, 151.049 mW block |
-| Hold cells | at most 2,400 a slice, 3,700 top | 1,423, 2,131 |
-| Spare cells | about 1% of placed cells, at most 2% | slice 334 (1.4%), top 493 (1.2%), every function cell within two pitches |
+| Lane throughput | one word per cycle on every lane | 1.0000 (workload); 1.000 in every load case, ten draws each |
+| Egress | three cells in four cycles | 0.7610 cells per cycle (workload, 16-cell packets on all lanes); 0.754 to 0.800 in the long load cases |
+| Clock, slice | 941 ps, every mode and corner | setup +54.5 ps, hold +14.3 ps |
+| Clock, block | 941 ps, every mode and corner | setup +46.7 ps, hold +14.7 ps |
+| Flat timing, four placements | met in both modes at SS and FF, every budget group covered | setup +41.2 ps at SS, hold +4.4 ps at FF, every cover met |
+| Clock insertion, skew | at most 595 ps, within 100 ps | 516.9 ps; 64.1 ps SS, 35.9 ps FF |
+| Static IR drop | 1% slice, 2% top | 0.33%; 1.38% |
+| Power | estimate | 28.967 mW a slice, 150.881 mW block |
+| Hold cells | at most 2,400 a slice, 3,700 top | 1,686, 2,558 |
+| Spare cells | about 1% of placed cells, at most 2% | slice 290 (1.2%), top 493 (1.2%), every function cell within two pitches |
 | Mutants | 85% of 30, 70% of 20 control | slice 100%/100%, block 96.7%/90.0% |
-| Coverage | 90% lines and branches | 100%, 99.75% (block) |
-| Sign-off | SIGNOFF PASS | PASS at both levels with `--release`; `make signoff` exit 0, every project check passes |
+| Coverage | 90% lines and branches | 100%, 99.76% (block) |
+| Sign-off | SIGNOFF PASS | PASS at both levels with `--release`; `make signoff` exit 2, every project check passes but the shift views (below) |
 
-## Closed in release 1.4
+## Closed in release 1.5
 
-- Lane throughput with both priorities mixed and packets interleaved: the
-  top's trim term and the intake's two-cell turn; the sustained workload
-  now sends that load and read 0.9345 before the mend.
-- Stray words after a cell without credit count 1 each (directed case
-  `no_credit_stray`).
-- Flat timing fails on negative setup or hold slack
-  (`make flat-timing-slack-bad`).
-- Release 1.3's open checks: the spare groups now reach every top cell
-  (farthest 49.4 um of 72), the port ECO's lists were made again from empty
-  and every early cover holds, and the shift views read back within their
-  tolerance.
+- Egress with long packets: 16-cell packets on every lane gave 0.744 to
+  0.755 cells per cycle, mixed lengths up to 60 cells 0.717 to 0.749. The
+  top's term trimmed every open packet at once while its queue held 32
+  descriptors; it now trims at the last cell against a backlog in cells.
+- A lane of short packets beside long ones: 0.960 to 1.000 words per cycle
+  (two-cell lane beside 30-cell lanes) and 0.988 to 1.000 (one-cell lane
+  with 2-, 12- and 60-cell lanes); the backlog counts descriptors too.
+- The workload's egress figure comes from 16-cell packets on all four lanes,
+  a load in which egress is the limit (0.7471 before the mend).
+- The bench's bound on whole packets while egress is held follows the
+  specification (62 after steady traffic, 146 at most).
+- The load cases run in the case bench and take `+seed=N`, so the throughput
+  figures repeat from the tree.
 
 ## Open
 
-- The block's draw leaves mutants 24 (a queue macro's write clock inverted,
+- The block's fast shift-mode view reads `scan_out[133]` and
+  `scan_out[134]` 59.4 and 68.4 ps more optimistic than sign-off, against a
+  tolerance of 56.6 ps (20% of the mean clock arrival), so
+  `make handoff-shift-views` and with it `make signoff` fail. Both are chains
+  of `u_slice3` that end at block pins; release 1.4's worst was 57.8 ps. The
+  functional views match sign-off within 0.01 ps.
+- Probes outside the bench, with a driver that is not in the tree: 60-cell
+  packets on all four lanes give 0.745 to 0.754 cells per cycle on egress,
+  and one lane of one-cell packets beside three of 60-cell packets 0.650 to
+  0.724, since four open 60-cell packets take up to 240 of a slice's 256
+  cells and the cell watermark trims them in progress; at `DESC_DEPTH` 8
+  the one-cell lane of the second load took 0.9955 words per cycle in one of
+  six draws (run rtl_trim_close).
+- The case bench's idle check expects the credits of depth 32, so its load
+  cases run at depth 8 only through the figures, not as passing runs.
+- The slice's own descriptor trim term is not reached in any load case (the
+  figures are the same at every depth), so the bench exercises it across
+  free counts only at levels 0 and 63 and through the reference model's
+  bound.
+- The variant comparison of run rtl_trim_close used a driver outside the
+  tree; the chosen rule and the one it replaced repeat in the load cases.
+- The block's draw leaves mutants 25 (a queue macro's write clock inverted,
   timing only), 99 and 102 (equivalent).
 - `descriptor_write` still finds the write cycle through `cell_watermark`;
   the exact check is the directed case `write_cycle`.
-- The slice's own descriptor trim term is reached only once the top's queue
-  is full, so the bench exercises it across free counts only at levels 0
-  and 63 and through the reference model's bound.
-- The bench bounds the whole packets left while egress is held at 152 of
-  one priority, where the specification derives 146.
-- The throughput figures of run rtl_trim_top come from a harness outside
-  the tree; the bench of record's workload repeats a shorter form.
+- The clock balance between the levels aims from a placement estimate that
+  differed from the routed offset by 6 to 38 ps over five layouts.
 - The timing models carry no derate (integration notes).
 
 ## Releases
 
+- **Release 1.5**, commit `6033be3`, run [release_1_5](runs/release_1_5.rst):
+  laid out anew with the trim on the top's backlog at the last cell,
+  identifier 32'h4552_4105.
 - **Release 1.4**, commit `2b2693c`, run [release_1_4](runs/release_1_4.rst):
-  laid out anew with the three mends, identifier 32'h4552_4104.
+  laid out anew with three throughput and check mends, identifier
+  32'h4552_4104.
 - **Release 1.3**, commit `9ffbfd3`, run [release_1_3](runs/release_1_3.rst):
   register `descriptor_levels` as a metal-only change on spare cells. The
   change's scripts and patches (`flow/eco/`, `eco/`,
