@@ -114,10 +114,11 @@ Not checked
 - The variant comparison above was made with a driver that is not in the
   tree. The load cases of the case bench repeat the loads of record for the
   chosen rule and the rule it replaces.
-- Probes of loads outside the request, with the same driver: 60-cell
-  packets on all four lanes gave 0.745 to 0.754 cells per cycle on egress,
-  and one lane of one-cell packets beside three of 60-cell packets 0.668 to
-  0.724, before and after the fix (release 1.4: 0.747 to 0.754 and 0.627
-  to 0.669). Four open 60-cell packets take up to 240 of a slice's 256
+- Probes of loads outside the request, with the same driver over 16 draws:
+  60-cell packets on all four lanes gave 0.736 to 0.754 cells per cycle on
+  egress, and one lane of one-cell packets beside three of 60-cell packets
+  0.650 to 0.724 (release 1.4, six draws: 0.747 to 0.754 and 0.627 to
+  0.669). At ``DESC_DEPTH`` 8 the one-cell lane of the second load took
+  0.9955 words per cycle in one of six draws. Four open 60-cell packets take up to 240 of a slice's 256
   cells, so the cell watermark trims packets in progress. These loads are
   not in the bench and stay open.

@@ -59,6 +59,8 @@ typical-only views.
 
 ## Open
 
+The first two items stand in `signoff/pending` as the project's own rows.
+
 - The block's fast shift-mode view reads `scan_out[133]` and
   `scan_out[134]` 59.4 and 68.4 ps more optimistic than sign-off, against a
   tolerance of 56.6 ps (20% of the mean clock arrival), so
@@ -66,7 +68,7 @@ typical-only views.
   of `u_slice3` that end at block pins; release 1.4's worst was 57.8 ps. The
   functional views match sign-off within 0.01 ps.
 - Probes outside the bench, with a driver that is not in the tree: 60-cell
-  packets on all four lanes give 0.745 to 0.754 cells per cycle on egress,
+  packets on all four lanes give 0.736 to 0.754 cells per cycle on egress,
   and one lane of one-cell packets beside three of 60-cell packets 0.650 to
   0.724, since four open 60-cell packets take up to 240 of a slice's 256
   cells and the cell watermark trims them in progress; at `DESC_DEPTH` 8
