@@ -114,7 +114,7 @@ Not checked
 - The variant comparison above was made with a driver that is not in the
   tree. The load cases of the case bench repeat the loads of record for the
   chosen rule and the rule it replaces.
-- Probes of loads outside the request, with the same driver over 16 draws:
+- Probes of loads outside the bench, with the same driver over 16 draws:
   60-cell packets on all four lanes gave 0.736 to 0.754 cells per cycle on
   egress, and one lane of one-cell packets beside three of 60-cell packets
   0.650 to 0.724 (release 1.4, six draws: 0.747 to 0.754 and 0.627 to
