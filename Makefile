@@ -265,9 +265,11 @@ RELEASE_TOP_DESIGN = designs/era_top.json
 
 # Directed cases that fail on the design as built
 # They stay in the bench as listed misses (signoff/pending), and this rule runs
-# them on their own, outside CI. It fails while any of them fails. With none
-# listed it says so and runs nothing.
-LISTED_MISSES =
+# them on their own, outside CI, each over the draws LISTED_MISS_SEEDS. It
+# fails while any draw of them fails. With none listed it says so and runs
+# nothing.
+LISTED_MISSES = load_sixty load_single_sixty
+LISTED_MISS_SEEDS = 1 2 3 4 5 6 7 8 9 10
 MISSES_BUILD = $(BUILD)/listed_misses
 
 .PHONY: listed-misses
@@ -282,13 +284,26 @@ else
 	  tb/era_cases_pkg.sv tb/era_cases_tb.sv > $(MISSES_BUILD)/build.log
 	status=0; \
 	for name in $(LISTED_MISSES); do \
-	  echo "listed-misses: case $$name"; \
-	  $(MISSES_BUILD)/obj/era_cases_tb +case=$$name +period_ns=0.941176 > $(MISSES_BUILD)/$$name.log 2>&1; \
-	  grep -E "^(ERROR|BENCH)" $(MISSES_BUILD)/$$name.log | head -3; \
-	  grep -q "^BENCH PASS" $(MISSES_BUILD)/$$name.log || status=1; \
+	  failed=0; \
+	  for seed in $(LISTED_MISS_SEEDS); do \
+	    log=$(MISSES_BUILD)/$$name.$$seed.log; \
+	    $(MISSES_BUILD)/obj/era_cases_tb +case=$$name +seed=$$seed +period_ns=0.941176 > $$log 2>&1; \
+	    if ! grep -q "^BENCH PASS" $$log || grep -qE "^(ERROR|BENCH FAIL)" $$log; then \
+	      failed=$$((failed + 1)); grep -E "^(ERROR|BENCH)" $$log | head -1; \
+	    fi; \
+	  done; \
+	  echo "listed-misses: case $$name failed in $$failed of $(words $(LISTED_MISS_SEEDS)) draws"; \
+	  [ $$failed -eq 0 ] || status=1; \
 	done; \
 	exit $$status
 endif
+
+# Trim rules compared on the loads of the listed misses
+# Builds each variant of tests/trim_variants/variants.py beside the design
+# and runs the two load cases over 20 draws, outside CI (run egress_sixty).
+.PHONY: trim-variants
+trim-variants:
+	TRIM_VARIANTS_DIR=$(BUILD)/trim_variants tests/trim_variants/run.sh
 
 # Bench of record at other descriptor queue depths
 # The block builds its slices at the default depth of 32. This rule runs every

@@ -3551,6 +3551,17 @@ module era_cases_tb;
         load_rule[2] = new(12, 12);
         load_rule[3] = new(60, 60);
       end
+      "load_sixty": begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          load_rule[lane] = new(60, 60);
+        end
+      end
+      "load_single_sixty": begin
+        load_rule[0] = new(1, 1);
+        for (int lane = 1; lane < LANES; lane++) begin
+          load_rule[lane] = new(60, 60);
+        end
+      end
 
       // Classes 0 to 3 are low and 4 to 7 high at the reset class_priority (8'hF0)
       "load_two_cell_low": classes = 8'h0F;
@@ -3667,7 +3678,7 @@ module era_cases_tb;
         case_no_credit_stray();
       end
       "load_long", "load_mixed", "load_short_long", "load_lengths", "load_two_cell", "load_two_cell_low",
-      "load_two_cell_high", "load_pools": begin
+      "load_two_cell_high", "load_pools", "load_sixty", "load_single_sixty": begin
         max_cycles = 50000;
         case_load(case_name);
       end
