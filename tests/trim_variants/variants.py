@@ -1,0 +1,180 @@
+#!/usr/bin/env python3
+"""Copy the RTL and change its trim rule into one of the variants below.
+
+usage: variants.py RTL_DIR OUT_DIR NAME
+
+Each variant is a set of text edits on the RTL of the tree. Every edit must
+match exactly once, so a variant that no longer fits the RTL stops here
+instead of building the design unchanged. The variants are the trim rules
+compared for the loads load_sixty and load_single_sixty (run record
+egress_sixty); none of them is the design.
+"""
+
+import shutil
+import sys
+from pathlib import Path
+
+
+def edit(path, old, new):
+    text = path.read_text()
+    count = text.count(old)
+    if count != 1:
+        sys.exit(f"variants: {path.name}: expected one match, found {count}: {old[:70]!r}")
+    path.write_text(text.replace(old, new))
+
+
+# The backlog without the descriptor cost, counted until each cell is read:
+# a push adds the descriptor's cells on egress, each read request takes one.
+def cells_in_service(rtl, cost=0, level=256):
+    pkg = rtl / "era_pkg.sv"
+    edit(pkg, "localparam int TOP_TRIM_BACKLOG = 256;", f"localparam int TOP_TRIM_BACKLOG = {level};")
+    edit(pkg, "localparam int TOP_DESC_COST = 8;", f"localparam int TOP_DESC_COST = {cost};")
+    top = rtl / "era_top.sv"
+    edit(top, "                         - (backlog_pop ? 16'(backlog_remove) : 16'd0);",
+         "                         - (backlog_pop ? 16'(TOP_DESC_COST) : 16'd0) - 16'(|rd_valid);")
+    edit(top, """      assert (level_high != 7'd0 || level_low != 7'd0 || backlog_push_high || backlog_push_low || backlog_pop
+              || backlog == 16'd0);
+""", "")
+
+
+# Trim also while either top queue holds this many descriptors
+def descriptor_level(rtl, level):
+    edit(rtl / "era_top.sv", "desc_trim <= {4{backlog >= 16'(TOP_TRIM_BACKLOG)}};",
+         f"desc_trim <= {{4{{(backlog >= 16'(TOP_TRIM_BACKLOG)) || (level_high >= 7'd{level}) || (level_low >= 7'd{level})}}}};")
+
+
+# One flag for each priority: the high flag from the backlog, the low flag
+# from the backlog or the low queue's descriptors. Changes the slice's ports.
+def priority_split(rtl, low_level):
+    top = rtl / "era_top.sv"
+    edit(top, "  logic [3:0]           desc_trim;\n",
+         "  logic [3:0]           desc_trim_high;\n  logic [3:0]           desc_trim_low;\n")
+    for k in range(4):
+        edit(top, f"    .desc_trim       (desc_trim[{k}]),",
+             f"    .desc_trim_high  (desc_trim_high[{k}]),\n    .desc_trim_low   (desc_trim_low[{k}]),")
+    edit(top, "      desc_trim <= 4'd0;\n", "      desc_trim_high <= 4'd0;\n      desc_trim_low <= 4'd0;\n")
+    edit(top, "      desc_trim <= {4{backlog >= 16'(TOP_TRIM_BACKLOG)}};",
+         "      desc_trim_high <= {4{backlog >= 16'(TOP_TRIM_BACKLOG)}};\n"
+         f"      desc_trim_low <= {{4{{(backlog >= 16'(TOP_TRIM_BACKLOG)) || (level_low >= 7'd{low_level})}}}};")
+    slice_top = rtl / "era_slice.sv"
+    edit(slice_top, "  input  logic                         desc_trim,\n",
+         "  input  logic                         desc_trim_high,\n  input  logic                         desc_trim_low,\n")
+    edit(slice_top, "  logic           trim_close;\n", "  logic           trim_close_high;\n  logic           trim_close_low;\n")
+    edit(slice_top, "    .top_trim       (desc_trim),", "    .top_trim_high  (desc_trim_high),\n    .top_trim_low   (desc_trim_low),")
+    edit(slice_top, "    .trim_close     (trim_close),",
+         "    .trim_close_high(trim_close_high),\n    .trim_close_low (trim_close_low),")
+    edit(slice_top, "    .trim_close        (trim_close),",
+         "    .trim_close_high   (trim_close_high),\n    .trim_close_low    (trim_close_low),")
+    ingress = rtl / "slice_ingress.sv"
+    edit(ingress, "  input  logic         top_trim,\n", "  input  logic         top_trim_high,\n  input  logic         top_trim_low,\n")
+    edit(ingress, "  output logic         trim_close,\n",
+         "  output logic         trim_close_high,\n  output logic         trim_close_low,\n")
+    edit(ingress, "  logic         backlog;\n", "  logic         backlog_high;\n  logic         backlog_low;\n")
+    edit(ingress, "      backlog <= 1'b0;\n", "      backlog_high <= 1'b0;\n      backlog_low <= 1'b0;\n")
+    edit(ingress, "      backlog <= top_trim;\n", "      backlog_high <= top_trim_high;\n      backlog_low <= top_trim_low;\n")
+    edit(ingress, "      trim_close <= 1'b0;\n", "      trim_close_high <= 1'b0;\n      trim_close_low <= 1'b0;\n")
+    edit(ingress, "      trim_close <= trim_enabled & backlog;\n",
+         "      trim_close_high <= trim_enabled & backlog_high;\n      trim_close_low <= trim_enabled & backlog_low;\n")
+    context = rtl / "slice_context.sv"
+    edit(context, "  input  logic         trim_close,\n",
+         "  input  logic         trim_close_high,\n  input  logic         trim_close_low,\n")
+    edit(context, "(s3_last & trim_close)",
+         "(s3_last & (class_priority[s3_class] ? trim_close_high : trim_close_low))")
+
+
+# Trim a new packet at its header while free cells are below a level
+def header_level(rtl, level):
+    context = rtl / "slice_context.sv"
+    edit(context, "  logic           below_watermark;\n", "  logic           below_watermark;\n  logic           below_header;\n")
+    edit(context, "      below_watermark <= (free_cells < cell_watermark) | (free_contexts < context_watermark);",
+         "      below_watermark <= (free_cells < cell_watermark) | (free_contexts < context_watermark);\n"
+         f"      below_header <= (free_cells < 9'd{level});")
+    edit(context, "    header_trim = s3_first & ~s3_last & (trimming | (~trusted & ~next_context_valid));",
+         "    header_trim = s3_first & ~s3_last & (trimming | below_header | (~trusted & ~next_context_valid));")
+
+
+# Trim a middle or last cell by the cell watermark only below half of it
+def middle_half(rtl):
+    context = rtl / "slice_context.sv"
+    edit(context, "  logic           below_watermark;\n", "  logic           below_watermark;\n  logic           below_middle;\n")
+    edit(context, "      below_watermark <= (free_cells < cell_watermark) | (free_contexts < context_watermark);",
+         "      below_watermark <= (free_cells < cell_watermark) | (free_contexts < context_watermark);\n"
+         "      below_middle <= (free_cells < (cell_watermark >> 1)) | (free_contexts < context_watermark);")
+    edit(context, "    middle_trim = ~s3_first & trusted & (trimming | (s3_last & trim_close));",
+         "    middle_trim = ~s3_first & trusted & ((trimming & ~below_watermark) | below_middle | (s3_last & trim_close));")
+
+
+# Reset the cell watermark to another value
+def cell_watermark(rtl, value):
+    edit(rtl / "slice_config.sv", "      cell_watermark <= 9'd16;", f"      cell_watermark <= 9'd{value};")
+
+
+# Trace each descriptor the top takes and each spell in which egress has no
+# packet at all, queued or in the scheduler (for reading, not judging)
+def trace(rtl):
+    top = rtl / "era_top.sv"
+    text = top.read_text()
+    monitor = """
+  // Trace of the trim-rule comparison
+  int trace_cycle = 0;
+  int trace_idle = 0;
+  descriptor_t trace_desc;
+  always_comb trace_desc = push_high ? push_data_high[DESC_BITS-1:0] : push_data_low[DESC_BITS-1:0];
+  always_ff @(posedge clk) begin
+    if (top_rst_n) begin
+      trace_cycle <= trace_cycle + 1;
+      // One line a cycle; a second push in the same cycle shows in the queues
+      if (push_high || push_low) begin
+        $display("TRACE %0d push slice %0d %s %s cells %0d backlog %0d queues %0d %0d", trace_cycle,
+                 push_high ? push_data_high[DESC_BITS+1:DESC_BITS] : push_data_low[DESC_BITS+1:DESC_BITS],
+                 push_high ? "high" : "low",
+                 trace_desc.single ? "single" : ((trace_desc.trimmed || trace_desc.timed_out) ? "trimmed" : "whole"),
+                 cells_of_length(trace_desc.length), backlog, level_high, level_low);
+      end
+      if (!head_valid_high && !head_valid_low && !u_egress_sched.active.valid && !u_egress_sched.waiting.valid) begin
+        trace_idle <= trace_idle + 1;
+      end else if (trace_idle > 0) begin
+        $display("TRACE %0d idle %0d cycles", trace_cycle, trace_idle);
+        trace_idle <= 0;
+      end
+    end
+  end
+
+endmodule"""
+    end = text.rstrip().rfind("endmodule")
+    if end < 0:
+        sys.exit("variants: era_top.sv: no endmodule")
+    top.write_text(text[:end] + monitor.lstrip("\n") + "\n")
+
+
+VARIANTS = {
+    "release": lambda rtl: None,
+    "cost_4": lambda rtl: cells_in_service(rtl, cost=4),
+    "cells": lambda rtl: cells_in_service(rtl),
+    "cells_384": lambda rtl: cells_in_service(rtl, level=384),
+    "cells_desc_56": lambda rtl: (cells_in_service(rtl), descriptor_level(rtl, 56)),
+    "cells_desc_56_384": lambda rtl: (cells_in_service(rtl, level=384), descriptor_level(rtl, 56)),
+    "priority_split_40": lambda rtl: (cells_in_service(rtl), priority_split(rtl, 40)),
+    "header_64": lambda rtl: (cells_in_service(rtl), descriptor_level(rtl, 56), header_level(rtl, 64)),
+    "middle_half": lambda rtl: (cells_in_service(rtl, level=384), descriptor_level(rtl, 56), middle_half(rtl)),
+    "cell_watermark_8": lambda rtl: (cells_in_service(rtl, level=384), descriptor_level(rtl, 56), cell_watermark(rtl, 8)),
+}
+
+
+def main():
+    name = sys.argv[3] if len(sys.argv) == 4 else ""
+    base = name.removesuffix("+trace")
+    if len(sys.argv) != 4 or base not in VARIANTS:
+        sys.exit(f"usage: variants.py RTL_DIR OUT_DIR NAME[+trace], NAME one of {' '.join(VARIANTS)}")
+    source, out = Path(sys.argv[1]), Path(sys.argv[2])
+    if out.exists():
+        shutil.rmtree(out)
+    shutil.copytree(source, out)
+    VARIANTS[base](out)
+    if name != base:
+        trace(out)
+    print(f"variants: {name} written to {out}")
+
+
+if __name__ == "__main__":
+    main()
