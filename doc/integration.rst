@@ -210,6 +210,13 @@ unchanged until a cycle with ``egress_ready`` high takes it. The block raises
 ``egress_valid`` whatever ``egress_ready`` does, and ``egress_ready`` may stay
 low for any number of cycles without loss. Egress carries at least three
 cells every four cycles while ``egress_ready`` is high and packets are queued.
+The block does not always have a packet queued, though: with 60-cell packets
+interleaved four to a lane on every lane, egress averaged 0.735 to 0.754
+cells per cycle, and with one-cell packets on one lane beside 60-cell
+packets on the other three 0.648 to 0.726 (run egress_sixty), below three
+cells in four cycles. The load cases of the specification's Trimming
+section, with 16- or 30-cell packets on every long lane or mixed lengths up
+to 60 cells, reached 0.754 and more (run rtl_trim_close).
 
 Scan
 ====

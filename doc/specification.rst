@@ -68,6 +68,8 @@ The testbench's sustained workload prints ``FIGURE ingress_words_per_cycle X``
 12,000 cycles after 3,000 from a block reset, with 16-cell packets on all four
 lanes at full rate and ``egress_ready`` high, a load in which egress is the
 limit).
+Egress falls below the target in two loads with 60-cell packets on three or
+four lanes (`Trimming`_).
 
 Data flow
 =========
@@ -399,6 +401,28 @@ load_pools             2, all pairs of one source                  0.879 to 0.88
 =====================  ==========================================  ===============
 
 The figures are the same at depths of 16 and 8.
+
+Two loads of the same kind miss the target (run egress_sixty, 20 draws
+each): 60-cell packets on every lane (``load_sixty``) give 0.735 to 0.754
+cells per cycle on egress, below 0.75 in 13 draws, and one-cell packets on
+lane 0 beside 60-cell packets on lanes 1 to 3 (``load_single_sixty``) 0.648
+to 0.726, below in every draw; every lane keeps one word per cycle. Both
+stand in the case bench as listed misses (``make listed-misses``).
+
+In both, egress carries at most about 0.754 and 0.757 cells per cycle even
+when it is never idle, because the cells of one slice leave at most three
+in four cycles and a packet's cells leave without another packet's between
+them; the one-cell packets of ``load_single_sixty`` all come from one slice
+and take a third of egress's cycles. The four packets open on a lane grow
+together and complete close to one another, with gaps of up to about 430
+cycles between completions, and four open 60-cell packets take up to 240 of
+a slice's 256 cells, so whole packets cannot be stored to cover the gaps
+and the cell watermark trims packets near completion. With one-cell packets
+beside long ones, the descriptor cost keeps the one-cell lane's descriptors
+from filling the low queue behind whole high packets, and trims long
+packets that egress could have carried: counted in cells alone, egress
+reaches 0.748 to 0.757 but the one-cell lane loses words. No trim rule
+compared met both (run egress_sixty).
 
 The cell that triggers a trim is dropped, even when it is the packet's last
 cell. The descriptor carries the stored running length (64 for a trim at the

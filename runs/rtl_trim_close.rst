@@ -121,4 +121,5 @@ Not checked
   0.669). At ``DESC_DEPTH`` 8 the one-cell lane of the second load took
   0.9955 words per cycle in one of six draws. Four open 60-cell packets take up to 240 of a slice's 256
   cells, so the cell watermark trims packets in progress. These loads are
-  not in the bench and stay open.
+  now the case bench's listed misses load_sixty and load_single_sixty (run
+  egress_sixty).

@@ -28,7 +28,7 @@ typical-only views.
 | Target | Requirement | Measured |
 |---|---|---|
 | Lane throughput | one word per cycle on every lane | 1.0000 (workload); 1.000 in every load case, ten draws each |
-| Egress | three cells in four cycles | 0.7610 cells per cycle (workload, 16-cell packets on all lanes); 0.754 to 0.800 in the long load cases |
+| Egress | three cells in four cycles | 0.7610 cells per cycle (workload, 16-cell packets on all lanes); 0.754 to 0.800 in the long load cases; **missed** with 60-cell packets: 0.735 to 0.754 on all lanes, 0.648 to 0.726 beside a one-cell lane (run [egress_sixty](runs/egress_sixty.rst)) |
 | Clock, slice | 941 ps, every mode and corner | setup +54.5 ps, hold +14.3 ps |
 | Clock, block | 941 ps, every mode and corner | setup +46.7 ps, hold +14.7 ps |
 | Flat timing, four placements | met in both modes at SS and FF, every budget group covered | setup +41.2 ps at SS, hold +4.4 ps at FF, every cover met |
@@ -67,13 +67,20 @@ The first two items stand in `signoff/pending` as the project's own rows.
   `make handoff-shift-views` and with it `make signoff` fail. Both are chains
   of `u_slice3` that end at block pins; release 1.4's worst was 57.8 ps. The
   functional views match sign-off within 0.01 ps.
-- Probes outside the bench, with a driver that is not in the tree: 60-cell
-  packets on all four lanes give 0.736 to 0.754 cells per cycle on egress,
-  and one lane of one-cell packets beside three of 60-cell packets 0.650 to
-  0.724, since four open 60-cell packets take up to 240 of a slice's 256
-  cells and the cell watermark trims them in progress; at `DESC_DEPTH` 8
-  the one-cell lane of the second load took 0.9955 words per cycle in one of
-  six draws (run rtl_trim_close).
+- Egress below three cells in four cycles with 60-cell packets, the cases
+  `load_sixty` (every lane: 0.735 to 0.754 cells per cycle, 13 of 20 draws
+  below 0.75) and `load_single_sixty` (one-cell packets on lane 0 beside
+  60-cell lanes: 0.648 to 0.726, every draw below), listed misses that
+  `make listed-misses` runs over ten draws. Egress carries at most about
+  0.754 and 0.757 in these loads when never idle, since one slice's cells
+  leave three in four cycles; the open packets complete in bursts, and four
+  open 60-cell packets fill 240 of a slice's 256 cells, so whole packets
+  cannot be stored across the gaps. Counting the backlog in cells alone
+  stops the one-cell lane behind whole high packets. Ten trim rules in
+  `make trim-variants` missed both loads (run
+  [egress_sixty](runs/egress_sixty.rst)); the target needs a second egress
+  buffer fed from another slice, larger cell buffers, or a target for these
+  loads.
 - The case bench's idle check expects the credits of depth 32, so its load
   cases run at depth 8 only through the figures, not as passing runs.
 - The slice's own descriptor trim term is not reached in any load case (the
@@ -82,6 +89,7 @@ The first two items stand in `signoff/pending` as the project's own rows.
   bound.
 - The variant comparison of run rtl_trim_close used a driver outside the
   tree; the chosen rule and the one it replaced repeat in the load cases.
+  The comparison of run egress_sixty is in the tree (`make trim-variants`).
 - The block's draw leaves mutants 25 (a queue macro's write clock inverted,
   timing only), 99 and 102 (equivalent).
 - `descriptor_write` still finds the write cycle through `cell_watermark`;
@@ -119,5 +127,6 @@ beside the sign-off command `signoff`, which the project needs.
     make flat-timing     # flat timing of the block
     make port-eco-lists RUN=name   # the port ECO's lists from the last flat timing
     make bench-depths    # the bench at DESC_DEPTH 8 and 16
+    make listed-misses   # the bench's failing cases, ten draws each
     make handoff         # the hand-off views of the release
     make pictures        # pictures of the placed and final slice and block
