@@ -27,10 +27,12 @@ Variants
 ``make trim-variants`` (``tests/trim_variants/``) copies ``rtl/``, changes
 its trim rule into each variant below by exact text edits, builds each with
 the case bench and runs both loads at seeds 1 to 20. The table is its
-output on the RTL of release 1.5 and the bench of this run: the lowest lane's
+output (18 variants) on the RTL of release 1.5 and the bench of this run: the lowest lane's
 words per cycle and the draws below 1.0, egress cells per cycle and the
 draws below 0.75, and the most cells that egress carried in any 1,000-cycle
-window of the measured window.
+window of the measured window. Its row for each draw is
+``runs/egress_sixty_variants.csv``, written by ``make trim-variants``
+(8 min 39 s with 14 runs at a time).
 
 =====================  ===================  ===========  ======  =================  ========  =======
 Variant                Case                 Lowest lane  Below   Egress             Below     Best
@@ -56,6 +58,22 @@ middle_half            load_sixty           1.0000       0       0.7418 to 0.754
 middle_half            load_single_sixty    0.9780       13      0.7311 to 0.7567   15        761
 cell_watermark_8       load_sixty           1.0000       0       0.7430 to 0.7542   1         758
 cell_watermark_8       load_single_sixty    0.9776       13      0.7330 to 0.7568   11        762
+low_cost_8             load_sixty           1.0000       0       0.7177 to 0.7542   15        757
+low_cost_8             load_single_sixty    1.0000       0       0.6482 to 0.7264   20        761
+low_cost_8_384         load_sixty           1.0000       0       0.7422 to 0.7542   9         758
+low_cost_8_384         load_single_sixty    1.0000       0       0.6942 to 0.7415   20        763
+low_cost_4_384         load_sixty           1.0000       0       0.7485 to 0.7541   4         758
+low_cost_4_384         load_single_sixty    0.9752       10      0.7424 to 0.7571   6         762
+low_cost_8_384_cw8     load_sixty           1.0000       0       0.7502 to 0.7542   0         758
+low_cost_8_384_cw8     load_single_sixty    1.0000       0       0.6946 to 0.7415   20        763
+guard_32               load_sixty           1.0000       0       0.7281 to 0.7538   13        757
+guard_32               load_single_sixty    0.9992       1       0.7341 to 0.7550   15        760
+guard_32_384           load_sixty           1.0000       0       0.7443 to 0.7538   6         758
+guard_32_384           load_single_sixty    0.9914       4       0.7334 to 0.7554   13        762
+guard_32_384_cw8       load_sixty           1.0000       0       0.7430 to 0.7542   1         758
+guard_32_384_cw8       load_single_sixty    0.9934       6       0.7398 to 0.7561   12        760
+guard_16_384_cw8       load_sixty           1.0000       0       0.7430 to 0.7542   1         758
+guard_16_384_cw8       load_single_sixty    1.0000       0       0.7079 to 0.7532   19        761
 =====================  ===================  ===========  ======  =================  ========  =======
 
 The variants:
@@ -77,6 +95,15 @@ The variants:
 - ``middle_half``, ``cell_watermark_8``: ``cells_desc_56_384``, with middle
   and last cells trimmed by the cell watermark only below half of it, or
   with ``cell_watermark`` reset to 8.
+- ``low_cost_8``, ``low_cost_8_384``, ``low_cost_4_384``: ``cells``, with
+  the descriptor cost (8 or 4) on low descriptors alone, at levels 256 or
+  384, since the high queue goes first and its descriptors wait behind high
+  work only. ``low_cost_8_384_cw8`` adds ``cell_watermark`` reset to 8.
+- ``guard_32``, ``guard_32_384``, ``guard_32_384_cw8``, ``guard_16_384_cw8``:
+  ``cells`` with one flag for each priority; the high flag also stands while
+  the low queue holds 32 (or 16) descriptors, since whole high packets are
+  what keeps low descriptors waiting, and each flag while its own queue
+  holds 56; level 256 or 384, ``cell_watermark`` 16 or 8.
 
 Cause
 =====
@@ -131,7 +158,12 @@ four open 60-cell packets already take up to 240 of a slice's 256 cells, so
 the cell watermark trims packets in progress as they near completion. A
 higher level (``cells_384``, ``cell_watermark_8``) keeps more whole packets
 and lowers the misses to 6 and 1 draws of 20, and with one-cell packets
-beside them it stops lane 0 as above. Trimming new packets at the header
+beside them it stops lane 0 as above. With the cost on low descriptors, a
+level of 384 and ``cell_watermark`` at 8 (``low_cost_8_384_cw8``) no draw of
+``load_sixty`` fell below 0.75, the lowest at 0.7502, but
+``load_single_sixty`` stayed below in every draw; every variant that kept
+lane 0 at one word per cycle in that load left egress below 0.75 in 19 or
+20 draws of 20. Trimming new packets at the header
 while the buffer is short (``header_64``) acts about 960 cycles before the
 packet would complete and leaves egress idle more often.
 

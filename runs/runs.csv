@@ -53,4 +53,4 @@ top_port_eco_6,2026-12-24,era_top,6_final,12.7,0,3.3,,,,,"port ECO lists from em
 top_port_eco_7,2026-12-24,era_top,6_final,29.6,0,,,,,,"port ECO rounds on the base with the walk queue of 14: aimed 15 and 25 ps late the routed slices came 24.4 and 21.5 ps before the top (skew 107.6, 105.5 ps); aimed 30 ps late 14.7 ps after it, and lane1_data[97] kept 26.9 ps of late cover, under 30; superseded"
 top_port_eco_8,2026-12-24,era_top,6_final,41.2,0,4.4,,,,,"port ECO lists from empty with the slice SRAMs clocked 40 ps ahead and the slices aimed 25 ps late: two rounds, 1,069 ports with 1,400 pads, two chained scan inputs; flat passes, insertion 516.9 ps, skew 64.1/35.9 ps, slices 2.4 ps after the top"
 release_1_5,2026-12-24,era_slice+era_top,6_final,54.5,0,14.3,,0,,25080,"make signoff of 6033be3 from a fresh clone, 46 min 17 s, exit 2: SIGNOFF PASS era_slice (29) and era_top (30) with --release against the record; block setup +46.7 hold +14.7 ps; flat +41.2 ps SS, +4.4 ps FF, insertion 516.9 ps, skew 64.1/35.9 ps; every project check passes but handoff-shift-views (era_top_shift_fast scan_out[134] +68.4 ps against 56.6); GDS equal to the development build"
-egress_sixty,2026-12-24,era_slice+era_top,rtl,,,,,,,,"cases load_sixty and load_single_sixty (60-cell packets on every lane; one-cell lane beside three 60-cell lanes) fail on release 1.5: make listed-misses 5 of 10 and 10 of 10 draws; make trim-variants over seeds 1-20: release 0.735-0.754 (13 below 0.75) and 0.648-0.726 (20 below), best of ten rules 0.743-0.754 (1 below) with lane 0 below 1.0 in 13 of 20, no rule meets both; design unchanged"
+egress_sixty,2026-12-24,era_slice+era_top,rtl,,,,,,,,"cases load_sixty and load_single_sixty (60-cell packets on every lane; one-cell lane beside three 60-cell lanes) fail on release 1.5: make listed-misses 5 of 10 and 10 of 10 draws; make trim-variants over seeds 1-20: release 0.735-0.754 (13 below 0.75) and 0.648-0.726 (20 below), best for load_sixty 0.7502-0.7542 (0 below) with load_single_sixty 0.695-0.742 (20 below); of 18 rules none meets both with every lane at 1.000; design unchanged"

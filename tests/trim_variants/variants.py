@@ -37,6 +37,16 @@ def cells_in_service(rtl, cost=0, level=256):
 """, "")
 
 
+# Only low descriptors carry the cost: the high queue goes first, so its
+# descriptors wait behind high work alone, which the level bounds
+def low_cost(rtl, cost, level=256):
+    cells_in_service(rtl, cost=cost, level=level)
+    top = rtl / "era_top.sv"
+    edit(top, "    backlog_add_high <= backlog_of(push_data_high[DESC_BITS-1:0]);",
+         "    backlog_add_high <= backlog_of(push_data_high[DESC_BITS-1:0]) - 10'(TOP_DESC_COST);")
+    edit(top, "      backlog_pop <= pop_high || pop_low;", "      backlog_pop <= pop_low;")
+
+
 # Trim also while either top queue holds this many descriptors
 def descriptor_level(rtl, level):
     edit(rtl / "era_top.sv", "desc_trim <= {4{backlog >= 16'(TOP_TRIM_BACKLOG)}};",
@@ -45,7 +55,7 @@ def descriptor_level(rtl, level):
 
 # One flag for each priority: the high flag from the backlog, the low flag
 # from the backlog or the low queue's descriptors. Changes the slice's ports.
-def priority_split(rtl, low_level):
+def priority_split(rtl, low_level=0, guard=0, own=56):
     top = rtl / "era_top.sv"
     edit(top, "  logic [3:0]           desc_trim;\n",
          "  logic [3:0]           desc_trim_high;\n  logic [3:0]           desc_trim_low;\n")
@@ -53,9 +63,15 @@ def priority_split(rtl, low_level):
         edit(top, f"    .desc_trim       (desc_trim[{k}]),",
              f"    .desc_trim_high  (desc_trim_high[{k}]),\n    .desc_trim_low   (desc_trim_low[{k}]),")
     edit(top, "      desc_trim <= 4'd0;\n", "      desc_trim_high <= 4'd0;\n      desc_trim_low <= 4'd0;\n")
+    high = "backlog >= 16'(TOP_TRIM_BACKLOG)"
+    low = f"(backlog >= 16'(TOP_TRIM_BACKLOG)) || (level_low >= 7'd{low_level})"
+    if guard:
+        # High packets are trimmed while low descriptors wait, since high
+        # packets go first; each queue's own descriptors trim its packets
+        high = f"(backlog >= 16'(TOP_TRIM_BACKLOG)) || (level_high >= 7'd{own}) || (level_low >= 7'd{guard})"
+        low = f"(backlog >= 16'(TOP_TRIM_BACKLOG)) || (level_low >= 7'd{own})"
     edit(top, "      desc_trim <= {4{backlog >= 16'(TOP_TRIM_BACKLOG)}};",
-         "      desc_trim_high <= {4{backlog >= 16'(TOP_TRIM_BACKLOG)}};\n"
-         f"      desc_trim_low <= {{4{{(backlog >= 16'(TOP_TRIM_BACKLOG)) || (level_low >= 7'd{low_level})}}}};")
+         f"      desc_trim_high <= {{4{{{high}}}}};\n      desc_trim_low <= {{4{{{low}}}}};")
     slice_top = rtl / "era_slice.sv"
     edit(slice_top, "  input  logic                         desc_trim,\n",
          "  input  logic                         desc_trim_high,\n  input  logic                         desc_trim_low,\n")
@@ -158,6 +174,14 @@ VARIANTS = {
     "header_64": lambda rtl: (cells_in_service(rtl), descriptor_level(rtl, 56), header_level(rtl, 64)),
     "middle_half": lambda rtl: (cells_in_service(rtl, level=384), descriptor_level(rtl, 56), middle_half(rtl)),
     "cell_watermark_8": lambda rtl: (cells_in_service(rtl, level=384), descriptor_level(rtl, 56), cell_watermark(rtl, 8)),
+    "guard_32": lambda rtl: (cells_in_service(rtl), priority_split(rtl, guard=32)),
+    "guard_32_384": lambda rtl: (cells_in_service(rtl, level=384), priority_split(rtl, guard=32)),
+    "guard_32_384_cw8": lambda rtl: (cells_in_service(rtl, level=384), priority_split(rtl, guard=32), cell_watermark(rtl, 8)),
+    "guard_16_384_cw8": lambda rtl: (cells_in_service(rtl, level=384), priority_split(rtl, guard=16), cell_watermark(rtl, 8)),
+    "low_cost_8": lambda rtl: low_cost(rtl, 8),
+    "low_cost_8_384": lambda rtl: low_cost(rtl, 8, level=384),
+    "low_cost_4_384": lambda rtl: low_cost(rtl, 4, level=384),
+    "low_cost_8_384_cw8": lambda rtl: (low_cost(rtl, 8, level=384), cell_watermark(rtl, 8)),
 }
 
 

@@ -76,7 +76,7 @@ The first two items stand in `signoff/pending` as the project's own rows.
   leave three in four cycles; the open packets complete in bursts, and four
   open 60-cell packets fill 240 of a slice's 256 cells, so whole packets
   cannot be stored across the gaps. Counting the backlog in cells alone
-  stops the one-cell lane behind whole high packets. Ten trim rules in
+  stops the one-cell lane behind whole high packets. Eighteen trim rules in
   `make trim-variants` missed both loads (run
   [egress_sixty](runs/egress_sixty.rst)); the target needs a second egress
   buffer fed from another slice, larger cell buffers, or a target for these
