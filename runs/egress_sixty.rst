@@ -183,8 +183,13 @@ Each of these is outside the trim rule and beyond the change asked for:
 Not checked
 ===========
 
-- The two cases at ``DESC_DEPTH`` 8 and 16 were not run; the case bench's
-  idle check expects the credits of depth 32.
+- At ``DESC_DEPTH`` 8 and 16 (``TRIM_DEPTH=8`` or ``16``, seeds 1 to 10)
+  the rule of record gives the figures of depth 32 in every draw (egress
+  0.743 to 0.754 and 0.648 to 0.717, lanes 1.000), and
+  ``low_cost_8_384_cw8`` keeps ``load_sixty`` at 0.7509 or more but takes
+  lane 0 of ``load_single_sixty`` below one word per cycle in 3 draws at
+  depth 8 and 2 at 16. The case bench's idle check expects the credits of
+  depth 32, so these runs end in its errors and count as figures only.
 - The variants were compared on the two loads of this run only. The other
   load cases were run with earlier forms of some of them, not with these.
 - The traces are a monitor that ``variants.py`` adds to a copy of the top

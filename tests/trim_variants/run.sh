@@ -7,6 +7,7 @@
 # TRIM_CASES         load cases (default load_sixty load_single_sixty)
 # TRIM_SEEDS         seeds 1 to N (default 20)
 # TRIM_JOBS          parallel runs (default 8)
+# TRIM_DEPTH         DESC_DEPTH of the slices and the bench (default: as built)
 set -uo pipefail
 
 root=$(pwd)
@@ -26,11 +27,21 @@ files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/era_top.
 build_variant() {
   local name=$1 dir=$out/$1
   python3 "$here/variants.py" rtl "$dir/rtl" "$name" > "$dir.variant.log" 2>&1 || return 1
+  mkdir -p "$dir/tb"
+  cp tb/era_cases_pkg.sv tb/era_cases_tb.sv "$dir/tb/"
+  if [ -n "${TRIM_DEPTH:-}" ]; then
+    sed -i "s/parameter int DESC_DEPTH = 32/parameter int DESC_DEPTH = $TRIM_DEPTH/" "$dir/rtl/era_slice.sv"
+    sed -i "s/localparam int DESC_DEPTH = 32;/localparam int DESC_DEPTH = $TRIM_DEPTH;/" "$dir/tb/era_cases_tb.sv"
+    if ! grep -q "DESC_DEPTH = $TRIM_DEPTH" "$dir/rtl/era_slice.sv" || ! grep -q "DESC_DEPTH = $TRIM_DEPTH;" "$dir/tb/era_cases_tb.sv"; then
+      echo "trim_variants: $name: DESC_DEPTH $TRIM_DEPTH not set" >> "$dir.variant.log"
+      return 1
+    fi
+  fi
   # shellcheck disable=SC2001
   sources=$(echo "$files" | sed "s#rtl/#$dir/rtl/#g")
   # shellcheck disable=SC2086
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --assert \
-    --top-module era_cases_tb --Mdir "$dir/obj" -o sim $models $sources tb/era_cases_pkg.sv tb/era_cases_tb.sv \
+    --top-module era_cases_tb --Mdir "$dir/obj" -o sim $models $sources "$dir/tb/era_cases_pkg.sv" "$dir/tb/era_cases_tb.sv" \
     > "$dir.build.log" 2>&1
 }
 
