@@ -268,7 +268,7 @@ RELEASE_TOP_DESIGN = designs/era_top.json
 # them on their own, outside CI, each over the draws LISTED_MISS_SEEDS. It
 # fails while any draw of them fails. With none listed it says so and runs
 # nothing.
-LISTED_MISSES = load_sixty load_single_sixty
+LISTED_MISSES = load_single_sixty
 LISTED_MISS_SEEDS = 1 2 3 4 5 6 7 8 9 10
 MISSES_BUILD = $(BUILD)/listed_misses
 

@@ -16,6 +16,7 @@ package era_pkg;
   localparam int DESC_CREDITS_TOP = 2;
   localparam int TOP_TRIM_BACKLOG = 256;
   localparam int TOP_DESC_COST = 8;
+  localparam int FETCH_CREDITS = 2;
   localparam logic [7:0] CONFIG_SOURCE = 8'hFF;
 
   // Scan chains, set from the first synthesis
@@ -108,7 +109,7 @@ package era_pkg;
   localparam logic [3:0] REG_DESCRIPTOR_LEVELS = 4'd9;
 
   // Top registers
-  localparam logic [31:0] TOP_ID = 32'h4552_4105;
+  localparam logic [31:0] TOP_ID = 32'h4552_4106;
   localparam logic [7:0] TOP_REG_ID = 8'd0;
   localparam logic [7:0] TOP_REG_TICK_CYCLES = 8'd1;
   localparam logic [7:0] TOP_REG_SWEEP_INTERVAL = 8'd2;

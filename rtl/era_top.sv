@@ -84,6 +84,8 @@ module era_top
   logic [CELL_BITS-1:0] east_data;
   logic                 line_first;
   logic                 line_config;
+  logic                 line_queue;
+  logic                 line_switch;
   descriptor_t          line_info;
   logic                 credit_return;
 
@@ -405,6 +407,8 @@ module era_top
     .rd_head        (rd_head),
     .egress_first   (line_first),
     .egress_config  (line_config),
+    .egress_queue   (line_queue),
+    .egress_switch  (line_switch),
     .egress_info    (line_info)
   );
 
@@ -452,6 +456,8 @@ module era_top
     .east_data     (east_data),
     .cell_first    (line_first),
     .cell_config   (line_config),
+    .cell_queue    (line_queue),
+    .cell_switch   (line_switch),
     .cell_info     (line_info),
     .command_valid (command_valid),
     .command       (command),

@@ -18,6 +18,8 @@ module top_egress_out
   // Attributes of the arriving cell
   input  logic                 cell_first,
   input  logic                 cell_config,
+  input  logic                 cell_queue,
+  input  logic                 cell_switch,
   input  descriptor_t          cell_info,
 
   // Configuration command and response
@@ -53,8 +55,21 @@ module top_egress_out
 
   logic                  fifo_write;
   logic [ENTRY_BITS-1:0] write_entry;
-  logic [3:0]            write_pointer;
-  logic [3:0]            read_pointer;
+  logic                  write_queue;
+  logic                  write_switch;
+  logic                  response_queue;
+  logic [ENTRIES-1:0]    free;
+  logic [ENTRIES-1:0]    allocate;
+  logic [ENTRIES-1:0]    free_next;
+  logic [ENTRIES-1:0]    allocate_next;
+  logic [2:0]            write_index;
+  logic                  output_queue;
+  logic [1:0]            queue_push;
+  logic [1:0]            queue_pop;
+  logic [3:0]            queue_count [2];
+  logic [3:0]            queue_slot [2][ENTRIES];
+  logic                  head_switch;
+  logic [2:0]            head_index;
   logic                  fifo_empty;
   logic [ENTRIES-1:0]    entry_write;
   logic [ENTRIES-1:0]    entry_clk;
@@ -123,11 +138,32 @@ module top_egress_out
     end
   end
 
-  // Write the entries through their clock gates
-  assign fifo_empty = write_pointer == read_pointer;
+  // The buffer's entries are shared by two queues of entry numbers. The
+  // active packet's cells go into one queue and the cells fetched ahead into
+  // the other, and the output takes one queue until an entry marked to
+  // switch leaves, then the other. A configuration response goes into the
+  // queue of its packet. Each cell and response holds an egress credit, so
+  // a free entry is always ready for it, and the lowest free entry is chosen
+  // a cycle ahead.
+  assign write_queue = response_write ? response_queue : cell_queue;
+  assign write_switch = !response_write && cell_switch;
 
+  always_comb begin
+    write_index = 3'd0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (allocate[i]) begin
+        write_index = 3'(i);
+      end
+    end
+  end
+
+  assign head_switch = queue_slot[output_queue][0][3];
+  assign head_index = queue_slot[output_queue][0][2:0];
+  assign fifo_empty = queue_count[output_queue] == 4'd0;
+
+  // Write the entries through their clock gates
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    assign entry_write[i] = fifo_write && (write_pointer[2:0] == 3'(i));
+    assign entry_write[i] = fifo_write && allocate[i];
 
     era_clock_gate u_gate (
       .clk        (clk),
@@ -145,7 +181,7 @@ module top_egress_out
     assign entry[i] = stored;
   end
 
-  assign head_entry = entry[read_pointer[2:0]];
+  assign head_entry = entry[head_index];
 
   // The FIFO feeds the output stage whenever the skid register is free,
   // so egress_ready only reaches the two gate enables and two valid flops.
@@ -188,19 +224,65 @@ module top_egress_out
     skid_entry <= head_entry;
   end
 
-  // Update pointers and valid flags
+  // Free and allocate entries
+  always_comb begin
+    free_next = free;
+    if (fifo_write) begin
+      free_next = free_next & ~allocate;
+    end
+    if (take_head) begin
+      free_next[head_index] = 1'b1;
+    end
+    allocate_next = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (free_next[i]) begin
+        allocate_next = '0;
+        allocate_next[i] = 1'b1;
+      end
+    end
+  end
+
+  // Push and pop the queues of entry numbers
+  for (genvar q = 0; q < 2; q++) begin : g_queue
+    assign queue_push[q] = fifo_write && (write_queue == 1'(q));
+    assign queue_pop[q] = take_head && (output_queue == 1'(q));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_count[q] <= 4'd0;
+      end else begin
+        queue_count[q] <= queue_count[q] + {3'd0, queue_push[q]} - {3'd0, queue_pop[q]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (queue_push[q] && (4'(k) == queue_count[q] - {3'd0, queue_pop[q]})) begin
+          queue_slot[q][k] <= {write_switch, write_index};
+        end else if (queue_pop[q]) begin
+          queue_slot[q][k] <= (k == ENTRIES - 1) ? 4'd0 : queue_slot[q][k + 1];
+        end
+      end
+    end
+  end
+
+  // Update entries, queues and valid flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
+      free <= '1;
+      allocate <= ENTRIES'(1);
+      output_queue <= 1'b0;
+      response_queue <= 1'b0;
       output_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      if (fifo_write) begin
-        write_pointer <= write_pointer + 4'd1;
+      free <= free_next;
+      allocate <= allocate_next;
+      if (take_head && head_switch) begin
+        output_queue <= !output_queue;
       end
-      if (take_head) begin
-        read_pointer <= read_pointer + 4'd1;
+      if (command_valid) begin
+        response_queue <= cell_queue;
       end
       if (output_load) begin
         output_valid <= 1'b1;
@@ -212,6 +294,23 @@ module top_egress_out
       end else if (!output_valid || egress_ready) begin
         skid_valid <= 1'b0;
       end
+    end
+  end
+
+  // Check the shared entries once a reset has acted, as in the slices: a
+  // cell or response is written only into a free entry, an entry leaves
+  // only while taken, and the two queues never hold more than the entries.
+  logic       checking = 1'b0;
+  logic [2:0] reset_history = 3'd0;
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    if (!rst_n && &reset_history) begin
+      checking <= 1'b1;
+    end
+    if (rst_n && checking) begin
+      assert (!fifo_write || ((allocate & free) != '0));
+      assert (!take_head || !free[head_index]);
+      assert (5'(queue_count[0]) + 5'(queue_count[1]) + 5'($countones(free)) == 5'(ENTRIES));
     end
   end
 

@@ -27,6 +27,8 @@ module top_egress_sched
   // Cell attributes, aligned with the merge registers
   output logic                 egress_first,
   output logic                 egress_config,
+  output logic                 egress_queue,
+  output logic                 egress_switch,
   output descriptor_t          egress_info
 );
 
@@ -47,6 +49,8 @@ module top_egress_sched
   logic [1:0]           frame;
   logic [3:0]           credits;
   logic                 config_wait;
+  logic                 current_queue;
+  logic                 ahead_used;
 
   packet_t              active;
   packet_t              waiting;
@@ -70,7 +74,10 @@ module top_egress_sched
   logic                 continue_active;
   logic                 start_active;
   logic                 start_waiting;
+  logic                 fetch_ahead;
   logic                 grant;
+  logic                 grant_queue;
+  logic                 grant_switch;
   logic                 grant_last;
   logic                 take_credit;
   logic                 refill_active;
@@ -79,6 +86,8 @@ module top_egress_sched
 
   logic [LINE_STAGES-1:0] line_first;
   logic [LINE_STAGES-1:0] line_config;
+  logic [LINE_STAGES-1:0] line_queue;
+  logic [LINE_STAGES-1:0] line_switch;
   logic [DESC_BITS-9:0]   line_info [LINE_STAGES];
 
   // Slice N reads in slot frame - N, and slot 0 is its write slot.
@@ -113,11 +122,31 @@ module top_egress_sched
   assign start_active = active.valid && active.first && active_open && start_ok
                      && (!waiting_better || (!waiting_open && active_filler));
 
+  // Fetch ahead: in a cycle in which the started active packet's slice is
+  // blocked, grant a cell of the waiting packet, whose slice then is not.
+  // Its cells go into the egress buffer's other queue and leave after the
+  // active packet's last cell. A low packet starts so only while the high
+  // queue is empty, and configuration packets neither go ahead nor let
+  // another packet go ahead of them. A cell goes ahead only while
+  // FETCH_CREDITS = 2 credits are held, so one always stays for the active
+  // packet, whose cells leave first and return their credits.
+  assign fetch_ahead = active.valid && !active.first && !active_open && !active.config_packet
+                    && waiting.valid && waiting_open && !waiting.config_packet
+                    && (credits >= 4'(FETCH_CREDITS))
+                    && (!waiting.first || (!hold && (waiting.high || !head_valid_high)));
+
   // Grant one cell
-  assign grant = continue_active || start_active || start_waiting;
-  assign granted = start_waiting ? waiting : active;
+  assign grant = continue_active || start_active || start_waiting || fetch_ahead;
+  assign granted = (start_waiting || fetch_ahead) ? waiting : active;
   assign grant_last = grant && (granted.remaining == 8'd0);
   assign take_credit = grant && (granted.first || !granted.config_packet);
+
+  // The active packet's cells go into the current queue, cells fetched
+  // ahead into the other one. The active packet's last cell switches the
+  // egress buffer's output, and the grants, to the other queue once any
+  // cell has gone there.
+  assign grant_queue = current_queue ^ fetch_ahead;
+  assign grant_switch = grant_last && !fetch_ahead && ahead_used;
 
   // Pick the queue head, high first
   assign from_high_queue = head_valid_high;
@@ -144,7 +173,14 @@ module top_egress_sched
     active_next = active;
     waiting_next = waiting;
 
-    if (start_waiting) begin
+    if (fetch_ahead) begin
+      if (grant_last) begin
+        waiting_next.valid = 1'b0;
+      end else begin
+        waiting_next.first = 1'b0;
+        waiting_next.remaining = waiting.remaining - 8'd1;
+      end
+    end else if (start_waiting) begin
       if (grant_last) begin
         waiting_next.valid = 1'b0;
       end else begin
@@ -163,12 +199,12 @@ module top_egress_sched
     end
 
     // Take at most one queue head per cycle. A high head goes ahead of a
-    // waiting low packet.
+    // waiting low packet that has not started.
     promote_high = 1'b0;
     refill_active = 1'b0;
     refill_waiting = 1'b0;
     if (!active_next.valid) begin
-      if (waiting_next.valid && !waiting_next.high && head_valid_high) begin
+      if (waiting_next.valid && waiting_next.first && !waiting_next.high && head_valid_high) begin
         promote_high = 1'b1;
         active_next = head_packet;
       end else if (waiting_next.valid) begin
@@ -191,13 +227,21 @@ module top_egress_sched
   assign pop_high = (promote_high || refill_active || refill_waiting) && from_high_queue;
   assign pop_low = (refill_active || refill_waiting) && !from_high_queue;
 
-  // Count frame, credits and configuration hold
+  // Count frame, credits and configuration hold, and follow the queues
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame <= 2'd0;
       credits <= 4'(EGRESS_CREDITS);
       config_wait <= 1'b0;
+      current_queue <= 1'b0;
+      ahead_used <= 1'b0;
     end else begin
+      if (grant_switch) begin
+        current_queue <= !current_queue;
+        ahead_used <= 1'b0;
+      end else if (fetch_ahead) begin
+        ahead_used <= 1'b1;
+      end
       frame <= frame + 2'd1;
       credits <= credits + {3'd0, credit_return} - {3'd0, take_credit};
       if (grant && granted.first && granted.config_packet) begin
@@ -234,6 +278,24 @@ module top_egress_sched
     waiting.desc <= waiting_next.desc;
   end
 
+  // Check the fetch ahead once a reset has acted, as in the slices: cells
+  // go ahead only while the active packet has started and in no cycle with
+  // another grant, and a waiting packet that has started never stands
+  // behind an active one that has not.
+  logic       checking = 1'b0;
+  logic [2:0] reset_history = 3'd0;
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    if (!rst_n && &reset_history) begin
+      checking <= 1'b1;
+    end
+    if (rst_n && checking) begin
+      assert (!ahead_used || (active.valid && !active.first));
+      assert (!(fetch_ahead && (continue_active || start_active || start_waiting)));
+      assert (!(active.valid && active.first && waiting.valid && !waiting.first));
+    end
+  end
+
   // Register the request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -256,9 +318,13 @@ module top_egress_sched
     if (!rst_n) begin
       line_first <= '0;
       line_config <= '0;
+      line_queue <= '0;
+      line_switch <= '0;
     end else begin
       line_first <= {line_first[LINE_STAGES-2:0], grant && granted.first};
       line_config <= {line_config[LINE_STAGES-2:0], grant && granted.config_packet};
+      line_queue <= {line_queue[LINE_STAGES-2:0], grant_queue};
+      line_switch <= {line_switch[LINE_STAGES-2:0], grant_switch};
     end
   end
 
@@ -271,6 +337,8 @@ module top_egress_sched
 
   assign egress_first = line_first[LINE_STAGES-1];
   assign egress_config = line_config[LINE_STAGES-1];
+  assign egress_queue = line_queue[LINE_STAGES-1];
+  assign egress_switch = line_switch[LINE_STAGES-1];
   assign egress_info = {line_info[LINE_STAGES-1], 8'd0};
 
 endmodule

@@ -211,4 +211,8 @@ plusargs = [
   "+case=load_two_cell_low",
   "+case=load_two_cell_high",
   "+case=load_pools",
+  "+case=load_sixty +seed=1",
+  "+case=load_sixty +seed=2",
+  "+case=load_sixty +seed=3",
+  "+case=fetch_ahead",
 ]

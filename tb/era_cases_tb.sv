@@ -3522,6 +3522,73 @@ module era_cases_tb;
   endtask
 
   // Set the lanes' packet lengths, classes and pool of a load case, and run it
+  // fetch_ahead: packets queued while egress_ready is low, with every trim
+  // level at 0, then egress_ready high in every cycle. One slice's cells
+  // leave at most three in four cycles, since its buffer is written in slot 0.
+  // Packets from different slices leave faster, because the next packet's
+  // cells are read in the cycles in which the active packet's slice is
+  // blocked and leave right after the active packet's last cell. The figures
+  // are cycles from the first with egress_ready high to the last word.
+  localparam int FETCH_PACKET_CELLS = 60;
+  // Three 60-cell packets of one slice: 235 cycles, as without fetching
+  // ahead. One 60-cell packet of each slice: 323 cycles, 315 without, since
+  // the two cells fetched ahead hold two of the eight egress credits until
+  // the active packet ends, and its slice then waits for a credit about one
+  // cycle in eight. Four 16-cell packets of each slice: 296 cycles, 332
+  // without, where three cells in four would take 342.
+  localparam longint ONE_SLICE_CYCLES = 236;
+  localparam longint FOUR_SLICE_CYCLES = 323;
+  localparam longint SHORT_CYCLES = 300;
+
+  task automatic fetch_round(string label, int lanes, int per_lane, int source_base, longint bound,
+                             int cells = FETCH_PACKET_CELLS);
+    case_packet sent [$];
+    longint rise;
+    longint took;
+    ready_next = 1'b0;
+    for (int k = 0; k < per_lane; k++) begin
+      for (int lane = 0; lane < lanes; lane++) begin
+        case_packet p = new_packet(source_base + 4 * k + lane, 4, cells);
+        send_packet(lane, p);
+        sent.push_back(p);
+      end
+    end
+    while (lanes_busy()) begin
+      @(posedge clk);
+    end
+    cycles(64);
+    ready_next = 1'b1;
+    @(posedge clk);
+    rise = cycle;
+    foreach (sent[k]) begin
+      wait_emitted(sent[k]);
+    end
+    wait_quiet();
+    took = 0;
+    foreach (sent[k]) begin
+      if (sent[k].finished_at - rise + 1 > took) begin
+        took = sent[k].finished_at - rise + 1;
+      end
+    end
+    $display("[%0d] fetch_ahead: %s: %0d cells left in %0d cycles, at most %0d expected", cycle, label,
+             sent.size() * cells, took, bound);
+    if (took > bound) begin
+      fail($sformatf("%s: %0d cells took %0d cycles, more than %0d", label, sent.size() * cells, took, bound));
+    end
+  endtask
+
+  task automatic case_fetch_ahead();
+    for (int slice = 0; slice < LANES; slice++) begin
+      write_slice(slice, REG_CELL_WATERMARK, 0);
+      write_slice(slice, REG_CONTEXT_WATERMARK, 0);
+      write_slice(slice, REG_DESCRIPTOR_WATERMARK, 0);
+    end
+    wait_quiet();
+    fetch_round("three packets on lane 0", 1, 3, 40, ONE_SLICE_CYCLES);
+    fetch_round("one packet on each lane", LANES, 1, 60, FOUR_SLICE_CYCLES);
+    fetch_round("four 16-cell packets on each lane", LANES, 4, 80, SHORT_CYCLES, 16);
+  endtask
+
   task automatic case_load(string name);
     int seed = 1;
     int pool = 0;
@@ -3676,6 +3743,10 @@ module era_cases_tb;
       "no_credit_stray": begin
         max_cycles = 60000;
         case_no_credit_stray();
+      end
+      "fetch_ahead": begin
+        max_cycles = 20000;
+        case_fetch_ahead();
       end
       "load_long", "load_mixed", "load_short_long", "load_lengths", "load_two_cell", "load_two_cell_low",
       "load_two_cell_high", "load_pools", "load_sixty", "load_single_sixty": begin

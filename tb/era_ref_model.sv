@@ -48,7 +48,7 @@ package era_ref_model;
   localparam int DESCRIPTOR_WATERMARK = 8;
   localparam int DESCRIPTOR_LEVELS = 9;
   localparam logic [31:0] IDLE_DESCRIPTOR_LEVELS = {10'd0, 6'(DESC_DEPTH), 10'd0, 6'(DESC_DEPTH)};
-  localparam logic [31:0] BLOCK_IDENTIFIER = 32'h4552_4105;
+  localparam logic [31:0] BLOCK_IDENTIFIER = 32'h4552_4106;
 
   // A split cell drops the partial cell and the cell that cut it
   localparam int MALFORMED_PER_SPLIT = 2;

@@ -6,8 +6,9 @@ usage: variants.py RTL_DIR OUT_DIR NAME
 Each variant is a set of text edits on the RTL of the tree. Every edit must
 match exactly once, so a variant that no longer fits the RTL stops here
 instead of building the design unchanged. The variants are the trim rules
-compared for the loads load_sixty and load_single_sixty (run record
-egress_sixty); none of them is the design.
+compared for the loads load_sixty and load_single_sixty (run records
+egress_sixty and rtl_fetch_ahead); none of them is the design. The
+variants ahead_low_single* also change the egress scheduler's priority rule.
 """
 
 import shutil
@@ -125,6 +126,15 @@ def cell_watermark(rtl, value):
     edit(rtl / "slice_config.sv", "      cell_watermark <= 9'd16;", f"      cell_watermark <= 9'd{value};")
 
 
+# Not a trim rule: a one-cell low packet that waits may also be fetched
+# ahead while high packets are queued, a second exception to strict
+# priority beside the one-cell low filler
+def low_single_ahead(rtl):
+    edit(rtl / "top_egress_sched.sv",
+         "&& (!waiting.first || (!hold && (waiting.high || !head_valid_high)));",
+         "&& (!waiting.first || (!hold && (waiting.high || !head_valid_high || waiting_filler)));")
+
+
 # Trace each descriptor the top takes and each spell in which egress has no
 # packet at all, queued or in the scheduler (for reading, not judging)
 def trace(rtl):
@@ -178,6 +188,14 @@ VARIANTS = {
     "guard_32_384": lambda rtl: (cells_in_service(rtl, level=384), priority_split(rtl, guard=32)),
     "guard_32_384_cw8": lambda rtl: (cells_in_service(rtl, level=384), priority_split(rtl, guard=32), cell_watermark(rtl, 8)),
     "guard_16_384_cw8": lambda rtl: (cells_in_service(rtl, level=384), priority_split(rtl, guard=16), cell_watermark(rtl, 8)),
+    "cells_desc_48": lambda rtl: (cells_in_service(rtl), descriptor_level(rtl, 48)),
+    "cells_desc_40": lambda rtl: (cells_in_service(rtl), descriptor_level(rtl, 40)),
+    "cells_desc_48_384": lambda rtl: (cells_in_service(rtl, level=384), descriptor_level(rtl, 48)),
+    "cells_desc_40_384": lambda rtl: (cells_in_service(rtl, level=384), descriptor_level(rtl, 40)),
+    "cells_desc_32_384": lambda rtl: (cells_in_service(rtl, level=384), descriptor_level(rtl, 32)),
+    "ahead_low_single": low_single_ahead,
+    "ahead_low_single_cells_desc_48": lambda rtl: (low_single_ahead(rtl), cells_in_service(rtl), descriptor_level(rtl, 48)),
+    "ahead_low_single_guard_32": lambda rtl: (low_single_ahead(rtl), cells_in_service(rtl), priority_split(rtl, guard=32)),
     "low_cost_8": lambda rtl: low_cost(rtl, 8),
     "low_cost_8_384": lambda rtl: low_cost(rtl, 8, level=384),
     "low_cost_4_384": lambda rtl: low_cost(rtl, 4, level=384),
