@@ -17,6 +17,7 @@ package era_pkg;
   localparam int TOP_TRIM_BACKLOG = 256;
   localparam int TOP_DESC_COST = 8;
   localparam int FETCH_CREDITS = 2;
+  localparam int FETCH_LIMIT = 2;
   localparam logic [7:0] CONFIG_SOURCE = 8'hFF;
 
   // Scan chains, set from the first synthesis

@@ -50,6 +50,7 @@ module top_egress_sched
   logic [3:0]           credits;
   logic                 config_wait;
   logic                 current_queue;
+  logic [1:0]           ahead_count;
   logic                 ahead_used;
 
   packet_t              active;
@@ -129,10 +130,13 @@ module top_egress_sched
   // queue is empty, and configuration packets neither go ahead nor let
   // another packet go ahead of them. A cell goes ahead only while
   // FETCH_CREDITS = 2 credits are held, so one always stays for the active
-  // packet, whose cells leave first and return their credits.
+  // packet, whose cells leave first and return their credits, and while
+  // fewer than FETCH_LIMIT = 2 cells wait ahead, so the active packet keeps
+  // six credits, as many as it can use in the seven cycles that a credit
+  // takes to come back.
   assign fetch_ahead = active.valid && !active.first && !active_open && !active.config_packet
                     && waiting.valid && waiting_open && !waiting.config_packet
-                    && (credits >= 4'(FETCH_CREDITS))
+                    && (credits >= 4'(FETCH_CREDITS)) && (ahead_count < 2'(FETCH_LIMIT))
                     && (!waiting.first || (!hold && (waiting.high || !head_valid_high)));
 
   // Grant one cell
@@ -146,6 +150,7 @@ module top_egress_sched
   // egress buffer's output, and the grants, to the other queue once any
   // cell has gone there.
   assign grant_queue = current_queue ^ fetch_ahead;
+  assign ahead_used = ahead_count != 2'd0;
   assign grant_switch = grant_last && !fetch_ahead && ahead_used;
 
   // Pick the queue head, high first
@@ -234,13 +239,13 @@ module top_egress_sched
       credits <= 4'(EGRESS_CREDITS);
       config_wait <= 1'b0;
       current_queue <= 1'b0;
-      ahead_used <= 1'b0;
+      ahead_count <= 2'd0;
     end else begin
       if (grant_switch) begin
         current_queue <= !current_queue;
-        ahead_used <= 1'b0;
+        ahead_count <= 2'd0;
       end else if (fetch_ahead) begin
-        ahead_used <= 1'b1;
+        ahead_count <= ahead_count + 2'd1;
       end
       frame <= frame + 2'd1;
       credits <= credits + {3'd0, credit_return} - {3'd0, take_credit};

@@ -3531,14 +3531,12 @@ module era_cases_tb;
   // are cycles from the first with egress_ready high to the last word.
   localparam int FETCH_PACKET_CELLS = 60;
   // Three 60-cell packets of one slice: 235 cycles, as without fetching
-  // ahead. One 60-cell packet of each slice: 323 cycles, 315 without, since
-  // the two cells fetched ahead hold two of the eight egress credits until
-  // the active packet ends, and its slice then waits for a credit about one
-  // cycle in eight. Four 16-cell packets of each slice: 296 cycles, 332
-  // without, where three cells in four would take 342.
+  // ahead. One 60-cell packet of each slice: 310 cycles, 315 without. Four
+  // 16-cell packets of each slice: 295 cycles, 332 without, where three
+  // cells in four would take 342. The bounds allow one cycle.
   localparam longint ONE_SLICE_CYCLES = 236;
-  localparam longint FOUR_SLICE_CYCLES = 323;
-  localparam longint SHORT_CYCLES = 300;
+  localparam longint FOUR_SLICE_CYCLES = 311;
+  localparam longint SHORT_CYCLES = 296;
 
   task automatic fetch_round(string label, int lanes, int per_lane, int source_base, longint bound,
                              int cells = FETCH_PACKET_CELLS);

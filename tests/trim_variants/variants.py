@@ -8,7 +8,9 @@ match exactly once, so a variant that no longer fits the RTL stops here
 instead of building the design unchanged. The variants are the trim rules
 compared for the loads load_sixty and load_single_sixty (run records
 egress_sixty and rtl_fetch_ahead); none of them is the design. The
-variants ahead_low_single* also change the egress scheduler's priority rule.
+variants ahead_low_single* also change the egress scheduler's priority rule,
+and no_fetch, fetch_credits_*, fetch_no_limit and fetch_second_late change
+how it fetches ahead instead of the trim rule.
 """
 
 import shutil
@@ -135,6 +137,31 @@ def low_single_ahead(rtl):
          "&& (!waiting.first || (!hold && (waiting.high || !head_valid_high || waiting_filler)));")
 
 
+# Not trim rules: the credits that fetching ahead leaves to the active
+# packet. FETCH_CREDITS of 1 lets cells fetched ahead hold every credit, so
+# egress stops; "no_fetch" turns fetching ahead off, as before it was built.
+def fetch_credits(rtl, value):
+    edit(rtl / "era_pkg.sv", "localparam int FETCH_CREDITS = 2;", f"localparam int FETCH_CREDITS = {value};")
+    if value < 2:
+        fetch_no_limit(rtl)
+
+
+def fetch_second_late(rtl, remaining=16):
+    edit(rtl / "top_egress_sched.sv", "&& (credits >= 4'(FETCH_CREDITS))",
+         f"&& ((credits >= 4'd3) || ((credits >= 4'(FETCH_CREDITS)) && (active.remaining < 8'd{remaining})))")
+
+
+# Any number of cells fetched ahead may wait behind the active packet, as
+# long as FETCH_CREDITS are held
+def fetch_no_limit(rtl):
+    edit(rtl / "top_egress_sched.sv", " && (ahead_count < 2'(FETCH_LIMIT))", "")
+
+
+def no_fetch(rtl):
+    edit(rtl / "top_egress_sched.sv", "  assign fetch_ahead = active.valid && !active.first",
+         "  assign fetch_ahead = 1'b0 && active.valid && !active.first")
+
+
 # Trace each descriptor the top takes and each spell in which egress has no
 # packet at all, queued or in the scheduler (for reading, not judging)
 def trace(rtl):
@@ -193,9 +220,16 @@ VARIANTS = {
     "cells_desc_48_384": lambda rtl: (cells_in_service(rtl, level=384), descriptor_level(rtl, 48)),
     "cells_desc_40_384": lambda rtl: (cells_in_service(rtl, level=384), descriptor_level(rtl, 40)),
     "cells_desc_32_384": lambda rtl: (cells_in_service(rtl, level=384), descriptor_level(rtl, 32)),
+    "no_fetch": no_fetch,
+    "fetch_credits_1": lambda rtl: fetch_credits(rtl, 1),
+    "fetch_credits_3": lambda rtl: fetch_credits(rtl, 3),
+    "fetch_second_late": fetch_second_late,
+    "fetch_no_limit": fetch_no_limit,
     "ahead_low_single": low_single_ahead,
     "ahead_low_single_cells_desc_48": lambda rtl: (low_single_ahead(rtl), cells_in_service(rtl), descriptor_level(rtl, 48)),
     "ahead_low_single_guard_32": lambda rtl: (low_single_ahead(rtl), cells_in_service(rtl), priority_split(rtl, guard=32)),
+    "ahead_low_single_guard_24": lambda rtl: (low_single_ahead(rtl), cells_in_service(rtl), priority_split(rtl, guard=24)),
+    "ahead_low_single_guard_32_384": lambda rtl: (low_single_ahead(rtl), cells_in_service(rtl, level=384), priority_split(rtl, guard=32)),
     "low_cost_8": lambda rtl: low_cost(rtl, 8),
     "low_cost_8_384": lambda rtl: low_cost(rtl, 8, level=384),
     "low_cost_4_384": lambda rtl: low_cost(rtl, 4, level=384),
