@@ -88,6 +88,62 @@ foreach entry [lsort -real -decreasing -index 1 $hold_cells] {
   incr removed
 }
 
+# Set each lane port buffer back below its slice pin
+# The tree stage and global route pad hold on the lane inputs in the band of
+# rows under the lane pins, and in run top_port_eco_10 legalization then
+# pushed 16 lane port buffers into the north channel, up to 114 um from their
+# slice pins, where the wire cost lane0_data[68] its late cover (27.4 ps
+# against 30). A lane port buffer more than 10 um from its slice pin goes
+# back to its place below the pin, where global placement set it, before the
+# pads take room, and is legalized with every other cell held.
+set block [ord::get_db_block]
+set band_rows 4
+set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set lane_limit [expr {10 * [$block getDbUnitsPerMicron]}]
+set returned {}
+foreach bterm [$block getBTerms] {
+  if {![string match lane* [$bterm getName]] || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    foreach other [$buffer getITerms] {
+      if {![$other isOutputSignal] || [$other getNet] eq "NULL"} continue
+      foreach pin [[$other getNet] getITerms] {
+        if {![[[$pin getInst] getMaster] isBlock]} continue
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax] - [[$buffer getMaster] getWidth]) / 2}]
+        set y [expr {[[[$pin getInst] getBBox] yMin] - $band_rows * $site_height}]
+        lassign [$buffer getLocation] bx by
+        if {abs($bx - $x) + abs($by - $y) <= $lane_limit} continue
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend returned $buffer
+        lappend rerouted [[$bterm getNet] getName] [[$other getNet] getName]
+        puts [format "eco.tcl: lane port buffer %s of %s back from %.1f um" [$buffer getName] [$bterm getName] \
+          [expr {(abs($bx - $x) + abs($by - $y)) / double([$block getDbUnitsPerMicron])}]]
+      }
+    }
+  }
+}
+if {[llength $returned]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $returned $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach buffer $returned {
+    puts [format "eco.tcl: lane port buffer %s legalized at (%.2f, %.2f) um" [$buffer getName] \
+      {*}[lmap v [$buffer getLocation] {expr {$v / double([$block getDbUnitsPerMicron])}}]]
+  }
+}
+puts "eco.tcl: [llength $returned] lane port buffers set back below their slice pins"
+
 # Pad the slice ports that miss the early side of their budgets
 # Each slice met hold against its budgets' minimum delay of 0, where the
 # derates of its own tree alone opened its clocks 26 ps apart at SS. Across
