@@ -91,7 +91,7 @@ foreach entry [lsort -real -decreasing -index 1 $hold_cells] {
 # Set each lane port buffer back below its slice pin
 # The tree stage and global route pad hold on the lane inputs in the band of
 # rows under the lane pins, and in run top_port_eco_10 legalization then
-# pushed 16 lane port buffers into the north channel, up to 114 um from their
+# pushed 16 lane port buffers into the north channel, 114 to 126 um from their
 # slice pins, where the wire cost lane0_data[68] its late cover (27.4 ps
 # against 30). A lane port buffer more than 10 um from its slice pin goes
 # back to its place below the pin, where global placement set it, before the
