@@ -933,3 +933,49 @@ lane from 64 source-class pairs, and counts over 12,000 cycles after 3,000.
      - ``WALK_DEPTH`` = ``CREDIT_MAX`` + 6 = 14. The queue held at most
        four chains in every load (run rtl_trim_close).
      - load_mixed, trim_burst (fills 13 entries)
+
+Faults found in release 1.5
+===========================
+
+The loads run as in `Faults found in release 1.4`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - 60-cell packets on every lane: egress carried 0.735 to 0.754 cells
+       per cycle, below three in four in 13 of 20 draws, with every lane at
+       one word per cycle (run egress_sixty). A slice's buffer is written in
+       slot 0, so one packet's cells are read at most three in four cycles,
+       and once a packet had started its blocked cycle stayed empty even
+       where the next packet's slice was free. Egress carried at most about
+       0.754 when never idle, the target itself, so it could not make up the
+       cycles in which no whole packet was queued.
+     - high
+     - Fetch ahead: in the cycle in which the started active packet's slice
+       is blocked, the scheduler grants a cell of the waiting packet while
+       two egress credits are held; the egress buffer's entries are shared
+       by two queues, and the fetched cells leave right after the active
+       packet's last cell. The trim rule stays. ``load_sixty`` then gave
+       0.7555 to 0.7714 in 20 draws (run rtl_fetch_ahead).
+     - load_sixty (seeds 1 to 3 in the sign-off bench), fetch_ahead (fails
+       without fetching ahead), the other load cases
+   * - E2
+     - One-cell packets on lane 0 beside 60-cell packets on lanes 1 to 3:
+       egress 0.648 to 0.726, every draw below (run egress_sixty).
+     - high
+     - Open. With fetching ahead and the trim rule of record it gives
+       0.650 to 0.731 in 20 draws: a one-cell descriptor weighs 9 in the
+       backlog, so the one-cell lane's descriptors trim long packets that
+       egress could have carried. Rules that count cells alone keep egress
+       above 0.75 but let the one-cell lane lose words, and those with a
+       descriptor level or a guard for waiting low descriptors, with or
+       without one-cell low packets fetched ahead, still left a draw below
+       0.75 or a lost word (run rtl_fetch_ahead).
+     - load_single_sixty, a listed miss (``make listed-misses``)

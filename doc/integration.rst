@@ -210,13 +210,15 @@ unchanged until a cycle with ``egress_ready`` high takes it. The block raises
 ``egress_valid`` whatever ``egress_ready`` does, and ``egress_ready`` may stay
 low for any number of cycles without loss. Egress carries at least three
 cells every four cycles while ``egress_ready`` is high and packets are queued.
-The block does not always have a packet queued, though: with 60-cell packets
-interleaved four to a lane on every lane, egress averaged 0.735 to 0.754
-cells per cycle, and with one-cell packets on one lane beside 60-cell
-packets on the other three 0.648 to 0.726 (run egress_sixty), below three
-cells in four cycles. The load cases of the specification's Trimming
-section, with 16- or 30-cell packets on every long lane or mixed lengths up
-to 60 cells, reached 0.754 and more (run rtl_trim_close).
+Consecutive packets from different slices leave faster than that, because
+the next packet's first cells are read in the cycles in which the active
+packet's slice is blocked. In the load cases of the specification's Trimming
+section egress averaged 0.756 to 0.949 cells per cycle, 0.756 to 0.771 with
+60-cell packets interleaved four to a lane on every lane (run
+rtl_fetch_ahead). One load stays below three cells in four cycles: with
+one-cell packets on one lane beside 60-cell packets on the other three,
+egress averaged 0.650 to 0.731, since the block trims long packets to keep
+the one-cell lane at one word per cycle.
 
 Scan
 ====

@@ -1023,8 +1023,13 @@ between the two priorities of one slice, is free within the scheduling rules
 below. A packet is never interrupted.
 
 While ``egress_ready`` is high and packets are queued, egress sustains at least
-three cells every four cycles. Packets read with one request leave at up to
-one per cycle when consecutive ones come from different slices. The top requests a cell from a slice only when its
+three cells every four cycles; one load stays below it, one-cell packets on
+one lane beside 60-cell packets on the other three (*Chamomile-ERA
+specification*, section "Trimming"). Packets read with one request leave at up
+to one per cycle when consecutive ones come from different slices, and longer
+packets from different slices leave faster than three cells in four, because
+cells of the next packet are read in the cycles in which the slice of the
+packet in progress is blocked. The top requests a cell from a slice only when its
 egress buffer has room for it, counting the cells already in flight, so
 ``egress_ready`` may stay low for any number of cycles without loss. The words
 in flight then wait in the egress buffer, and no word is dropped or repeated.
@@ -1041,18 +1046,23 @@ returned in d + 2, its first cell granted in d + 4 or d + 5, and its first word
 at the egress port in d + 11 or d + 12.
 
 A slice is *blocked* in a cycle g in which a read granted in g would fall in
-its slot 0 (the slot of g + 2 is 0). The egress buffer gives eight credits, one
-taken by each granted cell and by each configuration packet, and each returned
-when an entry moves towards the output register. The scheduler holds at most
-two packets from the top's queues, an *active* and a *waiting* one, and grants
-by these rules.
+its slot 0 (the slot of g + 2 is 0). The egress buffer has eight entries and
+gives eight credits, one taken by each granted cell and by each configuration
+packet, and each returned when an entry moves towards the output register. Its
+entries are shared by two queues, one for the cells of the active packet and
+one for cells fetched ahead (rule 7), and the output takes the cells of the
+active packet up to its last one before those fetched ahead. The scheduler
+holds at most two packets from the top's queues, an *active* and a *waiting*
+one, and grants by these rules.
 
 1. It takes at most one queue head per cycle, the high queue's first. When the
-   active place is free, the waiting packet is low and the high queue holds a
-   packet, that high packet becomes active and the low one keeps waiting.
+   active place is free, the waiting packet is low and has not started, and
+   the high queue holds a packet, that high packet becomes active and the low
+   one keeps waiting.
 2. Once a packet's first cell is granted, the packet becomes the active one,
-   and its later cells are granted one per cycle in which its slice is not
-   blocked and a credit is held, before any cell of another packet. The later
+   or stays the waiting one if it was fetched ahead (rule 7), and its later
+   cells are granted one per cycle in which its slice is not blocked and a
+   credit is held, before any cell of a packet that has not started. The later
    cells of a configuration packet need no credit.
 3. A first cell is granted only while a credit is held and no configuration
    response is pending.
@@ -1066,9 +1076,31 @@ by these rules.
    with one request (one-cell, trimmed or timed out), is not a configuration
    packet, and at least two credits are held. The high packet still starts in
    exactly the cycle in which it would have started otherwise.
+7. Fetch ahead: in a cycle in which the active packet has started and is
+   blocked, a cell of the waiting packet is granted if its slice is not
+   blocked, neither packet is a configuration packet, at least
+   ``FETCH_CREDITS`` = 2 credits are held and fewer than ``FETCH_LIMIT`` = 2
+   cells fetched ahead wait behind the active packet. A waiting packet that has not
+   started also needs no configuration response pending and, if it is low,
+   an empty high queue. Its cells wait in the egress buffer and leave after
+   the active packet's last cell, in the order granted. When the active
+   packet's last cell is granted, the waiting packet becomes active and goes
+   on from where it stood. A waiting packet whose last cell is fetched ahead
+   has left the scheduler, and the next queue head becomes the waiting
+   packet and may be fetched ahead in turn.
 
 A blocked packet and an unblocked one always come from different slices, so
-rules 5 and 6 never reorder the packets of one slice.
+rules 5, 6 and 7 never reorder the packets of one slice. A packet's cells leave
+egress together, without another packet's cells between them. Because a cell
+is fetched ahead only while two credits are held, at least one credit always
+stays for the active packet, whose cells leave the buffer first and return
+their credits, so cells fetched ahead never hold every credit. At most two
+cells wait ahead, each holding its credit until the active packet ends, so
+the active packet keeps six credits, as many as a packet read three cells in
+four cycles can use in the seven cycles that a credit takes to come back.
+Four 60-cell packets of four slices, queued while ``egress_ready`` was low,
+leave in 310 cycles against 315 without fetching ahead, and sixteen 16-cell
+packets in 295 against 332 (case ``fetch_ahead``).
 
 Egress header rewrite
 ---------------------
@@ -1148,8 +1180,9 @@ The top registers are reached only by configuration packets, with target 0.
    * - 0
      - id
      - ro [31:0]
-     - 32'h4552_4105
-     - Block identifier. Release 1.5 reads 32'h4552_4105, release 1.4
+     - 32'h4552_4106
+     - Block identifier. Release 1.6 reads 32'h4552_4106, release 1.5
+       32'h4552_4105, release 1.4
        32'h4552_4104, release 1.3 32'h4552_4103, release 1.2 32'h4552_4102,
        releases 1.0 and 1.1 32'h4552_4101.
    * - 1
@@ -1557,6 +1590,11 @@ An egress credit
      - It may start only while at least two credits are held, so the high
        packet never waits for a credit (rule 6 of `Egress scheduling and
        latency`_).
+   * - A cell fetched ahead and the active packet
+     - A cell is fetched ahead only while at least two credits are held and
+       fewer than two cells wait ahead, so one credit stays for the active
+       packet, whose cells leave first, and six while it runs (rule 7 of
+       `Egress scheduling and latency`_).
    * - A configuration response and a cell arriving at the egress buffer,
        in one cycle
      - Cannot happen. No packet starts while a response is pending, and the
@@ -1661,6 +1699,12 @@ Quantities
    * - TOP_DESC_COST
      - 8
      - Backlog that each queued descriptor adds beyond its cells.
+   * - FETCH_CREDITS
+     - 2
+     - Egress credits held at least when a cell is fetched ahead.
+   * - FETCH_LIMIT
+     - 2
+     - Cells fetched ahead that wait behind the active packet at most.
    * - SLICE_SCAN_CHAINS
      - 26
      - Scan chains per slice.

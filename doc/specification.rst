@@ -68,8 +68,8 @@ The testbench's sustained workload prints ``FIGURE ingress_words_per_cycle X``
 12,000 cycles after 3,000 from a block reset, with 16-cell packets on all four
 lanes at full rate and ``egress_ready`` high, a load in which egress is the
 limit).
-Egress falls below the target in two loads with 60-cell packets on three or
-four lanes (`Trimming`_).
+Egress falls below the target in one load, one-cell packets on one lane
+beside 60-cell packets on the other three (`Trimming`_).
 
 Data flow
 =========
@@ -357,10 +357,11 @@ registered in cycle h + 2 sees the backlog of cycle h, which holds the pushes
 and pops of cycle h - 2 and before. The packet's priority plays no part in it,
 because both queues share egress.
 
-Four lanes of long packets at full rate bring one cell per cycle, and egress
-carries at most three cells of a packet in four cycles, so about a quarter of
-the cells must be dropped and egress must find a packet in nearly every
-cycle. The top's term decides at the last cell because the slice then knows
+Four lanes of long packets at full rate bring one cell per cycle, and the
+cells of one packet are read at most three in four cycles, with some of the
+fourth cycles taken by the next packet's cells (`Egress scheduling and
+latency`_), so about a fifth to a quarter of the cells must be dropped and
+egress must find a packet in nearly every cycle. The top's term decides at the last cell because the slice then knows
 that the packet joins the backlog at once, whole or as its header. A term that
 trims at the header acts only when the packets begun after it are complete,
 up to 4 x 4 x 60 = 960 cycles later with four packets of 60 cells open on a
@@ -384,45 +385,42 @@ while egress is held briefly.
 The case bench runs the loads below from reset with every register at its
 reset value and ``egress_ready`` high, four packets open and interleaved on
 each lane from 64 source-class pairs, counted over 12,000 cycles after 3,000.
-In ten draws each (run rtl_trim_close), every lane accepted 1.000 words per
+In ten draws each (run rtl_fetch_ahead), every lane accepted 1.000 words per
 cycle, and egress carried the cells per cycle given.
 
 =====================  ==========================================  ===============
 Case                   Packet lengths (cells)                      Egress
 =====================  ==========================================  ===============
-load_long              16 on every lane                            0.759 to 0.760
-load_mixed             2 to 12, with a chance of 0.3 2 to 60       0.754 to 0.765
-load_short_long        2 on lane 0, 30 on lanes 1 to 3             0.758 to 0.761
-load_lengths           1, 2, 12 and 60 on lanes 0 to 3             0.791 to 0.800
-load_two_cell          2, both priorities                          0.875 to 0.882
-load_two_cell_low      2, low classes only                         0.848 to 0.856
-load_two_cell_high     2, high classes only                        0.848 to 0.856
-load_pools             2, all pairs of one source                  0.879 to 0.885
+load_long              16 on every lane                            0.814 to 0.826
+load_mixed             2 to 12, with a chance of 0.3 2 to 60       0.788 to 0.800
+load_short_long        2 on lane 0, 30 on lanes 1 to 3             0.777 to 0.785
+load_lengths           1, 2, 12 and 60 on lanes 0 to 3             0.805 to 0.812
+load_two_cell          2, both priorities                          0.908 to 0.918
+load_two_cell_low      2, low classes only                         0.946 to 0.949
+load_two_cell_high     2, high classes only                        0.946 to 0.949
+load_pools             2, all pairs of one source                  0.911 to 0.917
+load_sixty             60 on every lane                            0.756 to 0.771
 =====================  ==========================================  ===============
 
-The figures are the same at depths of 16 and 8.
+The egress figures are the same at depths of 16 and 8, and every lane keeps
+1.000 at 16. At a depth of 8 the one-cell lane of ``load_lengths`` took
+0.9996 words per cycle in one draw of ten, as it did in one draw of twenty
+without fetching ahead. ``load_sixty`` met the target in all of 20 draws
+(0.7555 to 0.7714).
 
-Two loads of the same kind miss the target (run egress_sixty, 20 draws
-each): 60-cell packets on every lane (``load_sixty``) give 0.735 to 0.754
-cells per cycle on egress, below 0.75 in 13 draws, and one-cell packets on
-lane 0 beside 60-cell packets on lanes 1 to 3 (``load_single_sixty``) 0.648
-to 0.726, below in every draw; every lane keeps one word per cycle. Both
-stand in the case bench as listed misses (``make listed-misses``).
-
-In both, egress carries at most about 0.754 and 0.757 cells per cycle even
-when it is never idle, because the cells of one slice leave at most three
-in four cycles and a packet's cells leave without another packet's between
-them; the one-cell packets of ``load_single_sixty`` all come from one slice
-and take a third of egress's cycles. The four packets open on a lane grow
-together and complete close to one another, with gaps of up to about 430
-cycles between completions, and four open 60-cell packets take up to 240 of
-a slice's 256 cells, so whole packets cannot be stored to cover the gaps
-and the cell watermark trims packets near completion. With one-cell packets
-beside long ones, the descriptor cost keeps the one-cell lane's descriptors
-from filling the low queue behind whole high packets, and trims long
-packets that egress could have carried: counted in cells alone, egress
-reaches 0.748 to 0.757 but the one-cell lane loses words. No trim rule
-compared met both (run egress_sixty).
+One load misses the target: one-cell packets on lane 0 beside 60-cell
+packets on lanes 1 to 3 (``load_single_sixty``) gives 0.650 to 0.731 cells
+per cycle on egress in 20 draws, below 0.75 in every draw, while every lane
+keeps one word per cycle. It stands in the case bench as a listed miss
+(``make listed-misses``). The one-cell packets all come from one slice, and
+the descriptor cost, which keeps the one-cell lane's descriptors from
+filling the low queue behind whole high packets, trims long packets that
+egress could have carried. Trim rules that count cells alone, with a level
+on either queue's descriptors or a guard for waiting low descriptors, reach
+0.742 to 0.772, but each left either a draw below 0.75 or a lane word lost,
+and cost ``load_sixty`` a draw below 0.75 (runs egress_sixty and
+rtl_fetch_ahead). In this load egress carried at most about 0.777 cells in
+any 1,000 cycles.
 
 The cell that triggers a trim is dropped, even when it is the packet's last
 cell. The descriptor carries the stored running length (64 for a trim at the
@@ -675,11 +673,41 @@ packet, may take that cycle while at least two egress credits remain. The high
 packet still starts in exactly the cycle in which it would have, because its
 slice is blocked for one cycle only and the spare credit keeps it from waiting
 for the buffer. The two packets then come from different slices, so the order
-within one slice and priority is kept. The rules in full are in
-*Chamomile-ERA interface*, section "Egress scheduling and latency".
+within one slice and priority is kept.
 
-A grant reaches the egress port seven cycles later for all four slices, and
-words come back in request order.
+Once the active packet has started, its cells go first and its slice is
+blocked in one cycle of every four, so one packet's cells are read at most
+three in four cycles. With long packets this left every fourth cycle empty
+and egress carried about 0.754 cells per cycle at most, the target itself.
+In such a cycle the scheduler now fetches ahead: it grants a cell of the
+waiting packet, whose slice is then not blocked, while at least
+``FETCH_CREDITS`` = 2 egress credits are held and fewer than ``FETCH_LIMIT``
+= 2 cells fetched ahead wait. A low packet starts this way
+only while the high queue is empty, and no configuration packet takes part.
+The egress buffer's eight entries are shared by two queues of entry numbers,
+one for the active packet's cells and one for the cells fetched ahead; the
+active packet's last cell is marked, and when it leaves, the output turns to
+the other queue, so the next packet's first cells leave right behind it. When
+the active packet's last cell is granted, the waiting packet becomes active
+and its later cells follow in its own queue, and cells of the packet after it
+may be fetched ahead into the first queue. The two credits keep one for the
+active packet, whose cells leave first, so the cells fetched ahead can never
+hold every credit, and the limit of two leaves the active packet six
+credits, as many as it can use at three cells in four cycles while a credit
+takes seven cycles to come back. Fetching ahead is worth up to two cells at
+each change of packet. Without the limit, cells fetched while
+``egress_ready`` was low could hold three credits and slow a long active
+packet by one cycle in eight. The case ``fetch_ahead`` shows both sides:
+four 60-cell packets of four slices after ``egress_ready`` was held low leave
+in 310 cycles against 315 without fetching ahead, sixteen 16-cell packets in
+295 against 332. The rules in
+full are in *Chamomile-ERA interface*, section "Egress scheduling and
+latency".
+
+A grant reaches the egress buffer five cycles later for all four slices, and
+words come back in request order. A cell that waits behind no other reaches
+the egress port seven cycles after its grant; a cell fetched ahead waits in
+the buffer for the active packet's last cell.
 
 .. list-table::
    :header-rows: 1
@@ -711,7 +739,8 @@ slices have the same number of stages. The architecture allows eight cycles,
 and if the spare cycle is ever used it must be added on all four slices' paths
 alike. A buffer credit is held for seven cycles from the grant to the entry's
 move towards the output, so eight entries sustain one request per cycle while
-``egress_ready`` is high. Behind the eight entries sit the skid register and
+``egress_ready`` is high; a cell fetched ahead holds its credit until the
+active packet's last cell has left. Behind the eight entries sit the skid register and
 the output register. ``egress_ready`` drives only the two clock-gate enables
 of those registers and their two valid flip-flops, instead of the whole
 output stage. From a descriptor at an idle top to its first egress word takes
