@@ -54,3 +54,6 @@ top_port_eco_7,2026-12-24,era_top,6_final,29.6,0,,,,,,"port ECO rounds on the ba
 top_port_eco_8,2026-12-24,era_top,6_final,41.2,0,4.4,,,,,"port ECO lists from empty with the slice SRAMs clocked 40 ps ahead and the slices aimed 25 ps late: two rounds, 1,069 ports with 1,400 pads, two chained scan inputs; flat passes, insertion 516.9 ps, skew 64.1/35.9 ps, slices 2.4 ps after the top"
 release_1_5,2026-12-24,era_slice+era_top,6_final,54.5,0,14.3,,0,,25080,"make signoff of 6033be3 from a fresh clone, 46 min 17 s, exit 2: SIGNOFF PASS era_slice (29) and era_top (30) with --release against the record; block setup +46.7 hold +14.7 ps; flat +41.2 ps SS, +4.4 ps FF, insertion 516.9 ps, skew 64.1/35.9 ps; every project check passes but handoff-shift-views (era_top_shift_fast scan_out[134] +68.4 ps against 56.6); GDS equal to the development build"
 egress_sixty,2026-12-24,era_slice+era_top,rtl,,,,,,,,"cases load_sixty and load_single_sixty (60-cell packets on every lane; one-cell lane beside three 60-cell lanes) fail on release 1.5: make listed-misses 5 of 10 and 10 of 10 draws; make trim-variants over seeds 1-20: release 0.735-0.754 (13 below 0.75) and 0.648-0.726 (20 below), best for load_sixty 0.7502-0.7542 (0 below) with load_single_sixty 0.695-0.742 (20 below); of 18 rules none meets both with every lane at 1.000; design unchanged"
+rtl_fetch_ahead,2026-12-25,era_top,rtl,,,,,,,27242,"egress fetches ahead into a second queue of the eight-entry egress buffer (FETCH_CREDITS 2, FETCH_LIMIT 2), trim rule unchanged: load_sixty 0.7555-0.7714 in 20 of 20 draws (was 13 below 0.75), load cases 0.756-0.949 at depths 32/16/8, load_single_sixty 0.6502-0.7314 (20 below, listed miss); case fetch_ahead 235/310/295 cycles (315/332 without); top synthesis 27,242 cells; variants in runs/rtl_fetch_ahead_variants.csv"
+top_port_eco_9,2026-12-25,era_top,6_final,26.6,0,2.3,,,,,"port ECO lists from empty for the first base with fetch ahead, one round: 610 ports, 774 pads; flat passes, insertion 513.0 ps, skew 54.5 ps SS; superseded by the fetch limit"
+top_port_eco_10,2026-12-25,era_top,6_final,31.1,0,4.3,,,,,"port ECO lists from empty for the base with the fetch limit, six rounds: 911 ports with 1,304 pads, four chained u_slice0 inputs; routed ECO sets 16 lane port buffers back below their slice pins (114-126 um away after global route); flat passes, insertion 508.8 ps, skew 56.1/33.6 ps, slices 8.9 ps after the top"
