@@ -83,8 +83,8 @@ The block's constraints give each port group a delay outside the block, and
 the block closes its side of every path against it. An external delay counts
 from the clock edge at the block's reference register, which the sign-off
 helper picks among the top's own registers as the one nearest their mean
-clock arrival. In flat timing that mean lies 457.4 ps after the ``clk`` pin
-at SS and 276.8 ps at FF (run release_1_5). The register is found at each
+clock arrival. In flat timing that mean lies 445.7 ps after the ``clk`` pin
+at SS and 271.4 ps at FF (run release_1_6). The register is found at each
 corner, and the generated constraint file of each mode and corner names its
 own (`Hand-off views`_). Your interface registers
 must be clocked at that arrival, because the budgets assume that they and the
@@ -146,22 +146,22 @@ tree. The timing views carry the insertion delay.
      - FF (ps)
      - Run
    * - Insertion delay to the latest sink, at most 595 ps at SS
-     - 516.9
-     - 322.9
-     - release_1_5
+     - 508.8
+     - 320.6
+     - release_1_6
    * - Skew between the midpoints of every sink's early and late arrival, at
        most 100 ps
-     - 64.1
-     - 35.9
-     - release_1_5
+     - 56.1
+     - 33.6
+     - release_1_6
    * - Mean arrival at the top's registers
-     - 457.4
-     - 276.8
-     - release_1_5
+     - 445.7
+     - 271.4
+     - release_1_6
    * - Mean arrival at each slice's registers
-     - 456.3 to 462.0
-     - 285.0 to 290.3
-     - release_1_5
+     - 450.8 to 459.1
+     - 280.7 to 288.5
+     - release_1_6
 
 Balance the clocks of the link layers' and the traffic manager's interface
 registers against the mean arrival at the top's registers.
@@ -269,13 +269,13 @@ to the points is outside it.
      - Limit (%)
      - Run
    * - Top, fed at the 88 points per rail
-     - 1.38
+     - 1.44
      - 2
-     - release_1_5
+     - release_1_6
    * - Inside a slice
      - 0.33
      - 1
-     - release_1_5
+     - release_1_6
 
 In run release_1_1 the worst drop at the top lay in the middle, at the high
 descriptor queue macro (x = 403.6 um, y = 100.4 um, on both rails). The analysis takes each
@@ -284,8 +284,8 @@ macros' whole current on the middle of their short M4 pins.
 
 The drop analysis takes the SRAMs' power from their Liberty views and gives
 the counter SRAM 2 mW more than its view, to reach the 5 mW that the
-specification takes for it. The block draws 150.9 mW on the testbench's
-sustained workload at TT, 28.97 mW of it in each slice (run release_1_5). This
+specification takes for it. The block draws 151.4 mW on the testbench's
+sustained workload at TT, 29.00 mW of it in each slice (run release_1_6). This
 is an estimate, because the SRAMs' views are typical only.
 
 Assumptions about the neighbours
@@ -325,13 +325,12 @@ Hand-off views
 
 ``make handoff`` builds every view from a clean checkout and collects them in
 ``build/handoff`` with a list of checksums (``MANIFEST``), 34 files in all.
-They are the views of release 1.5 (run release_1_5), built from ``rtl/``.
-Release 1.5 replaces the two north pins ``desc_trim_high`` and
-``desc_trim_low`` of each slice inside the block by one, ``desc_trim``, and
-keeps the block's own pins and outline, while its timing models differ from
-release 1.4's. The block identifier reads 32'h4552_4105 (*Chamomile-ERA
-interface*, Configuration registers). The views of releases 1.3 and 1.4 build
-from their commits and are described in runs release_1_3 and release_1_4,
+They are the views of release 1.6 (run release_1_6), built from ``rtl/``.
+Release 1.6 keeps the block's pins, outline and slice layout of release 1.5
+and changes the top's egress logic, so the block's timing models differ from
+release 1.5's. The block identifier reads 32'h4552_4106 (*Chamomile-ERA
+interface*, Configuration registers). The views of releases 1.3 to 1.5 build
+from their commits and are described in runs release_1_3 to release_1_5,
 those of release 1.1 in run handoff_3. Views that are timing
 models or carry timing rest on the SRAMs' typical-only views and are estimates.
 

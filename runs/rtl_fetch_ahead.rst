@@ -33,7 +33,9 @@ The change
   cells fetched while ``egress_ready`` was low held three credits and slowed a
   long packet by a cycle in eight (variant ``fetch_no_limit``).
 - The trim rule, ports, registers and memories are unchanged. Top synthesis
-  gives 27,242 cells against 27,124 in release 1.5 (limit 28,000).
+  gave 27,242 cells for the first version, without the limit and the checks,
+  against 27,124 in release 1.5 (limit 28,000); sign-off counts 27,334 for
+  the release (run release_1_6).
 - Checks: three assertions in ``top_egress_out`` (a cell is written only to
   a free entry, an entry leaves only while taken, the queues and the free
   list account for all eight entries) and three in ``top_egress_sched``

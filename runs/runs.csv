@@ -57,3 +57,4 @@ egress_sixty,2026-12-24,era_slice+era_top,rtl,,,,,,,,"cases load_sixty and load_
 rtl_fetch_ahead,2026-12-25,era_top,rtl,,,,,,,27242,"egress fetches ahead into a second queue of the eight-entry egress buffer (FETCH_CREDITS 2, FETCH_LIMIT 2), trim rule unchanged: load_sixty 0.7555-0.7714 in 20 of 20 draws (was 13 below 0.75), load cases 0.756-0.949 at depths 32/16/8, load_single_sixty 0.6502-0.7314 (20 below, listed miss); case fetch_ahead 235/310/295 cycles (315/332 without); top synthesis 27,242 cells; variants in runs/rtl_fetch_ahead_variants.csv"
 top_port_eco_9,2026-12-25,era_top,6_final,26.6,0,2.3,,,,,"port ECO lists from empty for the first base with fetch ahead, one round: 610 ports, 774 pads; flat passes, insertion 513.0 ps, skew 54.5 ps SS; superseded by the fetch limit"
 top_port_eco_10,2026-12-25,era_top,6_final,31.1,0,4.3,,,,,"port ECO lists from empty for the base with the fetch limit, six rounds: 911 ports with 1,304 pads, four chained u_slice0 inputs; routed ECO sets 16 lane port buffers back below their slice pins (114-126 um away after global route); flat passes, insertion 508.8 ps, skew 56.1/33.6 ps, slices 8.9 ps after the top"
+release_1_6,2026-12-25,era_slice+era_top,6_final,54.5,0,13.2,,0,,25080,"make signoff of 5313403 from a fresh clone, 48 min 14 s, exit 2: SIGNOFF PASS era_slice (29) and era_top (30) with --release against the record; block setup +40.8 hold +13.2 ps; flat +31.1 ps SS, +4.3 ps FF, insertion 508.8 ps, skew 56.1/33.6 ps; every project check passes but handoff-shift-views (era_top_shift_fast scan_out[123] +72.1 ps against 56.5); GDS equal to the development build, slice GDS equal to release 1.5's"
