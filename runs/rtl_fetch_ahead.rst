@@ -175,6 +175,16 @@ ahead_low_single_guard_32_384   load_single_sixty    0.9942  3    0.7480-0.7713 
   packet, and the one-cell packets all come from one slice. The load stays
   a listed miss (``make listed-misses``) and in ``signoff/pending``.
 
+Other runs on the release's RTL
+===============================
+
+- ``make bench-depths`` (the block's bench of record at ``DESC_DEPTH`` 8 and
+  16): 12 of 12 runs pass at each depth.
+- ``make listed-misses``: ``load_single_sixty`` failed in 10 of 10 draws, as
+  listed.
+- ``.ci/run`` from a clean clone of ``5313403`` with an empty HOME: exit 0
+  in 12 min 53 s.
+
 Not run
 =======
 
